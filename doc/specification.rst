@@ -1,0 +1,513 @@
+Kinglet-DPD specification
+=========================
+
+Kinglet-DPD drives the carrier and peaking power amplifiers of two Doherty
+antennas. Each antenna sample enters on the west edge, is predistorted by two
+branch partitions (one for the carrier amplifier, one for the peaking
+amplifier) and leaves on the east edge as a 16-bit I/Q stream on a
+forwarded-clock DDR link to an on-die DAC. A capture buffer and a correlation
+engine gather what firmware needs to solve the per-node least-squares update of
+the coefficient tables. The process is ASAP7, the core clock runs at 1.0 GHz
+and every branch sustains one sample per cycle.
+
+The predistorter follows the constant-gain lookup-table scheme of Cavers, as
+described in the reference thesis on an adaptive LUT predistorter (section 1.2,
+"A Predistorter for a PA Model With Small Memory", and section 3.2, "The
+Adaptive Predistorter Algorithm"). We extend its one-dimensional table on
+squared magnitude to two dimensions (carrier drive power by peaking drive
+power) and to memory taps.
+
+This document is the plan of record. Port and register behaviour, with the
+outcome of every collision, is in the interface description; pins, loads and
+placement for the chip are in the integration notes.
+
+Levels
+------
+
+=============  ==========================================  ==================
+level          contents                                    instances
+=============  ==========================================  ==================
+``dpd_branch`` shaping, index, tables, interpolation, tap  ``u_branch0`` to
+               and link units of one amplifier branch      ``u_branch3``
+``dpd_top``    input stage, observation receivers,         one
+               capture, correlation, control, partitions
+=============  ==========================================  ==================
+
+Branch 0 is antenna 0 carrier, 1 is antenna 0 peaking, 2 is antenna 1 carrier
+and 3 is antenna 1 peaking. Branch n drives DAC lane n. The partition is one
+layout placed four times in R0, so every lane has the same cells and the same
+internal clock tree. Its role comes from the static input ``peaking``, tied at
+the top, because a hardened block takes no parameter override.
+
+The memory tap count ``TAPS`` is a package constant (``dpd_pkg``). The plan is
+two taps, and one to three are accepted. With three taps a table word needs 72
+bits, so each bank becomes two macros.
+
+Clocks and modes
+----------------
+
+==================  ===========================  =======  ==================
+clock (SDC name)    source                       period   relation
+==================  ===========================  =======  ==================
+``core_clk``        port, chip PLL               1.0 ns   main clock
+``tx_fclk0..3``     output ports, from core_clk  1.0 ns   synchronous, DDR
+``fb_clk0..1``      ports, observation ADCs      1.0 ns   asynchronous
+``hclk``            port, AHB fabric             4.0 ns   asynchronous
+==================  ===========================  =======  ==================
+
+The modes are ``func`` and ``shift``. In ``shift`` every clock port is driven
+by the tester at 100 MHz. Timing is signed off at SS (0.63 V, 100 C) with 5%
+OCV and at FF for hold, with 30 ps setup and 10 ps hold uncertainty.
+
+Number formats
+--------------
+
+Every value is two's complement unless it is called unsigned.
+
+==========================  ========  =====================================
+quantity                    bits      format
+==========================  ========  =====================================
+antenna sample I, Q         16, 16    integer, -32767 to 32767 after clip
+squared magnitude           31        unsigned integer, below 2^31
+gain table entry            16        unsigned, 14 fraction bits (0 to 4)
+gain shift, index shifts    5 each    unsigned, 0 to 31
+grid coordinate             9         unsigned, 4 integer and 5 fraction
+                                      bits, 0 to 479 (below 15.0)
+coefficient I, Q            12, 12    10 fraction bits (-2.0 to 2.0)
+DAC sample I, Q             16, 16    integer, -32768 to 32767
+==========================  ========  =====================================
+
+Below, ``>>>`` is an arithmetic right shift (rounding towards minus
+infinity), ``sat(v, lo, hi)`` clamps v to the range, and ``min`` and ``max``
+are taken on unsigned values.
+
+Branch partition
+----------------
+
+Every unit advances once a cycle and nothing stalls, so the latency is
+constant. The pipeline carries a sample slot in every cycle, valid or not. An
+invalid slot holds a zero sample, because the west port register loads zero
+when TVALID is low. Each slot carries its valid bit, frame bit and commit tag
+in reset flops. Datapath registers have no reset.
+
+Shaping unit
+~~~~~~~~~~~~
+
+For the input sample x = (xi, xq) of slot n:
+
+#. ``power_x = xi*xi + xq*xq``
+#. ``gain_index = min(power_x >> gain_shift, 31)``
+#. ``g = gain_table[gain_index]``
+#. ``s.i = sat((xi*g + 8192) >>> 14, -32767, 32767)``, and Q alike
+#. ``p[n] = (s[n] + s[n-1] + s[n-2] + s[n-3] + 2) >>> 2``, for I and Q apart
+
+p is the peaking drive. The carrier drive c[n] is x[n] delayed to line up with
+p[n]. Both roles compute both drives, because the index unit needs both. The
+``peaking`` strap selects the drive d that feeds the tap unit: c when low, p
+when high. The average takes the scaled values of the three slots before n
+whether they were valid or not.
+
+Index unit
+~~~~~~~~~~
+
+::
+
+    coord_c = min(|c|^2 >> carrier_shift, 479)
+    coord_p = min(|p|^2 >> peaking_shift, 479)
+
+The cell of the 16 x 16 grid is ``(i, j) = (coord_c >> 5, coord_p >> 5)``,
+each 0 to 14, and the fractions are ``fc = coord_c & 31`` and ``fp = coord_p &
+31``. The saturation at 479 keeps i and j below 15, so the nodes i+1 and j+1
+always exist. Since ``|c|^2`` equals the delayed ``power_x``, the unit may
+reuse it.
+
+Tables
+~~~~~~
+
+Node (a, b), with a on the carrier axis and b on the peaking axis, each 0 to
+15, lies in bank ``(a & 1, b & 1)`` at word address ``{page, a >> 1, b >> 1}``
+(7 bits). Each bank is a ``fakeregfile_128x64`` with its read and write clocks
+both on ``core_clk``. The four corners of a cell have four different parities,
+so one read of each bank gives all four.
+
+=============  ===========================================
+word bits      contents
+=============  ===========================================
+11:0           tap 0 coefficient, I
+23:12          tap 0 coefficient, Q
+35:24          tap 1 coefficient, I
+47:36          tap 1 coefficient, Q
+63:48          unused, written as zero
+=============  ===========================================
+
+With three taps, tap 2 occupies bits 71:48 of a 72-bit word split over two
+macros.
+
+Interpolation unit
+~~~~~~~~~~~~~~~~~~
+
+The corner swap routes the bank words to ``w00`` (node i, j), ``w10`` (i+1,
+j), ``w01`` (i, j+1) and ``w11`` (i+1, j+1) by the parities of i and j. Then,
+for each tap m and each of I and Q, with 12-bit values::
+
+    lerp(u, w, f) = u + (((w - u) * f + 16) >>> 5)
+    v0 = lerp(w00, w10, fc)
+    v1 = lerp(w01, w11, fc)
+    coefficient = lerp(v0, v1, fp)
+
+The result of ``lerp`` lies between u and w, so it stays within 12 bits. With
+two taps this is twelve interpolations a cycle.
+
+Tap unit
+~~~~~~~~
+
+With c_m = (cm.i, cm.q) the interpolated coefficients of slot n, and d[n-m]
+the drive of the slot m cycles earlier::
+
+    acc_i = sum over m of (cm.i * d[n-m].i - cm.q * d[n-m].q)
+    acc_q = sum over m of (cm.i * d[n-m].q + cm.q * d[n-m].i)
+    y.i = sat((acc_i + 512) >>> 10, -32768, 32767), and Q alike
+
+Eight real multiplies (twelve with three taps), a sum, rounding and
+saturation. A coefficient of 1024 on tap 0 and zero elsewhere passes d
+unchanged.
+
+Link unit
+~~~~~~~~~
+
+The lane sends y when the slot is valid and the lane's output enable is set,
+and zero otherwise. ``dac_frame`` is the slot's frame bit while the output
+enable is set, and zero otherwise. The rising edge of ``tx_fclk`` carries I,
+the falling edge Q, and the frame bit is held for both halves of its sample.
+
+ASAP7 has no MUX2, and a clock used as mux data earns no credit for shared
+buffers, so the clock stays out of the data path. Each data bit, the frame bit
+and ``tx_fclk`` leave from a rising-edge flop and a falling-edge flop whose
+outputs are XORed. The rising flop loads ``I xor f`` and the falling flop
+loads ``Q xor r``, so each pin transition is launched by one flop. The clock's
+pair loads ``not f`` and ``r``, so it toggles every half cycle. All 36 flops of
+a lane hang on one dedicated leaf buffer at the partition's east edge, and the
+XORs and output buffers are placed in pin order. The forwarded clock runs
+whenever the core is out of reset, and is low during reset.
+
+Configuration and commit
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's configuration port ``cfg_*`` is ordered and in the core
+domain. Each operation is one cycle with ``cfg_valid`` high.
+
+=======  =================  ===============================================
+cfg_op   operation          fields
+=======  =================  ===============================================
+0        table write        addr[7:4] node a, addr[3:0] node b,
+                            data[24*TAPS-1:0] the word's used bits
+1        gain-table write   addr[4:0] entry, data[15:0] gain
+2        shift write        data[4:0] gain shift, data[12:8] carrier shift,
+                            data[20:16] peaking shift
+3        commit             none
+=======  =================  ===============================================
+
+Firmware writes only shadow copies: the shadow page of the tables, the shadow
+gain table and the shadow shifts. A table write goes to the page that is not
+active. A commit tags the slot that enters the partition's input register in
+the same cycle. When the tagged slot reaches each stage that holds a shadow
+copy, that stage switches:
+
+* the gain lookup copies the shadow gain table and gain shift into the active
+  copies, and the tagged slot is the first to use them,
+* the index unit copies the shadow shifts into the active shifts, and the
+  tagged slot is the first to use them,
+* the table stage toggles its active page, and the tagged slot is the first to
+  read the new page.
+
+A commit copies the gain table and shifts and leaves their shadow copies
+unchanged, so a setting that firmware does not rewrite stays in force after
+any number of commits. The table pages swap instead, so after a commit the
+shadow page holds the coefficients that were active before it. Firmware must
+rewrite the whole shadow page before the next commit, because the tables
+cannot be read back (their read port is busy every cycle).
+
+The four-sample average spans a commit. For the tagged slot n and the two
+after it, p mixes scaled values made with the old gains (slots before n) and
+the new ones. The tap unit's d[n-1] is a drive, not a table value, so it is
+not affected.
+
+The control unit delivers a commit to both partitions of an antenna on the same
+cycle, and broadcasts gain-table and shift writes to both, so the two branches
+of an antenna always index alike and switch on the same sample. It issues no
+further configuration operation for 16 cycles after a commit, so that the
+tagged slot has passed the table stage before any later write (which must go
+to the new shadow page).
+
+Tap export
+~~~~~~~~~~
+
+Each partition exports, from registers, the carrier drive c, the peaking
+drive p and the grid coordinates of one slot with its valid and frame bits
+(``tap_input``, ``tap_peaking``, ``tap_index`` with ``coord_p`` in bits 17:9
+and ``coord_c`` in bits 8:0). The capture unit uses the exports of the
+antenna's carrier branch (branch 0 or 2). Both branches of an antenna compute
+the same exports.
+
+Top
+---
+
+Input stage
+~~~~~~~~~~~
+
+The west port registers take ``ant0_tdata``, ``ant1_tdata`` and
+``frame_sync`` on every core_clk edge. A sample loads as zero when its TVALID
+is low or the core domain is in reset, and an I or Q value of -32768 is
+clipped to -32767, so squares never reach 2^31. ``frame_sync`` marks the
+samples of both antennas loaded on the same edge. One transport register then
+carries each antenna to its two partitions with equal delay. ``antN_tready``
+is low while the core domain is in reset and high otherwise.
+
+Observation receivers
+~~~~~~~~~~~~~~~~~~~~~
+
+Each receiver captures ``obsN_data`` and ``obsN_valid`` on both edges of
+``fb_clkN`` at the east edge. The rising edge carries I and the following
+falling edge Q. A sample is valid when ``obsN_valid`` was high on both of its
+edges. The sample enters an asynchronous FIFO of 16 entries with Gray-coded
+pointers, written on every fb_clk cycle while the writer runs.
+
+The core-side reader reads one entry every core cycle. Both clocks are 1.0 GHz
+nominal but only frequency-locked to the ADC's tolerance, so the fill drifts.
+The reader computes the fill from the synchronised write pointer. While the
+fill stays within 3 to 13 it reads consecutive entries. Outside that range it
+re-centres: it moves its read pointer so that the fill becomes 8, adds the
+signed jump (the new pointer minus the one it would have used, modulo 16) to
+a 4-bit jump count, counts the slip, and marks the sample of that cycle
+invalid. Each sample passes on with its fill and the jump count.
+
+The read pointer only ever advances by one between re-centrings, so the jump
+count, not the fill, tells the correlation engine how the pairing moves. A
+fill that alternates between two values as the clock phases drift past each
+other moves nothing.
+
+Capture unit
+~~~~~~~~~~~~
+
+The capture unit stores 1,024 consecutive slots of one antenna (selected by
+register), starting on command or at the next slot whose frame bit is set.
+Each slot is a 128-bit word in four ``fakeram_256x128`` macros arranged in
+depth (slot s in macro s >> 8 at address s & 255).
+
+===========  ==================================================
+bits         contents
+===========  ==================================================
+15:0         input (carrier drive c) I
+31:16        input Q
+47:32        peaking drive p I
+63:48        peaking drive Q
+79:64        feedback I
+95:80        feedback Q
+104:96       ``coord_c``
+113:105      ``coord_p``
+117:114      jump count of the feedback reader
+122:118      FIFO fill (0 to 16)
+123          input valid
+124          feedback valid
+125          frame
+127:126      zero
+===========  ==================================================
+
+The feedback in a slot is the sample that its receiver passed on in the same
+cycle as the slot's export.
+
+Correlation engine
+~~~~~~~~~~~~~~~~~~
+
+A pass reads the capture memory and accumulates into one ``fakeram7_256x256``
+whose word per grid node holds:
+
+==========  ==================================================
+bits        contents (64-bit two's complement each)
+==========  ==================================================
+63:0        real part of the cross-product sum, conj(a)*b
+127:64      imaginary part of the cross-product sum
+191:128     energy sum of a, ``a.i^2 + a.q^2``
+255:192     number of pairs accumulated
+==========  ==================================================
+
+The first operand a is the input or the peaking drive (``CORR_CFG.SRC_A``).
+The second operand b is the input, the peaking drive or the feedback
+(``CORR_CFG.SRC_B``), taken at a signed offset ``CORR_CFG.OFFSET`` from a. For
+m = 0 to 1023:
+
+#. a = SRC_A of slot m. The node is ``((coord_c[m] + 16) >> 5, (coord_p[m] +
+   16) >> 5)``, so each axis is rounded to the nearest node, 0 to 15. The
+   interpolation takes most of a sample's coefficient from the nearest node,
+   and the rounding lets every node, row 15 and column 15 included, collect
+   data.
+#. For a drive, b is SRC_B of slot ``n = m + OFFSET``. For the feedback, ``n =
+   m + OFFSET - (J[m] - J[0])`` with the jump counts J taken modulo 16 as
+   signed 4-bit differences, and the pair is skipped unless ``J[n] = J[m]``.
+#. The pair is skipped when n lies outside 0 to 1023, when slot m's input is
+   invalid, or when b's slot is invalid (its input valid for a drive, its
+   feedback valid for the feedback).
+#. Otherwise the node's word adds ``a.i*b.i + a.q*b.q``, ``a.i*b.q -
+   a.q*b.i``, ``a.i^2 + a.q^2`` and 1.
+
+The default pass (input against feedback at the loop delay D) gives the
+feedback-drive cross-product and the drive energy. Input against peaking drive
+at offset 0, and a drive against itself at offset -1, give the cross terms
+that firmware needs to separate the two drives and the taps.
+
+A pass reads two capture slots per sample (a's and b's) and does one
+read-modify-write of the node word, in two cycles a sample. The write of one
+sample and the read of the next can hit the same node, so the engine forwards
+its own pending sum. Passes add to the words. A clear writes zero to all 256
+words in 256 cycles. ``CORR_CYCLES`` holds the number of cycles between the
+first and the last capture read of the last pass, plus one, which is 2,048 for
+a full pass.
+
+Control unit
+~~~~~~~~~~~~
+
+The AHB-Lite slave runs in ``hclk``. Each access crosses into ``core_clk``
+through a four-phase request and acknowledge bridge, and all registers, table
+writes and memory reads are executed in the core domain. Accesses wait with
+``hreadyout`` low. Capture (armed or running), correlation and clear share one
+busy state, and a start, a clear or a memory read that meets it ends with
+ERROR and sets a status bit. The register map and the outcome of every
+collision are in the interface description.
+
+``irq`` is a level in the hclk domain: the OR of the enabled status bits,
+passed through a two-flop synchroniser. A write to STATUS completes only after
+its new status has reached ``irq``, so ``irq`` is low when the clearing write
+ends unless another enabled bit is still set or a new event arrived. The
+access completes in either case.
+
+Resets
+------
+
+``rst_n`` (core domain) and ``hresetn`` (AHB domain) are asynchronous at the
+pins. Each is synchronised into its own domain (asserted asynchronously,
+released through two flops), and all other logic resets synchronously from
+the synchronised copy, because ASAP7's scan flops have no asynchronous reset.
+The fb_clk domains take ``rst_n`` through their own synchronisers, and each
+also has a soft reset bit. In scan mode the synchronisers are bypassed, so the
+tester controls every reset.
+
+A reset of one domain alone does this:
+
+* Core reset. ``antN_tready`` is low, the input registers load zero, and every
+  slot's valid, frame and commit bits clear. The output enables, active pages,
+  capture, correlation and all control registers return to their reset
+  values, every lane sends zero, and both FIFO readers are held. Tables, gain
+  tables and shifts keep their contents, which are undefined after power-up.
+  The reset must be held for at least 32 core cycles with the clock running,
+  so that zero samples fill the pipeline before the first valid one. An AHB
+  access pending when the core reset asserts, or issued while it is asserted,
+  ends with ERROR. Such an access takes effect at most once: an operation the
+  core had already done before the reset stays done.
+* AHB reset. The hclk side abandons any access, and ``hreadyout`` returns
+  high. The request registers are kept while a request is pending, so a
+  request that the core had already seen is carried out once, as issued, and
+  none is made up. After its own reset the core side accepts a request only
+  once it has seen the request low. The core domain is not otherwise affected,
+  and firmware reads ``PAGE`` to learn whether an interrupted commit took
+  effect.
+* Observation receiver reset (its soft reset bit, or ``rst_n``). Both ends of
+  its FIFO are held, the writer stops, and its samples are marked invalid.
+  After release the writer starts on the next fb_clk cycles and raises a
+  "writer running" flag, which the reader synchronises. The reader then
+  centres the FIFO as after a slip, without counting a slip, and its samples
+  are valid again. A soft reset of one receiver leaves the other running.
+
+Latency
+-------
+
+The latency of a lane is counted in core cycles from the edge that loads a
+sample into the west port register (cycle 1) to the edge that launches its I
+half at the DAC pin (cycle L). It is fixed, the same on all four lanes, and
+L = 23 against the limit of 24.
+
+==========  =============================================  ===========
+cycles      stage                                          unit
+==========  =============================================  ===========
+1           west port register (clip, zero if invalid)      top input
+2           transport register                             top input
+3           partition input register, commit tag           branch
+4 to 5      squared magnitude of x                         shaping
+6           gain index and gain lookup                     shaping
+7 to 8      scale by gain, round and saturate              shaping
+9           four-sample average                            shaping
+10 to 11    squared magnitude of p                         index
+12          shifts and saturation, coordinates             index
+13          bank addresses, tap export                     tables
+14          table read (macro output)                      tables
+15          corner swap                                    interpolation
+16 to 17    carrier-axis interpolation                     interpolation
+18 to 19    peaking-axis interpolation                     interpolation
+20 to 22    tap multiplies, sum, round, saturate, gate     tap
+23          link rising-edge flop (I), falling edge (Q)    link
+==========  =============================================  ===========
+
+The stages inside a unit may be arranged differently, so long as each unit
+keeps its count and the commit switch points stay as stated above.
+
+Floorplan
+---------
+
+The outline is a rectangle about twice as wide as tall. The four partitions
+are horizontal strips stacked north to south along the east edge, branch 0
+northmost, with channels of at most 12 um between them. Data flows west to
+east inside each strip. The top's own region fills the west part of the die,
+and a strip of at most 12 um along the east edge holds the DAC port buffers
+and the two observation receivers. Observation link 0 enters beside the
+channel between branches 0 and 1, and link 1 beside the channel between
+branches 2 and 3.
+
+In each strip the four table macros stand as two mirrored pairs whose pin
+edges face a shared channel of at least 10 um. The address registers, read
+registers and the hold buffers for the macros' 50 ps input hold sit in that
+channel, and only the 33-bit output stream crosses the macros.
+
+The sizes are derived from the synthesis count in the run records, and the
+outline is fixed at RTL freeze.
+
+Budgets
+-------
+
+Clock
+~~~~~
+
+The top's ``core_clk`` tree reaches the four partition clock pins (middle of
+each partition's north edge) at about 250 ps, and each partition's own tree
+adds at most about 280 ps, so the insertion delay stays within 600 ps with
+OCV (550 ps x 1.05 = 578 ps). The top's own registers are balanced to the
+partition flops' arrival (pin arrival plus the partition's insertion, taken
+from its routed views), not to the partition pins, so the skew across the
+whole domain stays within 100 ps.
+
+DAC lane skew
+~~~~~~~~~~~~~
+
+Every data and frame bit must switch within 25 ps of its tx_fclk edge at the
+pins. Sign-off deducts the 10 ps of tx_fclk uncertainty from that window, so
+data-to-clock skew may use 15 ps, OCV included. We give 10 ps to the partition
+(flop to partition pin) and 5 ps to the top's east strip (partition pin to die
+pin). With about 100 ps of unshared path, 5% OCV on each side already costs
+10 ps, so the unshared flop-to-pin paths are kept short and matched: the 36
+flops of a lane share one leaf buffer, and each pin has one XOR and one
+buffer.
+
+IR drop
+~~~~~~~
+
+The 3% static drop per rail is shared as 0.5% inside a partition and 2.5% at
+the top, because the drops of the two levels add. Table macros are taken at
+2.5 mW and top macros at 4 mW.
+
+Verification
+------------
+
+One self-checking top-level testbench, written from this specification against
+a reference model, tests every partition where it stands. Its workload run
+drives both antennas continuously and prints ``FIGURE lane_samples_per_cycle``
+(the lowest of the four lanes), ``FIGURE latency_cycles`` (the longest lane),
+``FIGURE latency_spread_cycles`` (longest minus shortest) and ``FIGURE
+corr_cycles_per_sample`` (``CORR_CYCLES`` of a full pass over 1,024).

@@ -1,0 +1,16 @@
+// Clock gate of the kit, behind a wrapper so that the cell can change.
+module clock_gate (
+  input  logic clock,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clock
+);
+
+  ICGx1_ASAP7_75t_R u_cell (
+    .CLK  (clock),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clock)
+  );
+
+endmodule
