@@ -1,0 +1,31 @@
+# Commands of the in-house tools, for flow/flow.mk. Nothing outside tools/ names them.
+
+THREADS ?= 8
+
+# SYNTHESIS
+SYNTH_BIN ?= gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_EFFORT ?= medium
+SYNTH_LEAK_PRICE ?= 0.04
+SYNTH_RUN = $(SYNTH_BIN) $(SYNTH_SCRIPT)
+# Reference for the equivalence check: the RTL as word-level cells, macros and partitions as boxes.
+SYNTH_REF = $(SYNTH_BIN) ref
+
+# PLACE AND ROUTE
+# OpenROAD's Tcl and command line; the hook file adds this tool's own settings to every stage.
+PNR_BIN ?= laypnr
+PNR_RUN = $(PNR_BIN) -no_init -no_splash -threads $(THREADS) -exit
+PNR_HOOKS := $(abspath tools/pnr_hooks.tcl)
+
+# EQUIVALENCE
+EQUIV_BIN ?= eqcheck
+
+# SIMULATION
+SIM_BIN ?= poppy
+
+# OPEN TOOLS
+OPENROAD_BIN ?= openroad
+OPENROAD_RUN = $(OPENROAD_BIN) -no_init -no_splash -threads $(THREADS) -exit
+
+export SYNTH_THREADS := $(THREADS)
+export SYNTH_EFFORT SYNTH_LEAK_PRICE PNR_HOOKS
