@@ -1,0 +1,49 @@
+// DAC lane output flops: a rising and a falling flop per pin, XORed at the pin.
+module dpd_lane (
+  input  logic        clock,
+  input  logic        reset_n,
+  input  logic [15:0] rise_data,
+  input  logic        rise_frame,
+  input  logic [15:0] fall_data,
+  input  logic        fall_frame,
+  output logic [15:0] dac_data,
+  output logic        dac_frame,
+  output logic        tx_fclk
+);
+
+  // Bit 17 is the forwarded clock, bit 16 the frame and bits 15:0 the data.
+  logic [17:0] rise_load;
+  logic [17:0] fall_load;
+  logic [17:0] rise_state;
+  logic [17:0] fall_state;
+  logic [17:0] pins;
+
+  // LOADS
+  // Each flop loads its new value XOR the other flop, so the pin XOR shows the new value.
+  assign rise_load = {!fall_state[17], {rise_frame, rise_data} ^ fall_state[16:0]};
+  assign fall_load = {rise_state[17], {fall_frame, fall_data} ^ rise_state[16:0]};
+
+  // FLOPS
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      rise_state <= '0;
+    end else begin
+      rise_state <= rise_load;
+    end
+  end
+
+  always_ff @(negedge clock) begin
+    if (!reset_n) begin
+      fall_state <= '0;
+    end else begin
+      fall_state <= fall_load;
+    end
+  end
+
+  // PINS
+  assign pins = rise_state ^ fall_state;
+  assign dac_data = pins[15:0];
+  assign dac_frame = pins[16];
+  assign tx_fclk = pins[17];
+
+endmodule
