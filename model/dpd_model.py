@@ -215,7 +215,7 @@ class Branch:
         send = bool(valid) and bool(self.out_enable)
         return {
             "valid": int(bool(valid)), "frame": int(bool(frame)),
-            "c": c, "p": p, "coord_c": coord_c, "coord_p": coord_p,
+            "scaled": scaled, "c": c, "p": p, "coord_c": coord_c, "coord_p": coord_p,
             "coefficients": coefficients, "y": y,
             "dac": y if send else (0, 0),
             "dac_frame": int(bool(frame) and bool(self.out_enable)),
