@@ -70,9 +70,9 @@ def envelope(cycles):
     level = np.empty(cycles)
     ramp = 420
     level[:ramp] = np.linspace(500, 26000, ramp)
-    rng_levels = (9000, 15000, 4000, 21000, 12000, 7000, 18000, 10000, 14000, 6000, 16000, 11000)
+    levels = (9000, 15000, 4000, 21000, 12000, 7000, 18000, 10000, 14000, 6000, 16000, 11000)
     for segment, start in enumerate(range(ramp, cycles, 96)):
-        level[start:start + 96] = rng_levels[segment % len(rng_levels)]
+        level[start:start + 96] = levels[segment % len(levels)]
     return level
 
 
