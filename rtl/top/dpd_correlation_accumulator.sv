@@ -1,0 +1,263 @@
+// Read-modify-write of the correlation node words, one sample every two cycles.
+module dpd_correlation_accumulator (
+  input  logic         clock,
+  input  logic         reset_n,
+  input  logic         dispatch,
+  input  logic         skip,
+  input  logic [7:0]   node,
+  input  logic [31:0]  first_operand,
+  input  logic [31:0]  second_operand,
+  input  logic         clear,
+  input  logic         host_request,
+  input  logic [7:0]   host_address,
+  output logic [255:0] node_data,
+  output logic         clearing,
+  output logic         active
+);
+
+  localparam int STAGES = 6;
+
+  logic signed [15:0] a_real;
+  logic signed [15:0] a_imaginary;
+  logic signed [15:0] b_real;
+  logic signed [15:0] b_imaginary;
+  logic               operand_skip;
+
+  logic [STAGES-1:0]  stage_valid;
+  logic [7:0]         stage_node [STAGES];
+
+  logic signed [23:0] high_rr;
+  logic signed [24:0] low_rr;
+  logic signed [23:0] high_ii;
+  logic signed [24:0] low_ii;
+  logic signed [23:0] high_ri;
+  logic signed [24:0] low_ri;
+  logic signed [23:0] high_ir;
+  logic signed [24:0] low_ir;
+  logic signed [23:0] high_ar;
+  logic signed [24:0] low_ar;
+  logic signed [23:0] high_ai;
+  logic signed [24:0] low_ai;
+  logic               partial_skip;
+
+  logic signed [33:0] increment [3];
+  logic               increment_count;
+
+  logic         read_done;
+  logic         forward_older;
+  logic         forward_newer;
+  logic         forward_newer_high;
+  logic [255:0] read_word;
+  logic [31:0]  base_low [4];
+  logic [31:0]  base_high [4];
+  logic [31:0]  add_low [4];
+  logic [31:0]  add_high [4];
+  logic [31:0]  sum_low [4];
+  logic [3:0]   sum_carry;
+  logic [31:0]  sum_high [4];
+  logic [31:0]  hold_low [4];
+  logic [255:0] pending_word;
+
+  logic         port_request;
+  logic         port_write;
+  logic         port_zero;
+  logic [7:0]   port_address;
+  logic [255:0] memory_write_data;
+  logic [255:0] memory_read_data;
+  logic [7:0]   clear_address;
+
+  // PARTIAL PRODUCT
+  // Each 16 x 16 product is split on the second factor's bytes, so it spans two register stages.
+  function automatic logic signed [23:0] product_high(logic signed [15:0] x, logic signed [7:0] y_high);
+    logic signed [23:0] result;
+    result = x * y_high;
+    return result;
+  endfunction
+
+  function automatic logic signed [24:0] product_low(logic signed [15:0] x, logic [7:0] y_low);
+    logic signed [8:0]  y_positive;
+    logic signed [24:0] result;
+    y_positive = {1'b0, y_low};
+    result = x * y_positive;
+    return result;
+  endfunction
+
+  function automatic logic signed [33:0] product(logic signed [23:0] high, logic signed [24:0] low);
+    return {{2{high[23]}}, high, 8'd0} + {{9{low[24]}}, low};
+  endfunction
+
+  // STAGE TRACKING
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[STAGES-2:0], dispatch};
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    stage_node[0] <= node;
+    for (int stage = 1; stage < STAGES; stage++) begin
+      stage_node[stage] <= stage_node[stage-1];
+    end
+  end
+
+  assign active = |stage_valid;
+
+  // OPERANDS
+  always_ff @(posedge clock) begin
+    if (dispatch) begin
+      a_real <= first_operand[15:0];
+      a_imaginary <= first_operand[31:16];
+      b_real <= second_operand[15:0];
+      b_imaginary <= second_operand[31:16];
+      operand_skip <= skip;
+    end
+  end
+
+  // PRODUCTS
+  always_ff @(posedge clock) begin
+    high_rr <= product_high(a_real, b_real[15:8]);
+    low_rr <= product_low(a_real, b_real[7:0]);
+    high_ii <= product_high(a_imaginary, b_imaginary[15:8]);
+    low_ii <= product_low(a_imaginary, b_imaginary[7:0]);
+    high_ri <= product_high(a_real, b_imaginary[15:8]);
+    low_ri <= product_low(a_real, b_imaginary[7:0]);
+    high_ir <= product_high(a_imaginary, b_real[15:8]);
+    low_ir <= product_low(a_imaginary, b_real[7:0]);
+    high_ar <= product_high(a_real, a_real[15:8]);
+    low_ar <= product_low(a_real, a_real[7:0]);
+    high_ai <= product_high(a_imaginary, a_imaginary[15:8]);
+    low_ai <= product_low(a_imaginary, a_imaginary[7:0]);
+    partial_skip <= operand_skip;
+  end
+
+  // INCREMENTS
+  // conj(a) * b gives a.i*b.i + a.q*b.q and a.i*b.q - a.q*b.i.
+  always_ff @(posedge clock) begin
+    if (partial_skip) begin
+      increment[0] <= '0;
+      increment[1] <= '0;
+      increment[2] <= '0;
+      increment_count <= 1'b0;
+    end else begin
+      increment[0] <= product(high_rr, low_rr) + product(high_ii, low_ii);
+      increment[1] <= product(high_ri, low_ri) - product(high_ir, low_ir);
+      increment[2] <= product(high_ar, low_ar) + product(high_ai, low_ai);
+      increment_count <= 1'b1;
+    end
+  end
+
+  // NODE WORD READ
+  // The word of the sample two ahead is still waiting to be written, so it replaces the stale read.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      read_done <= 1'b0;
+    end else begin
+      read_done <= port_request && !port_write;
+    end
+  end
+
+  assign forward_older = stage_valid[5] && (stage_node[5] == stage_node[1]);
+
+  always_ff @(posedge clock) begin
+    if (read_done) begin
+      read_word <= forward_older ? pending_word : memory_read_data;
+    end
+  end
+
+  assign node_data = read_word;
+
+  // ACCUMULATE
+  // The sample just ahead has not reached the macro either, so its sum is taken from the adders.
+  assign forward_newer = stage_valid[4] && (stage_node[4] == stage_node[2]);
+
+  always_comb begin
+    for (int field = 0; field < 4; field++) begin
+      base_low[field] = forward_newer ? sum_low[field] : read_word[64*field +: 32];
+      base_high[field] = forward_newer_high ? sum_high[field] : read_word[64*field+32 +: 32];
+    end
+    for (int field = 0; field < 3; field++) begin
+      add_low[field] = increment[field][31:0];
+      add_high[field] = {{30{increment[field][33]}}, increment[field][33:32]};
+    end
+    add_low[3] = {31'd0, increment_count};
+    add_high[3] = 32'd0;
+  end
+
+  always_ff @(posedge clock) begin
+    forward_newer_high <= forward_newer;
+  end
+
+  always_ff @(posedge clock) begin
+    for (int field = 0; field < 4; field++) begin
+      if (stage_valid[2]) begin
+        {sum_carry[field], sum_low[field]} <= {1'b0, base_low[field]} + {1'b0, add_low[field]};
+      end
+      if (stage_valid[3]) begin
+        sum_high[field] <= base_high[field] + add_high[field] + {31'd0, sum_carry[field]};
+        hold_low[field] <= sum_low[field];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int field = 0; field < 4; field++) begin
+      pending_word[64*field +: 64] = {sum_high[field], hold_low[field]};
+    end
+  end
+
+  // CLEAR
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      clearing <= 1'b0;
+      clear_address <= 8'd0;
+    end else if (clear) begin
+      clearing <= 1'b1;
+      clear_address <= 8'd0;
+    end else if (clearing) begin
+      clear_address <= clear_address + 8'd1;
+      if (clear_address == 8'd255) begin
+        clearing <= 1'b0;
+      end
+    end
+  end
+
+  // MEMORY PORT
+  // Reads go out on the dispatch edge and writes five cycles later, so they alternate.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      port_request <= 1'b0;
+      port_write <= 1'b0;
+      port_zero <= 1'b0;
+    end else begin
+      port_request <= dispatch || stage_valid[4] || clearing || host_request;
+      port_write <= stage_valid[4] || clearing;
+      port_zero <= clearing;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (clearing) begin
+      port_address <= clear_address;
+    end else if (stage_valid[4]) begin
+      port_address <= stage_node[4];
+    end else if (dispatch) begin
+      port_address <= node;
+    end else begin
+      port_address <= host_address;
+    end
+  end
+
+  assign memory_write_data = port_zero ? '0 : pending_word;
+
+  dpd_correlation_memory u_memory (
+    .clock      (clock),
+    .request    (port_request),
+    .write      (port_write),
+    .address    (port_address),
+    .write_data (memory_write_data),
+    .read_data  (memory_read_data)
+  );
+
+endmodule

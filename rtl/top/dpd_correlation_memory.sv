@@ -1,0 +1,20 @@
+// Node store of the correlation engine in one 256 x 256 SRAM macro.
+module dpd_correlation_memory (
+  input  logic         clock,
+  input  logic         request,
+  input  logic         write,
+  input  logic [7:0]   address,
+  input  logic [255:0] write_data,
+  output logic [255:0] read_data
+);
+
+  fakeram7_256x256 u_ram (
+    .clk     (clock),
+    .ce_in   (request),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
