@@ -1,4 +1,4 @@
-// Branch partition: predistortion of one amplifier drive, from the transport register to the DAC pins.
+// Branch partition that predistorts one amplifier drive from the transport register to the DAC pins.
 module dpd_branch
   import dpd_pkg::*;
 (

@@ -1,4 +1,4 @@
-// Index unit: grid coordinates from the carrier and peaking drive powers.
+// Index unit that turns the drive powers into grid coordinates.
 module dpd_index
   import dpd_pkg::*;
 (

@@ -1,4 +1,4 @@
-// Interpolation unit: corner swap and bilinear interpolation of every coefficient.
+// Interpolation unit that routes the corners of the cell and interpolates every coefficient.
 module dpd_interpolation
   import dpd_pkg::*;
 (

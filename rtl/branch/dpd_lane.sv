@@ -1,4 +1,4 @@
-// DAC lane output flops: a rising and a falling flop per pin, XORed at the pin.
+// Output flops of one DAC lane, a rising and a falling flop for every pin with an XOR between them.
 module dpd_lane (
   input  logic        clock,
   input  logic        reset_n,

@@ -1,4 +1,4 @@
-// Link unit: DDR launch of the lane sample, I on the rising edge and Q on the falling edge.
+// Link unit that launches I on the rising edge and Q on the falling edge of the forwarded clock.
 module dpd_link (
   input  logic        clock,
   input  logic        reset_n,

@@ -1,4 +1,4 @@
-// Output rounding of one accumulator to a 16-bit DAC sample, registered, zero unless passed.
+// Rounding and saturation of one accumulator to a registered DAC sample, zero unless passed.
 module dpd_round (
   input  logic               clock,
   input  logic               pass,

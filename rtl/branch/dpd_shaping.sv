@@ -1,4 +1,4 @@
-// Shaping unit: gain lookup, scaling and the four-sample average that forms the peaking drive.
+// Shaping unit that scales the input by its gain and averages it into the peaking drive.
 module dpd_shaping (
   input  logic        clock,
   input  logic        reset_n,
@@ -35,7 +35,7 @@ module dpd_shaping (
   logic signed [31:0] product_8 [2];
   logic signed [17:0] rounded_8 [2];
   logic signed [15:0] scaled_8 [2];
-  logic signed [15:0] history_1 [2];
+  logic signed [15:0] history_1 [2];          // scaled values of the three slots before
   logic signed [15:0] history_2 [2];
   logic signed [15:0] history_3 [2];
   logic signed [17:0] sum_9 [2];

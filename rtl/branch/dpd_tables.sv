@@ -1,4 +1,4 @@
-// Coefficient tables: two pages of four parity banks, bank addressing and the tap export.
+// Coefficient tables in two pages of four parity banks, with their addressing and the tap export.
 module dpd_tables
   import dpd_pkg::*;
 (

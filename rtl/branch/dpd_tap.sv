@@ -1,4 +1,4 @@
-// Tap unit: complex multiply of each delayed drive by its coefficient, sum, round, saturate and gate.
+// Tap unit that multiplies each delayed drive by its coefficient and rounds the sum to a DAC sample.
 module dpd_tap
   import dpd_pkg::*;
 (
