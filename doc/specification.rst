@@ -69,11 +69,11 @@ quantity                    bits      format
 ==========================  ========  =====================================
 antenna sample I, Q         16, 16    integer, -32767 to 32767 after clip
 squared magnitude           31        unsigned integer, below 2^31
-gain table entry            16        unsigned, 14 fraction bits (0 to 4)
+gain table entry            16        unsigned, 14 fraction bits (below 4.0)
 gain shift, index shifts    5 each    unsigned, 0 to 31
 grid coordinate             9         unsigned, 4 integer and 5 fraction
                                       bits, 0 to 479 (below 15.0)
-coefficient I, Q            12, 12    10 fraction bits (-2.0 to 2.0)
+coefficient I, Q            12, 12    10 fraction bits (-2.0 to below 2.0)
 DAC sample I, Q             16, 16    integer, -32768 to 32767
 ==========================  ========  =====================================
 
@@ -104,8 +104,10 @@ For the input sample x = (xi, xq) of slot n:
 p is the peaking drive. The carrier drive c[n] is x[n] delayed to line up with
 p[n]. Both roles compute both drives, because the index unit needs both. The
 ``peaking`` strap selects the drive d that feeds the tap unit: c when low, p
-when high. The average takes the scaled values of the three slots before n
-whether they were valid or not.
+when high. The average takes the scaled values of the three slots before n whether they
+were valid or not. An invalid slot therefore has a zero carrier drive but can
+have a peaking drive that is not zero, and that drive is exported and used as
+d[n-1] by the next slot's tap 1 like any other.
 
 Index unit
 ~~~~~~~~~~
@@ -176,8 +178,8 @@ Link unit
 ~~~~~~~~~
 
 The lane sends y when the slot is valid and the lane's output enable is set,
-and zero otherwise. ``dac_frame`` is the slot's frame bit while the output
-enable is set, and zero otherwise. The rising edge of ``tx_fclk`` carries I,
+and zero otherwise. ``dac_frame`` is the slot's frame bit, valid or not, while
+the output enable is set, and zero otherwise. The rising edge of ``tx_fclk`` carries I,
 the falling edge Q, and the frame bit is held for both halves of its sample.
 
 ASAP7 has no MUX2, and a clock used as mux data earns no credit for shared
