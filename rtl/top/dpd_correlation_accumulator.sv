@@ -26,18 +26,8 @@ module dpd_correlation_accumulator (
   logic [STAGES-1:0]  stage_valid;
   logic [7:0]         stage_node [STAGES];
 
-  logic signed [23:0] high_rr;
-  logic signed [24:0] low_rr;
-  logic signed [23:0] high_ii;
-  logic signed [24:0] low_ii;
-  logic signed [23:0] high_ri;
-  logic signed [24:0] low_ri;
-  logic signed [23:0] high_ir;
-  logic signed [24:0] low_ir;
-  logic signed [23:0] high_ar;
-  logic signed [24:0] low_ar;
-  logic signed [23:0] high_ai;
-  logic signed [24:0] low_ai;
+  // Partial products of rr, ii, ri, ir (a by b) and of the squares of a, one per nibble of the second factor.
+  logic signed [19:0] partial [6][4];
   logic               partial_skip;
 
   logic signed [33:0] increment [3];
@@ -67,23 +57,26 @@ module dpd_correlation_accumulator (
   logic [7:0]   clear_address;
 
   // PARTIAL PRODUCT
-  // Each 16 x 16 product is split on the second factor's bytes, so it spans two register stages.
-  function automatic logic signed [23:0] product_high(logic signed [15:0] x, logic signed [7:0] y_high);
-    logic signed [23:0] result;
-    result = x * y_high;
+  // Each 16 x 16 product is split on the second factor's nibbles, so it spans two register stages.
+  function automatic logic signed [19:0] nibble_product(logic signed [15:0] x, logic [15:0] y, int nibble);
+    logic signed [4:0]  y_part;
+    logic signed [19:0] result;
+    if (nibble == 3) begin
+      y_part = {y[15], y[15:12]};
+    end else begin
+      y_part = {1'b0, y[4*nibble +: 4]};
+    end
+    result = x * y_part;
     return result;
   endfunction
 
-  function automatic logic signed [24:0] product_low(logic signed [15:0] x, logic [7:0] y_low);
-    logic signed [8:0]  y_positive;
-    logic signed [24:0] result;
-    y_positive = {1'b0, y_low};
-    result = x * y_positive;
-    return result;
-  endfunction
-
-  function automatic logic signed [33:0] product(logic signed [23:0] high, logic signed [24:0] low);
-    return {{2{high[23]}}, high, 8'd0} + {{9{low[24]}}, low};
+  function automatic logic signed [33:0] product(logic signed [19:0] parts [4]);
+    logic signed [33:0] sum;
+    sum = '0;
+    for (int nibble = 0; nibble < 4; nibble++) begin
+      sum = sum + ({{14{parts[nibble][19]}}, parts[nibble]} <<< (4 * nibble));
+    end
+    return sum;
   endfunction
 
   // STAGE TRACKING
@@ -117,18 +110,14 @@ module dpd_correlation_accumulator (
 
   // PRODUCTS
   always_ff @(posedge clock) begin
-    high_rr <= product_high(a_real, b_real[15:8]);
-    low_rr <= product_low(a_real, b_real[7:0]);
-    high_ii <= product_high(a_imaginary, b_imaginary[15:8]);
-    low_ii <= product_low(a_imaginary, b_imaginary[7:0]);
-    high_ri <= product_high(a_real, b_imaginary[15:8]);
-    low_ri <= product_low(a_real, b_imaginary[7:0]);
-    high_ir <= product_high(a_imaginary, b_real[15:8]);
-    low_ir <= product_low(a_imaginary, b_real[7:0]);
-    high_ar <= product_high(a_real, a_real[15:8]);
-    low_ar <= product_low(a_real, a_real[7:0]);
-    high_ai <= product_high(a_imaginary, a_imaginary[15:8]);
-    low_ai <= product_low(a_imaginary, a_imaginary[7:0]);
+    for (int nibble = 0; nibble < 4; nibble++) begin
+      partial[0][nibble] <= nibble_product(a_real, b_real, nibble);
+      partial[1][nibble] <= nibble_product(a_imaginary, b_imaginary, nibble);
+      partial[2][nibble] <= nibble_product(a_real, b_imaginary, nibble);
+      partial[3][nibble] <= nibble_product(a_imaginary, b_real, nibble);
+      partial[4][nibble] <= nibble_product(a_real, a_real, nibble);
+      partial[5][nibble] <= nibble_product(a_imaginary, a_imaginary, nibble);
+    end
     partial_skip <= operand_skip;
   end
 
@@ -141,9 +130,9 @@ module dpd_correlation_accumulator (
       increment[2] <= '0;
       increment_count <= 1'b0;
     end else begin
-      increment[0] <= product(high_rr, low_rr) + product(high_ii, low_ii);
-      increment[1] <= product(high_ri, low_ri) - product(high_ir, low_ir);
-      increment[2] <= product(high_ar, low_ar) + product(high_ai, low_ai);
+      increment[0] <= product(partial[0]) + product(partial[1]);
+      increment[1] <= product(partial[2]) - product(partial[3]);
+      increment[2] <= product(partial[4]) + product(partial[5]);
       increment_count <= 1'b1;
     end
   end
