@@ -29,3 +29,13 @@ OPENROAD_RUN = $(OPENROAD_BIN) -no_init -no_splash -threads $(THREADS) -exit
 
 export SYNTH_THREADS := $(THREADS)
 export SYNTH_EFFORT SYNTH_LEAK_PRICE PNR_HOOKS
+
+# Messages by which the timer reports a constraint whose objects match nothing.
+UNMATCHED_PATTERN := STA-0(36[0-9]|37[0-9]|471)|not found\.|does nothing
+
+# EQUIVALENCE OF THE PLACED NETLIST
+# The placed netlist, scan chains stitched and scan_en held at 0, against the RTL.
+equiv-%: $(FLOW_BUILD)/%/place/place.odb
+	EQUIV_BLACKBOXES="$(BLACKBOXES_$*)" python3 tools/equiv.py $(FLOW_BUILD)/$* $* \
+		$(FLOW_BUILD)/$*/place/place.v $(FLOW_BUILD)/$*/synth/stages $(EQUIV_CLOCKS_$*) \
+		-- $(CELL_LIBS) $(call macro_libs,$*) $(wildcard $(PARTITION_LIBS_$*)) -- $(RTL_FILES_$*)
