@@ -1,6 +1,6 @@
 import numpy as np
 
-TAPS = 2
+TAPS = 3
 GRID = 16
 GAIN_ENTRIES = 32
 COORD_MAX = 479

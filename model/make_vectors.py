@@ -29,7 +29,10 @@ def coefficients(rng, branch, a, b):
     tap0_q = round(120 * math.sin(0.35 * a - 0.25 * b + branch)) + int(rng.integers(-30, 31))
     tap1_i = int(rng.integers(-90, 91))
     tap1_q = int(rng.integers(-90, 91))
-    return [(tap0_i, tap0_q), (tap1_i, tap1_q)]
+    taps = [(tap0_i, tap0_q), (tap1_i, tap1_q)]
+    for _ in range(2, dpd.TAPS):
+        taps.append((int(rng.integers(-40, 41)), int(rng.integers(-40, 41))))
+    return taps[:dpd.TAPS]
 
 
 # A few nodes on the far rows and columns take the extreme coefficients, so
@@ -38,7 +41,7 @@ EXTREME_NODES = {
     (0, 15, 15): [(2047, 0), (0, 0)],
     (1, 15, 15): [(1024, -2048), (300, 0)],
     (2, 14, 15): [(1200, 400), (-2048, 2047)],
-    (3, 15, 15): [(-2048, -2048), (2047, -2048)],
+    (3, 15, 15): [(-2048, -2048), (2047, -2048), (-2048, 2047)],
 }
 
 
@@ -54,7 +57,10 @@ def setup_writes(rng):
     for branch in range(4):
         for a in range(dpd.GRID):
             for b in range(dpd.GRID):
-                taps = EXTREME_NODES.get((branch, a, b)) or coefficients(rng, branch, a, b)
+                taps = coefficients(rng, branch, a, b)
+                if (branch, a, b) in EXTREME_NODES:
+                    extreme = EXTREME_NODES[(branch, a, b)]
+                    taps = (extreme + [(0, 0)] * dpd.TAPS)[:dpd.TAPS]
                 for tap, (real, imag) in enumerate(taps):
                     data = dpd.to_unsigned(real, 12) | dpd.to_unsigned(imag, 12) << 12
                     writes.append((dpd.REG_TAB_DATA[tap], data))

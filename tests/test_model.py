@@ -9,7 +9,13 @@ import dpd_model as dpd
 import make_vectors
 
 VECTORS = ROOT / "tests" / "cases" / "vectors"
-UNITY = [(1024, 0), (0, 0)]
+
+
+def padded(taps):
+    return (list(taps) + [(0, 0)] * dpd.TAPS)[:dpd.TAPS]
+
+
+UNITY = padded([(1024, 0)])
 
 
 # HELPERS
@@ -162,7 +168,8 @@ def test_bank_and_word_address():
 
 def test_corner_swap_at_every_parity():
     def table(a, b):
-        return [(37 * a - 11 * b - 200, 5 * a * b - 300), (a - 9 * b, 3 * a + 7 * b)]
+        taps = [(37 * a - 11 * b - 200, 5 * a * b - 300), (a - 9 * b, 3 * a + 7 * b), (2 * a + b - 40, 17 - a * b)]
+        return taps[:dpd.TAPS]
 
     branch = make_branch(0, table, shifts=(31, 0, 0))
     idle(branch, 1)
@@ -195,7 +202,7 @@ def test_table_word_fields():
     word = dpd.pack_coefficients([(-2048, 2047), (1, -1)])
     assert word == 0x800 | 0x7FF << 12 | 0x001 << 24 | 0xFFF << 36
     assert word >> 48 == 0
-    assert dpd.unpack_coefficients(word) == [(-2048, 2047), (1, -1)]
+    assert dpd.unpack_coefficients(word) == padded([(-2048, 2047), (1, -1)])
 
 
 # COMMIT
@@ -247,7 +254,7 @@ def test_table_writes_go_to_the_shadow_page():
     assert branch.page == page
     assert run(branch, [(100, 50)])[0]["y"] == (100, 50)
     assert branch.node(3, 3) == UNITY
-    assert branch.node(3, 3, page ^ 1) == [(2047, 0), (0, 0)]
+    assert branch.node(3, 3, page ^ 1) == padded([(2047, 0)])
 
 
 def test_operation_inside_the_commit_hold_is_refused():
@@ -305,7 +312,7 @@ def test_register_writes_reach_the_named_partitions():
     top.write(dpd.REG_TAB_WRITE, 3 << 8 | 0x2E)
     assert [branch.shift_shadow for branch in top.branches] == [(0, 0, 0)] * 2 + [(7, 19, 21)] * 2
     assert [branch.gain_shadow[31] for branch in top.branches] == [0xABCD] * 2 + [0] * 2
-    assert top.branches[3].node(2, 14, 1) == [(0x123, -256), (0x789, 0x456)]
+    assert top.branches[3].node(2, 14, 1) == padded([(0x123, -256), (0x789, 0x456)])
     top.write(dpd.REG_COMMIT, 2)
     top.step(0, 0, 0, 0, 0)
     assert [branch.page for branch in top.branches] == [0, 0, 1, 1]
