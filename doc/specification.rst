@@ -39,9 +39,11 @@ layout placed four times in R0, so every lane has the same cells and the same
 internal clock tree. Its role comes from the static input ``peaking``, tied at
 the top, because a hardened block takes no parameter override.
 
-The memory tap count ``TAPS`` is a package constant (``dpd_pkg``). The plan is
-two taps, and one to three are accepted. With three taps a table word needs 72
-bits, so each bank becomes two macros.
+The memory tap count ``TAPS`` is a package constant (``dpd_pkg``). One to
+three are accepted, and the design uses three, the count that comes nearest
+the estimate of 132,000 placed cells (see the run record on the tap count). A
+table word then needs 72 bits, so each bank is two macros, a partition has
+eight table macros and the block 37 macros in all.
 
 Clocks and modes
 ----------------
@@ -139,11 +141,14 @@ word bits      contents
 23:12          tap 0 coefficient, Q
 35:24          tap 1 coefficient, I
 47:36          tap 1 coefficient, Q
-63:48          unused, written as zero
+59:48          tap 2 coefficient, I
+71:60          tap 2 coefficient, Q
 =============  ===========================================
 
-With three taps, tap 2 occupies bits 71:48 of a 72-bit word split over two
-macros.
+A word holds 24 bits a tap. With three taps the bank's first macro holds bits
+63:0 and its second macro bits 71:64, with the rest of its word written as
+zero. With fewer taps the unused bits of the single macro are written as
+zero.
 
 Interpolation unit
 ~~~~~~~~~~~~~~~~~~
@@ -157,8 +162,8 @@ for each tap m and each of I and Q, with 12-bit values::
     v1 = lerp(w01, w11, fc)
     coefficient = lerp(v0, v1, fp)
 
-The result of ``lerp`` lies between u and w, so it stays within 12 bits. With
-two taps this is twelve interpolations a cycle.
+The result of ``lerp`` lies between u and w, so it stays within 12 bits. This
+is six interpolations a cycle for each tap, eighteen with three taps.
 
 Tap unit
 ~~~~~~~~
@@ -170,7 +175,7 @@ the drive of the slot m cycles earlier::
     acc_q = sum over m of (cm.i * d[n-m].q + cm.q * d[n-m].i)
     y.i = sat((acc_i + 512) >>> 10, -32768, 32767), and Q alike
 
-Eight real multiplies (twelve with three taps), a sum, rounding and
+Four real multiplies a tap (twelve with three taps), a sum, rounding and
 saturation. A coefficient of 1024 on tap 0 and zero elsewhere passes d
 unchanged.
 
