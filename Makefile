@@ -1,0 +1,35 @@
+# Kinglet-DPD: RTL, bench, flow and sign-off of dpd_branch and dpd_top.
+
+SHELL := /bin/bash
+SIGNOFF ?= signoff
+CHECK_BUILD ?= build/check
+
+include flow/flow.mk
+include model/vectors.mk
+
+.PHONY: check function-dpd_branch function-dpd_top early-dpd_branch early-dpd_top
+
+# CONTINUOUS INTEGRATION
+# Every step runs, and the summary line counts the ones that failed.
+CHECK_STEPS ?= model-test function-dpd_top function-dpd_branch place-dpd_branch \
+	check-place-dpd_branch equiv-dpd_branch early-dpd_branch early-dpd_top
+
+check:
+	@scripts/run_steps.sh $(CHECK_BUILD) $(CHECK_STEPS)
+
+# FUNCTION
+# Sources, bench and mutants of one level, judged by the sign-off command.
+FUNCTION_CHECKS ?= lock,design,bench
+
+function-%:
+	$(SIGNOFF) run signoff/$*.toml --only $(FUNCTION_CHECKS) --out $(CHECK_BUILD)/$*-function
+
+# CONSTRAINTS BEFORE ROUTING
+# The partition is judged on its placed layout, the top on its synthesized netlist.
+early-dpd_branch: $(FLOW_BUILD)/dpd_branch/place/place.odb
+	$(SIGNOFF) run signoff/dpd_branch.toml --early $(FLOW_BUILD)/dpd_branch/place/place.def \
+		--out $(CHECK_BUILD)/dpd_branch-early
+
+early-dpd_top: $(FLOW_BUILD)/dpd_top/synth/synth.v
+	$(SIGNOFF) run signoff/dpd_top.toml --early $(FLOW_BUILD)/dpd_top/synth/synth.v \
+		--out $(CHECK_BUILD)/dpd_top-early

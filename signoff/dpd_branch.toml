@@ -1,0 +1,64 @@
+include = "signoff/dpd_branch.limits.toml"
+design = "designs/dpd_branch.json"
+
+[files]
+synth = "build/flow/dpd_branch/synth/synth.v"
+def = "build/flow/dpd_branch/place/place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dpd_branch.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dpd_branch.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+# FORWARDED DAC CLOCK
+[[timing.clock]]
+name = ["tx_fclk"]
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.010]
+
+# PORT BUDGETS
+# Every partition port is registered at both ends. The top's transport, configuration and
+# capture registers leave 400 ps of each cycle to the partition's side.
+[[timing.port]]
+name = ["in_*", "cfg_*", "out_enable", "rst_n", "peaking", "scan_en"]
+modes = ["func"]
+input_ns = [0.020, 0.400]
+
+[[timing.port]]
+name = ["tap_*", "scan_out*", "tx_fclk"]
+modes = ["func"]
+output_ns = [0.0, 0.400]
+
+# A chain starts on a falling-edge flop, so the scan inputs keep half a cycle less.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.020, 0.100]
+
+# The partition's share of the DAC pin window: +-10 ps beside the 10 ps uncertainty.
+[[timing.port]]
+name = ["dac*"]
+modes = ["func"]
+output_ns = [0.020, -0.020]
+against = "pin"
+both_edges = true
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by place after global placement"
