@@ -15,20 +15,21 @@ module dpd_correlation_accumulator (
   output logic         active
 );
 
-  localparam int STAGES = 6;
+  localparam int STAGES = 7;
 
-  logic signed [15:0] a_real;
-  logic signed [15:0] a_imaginary;
-  logic signed [15:0] b_real;
-  logic signed [15:0] b_imaginary;
+  // Each product has its own copy of its two factors, which keeps the fan-out of a flop low.
+  logic signed [15:0] factor_x [6];
+  logic [15:0]        factor_y [6];
   logic               operand_skip;
 
   logic [STAGES-1:0]  stage_valid;
   logic [7:0]         stage_node [STAGES];
 
-  // Partial products of rr, ii, ri, ir (a by b) and of the squares of a, one per nibble of the second factor.
+  // Terms a.i*b.i, a.q*b.q, a.i*b.q, a.q*b.i, a.i*a.i and a.q*a.q, one partial product per nibble of y.
   logic signed [19:0] partial [6][4];
   logic               partial_skip;
+  logic signed [31:0] term_product [6];
+  logic               product_skip;
 
   logic signed [33:0] increment [3];
   logic               increment_count;
@@ -70,13 +71,17 @@ module dpd_correlation_accumulator (
     return result;
   endfunction
 
-  function automatic logic signed [33:0] product(logic signed [19:0] parts [4]);
-    logic signed [33:0] sum;
+  function automatic logic signed [31:0] product(logic signed [19:0] parts [4]);
+    logic signed [31:0] sum;
     sum = '0;
     for (int nibble = 0; nibble < 4; nibble++) begin
-      sum = sum + ({{14{parts[nibble][19]}}, parts[nibble]} <<< (4 * nibble));
+      sum = sum + ({{12{parts[nibble][19]}}, parts[nibble]} <<< (4 * nibble));
     end
     return sum;
+  endfunction
+
+  function automatic logic signed [33:0] widen(logic signed [31:0] value);
+    return {{2{value[31]}}, value};
   endfunction
 
   // STAGE TRACKING
@@ -100,39 +105,51 @@ module dpd_correlation_accumulator (
   // OPERANDS
   always_ff @(posedge clock) begin
     if (dispatch) begin
-      a_real <= first_operand[15:0];
-      a_imaginary <= first_operand[31:16];
-      b_real <= second_operand[15:0];
-      b_imaginary <= second_operand[31:16];
+      factor_x[0] <= first_operand[15:0];
+      factor_y[0] <= second_operand[15:0];
+      factor_x[1] <= first_operand[31:16];
+      factor_y[1] <= second_operand[31:16];
+      factor_x[2] <= first_operand[15:0];
+      factor_y[2] <= second_operand[31:16];
+      factor_x[3] <= first_operand[31:16];
+      factor_y[3] <= second_operand[15:0];
+      factor_x[4] <= first_operand[15:0];
+      factor_y[4] <= first_operand[15:0];
+      factor_x[5] <= first_operand[31:16];
+      factor_y[5] <= first_operand[31:16];
       operand_skip <= skip;
     end
   end
 
   // PRODUCTS
   always_ff @(posedge clock) begin
-    for (int nibble = 0; nibble < 4; nibble++) begin
-      partial[0][nibble] <= nibble_product(a_real, b_real, nibble);
-      partial[1][nibble] <= nibble_product(a_imaginary, b_imaginary, nibble);
-      partial[2][nibble] <= nibble_product(a_real, b_imaginary, nibble);
-      partial[3][nibble] <= nibble_product(a_imaginary, b_real, nibble);
-      partial[4][nibble] <= nibble_product(a_real, a_real, nibble);
-      partial[5][nibble] <= nibble_product(a_imaginary, a_imaginary, nibble);
+    for (int term = 0; term < 6; term++) begin
+      for (int nibble = 0; nibble < 4; nibble++) begin
+        partial[term][nibble] <= nibble_product(factor_x[term], factor_y[term], nibble);
+      end
     end
     partial_skip <= operand_skip;
+  end
+
+  always_ff @(posedge clock) begin
+    for (int term = 0; term < 6; term++) begin
+      term_product[term] <= product(partial[term]);
+    end
+    product_skip <= partial_skip;
   end
 
   // INCREMENTS
   // conj(a) * b gives a.i*b.i + a.q*b.q and a.i*b.q - a.q*b.i.
   always_ff @(posedge clock) begin
-    if (partial_skip) begin
+    if (product_skip) begin
       increment[0] <= '0;
       increment[1] <= '0;
       increment[2] <= '0;
       increment_count <= 1'b0;
     end else begin
-      increment[0] <= product(partial[0]) + product(partial[1]);
-      increment[1] <= product(partial[2]) - product(partial[3]);
-      increment[2] <= product(partial[4]) + product(partial[5]);
+      increment[0] <= widen(term_product[0]) + widen(term_product[1]);
+      increment[1] <= widen(term_product[2]) - widen(term_product[3]);
+      increment[2] <= widen(term_product[4]) + widen(term_product[5]);
       increment_count <= 1'b1;
     end
   end
@@ -147,7 +164,7 @@ module dpd_correlation_accumulator (
     end
   end
 
-  assign forward_older = stage_valid[5] && (stage_node[5] == stage_node[1]);
+  assign forward_older = stage_valid[6] && (stage_node[6] == stage_node[2]);
 
   always_ff @(posedge clock) begin
     if (read_done) begin
@@ -159,7 +176,7 @@ module dpd_correlation_accumulator (
 
   // ACCUMULATE
   // The sample just ahead has not reached the macro either, so its sum is taken from the adders.
-  assign forward_newer = stage_valid[4] && (stage_node[4] == stage_node[2]);
+  assign forward_newer = stage_valid[5] && (stage_node[5] == stage_node[3]);
 
   always_comb begin
     for (int field = 0; field < 4; field++) begin
@@ -180,10 +197,10 @@ module dpd_correlation_accumulator (
 
   always_ff @(posedge clock) begin
     for (int field = 0; field < 4; field++) begin
-      if (stage_valid[2]) begin
+      if (stage_valid[3]) begin
         {sum_carry[field], sum_low[field]} <= {1'b0, base_low[field]} + {1'b0, add_low[field]};
       end
-      if (stage_valid[3]) begin
+      if (stage_valid[4]) begin
         sum_high[field] <= base_high[field] + add_high[field] + {31'd0, sum_carry[field]};
         hold_low[field] <= sum_low[field];
       end
@@ -213,15 +230,15 @@ module dpd_correlation_accumulator (
   end
 
   // MEMORY PORT
-  // Reads go out on the dispatch edge and writes five cycles later, so they alternate.
+  // Reads go out one cycle after dispatch and writes five cycles after that, so they alternate.
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       port_request <= 1'b0;
       port_write <= 1'b0;
       port_zero <= 1'b0;
     end else begin
-      port_request <= dispatch || stage_valid[4] || clearing || host_request;
-      port_write <= stage_valid[4] || clearing;
+      port_request <= stage_valid[0] || stage_valid[5] || clearing || host_request;
+      port_write <= stage_valid[5] || clearing;
       port_zero <= clearing;
     end
   end
@@ -229,10 +246,10 @@ module dpd_correlation_accumulator (
   always_ff @(posedge clock) begin
     if (clearing) begin
       port_address <= clear_address;
-    end else if (stage_valid[4]) begin
-      port_address <= stage_node[4];
-    end else if (dispatch) begin
-      port_address <= node;
+    end else if (stage_valid[5]) begin
+      port_address <= stage_node[5];
+    end else if (stage_valid[0]) begin
+      port_address <= stage_node[0];
     end else begin
       port_address <= host_address;
     end
