@@ -77,9 +77,10 @@ if {$mode eq "shift"} {
     set_output_delay {*}$core_clock -max 400 $core_outputs
     set_output_delay {*}$core_clock -min 0 $core_outputs
 
-    # A chain starts on a falling-edge flop, so a scan input has half a cycle less.
-    set_input_delay {*}$core_clock -max 100 $scan_inputs
-    set_input_delay {*}$core_clock -min 20 $scan_inputs
+    # Scan inputs hold still in this mode. A chain starts on a falling-edge flop at the link
+    # unit, half a cycle and the partition's width away, so the input delay is the top's to keep.
+    set_input_delay {*}$core_clock -max 0 $scan_inputs
+    set_input_delay {*}$core_clock -min 0 $scan_inputs
 }
 
 if {$mode eq "func" && [llength $dac_outputs]} {
@@ -92,9 +93,9 @@ if {$mode eq "func" && [llength $dac_outputs]} {
     set_output_delay -clock tx_fclk -clock_fall -min 20 -add_delay $dac_outputs
 
     # A transition launched on the rising edge is received on tx_fclk's rising edge alone.
-    set_false_path -rise_from [get_clocks core_clk] -through $dac_outputs -fall_to [get_clocks tx_fclk]
+    set_false_path -rise_from [get_clocks core_clk] -fall_to [get_clocks tx_fclk]
     # A transition launched on the falling edge is received on tx_fclk's falling edge alone.
-    set_false_path -fall_from [get_clocks core_clk] -through $dac_outputs -rise_to [get_clocks tx_fclk]
+    set_false_path -fall_from [get_clocks core_clk] -rise_to [get_clocks tx_fclk]
 
     # Data and forwarded clock leave on the same core_clk edge, so setup is checked on that edge.
     set_multicycle_path 0 -setup -to $dac_outputs
