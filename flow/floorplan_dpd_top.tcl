@@ -1,0 +1,110 @@
+# TOP: the die holds the four branch partitions as strips along its east edge and the top's
+# own logic in the west part.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set site_width 0.054
+set site_height 0.27
+
+# PARTITIONS
+# Branch n drives DAC lane n; instances are taken in name order, branch 0 northmost.
+set by_name {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "dpd_branch"} { dict set by_name [$inst getName] $inst }
+}
+set branches [lmap name [lsort -dictionary [dict keys $by_name]] { dict get $by_name $name }]
+if {[llength $branches] != 4} { error "the top needs 4 branch partitions, the netlist has [llength $branches]" }
+set branch_master [$db findMaster dpd_branch]
+set branch_width [expr {[$branch_master getWidth] / 1000.0}]
+set branch_height [expr {[$branch_master getHeight] / 1000.0}]
+
+# OUTLINE
+set die_width [expr {ceil($top_region_width + $top_corridor + $branch_width + $top_east_strip)}]
+set die_height $top_height
+set stack [expr {4 * $branch_height + 3 * $top_partition_channel}]
+if {$stack > $die_height - 4.0} { error "four partitions of $branch_height um and their channels do not fit in $die_height um" }
+puts [format "floorplan: %s %.1f x %.1f um, partitions %.1f x %.1f um" $design $die_width $die_height $branch_width $branch_height]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \
+    -site asap7sc7p5t
+source $::env(PLATFORM_TRACKS)
+
+set branch_x [snap [expr {$die_width - $top_east_strip - $branch_width}] $site_width]
+set margin [expr {($die_height - $stack) / 2}]
+set branch_y {}
+for {set lane 0} {$lane < 4} {incr lane} {
+    set y [expr {$die_height - $margin - ($lane + 1) * $branch_height - $lane * $top_partition_channel}]
+    set y [expr {$core_margin + [snap [expr {$y - $core_margin}] $site_height]}]
+    lappend branch_y $y
+    place_macro -macro_name [[lindex $branches $lane] getName] -location [list $branch_x $y] -orientation R0 -exact
+}
+
+# CAPTURE AND CORRELATION MEMORIES
+# An L along the region's west and south sides, clear of the west port strip. Two capture
+# memories stand in the west column, flipped so that their pins face east; the south row has
+# the other two back to back and then the correlation memory, each pin edge facing a channel.
+set captures {}
+set correlation {}
+foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getName] {
+        fakeram_256x128 { lappend captures [$inst getName] }
+        fakeram7_256x256 { lappend correlation [$inst getName] }
+    }
+}
+set captures [lsort -dictionary $captures]
+if {[llength $captures] != 4 || [llength $correlation] != 1} {
+    error "the top needs 4 capture memories and 1 correlation memory"
+}
+set capture_master [$db findMaster fakeram_256x128]
+set capture_width [expr {[$capture_master getWidth] / 1000.0}]
+set capture_height [expr {[$capture_master getHeight] / 1000.0}]
+set correlation_width [expr {[[$db findMaster fakeram7_256x256] getWidth] / 1000.0}]
+
+set column_x [snap $top_port_strip $site_width]
+set south_y [expr {$core_margin + [snap 4.0 $site_height]}]
+set north_y [expr {$south_y + [snap [expr {$capture_height + $macro_channel}] $site_height]}]
+place_macro -macro_name [lindex $captures 0] -location [list $column_x $north_y] -orientation MY -exact
+place_macro -macro_name [lindex $captures 1] -location [list $column_x $south_y] -orientation MY -exact
+set x [expr {$column_x + ceil(($capture_width + $macro_channel) / $site_width) * $site_width}]
+place_macro -macro_name [lindex $captures 2] -location [list $x $south_y] -orientation R0 -exact
+set x [expr {$x + ceil($capture_width / $site_width) * $site_width}]
+place_macro -macro_name [lindex $captures 3] -location [list $x $south_y] -orientation MY -exact
+set x [expr {$x + ceil(($capture_width + $macro_channel) / $site_width) * $site_width}]
+place_macro -macro_name $correlation -location [list $x $south_y] -orientation R0 -exact
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
+}
+
+# PINS
+# East: each DAC lane level with its partition's east pins, and each observation link beside
+# the channel between the two partitions of one antenna.
+set east_pins {}
+for {set lane 0} {$lane < 4} {incr lane} {
+    foreach mterm [$branch_master getMTerms] {
+        set name [$mterm getName]
+        if {![string match dac_* $name] && $name ne "tx_fclk"} continue
+        set top_name [string map [list dac_ dac${lane}_ tx_fclk tx_fclk$lane] $name]
+        set box [$mterm getBBox]
+        set y [expr {[lindex $branch_y $lane] + ([$box yMin] + [$box yMax]) / 2000.0}]
+        place_pin -pin_name $top_name -layer $top_pin_layer_h -location [list $die_width $y] -force_to_die_boundary
+        lappend east_pins $top_name
+    }
+}
+foreach link {0 1} {
+    set upper [lindex $branch_y [expr {2 * $link}]]
+    set middle [expr {$upper - $top_partition_channel / 2}]
+    set ports [ports_matching [list fb_clk$link obs${link}_valid obs${link}_data*]]
+    set span [expr {0.6 * [llength $ports]}]
+    place_edge_pins $ports east $top_pin_layer_h [expr {$middle + $span / 2}] [expr {$middle - $span / 2}]
+    lappend east_pins {*}$ports
+}
+
+# West: antenna 0 above antenna 1, in the order of the branches they feed.
+set west_pins [ports_matching {ant0_tvalid ant0_tready ant0_tdata* frame_sync ant1_tvalid ant1_tready ant1_tdata*}]
+place_edge_pins $west_pins west $top_pin_layer_h [expr {$die_height - 20.0}] 20.0
+
+# North: scan, AHB, then clock and reset nearest the partitions.
+set north_pins [ports_matching {scan_en scan_mode scan_in* scan_out* hclk hresetn hsel htrans* hwrite hsize* hburst* hprot* hready haddr* hwdata* hrdata* hreadyout hresp irq rst_n core_clk}]
+set placed [concat $east_pins $west_pins $north_pins]
+lappend north_pins {*}[ports_matching {*} $placed]
+place_edge_pins $north_pins north $top_pin_layer_v 10.0 [expr {$branch_x - 5.0}]

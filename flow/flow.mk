@@ -1,0 +1,199 @@
+# Flow through synthesis, floorplan and global placement for dpd_branch and dpd_top.
+# Each stage is redone when the content of its inputs or settings changes (flow/hash_inputs.sh).
+
+FLOW_BUILD ?= build/flow
+LEVELS := dpd_branch dpd_top
+export SIGNOFF_MODE ?= func
+
+# PLATFORM
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+VTS := LVT RVT SLVT
+cell_libs = $(foreach vt,$(VTS),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+export CELL_LIBS := $(call cell_libs,SS)
+export PLATFORM_SETRC := $(PLATFORM_DIR)/setRC.tcl
+export PLATFORM_TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+
+# Flops with no scan twin, latches, and cells the router handles badly stay out of the netlist.
+# The flop with asynchronous set and clear stays usable for the reset synchronisers alone, which
+# scan mode bypasses; the floorplan stops on any other flop that has no scan twin.
+export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*
+
+# DESIGNS
+# File lists come from designs/NAME.json; RTL_FILES_NAME on the command line replaces one.
+design_key = $(if $(wildcard designs/$(1).json),$(shell python3 flow/design_files.py designs/$(1).json $(2)))
+RTL_FILES_dpd_branch ?= $(call design_key,dpd_branch,files)
+RTL_FILES_dpd_top ?= $(call design_key,dpd_top,files)
+RTL_INCLUDES_dpd_branch ?= $(call design_key,dpd_branch,inc)
+RTL_INCLUDES_dpd_top ?= $(call design_key,dpd_top,inc)
+
+# Table taps: read from the branch RTL's parameter, unless given.
+TAPS ?= $(or $(shell sed -n 's/.*param[^=]*\bTAPS *= *\([0-9]\+\).*/\1/p' $(filter rtl/%,$(RTL_FILES_dpd_branch)) /dev/null | head -1),2)
+export TAPS
+
+EQUIV_CLOCKS_dpd_branch := core_clk
+EQUIV_CLOCKS_dpd_top := core_clk,fb_clk0,fb_clk1,hclk
+MACROS_dpd_branch := fakeregfile_128x64
+MACROS_dpd_top := fakeram_256x128 fakeram7_256x256
+BRANCH_VIEWS := $(FLOW_BUILD)/dpd_branch/views
+BLACKBOXES_dpd_branch :=
+BLACKBOXES_dpd_top := dpd_branch
+PARTITION_LEFS_dpd_top := $(BRANCH_VIEWS)/dpd_branch.lef
+PARTITION_LIBS_dpd_top := $(BRANCH_VIEWS)/dpd_branch_SS.lib
+
+macro_lefs = $(foreach m,$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$(m).lef)
+macro_libs = $(foreach m,$(MACROS_$(1)),$(LIB_DIR)/$(m).lib)
+
+include tools/tools.mk
+
+COMMON_SCRIPTS := flow/load.tcl flow/settings.tcl flow/scan.tcl tools/tools.mk tools/pnr_hooks.tcl
+floorplan_scripts = $(COMMON_SCRIPTS) flow/pins.tcl flow/floorplan.tcl flow/floorplan_$(1).tcl flow/pdn_$(1).tcl
+PLACE_SCRIPTS := $(COMMON_SCRIPTS) flow/place.tcl flow/report.tcl
+
+# Environment of one level's stages.
+level_env = DESIGN=$(1) \
+	DESIGN_BUILD=$(FLOW_BUILD)/$(1) \
+	DESIGN_SDC=constraints/$(1).sdc \
+	MACRO_LEFS="$(call macro_lefs,$(1)) $(PARTITION_LEFS_$(1))" \
+	MACRO_LIBS="$(call macro_libs,$(1)) $(PARTITION_LIBS_$(1))"
+
+# STAGE RULES
+define level_rules
+# SYNTHESIS
+$(FLOW_BUILD)/$(1)/synth.sha: FORCE
+	@flow/hash_inputs.sh $$@ "$$(DONT_USE) $$(SYNTH_EFFORT) $$(SYNTH_LEAK_PRICE) $$(VTS)" \
+		$$(RTL_FILES_$(1)) constraints/$(1).sdc $$(SYNTH_SCRIPT) tools/tools.mk \
+		$$(wildcard $$(PARTITION_LIBS_$(1)))
+
+$(FLOW_BUILD)/$(1)/synth/synth.v: $(FLOW_BUILD)/$(1)/synth.sha
+	@test -n "$$(RTL_FILES_$(1))" || { echo "no RTL files for $(1): designs/$(1).json or RTL_FILES_$(1)"; exit 1; }
+	mkdir -p $(FLOW_BUILD)/$(1)/synth
+	@SYNTH_TOP=$(1) SYNTH_OUT=$(FLOW_BUILD)/$(1)/synth \
+	SYNTH_CELL_LIBS="$$(CELL_LIBS)" \
+	SYNTH_MACRO_LIBS="$$(call macro_libs,$(1)) $$(wildcard $$(PARTITION_LIBS_$(1)))" \
+	SYNTH_LEFS="$$(TECH_LEF) $$(CELL_LEFS) $$(call macro_lefs,$(1))" \
+	SYNTH_DONT_USE="$$(DONT_USE)" \
+	SYNTH_FILES="$$(RTL_FILES_$(1))" SYNTH_INCLUDES="$$(RTL_INCLUDES_$(1))" SYNTH_DEFINES="" \
+	SYNTH_BLACKBOXES="$$(BLACKBOXES_$(1))" \
+	SYNTH_SDC=constraints/$(1).sdc SYNTH_SDC_DIR=/opt/signoff \
+	$$(SYNTH_RUN) > $(FLOW_BUILD)/$(1)/synth/synth.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/synth/synth.log; exit 1; }
+	python3 flow/cell_report.py $(FLOW_BUILD)/$(1)/synth/synth.v $(FLOW_BUILD)/$(1)/synth/cells.txt \
+		> $(FLOW_BUILD)/$(1)/synth/summary.txt
+	cat $(FLOW_BUILD)/$(1)/synth/summary.txt
+
+synth-$(1): $(FLOW_BUILD)/$(1)/synth/synth.v
+
+# FLOORPLAN, POWER GRID AND SCAN FLOPS
+$(FLOW_BUILD)/$(1)/floorplan.sha: $(FLOW_BUILD)/$(1)/synth/synth.v FORCE
+	@flow/hash_inputs.sh $$@ "$$(TAPS) $$(DONT_USE)" $(FLOW_BUILD)/$(1)/synth/synth.v \
+		constraints/$(1).sdc $$(call floorplan_scripts,$(1)) $$(wildcard $$(PARTITION_LEFS_$(1)) $$(PARTITION_LIBS_$(1)))
+
+$(FLOW_BUILD)/$(1)/floorplan/floorplan.odb: $(FLOW_BUILD)/$(1)/floorplan.sha
+	mkdir -p $(FLOW_BUILD)/$(1)/floorplan
+	@$$(call level_env,$(1)) STAGE_DIR=$(FLOW_BUILD)/$(1)/floorplan \
+	SYNTH_NETLIST=$(FLOW_BUILD)/$(1)/synth/synth.v \
+	$$(PNR_RUN) flow/floorplan.tcl > $(FLOW_BUILD)/$(1)/floorplan/floorplan.log 2>&1 \
+		|| { tail -30 $(FLOW_BUILD)/$(1)/floorplan/floorplan.log; exit 1; }
+	grep -E "^(floorplan|utilization|check)" $(FLOW_BUILD)/$(1)/floorplan/floorplan.log || true
+
+floorplan-$(1): $(FLOW_BUILD)/$(1)/floorplan/floorplan.odb
+
+# GLOBAL PLACEMENT, SCAN STITCHING AND TIMING
+$(FLOW_BUILD)/$(1)/place.sha: $(FLOW_BUILD)/$(1)/floorplan/floorplan.odb FORCE
+	@flow/hash_inputs.sh $$@ "$$(PLACE_DENSITY)" $(FLOW_BUILD)/$(1)/floorplan/floorplan.odb \
+		constraints/$(1).sdc $$(PLACE_SCRIPTS)
+
+$(FLOW_BUILD)/$(1)/place/place.odb: $(FLOW_BUILD)/$(1)/place.sha
+	mkdir -p $(FLOW_BUILD)/$(1)/place
+	@$$(call level_env,$(1)) STAGE_DIR=$(FLOW_BUILD)/$(1)/place \
+	FLOORPLAN_DB=$(FLOW_BUILD)/$(1)/floorplan/floorplan.odb \
+	$$(PNR_RUN) flow/place.tcl > $(FLOW_BUILD)/$(1)/place/place.log 2>&1 \
+		|| { tail -30 $(FLOW_BUILD)/$(1)/place/place.log; exit 1; }
+	cat $(FLOW_BUILD)/$(1)/place/summary.txt
+
+place-$(1): $(FLOW_BUILD)/$(1)/place/place.odb
+
+# LAYOUT PICTURE
+$(FLOW_BUILD)/$(1)/place/$(1).png: $(FLOW_BUILD)/$(1)/place/place.odb
+	@$$(call level_env,$(1)) PLACED_DEF=$(FLOW_BUILD)/$(1)/place/place.def IMAGE=$$@ \
+	QT_QPA_PLATFORM=offscreen $$(OPENROAD_RUN) flow/picture.tcl > $(FLOW_BUILD)/$(1)/place/picture.log 2>&1
+
+picture-$(1): $(FLOW_BUILD)/$(1)/place/$(1).png
+	mkdir -p doc/images
+	cp $$< doc/images/$(1)_placed.png
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) picture-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# PARTITION VIEWS FOR THE TOP
+# Abstract and slow-corner timing model of the placed partition, written without the
+# input driving cell, which the model would count into every arc.
+$(BRANCH_VIEWS)/dpd_branch.lef: $(FLOW_BUILD)/dpd_branch/place/place.odb
+	mkdir -p $(BRANCH_VIEWS)
+	@$(call level_env,dpd_branch) STAGE_DIR=$(BRANCH_VIEWS) SDC_NO_DRIVERS=1 \
+	PLACED_DB=$(FLOW_BUILD)/dpd_branch/place/place.odb \
+	$(PNR_RUN) flow/views.tcl > $(BRANCH_VIEWS)/views.log 2>&1 || { tail -30 $(BRANCH_VIEWS)/views.log; exit 1; }
+
+$(BRANCH_VIEWS)/dpd_branch_SS.lib: $(BRANCH_VIEWS)/dpd_branch.lef
+
+views-dpd_branch: $(BRANCH_VIEWS)/dpd_branch.lef
+# The top is synthesized and placed against the placed partition's views.
+$(FLOW_BUILD)/dpd_top/synth.sha $(FLOW_BUILD)/dpd_top/floorplan.sha: $(BRANCH_VIEWS)/dpd_branch.lef
+
+flow: place-dpd_branch place-dpd_top
+
+.PHONY: flow views-dpd_branch FORCE
+FORCE:
+
+# CHECKS OF A PLACED LEVEL
+# Fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an
+# unconnected supply or an illegal cell.
+define check_rules
+check-place-$(1): $(FLOW_BUILD)/$(1)/place/place.odb
+	@mkdir -p $(FLOW_BUILD)/$(1)/checks
+	@$$(call level_env,$(1)) STAGE_DIR=$(FLOW_BUILD)/$(1)/checks PLACED_DB=$(FLOW_BUILD)/$(1)/place/place.odb \
+	$$(PNR_RUN) flow/checks.tcl > $(FLOW_BUILD)/$(1)/checks/checks.log 2>&1; status=$$$$?; \
+	cat $(FLOW_BUILD)/$(1)/checks/checks.txt 2>/dev/null; \
+	if grep -E "$$(UNMATCHED_PATTERN)" $(FLOW_BUILD)/$(1)/checks/checks.log; then \
+		echo "constraints        FAIL a constraint matches nothing"; exit 1; fi; \
+	echo "constraints        ok every constraint matches"; \
+	test $$$$status -eq 0 || { tail -5 $(FLOW_BUILD)/$(1)/checks/checks.log; exit 1; }
+
+.PHONY: check-place-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
+
+# FLOORPLAN AND SCAN TARGETS OF A PLACED LEVEL
+define floorplan_check_rules
+check-floorplan-$(1): $(FLOW_BUILD)/$(1)/place/place.odb
+	@$$(call level_env,$(1)) LEVEL=$(1) DEF=$(FLOW_BUILD)/$(1)/place/place.def \
+	$$(OPENROAD_RUN) scripts/check_floorplan.tcl > $(FLOW_BUILD)/$(1)/place/check_floorplan.log 2>&1; status=$$$$?; \
+	grep -E "^[a-z_]+ +(ok|FAIL) |^check_floorplan" $(FLOW_BUILD)/$(1)/place/check_floorplan.log; exit $$$$status
+
+.PHONY: check-floorplan-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call floorplan_check_rules,$(level))))
+
+# The check must fail on a floorplan with facing macro pins, a turned macro and pins on wrong edges.
+check-floorplan-bad:
+	@mkdir -p $(FLOW_BUILD)/cases
+	@if $(call level_env,dpd_branch) LEVEL=dpd_branch DEF=tests/cases/floorplan_bad_branch.def \
+		$(OPENROAD_RUN) scripts/check_floorplan.tcl > $(FLOW_BUILD)/cases/floorplan_bad_branch.log 2>&1; then \
+		echo "check_floorplan passed a bad floorplan"; exit 1; fi
+	@grep -E "FAIL" $(FLOW_BUILD)/cases/floorplan_bad_branch.log
+	@echo "check_floorplan failed the bad floorplan, as it must"
+
+# CONTINUOUS INTEGRATION
+# The partition through global placement with its checks and its floorplan and scan targets.
+ci-flow: check-place-dpd_branch check-floorplan-dpd_branch check-floorplan-bad
+
+.PHONY: check-floorplan-bad ci-flow

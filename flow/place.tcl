@@ -1,0 +1,43 @@
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+
+read_db $::env(FLOORPLAN_DB)
+read_sdc $::env(DESIGN_SDC)
+source_tool_hooks
+source $::env(PLATFORM_SETRC)
+set_routing_layers -signal $signal_layers($design) -clock $clock_layers($design)
+set_dont_use $::env(DONT_USE)
+# Scan flops may be resized among themselves.
+unset_dont_use {SDF*}
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density($design)
+
+# SCAN CHAINS, stitched by place
+foreach chain [stitch_scan_chains $scan_plan($design) 0.27] {
+    puts "scan chain: [join $chain { }]"
+}
+set partitions {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "dpd_branch"} { lappend partitions $inst }
+}
+set partitions [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $partitions]
+foreach chain [connect_partition_chains $partitions $partition_chains] {
+    puts "scan chain: [join $chain { }]"
+}
+
+# PORT BUFFERS, DESIGN AND TIMING REPAIR
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+repair_timing -setup -skip_pin_swap
+detailed_placement
+check_placement -verbose
+
+write_db $stage_dir/place.odb
+write_def $stage_dir/place.def
+write_verilog $stage_dir/place.v
+
+# TIMING AT PLACEMENT, ideal clocks
+estimate_parasitics -placement
+source [file join [file dirname [info script]] report.tcl]

@@ -1,0 +1,48 @@
+# FLOORPLAN SETTINGS
+# Partition: a strip of fixed height; its width follows from the netlist's area.
+set branch_height 44.0
+set branch_utilization 0.52
+# Growth of the placed cell area over the scan netlist: hold buffers, repair and clock tree.
+set branch_growth 1.12
+set core_margin 1.08
+set macro_halo 2.0
+set macro_channel 12.0
+set macro_channel_min 10.0
+set link_column 10.0
+
+# Top: four partition strips along the east edge, branch 0 northmost, the top's own region in
+# the west with its macros along its south and west sides, and an east strip for the DAC port
+# buffers and observation receivers. The die width follows from the partition's width.
+set top_height 220.0
+set top_region_width 120.0
+set top_corridor 20.0
+set top_east_strip 12.0
+set top_partition_channel 10.0
+set top_port_strip 12.0
+
+# LAYERS
+set branch_pin_layer_h M4
+set branch_pin_layer_v M5
+set top_pin_layer_h M4
+set top_pin_layer_v M5
+set signal_layers(dpd_branch) M2-M5
+set signal_layers(dpd_top) M2-M7
+set clock_layers(dpd_branch) M4-M5
+set clock_layers(dpd_top) M4-M7
+
+# SCAN CHAINS
+# Each chain keeps to one clock. At the top, chains 0 to 7 are the partitions', two each.
+set scan_plan(dpd_branch) {{scan_in[0] core_clk} {scan_in[1] core_clk}}
+set scan_plan(dpd_top) {{scan_in[8] core_clk} {scan_in[9] core_clk} {scan_in[10] hclk}
+    {scan_in[11] fb_clk0} {scan_in[12] fb_clk1}}
+set partition_chains 2
+
+# PLACEMENT
+set place_density(dpd_branch) 0.60
+set place_density(dpd_top) 0.55
+set tap_distance 25
+
+# CELLS
+set tap_cell TAPCELL_ASAP7_75t_R
+set tie_high TIEHIx1_ASAP7_75t_R
+set tie_low TIELOx1_ASAP7_75t_R
