@@ -37,11 +37,12 @@ name = ["tap_*", "scan_out*", "tx_fclk"]
 modes = ["func"]
 output_ns = [0.0, 0.400]
 
-# A chain starts on a falling-edge flop, so the scan inputs keep half a cycle less.
+# Scan inputs hold still in this mode; the chain's first flop falls half a cycle and the
+# partition's width from the pin, so the top keeps the input delay.
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.020, 0.100]
+input_ns = [0.0, 0.0]
 
 # The partition's share of the DAC pin window: +-10 ps beside the 10 ps uncertainty.
 [[timing.port]]
@@ -51,6 +52,14 @@ output_ns = [0.020, -0.020]
 against = "pin"
 both_edges = true
 
+# SCAN SHIFT
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# EVERY PORT
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"

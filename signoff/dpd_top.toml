@@ -1,6 +1,18 @@
 include = "signoff/dpd_top.limits.toml"
 design = "designs/dpd_top.json"
 
+[files]
+synth = "build/flow/dpd_top/synth/synth.v"
+def = "build/flow/dpd_top/place/place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dpd_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dpd_top.sdc"]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.sv"]
@@ -12,3 +24,88 @@ model = ["rtl/models/fakeram7_256x256.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
+
+# The partition's abstract and slow-corner model from its placed database; the GDS comes with
+# the routed partition.
+[[macro]]
+name = "dpd_branch"
+lef = "build/flow/dpd_branch/views/dpd_branch.lef"
+lib = { slow = "build/flow/dpd_branch/views/dpd_branch_SS.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan; the chains and the partitions' chains are stitched by place after global placement"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "chip reset pin, asserted at any time; released through the core, fb_clk0 and fb_clk1 reset synchronisers"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+modes = ["func"]
+reason = "AHB reset pin, asserted at any time; released through the hclk reset synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "in shift mode scan_mode hands both resets to the tester past their synchronisers"
+
+# OBSERVATION FIFOS (fb_clk0, fb_clk1 to core_clk)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_receiver*.u_writer.write_gray*"]
+reason = "Gray-coded write pointer; one bit changes per write, each bit through its own two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_receiver*.u_writer.running*"]
+reason = "writer running flag, a level held for many cycles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_receiver*.u_writer.entry_data*", "u_receiver*.u_writer.entry_valid*"]
+reason = "FIFO entries, read only once the synchronised write pointer has passed them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.receiver_reset*"]
+reason = "soft reset bit of each receiver, a control register level, into fb_clk"
+
+# AHB BRIDGE (hclk and core_clk)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request*"]
+reason = "request level of the request/acknowledge bridge into core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.request_write*", "u_ahb.request_address*", "u_ahb.request_data*"]
+reason = "request fields, held still by hclk while its request is pending and read by core_clk after the synchronised request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.acknowledge*"]
+reason = "acknowledge level of the bridge into hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.response_data*", "u_control.response_error*"]
+reason = "response fields, loaded before the acknowledge changes and read by hclk after the synchronised acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.second_stage*"]
+reason = "core reset state into hclk, so that an access in core reset ends with ERROR"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.irq_level*"]
+reason = "interrupt level into hclk"
