@@ -135,15 +135,22 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # PARTITION VIEWS FOR THE TOP
-# Abstract and slow-corner timing model of the placed partition, written without the
+# Abstract and SS, TT and FF timing models of the placed partition, written without the
 # input driving cell, which the model would count into every arc.
-$(BRANCH_VIEWS)/dpd_branch.lef: $(FLOW_BUILD)/dpd_branch/place/place.odb
-	mkdir -p $(BRANCH_VIEWS)
-	@$(call level_env,dpd_branch) STAGE_DIR=$(BRANCH_VIEWS) SDC_NO_DRIVERS=1 \
-	PLACED_DB=$(FLOW_BUILD)/dpd_branch/place/place.odb \
-	$(PNR_RUN) flow/views.tcl > $(BRANCH_VIEWS)/views.log 2>&1 || { tail -30 $(BRANCH_VIEWS)/views.log; exit 1; }
+$(BRANCH_VIEWS)/views.sha: $(FLOW_BUILD)/dpd_branch/place/place.odb FORCE
+	@flow/hash_inputs.sh $@ "" $(FLOW_BUILD)/dpd_branch/place/place.odb constraints/dpd_branch.sdc \
+		$(COMMON_SCRIPTS) flow/views.tcl
 
-$(BRANCH_VIEWS)/dpd_branch_SS.lib: $(BRANCH_VIEWS)/dpd_branch.lef
+$(BRANCH_VIEWS)/dpd_branch.lef: $(BRANCH_VIEWS)/views.sha
+	@mkdir -p $(BRANCH_VIEWS)
+	@for corner in SS TT FF; do \
+		$(call level_env,dpd_branch) STAGE_DIR=$(BRANCH_VIEWS) SDC_NO_DRIVERS=1 VIEW_CORNER=$${corner} \
+		CELL_LIBS="$(call cell_libs,$${corner})" PLACED_DB=$(FLOW_BUILD)/dpd_branch/place/place.odb \
+		$(PNR_RUN) flow/views.tcl > $(BRANCH_VIEWS)/views_$${corner}.log 2>&1 \
+			|| { tail -30 $(BRANCH_VIEWS)/views_$${corner}.log; exit 1; }; \
+	done
+
+$(BRANCH_VIEWS)/dpd_branch_SS.lib $(BRANCH_VIEWS)/dpd_branch_TT.lib $(BRANCH_VIEWS)/dpd_branch_FF.lib: $(BRANCH_VIEWS)/dpd_branch.lef
 
 views-dpd_branch: $(BRANCH_VIEWS)/dpd_branch.lef
 # The top is synthesized and placed against the placed partition's views.

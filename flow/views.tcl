@@ -6,6 +6,10 @@ source $::env(PLATFORM_SETRC)
 estimate_parasitics -placement
 
 # ABSTRACT AND TIMING MODEL
-# The abstract blocks each used layer over the partition, so the top routes over it on M6 and up.
-write_abstract_lef -bloat_occupied_layers $stage_dir/$design.lef
-write_timing_model -library_name ${design}_SS $stage_dir/${design}_SS.lib
+# One corner a session, so that each model gets its own corner's delays. The abstract blocks
+# each used layer over the partition, so the top routes over it on M6 and up.
+set corner $::env(VIEW_CORNER)
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $stage_dir/$design.lef
+}
+write_timing_model -library_name ${design}_$corner $stage_dir/${design}_$corner.lib
