@@ -25,12 +25,12 @@ model = ["rtl/models/fakeram7_256x256.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
-# The partition's abstract and slow-corner model from its placed database; the GDS comes with
-# the routed partition.
+# The partition's abstract and timing models from its placed database, one corner a model; the
+# GDS comes with the routed partition.
 [[macro]]
 name = "dpd_branch"
 lef = "build/flow/dpd_branch/views/dpd_branch.lef"
-lib = { slow = "build/flow/dpd_branch/views/dpd_branch_SS.lib" }
+lib = { slow = "build/flow/dpd_branch/views/dpd_branch_SS.lib", typical = "build/flow/dpd_branch/views/dpd_branch_TT.lib", fast = "build/flow/dpd_branch/views/dpd_branch_FF.lib" }
 
 # SCAN
 [[inserted]]
