@@ -58,7 +58,7 @@ module dpd_correlation_accumulator (
   logic [7:0]   clear_address;
 
   // PARTIAL PRODUCT
-  // Each 16 x 16 product is split on the second factor's nibbles, so it spans two register stages.
+  // Each 16 x 16 product is split on the second factor's nibbles, and the partials are summed a stage later.
   function automatic logic signed [19:0] nibble_product(logic signed [15:0] x, logic [15:0] y, int nibble);
     logic signed [4:0]  y_part;
     logic signed [19:0] result;
@@ -139,7 +139,8 @@ module dpd_correlation_accumulator (
   end
 
   // INCREMENTS
-  // conj(a) * b gives a.i*b.i + a.q*b.q and a.i*b.q - a.q*b.i.
+  // The factors change only on dispatch, so each increment stays for two cycles and the high half
+  // of the sum, added a cycle after the low half, still sees it.
   always_ff @(posedge clock) begin
     if (product_skip) begin
       increment[0] <= '0;
