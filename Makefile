@@ -7,7 +7,7 @@ CHECK_BUILD ?= build/check
 include flow/flow.mk
 include model/vectors.mk
 
-.PHONY: check function-dpd_branch function-dpd_top early-dpd_branch early-dpd_top
+.PHONY: check early-dpd_branch early-dpd_top
 
 # CONTINUOUS INTEGRATION
 # Every step runs, and the summary line counts the ones that failed.
@@ -21,8 +21,13 @@ check:
 # Sources, bench and mutants of one level, judged by the sign-off command.
 FUNCTION_CHECKS ?= lock,design,bench
 
-function-%:
-	$(SIGNOFF) run signoff/$*.toml --only $(FUNCTION_CHECKS) --out $(CHECK_BUILD)/$*-function
+define function_rule
+function-$(1):
+	$$(SIGNOFF) run signoff/$(1).toml --only $$(FUNCTION_CHECKS) --out $$(CHECK_BUILD)/$(1)-function
+
+.PHONY: function-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call function_rule,$(level))))
 
 # CONSTRAINTS BEFORE ROUTING
 # The partition is judged on its placed layout, the top on its synthesized netlist.

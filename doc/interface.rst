@@ -85,7 +85,9 @@ gets an OKAY response with no wait state. Every NONSEQ or SEQ transfer waits
 with ``hreadyout`` low until the core domain has executed it. An ERROR
 response takes two cycles, with ``hreadyout`` low in the first.
 
-Addresses not in the map read as zero and ignore writes, with OKAY.
+Addresses not in the map read as zero and ignore writes, with OKAY, and so
+do writes to the CAPTURE and CORRELATION windows. ``haddr[31:18]`` is not
+decoded.
 
 Registers
 ---------
@@ -132,7 +134,12 @@ offset    name             access  fields
 ========  ===============  ======  ==========================================
 
 Write-only registers read as zero. All registers reset with the core domain,
-to zero. A SHIFT or GAIN write goes to the shadow copies of both partitions of
+to zero. The slip and jump counts of a receiver survive its soft reset.
+CAP_CTRL takes effect at the next CAP_START, and CORR_CFG is taken when a pass
+starts, so writing either while busy changes nothing in progress. SRC_B = 3
+acts as feedback. A COMMIT with neither bit set does nothing. The hold of 16
+cycles after a commit applies to every configuration operation, of either
+antenna. A clear sets no status bit: firmware polls STATUS bit 11. A SHIFT or GAIN write goes to the shadow copies of both partitions of
 the antenna. A TAB_WRITE writes TAB_DATA0 to TAB_DATA(TAPS-1) as node (a, b) of
 the shadow page of the named branch. A COMMIT with both bits set commits both
 antennas on the same cycle.
@@ -175,7 +182,10 @@ case                                       outcome
 access issued while the core is in reset   ERROR, no effect
 core reset asserts while an access waits   ERROR; the access took effect
                                            once or not at all
-first access after the core reset ends     executed normally
+access issued within 4 hclk cycles after   ERROR, no effect, because the
+``rst_n`` rises                            hclk side learns of the release
+                                           through a synchroniser
+first access after that                    executed normally
 hresetn asserts while an access waits      the access is abandoned; if the
                                            core had seen the request it is
                                            executed once, as issued

@@ -286,7 +286,9 @@ fill stays within 3 to 13 it reads consecutive entries. Outside that range it
 re-centres: it moves its read pointer so that the fill becomes 8, adds the
 signed jump (the new pointer minus the one it would have used, modulo 16) to
 a 4-bit jump count, counts the slip, and marks the sample of that cycle
-invalid. Each sample passes on with its fill and the jump count.
+invalid. Each sample passes on with its fill, measured before the read (8 on a
+re-centring cycle, 0 while the reader is held), and with the jump count, which
+on a re-centring cycle already includes that jump.
 
 The read pointer only ever advances by one between re-centrings, so the jump
 count, not the fill, tells the correlation engine how the pairing moves. A
