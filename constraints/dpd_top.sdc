@@ -67,11 +67,19 @@ set west_inputs [get_ports {ant*_tdata* ant*_tvalid frame_sync}]
 set west_outputs [get_ports {ant*_tready}]
 set ahb_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready}]
 set ahb_outputs [get_ports {hreadyout hresp hrdata* irq}]
-set scan_inputs [get_ports {scan_in* scan_en scan_mode}]
-set scan_outputs [get_ports {scan_out*}]
 set resets [get_ports {rst_n hresetn}]
 set core_clock [at_mean_arrival core_clk]
 set ahb_clock [at_mean_arrival hclk]
+
+# Chains 10 to 12 run on hclk and the feedback clocks, the others on core_clk.
+set chain_clock {10 hclk 11 fb_clk0 12 fb_clk1}
+set scan_inputs [get_ports {scan_en scan_mode}]
+set scan_outputs {}
+for {set chain 0} {$chain < 13} {incr chain} {
+    if {[dict exists $chain_clock $chain]} continue
+    lappend scan_inputs {*}[get_ports "scan_in\[$chain\]"]
+    lappend scan_outputs {*}[get_ports "scan_out\[$chain\]"]
+}
 
 if {$mode eq "shift"} {
     # SHIFT: every port at a third of the tester's cycle
@@ -86,6 +94,12 @@ if {$mode eq "shift"} {
     foreach link $links {
         set_input_delay -clock fb_clk$link -max 3000 [get_ports obs${link}_*]
         set_input_delay -clock fb_clk$link -min 0 [get_ports obs${link}_*]
+    }
+    dict for {chain clock} $chain_clock {
+        set_input_delay {*}[at_mean_arrival $clock] -max 3000 [get_ports "scan_in\[$chain\]"]
+        set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports "scan_in\[$chain\]"]
+        set_output_delay {*}[at_mean_arrival $clock] -max 3000 [get_ports "scan_out\[$chain\]"]
+        set_output_delay {*}[at_mean_arrival $clock] -min 0 [get_ports "scan_out\[$chain\]"]
     }
 } else {
     # WEST: antenna streams and frame sync from the neighbouring block
@@ -105,6 +119,12 @@ if {$mode eq "shift"} {
     set_input_delay {*}$core_clock -min 0 $scan_inputs
     set_output_delay {*}$core_clock -max 0 $scan_outputs
     set_output_delay {*}$core_clock -min 0 $scan_outputs
+    dict for {chain clock} $chain_clock {
+        set_input_delay {*}[at_mean_arrival $clock] -max 0 [get_ports "scan_in\[$chain\]"]
+        set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports "scan_in\[$chain\]"]
+        set_output_delay {*}[at_mean_arrival $clock] -max 0 [get_ports "scan_out\[$chain\]"]
+        set_output_delay {*}[at_mean_arrival $clock] -min 0 [get_ports "scan_out\[$chain\]"]
+    }
 
     # NORTH: resets, asserted at any time and released through synchronisers
     set_input_delay {*}$core_clock -max 0 [get_ports rst_n]
