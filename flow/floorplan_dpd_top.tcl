@@ -75,6 +75,26 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
 }
 
+# OBSERVATION RECEIVERS
+# Each receiver's fb_clk side (capture flops, FIFO entries and its reset synchronisers) stays
+# in the east strip beside its link's channel, where its clock and data enter. The core-side
+# reader is left to the placer, between the FIFO and its readers in the west.
+set strip_x0 [expr {$die_width - $top_east_strip}]
+set strip_x1 [expr {$die_width - $core_margin}]
+foreach link {0 1} {
+    set middle [expr {[lindex $branch_y [expr {2 * $link}]] - $top_partition_channel / 2}]
+    set region [odb::dbRegion_create $block receiver$link]
+    set dbu [$block getDbUnitsPerMicron]
+    odb::dbBox_create $region [expr {round($strip_x0 * $dbu)}] [expr {round(($middle - $receiver_span / 2) * $dbu)}] \
+        [expr {round($strip_x1 * $dbu)}] [expr {round(($middle + $receiver_span / 2) * $dbu)}]
+    set group [odb::dbGroup_create $region receiver$link]
+    foreach inst [$block getInsts] {
+        foreach part {u_writer u_reset_sync u_soft_reset_sync} {
+            if {[string match "u_receiver$link.$part.*" [$inst getName]]} { $group addInst $inst }
+        }
+    }
+}
+
 # PINS
 # East: each DAC lane level with its partition's east pins, and each observation link beside
 # the channel between the two partitions of one antenna.

@@ -40,6 +40,9 @@ export TAPS
 
 EQUIV_CLOCKS_dpd_branch := core_clk
 EQUIV_CLOCKS_dpd_top := core_clk,fb_clk0,fb_clk1,hclk
+# Cells narrower than about two pixels are not drawn, so the top's picture is wider.
+IMAGE_WIDTH_dpd_branch := 1600
+IMAGE_WIDTH_dpd_top := 2800
 MACROS_dpd_branch := fakeregfile_128x64
 MACROS_dpd_top := fakeram_256x128 fakeram7_256x256
 BRANCH_VIEWS := $(FLOW_BUILD)/dpd_branch/views
@@ -55,7 +58,7 @@ include tools/tools.mk
 
 COMMON_SCRIPTS := flow/load.tcl flow/settings.tcl flow/scan.tcl tools/tools.mk tools/pnr_hooks.tcl
 floorplan_scripts = $(COMMON_SCRIPTS) flow/pins.tcl flow/floorplan.tcl flow/floorplan_$(1).tcl flow/pdn_$(1).tcl
-PLACE_SCRIPTS := $(COMMON_SCRIPTS) flow/place.tcl flow/report.tcl
+PLACE_SCRIPTS := $(COMMON_SCRIPTS) flow/place.tcl flow/report.tcl flow/path_units.py
 
 # Environment of one level's stages.
 level_env = DESIGN=$(1) \
@@ -116,13 +119,17 @@ $(FLOW_BUILD)/$(1)/place/place.odb: $(FLOW_BUILD)/$(1)/place.sha
 	FLOORPLAN_DB=$(FLOW_BUILD)/$(1)/floorplan/floorplan.odb \
 	$$(PNR_RUN) flow/place.tcl > $(FLOW_BUILD)/$(1)/place/place.log 2>&1 \
 		|| { tail -30 $(FLOW_BUILD)/$(1)/place/place.log; exit 1; }
-	cat $(FLOW_BUILD)/$(1)/place/summary.txt
+	@cat $(FLOW_BUILD)/$(1)/place/summary.txt
+	@echo "worst setup slack by unit before timing repair:"
+	@python3 flow/path_units.py $(FLOW_BUILD)/$(1)/place/setup_ends_before_repair.txt
+	@echo "worst setup slack by unit at placement:"
+	@python3 flow/path_units.py $(FLOW_BUILD)/$(1)/place/setup_ends.txt
 
 place-$(1): $(FLOW_BUILD)/$(1)/place/place.odb
 
 # LAYOUT PICTURE
 $(FLOW_BUILD)/$(1)/place/$(1).png: $(FLOW_BUILD)/$(1)/place/place.odb
-	@$$(call level_env,$(1)) PLACED_DEF=$(FLOW_BUILD)/$(1)/place/place.def IMAGE=$$@ \
+	@$$(call level_env,$(1)) PLACED_DEF=$(FLOW_BUILD)/$(1)/place/place.def IMAGE=$$@ IMAGE_WIDTH=$$(IMAGE_WIDTH_$(1)) \
 	QT_QPA_PLATFORM=offscreen $$(OPENROAD_RUN) flow/picture.tcl > $(FLOW_BUILD)/$(1)/place/picture.log 2>&1
 
 picture-$(1): $(FLOW_BUILD)/$(1)/place/$(1).png

@@ -12,6 +12,6 @@ set view {
     gui::set_display_controls "Misc/Instances/Pins" visible true
     gui::set_display_controls "Layers/M4" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
-    save_image -width 1600 $::env(IMAGE)
+    save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE)
 }
 gui::show $view false

@@ -14,7 +14,7 @@ unset_dont_use {SDF*}
 global_placement -timing_driven -density $place_density($design)
 
 # SCAN CHAINS, stitched by place
-foreach chain [stitch_scan_chains $scan_plan($design) 0.27] {
+foreach chain [stitch_scan_chains $scan_plan($design) $scan_column] {
     puts "scan chain: [join $chain { }]"
 }
 set partitions {}
@@ -30,6 +30,14 @@ foreach chain [connect_partition_chains $partitions $partition_chains] {
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
+
+# Paths as the netlist left them, before timing repair, for the RTL's owners.
+estimate_parasitics -placement
+set wns_before_repair [sta::worst_slack -max]
+report_checks -path_delay max -group_path_count 400 -endpoint_path_count 1 -sort_by_slack -format end -digits 1 \
+    > $stage_dir/setup_ends_before_repair.txt
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -digits 1 > $stage_dir/setup_paths_before_repair.txt
+
 repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement -verbose

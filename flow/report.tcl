@@ -30,6 +30,7 @@ set summary [open $stage_dir/summary.txt w]
 puts $summary [format "design %s" $design]
 puts $summary [format "wns_ps %.1f" [sta::worst_slack -max]]
 puts $summary [format "tns_ps %.1f" [sta::total_negative_slack -max]]
+if {[info exists wns_before_repair]} { puts $summary [format "wns_before_repair_ps %.1f" $wns_before_repair] }
 puts $summary [format "hold_wns_ps %.1f" [sta::worst_slack -min]]
 puts $summary [format "cells %d" $cells]
 puts $summary [format "cell_area_um2 %.0f" $cell_area]

@@ -28,8 +28,10 @@ proc swap_scan_flops {scan_enable_port} {
         set location [$inst getLocation]
         set orient [$inst getOrient]
         set placed [$inst isPlaced]
+        set group [$inst getGroup]
         odb::dbInst_destroy $inst
         set flop [odb::dbInst_create $block [$db findMaster $twin] $name]
+        if {$group ne "NULL"} { $group addInst $flop }
         dict for {pin net} $nets {
             if {$net ne "NULL"} { [$flop findITerm $pin] connect $net }
         }
@@ -47,7 +49,8 @@ proc swap_scan_flops {scan_enable_port} {
 
 # SCAN STITCHING
 # One chain per scan_in port, never mixing clock domains. Flops are taken by clock, falling-edge
-# flops first, then by place along a row-by-row serpentine, so that the chain's wires stay short.
+# flops first, then by place: columns of the given width from west to east, up one column and
+# down the next, so that no link of the chain is much longer than a column is wide.
 proc flop_clock_root {flop} {
     set net [[$flop findITerm CLK] getNet]
     # Clock gates and buffers are followed back to the net that enters them.
@@ -73,7 +76,7 @@ proc flop_clock_root {flop} {
 
 # The plan is a list of {scan_in_port clock_port}. Each clock's flops are shared out over the
 # chains that name it; a clock that no chain names is an error. Chains never mix clocks.
-proc stitch_scan_chains {plan row_pitch} {
+proc stitch_scan_chains {plan column_width} {
     set block [ord::get_db_block]
 
     set domains {}
@@ -82,9 +85,9 @@ proc stitch_scan_chains {plan row_pitch} {
         if {![string match SDF* $master]} continue
         set edge [expr {[string match SDFL* $master] ? 0 : 1}]
         lassign [$inst getLocation] x y
-        set row [expr {int($y / $row_pitch)}]
-        set along [expr {$row % 2 ? -$x : $x}]
-        dict lappend domains [flop_clock_root $inst] [list $edge $row $along $inst]
+        set column [expr {int($x / ($column_width * 1000.0))}]
+        set along [expr {$column % 2 ? -$y : $y}]
+        dict lappend domains [flop_clock_root $inst] [list $edge $column $along $inst]
     }
 
     set chains_of {}
@@ -103,7 +106,7 @@ proc stitch_scan_chains {plan row_pitch} {
         if {![dict exists $domains $clock]} {
             error "scan chain [join $scan_ins { }] names clock $clock, which clocks no scan flop"
         }
-        # Falling-edge flops first, then by row and along the row.
+        # Falling-edge flops first, then by column and along the column.
         set flops [lmap item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 \
             [dict get $domains $clock]]]] { lindex $item 3 }]
         set length [expr {int(ceil(double([llength $flops]) / [llength $scan_ins]))}]

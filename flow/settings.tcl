@@ -19,6 +19,8 @@ set top_corridor 20.0
 set top_east_strip 12.0
 set top_partition_channel 10.0
 set top_port_strip 12.0
+# Height of the east strip's region that holds each observation receiver.
+set receiver_span 90.0
 
 # LAYERS
 set branch_pin_layer_h M4
@@ -36,6 +38,8 @@ set scan_plan(dpd_branch) {{scan_in[0] core_clk} {scan_in[1] core_clk}}
 set scan_plan(dpd_top) {{scan_in[8] core_clk} {scan_in[9] core_clk} {scan_in[10] hclk}
     {scan_in[11] fb_clk0} {scan_in[12] fb_clk1}}
 set partition_chains 2
+# Width in um of the columns along which a chain runs.
+set scan_column 20.0
 
 # PLACEMENT
 set place_density(dpd_branch) 0.60
