@@ -97,6 +97,7 @@
     ]
   },
   "macros": [
+    "dpd_branch",
     "fakeram_256x128",
     "fakeram7_256x256",
     "fakeregfile_128x64"
