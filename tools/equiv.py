@@ -34,8 +34,20 @@ def without_scan_outputs(source, target):
     open(target, "w").write(header + body)
 
 
+def partition_scan_inputs_tied(text, boxes):
+    """The RTL ties a partition's scan inputs low; the chains rewire them, so the copy ties them again."""
+    for box in boxes:
+        def tie(match):
+            width = match.group(1).count(",") + 1
+            return f".scan_in({width}'b0)"
+        pattern = re.compile(r"(^\s*" + re.escape(box) + r"\s+\S+\s*\(.*?\);)", re.S | re.M)
+        text = pattern.sub(lambda inst: re.sub(r"\.scan_in\(\{([^}]*)\}\)", tie, inst.group(1)), text)
+    return text
+
+
 def main():
     (level_dir, top, netlist, stages, clocks), libs, rtl = split_args(sys.argv[1:])
+    libs = [os.path.realpath(lib) for lib in libs]
     work = os.path.realpath(os.path.join(level_dir, "equiv"))
     inputs = os.path.join(work, "in")
     shutil.rmtree(work, ignore_errors=True)
@@ -51,6 +63,11 @@ def main():
     subprocess.run(command + [os.path.realpath(f) for f in rtl], check=True)
 
     without_scan_outputs(netlist, os.path.join(inputs, "netlist.v"))
+    boxes = os.environ.get("EQUIV_BLACKBOXES", "").split()
+    if boxes:
+        copy = os.path.join(inputs, "netlist.v")
+        text = partition_scan_inputs_tied(open(copy).read(), boxes)
+        open(copy, "w").write(text)
     shutil.copytree(stages, os.path.join(inputs, "stages"))
 
     found = open(reference + ".found").read()
@@ -67,7 +84,7 @@ def main():
         f"golden_x: {golden_x}",
         "coarse_cells: true",
         "clock: [" + ", ".join(f"'{c}'" for c in clock_list) + "]",
-        "constants: {scan_en: 0}",
+        "constants: {" + ", ".join(f"{port}: 0" for port in os.environ.get("EQUIV_HELD", "scan_en").split()) + "}",
         "hints: ['in/stages']",
         "threads: 8",
         "budget_wall_s: 1200",

@@ -34,8 +34,9 @@ export SYNTH_EFFORT SYNTH_LEAK_PRICE PNR_HOOKS
 UNMATCHED_PATTERN := STA-0(36[0-9]|37[0-9]|471)|not found\.|does nothing
 
 # EQUIVALENCE OF THE PLACED NETLIST
-# The placed netlist, scan chains stitched and scan_en held at 0, against the RTL.
+# The placed netlist, scan chains stitched and scan_en held at 0, against the RTL. Partitions
+# are boxes on both sides, compared at their pins.
 equiv-%: $(FLOW_BUILD)/%/place/place.odb
-	EQUIV_BLACKBOXES="$(BLACKBOXES_$*)" python3 tools/equiv.py $(FLOW_BUILD)/$* $* \
+	EQUIV_BLACKBOXES="$(BLACKBOXES_$*)" EQUIV_HELD="$(EQUIV_HELD_$*)" python3 tools/equiv.py $(FLOW_BUILD)/$* $* \
 		$(FLOW_BUILD)/$*/place/place.v $(FLOW_BUILD)/$*/synth/stages $(EQUIV_CLOCKS_$*) \
-		-- $(CELL_LIBS) $(call macro_libs,$*) $(wildcard $(PARTITION_LIBS_$*)) -- $(RTL_FILES_$*)
+		-- $(CELL_LIBS) $(call macro_libs,$*) -- $(RTL_FILES_$*)
