@@ -59,6 +59,18 @@ foreach net {VDD VSS} {
     verdict grid_$net [expr {[check_power_grid -net $net] == 1}] "check_power_grid -net $net"
 }
 
+# THRESHOLD VOLTAGES: SLVT on at most a quarter of the cells, by the specification
+set counted 0
+set fast 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master]} continue
+    incr counted
+    if {[string match *_ASAP7_75t_SL $master]} { incr fast }
+}
+set share [expr {100.0 * $fast / max(1, $counted)}]
+verdict slvt_share [expr {$share <= 25.0}] [format "%.1f%% of %d cells" $share $counted]
+
 # CELLS
 set placement_failed [catch { sta::with_output_to_variable placement_text { check_placement -verbose } } message]
 verdict placement [expr {!$placement_failed}] [string range [string map {\n " "} $message] 0 200]

@@ -40,6 +40,9 @@ export TAPS
 
 EQUIV_CLOCKS_dpd_branch := core_clk
 EQUIV_CLOCKS_dpd_top := core_clk,fb_clk0,fb_clk1,hclk
+# Test controls held in the functional comparison.
+EQUIV_HELD_dpd_branch := scan_en
+EQUIV_HELD_dpd_top := scan_en scan_mode
 # Cells narrower than about two pixels are not drawn, so the top's picture is wider.
 IMAGE_WIDTH_dpd_branch := 1600
 IMAGE_WIDTH_dpd_top := 2800
