@@ -78,8 +78,8 @@ if {$mode eq "shift"} {
     set_output_delay {*}$core_clock -min 0 $core_outputs
 
     # Scan inputs hold still in this mode. A chain starts on a falling-edge flop at the link
-    # unit, half a cycle and the partition's width away, so the input delay is the top's to keep.
-    set_input_delay {*}$core_clock -max 0 $scan_inputs
+    # unit, half a cycle and the partition's width away, so the top keeps most of the budget.
+    set_input_delay {*}$core_clock -max 50 $scan_inputs
     set_input_delay {*}$core_clock -min 0 $scan_inputs
 }
 

@@ -114,15 +114,16 @@ if {$mode eq "shift"} {
     set_output_delay {*}$ahb_clock -max 2000 $ahb_outputs
     set_output_delay {*}$ahb_clock -min 0 $ahb_outputs
 
-    # NORTH: scan ports hold still in this mode, and reach the partitions across the die.
-    set_input_delay {*}$core_clock -max 0 $scan_inputs
+    # NORTH: scan ports hold still in this mode, and reach the partitions across the die, so
+    # their budget outside is small.
+    set_input_delay {*}$core_clock -max 50 $scan_inputs
     set_input_delay {*}$core_clock -min 0 $scan_inputs
-    set_output_delay {*}$core_clock -max 0 $scan_outputs
+    set_output_delay {*}$core_clock -max 50 $scan_outputs
     set_output_delay {*}$core_clock -min 0 $scan_outputs
     dict for {chain clock} $chain_clock {
-        set_input_delay {*}[at_mean_arrival $clock] -max 0 [get_ports "scan_in\[$chain\]"]
+        set_input_delay {*}[at_mean_arrival $clock] -max 50 [get_ports "scan_in\[$chain\]"]
         set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports "scan_in\[$chain\]"]
-        set_output_delay {*}[at_mean_arrival $clock] -max 0 [get_ports "scan_out\[$chain\]"]
+        set_output_delay {*}[at_mean_arrival $clock] -max 50 [get_ports "scan_out\[$chain\]"]
         set_output_delay {*}[at_mean_arrival $clock] -min 0 [get_ports "scan_out\[$chain\]"]
     }
 
