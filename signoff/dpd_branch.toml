@@ -38,11 +38,11 @@ modes = ["func"]
 output_ns = [0.0, 0.400]
 
 # Scan inputs hold still in this mode; the chain's first flop falls half a cycle and the
-# partition's width from the pin, so the top keeps the input delay.
+# partition's width from the pin, so the top keeps most of the budget.
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.050]
 
 # The partition's share of the DAC pin window: +-10 ps beside the 10 ps uncertainty.
 [[timing.port]]

@@ -32,6 +32,15 @@ name = "dpd_branch"
 lef = "build/flow/dpd_branch/views/dpd_branch.lef"
 lib = { slow = "build/flow/dpd_branch/views/dpd_branch_SS.lib", typical = "build/flow/dpd_branch/views/dpd_branch_TT.lib", fast = "build/flow/dpd_branch/views/dpd_branch_FF.lib" }
 
+# SCAN PORTS IN FUNC MODE
+# The chains hold still in func mode and reach the partitions and the east strip across the die,
+# so the outside keeps 50 ps of each cycle on the scan ports there.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.050]
+output_ns = [0.0, 0.050]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
