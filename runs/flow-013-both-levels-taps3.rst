@@ -25,5 +25,13 @@ east strip (-623 ps) and, among functional paths, ``u_input`` (-28 ps) and
 ``u_correlator`` (-5 ps). The placed netlist of the partition is proved equal
 to its RTL with ``scan_en`` held at 0.
 
-Not run yet: clock tree, hold repair, routing, the DAC and observation
-windows, and the top's netlist equivalence.
+With the scan ports given a 50 ps outside budget in func mode (flow-014 and
+flow-015), the partition ends at +8.6 ps and the top at +2.0 ps, both with no
+negative slack, and both levels pass the early sign-off on their placed DEF.
+The top's worst ends are then the scan links from the north pins to the
+partitions and to the east strip, which carry no function in func mode.
+Both placed netlists are proved equal to their RTL (the top with its
+partitions as boxes, ``scan_en`` and ``scan_mode`` held at 0).
+
+Not run yet: clock tree, hold repair, routing, and the DAC and observation
+windows, which need the tree.

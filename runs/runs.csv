@@ -12,3 +12,5 @@ flow-010,2026-12-20,dpd_branch,synthesis,,,,,,18310,2818,38e304b,TAPS 3; SLVT 12
 flow-011,2026-12-20,dpd_branch,global placement,0.011,0.000,-0.010,0.10,,20523,3328,38e304b,TAPS 3; 268 x 44 um; utilization 50.4%; SLVT 11.8%; -0.154 before repair
 flow-012,2026-12-20,dpd_top,synthesis,,,,,,18745,2925,6c09c98,partition as a box with its placed views; SLVT 4.1%
 flow-013,2026-12-20,dpd_top,global placement,0.014,0.000,-0.010,0.10,,27379,4432,6c09c98,420 x 220 um; utilization 66.0%; SLVT 5.0%; -0.623 before repair on scan links
+flow-014,2026-12-20,dpd_branch,global placement,0.009,0.000,-0.010,0.10,,20524,3328,91439c9,TAPS 3; scan inputs 50 ps outside; utilization 50.4%; SLVT 11.7%; early sign-off partial pass
+flow-015,2026-12-20,dpd_top,global placement,0.002,0.000,-0.010,0.10,,27480,4355,91439c9,scan ports 50 ps outside in func; utilization 65.9%; SLVT 8.9%; early sign-off partial pass; placed netlist proved equal
