@@ -11,8 +11,8 @@ include model/vectors.mk
 
 # CONTINUOUS INTEGRATION
 # Every step runs, and the summary line counts the ones that failed.
-CHECK_STEPS ?= model-test function-dpd_top function-dpd_branch place-dpd_branch \
-	check-place-dpd_branch equiv-dpd_branch early-dpd_branch early-dpd_top
+CHECK_STEPS ?= model-test function-dpd_top function-dpd_branch place-dpd_branch check-floorplan-bad \
+	check-place-dpd_branch check-floorplan-dpd_branch equiv-dpd_branch early-dpd_branch early-dpd_top
 
 check:
 	@scripts/run_steps.sh $(CHECK_BUILD) $(CHECK_STEPS)
