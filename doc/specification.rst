@@ -475,8 +475,22 @@ edges face a shared channel of at least 10 um. The address registers, read
 registers and the hold buffers for the macros' 50 ps input hold sit in that
 channel, and only the 33-bit output stream crosses the macros.
 
-The sizes are derived from the synthesis count in the run records, and the
-outline is fixed at RTL freeze.
+The sizes follow from the first placement at three taps (run flow-013 in the
+run records):
+
+* Partition. The scan netlist's standard-cell area, with 12% room for the
+  clock tree and hold buffers, plus the eight table macros (8 x 281 um2), at
+  52% utilization over a core 44 um tall, gives a strip of 268 x 44 um. The
+  placement measured 50.4%.
+* Height. Four strips and three 10 um channels take 4 x 44 + 3 x 10 = 206 um,
+  which leaves 7 um to the die's north and south edges for the top's tree and
+  straps in a 220 um die.
+* Width. The top's own region (120 um, for 27,400 placed cells at 66% around
+  the five top macros), a 20 um corridor for the input fan-out, the 268 um
+  partitions and the 12 um east strip give 420 um, so the die is 420 x 220 um,
+  1.9 times as wide as tall.
+
+The outline is fixed at RTL freeze.
 
 Budgets
 -------
