@@ -17,9 +17,11 @@ create_clock -name core_clk -period $period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
-# The forwarded DAC clock toggles on both core_clk edges, so it has the core_clk period.
-# Its latency is that of its own flops and XOR, so it is propagated before the tree too.
-create_generated_clock -name tx_fclk -source [get_ports core_clk] -divide_by 1 [get_ports tx_fclk]
+# The forwarded DAC clock toggles on both core_clk edges, so it has the core_clk period. Its
+# rising edge comes from the rising flop and its falling edge from the falling flop, so each
+# edge follows its own core_clk edge. Its latency is that of its own flops and XOR, so it is
+# propagated before the tree too.
+create_generated_clock -name tx_fclk -source [get_ports core_clk] -edges {1 2 3} [get_ports tx_fclk]
 set_propagated_clock [get_clocks tx_fclk]
 set_clock_uncertainty 10 [get_clocks tx_fclk]
 
@@ -76,6 +78,14 @@ if {$mode eq "shift"} {
     set_input_delay {*}$core_clock -min 20 $core_inputs
     set_output_delay {*}$core_clock -max 400 $core_outputs
     set_output_delay {*}$core_clock -min 0 $core_outputs
+
+    # tx_fclk falls on core_clk's falling edge, so that edge's budget counts from that edge.
+    set_output_delay {*}$core_clock -clock_fall -max 400 -add_delay [get_ports tx_fclk]
+    set_output_delay {*}$core_clock -clock_fall -min 0 -add_delay [get_ports tx_fclk]
+    # A rising tx_fclk is bounded from core_clk's rising edge alone.
+    set_false_path -rise_from [get_clocks tx_fclk] -fall_to [get_clocks core_clk]
+    # A falling tx_fclk is bounded from core_clk's falling edge alone.
+    set_false_path -fall_from [get_clocks tx_fclk] -rise_to [get_clocks core_clk]
 
     # Scan inputs hold still in this mode. A chain starts on a falling-edge flop at the link
     # unit, half a cycle and the partition's width away, so the top keeps most of the budget.

@@ -64,6 +64,27 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
 }
 foreach inst $macros { $inst setPlacementStatus FIRM }
 
+# DAC LANE
+# The link unit, with the lane's 36 flops and their XORs, stands in the link column level with
+# the east pins, so that every flop-to-pin path is short and all of them match for the pin
+# window. Its Q and frame holding flops go with it, since they feed the falling flops half a
+# cycle later.
+set lane_x0 [expr {$core_right - $link_column + $macro_halo}]
+set lane_y0 [expr {$die_height / 2 - $lane_span / 2}]
+set dbu [$block getDbUnitsPerMicron]
+set lane_region [odb::dbRegion_create $block lane]
+odb::dbBox_create $lane_region [expr {round($lane_x0 * $dbu)}] [expr {round($lane_y0 * $dbu)}] \
+    [expr {round($core_right * $dbu)}] [expr {round(($lane_y0 + $lane_span) * $dbu)}]
+set lane_group [odb::dbGroup_create $lane_region lane]
+set lane_cells 0
+foreach inst [$block getInsts] {
+    if {[string match "u_link.*" [$inst getName]]} {
+        $lane_group addInst $inst
+        incr lane_cells
+    }
+}
+puts "floorplan: $lane_cells link unit cells in the link column"
+
 # PINS
 # Clock at the middle of the north edge; DAC link on the east edge in the die's order, with
 # the forwarded clock among its data bits; all else on the west edge in data-flow order.

@@ -49,10 +49,17 @@ IMAGE_WIDTH_dpd_top := 2800
 MACROS_dpd_branch := fakeregfile_128x64
 MACROS_dpd_top := fakeram_256x128 fakeram7_256x256
 BRANCH_VIEWS := $(FLOW_BUILD)/dpd_branch/views
+BRANCH_FINAL_VIEWS := $(FLOW_BUILD)/dpd_branch/final_views
+BRANCH_GDS := $(FLOW_BUILD)/dpd_branch/final/dpd_branch.gds
 BLACKBOXES_dpd_branch :=
 BLACKBOXES_dpd_top := dpd_branch
-PARTITION_LEFS_dpd_top := $(BRANCH_VIEWS)/dpd_branch.lef
-PARTITION_LIBS_dpd_top := $(BRANCH_VIEWS)/dpd_branch_SS.lib
+# The top is synthesized against the placed partition's timing model, and laid out with the
+# routed partition's views.
+SYNTH_PARTITION_LIBS_dpd_top := $(BRANCH_VIEWS)/dpd_branch_SS.lib
+PARTITION_LEFS_dpd_top := $(BRANCH_FINAL_VIEWS)/dpd_branch.lef
+PARTITION_LIBS_dpd_top := $(BRANCH_FINAL_VIEWS)/dpd_branch_SS.lib
+PARTITION_LIBS_FAST_dpd_top := $(BRANCH_FINAL_VIEWS)/dpd_branch_FF.lib
+PARTITION_GDS_dpd_top := $(BRANCH_GDS)
 
 macro_lefs = $(foreach m,$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$(m).lef)
 macro_libs = $(foreach m,$(MACROS_$(1)),$(LIB_DIR)/$(m).lib)
@@ -76,14 +83,14 @@ define level_rules
 $(FLOW_BUILD)/$(1)/synth.sha: FORCE
 	@flow/hash_inputs.sh $$@ "$$(DONT_USE) $$(SYNTH_EFFORT) $$(SYNTH_LEAK_PRICE) $$(VTS)" \
 		$$(RTL_FILES_$(1)) constraints/$(1).sdc $$(SYNTH_SCRIPT) tools/tools.mk \
-		$$(wildcard $$(PARTITION_LIBS_$(1)))
+		$$(wildcard $$(SYNTH_PARTITION_LIBS_$(1)))
 
 $(FLOW_BUILD)/$(1)/synth/synth.v: $(FLOW_BUILD)/$(1)/synth.sha
 	@test -n "$$(RTL_FILES_$(1))" || { echo "no RTL files for $(1): designs/$(1).json or RTL_FILES_$(1)"; exit 1; }
 	mkdir -p $(FLOW_BUILD)/$(1)/synth
 	@SYNTH_TOP=$(1) SYNTH_OUT=$(FLOW_BUILD)/$(1)/synth \
 	SYNTH_CELL_LIBS="$$(CELL_LIBS)" \
-	SYNTH_MACRO_LIBS="$$(call macro_libs,$(1)) $$(wildcard $$(PARTITION_LIBS_$(1)))" \
+	SYNTH_MACRO_LIBS="$$(call macro_libs,$(1)) $$(wildcard $$(SYNTH_PARTITION_LIBS_$(1)))" \
 	SYNTH_LEFS="$$(TECH_LEF) $$(CELL_LEFS) $$(call macro_lefs,$(1))" \
 	SYNTH_DONT_USE="$$(DONT_USE)" \
 	SYNTH_FILES="$$(RTL_FILES_$(1))" SYNTH_INCLUDES="$$(RTL_INCLUDES_$(1))" SYNTH_DEFINES="" \
@@ -163,12 +170,11 @@ $(BRANCH_VIEWS)/dpd_branch.lef: $(BRANCH_VIEWS)/views.sha
 $(BRANCH_VIEWS)/dpd_branch_SS.lib $(BRANCH_VIEWS)/dpd_branch_TT.lib $(BRANCH_VIEWS)/dpd_branch_FF.lib: $(BRANCH_VIEWS)/dpd_branch.lef
 
 views-dpd_branch: $(BRANCH_VIEWS)/dpd_branch.lef
-# The top is synthesized and placed against the placed partition's views.
-$(FLOW_BUILD)/dpd_top/synth.sha $(FLOW_BUILD)/dpd_top/floorplan.sha: $(BRANCH_VIEWS)/dpd_branch.lef
+$(FLOW_BUILD)/dpd_top/synth.sha: $(BRANCH_VIEWS)/dpd_branch.lef
+$(FLOW_BUILD)/dpd_top/floorplan.sha: $(BRANCH_FINAL_VIEWS)/dpd_branch.lef
 
-flow: place-dpd_branch place-dpd_top
 
-.PHONY: flow views-dpd_branch FORCE
+.PHONY: views-dpd_branch FORCE
 FORCE:
 
 # CHECKS OF A PLACED LEVEL
@@ -214,3 +220,92 @@ check-floorplan-bad:
 ci-flow: check-place-dpd_branch check-floorplan-dpd_branch check-floorplan-bad
 
 .PHONY: check-floorplan-bad ci-flow
+
+# CLOCK TREE, ROUTING AND FILL
+# Each stage reads the one before at both corners, SS for setup and FF for hold, and keeps its
+# database, DEF and reports in its own folder.
+POST_SCRIPTS := $(COMMON_SCRIPTS) flow/corners.tcl flow/report_stage.tcl
+STAGE_SCRIPTS_cts = flow/cts.tcl flow/clock.tcl flow/cts_$(1).tcl
+STAGE_SCRIPTS_grt = flow/global_route.tcl
+STAGE_SCRIPTS_route = flow/detail_route.tcl
+STAGE_SCRIPTS_final = flow/finish.tcl
+STAGE_INPUT_cts = PLACED_DB=$(FLOW_BUILD)/$(1)/place/place.odb
+STAGE_INPUT_grt = CTS_DB=$(FLOW_BUILD)/$(1)/cts/cts.odb
+STAGE_INPUT_route = GRT_DB=$(FLOW_BUILD)/$(1)/grt/grt.odb
+STAGE_INPUT_final = ROUTED_DB=$(FLOW_BUILD)/$(1)/route/route.odb
+STAGE_BEFORE_cts = place
+STAGE_BEFORE_grt = cts
+STAGE_BEFORE_route = grt
+STAGE_BEFORE_final = route
+POST_STAGES := cts grt route final
+
+corner_env = $(call level_env,$(1)) \
+	CELL_LIBS_SLOW="$(call cell_libs,SS)" CELL_LIBS_FAST="$(call cell_libs,FF)" \
+	MACRO_LIBS_SLOW="$(call macro_libs,$(1)) $(PARTITION_LIBS_$(1))" \
+	MACRO_LIBS_FAST="$(call macro_libs,$(1)) $(or $(PARTITION_LIBS_FAST_$(1)),)"
+
+define post_stage_rule
+$(FLOW_BUILD)/$(1)/$(2).sha: $(FLOW_BUILD)/$(1)/$(STAGE_BEFORE_$(2))/$(STAGE_BEFORE_$(2)).odb FORCE
+	@flow/hash_inputs.sh $$@ "$$(DONT_USE)" $(FLOW_BUILD)/$(1)/$(STAGE_BEFORE_$(2))/$(STAGE_BEFORE_$(2)).odb \
+		constraints/$(1).sdc $$(POST_SCRIPTS) $$(call STAGE_SCRIPTS_$(2),$(1)) \
+		$$(wildcard $$(PARTITION_LEFS_$(1)) $$(PARTITION_LIBS_$(1)) $$(PARTITION_LIBS_FAST_$(1)))
+
+$(FLOW_BUILD)/$(1)/$(2)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).sha
+	mkdir -p $(FLOW_BUILD)/$(1)/$(2)
+	@$$(call corner_env,$(1)) STAGE_DIR=$(FLOW_BUILD)/$(1)/$(2) $$(call STAGE_INPUT_$(2),$(1)) \
+	$$(PNR_RUN) flow/$$(firstword $$(notdir $$(call STAGE_SCRIPTS_$(2),$(1)))) > $(FLOW_BUILD)/$(1)/$(2)/$(2).log 2>&1 \
+		|| { tail -30 $(FLOW_BUILD)/$(1)/$(2)/$(2).log; exit 1; }
+	@cat $(FLOW_BUILD)/$(1)/$(2)/$(2)_summary.txt 2>/dev/null || true
+
+$(2)-$(1): $(FLOW_BUILD)/$(1)/$(2)/$(2).odb
+
+.PHONY: $(2)-$(1)
+endef
+$(foreach level,$(LEVELS),$(foreach stage,$(POST_STAGES),$(eval $(call post_stage_rule,$(level),$(stage)))))
+
+# The routed database of each level is final.odb in final/; the DEF beside it is what sign-off reads.
+$(foreach level,$(LEVELS),$(eval $(FLOW_BUILD)/$(level)/final/final.def: $(FLOW_BUILD)/$(level)/final/final.odb))
+
+# GDS
+# KLayout merges the kit's cell layouts and the partition's GDS into the routed DEF. The
+# table SRAMs have no layout, so their cells stay empty.
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fake.*
+
+define gds_rule
+$(FLOW_BUILD)/$(1)/final/$(1).gds: $(FLOW_BUILD)/$(1)/final/final.odb flow/gds.py $(PARTITION_GDS_$(1))
+	$$(PYTHON_EXE) flow/gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(FLOW_BUILD)/$(1)/final/final.def $$@ \
+		--lefs $$(TECH_LEF) $$(CELL_LEFS) $$(call macro_lefs,$(1)) $(PARTITION_LEFS_$(1)) \
+		--cells $$(CELL_GDS) --blocks $(PARTITION_GDS_$(1)) --allow-empty '$$(GDS_ALLOW_EMPTY)' \
+		> $(FLOW_BUILD)/$(1)/final/gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/final/gds.log; exit 1; }
+	@cat $(FLOW_BUILD)/$(1)/final/gds.log
+
+gds-$(1): $(FLOW_BUILD)/$(1)/final/$(1).gds
+
+.PHONY: gds-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call gds_rule,$(level))))
+
+# ROUTED PARTITION VIEWS FOR THE TOP
+# Abstract and SS, TT and FF timing models of the routed partition on extracted wires, one
+# corner a session, written without the input driving cell.
+$(BRANCH_FINAL_VIEWS)/views.sha: $(FLOW_BUILD)/dpd_branch/final/final.odb FORCE
+	@flow/hash_inputs.sh $@ "" $(FLOW_BUILD)/dpd_branch/final/final.odb constraints/dpd_branch.sdc \
+		$(COMMON_SCRIPTS) flow/views.tcl
+
+$(BRANCH_FINAL_VIEWS)/dpd_branch.lef: $(BRANCH_FINAL_VIEWS)/views.sha
+	@mkdir -p $(BRANCH_FINAL_VIEWS)
+	@for corner in SS TT FF; do \
+		$(call level_env,dpd_branch) STAGE_DIR=$(BRANCH_FINAL_VIEWS) SDC_NO_DRIVERS=1 VIEW_CORNER=$${corner} \
+		CELL_LIBS="$(call cell_libs,$${corner})" ROUTED_DB=$(FLOW_BUILD)/dpd_branch/final/final.odb \
+		$(PNR_RUN) flow/views.tcl > $(BRANCH_FINAL_VIEWS)/views_$${corner}.log 2>&1 \
+			|| { tail -30 $(BRANCH_FINAL_VIEWS)/views_$${corner}.log; exit 1; }; \
+	done
+	@grep -h -A2 "^Clock core_clk" $(BRANCH_FINAL_VIEWS)/latency_*.txt | head -20
+
+$(BRANCH_FINAL_VIEWS)/dpd_branch_SS.lib $(BRANCH_FINAL_VIEWS)/dpd_branch_TT.lib $(BRANCH_FINAL_VIEWS)/dpd_branch_FF.lib: \
+	$(BRANCH_FINAL_VIEWS)/dpd_branch.lef
+
+final-views-dpd_branch: $(BRANCH_FINAL_VIEWS)/dpd_branch.lef
+
+.PHONY: final-views-dpd_branch

@@ -1,6 +1,6 @@
 # FLOORPLAN SETTINGS
 # Partition: a strip of fixed height; its width follows from the netlist's area.
-set branch_height 44.0
+set branch_height 50.0
 set branch_utilization 0.52
 # Growth of the placed cell area over the scan netlist: hold buffers, repair and clock tree.
 set branch_growth 1.12
@@ -9,11 +9,13 @@ set macro_halo 2.0
 set macro_channel 12.0
 set macro_channel_min 10.0
 set link_column 10.0
+# Height of the link column's region that holds the DAC lane, centred on the east pins.
+set lane_span 12.0
 
 # Top: four partition strips along the east edge, branch 0 northmost, the top's own region in
 # the west with its macros along its south and west sides, and an east strip for the DAC port
 # buffers and observation receivers. The die width follows from the partition's width.
-set top_height 220.0
+set top_height 240.0
 set top_region_width 120.0
 set top_corridor 20.0
 set top_east_strip 12.0
@@ -50,3 +52,29 @@ set tap_distance 25
 set tap_cell TAPCELL_ASAP7_75t_R
 set tie_high TIEHIx1_ASAP7_75t_R
 set tie_low TIELOx1_ASAP7_75t_R
+
+# CLOCK TREE
+# Shallow trees of LVT buffers; skew and slew in ps, as in the SDC.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30
+set clock_max_slew 60
+set clock_cluster_size 24
+set lane_leaf_buffer BUFx12f_ASAP7_75t_L
+# Cells of the DAC lane's pin paths, rising (H) and falling (L) flops alike.
+set lane_flops {H SDFHx4_ASAP7_75t_SL L SDFLx4_ASAP7_75t_SL}
+set lane_pin_buffer BUFx4f_ASAP7_75t_SL
+set clock_sram_buffer BUFx12f_ASAP7_75t_L
+set sram_clock_pins {fakeregfile_128x64 {rclk wclk} fakeram_256x128 clk fakeram7_256x256 clk}
+
+# REPAIR AFTER THE TREE
+# The SRAMs ask 50 ps of hold at every corner, and flat timing reads hold inside a partition
+# a few ps worse than the partition alone.
+set setup_margin 10
+set hold_margin 15
+
+# ROUTING
+# Capacity kept back on each layer range for the detailed router.
+set route_adjustment(dpd_branch) {M2-M3 0.1 M4-M5 0.05}
+set route_adjustment(dpd_top) {M2-M3 0.3 M4-M7 0.2}
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

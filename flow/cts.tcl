@@ -1,0 +1,52 @@
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] clock.tcl]
+source [file join [file dirname [info script]] report_stage.tcl]
+
+read_db $::env(PLACED_DB)
+read_sdc $::env(DESIGN_SDC)
+source_tool_hooks
+source $::env(PLATFORM_SETRC)
+set_routing_layers -signal $signal_layers($design) -clock $clock_layers($design)
+set_dont_use $::env(DONT_USE)
+unset_dont_use {SDF*}
+set block [ord::get_db_block]
+
+# CLOCK WIRES
+# The platform prices clock wires at 51 ohm/um, while the tree runs on M4 and M5 at about 20.
+set_wire_rc -clock -layer M5
+
+# SRAM CLOCK PINS
+# The tree builder would give the SRAMs a tree of their own, clocked well before the registers
+# about them. Their pins leave the net now and hang on the register tree once it stands.
+set sram_pins [unhang_sram_clocks [dict keys $sram_clock_pins] [lsort -unique [concat {*}[dict values $sram_clock_pins]]]]
+puts "cts: [llength $sram_pins] SRAM clock pins taken off the tree"
+
+# LEVEL
+source [file join [file dirname [info script]] cts_$design.tcl]
+global_connect
+
+# CLOCK TREE
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_size $clock_cluster_size
+puts "cts: [hang_sram_clocks $sram_pins $clock_sram_buffer] SRAMs hung on the register tree"
+global_connect
+detailed_placement
+
+# REPAIR AFTER THE TREE
+# Port budgets count from the registers' mean clock arrival once the tree stands.
+read_built_constraints
+estimate_parasitics -placement
+report_stage cts_before_repair
+
+repair_design
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+detailed_placement
+check_placement -verbose
+
+write_db $stage_dir/cts.odb
+write_def $stage_dir/cts.def
+write_verilog $stage_dir/cts.v
+
+estimate_parasitics -placement
+report_stage cts

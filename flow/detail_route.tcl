@@ -1,0 +1,27 @@
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] report_stage.tcl]
+
+read_db $::env(GRT_DB)
+read_built_constraints
+source_tool_hooks
+source $::env(PLATFORM_SETRC)
+set_routing_layers -signal $signal_layers($design) -clock $clock_layers($design)
+lassign [split $signal_layers($design) -] bottom_layer top_layer
+
+# DETAILED ROUTE
+detailed_route -output_drc $stage_dir/route_drc.rpt -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer -verbose 1
+
+# ANTENNAS
+# The platform's LEF has no antenna rules, so this only confirms that none apply.
+set antenna_violations [check_antennas -report_file $stage_dir/antenna.rpt]
+if {$antenna_violations > 0} {
+    repair_antennas -ratio_margin 10
+    detailed_route -output_drc $stage_dir/route_drc.rpt -bottom_routing_layer $bottom_layer \
+        -top_routing_layer $top_layer -verbose 1
+    set antenna_violations [check_antennas -report_file $stage_dir/antenna.rpt]
+}
+puts "route: $antenna_violations antenna violations"
+
+write_db $stage_dir/route.odb
+write_def $stage_dir/route.def

@@ -1,0 +1,34 @@
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] report_stage.tcl]
+
+read_db $::env(CTS_DB)
+read_built_constraints
+source_tool_hooks
+source $::env(PLATFORM_SETRC)
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers($design) -clock $clock_layers($design)
+set_dont_use $::env(DONT_USE)
+unset_dont_use {SDF*}
+
+# GLOBAL ROUTE
+foreach {layers adjustment} $route_adjustment($design) {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -congestion_report_file $stage_dir/congestion.rpt -congestion_iterations 100 -verbose
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+report_stage grt_before_repair
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+detailed_placement
+global_route -end_incremental -congestion_report_file $stage_dir/congestion_after_repair.rpt
+check_placement -verbose
+
+write_db $stage_dir/grt.odb
+write_def $stage_dir/grt.def
+
+estimate_parasitics -global_routing
+report_stage grt
