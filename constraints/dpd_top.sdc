@@ -30,10 +30,11 @@ set_clock_uncertainty -setup 30 [get_clocks {core_clk fb_clk* hclk}]
 set_clock_uncertainty -hold 10 [get_clocks {core_clk fb_clk* hclk}]
 
 # Each forwarded DAC clock toggles on both core_clk edges inside its partition, so it has the
-# core_clk period. Its latency runs through the partition and the east buffers, so it is
-# propagated before the tree too.
+# core_clk period. Its rising edge comes from the partition's rising flop and its falling edge
+# from the falling flop, so each edge follows its own core_clk edge. Its latency runs through
+# the partition and the east buffers, so it is propagated before the tree too.
 foreach lane $lanes {
-    create_generated_clock -name tx_fclk$lane -source [get_ports core_clk] -divide_by 1 [get_ports tx_fclk$lane]
+    create_generated_clock -name tx_fclk$lane -source [get_ports core_clk] -edges {1 2 3} [get_ports tx_fclk$lane]
     set_propagated_clock [get_clocks tx_fclk$lane]
     set_clock_uncertainty 10 [get_clocks tx_fclk$lane]
 }
@@ -169,9 +170,18 @@ if {$mode eq "shift"} {
         # Hold is then checked on the edge before, where the pin window opens.
         set_multicycle_path -1 -hold -to $dac
     }
-    # The forwarded clock ports are bounded like the other core outputs.
+    # The forwarded clock ports are bounded like the other core outputs, each edge from the
+    # core_clk edge that launches it.
     set_output_delay {*}$core_clock -max 450 [get_ports tx_fclk*]
     set_output_delay {*}$core_clock -min 0 [get_ports tx_fclk*]
+    set_output_delay {*}$core_clock -clock_fall -max 450 -add_delay [get_ports tx_fclk*]
+    set_output_delay {*}$core_clock -clock_fall -min 0 -add_delay [get_ports tx_fclk*]
+    foreach lane $lanes {
+        # A rising tx_fclk is bounded from core_clk's rising edge alone.
+        set_false_path -rise_from [get_clocks tx_fclk$lane] -fall_to [get_clocks core_clk]
+        # A falling tx_fclk is bounded from core_clk's falling edge alone.
+        set_false_path -fall_from [get_clocks tx_fclk$lane] -rise_to [get_clocks core_clk]
+    }
 }
 
 # ASYNCHRONOUS CROSSINGS

@@ -23,5 +23,13 @@ if {$antenna_violations > 0} {
 }
 puts "route: $antenna_violations antenna violations"
 
+# REPAIR ON EXTRACTED WIRES
+# Estimates placed the SRAMs' clock a little early against their write data; extraction shows
+# what hold padding is still due, and each round routes and extracts again.
+source $::env(PLATFORM_SETRC)
+repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin $routed_hold_margin \
+    -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+    -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+
 write_db $stage_dir/route.odb
 write_def $stage_dir/route.def

@@ -19,8 +19,8 @@ write_verilog $stage_dir/final.v
 write_verilog -include_pwr_gnd $stage_dir/final_pg.v
 
 # CHECKS AND TIMING ON EXTRACTED WIRES
-set drc_count [expr {[catch { detailed_route -check_only -output_drc $stage_dir/final_drc.rpt } message] ? -1 : 0}]
+detailed_route -check_only -output_drc $stage_dir/final_drc.rpt
 set block [ord::get_db_block]
 puts "finish: [llength [$block getInsts]] instances"
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 report_stage final

@@ -11,6 +11,22 @@ source $::env(PLATFORM_SETRC)
 # OUTLINE, MACROS AND PINS
 # Macros stand on the site grid from the core's corner.
 proc snap {value step} { expr {round($value / $step) * $step} }
+# Macro pins on M4 sit on tracks 48 nm apart, so a macro stands where its origin is also a
+# multiple of that pitch: the place nearest `value` of the form origin + n * step.
+proc on_tracks {value origin step {pitch 0.048}} {
+    set to_dbu {x { expr {round($x * 1000)} }}
+    set target [apply $to_dbu $value]
+    set base [apply $to_dbu $origin]
+    set grid [apply $to_dbu $step]
+    set track [apply $to_dbu $pitch]
+    set first [expr {round(double($target - $base) / $grid)}]
+    for {set distance 0} {$distance < 200} {incr distance} {
+        foreach n [list [expr {$first - $distance}] [expr {$first + $distance}]] {
+            if {($base + $n * $grid) % $track == 0} { return [expr {($base + $n * $grid) / 1000.0}] }
+        }
+    }
+    error "no place on the $pitch um tracks near $value"
+}
 source [file join [file dirname [info script]] floorplan_$design.tcl]
 
 # TAPS

@@ -46,21 +46,50 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
 source $::env(PLATFORM_TRACKS)
 
 # Mirrored pairs along the east side: the west macro of a pair is flipped (MY) so that both
-# pin edges face the pair's channel. Pairs stand back to back, with nothing between them.
+# pin edges face the pair's channel. Pairs stand back to back with a gap that keeps the macros'
+# M1 to M3 obstructions apart, and no cell is placed in it.
 set core_right [expr {$die_width - $core_margin}]
 set pair_width [expr {2 * $macro_width + $macro_channel}]
 set pairs [expr {[llength $macros] / 2}]
 set site_width 0.054
-set first_x [expr {$core_right - $link_column - $pairs * $pair_width}]
-set macro_y [expr {$core_margin + [snap [expr {($core_height - $macro_height) / 2}] $site_height]}]
+set first_x [expr {$core_right - $link_column - $pairs * $pair_width - $pairs * $pair_gap}]
+set macro_y [on_tracks [expr {$core_margin + ($core_height - $macro_height) / 2}] $core_margin $site_height]
 set x [expr {$core_margin + [snap [expr {$first_x - $core_margin}] $site_width]}]
+
+# The router drops vias into an SRAM pin that an M3 or M5 track crosses, and those break the
+# spacing to the SRAM's own M4 supply rails. Each SRAM moves east by sites until no such track
+# crosses its 24 nm pins, so that they take planar M4 wires alone.
+proc planar_x {x flipped width} {
+    set edge [expr {$flipped ? $width - 0.024 : 0.0}]
+    for {set step 0} {$step < 8} {incr step} {
+        set low [expr {round(($x + $edge) * 1000)}]
+        set clear 1
+        foreach {offset pitch} {9 36 12 48} {
+            set next [expr {$offset + (($low - $offset + $pitch - 1) / $pitch) * $pitch}]
+            if {$next <= $low + 24} { set clear 0 }
+        }
+        if {$clear} { return $x }
+        set x [expr {$x + 0.054}]
+    }
+    error "no place near $x where the SRAM pins are clear of M3 and M5 tracks"
+}
+
+set dbu [$block getDbUnitsPerMicron]
 for {set pair 0} {$pair < $pairs} {incr pair} {
     set west [lindex $macros [expr {2 * $pair}]]
     set east [lindex $macros [expr {2 * $pair + 1}]]
+    set x [planar_x $x 1 $macro_width]
     place_macro -macro_name [$west getName] -location [list $x $macro_y] -orientation MY -exact
     set x [expr {$x + ceil(($macro_width + $macro_channel) / $site_width) * $site_width}]
+    set x [planar_x $x 0 $macro_width]
     place_macro -macro_name [$east getName] -location [list $x $macro_y] -orientation R0 -exact
     set x [expr {$x + ceil($macro_width / $site_width) * $site_width}]
+    if {$pair < $pairs - 1} {
+        set gap_end [expr {$x + ceil($pair_gap / $site_width) * $site_width}]
+        odb::dbBlockage_create $block [expr {round($x * $dbu)}] [expr {round($macro_y * $dbu)}] \
+            [expr {round($gap_end * $dbu)}] [expr {round(($macro_y + $macro_height) * $dbu)}]
+        set x $gap_end
+    }
 }
 foreach inst $macros { $inst setPlacementStatus FIRM }
 

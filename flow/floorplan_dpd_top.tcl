@@ -29,12 +29,12 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -site asap7sc7p5t
 source $::env(PLATFORM_TRACKS)
 
-set branch_x [snap [expr {$die_width - $top_east_strip - $branch_width}] $site_width]
+set branch_x [on_tracks [expr {$die_width - $top_east_strip - $branch_width}] $core_margin $site_width]
 set margin [expr {($die_height - $stack) / 2}]
 set branch_y {}
 for {set lane 0} {$lane < 4} {incr lane} {
     set y [expr {$die_height - $margin - ($lane + 1) * $branch_height - $lane * $top_partition_channel}]
-    set y [expr {$core_margin + [snap [expr {$y - $core_margin}] $site_height]}]
+    set y [on_tracks $y $core_margin $site_height]
     lappend branch_y $y
     place_macro -macro_name [[lindex $branches $lane] getName] -location [list $branch_x $y] -orientation R0 -exact
 }
@@ -61,8 +61,8 @@ set capture_height [expr {[$capture_master getHeight] / 1000.0}]
 set correlation_width [expr {[[$db findMaster fakeram7_256x256] getWidth] / 1000.0}]
 
 set column_x [snap $top_port_strip $site_width]
-set south_y [expr {$core_margin + [snap 4.0 $site_height]}]
-set north_y [expr {$south_y + [snap [expr {$capture_height + $macro_channel}] $site_height]}]
+set south_y [on_tracks [expr {$core_margin + 4.0}] $core_margin $site_height]
+set north_y [on_tracks [expr {$south_y + $capture_height + $macro_channel}] $core_margin $site_height]
 place_macro -macro_name [lindex $captures 0] -location [list $column_x $north_y] -orientation MY -exact
 place_macro -macro_name [lindex $captures 1] -location [list $column_x $south_y] -orientation MY -exact
 set x [expr {$column_x + ceil(($capture_width + $macro_channel) / $site_width) * $site_width}]

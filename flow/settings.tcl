@@ -8,6 +8,8 @@ set core_margin 1.08
 set macro_halo 2.0
 set macro_channel 12.0
 set macro_channel_min 10.0
+# Between mirrored pairs, whose backs would otherwise abut.
+set pair_gap 0.4
 set link_column 10.0
 # Height of the link column's region that holds the DAC lane, centred on the east pins.
 set lane_span 12.0
@@ -72,9 +74,11 @@ set sram_clock_pins {fakeregfile_128x64 {rclk wclk} fakeram_256x128 clk fakeram7
 # a few ps worse than the partition alone.
 set setup_margin 10
 set hold_margin 15
+set routed_hold_margin 5
 
 # ROUTING
 # Capacity kept back on each layer range for the detailed router.
 set route_adjustment(dpd_branch) {M2-M3 0.1 M4-M5 0.05}
 set route_adjustment(dpd_top) {M2-M3 0.3 M4-M7 0.2}
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

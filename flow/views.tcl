@@ -10,7 +10,7 @@ if {[info exists ::env(ROUTED_DB)]} {
     read_sdc $::env(DESIGN_SDC)
     set_propagated_clock [all_clocks]
     source $::env(PLATFORM_SETRC)
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 } else {
     read_db $::env(PLACED_DB)
     read_sdc $::env(DESIGN_SDC)

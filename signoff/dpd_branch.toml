@@ -3,7 +3,8 @@ design = "designs/dpd_branch.json"
 
 [files]
 synth = "build/flow/dpd_branch/synth/synth.v"
-def = "build/flow/dpd_branch/place/place.def"
+def = "build/flow/dpd_branch/final/final.def"
+gds = "build/flow/dpd_branch/final/dpd_branch.gds"
 
 [[mode]]
 name = "func"
