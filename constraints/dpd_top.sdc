@@ -45,6 +45,10 @@ set_timing_derate -late 1.05
 # The capture and correlation memories have typical views only, so their own delays take 10%.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x256}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x256}]
+# The partitions' timing models were written with the partition's own 5% OCV in every arc, so
+# the top does not derate them a second time.
+set_timing_derate -cell_delay -early 1.00 [get_cells {u_branch0 u_branch1 u_branch2 u_branch3}]
+set_timing_derate -cell_delay -late 1.00 [get_cells {u_branch0 u_branch1 u_branch2 u_branch3}]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -23,8 +23,18 @@ proc source_tool_hooks {} {
 
 # Constraints as they stand once the tree is built: port budgets against the registers' mean
 # clock arrival, every clock propagated.
-proc read_built_constraints {} {
+proc read_built_constraints {{mode func}} {
     set ::clock_tree_built 1
+    set ::env(SIGNOFF_MODE) $mode
     uplevel #0 [list read_sdc $::env(DESIGN_SDC)]
     set_propagated_clock [all_clocks]
+}
+
+# Hold in shift mode: the same SDC read again with the scan path selected and the tester's
+# port budgets, then func mode back. Func mode's exceptions stay in place meanwhile, which only
+# touches the DAC pin paths that repairs leave alone.
+proc repair_shift_hold {margin} {
+    read_built_constraints shift
+    repair_timing -hold -hold_margin $margin -max_buffer_percent 30
+    read_built_constraints func
 }

@@ -21,6 +21,14 @@ set_wire_rc -clock -layer M5
 set sram_pins [unhang_sram_clocks [dict keys $sram_clock_pins] [lsort -unique [concat {*}[dict values $sram_clock_pins]]]]
 puts "cts: [llength $sram_pins] SRAM clock pins taken off the tree"
 
+# SCAN ENABLE TREE
+# Case analysis holds scan_en still in both modes, so repairs would leave its net unbuffered;
+# it gets its tree while the case is lifted.
+foreach port $scan_enables($design) { unset_case_analysis [get_ports $port] }
+estimate_parasitics -placement
+repair_design
+read_sdc $::env(DESIGN_SDC)
+
 # LEVEL
 source [file join [file dirname [info script]] cts_$design.tcl]
 global_connect
@@ -41,6 +49,7 @@ report_stage cts_before_repair
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+repair_shift_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

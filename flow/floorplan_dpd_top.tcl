@@ -68,6 +68,12 @@ place_macro -macro_name [lindex $captures 1] -location [list $column_x $south_y]
 set x [expr {$column_x + ceil(($capture_width + $macro_channel) / $site_width) * $site_width}]
 place_macro -macro_name [lindex $captures 2] -location [list $x $south_y] -orientation R0 -exact
 set x [expr {$x + ceil($capture_width / $site_width) * $site_width}]
+# The two back to back keep a blocked gap between their obstructions.
+set gap_end [expr {$x + ceil($pair_gap / $site_width) * $site_width}]
+set dbu [$block getDbUnitsPerMicron]
+odb::dbBlockage_create $block [expr {round($x * $dbu)}] [expr {round($south_y * $dbu)}] \
+    [expr {round($gap_end * $dbu)}] [expr {round(($south_y + $capture_height) * $dbu)}]
+set x $gap_end
 place_macro -macro_name [lindex $captures 3] -location [list $x $south_y] -orientation MY -exact
 set x [expr {$x + ceil(($capture_width + $macro_channel) / $site_width) * $site_width}]
 place_macro -macro_name $correlation -location [list $x $south_y] -orientation R0 -exact
@@ -123,8 +129,13 @@ foreach link {0 1} {
 set west_pins [ports_matching {ant0_tvalid ant0_tready ant0_tdata* frame_sync ant1_tvalid ant1_tready ant1_tdata*}]
 place_edge_pins $west_pins west $top_pin_layer_h [expr {$die_height - 20.0}] 20.0
 
-# North: scan, AHB, then clock and reset nearest the partitions.
-set north_pins [ports_matching {scan_en scan_mode scan_in* scan_out* hclk hresetn hsel htrans* hwrite hsize* hburst* hprot* hready haddr* hwdata* hrdata* hreadyout hresp irq rst_n core_clk}]
-set placed [concat $east_pins $west_pins $north_pins]
+# North, east end: the scan ports of the feedback clock chains, whose flops stand in the east
+# strip below.
+set feedback_scan {scan_in[11] scan_out[11] scan_in[12] scan_out[12]}
+place_edge_pins $feedback_scan north $top_pin_layer_v [expr {$die_width - 9.0}] [expr {$die_width - 3.0}]
+
+# North: AHB, then scan, clock and reset nearest the partitions, whose chains cross the die.
+set north_pins [ports_matching {hclk hresetn hsel htrans* hwrite hsize* hburst* hprot* hready haddr* hwdata* hrdata* hreadyout hresp irq scan_en scan_mode scan_in* scan_out* rst_n core_clk} $feedback_scan]
+set placed [concat $east_pins $west_pins $north_pins $feedback_scan]
 lappend north_pins {*}[ports_matching {*} $placed]
 place_edge_pins $north_pins north $top_pin_layer_v 10.0 [expr {$branch_x - 5.0}]

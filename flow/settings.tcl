@@ -42,6 +42,9 @@ set scan_plan(dpd_branch) {{scan_in[0] core_clk} {scan_in[1] core_clk}}
 set scan_plan(dpd_top) {{scan_in[8] core_clk} {scan_in[9] core_clk} {scan_in[10] hclk}
     {scan_in[11] fb_clk0} {scan_in[12] fb_clk1}}
 set partition_chains 2
+# Test controls that reach every scan flop or reset synchroniser.
+set scan_enables(dpd_branch) {scan_en}
+set scan_enables(dpd_top) {scan_en scan_mode}
 # Width in um of the columns along which a chain runs.
 set scan_column 20.0
 

@@ -1,6 +1,9 @@
 include = "signoff/dpd_top.limits.toml"
 design = "designs/dpd_top.json"
 
+[timing]
+depth_derates = "the partitions' timing models carry the partition's own 5% OCV in every arc, so the top derates them by 1.0"
+
 [files]
 synth = "build/flow/dpd_top/synth/synth.v"
 def = "build/flow/dpd_top/place/place.def"
