@@ -1,6 +1,5 @@
 `timescale 1ns/1ps
 
-// AHB-Lite master for the testbench: one transfer at a time, driven and sampled on the falling edge.
 module ahb_master (
   input  logic        hclk,
   input  logic        hresetn,
@@ -70,9 +69,8 @@ module ahb_master (
     $display("BENCH FAIL %0.3f ns: AHB %s", $realtime, text);
   endfunction
 
-  // One transfer; the address phase is placed on the next falling edge.
-  // A transfer requested on the falling edge where the last one completes overlaps its address phase
-  // with that completion, as a pipelined AHB master does.
+  // One transfer, with its address phase on the next falling edge. A transfer requested on the
+  // falling edge where the last one completes overlaps that completion, as a pipelined master does.
   task automatic transfer(input bit write, input logic [31:0] address, input logic [31:0] data,
                           input logic [2:0] size, input logic [1:0] trans,
                           output logic [31:0] read_data, output int outcome);

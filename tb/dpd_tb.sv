@@ -1363,7 +1363,7 @@ module dpd_tb;
     gap_percent = '{8, 5};
     wait_cycles(600);
 
-    // immediate capture of antenna 0, every word read
+    // immediate capture of antenna 0
     start_capture(0, 0);
     finish_capture("immediate capture");
     read_capture(1024, 1);
@@ -1550,11 +1550,11 @@ module dpd_tb;
     check_lanes_from_now();
     start_feedback(LOOP_INPUT, 0.0, 0.0, 24);
     traffic = '{RANDOM, RANDOM};
-    frame_every = 97;
     reg_write(IRQ_EN, 32'h1F);
-    reg_write(CAP_CTRL, 32'h3);
     reg_write(CORR_CFG, 32'h0005_0005);
+    start_capture(1, 1);
     wait_cycles(1500);
+    reg_expect(STATUS, 32'h100, 32'hF00, "STATUS armed before the reset");
 
     // an access waiting when the reset asserts
     fork
@@ -1594,6 +1594,9 @@ module dpd_tb;
     $display("dpd_tb: rst_n released at %0.3f ns, first access follows", $realtime);
     write_lane_enable(4'hF);
     $display("dpd_tb: its address phase at hclk edge %0.3f ns, outcome %0d", u_ahb.address_time, last_outcome);
+
+    // A refused first access is already reported; repeat it so the rest of the run still has enabled lanes.
+    if (last_outcome != u_ahb.OKAY) write_lane_enable(4'hF);
     expect_clock = 1;
     expect_ready = 1;
     reg_expect(LANE_EN, 32'hF, 32'hFFFF_FFFF, "LANE_EN after the reset");

@@ -1,6 +1,5 @@
 `timescale 1ns/1ps
 
-// Observation ADC link: its own clock, I on the rising edge and Q on the falling edge, centre-aligned.
 module obs_driver (
   output logic        fb_clk,
   output logic [15:0] obs_data,
