@@ -7,7 +7,7 @@
 OWN_BUILD ?= build/own
 OWN_THREADS ?= 4
 STA_BIN ?= sta
-ROUTE_STAGE ?= route
+ROUTE_STAGE ?= final
 OWN_CORNERS ?= SS FF
 OWN_MODES ?= func shift
 export OWN_TIMEOUT ?= 1800
@@ -17,42 +17,81 @@ OWN_STA = $(STA_BIN) -no_init -no_splash -threads $(OWN_THREADS) -exit
 OWN_OPENROAD = $(OPENROAD_BIN) -no_init -no_splash -threads $(OWN_THREADS) -exit
 
 # LAYOUT OF EACH LEVEL
-# The routed stage is taken once its DEF exists. Any of these can be set on the command line.
+# The routed stage is taken once its DEF exists, decided once as make starts, so that a layout
+# that appears during a run does not change it halfway. Any of these can be set on the command line.
 own_stage = $(if $(wildcard $(FLOW_BUILD)/$(1)/$(ROUTE_STAGE)/$(ROUTE_STAGE).def),$(ROUTE_STAGE),place)
 define own_layout
-OWN_STAGE_$(1) ?= $$(call own_stage,$(1))
+OWN_STAGE_$(1) := $$(call own_stage,$(1))
 OWN_DEF_$(1) ?= $(FLOW_BUILD)/$(1)/$$(OWN_STAGE_$(1))/$$(OWN_STAGE_$(1)).def
 OWN_NETLIST_$(1) ?= $(FLOW_BUILD)/$(1)/$$(OWN_STAGE_$(1))/$$(OWN_STAGE_$(1)).v
-OWN_SPEF_$(1) ?= $$(if $$(filter place,$$(OWN_STAGE_$(1))),$(OWN_BUILD)/$(1)/place.spef,$(FLOW_BUILD)/$(1)/$$(OWN_STAGE_$(1))/$$(OWN_STAGE_$(1)).spef)
+OWN_SPEF_$(1) ?= $(OWN_BUILD)/$(1)/$$(OWN_STAGE_$(1)).spef
+OWN_TIMING_NETLIST_$(1) ?= $(OWN_BUILD)/$(1)/$$(OWN_STAGE_$(1)).v
 endef
 $(foreach level,$(LEVELS),$(eval $(call own_layout,$(level))))
 
 # A placed layout has no clock tree, so its clocks stay ideal in flat timing.
 own_tree = $(if $(filter place,$(OWN_STAGE_$(1))),0,1)
-own_layout_note = @echo "$(1): $(OWN_STAGE_$(1)) layout $(OWN_DEF_$(1))"
 
-# ESTIMATED PARASITICS OF A PLACED LEVEL
-$(OWN_BUILD)/%/place.spef: $(FLOW_BUILD)/%/place/place.def
-	@mkdir -p $(@D)
-	@$(call level_env,$*) DEF=$< SPEF=$@ $(OWN_OPENROAD) scripts/estimate_spef.tcl > $(@D)/estimate_spef.log 2>&1 \
-		|| { tail -5 $(@D)/estimate_spef.log; exit 1; }
+# PARASITICS OF EACH LEVEL
+# Extracted from the routed layout, or estimated from the placed one, and made again whenever the
+# DEF is newer. The timing checks read the netlist written with them from the same DEF. The flow's files are read and never named as prerequisites, so that no check
+# starts a stage of the flow.
+own_parasitics = test -f $(OWN_DEF_$(1)) || { echo "$(1): no layout $(OWN_DEF_$(1))"; exit 1; }; \
+	mkdir -p $(OWN_BUILD)/$(1); \
+	if [ ! $(OWN_SPEF_$(1)) -nt $(OWN_DEF_$(1)) ]; then \
+		$(call level_env,$(1)) DEF=$(OWN_DEF_$(1)) SPEF=$(OWN_SPEF_$(1)) NETLIST=$(OWN_TIMING_NETLIST_$(1)) \
+		EXTRACT=$(if $(filter place,$(OWN_STAGE_$(1))),0,1) $(OWN_OPENROAD) scripts/parasitics.tcl \
+		> $(OWN_BUILD)/$(1)/parasitics_$(OWN_STAGE_$(1)).log 2>&1 \
+		|| { tail -5 $(OWN_BUILD)/$(1)/parasitics_$(OWN_STAGE_$(1)).log; exit 1; }; fi
 
 # FLAT TIMING ACROSS THE HIERARCHY
 # Both netlists linked, each level's parasitics, the top's SDC, one corner a session.
 corner_libs = $(call cell_libs,$(1)) $(call macro_libs,dpd_branch) $(call macro_libs,dpd_top)
-FLAT_INPUTS = $(OWN_NETLIST_dpd_branch) $(OWN_NETLIST_dpd_top) $(OWN_SPEF_dpd_branch) $(OWN_SPEF_dpd_top)
+flat_inputs = @$(call own_parasitics,dpd_branch); $(call own_parasitics,dpd_top); \
+	echo "dpd_branch: $(OWN_STAGE_dpd_branch) layout $(OWN_DEF_dpd_branch)"; \
+	echo "dpd_top: $(OWN_STAGE_dpd_top) layout $(OWN_DEF_dpd_top)"
 FLAT_SDC ?= constraints/dpd_top.sdc
 flat_env = CORNER=$${corner} CORNER_LIBS="$(call corner_libs,$${corner})" \
-	BRANCH_NETLIST=$(OWN_NETLIST_dpd_branch) TOP_NETLIST=$(OWN_NETLIST_dpd_top) \
+	BRANCH_NETLIST=$(OWN_TIMING_NETLIST_dpd_branch) TOP_NETLIST=$(OWN_TIMING_NETLIST_dpd_top) \
 	BRANCH_SPEF=$(OWN_SPEF_dpd_branch) TOP_SPEF=$(OWN_SPEF_dpd_top) TOP_SDC=$(FLAT_SDC) \
 	CLOCK_TREE_BUILT=$(call own_tree,dpd_top) REPORT_DIR=$(OWN_BUILD)/dpd_top/reports
 
-own-flat-timing: $(FLAT_INPUTS)
-	$(call own_layout_note,dpd_branch)
-	$(call own_layout_note,dpd_top)
+own-flat-timing:
+	$(flat_inputs)
 	@status=0; for mode in $(OWN_MODES); do for corner in $(OWN_CORNERS); do \
 		$(flat_env) SIGNOFF_MODE=$${mode} PROPAGATED_CLOCKS=$(call own_tree,dpd_top) \
 		$(RUN_CHECK) $(OWN_BUILD)/dpd_top/flat_timing_$${mode}_$${corner}.log $(OWN_STA) scripts/flat_timing.tcl \
 		|| status=1; done; done; exit $$status
 
 .PHONY: own-flat-timing
+
+# CLOCK TREE TO EVERY FLOP
+# core_clk from its pin to the flops of the top and of all four partitions, flat, clocks propagated.
+own-clock-tree:
+	$(flat_inputs)
+	@status=0; for corner in $(OWN_CORNERS); do \
+		$(flat_env) SIGNOFF_MODE=func PROPAGATED_CLOCKS=1 \
+		$(RUN_CHECK) $(OWN_BUILD)/dpd_top/clock_tree_$${corner}.log $(OWN_STA) scripts/clock_tree.tcl \
+		|| status=1; done; exit $$status
+
+.PHONY: own-clock-tree
+
+# DAC LANE SKEW AT THE PINS
+# Every data and frame pin of a lane against its forwarded clock, both edges. The window is timed
+# as after the clock tree on any layout, with clocks propagated.
+own-dac-skew:
+	$(flat_inputs)
+	@status=0; for corner in $(OWN_CORNERS); do \
+		$(flat_env) SIGNOFF_MODE=func CLOCK_TREE_BUILT=1 LAYOUT_TREE_BUILT=$(call own_tree,dpd_top) PROPAGATED_CLOCKS=1 \
+		$(RUN_CHECK) $(OWN_BUILD)/dpd_top/dac_skew_$${corner}.log $(OWN_STA) scripts/dac_skew.tcl \
+		|| status=1; done; exit $$status
+
+# OBSERVATION CAPTURE WINDOW
+own-obs-window:
+	$(flat_inputs)
+	@status=0; for corner in $(OWN_CORNERS); do \
+		$(flat_env) SIGNOFF_MODE=func PROPAGATED_CLOCKS=1 \
+		$(RUN_CHECK) $(OWN_BUILD)/dpd_top/obs_window_$${corner}.log $(OWN_STA) scripts/obs_window.tcl \
+		|| status=1; done; exit $$status
+
+.PHONY: own-dac-skew own-obs-window

@@ -20,3 +20,4 @@ read_sdc $::env(TOP_SDC)
 if {$::env(PROPAGATED_CLOCKS)} {
     set_propagated_clock [all_clocks]
 }
+file mkdir $::env(REPORT_DIR)

@@ -3,7 +3,6 @@ source [file join [file dirname [info script]] flat_load.tcl]
 set mode $::env(SIGNOFF_MODE)
 set corner $::env(CORNER)
 set report_dir $::env(REPORT_DIR)
-file mkdir $report_dir
 
 # WORST PATHS
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
