@@ -95,3 +95,30 @@ own-obs-window:
 		|| status=1; done; exit $$status
 
 .PHONY: own-dac-skew own-obs-window
+
+# SLVT SHARE
+# Standard cells of each level and of the whole block, four partitions counted.
+OWN_MACROS := $(MACROS_dpd_branch) $(MACROS_dpd_top)
+own-vt-share-dpd_branch:
+	@echo "dpd_branch: $(OWN_STAGE_dpd_branch) netlist $(OWN_NETLIST_dpd_branch)"
+	@$(RUN_CHECK) $(OWN_BUILD)/dpd_branch/vt_share.log python3 scripts/vt_share.py \
+		--branch $(OWN_NETLIST_dpd_branch) --macros $(OWN_MACROS)
+
+own-vt-share-dpd_top:
+	@echo "dpd_branch: $(OWN_STAGE_dpd_branch) netlist $(OWN_NETLIST_dpd_branch)"
+	@echo "dpd_top: $(OWN_STAGE_dpd_top) netlist $(OWN_NETLIST_dpd_top)"
+	@$(RUN_CHECK) $(OWN_BUILD)/dpd_top/vt_share.log python3 scripts/vt_share.py \
+		--branch $(OWN_NETLIST_dpd_branch) --top $(OWN_NETLIST_dpd_top) --macros $(OWN_MACROS)
+
+# PARTITION UTILIZATION AND TOP CHANNELS
+define own_layout_rule
+own-layout-$(1):
+	@echo "$(1): $$(OWN_STAGE_$(1)) layout $$(OWN_DEF_$(1))"
+	@$$(call level_env,$(1)) DEF=$$(OWN_DEF_$(1)) \
+		$$(RUN_CHECK) $$(OWN_BUILD)/$(1)/layout_figures.log $$(OWN_OPENROAD) scripts/layout_figures.tcl
+
+.PHONY: own-layout-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call own_layout_rule,$(level))))
+
+.PHONY: own-vt-share-dpd_branch own-vt-share-dpd_top
