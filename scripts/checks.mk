@@ -122,3 +122,33 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call own_layout_rule,$(level))))
 
 .PHONY: own-vt-share-dpd_branch own-vt-share-dpd_top
+
+# SIMULATION FILES
+# The kit's cell models in all three flavours, the macro models and the netlists without their
+# physical-only cells, for the simulator with timing checks off.
+OWN_CELL_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
+OWN_SIM = $(SIM_BIN) sim -nospecify --threads $(OWN_THREADS) --seed 1
+sim_netlists_dpd_branch = dpd_branch=$(OWN_NETLIST_dpd_branch)
+sim_netlists_dpd_top = dpd_top=$(OWN_NETLIST_dpd_top) dpd_branch=$(OWN_NETLIST_dpd_branch)
+sim_models = $(foreach macro,$(MACROS_dpd_branch) $(if $(filter dpd_top,$(1)),$(MACROS_dpd_top)),rtl/models/$(macro).sv)
+sim_files = @echo "$(1): simulating the $(OWN_STAGE_$(1)) netlist $(OWN_NETLIST_$(1))"; \
+	python3 scripts/sim_files.py $(OWN_BUILD)/$(1)/sim --cells $(OWN_CELL_MODELS) \
+		--netlist $(sim_netlists_$(1)) --models $(call sim_models,$(1)) > /dev/null
+
+# SCAN SHIFT THROUGH EVERY CHAIN
+# scan_en and scan_mode high, every clock port at 100 MHz, a random pattern on every chain.
+SCAN_CLOCKS_dpd_branch := core_clk
+SCAN_CLOCKS_dpd_top := core_clk hclk fb_clk0 fb_clk1
+define own_scan_rule
+own-scan-$(1):
+	$$(call sim_files,$(1))
+	@python3 scripts/scan_bench.py $$(OWN_BUILD)/$(1)/sim/scan_tb.sv $$(if $$(filter dpd_top,$(1)),\
+		--top dpd_top=$$(OWN_NETLIST_dpd_top) --partition dpd_branch=$$(OWN_NETLIST_dpd_branch),\
+		--top dpd_branch=$$(OWN_NETLIST_dpd_branch)) --clocks $$(SCAN_CLOCKS_$(1)) --high rst_n hresetn \
+		> $$(OWN_BUILD)/$(1)/scan_chains.txt || { cat $$(OWN_BUILD)/$(1)/scan_chains.txt; exit 1; }
+	@$$(RUN_CHECK) $$(OWN_BUILD)/$(1)/scan_chains.log $$(OWN_SIM) -f $$(OWN_BUILD)/$(1)/sim/netlist.f \
+		$$(OWN_BUILD)/$(1)/sim/scan_tb.sv --top scan_tb
+
+.PHONY: own-scan-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call own_scan_rule,$(level))))
