@@ -131,7 +131,7 @@ OWN_SIM = $(SIM_BIN) sim -nospecify --threads $(OWN_THREADS) --seed 1
 sim_netlists_dpd_branch = dpd_branch=$(OWN_NETLIST_dpd_branch)
 sim_netlists_dpd_top = dpd_top=$(OWN_NETLIST_dpd_top) dpd_branch=$(OWN_NETLIST_dpd_branch)
 sim_models = $(foreach macro,$(MACROS_dpd_branch) $(if $(filter dpd_top,$(1)),$(MACROS_dpd_top)),rtl/models/$(macro).sv)
-sim_files = @echo "$(1): simulating the $(OWN_STAGE_$(1)) netlist $(OWN_NETLIST_$(1))"; \
+sim_files = echo "$(1): simulating the $(OWN_STAGE_$(1)) netlist $(OWN_NETLIST_$(1))"; \
 	python3 scripts/sim_files.py $(OWN_BUILD)/$(1)/sim --cells $(OWN_CELL_MODELS) \
 		--netlist $(sim_netlists_$(1)) --models $(call sim_models,$(1)) > /dev/null
 
@@ -141,7 +141,7 @@ SCAN_CLOCKS_dpd_branch := core_clk
 SCAN_CLOCKS_dpd_top := core_clk hclk fb_clk0 fb_clk1
 define own_scan_rule
 own-scan-$(1):
-	$$(call sim_files,$(1))
+	@$$(call sim_files,$(1))
 	@python3 scripts/scan_bench.py $$(OWN_BUILD)/$(1)/sim/scan_tb.sv $$(if $$(filter dpd_top,$(1)),\
 		--top dpd_top=$$(OWN_NETLIST_dpd_top) --partition dpd_branch=$$(OWN_NETLIST_dpd_branch),\
 		--top dpd_branch=$$(OWN_NETLIST_dpd_branch)) --clocks $$(SCAN_CLOCKS_$(1)) --high rst_n hresetn \
@@ -152,3 +152,23 @@ own-scan-$(1):
 .PHONY: own-scan-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call own_scan_rule,$(level))))
+
+# FOUR-STATE RESET
+# Every control output of dpd_top known in reset and after it, on the RTL and on the netlist.
+own-reset:
+	@mkdir -p $(OWN_BUILD)/dpd_top/rtl
+	@printf '%s\n' $(RTL_FILES_dpd_top) $(wildcard rtl/models/*.sv) > $(OWN_BUILD)/dpd_top/rtl/rtl.f
+	@status=0; $(RUN_CHECK) $(OWN_BUILD)/dpd_top/reset_rtl.log $(OWN_SIM) -f $(OWN_BUILD)/dpd_top/rtl/rtl.f \
+		scripts/reset_tb.sv --top reset_tb +subject=rtl || status=1; \
+	$(call sim_files,dpd_top) && \
+	$(RUN_CHECK) $(OWN_BUILD)/dpd_top/reset_netlist.log $(OWN_SIM) -f $(OWN_BUILD)/dpd_top/sim/netlist.f \
+		scripts/reset_tb.sv --top reset_tb +subject=$(OWN_STAGE_dpd_top)-netlist || status=1; exit $$status
+
+# LATENCY ON THE NETLIST
+# A marker sample on both antennas, timed from the west port register to each lane's DAC pins.
+own-latency:
+	@$(call sim_files,dpd_top)
+	@$(RUN_CHECK) $(OWN_BUILD)/dpd_top/latency.log $(OWN_SIM) -f $(OWN_BUILD)/dpd_top/sim/netlist.f \
+		scripts/latency_tb.sv --top latency_tb +subject=$(OWN_STAGE_dpd_top)-netlist
+
+.PHONY: own-reset own-latency
