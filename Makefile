@@ -37,4 +37,4 @@ early-dpd_branch: $(FLOW_BUILD)/dpd_branch/place/place.odb
 
 early-dpd_top: $(FLOW_BUILD)/dpd_top/synth/synth.v
 	$(SIGNOFF) run signoff/dpd_top.toml --early $(FLOW_BUILD)/dpd_top/synth/synth.v \
-		--out $(CHECK_BUILD)/dpd_top-early
+		-D branch_views=$(BRANCH_VIEWS) --out $(CHECK_BUILD)/dpd_top-early

@@ -32,9 +32,12 @@ proc read_built_constraints {{mode func}} {
 
 # Hold in shift mode: the same SDC read again with the scan path selected and the tester's
 # port budgets, then func mode back. Func mode's exceptions stay in place meanwhile, which only
-# touches the DAC pin paths that repairs leave alone.
-proc repair_shift_hold {margin} {
+# touches the DAC pin paths that repairs leave alone. Func setup is out of sight while shift
+# mode is loaded, and the observation inputs must meet both (shift hold at FF and the func
+# capture window at SS), so shift hold is padded without margin and func setup repaired after.
+proc repair_shift_hold {} {
     read_built_constraints shift
-    repair_timing -hold -hold_margin $margin -max_buffer_percent 30
+    repair_timing -hold -hold_margin 0 -max_buffer_percent 30
     read_built_constraints func
+    repair_timing -setup -skip_pin_swap -setup_margin $::setup_margin
 }

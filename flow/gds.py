@@ -5,6 +5,7 @@ of the kit's cell layouts, and hardened partitions merged from their own GDS.
 Usage: gds.py LYT DEF OUT.gds --lefs LEF... --cells GDS... [--blocks GDS...] [--allow-empty REGEX]
 """
 import argparse
+import os
 import re
 import sys
 
@@ -23,9 +24,9 @@ def arguments():
     return parser.parse_args()
 
 
-def merge_block(layout, path, kit_cells):
+def merge_block(layout, path, kit_cells, origins):
     """Copies a partition's GDS under its (empty) cell: kit cells map to the layout's own, and
-    the partition's other cells (vias) are copied under names of their own."""
+    the partition's other cells (vias, macros) are copied under names of their own."""
     block = db.Layout()
     block.read(path)
     top = block.top_cell()
@@ -43,6 +44,7 @@ def merge_block(layout, path, kit_cells):
                 raise SystemExit(f"{path}: the layout has no instance of {source.name}")
         else:
             target = layout.create_cell(f"{top.name}_{source.name}")
+            origins[target.name] = source.name
         mapped[index] = target.cell_index()
         for layer in block.layer_indexes():
             info = block.get_info(layer)
@@ -58,7 +60,8 @@ def main():
     technology = db.Technology()
     technology.load(args.lyt)
     options = technology.load_layout_options
-    options.lefdef_config.lef_files = args.lefs
+    # The reader resolves relative LEF paths from the DEF's folder.
+    options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lefs]
     options.lefdef_config.macro_resolution_mode = 1
 
     layout = db.Layout()
@@ -75,14 +78,16 @@ def main():
         kit.read(path)
         kit_cells.update(cell.name for cell in kit.each_cell())
         layout.read(path)
+    origins = {}
     for path in args.blocks:
-        merge_block(layout, path, kit_cells)
+        merge_block(layout, path, kit_cells, origins)
 
     allowed = re.compile(args.allow_empty) if args.allow_empty else None
     missing = []
     for cell in layout.each_cell():
         if cell.is_empty() and cell.cell_index() != top.cell_index() and cell.parent_cells() > 0:
-            if allowed is None or not allowed.fullmatch(cell.name):
+            name = origins.get(cell.name, cell.name)
+            if allowed is None or not allowed.fullmatch(name):
                 missing.append(cell.name)
     if missing:
         print("cells without a layout: " + " ".join(sorted(missing)), file=sys.stderr)

@@ -4,9 +4,14 @@ design = "designs/dpd_top.json"
 [timing]
 depth_derates = "the partitions' timing models carry the partition's own 5% OCV in every arc, so the top derates them by 1.0"
 
+# The routed partition's views; the early check before routing takes the placed ones.
+[vars]
+branch_views = "build/flow/dpd_branch/final_views"
+
 [files]
 synth = "build/flow/dpd_top/synth/synth.v"
-def = "build/flow/dpd_top/place/place.def"
+def = "build/flow/dpd_top/final/final.def"
+gds = "build/flow/dpd_top/final/dpd_top.gds"
 
 [[mode]]
 name = "func"
@@ -28,12 +33,13 @@ model = ["rtl/models/fakeram7_256x256.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
-# The partition's abstract and timing models from its placed database, one corner a model; the
-# GDS comes with the routed partition.
+# The partition's abstract, its timing models (one corner a model) and its GDS.
 [[macro]]
 name = "dpd_branch"
-lef = "build/flow/dpd_branch/views/dpd_branch.lef"
-lib = { slow = "build/flow/dpd_branch/views/dpd_branch_SS.lib", typical = "build/flow/dpd_branch/views/dpd_branch_TT.lib", fast = "build/flow/dpd_branch/views/dpd_branch_FF.lib" }
+lef = "$branch_views/dpd_branch.lef"
+lib = { slow = "$branch_views/dpd_branch_SS.lib", typical = "$branch_views/dpd_branch_TT.lib", fast = "$branch_views/dpd_branch_FF.lib" }
+gds = "build/flow/dpd_branch/final/dpd_branch.gds"
+report = "build/signoff-runs/dpd_branch/report.json"
 
 # SCAN PORTS IN FUNC MODE
 # The chains hold still in func mode and reach the partitions and the east strip across the die,
