@@ -23,7 +23,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
-repair_shift_hold $hold_margin
+repair_shift_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_after_repair.rpt
 check_placement -verbose
