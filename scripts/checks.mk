@@ -5,6 +5,8 @@
 # the placed one until then. Include this file after flow/flow.mk.
 
 OWN_BUILD ?= build/own
+# Logs, reports and benches; the bad cases write theirs apart.
+OWN_RUN ?= $(OWN_BUILD)
 OWN_THREADS ?= 4
 STA_BIN ?= sta
 ROUTE_STAGE ?= final
@@ -34,7 +36,8 @@ own_tree = $(if $(filter place,$(OWN_STAGE_$(1))),0,1)
 
 # PARASITICS OF EACH LEVEL
 # Extracted from the routed layout, or estimated from the placed one, and made again whenever the
-# DEF is newer. The timing checks read the netlist written with them from the same DEF. The flow's files are read and never named as prerequisites, so that no check
+# DEF is newer. The timing checks read the netlist written with them from the same DEF, less
+# its filler and tap cells. The flow's files are read and never named as prerequisites, so that no check
 # starts a stage of the flow.
 own_parasitics = test -f $(OWN_DEF_$(1)) || { echo "$(1): no layout $(OWN_DEF_$(1))"; exit 1; }; \
 	mkdir -p $(OWN_BUILD)/$(1); \
@@ -42,7 +45,9 @@ own_parasitics = test -f $(OWN_DEF_$(1)) || { echo "$(1): no layout $(OWN_DEF_$(
 		$(call level_env,$(1)) DEF=$(OWN_DEF_$(1)) SPEF=$(OWN_SPEF_$(1)) NETLIST=$(OWN_TIMING_NETLIST_$(1)) \
 		EXTRACT=$(if $(filter place,$(OWN_STAGE_$(1))),0,1) $(OWN_OPENROAD) scripts/parasitics.tcl \
 		> $(OWN_BUILD)/$(1)/parasitics_$(OWN_STAGE_$(1)).log 2>&1 \
-		|| { tail -5 $(OWN_BUILD)/$(1)/parasitics_$(OWN_STAGE_$(1)).log; exit 1; }; fi
+		|| { tail -5 $(OWN_BUILD)/$(1)/parasitics_$(OWN_STAGE_$(1)).log; exit 1; }; \
+		python3 scripts/netlist.py strip $(OWN_TIMING_NETLIST_$(1)).full $(OWN_TIMING_NETLIST_$(1)) \
+		&& rm $(OWN_TIMING_NETLIST_$(1)).full; fi
 
 # FLAT TIMING ACROSS THE HIERARCHY
 # Both netlists linked, each level's parasitics, the top's SDC, one corner a session.
@@ -54,13 +59,13 @@ FLAT_SDC ?= constraints/dpd_top.sdc
 flat_env = CORNER=$${corner} CORNER_LIBS="$(call corner_libs,$${corner})" \
 	BRANCH_NETLIST=$(OWN_TIMING_NETLIST_dpd_branch) TOP_NETLIST=$(OWN_TIMING_NETLIST_dpd_top) \
 	BRANCH_SPEF=$(OWN_SPEF_dpd_branch) TOP_SPEF=$(OWN_SPEF_dpd_top) TOP_SDC=$(FLAT_SDC) \
-	CLOCK_TREE_BUILT=$(call own_tree,dpd_top) REPORT_DIR=$(OWN_BUILD)/dpd_top/reports
+	CLOCK_TREE_BUILT=$(call own_tree,dpd_top) REPORT_DIR=$(OWN_RUN)/dpd_top/reports
 
 own-flat-timing:
 	$(flat_inputs)
 	@status=0; for mode in $(OWN_MODES); do for corner in $(OWN_CORNERS); do \
 		$(flat_env) SIGNOFF_MODE=$${mode} PROPAGATED_CLOCKS=$(call own_tree,dpd_top) \
-		$(RUN_CHECK) $(OWN_BUILD)/dpd_top/flat_timing_$${mode}_$${corner}.log $(OWN_STA) scripts/flat_timing.tcl \
+		$(RUN_CHECK) $(OWN_RUN)/dpd_top/flat_timing_$${mode}_$${corner}.log $(OWN_STA) scripts/flat_timing.tcl \
 		|| status=1; done; done; exit $$status
 
 .PHONY: own-flat-timing
@@ -71,7 +76,7 @@ own-clock-tree:
 	$(flat_inputs)
 	@status=0; for corner in $(OWN_CORNERS); do \
 		$(flat_env) SIGNOFF_MODE=func PROPAGATED_CLOCKS=1 \
-		$(RUN_CHECK) $(OWN_BUILD)/dpd_top/clock_tree_$${corner}.log $(OWN_STA) scripts/clock_tree.tcl \
+		$(RUN_CHECK) $(OWN_RUN)/dpd_top/clock_tree_$${corner}.log $(OWN_STA) scripts/clock_tree.tcl \
 		|| status=1; done; exit $$status
 
 .PHONY: own-clock-tree
@@ -83,7 +88,7 @@ own-dac-skew:
 	$(flat_inputs)
 	@status=0; for corner in $(OWN_CORNERS); do \
 		$(flat_env) SIGNOFF_MODE=func CLOCK_TREE_BUILT=1 LAYOUT_TREE_BUILT=$(call own_tree,dpd_top) PROPAGATED_CLOCKS=1 \
-		$(RUN_CHECK) $(OWN_BUILD)/dpd_top/dac_skew_$${corner}.log $(OWN_STA) scripts/dac_skew.tcl \
+		$(RUN_CHECK) $(OWN_RUN)/dpd_top/dac_skew_$${corner}.log $(OWN_STA) scripts/dac_skew.tcl \
 		|| status=1; done; exit $$status
 
 # OBSERVATION CAPTURE WINDOW
@@ -91,7 +96,7 @@ own-obs-window:
 	$(flat_inputs)
 	@status=0; for corner in $(OWN_CORNERS); do \
 		$(flat_env) SIGNOFF_MODE=func PROPAGATED_CLOCKS=1 \
-		$(RUN_CHECK) $(OWN_BUILD)/dpd_top/obs_window_$${corner}.log $(OWN_STA) scripts/obs_window.tcl \
+		$(RUN_CHECK) $(OWN_RUN)/dpd_top/obs_window_$${corner}.log $(OWN_STA) scripts/obs_window.tcl \
 		|| status=1; done; exit $$status
 
 .PHONY: own-dac-skew own-obs-window
@@ -101,13 +106,13 @@ own-obs-window:
 OWN_MACROS := $(MACROS_dpd_branch) $(MACROS_dpd_top)
 own-vt-share-dpd_branch:
 	@echo "dpd_branch: $(OWN_STAGE_dpd_branch) netlist $(OWN_NETLIST_dpd_branch)"
-	@$(RUN_CHECK) $(OWN_BUILD)/dpd_branch/vt_share.log python3 scripts/vt_share.py \
+	@$(RUN_CHECK) $(OWN_RUN)/dpd_branch/vt_share.log python3 scripts/vt_share.py \
 		--branch $(OWN_NETLIST_dpd_branch) --macros $(OWN_MACROS)
 
 own-vt-share-dpd_top:
 	@echo "dpd_branch: $(OWN_STAGE_dpd_branch) netlist $(OWN_NETLIST_dpd_branch)"
 	@echo "dpd_top: $(OWN_STAGE_dpd_top) netlist $(OWN_NETLIST_dpd_top)"
-	@$(RUN_CHECK) $(OWN_BUILD)/dpd_top/vt_share.log python3 scripts/vt_share.py \
+	@$(RUN_CHECK) $(OWN_RUN)/dpd_top/vt_share.log python3 scripts/vt_share.py \
 		--branch $(OWN_NETLIST_dpd_branch) --top $(OWN_NETLIST_dpd_top) --macros $(OWN_MACROS)
 
 # PARTITION UTILIZATION AND TOP CHANNELS
@@ -115,7 +120,7 @@ define own_layout_rule
 own-layout-$(1):
 	@echo "$(1): $$(OWN_STAGE_$(1)) layout $$(OWN_DEF_$(1))"
 	@$$(call level_env,$(1)) DEF=$$(OWN_DEF_$(1)) \
-		$$(RUN_CHECK) $$(OWN_BUILD)/$(1)/layout_figures.log $$(OWN_OPENROAD) scripts/layout_figures.tcl
+		$$(RUN_CHECK) $$(OWN_RUN)/$(1)/layout_figures.log $$(OWN_OPENROAD) scripts/layout_figures.tcl
 
 .PHONY: own-layout-$(1)
 endef
@@ -132,7 +137,7 @@ sim_netlists_dpd_branch = dpd_branch=$(OWN_NETLIST_dpd_branch)
 sim_netlists_dpd_top = dpd_top=$(OWN_NETLIST_dpd_top) dpd_branch=$(OWN_NETLIST_dpd_branch)
 sim_models = $(foreach macro,$(MACROS_dpd_branch) $(if $(filter dpd_top,$(1)),$(MACROS_dpd_top)),rtl/models/$(macro).sv)
 sim_files = echo "$(1): simulating the $(OWN_STAGE_$(1)) netlist $(OWN_NETLIST_$(1))"; \
-	python3 scripts/sim_files.py $(OWN_BUILD)/$(1)/sim --cells $(OWN_CELL_MODELS) \
+	python3 scripts/sim_files.py $(OWN_RUN)/$(1)/sim --cells $(OWN_CELL_MODELS) \
 		--netlist $(sim_netlists_$(1)) --models $(call sim_models,$(1)) > /dev/null
 
 # SCAN SHIFT THROUGH EVERY CHAIN
@@ -142,12 +147,12 @@ SCAN_CLOCKS_dpd_top := core_clk hclk fb_clk0 fb_clk1
 define own_scan_rule
 own-scan-$(1):
 	@$$(call sim_files,$(1))
-	@python3 scripts/scan_bench.py $$(OWN_BUILD)/$(1)/sim/scan_tb.sv $$(if $$(filter dpd_top,$(1)),\
+	@python3 scripts/scan_bench.py $$(OWN_RUN)/$(1)/sim/scan_tb.sv $$(if $$(filter dpd_top,$(1)),\
 		--top dpd_top=$$(OWN_NETLIST_dpd_top) --partition dpd_branch=$$(OWN_NETLIST_dpd_branch),\
 		--top dpd_branch=$$(OWN_NETLIST_dpd_branch)) --clocks $$(SCAN_CLOCKS_$(1)) --high rst_n hresetn \
-		> $$(OWN_BUILD)/$(1)/scan_chains.txt || { cat $$(OWN_BUILD)/$(1)/scan_chains.txt; exit 1; }
-	@$$(RUN_CHECK) $$(OWN_BUILD)/$(1)/scan_chains.log $$(OWN_SIM) -f $$(OWN_BUILD)/$(1)/sim/netlist.f \
-		$$(OWN_BUILD)/$(1)/sim/scan_tb.sv --top scan_tb
+		> $$(OWN_RUN)/$(1)/scan_chains.txt || { cat $$(OWN_RUN)/$(1)/scan_chains.txt; exit 1; }
+	@$$(RUN_CHECK) $$(OWN_RUN)/$(1)/scan_chains.log $$(OWN_SIM) -f $$(OWN_RUN)/$(1)/sim/netlist.f \
+		$$(OWN_RUN)/$(1)/sim/scan_tb.sv --top scan_tb
 
 .PHONY: own-scan-$(1)
 endef
@@ -156,19 +161,90 @@ $(foreach level,$(LEVELS),$(eval $(call own_scan_rule,$(level))))
 # FOUR-STATE RESET
 # Every control output of dpd_top known in reset and after it, on the RTL and on the netlist.
 own-reset:
-	@mkdir -p $(OWN_BUILD)/dpd_top/rtl
-	@printf '%s\n' $(RTL_FILES_dpd_top) $(wildcard rtl/models/*.sv) > $(OWN_BUILD)/dpd_top/rtl/rtl.f
-	@status=0; $(RUN_CHECK) $(OWN_BUILD)/dpd_top/reset_rtl.log $(OWN_SIM) -f $(OWN_BUILD)/dpd_top/rtl/rtl.f \
+	@mkdir -p $(OWN_RUN)/dpd_top/rtl
+	@printf '%s\n' $(RTL_FILES_dpd_top) $(wildcard rtl/models/*.sv) > $(OWN_RUN)/dpd_top/rtl/rtl.f
+	@status=0; $(RUN_CHECK) $(OWN_RUN)/dpd_top/reset_rtl.log $(OWN_SIM) -f $(OWN_RUN)/dpd_top/rtl/rtl.f \
 		scripts/reset_tb.sv --top reset_tb +subject=rtl || status=1; \
 	$(call sim_files,dpd_top) && \
-	$(RUN_CHECK) $(OWN_BUILD)/dpd_top/reset_netlist.log $(OWN_SIM) -f $(OWN_BUILD)/dpd_top/sim/netlist.f \
+	$(RUN_CHECK) $(OWN_RUN)/dpd_top/reset_netlist.log $(OWN_SIM) -f $(OWN_RUN)/dpd_top/sim/netlist.f \
 		scripts/reset_tb.sv --top reset_tb +subject=$(OWN_STAGE_dpd_top)-netlist || status=1; exit $$status
 
 # LATENCY ON THE NETLIST
 # A marker sample on both antennas, timed from the west port register to each lane's DAC pins.
 own-latency:
 	@$(call sim_files,dpd_top)
-	@$(RUN_CHECK) $(OWN_BUILD)/dpd_top/latency.log $(OWN_SIM) -f $(OWN_BUILD)/dpd_top/sim/netlist.f \
+	@$(RUN_CHECK) $(OWN_RUN)/dpd_top/latency.log $(OWN_SIM) -f $(OWN_RUN)/dpd_top/sim/netlist.f \
 		scripts/latency_tb.sv --top latency_tb +subject=$(OWN_STAGE_dpd_top)-netlist
 
 .PHONY: own-reset own-latency
+
+# BAD CASES
+# Each check must fail on a damaged copy of its input, with its own FAIL verdict; a case passes
+# only then. Damaged copies and their logs stay in the cases folder.
+CASES := $(OWN_BUILD)/cases
+OWN_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+expect_failure = if $(OWN_MAKE) $(3) OWN_RUN=$(CASES)/$(1) > $(CASES)/$(1).log 2>&1; then \
+		echo "$(1): the check passed a bad input"; exit 1; fi; \
+	grep -E '^$(2)( [^:]*)?: FAIL' $(CASES)/$(1).log || { tail -5 $(CASES)/$(1).log; echo "$(1): no FAIL verdict of $(2)"; exit 1; }; \
+	echo "$(1): failed on the bad input, as it must"
+
+# The core clock at 700 ps.
+own-bad-flat-timing:
+	@mkdir -p $(CASES)
+	@sed 's/set core_period 1000$$/set core_period 700/' constraints/dpd_top.sdc > $(CASES)/dpd_top_700ps.sdc
+	@grep -q 'core_period 700' $(CASES)/dpd_top_700ps.sdc
+	@$(call expect_failure,flat_timing,flat_timing,own-flat-timing FLAT_SDC=$(CASES)/dpd_top_700ps.sdc OWN_MODES=func OWN_CORNERS=SS)
+
+# The wire from the core_clk pin a thousand times as resistive and capacitive.
+own-bad-clock-tree:
+	@mkdir -p $(CASES)
+	@python3 scripts/damage.py spef core_clk 1000 $(OWN_SPEF_dpd_top) $(CASES)/dpd_top_slow_clock.spef
+	@$(call expect_failure,clock_tree,clock_tree,own-clock-tree OWN_SPEF_dpd_top=$(CASES)/dpd_top_slow_clock.spef OWN_CORNERS=SS)
+
+# One DAC pin's wire a thousand times as resistive and capacitive.
+own-bad-dac-skew:
+	@mkdir -p $(CASES)
+	@python3 scripts/damage.py spef 'dac0_data\[3\]' 1000 $(OWN_SPEF_dpd_top) $(CASES)/dpd_top_slow_dac.spef
+	@$(call expect_failure,dac_skew,dac_skew,own-dac-skew OWN_SPEF_dpd_top=$(CASES)/dpd_top_slow_dac.spef OWN_CORNERS=SS)
+
+# One observation pin's wire a thousand times as resistive and capacitive.
+own-bad-obs-window:
+	@mkdir -p $(CASES)
+	@python3 scripts/damage.py spef 'obs0_data\[0\]' 1000 $(OWN_SPEF_dpd_top) $(CASES)/dpd_top_slow_obs.spef
+	@$(call expect_failure,obs_window,obs_window,own-obs-window OWN_SPEF_dpd_top=$(CASES)/dpd_top_slow_obs.spef OWN_CORNERS=SS)
+
+# Every RVT cell of the partition made SLVT.
+own-bad-vt-share:
+	@mkdir -p $(CASES)
+	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $(OWN_NETLIST_dpd_branch) > $(CASES)/dpd_branch_slvt.v
+	@$(call expect_failure,vt_share,vt_share,own-vt-share-dpd_branch OWN_NETLIST_dpd_branch=$(CASES)/dpd_branch_slvt.v)
+
+# Branch 1 moved 5 um south, which widens the channel above it.
+own-bad-layout:
+	@mkdir -p $(CASES)
+	@python3 scripts/damage.py move u_branch1 0 -5000 $(OWN_DEF_dpd_top) $(CASES)/dpd_top_wide_channel.def
+	@$(call expect_failure,layout,layout,own-layout-dpd_top OWN_DEF_dpd_top=$(CASES)/dpd_top_wide_channel.def)
+
+# One flop of a partition chain with its scan enable tied low, which the tracer does not see.
+own-bad-scan:
+	@mkdir -p $(CASES)
+	@python3 scripts/damage.py pin 'u_link.held_q[0]$$_DFF_P_' SE "1'b0" $(OWN_NETLIST_dpd_branch) $(CASES)/dpd_branch_scan_break.v
+	@$(call expect_failure,scan_chains,scan_chains,own-scan-dpd_branch OWN_NETLIST_dpd_branch=$(CASES)/dpd_branch_scan_break.v)
+
+# Branch 0 never reset.
+own-bad-reset:
+	@mkdir -p $(CASES)
+	@python3 scripts/damage.py pin u_branch0 rst_n "1'b1" $(OWN_NETLIST_dpd_top) $(CASES)/dpd_top_no_reset.v
+	@$(call expect_failure,reset_sim,reset_sim,own-reset OWN_NETLIST_dpd_top=$(CASES)/dpd_top_no_reset.v)
+
+# Branch 2 never sees a valid sample.
+own-bad-latency:
+	@mkdir -p $(CASES)
+	@python3 scripts/damage.py pin u_branch2 in_valid "1'b0" $(OWN_NETLIST_dpd_top) $(CASES)/dpd_top_no_valid.v
+	@$(call expect_failure,latency_sim,latency_sim,own-latency OWN_NETLIST_dpd_top=$(CASES)/dpd_top_no_valid.v)
+
+OWN_BAD_CASES := own-bad-flat-timing own-bad-clock-tree own-bad-dac-skew own-bad-obs-window own-bad-vt-share \
+	own-bad-layout own-bad-scan own-bad-reset own-bad-latency
+own-bad-cases: $(OWN_BAD_CASES)
+
+.PHONY: own-bad-cases $(OWN_BAD_CASES)

@@ -64,3 +64,11 @@ def strip_physical(source, target):
             if PHYSICAL.match(cell) and line.rstrip().endswith("();"):
                 continue
             out.write(line)
+
+
+if __name__ == "__main__":
+    import sys
+
+    if len(sys.argv) != 4 or sys.argv[1] != "strip":
+        sys.exit("usage: netlist.py strip SOURCE TARGET")
+    strip_physical(sys.argv[2], sys.argv[3])
