@@ -15,6 +15,7 @@ OWN_MODES ?= func shift
 export OWN_TIMEOUT ?= 1800
 
 RUN_CHECK := scripts/run_check.sh
+OWN_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 OWN_STA = $(STA_BIN) -no_init -no_splash -threads $(OWN_THREADS) -exit
 OWN_OPENROAD = $(OPENROAD_BIN) -no_init -no_splash -threads $(OWN_THREADS) -exit
 
@@ -178,11 +179,27 @@ own-latency:
 
 .PHONY: own-reset own-latency
 
+# ALL CHECKS OF A LEVEL
+# Every check runs whatever the others gave, and the last line counts them.
+OWN_CHECKS_dpd_branch := own-vt-share-dpd_branch own-layout-dpd_branch own-scan-dpd_branch
+OWN_CHECKS_dpd_top := own-flat-timing own-clock-tree own-dac-skew own-obs-window own-vt-share-dpd_top \
+	own-layout-dpd_top own-scan-dpd_top own-reset own-latency
+define own_checks_rule
+own-checks-$(1):
+	@echo "own checks of $(1) on its $$(OWN_STAGE_$(1)) layout $$(OWN_DEF_$(1))"
+	@passed=0; failed=""; for check in $$(OWN_CHECKS_$(1)); do \
+		if $$(OWN_MAKE) $$$$check; then passed=$$$$((passed + 1)); else failed="$$$$failed $$$$check"; fi; done; \
+	[ -z "$$$$failed" ] || echo "failed:$$$$failed"; \
+	echo "own checks of $(1): $$$$passed passed, $$$$(echo $$$$failed | wc -w) failed"; test -z "$$$$failed"
+
+.PHONY: own-checks-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call own_checks_rule,$(level))))
+
 # BAD CASES
 # Each check must fail on a damaged copy of its input, with its own FAIL verdict; a case passes
 # only then. Damaged copies and their logs stay in the cases folder.
 CASES := $(OWN_BUILD)/cases
-OWN_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 expect_failure = if $(OWN_MAKE) $(3) OWN_RUN=$(CASES)/$(1) > $(CASES)/$(1).log 2>&1; then \
 		echo "$(1): the check passed a bad input"; exit 1; fi; \
 	grep -E '^$(2)( [^:]*)?: FAIL' $(CASES)/$(1).log || { tail -5 $(CASES)/$(1).log; echo "$(1): no FAIL verdict of $(2)"; exit 1; }; \
