@@ -223,7 +223,8 @@ module dpd_tb;
 
   // CLOCKS
   // Each generator reads the period itself, so no start-up order between initial blocks matters.
-  // hclk is offset from core_clk by a quarter period, so the two domains never share an edge.
+  // By default hclk is four core periods, offset by a quarter, so the two domains never share an edge;
+  // +hclk_ns gives a period that lets the phase between the domains drift through every value.
   function automatic real core_period();
     real value;
     if (!$value$plusargs("period_ns=%f", value)) value = 1.0;
@@ -237,9 +238,15 @@ module dpd_tb;
     forever #(half) core_clk = ~core_clk;
   end
 
+  function automatic real bus_period();
+    real value;
+    if (!$value$plusargs("hclk_ns=%f", value)) value = 4.0 * core_period();
+    return value;
+  endfunction
+
   initial begin
     real half;
-    half = core_period() * 2.0;
+    half = bus_period() / 2.0;
     hclk = 1'b0;
     #(half * 0.375);
     forever #(half) hclk = ~hclk;
@@ -1298,11 +1305,18 @@ module dpd_tb;
     write_page(4'h3, 16, 1);
     word_before = random_word(1);
     write_node(0, 3, 5, word_before);
+    word_after = random_word(0);
+    for (int tap = 0; tap < TAPS; tap++) begin
+      reg_write(TAB_DATA0 + 4 * tap, {8'd0, word_after[24 * tap +: 24]});
+      tab_data_written[tap] = {8'd0, word_after[24 * tap +: 24]};
+    end
+
+    // The table write follows the commit on the next bus cycle, inside the commit's holdoff.
     reg_write(COMMIT, 32'h1);
     void'(model.commit(0));
     page_model[0] ^= 1;
-    word_after = random_word(0);
-    write_node(0, 3, 5, word_after);
+    reg_write(TAB_WRITE, {22'd0, 2'd0, 4'd3, 4'd5});
+    model.write_table(0, 3, 5, word_after);
     resume_traffic(1);
     reg_expect(PAGE, {30'd0, 2'(page_model[1]), 1'(page_model[0])}, 32'hFFFF_FFFF, "PAGE after commit B");
     wait_cycles(2500);
@@ -2018,6 +2032,15 @@ module dpd_tb;
     reg_write(IRQ_EN, 32'h10);
     repeat (3) @(negedge hclk);
     check(irq === 1'b0, "irq high for a cleared bit");
+
+    // Clearing writes at many phases between the two clocks: irq must be low whenever one ends.
+    for (int round = 0; round < 24; round++) begin
+      expect_error(1, CAP_START, 32'h1, "CAP_START while armed");
+      repeat (1 + round % 3) @(negedge hclk);
+      bus(1, STATUS, 32'h10, unused, outcome);
+      check(outcome == u_ahb.OKAY && irq === 1'b0,
+            $sformatf("round %0d: irq %b when the write clearing the busy error ended", round, irq));
+    end
     frame_request = 1;
     wait_status(0, 6000, "armed capture");
     reg_write(STATUS, 32'h1F);
@@ -2161,7 +2184,7 @@ module dpd_tb;
     expected_sums = new();
 
     period_ns = core_period();
-    hclk_period_ns = 4.0 * period_ns;
+    hclk_period_ns = bus_period();
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("watchdog_us=%f", watchdog_us)) watchdog_us = 1500.0;
