@@ -51,7 +51,10 @@ set_timing_derate -cell_delay -early 1.00 [get_cells {u_branch0 u_branch1 u_bran
 set_timing_derate -cell_delay -late 1.00 [get_cells {u_branch0 u_branch1 u_branch2 u_branch3}]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Hand-off timing models are written without the driving cell, which would be counted into every arc.
+if {![info exists ::env(SDC_NO_DRIVERS)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # TEST MODE

@@ -67,7 +67,7 @@ proc hang_sram_clocks {taken buffer_master} {
         if {$best eq ""} { error "no register leaf for the clock pins of $name" }
         set parent [[$best findITerm A] getNet]
         set safe [regsub -all {[^A-Za-z0-9_]} $name _]
-        set buffer [odb::dbInst_create $block $master clock_sram_$safe]
+        set buffer [odb::dbInst_create $block $master clock_sram_buffer_$safe]
         set net [odb::dbNet_create $block clock_sram_$safe]
         $net setSigType CLOCK
         [$buffer findITerm A] connect $parent

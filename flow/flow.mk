@@ -139,7 +139,7 @@ place-$(1): $(FLOW_BUILD)/$(1)/place/place.odb
 
 # LAYOUT PICTURE
 $(FLOW_BUILD)/$(1)/place/$(1).png: $(FLOW_BUILD)/$(1)/place/place.odb
-	@$$(call level_env,$(1)) PLACED_DEF=$(FLOW_BUILD)/$(1)/place/place.def IMAGE=$$@ IMAGE_WIDTH=$$(IMAGE_WIDTH_$(1)) \
+	@$$(call level_env,$(1)) LAYOUT_DEF=$(FLOW_BUILD)/$(1)/place/place.def IMAGE=$$@ IMAGE_WIDTH=$$(IMAGE_WIDTH_$(1)) \
 	QT_QPA_PLATFORM=offscreen $$(OPENROAD_RUN) flow/picture.tcl > $(FLOW_BUILD)/$(1)/place/picture.log 2>&1
 
 picture-$(1): $(FLOW_BUILD)/$(1)/place/$(1).png
@@ -309,3 +309,50 @@ $(BRANCH_FINAL_VIEWS)/dpd_branch_SS.lib $(BRANCH_FINAL_VIEWS)/dpd_branch_TT.lib 
 final-views-dpd_branch: $(BRANCH_FINAL_VIEWS)/dpd_branch.lef
 
 .PHONY: final-views-dpd_branch
+
+# PICTURES OF THE ROUTED LEVELS
+IMAGE_LAYERS_dpd_branch := M2 M3 M5
+IMAGE_LAYERS_dpd_top := M5 M6 M7
+
+define routed_picture_rule
+$(FLOW_BUILD)/$(1)/final/$(1).png: $(FLOW_BUILD)/$(1)/final/final.odb flow/picture.tcl
+	@$$(call level_env,$(1)) LAYOUT_DEF=$(FLOW_BUILD)/$(1)/final/final.def IMAGE=$$@ IMAGE_WIDTH=$$(IMAGE_WIDTH_$(1)) \
+	IMAGE_LAYERS="$$(IMAGE_LAYERS_$(1))" QT_QPA_PLATFORM=offscreen $$(OPENROAD_RUN) flow/picture.tcl \
+		> $(FLOW_BUILD)/$(1)/final/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/final/picture.log; exit 1; }
+
+picture-routed-$(1): $(FLOW_BUILD)/$(1)/final/$(1).png
+	mkdir -p doc/images
+	cp $$< doc/images/$(1)_routed.png
+
+.PHONY: picture-routed-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call routed_picture_rule,$(level))))
+
+# HAND-OFF VIEWS OF THE TOP
+# GDS, abstract, Liberty at SS, TT and FF (one corner a session, without the input driving
+# cell), netlist, SPEF and the SDC of both modes, into build/handoff/.
+HANDOFF := build/handoff
+
+$(HANDOFF)/handoff.sha: $(FLOW_BUILD)/dpd_top/final/final.odb $(FLOW_BUILD)/dpd_top/final/dpd_top.gds FORCE
+	@flow/hash_inputs.sh $@ "" $(FLOW_BUILD)/dpd_top/final/final.odb $(FLOW_BUILD)/dpd_top/final/dpd_top.gds \
+		constraints/dpd_top.sdc $(COMMON_SCRIPTS) flow/handoff.tcl flow/handoff_sdc.tcl
+
+$(HANDOFF)/dpd_top.gds: $(HANDOFF)/handoff.sha
+	@mkdir -p $(HANDOFF)
+	@for corner in SS TT FF; do \
+		$(call level_env,dpd_top) STAGE_DIR=$(HANDOFF) SDC_NO_DRIVERS=1 VIEW_CORNER=$${corner} \
+		CELL_LIBS="$(call cell_libs,$${corner})" \
+		MACRO_LIBS="$(call macro_libs,dpd_top) $(BRANCH_FINAL_VIEWS)/dpd_branch_$${corner}.lib" \
+		ROUTED_DB=$(FLOW_BUILD)/dpd_top/final/final.odb \
+		$(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/handoff_$${corner}.log 2>&1 \
+			|| { tail -30 $(HANDOFF)/handoff_$${corner}.log; exit 1; }; \
+	done
+	@$(call level_env,dpd_top) STAGE_DIR=$(HANDOFF) SIGNOFF_MODE=shift ROUTED_DB=$(FLOW_BUILD)/dpd_top/final/final.odb \
+		$(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF)/handoff_shift.log 2>&1 \
+			|| { tail -30 $(HANDOFF)/handoff_shift.log; exit 1; }
+	cp $(FLOW_BUILD)/dpd_top/final/dpd_top.gds $@
+	@ls $(HANDOFF)
+
+handoff: $(HANDOFF)/dpd_top.gds
+
+.PHONY: handoff

@@ -18,6 +18,15 @@ sdc = ["constraints/dpd_branch.sdc"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
+# The bench is the top's, so the top's memories need their models here too.
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["rtl/models/fakeram7_256x256.sv"]
+
 # FORWARDED DAC CLOCK
 [[timing.clock]]
 name = ["tx_fclk"]
