@@ -29,8 +29,6 @@ module ahb_master (
   int protocol_errors;
   int last_waits;
   int wait_limit;
-  int address_cycle;            // hclk edge count of the last address phase
-  int hclk_count;
   realtime completion_time;
   realtime address_time;        // rising edge that sampled the last address phase
   realtime half_period;
@@ -54,15 +52,11 @@ module ahb_master (
     protocol_errors = 0;
     last_waits = 0;
     wait_limit = 4000;
-    address_cycle = 0;
-    hclk_count = 0;
     completion_time = -1.0;
     address_time = 0.0;
     half_period = 0.0;
     last_edge = 0.0;
   end
-
-  always @(posedge hclk) hclk_count <= hclk_count + 1;
 
   function automatic void protocol(string text);
     protocol_errors++;
@@ -85,7 +79,6 @@ module ahb_master (
     hsize = size;
     hburst = 3'd0;
     @(negedge hclk);
-    address_cycle = hclk_count;
     address_time = $realtime - half_period;
     hsel = 1'b0;
     htrans = IDLE;

@@ -188,7 +188,6 @@ module dpd_tb;
   bit require_known;
   int unknown_slots;
   int lane_checked[4];
-  int lane_valid_matched[4];
   int lane_window_from;
   int lane_window_to;
   int lane_window_count[4];
@@ -480,11 +479,9 @@ module dpd_tb;
     checks++;
     matched = lane_matches(lane, slot, 1);
     lane_checked[lane]++;
-    if (matched && model.valid(ant, slot) && lane_enable_at[(slot + LATENCY - 1) & (RING - 1)][lane]) begin
-      lane_valid_matched[lane]++;
-      if (slot + LATENCY - 1 >= lane_window_from && slot + LATENCY - 1 < lane_window_to)
-        lane_window_count[lane]++;
-    end
+    if (matched && model.valid(ant, slot) && lane_enable_at[(slot + LATENCY - 1) & (RING - 1)][lane] &&
+        slot + LATENCY - 1 >= lane_window_from && slot + LATENCY - 1 < lane_window_to)
+      lane_window_count[lane]++;
   endfunction
 
   function automatic void check_cycle();
@@ -753,13 +750,12 @@ module dpd_tb;
   endtask
 
   // CAPTURE AND CORRELATION
-  logic [31:0] names_wo[7] = '{COMMIT, SHIFT0, SHIFT0 + 4, TAB_WRITE, CAP_START, CORR_START, GAIN0};
+  logic [31:0] write_only[7] = '{COMMIT, SHIFT0, SHIFT0 + 4, TAB_WRITE, CAP_START, CORR_START, GAIN0};
   int fill_alternations;
   logic [127:0] captured[1024];
   int capture_issue_cycle;
   int capture_done_cycle;
   int capture_first_slot;
-  int capture_antenna;
   int loop_delay;
 
   task automatic start_capture(input int ant, input bit at_frame);
@@ -767,7 +763,6 @@ module dpd_tb;
     capture_issue_cycle = cycle;
     reg_write(CAP_START, 32'h1);
     capture_done_cycle = cycle;
-    capture_antenna = ant;
   endtask
 
   task automatic finish_capture(input string what);
@@ -886,7 +881,6 @@ module dpd_tb;
     int delay;
     int jump0;
     int unexplained;
-    int fill_values[17];
     int alternations;
     int previous_fill;
     int last_fill;
@@ -1223,8 +1217,6 @@ module dpd_tb;
   endtask
 
   // COMMIT
-  int switch_slot;
-
   // Commit during traffic; finds the tagged slot from the lanes and requires one slot for all of them.
   task automatic commit_in_traffic(input int mask, input string what);
     int issue;
@@ -1266,7 +1258,6 @@ module dpd_tb;
     check(common != NEVER, $sformatf("%s: no single switch slot from %0d to %0d fits every lane", what,
                                      issue - 6, done + 2));
     if (common == NEVER) common = done;
-    switch_slot = common;
     for (int ant = 0; ant < 2; ant++) begin
       if (!mask[ant]) continue;
       model.relabel(ant, common, last_check + LATENCY + 8, new_epoch[ant]);
@@ -1922,7 +1913,7 @@ module dpd_tb;
     reg_expect(32'h3FFFC, 32'h0, 32'hFFFF_FFFF, "unmapped 0x3FFFC");
     reg_write(32'h0058, 32'hFFFF_FFFF);
     reg_expect(32'h0058, 32'h0, 32'hFFFF_FFFF, "unmapped 0x0058 after a write");
-    foreach (names_wo[k]) reg_expect(names_wo[k], 32'h0, 32'hFFFF_FFFF, "write-only register");
+    foreach (write_only[k]) reg_expect(write_only[k], 32'h0, 32'hFFFF_FFFF, "write-only register");
     reg_write(IRQ_EN, 32'h15);
     reg_expect(IRQ_EN, 32'h15, 32'hFFFF_FFFF, "IRQ_EN");
     reg_write(IRQ_EN, 32'h0);
@@ -2096,8 +2087,8 @@ module dpd_tb;
   // MAIN
   function automatic void finish_run();
     errors += u_ahb.protocol_errors;
-    $display("dpd_tb: %0d checks, %0d failures, %0d lane samples unknown to the bench", checks, errors,
-             unknown_slots);
+    $display("dpd_tb: %0d checks, %0d failures; lane samples compared %0d %0d %0d %0d, unknown to the bench %0d",
+             checks, errors, lane_checked[0], lane_checked[1], lane_checked[2], lane_checked[3], unknown_slots);
     if (errors == 0 && checks < min_checks) fail($sformatf("only %0d checks ran, %0d required", checks, min_checks));
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -2147,7 +2138,6 @@ module dpd_tb;
     require_known = 1;
     unknown_slots = 0;
     lane_checked = '{0, 0, 0, 0};
-    lane_valid_matched = '{0, 0, 0, 0};
     lane_window_from = NEVER;
     lane_window_to = NEVER;
     lane_window_count = '{0, 0, 0, 0};

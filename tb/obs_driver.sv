@@ -10,8 +10,6 @@ module obs_driver (
   real jitter_ns;
   bit running;
   logic [32:0] samples[$];      // {valid, Q, I}
-  int sent;
-  int starved;
 
   function automatic void push(logic [32:0] sample);
     if (samples.size() < 8192) samples.push_back(sample);
@@ -40,8 +38,6 @@ module obs_driver (
     period_ns = 1.0;
     jitter_ns = 0.0;
     running = 0;
-    sent = 0;
-    starved = 0;
     ideal = 0.0;
     last_fall = 0.0;
     forever begin
@@ -52,13 +48,7 @@ module obs_driver (
         last_fall = $realtime;
         ideal = last_fall + period_ns / 2.0;
       end
-      if (samples.size() != 0) begin
-        sample = samples.pop_front();
-        sent++;
-      end else begin
-        sample = '0;
-        starved++;
-      end
+      sample = (samples.size() != 0) ? samples.pop_front() : '0;
       rise = ideal + jitter();
       fall = ideal + period_ns / 2.0 + jitter();
       #(((last_fall + rise) / 2.0) - $realtime);
