@@ -54,9 +54,11 @@ own_parasitics = test -f $(OWN_DEF_$(1)) || { echo "$(1): no layout $(OWN_DEF_$(
 # Both netlists linked, each level's parasitics, the top's SDC, one corner a session.
 corner_libs = $(call cell_libs,$(1)) $(call macro_libs,dpd_branch) $(call macro_libs,dpd_top)
 flat_inputs = @$(call own_parasitics,dpd_branch); $(call own_parasitics,dpd_top); \
+	git show HEAD:constraints/dpd_top.sdc > $(OWN_BUILD)/dpd_top/dpd_top.sdc; \
 	echo "dpd_branch: $(OWN_STAGE_dpd_branch) layout $(OWN_DEF_dpd_branch)"; \
 	echo "dpd_top: $(OWN_STAGE_dpd_top) layout $(OWN_DEF_dpd_top)"
-FLAT_SDC ?= constraints/dpd_top.sdc
+# The committed SDC, so that edits in the work tree don't enter a run unseen.
+FLAT_SDC ?= $(OWN_BUILD)/dpd_top/dpd_top.sdc
 flat_env = CORNER=$${corner} CORNER_LIBS="$(call corner_libs,$${corner})" \
 	BRANCH_NETLIST=$(OWN_TIMING_NETLIST_dpd_branch) TOP_NETLIST=$(OWN_TIMING_NETLIST_dpd_top) \
 	BRANCH_SPEF=$(OWN_SPEF_dpd_branch) TOP_SPEF=$(OWN_SPEF_dpd_top) TOP_SDC=$(FLAT_SDC) \
@@ -208,7 +210,7 @@ expect_failure = if $(OWN_MAKE) $(3) OWN_RUN=$(CASES)/$(1) > $(CASES)/$(1).log 2
 # The core clock at 700 ps.
 own-bad-flat-timing:
 	@mkdir -p $(CASES)
-	@sed 's/set core_period 1000$$/set core_period 700/' constraints/dpd_top.sdc > $(CASES)/dpd_top_700ps.sdc
+	@git show HEAD:constraints/dpd_top.sdc | sed 's/set core_period 1000$$/set core_period 700/' > $(CASES)/dpd_top_700ps.sdc
 	@grep -q 'core_period 700' $(CASES)/dpd_top_700ps.sdc
 	@$(call expect_failure,flat_timing,flat_timing,own-flat-timing FLAT_SDC=$(CASES)/dpd_top_700ps.sdc OWN_MODES=func OWN_CORNERS=SS)
 
