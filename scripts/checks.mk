@@ -1,11 +1,8 @@
 # OWN CHECKS
-# What the sign-off command leaves to the project: flat timing across the hierarchy, the clock tree
-# to every flop, the DAC and observation windows, the SLVT share, floorplan figures, and
-# simulations of the netlists. Each check runs on a level's routed layout when it exists, and on
-# the placed one until then. Include this file after flow/flow.mk.
+# This file uses the flow's variables and procedures, so it is included after flow/flow.mk.
 
 OWN_BUILD ?= build/own
-# Logs, reports and benches; the bad cases write theirs apart.
+# Logs, reports and benches, which the bad cases write apart.
 OWN_RUN ?= $(OWN_BUILD)
 OWN_THREADS ?= 4
 STA_BIN ?= sta
@@ -37,18 +34,21 @@ own_tree = $(if $(filter place,$(OWN_STAGE_$(1))),0,1)
 
 # PARASITICS OF EACH LEVEL
 # Extracted from the routed layout, or estimated from the placed one, and made again whenever the
-# DEF is newer. The timing checks read the netlist written with them from the same DEF, less
-# its filler and tap cells. The flow's files are read and never named as prerequisites, so that no check
-# starts a stage of the flow.
+# DEF is newer. The timing checks read the netlist written with them from the same DEF, less its
+# filler and tap cells. Both are written under other names and then moved, so that a check
+# running beside never reads half a file. The flow's files are never named as prerequisites,
+# because that would start the flow's own stages.
 own_parasitics = test -f $(OWN_DEF_$(1)) || { echo "$(1): no layout $(OWN_DEF_$(1))"; exit 1; }; \
 	mkdir -p $(OWN_BUILD)/$(1); \
 	if [ ! $(OWN_SPEF_$(1)) -nt $(OWN_DEF_$(1)) ]; then \
-		$(call level_env,$(1)) DEF=$(OWN_DEF_$(1)) SPEF=$(OWN_SPEF_$(1)) NETLIST=$(OWN_TIMING_NETLIST_$(1)) \
+		$(call level_env,$(1)) DEF=$(OWN_DEF_$(1)) SPEF=$(OWN_SPEF_$(1)).part NETLIST=$(OWN_TIMING_NETLIST_$(1)).full \
 		EXTRACT=$(if $(filter place,$(OWN_STAGE_$(1))),0,1) $(OWN_OPENROAD) scripts/parasitics.tcl \
 		> $(OWN_BUILD)/$(1)/parasitics_$(OWN_STAGE_$(1)).log 2>&1 \
 		|| { tail -5 $(OWN_BUILD)/$(1)/parasitics_$(OWN_STAGE_$(1)).log; exit 1; }; \
-		python3 scripts/netlist.py strip $(OWN_TIMING_NETLIST_$(1)).full $(OWN_TIMING_NETLIST_$(1)) \
-		&& rm $(OWN_TIMING_NETLIST_$(1)).full; fi
+		python3 scripts/netlist.py strip $(OWN_TIMING_NETLIST_$(1)).full $(OWN_TIMING_NETLIST_$(1)).part \
+		&& rm $(OWN_TIMING_NETLIST_$(1)).full \
+		&& mv $(OWN_TIMING_NETLIST_$(1)).part $(OWN_TIMING_NETLIST_$(1)) \
+		&& mv $(OWN_SPEF_$(1)).part $(OWN_SPEF_$(1)); fi
 
 # FLAT TIMING ACROSS THE HIERARCHY
 # Both netlists linked, each level's parasitics, the top's SDC, one corner a session.

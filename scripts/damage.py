@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Damaged copies of layout files, for showing that each own check fails on a bad input."""
 import argparse
 import re
 import sys

@@ -1,4 +1,3 @@
-"""Reads a flat gate-level module as written by OpenROAD: ports, instances and their pin nets."""
 import re
 
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")

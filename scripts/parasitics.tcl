@@ -20,7 +20,7 @@ foreach net [$block getNets] {
     }
 }
 puts "parasitics: $renamed nets renamed"
-write_verilog $::env(NETLIST).full
+write_verilog $::env(NETLIST)
 
 # PARASITICS
 # A routed layout is extracted with the platform's rules. A placed one has no wires yet, so its

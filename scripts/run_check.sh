@@ -1,6 +1,4 @@
 #!/bin/bash
-# Runs one check under a time limit, keeps its log and prints its verdict lines. A check passes
-# only with exit status 0, at least one PASS line and no FAIL line.
 set -u
 
 log=$1
@@ -28,6 +26,7 @@ if [ $status -ne 0 ]; then
     echo "$name: FAIL exit status $status ($log)"
     exit 1
 fi
+# A check passes only with at least one PASS line and no FAIL line.
 if ! grep -qE '^[a-z_]+( [^:]*)?: PASS' "$log" || grep -qE '^[a-z_]+( [^:]*)?: FAIL' "$log"; then
     echo "$name: FAIL no passing verdict in $log"
     exit 1

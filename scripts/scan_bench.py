@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Traces every scan chain of a level's netlist, through buffers, inverters and partitions, and
-writes a testbench that shifts a known pattern through all chains at once."""
 import argparse
 import os
 import re

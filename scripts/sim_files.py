@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""File list for simulating netlists: the kit's cell models in all three flavours, the macro
-models and copies of the netlists without their physical-only cells."""
 import argparse
 import glob
 import os

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""SLVT share of the standard cells of each level and of the whole block."""
 import argparse
 import collections
 import re
