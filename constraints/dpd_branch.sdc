@@ -82,10 +82,6 @@ if {$mode eq "shift"} {
     # tx_fclk falls on core_clk's falling edge, so that edge's budget counts from that edge.
     set_output_delay {*}$core_clock -clock_fall -max 400 -add_delay [get_ports tx_fclk]
     set_output_delay {*}$core_clock -clock_fall -min 0 -add_delay [get_ports tx_fclk]
-    # A rising tx_fclk is bounded from core_clk's rising edge alone.
-    set_false_path -rise_from [get_clocks tx_fclk] -fall_to [get_clocks core_clk]
-    # A falling tx_fclk is bounded from core_clk's falling edge alone.
-    set_false_path -fall_from [get_clocks tx_fclk] -rise_to [get_clocks core_clk]
 
     # Scan inputs hold still in this mode. A chain starts on a falling-edge flop at the link
     # unit, half a cycle and the partition's width away, so the top keeps most of the budget.

@@ -183,12 +183,6 @@ if {$mode eq "shift"} {
     set_output_delay {*}$core_clock -min 0 [get_ports tx_fclk*]
     set_output_delay {*}$core_clock -clock_fall -max 450 -add_delay [get_ports tx_fclk*]
     set_output_delay {*}$core_clock -clock_fall -min 0 -add_delay [get_ports tx_fclk*]
-    foreach lane $lanes {
-        # A rising tx_fclk is bounded from core_clk's rising edge alone.
-        set_false_path -rise_from [get_clocks tx_fclk$lane] -fall_to [get_clocks core_clk]
-        # A falling tx_fclk is bounded from core_clk's falling edge alone.
-        set_false_path -fall_from [get_clocks tx_fclk$lane] -rise_to [get_clocks core_clk]
-    }
 }
 
 # ASYNCHRONOUS CROSSINGS

@@ -31,5 +31,36 @@ repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin $routed_hold_margin 
     -extract_args [list -ext_model_file $::env(RCX_RULES)] \
     -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 
+
+# REROUTE WHAT STILL BREAKS A RULE
+# At a few SRAM pins the router keeps one access stub that breaks end-of-line spacing however
+# often it runs again; the nets named in its report lose their wires and are routed anew.
+proc violation_nets {report} {
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set nets {}
+    foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+        if {$name ni {VDD VSS}} { lappend nets [string map {\\ ""} $name] }
+    }
+    return [lsort -unique $nets]
+}
+
+set block [ord::get_db_block]
+for {set round 1} {$round <= 3} {incr round} {
+    detailed_route -check_only -output_drc $stage_dir/route_drc.rpt
+    set nets [violation_nets $stage_dir/route_drc.rpt]
+    if {![llength $nets]} break
+    puts "route: round $round routes [llength $nets] nets anew: [join $nets { }]"
+    global_route -start_incremental
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $stage_dir/route_drc.rpt -bottom_routing_layer $bottom_layer \
+        -top_routing_layer $top_layer -verbose 1
+}
+
 write_db $stage_dir/route.odb
 write_def $stage_dir/route.def

@@ -356,3 +356,23 @@ $(HANDOFF)/dpd_top.gds: $(HANDOFF)/handoff.sha
 handoff: $(HANDOFF)/dpd_top.gds
 
 .PHONY: handoff
+
+# SIGN-OFF OF EVERY LEVEL
+# Both levels from their sources to GDS, then the sign-off command on each, the partition first,
+# since the top's levels check reads the partition's run. The project's own checks follow where
+# the checkout has their targets.
+SIGNOFF_RUNS := build/signoff-runs
+
+signoff:
+	$(MAKE) gds-dpd_branch final-views-dpd_branch gds-dpd_top handoff
+	@status=0; \
+	$(SIGNOFF) run signoff/dpd_branch.toml --out $(SIGNOFF_RUNS)/dpd_branch || status=1; \
+	$(SIGNOFF) run signoff/dpd_top.toml --out $(SIGNOFF_RUNS)/dpd_top || status=1; \
+	if $(MAKE) -n own-checks-dpd_branch own-checks-dpd_top > /dev/null 2>&1; then \
+		$(MAKE) own-checks-dpd_branch own-checks-dpd_top || status=1; \
+	else \
+		echo "own checks: this checkout has no own-checks targets"; \
+	fi; \
+	exit $$status
+
+.PHONY: signoff
