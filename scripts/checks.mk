@@ -223,13 +223,13 @@ own-bad-clock-tree:
 # One DAC pin's wire a thousand times as resistive and capacitive.
 own-bad-dac-skew:
 	@mkdir -p $(CASES)
-	@python3 scripts/damage.py spef 'dac0_data\[3\]' 1000 $(OWN_SPEF_dpd_top) $(CASES)/dpd_top_slow_dac.spef
+	@python3 scripts/damage.py spef 'dac0_data[3]' 1000 $(OWN_SPEF_dpd_top) $(CASES)/dpd_top_slow_dac.spef
 	@$(call expect_failure,dac_skew,dac_skew,own-dac-skew OWN_SPEF_dpd_top=$(CASES)/dpd_top_slow_dac.spef OWN_CORNERS=SS)
 
 # One observation pin's wire a thousand times as resistive and capacitive.
 own-bad-obs-window:
 	@mkdir -p $(CASES)
-	@python3 scripts/damage.py spef 'obs0_data\[0\]' 1000 $(OWN_SPEF_dpd_top) $(CASES)/dpd_top_slow_obs.spef
+	@python3 scripts/damage.py spef 'obs0_data[0]' 1000 $(OWN_SPEF_dpd_top) $(CASES)/dpd_top_slow_obs.spef
 	@$(call expect_failure,obs_window,obs_window,own-obs-window OWN_SPEF_dpd_top=$(CASES)/dpd_top_slow_obs.spef OWN_CORNERS=SS)
 
 # Every RVT cell of the partition made SLVT.
