@@ -709,14 +709,17 @@ module dpd_tb;
   endtask
 
   // Commit while no valid slot is near the partition inputs, so the switch point does not matter.
-  task automatic commit_in_gap(input int mask);
+  // Two commits in one gap return to the page that was active, with the new gains and shifts.
+  task automatic commit_in_gap(input int mask, input int count = 1);
     pause_traffic(mask, 8);
-    reg_write(COMMIT, mask);
-    for (int ant = 0; ant < 2; ant++)
-      if (mask[ant]) begin
-        void'(model.commit(ant));
-        page_model[ant] ^= 1;
-      end
+    repeat (count) begin
+      reg_write(COMMIT, mask);
+      for (int ant = 0; ant < 2; ant++)
+        if (mask[ant]) begin
+          void'(model.commit(ant));
+          page_model[ant] ^= 1;
+        end
+    end
     resume_traffic(mask);
   endtask
 
@@ -1144,6 +1147,16 @@ module dpd_tb;
     check(lowest_rate == 1.0, $sformatf("lowest lane rate %0.4f samples per cycle with continuous inputs",
                                         lowest_rate));
 
+    // Second gain tables with the low ten bits of every entry inverted, so each of those bits is seen
+    // at both levels.
+    for (int ant = 0; ant < 2; ant++) begin
+      int gains[32];
+      for (int entry = 0; entry < 32; entry++) gains[entry] = model.shadow_gain[ant][entry] ^ 32'h3FF;
+      write_gains(ant, gains);
+    end
+    commit_in_gap(3, 2);
+    wait_cycles(2000);
+
     $display("dpd_tb: traffic checked at %0.1f us", $realtime / 1000.0);
     start_capture(0, 0);
     finish_capture("workload capture");
@@ -1560,6 +1573,13 @@ module dpd_tb;
     start_capture(1, 1);
     wait_cycles(1500);
     reg_expect(STATUS, 32'h100, 32'hF00, "STATUS armed before the reset");
+
+    // New shadow gains and shifts that no commit has taken: the reset must leave the active copies in force.
+    for (int ant = 0; ant < 2; ant++) begin
+      write_random_gains(ant, 6000);
+      write_shift(ant, 24, 26, 26);
+    end
+    wait_cycles(200);
 
     // an access waiting when the reset asserts
     fork
