@@ -186,35 +186,40 @@ if {$mode eq "shift"} {
 }
 
 # ASYNCHRONOUS CROSSINGS
+# The bounds count in core cycles, so that in shift mode they follow the tester's period like
+# the port budgets do.
+set cycle $core_period
+set pointer_bound [expr {0.8 * $core_period}]
+
 # The resets assert at any time and are released through two-flop synchronisers.
 # Reset pin to its synchronisers: bounded to one core cycle.
-set_max_delay 1000 -from [get_ports rst_n]
+set_max_delay $cycle -from [get_ports rst_n]
 # Reset pin: no hold check, the pin is asynchronous.
 set_false_path -hold -from [get_ports rst_n]
 # AHB reset pin to its synchronisers: bounded to one core cycle.
-set_max_delay 1000 -from [get_ports hresetn]
+set_max_delay $cycle -from [get_ports hresetn]
 # AHB reset pin: no hold check, the pin is asynchronous.
 set_false_path -hold -from [get_ports hresetn]
 
 # Each observation FIFO passes Gray pointers, its running flag and held words between fb_clk
 # and core_clk. The bound keeps a pointer's bits within one cycle of each other.
 foreach link $links {
-    # FIFO pointers and words into core_clk: within 800 ps of each other.
-    set_max_delay 800 -ignore_clock_latency -from [get_clocks fb_clk$link] -to [get_clocks core_clk]
+    # FIFO pointers and words into core_clk: within 0.8 cycles of each other.
+    set_max_delay $pointer_bound -ignore_clock_latency -from [get_clocks fb_clk$link] -to [get_clocks core_clk]
     # Into core_clk: no hold check across unrelated clocks.
     set_false_path -hold -from [get_clocks fb_clk$link] -to [get_clocks core_clk]
-    # Read pointer and soft reset back into fb_clk: within 800 ps of each other.
-    set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fb_clk$link]
+    # Read pointer and soft reset back into fb_clk: within 0.8 cycles of each other.
+    set_max_delay $pointer_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fb_clk$link]
     # Into fb_clk: no hold check across unrelated clocks.
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fb_clk$link]
 }
 
 # The AHB bridge holds its request and data still until the other side has synchronised the request.
 # Request and data into core_clk: within one core cycle.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+set_max_delay $cycle -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
 # Into core_clk: no hold check across unrelated clocks.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 # Acknowledge and read data into hclk: within one core cycle.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+set_max_delay $cycle -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 # Into hclk: no hold check across unrelated clocks.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]

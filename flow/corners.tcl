@@ -30,14 +30,16 @@ proc read_built_constraints {{mode func}} {
     set_propagated_clock [all_clocks]
 }
 
-# Hold in shift mode: the same SDC read again with the scan path selected and the tester's
-# port budgets, then func mode back. Func mode's exceptions stay in place meanwhile, which only
-# touches the DAC pin paths that repairs leave alone. Func setup is out of sight while shift
-# mode is loaded, and the observation inputs must meet both (shift hold at FF and the func
-# capture window at SS), so shift hold is padded without margin and func setup repaired after.
+# Hold in shift mode, repaired in func mode: the scan controls are let free, so that shift and
+# reset bypass paths are timed too, and the inputs whose func minimum lies above shift mode's
+# 0 get that minimum as well. Func setup stays in sight, so that padding for the tester never
+# takes it (the observation inputs must meet both).
 proc repair_shift_hold {} {
-    read_built_constraints shift
+    foreach port $::scan_enables($::design) { unset_case_analysis [get_ports $port] }
+    foreach {ports clock} $::shift_hold_inputs($::design) {
+        set options [expr {$clock eq "core_clk" ? [at_mean_arrival core_clk] : [list -clock $clock]}]
+        set_input_delay {*}$options -min 0 -add_delay [get_ports $ports]
+    }
     repair_timing -hold -hold_margin 0 -max_buffer_percent 30
     read_built_constraints func
-    repair_timing -setup -skip_pin_swap -setup_margin $::setup_margin
 }

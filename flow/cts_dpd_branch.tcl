@@ -94,6 +94,34 @@ foreach iterm $lane_clock_pins {
     lappend dac_cells [$flop getName]
 }
 
+# Each lane flop's QN drives its pin gate and one buffer, which takes the flop's other loads
+# (the other flop's load logic and the next scan input). Every pin net then has the same load,
+# and hold repair can pad those loads behind the buffer, outside the kept pin paths.
+set pin_gates [lmap name $dac_cells { $block findInst $name }]
+set isolated 0
+foreach iterm $lane_clock_pins {
+    set flop [$iterm getInst]
+    set qn [[$flop findITerm QN] getNet]
+    set others {}
+    foreach load [$qn getITerms] {
+        if {[$load isInputSignal] && [$load getInst] ni $pin_gates} { lappend others $load }
+    }
+    if {![llength $others]} continue
+    set name [regsub -all {[^A-Za-z0-9_]} [$flop getName] _]
+    set buffer [odb::dbInst_create $block [$db findMaster $lane_load_buffer] lane_load_$name]
+    set net [odb::dbNet_create $block lane_load_$name]
+    [$buffer findITerm A] connect $qn
+    [$buffer findITerm Y] connect $net
+    foreach load $others {
+        $load disconnect
+        $load connect $net
+    }
+    $buffer setLocation {*}[$flop getLocation]
+    $buffer setPlacementStatus PLACED
+    incr isolated
+}
+puts "cts: $isolated lane flops drive their other loads through a buffer"
+
 # Repairs leave the pin paths alone.
 set_dont_touch [get_cells $dac_cells]
 set_dont_touch [get_nets [lsort -unique $dac_nets]]

@@ -313,10 +313,12 @@ final-views-dpd_branch: $(BRANCH_FINAL_VIEWS)/dpd_branch.lef
 # PICTURES OF THE ROUTED LEVELS
 IMAGE_LAYERS_dpd_branch := M2 M3 M5
 IMAGE_LAYERS_dpd_top := M5 M6 M7
+ROUTED_IMAGE_WIDTH_dpd_branch := 1200
+ROUTED_IMAGE_WIDTH_dpd_top := 1600
 
 define routed_picture_rule
 $(FLOW_BUILD)/$(1)/final/$(1).png: $(FLOW_BUILD)/$(1)/final/final.odb flow/picture.tcl
-	@$$(call level_env,$(1)) LAYOUT_DEF=$(FLOW_BUILD)/$(1)/final/final.def IMAGE=$$@ IMAGE_WIDTH=$$(IMAGE_WIDTH_$(1)) \
+	@$$(call level_env,$(1)) LAYOUT_DEF=$(FLOW_BUILD)/$(1)/final/final.def IMAGE=$$@ IMAGE_WIDTH=$$(ROUTED_IMAGE_WIDTH_$(1)) \
 	IMAGE_LAYERS="$$(IMAGE_LAYERS_$(1))" QT_QPA_PLATFORM=offscreen $$(OPENROAD_RUN) flow/picture.tcl \
 		> $(FLOW_BUILD)/$(1)/final/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/final/picture.log; exit 1; }
 

@@ -45,6 +45,9 @@ set partition_chains 2
 # Test controls that reach every scan flop or reset synchroniser.
 set scan_enables(dpd_branch) {scan_en}
 set scan_enables(dpd_top) {scan_en scan_mode}
+# Inputs whose shift-mode minimum outside delay (0) lies below func mode's, with their clock.
+set shift_hold_inputs(dpd_branch) {{in_* cfg_* out_enable rst_n peaking scan_en} core_clk}
+set shift_hold_inputs(dpd_top) {obs0_* fb_clk0 obs1_* fb_clk1}
 # Width in um of the columns along which a chain runs.
 set scan_column 20.0
 
@@ -69,6 +72,7 @@ set lane_leaf_buffer BUFx12f_ASAP7_75t_L
 # Cells of the DAC lane's pin paths, rising (H) and falling (L) flops alike.
 set lane_flops {H SDFHx4_ASAP7_75t_SL L SDFLx4_ASAP7_75t_SL}
 set lane_pin_buffer BUFx4f_ASAP7_75t_SL
+set lane_load_buffer BUFx2_ASAP7_75t_R
 set clock_sram_buffer BUFx12f_ASAP7_75t_L
 set sram_clock_pins {fakeregfile_128x64 {rclk wclk} fakeram_256x128 clk fakeram7_256x256 clk}
 
