@@ -14,3 +14,17 @@ flow-012,2026-12-20,dpd_top,synthesis,,,,,,18745,2925,6c09c98,partition as a box
 flow-013,2026-12-20,dpd_top,global placement,0.014,0.000,-0.010,0.10,,27379,4432,6c09c98,420 x 220 um; utilization 66.0%; SLVT 5.0%; -0.623 before repair on scan links
 flow-014,2026-12-20,dpd_branch,global placement,0.009,0.000,-0.010,0.10,,20524,3328,91439c9,TAPS 3; scan inputs 50 ps outside; utilization 50.4%; SLVT 11.7%; early sign-off partial pass
 flow-015,2026-12-20,dpd_top,global placement,0.002,0.000,-0.010,0.10,,27480,4355,91439c9,scan ports 50 ps outside in func; utilization 65.9%; SLVT 8.9%; early sign-off partial pass; placed netlist proved equal
+flow-016,2026-12-20,dpd_branch,global placement,-0.007,-0.010,-0.010,0.10,,20684,3334,499b100,268 x 44 um; link unit held in the link column by the DAC pins; -0.128 on held_q to the lane with the lane alone there
+flow-017,2026-12-20,dpd_branch,clock tree,-0.027,-0.278,-0.008,,,22226,3508,499b100,lane flops on one leaf; DAC pin gates on the flops' QN and matched; tx_fclk by edges; only the DAC window misses; tree 236 to 249 ps with 13 ps skew at SS
+flow-018,2026-12-20,dpd_branch,global route (failed),-0.027,-0.278,-0.008,6719,,22226,3508,499b100,268 x 44 um; 458 nets across the macro row against 302 horizontal tracks (GRT-1285)
+flow-019,2026-12-20,dpd_branch,global route,-0.022,-0.280,-0.007,1,,22421,3521,499b100,234 x 50 um; one gcell edge over adjusted capacity with free tracks
+flow-020,2026-12-20,dpd_branch,detailed route (failed),-0.022,-0.280,-0.007,1,,22421,3521,499b100,SRAM pins off the M4 tracks: 1223 pins without access (DRT-0073)
+flow-021,2026-12-20,dpd_branch,detailed route,-0.015,-0.227,-0.012,1,396,22899,3554,499b100,vias into SRAM pins crossed by M3 or M5 tracks; mirrored pairs 10 nm apart
+flow-022,2026-12-20,dpd_branch,fill,-0.022,-0.280,-0.005,1,0,22899,3554,ec4c0ab,planar SRAM pins and blocked gaps between pairs; only the DAC window misses; utilization 52.4%
+flow-023,2026-12-20,dpd_top,global placement,0.012,0.000,-0.010,0.10,,27714,4424,48f4643,386 x 240 um; feedback-clock scan ports at the east end of the north edge; -0.774 on scan_out[12] before
+flow-024,2026-12-20,dpd_top,clock tree,-0.024,-1.244,-0.003,,,27800,4424,48f4643,partition models no longer derated twice (scan_in[6] -0.072 to +0.062); only the DAC windows miss
+flow-025,2026-12-20,dpd_top,fill,-0.184,-3.887,-0.004,0,0,30322,4614,48f4643,shift-mode hold padded with func setup out of sight: eleven buffers on each obs input
+flow-026,2026-12-20,dpd_top,fill,-0.021,-1.032,-0.005,0,0,30052,4587,bef56e3,shift hold padded without margin and func setup repaired after; only the DAC windows miss; partition pins at 160 ps and own flops up to 473 ps at SS
+flow-027,2026-12-20,dpd_branch,fill,-0.022,-0.270,-0.006,7,9,23091,3566,bef56e3,nine end-of-line and spacing markers at three SRAM pin stubs; sign-off also read 0.64% VDD and 0.74% VSS drop
+flow-028,2026-12-20,dpd_branch,fill,-0.021,-0.331,-0.008,7,0,23147,3587,43c1286,straps 2.7 um apart; markers' nets routed anew; DAC window misses alone in sign-off; the router's timer also times tx_fclk's falling edge as data (-0.052) where sign-off finds no path
+flow-029,2026-12-20,dpd_top,fill,-0.021,-1.680,-0.002,0,0,29823,4566,43c1286,against flow-028's partition; the router's timer times each tx_fclkN as data (-0.161) where sign-off finds no path; DAC windows -0.021 at SS
