@@ -51,12 +51,14 @@ module dpd_obs_reader (
   assign jump = centre_pointer[3:0] - read_pointer[3:0];
 
   // READER
-  // After a hold the writer must be seen stopped once, so a stale running flag never starts the reader early.
+  // After a reset or a hold the writer must be seen stopped once, so a stale running flag never
+  // starts the reader early. The writer's flops reset only on fb_clk edges, so without that
+  // clock its flag is undefined.
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       read_pointer <= 5'd0;
       waiting <= 1'b1;
-      saw_stopped <= 1'b1;
+      saw_stopped <= 1'b0;
       jump_count <= 4'd0;
       slip_count <= 16'd0;
       slip <= 1'b0;
