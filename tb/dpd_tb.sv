@@ -1560,6 +1560,7 @@ module dpd_tb;
     int outcome;
     logic [31:0] unused;
     int release_cycle;
+    realtime release_time;
     power_on_reset();
     min_checks = 10000;
     expect_clock = 1;
@@ -1612,16 +1613,21 @@ module dpd_tb;
     expect_ready = -1;
     end_core_reset();
     release_cycle = cycle;
+    release_time = $realtime;
     check_from[0] = release_cycle - 30;
     check_from[1] = release_cycle - 30;
     check_launch_from = release_cycle + 4;
     check_on = 1;
     $display("dpd_tb: rst_n released at %0.3f ns, first access follows", $realtime);
-    write_lane_enable(4'hF);
-    $display("dpd_tb: its address phase at hclk edge %0.3f ns, outcome %0d", u_ahb.address_time, last_outcome);
 
-    // A refused first access is already reported; repeat it so the rest of the run still has enabled lanes.
-    if (last_outcome != u_ahb.OKAY) write_lane_enable(4'hF);
+    // The hclk side learns of the release through a synchroniser, so an access within four hclk
+    // cycles of it ends with ERROR and leaves the lanes disabled.
+    expect_error(1, LANE_EN, 32'hF, "LANE_EN write in the first cycle after the core reset");
+    $display("dpd_tb: its address phase at hclk edge %0.3f ns", u_ahb.address_time);
+    check(u_ahb.address_time - release_time < 4.0 * hclk_period_ns,
+          "the first access after the core reset started later than four hclk cycles");
+    reg_expect(LANE_EN, 32'h0, 32'hFFFF_FFFF, "LANE_EN after a refused first access");
+    write_lane_enable(4'hF);
     expect_clock = 1;
     expect_ready = 1;
     reg_expect(LANE_EN, 32'hF, 32'hFFFF_FFFF, "LANE_EN after the reset");
@@ -1654,6 +1660,7 @@ module dpd_tb;
     expect_ready = -1;
     end_core_reset();
     release_cycle = cycle;
+    release_time = $realtime;
     check_from[0] = release_cycle - 30;
     check_from[1] = release_cycle - 30;
     check_launch_from = release_cycle + 4;
