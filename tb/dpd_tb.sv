@@ -1103,9 +1103,10 @@ module dpd_tb;
     expect_ready = 1;
     reg_expect(ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
 
+    // Gain shifts of 25 and 26 reach every gain entry with full-scale samples.
     for (int ant = 0; ant < 2; ant++) begin
       write_random_gains(ant, 4000);
-      write_shift(ant, 25 + $urandom_range(2), 20 + $urandom_range(2), 19 + $urandom_range(2));
+      write_shift(ant, 25 + ant, 20 + $urandom_range(2), 19 + $urandom_range(2));
     end
     write_page(4'h3, 16, 1, 1);
     write_lane_enable(4'hF);
