@@ -34,12 +34,23 @@ proc read_built_constraints {{mode func}} {
 # reset bypass paths are timed too, and the inputs whose func minimum lies above shift mode's
 # 0 get that minimum as well. Func setup stays in sight, so that padding for the tester never
 # takes it (the observation inputs must meet both).
-proc repair_shift_hold {} {
+proc both_modes_view {} {
     foreach port $::scan_enables($::design) { unset_case_analysis [get_ports $port] }
     foreach {ports clock} $::shift_hold_inputs($::design) {
         set options [expr {$clock eq "core_clk" ? [at_mean_arrival core_clk] : [list -clock $clock]}]
         set_input_delay {*}$options -min 0 -add_delay [get_ports $ports]
     }
+}
+
+# The padding takes LVT buffers alone: RVT ones slow down 2.4 times from FF to SS against the
+# LVT clock tree's 1.55, and then no padding that meets shift hold at FF leaves an observation
+# input its func capture window at SS.
+proc repair_shift_hold {} {
+    both_modes_view
+    set_dont_use {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_SL}
     repair_timing -hold -hold_margin 0 -max_buffer_percent 30
+    unset_dont_use {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_SL}
+    set_dont_use $::env(DONT_USE)
+    unset_dont_use {SDF*}
     read_built_constraints func
 }
