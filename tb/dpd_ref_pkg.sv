@@ -391,6 +391,7 @@ package dpd_ref_pkg;
     function void pass(ref logic [127:0] capture[1024], input int source_a, input int source_b,
                        input int offset);
       int jump0;
+      if (source_b == 3) source_b = 2;
       jump0 = capture[0][117:114];
       for (int m = 0; m < 1024; m++) begin
         int n;

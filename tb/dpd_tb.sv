@@ -164,6 +164,7 @@ module dpd_tb;
   int cluster_level[2][2];
   int cluster_left[2];
   int frame_every;
+  bit frame_any_slot;                   // frames may mark invalid slots too
   bit frame_request;
   int frame_slot;
   int loop_source;
@@ -336,8 +337,10 @@ module dpd_tb;
         frame = 1;
         frame_request = 0;
         frame_slot = slot;
-        valid[0] = 1;
-        valid[1] = 1;
+        if (!frame_any_slot) begin
+          valid[0] = 1;
+          valid[1] = 1;
+        end
       end
     end
     for (int ant = 0; ant < 2; ant++) begin
@@ -1339,6 +1342,11 @@ module dpd_tb;
     reg_expect(PAGE, {30'd0, 2'(page_model[1]), 1'(page_model[0])}, 32'hFFFF_FFFF, "PAGE after commit D");
     wait_cycles(1500);
 
+    // a commit naming neither antenna does nothing
+    reg_write(COMMIT, 32'h0);
+    wait_cycles(500);
+    reg_expect(PAGE, {30'd0, 2'(page_model[1]), 1'(page_model[0])}, 32'hFFFF_FFFF, "PAGE after an empty commit");
+
     // gain table change committed in traffic on antenna 0 alone
     write_random_gains(0, 8000);
     commit_in_traffic(1, "gain commit of antenna 0");
@@ -1388,6 +1396,8 @@ module dpd_tb;
     read_capture(1024, 1);
     check_capture(0, capture_issue_cycle - 40, capture_done_cycle + 4, "immediate capture");
     check_feedback(0, 0, "immediate capture");
+    reg_write(CAPTURE + 16 * 5, ~captured[5][31:0]);
+    reg_expect(CAPTURE + 16 * 5, captured[5][31:0], 32'hFFFF_FFFF, "CAPTURE word after a write to the window");
     count_forwarding(same_node);
     check(same_node > 100, $sformatf("only %0d consecutive samples on one node", same_node));
 
@@ -1408,6 +1418,8 @@ module dpd_tb;
     corr_pass(0, 0, 1000, corr_cycles);
     corr_pass(1, 2, -1000, corr_cycles);
     corr_pass(1, 0, 3, corr_cycles);
+    corr_pass(1, 3, loop_delay == NEVER ? 20 : loop_delay, corr_cycles);
+    reg_write(CORRELATION + 32 * 17, 32'h1234_5678);
     check_correlation("input by peaking, drives by themselves at -1 and passes at the capture's ends", 0);
 
     // capture of antenna 1 at the next frame
@@ -1939,6 +1951,7 @@ module dpd_tb;
     reg_expect(32'h0054, 32'h0, 32'hFFFF_FFFF, "unmapped 0x0054");
     reg_expect(32'h0500, 32'h0, 32'hFFFF_FFFF, "unmapped 0x0500");
     reg_expect(32'h3FFFC, 32'h0, 32'hFFFF_FFFF, "unmapped 0x3FFFC");
+    reg_expect(32'hFFFC_0000, ID_VALUE, 32'hFFFF_FFFF, "ID with haddr[31:18] set");
     reg_write(32'h0058, 32'hFFFF_FFFF);
     reg_expect(32'h0058, 32'h0, 32'hFFFF_FFFF, "unmapped 0x0058 after a write");
     foreach (write_only[k]) reg_expect(write_only[k], 32'h0, 32'hFFFF_FFFF, "write-only register");
@@ -2088,6 +2101,7 @@ module dpd_tb;
     traffic = '{FULL_SCALE, FULL_SCALE};
     gap_percent = '{30, 45};
     frame_every = 37;
+    frame_any_slot = 1;
     wait_cycles(3000);
     quiet_lane_enable(4'h5);
     wait_cycles(1500);
@@ -2149,6 +2163,7 @@ module dpd_tb;
     cluster_left = '{0, 0};
     cluster_level = '{'{0, 0}, '{0, 0}};
     frame_every = 0;
+    frame_any_slot = 0;
     frame_request = 0;
     frame_slot = -1;
     loop_source = LOOP_INPUT;
