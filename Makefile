@@ -18,8 +18,8 @@ check:
 	@scripts/run_steps.sh $(CHECK_BUILD) $(CHECK_STEPS)
 
 # FUNCTION
-# Sources, bench and mutants of one level, judged by the sign-off command.
-FUNCTION_CHECKS ?= lock,design,bench
+# Sources, bench, coverage and mutants of one level, judged by the sign-off command.
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 define function_rule
 function-$(1):
