@@ -412,10 +412,11 @@ A reset of one domain alone does this:
   access pending when the core reset asserts, or issued while it is asserted,
   ends with ERROR. Such an access takes effect at most once: an operation the
   core had already done before the reset stays done.
-* AHB reset. The hclk side abandons any access, and ``hreadyout`` returns
-  high. The request registers are kept while a request is pending, so a
-  request that the core had already seen is carried out once, as issued, and
-  none is made up. After its own reset the core side accepts a request only
+* AHB reset. The hclk side abandons any access, drops its request, and
+  ``hreadyout`` returns high. The request registers themselves have no reset
+  and stay stable, so a request that the core had already seen is carried out
+  once, as issued, one that it had not seen is not carried out, and none is
+  made up. After its own reset the core side accepts a request only
   once it has seen the request low. The core domain is not otherwise affected,
   and firmware reads ``PAGE`` to learn whether an interrupted commit took
   effect.

@@ -143,12 +143,15 @@ module dpd_ahb_slave (
   end
 
   // REQUEST
-  // The request and its registers have no reset: a request the core may have seen is kept until
-  // it is acknowledged, or dropped once the core is seen in reset.
+  // An hclk reset drops the request. The request registers have no reset and stay stable, so a
+  // request that the core had already seen is carried out once, as issued, and one it had not
+  // seen is not carried out.
   assign launch = reset_n && state == LAUNCH && !core_in_reset && !request && !acknowledge_seen;
 
   always_ff @(posedge clock) begin
-    if (request && (acknowledge_seen || core_in_reset)) begin
+    if (!reset_n) begin
+      request <= 1'b0;
+    end else if (request && (acknowledge_seen || core_in_reset)) begin
       request <= 1'b0;
     end else if (launch) begin
       request <= 1'b1;
