@@ -40,3 +40,25 @@ equiv-%: $(FLOW_BUILD)/%/place/place.odb
 	EQUIV_BLACKBOXES="$(BLACKBOXES_$*)" EQUIV_HELD="$(EQUIV_HELD_$*)" python3 tools/equiv.py $(FLOW_BUILD)/$* $* \
 		$(FLOW_BUILD)/$*/place/place.v $(FLOW_BUILD)/$*/synth/stages $(EQUIV_CLOCKS_$*) \
 		-- $(CELL_LIBS) $(call macro_libs,$*) -- $(RTL_FILES_$*)
+
+# FOUR-STATE BENCH
+# Every bench run of the top in the four-state simulator, so that an unknown which two-state
+# simulation hides stops the run.
+BENCH_BUILD ?= build/bench4
+BENCH_RUNS := $(shell cat tb/runs.txt 2>/dev/null | tr ' ' '@')
+
+bench-four-state:
+	@mkdir -p $(BENCH_BUILD)
+	@for file in $(shell python3 flow/design_files.py designs/dpd_top.json files) rtl/models/*.sv \
+		$(shell cat tb/files.txt); do echo "$(CURDIR)/$$file"; done > $(BENCH_BUILD)/files.f
+	@status=0; for run in $(BENCH_RUNS); do \
+		args=$$(echo $$run | tr '@' ' '); name=$$(echo $$run | sed 's/+test=//; s/@.*//'); \
+		if $(SIM_BIN) sim -f $(BENCH_BUILD)/files.f --top dpd_tb --seed 1 $$args > $(BENCH_BUILD)/$$name.log 2>&1 \
+			&& tail -1 $(BENCH_BUILD)/$$name.log | grep -qx "BENCH PASS"; then \
+			echo "PASS four-state $$name"; \
+		else \
+			echo "FAIL four-state $$name: $$(tail -1 $(BENCH_BUILD)/$$name.log)"; status=1; \
+		fi; \
+	done; exit $$status
+
+.PHONY: bench-four-state
