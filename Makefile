@@ -11,7 +11,7 @@ include model/vectors.mk
 
 # CONTINUOUS INTEGRATION
 # Every step runs, and the summary line counts the ones that failed.
-CHECK_STEPS ?= model-test function-dpd_top function-dpd_branch place-dpd_branch check-floorplan-bad \
+CHECK_STEPS ?= model-test bench-four-state function-dpd_top function-dpd_branch place-dpd_branch check-floorplan-bad \
 	check-place-dpd_branch check-floorplan-dpd_branch equiv-dpd_branch early-dpd_branch early-dpd_top
 
 check:
