@@ -34,7 +34,9 @@ source [file join [file dirname [info script]] cts_$design.tcl]
 global_connect
 
 # CLOCK TREE
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+# A level that builds some trees of its own names the nets left to this one.
+set tree_nets [expr {[info exists main_clock_nets] ? [list -clk_nets $main_clock_nets] : {}}]
+clock_tree_synthesis {*}$tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_size $clock_cluster_size
 puts "cts: [hang_sram_clocks $sram_pins $clock_sram_buffer] SRAMs hung on the register tree"
 global_connect

@@ -108,7 +108,7 @@ foreach iterm $lane_clock_pins {
     }
     if {![llength $others]} continue
     set name [regsub -all {[^A-Za-z0-9_]} [$flop getName] _]
-    set buffer [odb::dbInst_create $block [$db findMaster $lane_load_buffer] lane_load_$name]
+    set buffer [odb::dbInst_create $block [$db findMaster $lane_load_buffer] lane_load_buffer_$name]
     set net [odb::dbNet_create $block lane_load_$name]
     [$buffer findITerm A] connect $qn
     [$buffer findITerm Y] connect $net

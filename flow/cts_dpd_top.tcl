@@ -28,3 +28,12 @@ foreach port [get_ports {dac* tx_fclk*}] {
 set_dont_touch [get_cells $dac_cells]
 set_dont_touch [get_nets $dac_nets]
 puts "cts: [llength $dac_cells] DAC pin buffers kept as placed"
+
+# FEEDBACK CLOCK TREES
+# An observation input must meet the tester's hold at FF and its capture window at SS, which
+# leaves a few ps when its RVT data path and an LVT capture clock slow down unequally between
+# the corners. The feedback clocks get trees of RVT buffers, built ahead of the others.
+set feedback_clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+clock_tree_synthesis -clk_nets {fb_clk0 fb_clk1} -buf_list $feedback_clock_buffers \
+    -root_buf [lindex $feedback_clock_buffers end] -max_skew $clock_max_skew -max_slew $clock_max_slew
+set main_clock_nets {core_clk hclk}
