@@ -28,3 +28,5 @@ flow-026,2026-12-20,dpd_top,fill,-0.021,-1.032,-0.005,0,0,30052,4587,bef56e3,shi
 flow-027,2026-12-20,dpd_branch,fill,-0.022,-0.270,-0.006,7,9,23091,3566,bef56e3,nine end-of-line and spacing markers at three SRAM pin stubs; sign-off also read 0.64% VDD and 0.74% VSS drop
 flow-028,2026-12-20,dpd_branch,fill,-0.021,-0.331,-0.008,7,0,23147,3587,43c1286,straps 2.7 um apart; markers' nets routed anew; DAC window misses alone in sign-off; the router's timer also times tx_fclk's falling edge as data (-0.052) where sign-off finds no path
 flow-029,2026-12-20,dpd_top,fill,-0.021,-1.680,-0.002,0,0,29823,4566,43c1286,against flow-028's partition; the router's timer times each tx_fclkN as data (-0.161) where sign-off finds no path; DAC windows -0.021 at SS
+flow-030,2026-12-20,dpd_branch,fill,-0.020,-0.263,-0.004,6,0,23064,3576,fe40e96,lane flops drive their other loads through a buffer (held_q SI hold); one hold repair covers both modes; DAC window alone misses
+flow-031,2026-12-20,dpd_top,fill,-0.021,-1.247,-0.002,0,0,29573,4560,fe40e96,RVT feedback clock trees (129 to 164 ps at SS); crossing bounds in core cycles; observation windows -0.011 at SS against shift hold at FF; DAC windows -0.021

@@ -65,7 +65,6 @@ dpd_branch:gatesim:*/test=fb_reset         receiver 0 counts 1,120 slips at its 
                                            netlists; passes from zeros
 =========================================  ==============================================
 
-These rows are not in the repository's open-item list. The project keeps that
-list in ``tb/pending`` (the bench's), and the sign-off command refuses a second
-one in ``signoff/pending``; the runs above read a copy of the checkout with both
-lists joined.
+The bench's items were mended in the RTL and the bench before the next whole
+run (flow-030), which ended SIGNOFF OPEN with the DAC window alone open. Its
+verdict lines are in ``runs/signoff/dpd_branch-flow-030.txt``.
