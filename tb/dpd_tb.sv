@@ -1685,6 +1685,16 @@ module dpd_tb;
     reg_expect(LANE_EN, 32'h0, 32'hFFFF_FFFF, "LANE_EN after the second reset");
     quiet_lane_enable(4'h3);
     wait_cycles(1000);
+
+    // both receivers were held by the core reset and have centred again
+    for (int receiver = 0; receiver < 2; receiver++) begin
+      int running;
+      int fill;
+      read_field(FB0_STATUS + 4 * receiver, 24, 1, running);
+      read_field(FB0_STATUS + 4 * receiver, 16, 5, fill);
+      check(running == 1 && fill >= 3 && fill <= 13,
+            $sformatf("receiver %0d after the core reset: running %0d, fill %0d", receiver, running, fill));
+    end
   endtask
 
   // AHB RESET
