@@ -21,23 +21,31 @@ proc iterm_centre {iterm} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Leaf buffers of the register tree: drivers of nets that reach flop clock pins.
-proc register_leaves {} {
+# Leaf buffers of the tree below a clock net: buffers that drive flop clock pins, found by
+# following buffers down from the net, so that a leaf of another clock, or one behind a clock
+# gate, is never taken.
+proc register_leaves {root} {
     set leaves {}
-    foreach net [[ord::get_db_block] getNets] {
-        set driver ""
-        set flops 0
+    set nets [list $root]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
         foreach iterm [$net getITerms] {
-            set master [[$iterm getInst] getMaster]
-            if {[$iterm isOutputSignal]} {
-                if {[string match BUF* [$master getName]]} { set driver [$iterm getInst] }
-            } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [$master getName]]} {
-                incr flops
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            set out [[$inst findITerm Y] getNet]
+            if {$out eq "NULL"} continue
+            lappend nets $out
+            foreach load [$out getITerms] {
+                if {[[$load getMTerm] getName] eq "CLK" && [string match SDF* [[[$load getInst] getMaster] getName]]} {
+                    lappend leaves $inst
+                    break
+                }
             }
         }
-        if {$driver ne "" && $flops > 0} { lappend leaves $driver }
     }
-    return $leaves
+    return [lsort -unique $leaves]
 }
 
 # Each SRAM's clock pins hang on a buffer of their own, fed from the net above the register
@@ -45,14 +53,16 @@ proc register_leaves {} {
 proc hang_sram_clocks {taken buffer_master} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $buffer_master]
-    set leaves [register_leaves]
     set by_inst {}
+    set roots {}
     foreach entry $taken {
         lassign $entry iterm net
         dict lappend by_inst [[$iterm getInst] getName] $iterm
+        dict set roots [[$iterm getInst] getName] $net
     }
     set hung 0
     dict for {name iterms} $by_inst {
+        set leaves [register_leaves [dict get $roots $name]]
         lassign [iterm_centre [lindex $iterms 0]] x y
         set best ""
         set best_distance 0

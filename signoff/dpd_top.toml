@@ -100,7 +100,7 @@ reason = "soft reset bit of each receiver, a control register level, into fb_clk
 # AHB BRIDGE (hclk and core_clk)
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.request*"]
+from = ["u_ahb.request$*"]
 reason = "request level of the request/acknowledge bridge into core_clk"
 
 [[crossing]]
@@ -127,3 +127,12 @@ reason = "core reset state into hclk, so that an access in core reset ends with 
 scheme = "synchroniser"
 from = ["u_control.irq_level*"]
 reason = "interrupt level into hclk"
+
+# AHB INPUTS THE SLAVE DOES NOT READ
+[[allow]]
+what = "unread_input"
+names = ["haddr[18]", "haddr[19]", "haddr[20]", "haddr[21]", "haddr[22]", "haddr[23]", "haddr[24]",
+    "haddr[25]", "haddr[26]", "haddr[27]", "haddr[28]", "haddr[29]", "haddr[30]", "haddr[31]",
+    "hburst", "hprot", "htrans[0]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "the slave decodes haddr[17:0], ignores hburst and hprot and takes SEQ as NONSEQ (interface description, AHB-Lite slave); no register holds write data above bit 26"
+
