@@ -7,16 +7,22 @@ module dpd_lerp (
   output logic [11:0] result
 );
 
-  logic signed [12:0] difference;
+  logic signed [17:0] finish_wide;
+  logic signed [17:0] start_wide;
+  logic signed [17:0] weight;
   logic signed [17:0] product;
   logic [11:0]        start_held;
   logic [11:0]        step;
 
   // STEP
-  assign difference = $signed({finish[11], finish}) - $signed({start[11], start});
+  // The step is taken as a difference of two products, so that the stage has one carry chain
+  // after a single partial-product tree instead of a subtraction ahead of the multiplier.
+  assign finish_wide = 18'(signed'(finish));
+  assign start_wide = 18'(signed'(start));
+  assign weight = 18'(signed'({1'b0, fraction}));
 
   always_ff @(posedge clock) begin
-    product <= difference * $signed({1'b0, fraction});
+    product <= finish_wide * weight - start_wide * weight;
     start_held <= start;
   end
 
