@@ -1,0 +1,97 @@
+Verification
+============
+
+The block is verified by one self-checking top-level testbench (``dpd_tb``),
+written from the specification and the interface description. It carries its
+own reference model of the branch datapath and of the correlation sums, and
+tests every partition where it stands (``dut.u_branch0`` to ``u_branch3``).
+A second, independent reference model in Python (``model/``) generates the
+vectors of the ``vectors`` run, so the RTL, the bench's model and the Python
+model are held to each other.
+
+Runs
+----
+
+Each run has a watchdog, ends in ``BENCH PASS`` only after a minimum number
+of checks, and is named by its plusargs. The counts are from the CI run of
+``make check`` at commit 069497b.
+
+=================  ==========  ============================================
+run                checks      what it covers
+=================  ==========  ============================================
+``workload``       2,172,008   both antennas continuously, random
+                               configuration, every lane on both edges,
+                               capture and a default correlation pass;
+                               prints the figures and gives the activity
+``vectors``        1,192,530   the Python model's setup, stream and
+                               expected lane outputs
+``commit``         1,401,422   table update and commit, writes before and
+                               after a commit, two commits with only tables
+                               rewritten, shift change, PAGE (O4, O7, O8,
+                               L5, R6)
+``capture_corr``   2,433,053   captures at once and at a frame, the three
+                               kinds of pass, forwarding, skip rules,
+                               nearest-node rounding to row and column 15,
+                               clear (O2, L7, R5)
+``fb_offset``      1,470,991   fb_clk offset with slips, two captures apart
+                               with equal cross-products (O1, R2)
+``core_reset``     226,840     core reset in mid-traffic, accesses during
+                               and right after it, both receivers centring
+                               again (L1, L3)
+``ahb_reset``      162,645     hresetn at each phase of an access, commit
+                               once or not at all (L3, R3)
+``fb_reset``       1,449,301   each receiver's soft reset alone, fb_clk
+                               starting after rst_n (L2)
+``busy_irq``       755,826     every busy collision, irq with two sources
+                               and one cleared (L4, L8, R1)
+``gaps``           200,884     TVALID gaps, full-scale inputs and the clip,
+                               frame marks, output enable (L1, L6, O5)
+=================  ==========  ============================================
+
+The workload run gives ``lane_samples_per_cycle`` 1.0,
+``latency_cycles`` 23, ``latency_spread_cycles`` 0 and
+``corr_cycles_per_sample`` 2.0.
+
+Every run also passes in the project simulator's four-state mode
+(``make bench-four-state``), where an unknown that Verilator's two states hide
+stops the run. That target failed on the bus bridge's unreset request flop
+before it was given its reset.
+
+Coverage and mutants
+--------------------
+
+The sign-off command measures 99.3% of lines and 97.6% of branches, and the
+bench catches 28 of 30 mutants over all modules and 18 of 20 in control logic
+(CI run at commit 069497b). The survivors, and why no test at the ports can
+see them:
+
+* ``dpd_ahb_slave`` SETTLE state, one bit of its next-state code inverted.
+  The mutated code is ERROR_SECOND with ``hresp`` low, which the slave treats
+  exactly like DONE, so the mutant is equivalent.
+* A clock gate of one shadow gain entry clocked on the inverted clock. The
+  entry is written from configuration registers that hold still for several
+  cycles, so it takes the same value half a cycle earlier. No cycle-based
+  test sees this.
+* Two mutants of the reset of the interpolation stage's slot flags. The
+  specification requires a core reset of at least 32 cycles, in which zero
+  slots flush every stage, so the flags' own reset changes nothing a legal
+  reset can show.
+
+A receiver reset synchroniser stuck released survived an earlier draw and is
+now caught by the ``core_reset`` run, which checks that both receivers centre
+again after the reset.
+
+Faults planted by hand in copies of the RTL (not in the repository) were all
+caught except three that the ports cannot show at the bus's speed: one extra
+flop on ``irq``, the STATUS-write wait state bypassed, and the commit hold set
+to zero (the bus cannot issue a configuration operation within 16 core cycles
+of a commit).
+
+Not checked
+-----------
+
+* A STATUS clear in the same cycle as a new event, which cannot be timed from
+  the bus.
+* Scan mode and the scan outputs in the bench; the scan shift simulation of
+  the netlists covers the chains.
+* That a CAP_CTRL or CORR_CFG write while busy changes nothing in progress.
