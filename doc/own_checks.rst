@@ -1,0 +1,205 @@
+Own sign-off checks
+===================
+
+Kinglet-DPD is signed off level by level, with each partition timed at the top
+through its Liberty view. Some of the specification's limits only show on the
+whole block (the clock tree into the partitions, the DAC pins, the latency
+through four partitions), and some are judged by no sign-off check at all. We
+measure these with our own scripts in ``scripts/``, run from
+``scripts/checks.mk``. Each check reads the routed layout of a level when
+``build/flow/LEVEL/final/final.def`` exists, and the placed one until then, and
+prints which one it read.
+
+Running
+-------
+
+The root Makefile includes ``scripts/checks.mk`` after the flow's include.
+Then:
+
+* ``make own-checks-dpd_branch`` runs the partition's checks,
+* ``make own-checks-dpd_top`` runs the top's and the block's checks,
+* ``make own-bad-cases`` shows that each check fails on a damaged input,
+* ``make own-NAME`` runs one check (names in the table below).
+
+Every check prints one line per figure, ending in PASS or FAIL, and exits
+non-zero on a miss. A check that cannot run (a missing file, a crash, a
+time-out after ``OWN_TIMEOUT`` seconds, a parasitics file that does not match
+its netlist, or no verdict line in its log) fails as well. Each run uses four
+threads. The layout, netlist and parasitics of a level can be named on the
+command line (``OWN_DEF_LEVEL``, ``OWN_NETLIST_LEVEL``, ``OWN_SPEF_LEVEL``), and
+logs go to ``build/own/``.
+
+Parasitics are extracted from a routed DEF with the platform's rules, or
+estimated from a placed one. The netlist that the timing checks read is written
+from the same DEF in the same session, so the two always agree. Timing reads the
+top's SDC as committed.
+
+Checks
+------
+
+======================  ===================  =====================================  ==========================
+target                  script               figure                                 limit (specification)
+======================  ===================  =====================================  ==========================
+``own-flat-timing``     ``flat_timing.tcl``  WNS and TNS of setup and hold, func    no negative slack
+                                             and shift modes, SS and FF, on the     (Clocks and modes)
+                                             top's netlist with the partition's
+                                             netlist linked in four times
+``own-clock-tree``      ``clock_tree.tcl``   core_clk arrival at every flop of the  insertion 600 ps with OCV,
+                                             top and of all partitions, SS and FF   skew 100 ps (Budgets,
+                                                                                    Clock)
+``own-dac-skew``        ``dac_skew.tcl``     lag and lead of every ``dacN_data``    25 ps at the pins (Budgets,
+                                             and ``dacN_frame`` pin against         DAC lane skew)
+                                             ``tx_fclkN``, both edges, worst per
+                                             lane, SS and FF
+``own-obs-window``      ``obs_window.tcl``   setup and hold slack of the capture    stable 150 ps either side
+                                             flops from ``obsN_data`` and           of each edge (interface
+                                             ``obsN_valid``, both edges, SS and FF  description)
+``own-vt-share-LEVEL``  ``vt_share.py``      SLVT share of the standard cells of    25% of cells
+                                             each level and of the whole block
+``own-layout-LEVEL``    ``layout_figures``   partition utilization, and the         52% target, channels and
+                        ``.tcl``             channels between the partition strips  east strip 12 um
+                                             and the east strip width at the top    (Floorplan)
+``own-scan-LEVEL``      ``scan_bench.py``    a random pattern through every chain   out after exactly the
+                                             of the netlist, every clock at         chain's length
+                                             100 MHz, scan_en and scan_mode high
+``own-reset``           ``reset_tb.sv``      unknown control outputs of             none (Resets)
+                                             ``dpd_top`` in four-state simulation,
+                                             in reset and 200 cycles after it, on
+                                             the RTL and the netlist
+``own-latency``         ``latency_tb.sv``    cycles from the west port register to  23, equal on all lanes
+                                             each lane's DAC pins, on the netlist   (Latency)
+======================  ===================  =====================================  ==========================
+
+Notes on the methods:
+
+* Flat timing uses ideal clocks on a placed layout, since it has no tree yet,
+  and propagated clocks on a routed one. The other timing checks always
+  propagate the clocks.
+* Clock skew is the spread of the late arrivals, with the same derate on both
+  ends. The spread from the earliest early arrival to the latest late one is
+  printed beside it. Macros and clock gates are no sinks, and a falling-edge
+  flop is timed from the falling edge.
+* The DAC check reads the top SDC's window against the pins with ``tx_fclk``'s
+  uncertainty taken off, so each slack gives the skew itself, OCV included and
+  the common clock path credited. Sign-off deducts the 10 ps of uncertainty
+  from the 25 ps window, so a lane must stay within 15 ps to pass there. The
+  check times the window as after the clock tree on any layout.
+* The scan bench traces each chain through buffers, inverters and the
+  partitions' chains before it simulates, and fails unless every scan flop lies
+  on a chain and falling-edge flops come first. The simulator runs the kit's
+  cell models with timing checks off. The kit ships RVT models only, so the
+  LVT and SLVT models are the RVT ones renamed, written to the build folder at
+  run time. Filler and tap cells are left out of the simulated netlist.
+* The latency bench writes unity gain, shifts of 31 and a tap-0 coefficient of
+  1.0 through the AHB port, so every sample uses gain entry 0 and table node
+  (0, 0) with zero fractions. It then sends one marker sample on each antenna
+  and checks I after the rising edge and Q after the falling edge at each
+  lane's pins, with ``tx_fclkN`` and ``dacN_frame`` as they should be.
+
+Results
+-------
+
+The latest figures come from ``make own-checks-dpd_branch`` and ``make
+own-checks-dpd_top`` at commit fe40e96, run on a copy of the routed (final)
+layouts of both levels taken from the flow's build folder while the flow was
+still being iterated. That partition holds 23,064 cells and that top 30,490.
+Neither layout is in the run table yet. Both were taken at once, so every
+figure below comes from the same pair.
+
+==================  ===============  ========================================  =======
+check               case             figure                                    verdict
+==================  ===============  ========================================  =======
+flat timing         func, SS         setup WNS -18.9 ps (TNS -904.8 ps),       FAIL
+                                     hold WNS -16.8 ps (TNS -750.2 ps)
+flat timing         func, FF         setup WNS -3.2 ps (TNS -31.3 ps),         FAIL
+                                     hold WNS -1.4 ps (TNS -7.5 ps)
+flat timing         shift, SS        setup WNS +1605.5 ps, hold WNS +13.7 ps   PASS
+flat timing         shift, FF        setup WNS +1731.5 ps, hold WNS +5.8 ps    PASS
+clock tree          SS               insertion 404.6 ps, skew 39.6 ps          PASS
+clock tree          FF               insertion 252.9 ps, skew 30.9 ps          PASS
+DAC skew            SS               31.5 to 33.9 ps over the four lanes       FAIL
+DAC skew            FF               16.3 to 18.2 ps over the four lanes       PASS
+observation window  SS, worst link   link 1, setup -2.5 ps, hold +73.5 ps      FAIL
+observation window  FF, worst link   link 0, setup +45.4 ps, hold +110.2 ps    PASS
+SLVT share          partition        16.6% of 23,064 cells                     PASS
+SLVT share          top, own cells   12.0% of 30,490 cells                     PASS
+SLVT share          block            15.4% of 122,746 cells                    PASS
+utilization         partition        52.6%                                     PASS
+channels            top              10.5 um each, east strip 12.032 um        FAIL
+scan shift          partition        2 chains, 4,053 flops                     PASS
+scan shift          top              13 chains, 21,016 flops                   PASS
+reset               RTL and netlist  no unknown control output in 416 samples  PASS
+latency             netlist          23 cycles on all four lanes               PASS
+==================  ===============  ========================================  =======
+
+Flat timing misses only at the DAC pins (all 64 data pins and the four frame
+pins, against the window less the sign-off's uncertainty) and, at SS, at five
+capture flops of the observation receivers. Every path inside the partitions
+and between the levels meets at both corners.
+
+The DAC lanes miss at SS because the flop-to-pin paths of data and clock are
+not shared below the lane's leaf buffer. They are about 140 ps long, so the 5%
+derate on each side already costs about 14 ps. The rest comes from data pins
+that switch opposite to ``tx_fclk``, whose flop and XOR delays differ from the
+clock's by up to about 25 ps at SS.
+
+The east strip is 12.032 um wide against the 12 um that the specification
+allows, because the partitions stand on the placement grid just west of 12 um
+from the die's edge.
+
+Bad inputs
+----------
+
+Each check has a make target that damages a copy of its input and passes only
+when the check gives its own FAIL verdict. The damaged copies and logs stay in
+``build/own/cases/``.
+
+========================  ========================================================
+target                    damage
+========================  ========================================================
+``own-bad-flat-timing``   the committed top SDC with core_clk at 700 ps
+``own-bad-clock-tree``    the top's wire from the core_clk pin 1000 times as
+                          resistive and capacitive in a copy of its SPEF
+``own-bad-dac-skew``      the same for the wire of ``dac0_data[3]``
+``own-bad-obs-window``    the same for the wire of ``obs0_data[0]``
+``own-bad-vt-share``      every RVT cell of the partition's netlist made SLVT
+``own-bad-layout``        ``u_branch1`` moved 5 um south in a copy of the top's DEF
+``own-bad-scan``          one chain flop of the partition with its scan enable
+                          tied low, which the trace does not see
+``own-bad-reset``         the reset pin of ``u_branch0`` tied high in the top's
+                          netlist
+``own-bad-latency``       the sample valid of ``u_branch2`` tied low
+========================  ========================================================
+
+Each case was seen to fail on the routed layouts, with these verdicts:
+
+========================  ========================================================
+target                    verdict on the damaged copy
+========================  ========================================================
+``own-bad-flat-timing``   func SS setup WNS -269.2 ps
+``own-bad-clock-tree``    SS insertion 10,963 ps, skew 1,024 ps
+``own-bad-dac-skew``      lane 0 data 534,968 ps after ``tx_fclk0``
+``own-bad-obs-window``    link 0 setup slack -131,625 ps
+``own-bad-vt-share``      partition SLVT 73.8%
+``own-bad-layout``        channel of 15.5 um below branch 0
+``own-bad-scan``          35 bits wrong on the partition's chains
+``own-bad-reset``         7,488 unknown control outputs in 416 samples
+``own-bad-latency``       lane 2 never sends the marker
+========================  ========================================================
+
+Not checked
+-----------
+
+* Timing is run with one RC corner, the only one the platform has, and the
+  table and memory macros with their typical views, derated as the SDC says.
+* The scan bench shifts only. Capture cycles, clock domain mixing within a
+  chain and the hold of the chain links are left to static timing and to the
+  floorplan check.
+* The reset bench drives the resets together and holds every input still. It
+  checks outputs, not inner state: the AHB bridge's request register has no
+  reset by design and stays unknown in the RTL, so an access never completes
+  in four-state RTL simulation, while the netlist resolves it.
+* The latency bench passes one sample per antenna through gain entry 0 and
+  table node (0, 0). Other entries and nodes, and the commit switch points,
+  are left to the testbench.
+* Utilization is held to the target within three points, a tolerance of ours.
