@@ -174,10 +174,15 @@ own-reset:
 
 # LATENCY ON THE NETLIST
 # A marker sample on both antennas, timed from the west port register to each lane's DAC pins.
+# The RTL runs first, as a check of the bench itself.
 own-latency:
-	@$(call sim_files,dpd_top)
-	@$(RUN_CHECK) $(OWN_RUN)/dpd_top/latency.log $(OWN_SIM) -f $(OWN_RUN)/dpd_top/sim/netlist.f \
-		scripts/latency_tb.sv --top latency_tb +subject=$(OWN_STAGE_dpd_top)-netlist
+	@mkdir -p $(OWN_RUN)/dpd_top/rtl
+	@printf '%s\n' $(RTL_FILES_dpd_top) $(wildcard rtl/models/*.sv) > $(OWN_RUN)/dpd_top/rtl/rtl.f
+	@status=0; $(RUN_CHECK) $(OWN_RUN)/dpd_top/latency_rtl.log $(OWN_SIM) -f $(OWN_RUN)/dpd_top/rtl/rtl.f \
+		scripts/latency_tb.sv --top latency_tb +subject=rtl || status=1; \
+	$(call sim_files,dpd_top) && \
+	$(RUN_CHECK) $(OWN_RUN)/dpd_top/latency.log $(OWN_SIM) -f $(OWN_RUN)/dpd_top/sim/netlist.f \
+		scripts/latency_tb.sv --top latency_tb +subject=$(OWN_STAGE_dpd_top)-netlist || status=1; exit $$status
 
 .PHONY: own-reset own-latency
 
