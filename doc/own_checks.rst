@@ -27,7 +27,8 @@ time-out after ``OWN_TIMEOUT`` seconds, a parasitics file that does not match
 its netlist, or no verdict line in its log) fails as well. Each run uses four
 threads. The layout, netlist and parasitics of a level can be named on the
 command line (``OWN_DEF_LEVEL``, ``OWN_NETLIST_LEVEL``, ``OWN_SPEF_LEVEL``), and
-logs go to ``build/own/``.
+logs go to ``build/own/``. ``OWN_STAGE_LEVEL=place`` takes a level's placed
+layout even after it has been routed.
 
 Parasitics are extracted from a routed DEF with the platform's rules, or
 estimated from a placed one. The netlist that the timing checks read is written
@@ -143,6 +144,13 @@ not shared below the lane's leaf buffer. They are about 140 ps long, so the 5%
 derate on each side already costs about 14 ps. The rest comes from data pins
 that switch opposite to ``tx_fclk``, whose flop and XOR delays differ from the
 clock's by up to about 25 ps at SS.
+
+Before the clock tree was built, the checks ran on the placed layouts. Flat
+timing with ideal clocks then read -11.6 ps of setup slack at func SS, and the
+clock tree, DAC and observation checks failed on the unbuffered clock nets
+(about 100 ns of core_clk insertion), as a layout without a tree must. The
+SLVT share, partition utilization (50.4%), scan shift and latency passed on the
+placed netlists as they do on the routed ones.
 
 The east strip is 12.032 um wide against the 12 um that the specification
 allows, because the partitions stand on the placement grid just west of 12 um
