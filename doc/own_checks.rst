@@ -13,7 +13,7 @@ prints which one it read.
 Running
 -------
 
-The root Makefile includes ``scripts/checks.mk`` after the flow's include.
+``scripts/checks.mk`` is included by the root Makefile after ``flow/flow.mk``.
 Then:
 
 * ``make own-checks-dpd_branch`` runs the partition's checks,
