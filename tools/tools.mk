@@ -62,3 +62,8 @@ bench-four-state:
 	done; exit $$status
 
 .PHONY: bench-four-state
+
+# NETLIST SIMULATION
+# Kit cell models with their timing checks off, for the own checks of the netlists.
+SIM_THREADS ?= 4
+SIM_NETLIST_RUN = $(SIM_BIN) sim -nospecify --threads $(SIM_THREADS) --seed 1
