@@ -6,6 +6,7 @@ CHECK_BUILD ?= build/check
 
 include flow/flow.mk
 include model/vectors.mk
+include scripts/checks.mk
 
 .PHONY: check early-dpd_branch early-dpd_top
 

@@ -135,7 +135,7 @@ $(foreach level,$(LEVELS),$(eval $(call own_layout_rule,$(level))))
 # The kit's cell models in all three flavours, the macro models and the netlists without their
 # physical-only cells, for the simulator with timing checks off.
 OWN_CELL_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
-OWN_SIM = $(SIM_BIN) sim -nospecify --threads $(OWN_THREADS) --seed 1
+OWN_SIM = $(SIM_NETLIST_RUN)
 sim_netlists_dpd_branch = dpd_branch=$(OWN_NETLIST_dpd_branch)
 sim_netlists_dpd_top = dpd_top=$(OWN_NETLIST_dpd_top) dpd_branch=$(OWN_NETLIST_dpd_branch)
 sim_models = $(foreach macro,$(MACROS_dpd_branch) $(if $(filter dpd_top,$(1)),$(MACROS_dpd_top)),rtl/models/$(macro).sv)
