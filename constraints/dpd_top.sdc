@@ -100,8 +100,8 @@ if {$mode eq "shift"} {
     set_output_delay {*}$ahb_clock -max 3000 $ahb_outputs
     set_output_delay {*}$ahb_clock -min 0 $ahb_outputs
     foreach link $links {
-        set_input_delay -clock fb_clk$link -max 3000 [get_ports obs${link}_*]
-        set_input_delay -clock fb_clk$link -min 0 [get_ports obs${link}_*]
+        set_input_delay {*}[at_mean_arrival fb_clk$link] -max 3000 [get_ports obs${link}_*]
+        set_input_delay {*}[at_mean_arrival fb_clk$link] -min 0 [get_ports obs${link}_*]
     }
     dict for {chain clock} $chain_clock {
         set_input_delay {*}[at_mean_arrival $clock] -max 3000 [get_ports "scan_in\[$chain\]"]

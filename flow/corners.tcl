@@ -37,8 +37,7 @@ proc read_built_constraints {{mode func}} {
 proc both_modes_view {} {
     foreach port $::scan_enables($::design) { unset_case_analysis [get_ports $port] }
     foreach {ports clock} $::shift_hold_inputs($::design) {
-        set options [expr {$clock eq "core_clk" ? [at_mean_arrival core_clk] : [list -clock $clock]}]
-        set_input_delay {*}$options -min 0 -add_delay [get_ports $ports]
+        set_input_delay {*}[at_mean_arrival $clock] -min 0 -add_delay [get_ports $ports]
     }
 }
 
