@@ -44,7 +44,8 @@ Serious findings
      - A rising and a falling flop per pin, XORed, the clock's pair toggling,
        one leaf buffer per lane, and a 15 ps skew budget (R4).
      - ``workload`` and ``vectors`` check both edges; per-lane skew report at
-       SS and FF on the routed top (not yet run)
+       SS and FF on the routed top (own check ``own-dac-skew``: misses at SS,
+       listed open)
    * - L1
      - Held, invalid and stale samples reach the DACs in and after a reset,
        and X values leave for 23 cycles after power-up.
@@ -52,7 +53,9 @@ Serious findings
      - Zero into the input register when TVALID is low or in reset; valid,
        frame and commit bits in reset flops; zero on a lane while invalid or
        disabled; output enables cleared by reset.
-     - ``core_reset``, ``gaps``; four-state reset simulation (not yet run)
+     - ``core_reset``, ``gaps``; four-state reset simulation of the RTL and
+       the routed netlist (``own-reset``), and every bench run in four
+       states (``make bench-four-state``)
    * - L2
      - A receiver soft reset moves the Gray write pointer in one step, so the
        reader can pass stale entries as valid.
@@ -91,7 +94,8 @@ Serious findings
      - serious
      - Top registers balanced to the partition flops' arrival from routed
        views.
-     - skew and insertion script over every core_clk sink (not yet run)
+     - skew and insertion script over every core_clk sink, flat, at SS and
+       FF (``own-clock-tree``)
    * - B3
      - 4 x 44 + 3 x 12 um of strips in a 200 um die leaves no margin.
      - serious
@@ -103,13 +107,15 @@ Serious findings
      - serious
      - Two mirrored pairs with pin edges facing a shared channel of at least
        10 um.
-     - placement and global route of the partition with no overflow at the
-       macro pins; hold at FF (routing not yet run)
+     - placement, global and detailed route of the partition with no
+       overflow at the macro pins; hold at FF in the partition's whole
+       sign-off run
    * - B5
      - An IR split of 1.0% and 2.0% fails at the top with point-fed bumps.
      - serious
      - Split 0.5% partition and 2.5% top; bumps fed across their pad width.
-     - sign-off ir at both levels (not yet run)
+     - sign-off ir at both levels (the partition's passes; the top's is in
+       its whole run)
 
 Minor findings
 --------------
@@ -135,8 +141,8 @@ Minor findings
    * - L9
      - A falling-edge flop after a rising-edge flop in a chain takes the same
        bit in one shift cycle.
-     - Falling-edge flops first in each chain; scan shift simulation (not
-       yet run).
+     - Falling-edge flops first in each chain; scan shift simulation of
+       every chain of both netlists (``own-scan-LEVEL``).
    * - L10, O9
      - The kit's SRAM models OR writes into the old word, and the register
        file model has one port.
@@ -163,7 +169,8 @@ Minor findings
      - Counted in utilization at placement.
    * - B7
      - 550 ps x 1.05 leaves 23 ps under the 600 ps insertion bound.
-     - Shallow partition tree; insertion from routed views (not yet run).
+     - Shallow partition tree; insertion measured flat on the routed
+       layouts (``own-clock-tree``).
 
 Second reading
 --------------
@@ -205,8 +212,8 @@ Second reading
        uncertainty that sign-off deducts.
      - serious
      - Split 15 ps: +-10 ps partition, +-5 ps top, OCV included.
-     - sign-off output budgets on dac* and the per-lane skew report (not yet
-       run)
+     - sign-off output budgets on dac* and the per-lane skew report (both
+       miss at SS, listed open)
    * - R5
      - Accumulating on the integer part of the grid index leaves row 15 and
        column 15 empty and biases the rest by half a cell.
