@@ -10,13 +10,39 @@ hardened branch partitions (`dpd_branch`) inside a top (`dpd_top`).
 
 ![Placed top level](doc/images/dpd_top_placed.png)
 
-The design is **not signed off**. It is at the trial-netlist stage: RTL,
-bench, model, constraints and both levels through global placement. No level
-has been routed, so no timing, power or layout figure below is final.
+The design is **not signed off**. Both levels are routed to GDS and have had
+a whole sign-off run. The DAC lane window and the observation capture window
+still miss at the slow corner, and the other open items are listed below and
+in `signoff/pending`. The RTL is not frozen yet.
 
 ## Targets
 
-TARGETS_TABLE
+Figures are from the routed layouts at commit fe40e96 (flow-030 partition,
+flow-031 top), measured by the `signoff` command and by the project's own
+checks (`doc/own_checks.rst`), unless another run is named.
+
+| target | limit | measured | status |
+|---|---|---|---|
+| core clock | 1.0 GHz at SS, 5% OCV, 30/10 ps uncertainty | every path inside the partitions and between the levels meets; flat func SS -18.9 ps setup, -16.8 ps hold, all at the DAC and observation pins | open (lanes) |
+| DAC lane window | every bit within 25 ps of tx_fclkN at the pins, SS and FF | 31.5 to 33.9 ps at SS, 16.3 to 18.2 ps at FF (own check); sign-off window -20 ps at SS | open |
+| observation capture | 150 ps before and after each fb_clk edge, SS and FF | -2.5 ps at SS, +45 ps at FF (own check) | open |
+| core_clk skew | 100 ps | 39.6 ps at SS, 30.9 ps at FF, flat to every flop | met |
+| core_clk insertion | 600 ps | 404.6 ps at SS, 252.9 ps at FF | met |
+| SLVT share | 25% of cells | 16.6% partition, 12.0% top, 15.4% block | met |
+| partition utilization | 52% | 52.6% | met |
+| top channels | 12 um | 10.5 um between partitions; east strip 12.03 um | open (east strip) |
+| outline | about twice as wide as tall | 386 x 240 um (1.6:1) | open |
+| layers | partitions M5, top M7, M8 and M9 power | held by sign-off's routing check at the partition | met at the partition |
+| static IR drop | 3% a rail: 0.5% partition, 2.5% top | partition within 0.5% (sign-off ir passes, flow-030) | partition met, top in its whole run |
+| latency | at most 24 cycles, equal on all lanes | 23 on every lane (bench, RTL and routed netlist) | met |
+| throughput | 1 sample a cycle a branch | 1.0 (bench workload) | met |
+| correlation | one captured sample per two cycles | 2.0 cycles a sample | met |
+| page swap | same sample in both branches of an antenna | bench `commit` run | met |
+| cells | about 132,000 placed, plus macros | 4 x 23,064 + 30,490 = 122,746 routed, 37 macros (three taps) | reported |
+
+The partition's whole sign-off run (flow-030) ends SIGNOFF OPEN with the DAC
+pin window as its only open check; the top's whole run is recorded in
+`runs/`.
 
 ## Layout
 
@@ -39,11 +65,21 @@ The test command, which CI runs, is:
 
     make check
 
-It runs the model tests, the function checks of both levels (lock, design
-description, bench), the partition's flow through global placement with its
-checks and equivalence proof, and the constraint checks before routing of
-both levels, and ends with a count of passed and failed steps. Stages are
-redone when the content of their inputs changes.
+It runs the model tests, every bench run in the four-state simulator, the
+function checks of both levels by the sign-off command (lock, design
+description, bench, coverage and mutants), the partition's flow through global
+placement with its floorplan checks and equivalence proof, and the constraint
+checks before routing of both levels, and ends with a count of passed and
+failed steps. It takes about 17 minutes on 15 cores. Stages are redone when
+the content of their inputs changes.
+
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs the
+sign-off command on each, partition first, and then the project's own checks
+(`own-checks-dpd_branch`, `own-checks-dpd_top`), which measure what the
+command does not: flat timing across the hierarchy, clock skew and insertion
+to every flop, the DAC lane skew, the observation window, the SLVT share,
+utilization and channels, scan shift through every chain, a four-state reset
+simulation and the latency on the routed netlist.
 
 Other targets: `make synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL`,
 `picture-LEVEL`, `views-dpd_branch`, `vectors`, `model-test`.
