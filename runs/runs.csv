@@ -31,3 +31,5 @@ flow-029,2026-12-20,dpd_top,fill,-0.021,-1.680,-0.002,0,0,29823,4566,43c1286,aga
 flow-030,2026-12-20,dpd_branch,fill,-0.020,-0.263,-0.004,6,0,23064,3576,fe40e96,lane flops drive their other loads through a buffer (held_q SI hold); one hold repair covers both modes; DAC window alone misses
 flow-031,2026-12-20,dpd_top,fill,-0.021,-1.247,-0.002,0,0,29573,4560,fe40e96,RVT feedback clock trees (129 to 164 ps at SS); crossing bounds in core cycles; observation windows -0.011 at SS against shift hold at FF; DAC windows -0.021
 flow-032,2026-12-20,dpd_top,fill,-0.020,-1.137,-0.003,0,0,29760,4563,b80fe7b,each SRAM hung on a leaf of its own clock tree (capture memory 0 had been on hclk); partition pins at 127 ps and own flops up to 385 ps at SS; DAC and observation windows open
+flow-033,2026-12-20,dpd_branch,fill,-0.021,-0.270,-0.004,4,3,24020,3641,000c77c,shift budgets from the mean arrival; tree 255 to 270 ps at SS with 15 ps skew; three M5 markers at the core_clk pin against a VSS strap; sign-off OPEN on the DAC window and these markers
+flow-034,2026-12-20,dpd_top,fill,-0.021,-1.043,-0.003,0,0,30987,4682,000c77c,observation windows met once the shift budgets count from the mean arrival; partition pins at 131 ps and own flops up to 435 ps at SS; DAC windows open
