@@ -11,14 +11,14 @@ trees). Counted from the mean arrival, shift hold at those pins asks no padding
 and the capture window is met at both corners::
 
     flow-032  setup/func/SS  -0.008 ns  obs1_data[3] -> u_receiver1.u_writer.rise_data[3]
-    flow-034  u_receiver0, u_receiver1 meet; worst top end outside the DAC links u_branch3 +14.5 ps
+    flow-034  u_receiver0, u_receiver1 meet at SS and FF in both modes
 
 =====================  ==============  ==============  =================
 figure                 dpd_branch      dpd_top         note
 =====================  ==============  ==============  =================
-setup SS (sign-off)    -20.7 ps        -19.8 ps        DAC windows only
-hold SS (sign-off)     -15.8 ps        -19.1 ps        DAC windows only
-hold FF (sign-off)     -3.6 ps         -2.6 ps         DAC windows only
+setup SS (sign-off)    -20.7 ps        -21.3 ps        DAC windows
+hold SS (sign-off)     -15.8 ps        -19.0 ps        DAC windows only
+hold FF (sign-off)     -3.6 ps         -3.2 ps         DAC windows only
 global route           4 edges over    no overflow     all with free
                        adjusted cap.                   tracks
 DRC (router)           3               0               M5 at core_clk pin
@@ -29,6 +29,17 @@ clock insertion SS     255-270 ps      131 ps at the   underated, at the
                                        partition pins, flops (CTS-0901)
                                        up to 435 ps
 =====================  ==============  ==============  =================
+
+The top's last whole run (``runs/signoff/dpd_top-flow-034.txt``) ended SIGNOFF
+FAIL on one item alone: the open-item row for shift-mode hold at the
+observation pins, under which nothing failed any more. The row is removed. Its
+other misses are listed: the DAC windows, ``scan_in[6]`` into ``u_branch3`` by
+1.5 ps at SS (the top's only other setup end), the partitions' scan_in pins in
+both equivalence checks, 496 undecided correlator registers in the proof
+against the RTL, and the core reset's crossing check. The run was not repeated
+with the corrected list. The partition's last run ended SIGNOFF OPEN
+(``runs/signoff/dpd_branch-flow-033.txt``), so the top's levels check is open
+too.
 
 The partition's rebuild with this flow moved its clock pin's wire onto a VSS
 strap: since the straps stand 2.7 um apart, the pin at the middle of the north

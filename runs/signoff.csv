@@ -16,3 +16,21 @@ dpd_branch,setup_slack_ns,-0.020732
 dpd_branch,synth_cells,18701
 dpd_branch,timed_endpoints,17304
 dpd_branch,wire_length_um,180914
+dpd_top,bench_corr_cycles_per_sample,2
+dpd_top,bench_lane_samples_per_cycle,1
+dpd_top,bench_latency_cycles,23
+dpd_top,bench_latency_spread_cycles,0
+dpd_top,cell_area_um2,4459.58
+dpd_top,core_area_um2,91429.4
+dpd_top,die_area_um2,92880
+dpd_top,excepted_endpoints,3052
+dpd_top,exceptions,20
+dpd_top,hold_slack_ns,-0.018975
+dpd_top,max_delays_ns,19.8
+dpd_top,multicycles,-1
+dpd_top,period_ns,1
+dpd_top,power_mw,356.259
+dpd_top,setup_slack_ns,-0.021303
+dpd_top,synth_cells,18754
+dpd_top,timed_endpoints,22081
+dpd_top,wire_length_um,323273
