@@ -471,25 +471,31 @@ and the two observation receivers. Observation link 0 enters beside the
 channel between branches 0 and 1, and link 1 beside the channel between
 branches 2 and 3.
 
-In each strip the four table macros stand as two mirrored pairs whose pin
-edges face a shared channel of at least 10 um. The address registers, read
+In each strip the eight table macros stand as mirrored pairs whose pin edges
+face a shared channel of at least 10 um. The address registers, read
 registers and the hold buffers for the macros' 50 ps input hold sit in that
 channel, and only the 33-bit output stream crosses the macros.
 
-The sizes follow from the first placement at three taps (run flow-013 in the
-run records):
+The sizes follow from the routed layouts at three taps (runs flow-019,
+flow-033 and flow-034 in the run records):
 
-* Partition. The scan netlist's standard-cell area, with 12% room for the
-  clock tree and hold buffers, plus the eight table macros (8 x 281 um2), at
-  52% utilization over a core 44 um tall, gives a strip of 268 x 44 um. The
-  placement measured 50.4%.
-* Height. Four strips and three 10 um channels take 4 x 44 + 3 x 10 = 206 um,
-  which leaves 7 um to the die's north and south edges for the top's tree and
-  straps in a 220 um die.
-* Width. The top's own region (120 um, for 27,400 placed cells at 66% around
-  the five top macros), a 20 um corridor for the input fan-out, the 268 um
-  partitions and the 12 um east strip give 420 um, so the die is 420 x 220 um,
-  1.9 times as wide as tall.
+* Partition. The first strip, 268 x 44 um from the scan netlist's area at
+  52% utilization, could not be routed: 458 nets must pass the row of table
+  macros, and a 44 um strip has only 302 to 392 horizontal tracks beside it.
+  A strip 50 um tall gives the tracks, and the width then follows from the
+  area (standard cells with 12% room for the clock tree and hold buffers, plus
+  eight table macros of 281 um2 each, at 52%): 234 x 50 um. The routed
+  partition measures 52.9%.
+* Height. Four strips and three 10 um channels take 4 x 50 + 3 x 10 = 230 um,
+  which leaves 5 um to the die's north and south edges for the top's tree and
+  straps in a 240 um die.
+* Width. The top's own region (120 um, for 31,000 routed cells at 66% around
+  the five top macros), a 20 um corridor for the input fan-out, the 234 um
+  partitions and the 12 um east strip give 386 um.
+
+The die is therefore 386 x 240 um, 1.6 times as wide as tall, short of the
+requirement's "about twice". A wider strip needs a macro arrangement that
+leaves more tracks across the table macros, which has not been tried.
 
 The outline is fixed at RTL freeze.
 

@@ -361,8 +361,7 @@ handoff: $(HANDOFF)/dpd_top.gds
 
 # SIGN-OFF OF EVERY LEVEL
 # Both levels from their sources to GDS, then the sign-off command on each, the partition first,
-# since the top's levels check reads the partition's run. The project's own checks follow where
-# the checkout has their targets.
+# since the top's levels check reads the partition's run. The project's own checks follow.
 SIGNOFF_RUNS := build/signoff-runs
 
 signoff:
@@ -370,11 +369,7 @@ signoff:
 	@status=0; \
 	$(SIGNOFF) run signoff/dpd_branch.toml --out $(SIGNOFF_RUNS)/dpd_branch || status=1; \
 	$(SIGNOFF) run signoff/dpd_top.toml --out $(SIGNOFF_RUNS)/dpd_top || status=1; \
-	if $(MAKE) -n own-checks-dpd_branch own-checks-dpd_top > /dev/null 2>&1; then \
-		$(MAKE) own-checks-dpd_branch own-checks-dpd_top || status=1; \
-	else \
-		echo "own checks: this checkout has no own-checks targets"; \
-	fi; \
+	$(MAKE) own-checks-dpd_branch own-checks-dpd_top || status=1; \
 	exit $$status
 
 .PHONY: signoff
