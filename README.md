@@ -8,7 +8,7 @@ DACs over forwarded-clock DDR links. A capture buffer and a correlation engine
 give firmware what it needs to solve the table update. The block is four
 hardened branch partitions (`dpd_branch`) inside a top (`dpd_top`).
 
-![Placed top level](doc/images/dpd_top_placed.png)
+![Routed top level: four branch partitions along the east edge, capture and correlation memories in the south-west](doc/images/dpd_top_routed.png)
 
 The design is **not signed off**. Both levels are routed to GDS and have had
 a whole sign-off run. The DAC lane window and the observation capture window
