@@ -11,9 +11,9 @@ hardened branch partitions (`dpd_branch`) inside a top (`dpd_top`).
 ![Routed top level: four branch partitions along the east edge, capture and correlation memories in the south-west](doc/images/dpd_top_routed.png)
 
 The design is **not signed off**. Both levels are routed to GDS and have had
-a whole sign-off run. The DAC lane window and the observation capture window
-still miss at the slow corner, and the other open items are listed below and
-in `signoff/pending`. The RTL is not frozen yet.
+a whole sign-off run. The DAC lane windows still miss at the slow corner, and
+the other open items are listed below and in `signoff/pending`. The RTL is not
+frozen yet.
 
 ## Targets
 
