@@ -193,9 +193,12 @@ and ``tx_fclk`` leave from a rising-edge flop and a falling-edge flop whose
 outputs are XORed. The rising flop loads ``I xor f`` and the falling flop
 loads ``Q xor r``, so each pin transition is launched by one flop. The clock's
 pair loads ``not f`` and ``r``, so it toggles every half cycle. All 36 flops of
-a lane hang on one dedicated leaf buffer at the partition's east edge, and the
-XORs and output buffers are placed in pin order. The forwarded clock runs
-whenever the core is out of reset, and is low during reset.
+a lane hang on one dedicated leaf buffer at the partition's east edge. Each
+pin's cells stand in the row at the pin's height: the output buffer at the
+east end, then the rising flop (mirrored, so that its output faces the XOR),
+the XOR and the falling flop, each flop with one buffer for its other loads.
+The forwarded clock runs whenever the core is out of reset, and is low during
+reset.
 
 Configuration and commit
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -42,6 +42,7 @@ proc net_driver {net} {
 }
 set db [ord::get_db]
 set rewired 0
+set pin_paths {}
 set dac_cells {}
 set dac_nets {}
 foreach port [get_ports {dac_* tx_fclk}] {
@@ -52,6 +53,7 @@ foreach port [get_ports {dac_* tx_fclk}] {
     set master [[$gate getMaster] getName]
     if {![regexp {^X(N?)OR2} $master -> inverted]} { error "[get_name $port] is not driven through one XOR" }
     set parity [expr {$inverted eq "N"}]
+    set flop_nets {}
     foreach pin {A B} {
         set iterm [$gate findITerm $pin]
         set net [$iterm getNet]
@@ -64,17 +66,30 @@ foreach port [get_ports {dac_* tx_fclk}] {
         if {$driver eq "" || ![string match SDF* [[$driver getMaster] getName]]} {
             error "[get_name $port] is not an XOR of two flops"
         }
+        dict set flop_nets [string index [[$driver getMaster] getName] 3] [list $driver $net]
+        lappend dac_nets [$net getName]
+    }
+    if {[lsort [dict keys $flop_nets]] ne {H L}} { error "[get_name $port] is not driven by a rising and a falling flop" }
+
+    # At every pin gate the falling flop drives the input nearer the gate's west side, which
+    # faces it in the row, and the rising flop the other, so that each edge of every pin takes
+    # the same arcs of the gate.
+    set gate_pins [expr {$parity ? {B A} : {A B}}]
+    foreach pin $gate_pins edge {H L} {
+        set iterm [$gate findITerm $pin]
+        set net [lindex [dict get $flop_nets $edge] 1]
         if {$net ne [$iterm getNet]} {
             $iterm disconnect
             $iterm connect $net
             incr rewired
         }
-        lappend dac_nets [$net getName]
     }
     $gate swapMaster [$db findMaster [expr {$parity ? "XNOR2x2_ASAP7_75t_SL" : "XOR2x2_ASAP7_75t_SL"}]]
     $buffer swapMaster [$db findMaster $lane_pin_buffer]
     lappend dac_cells [$buffer getName] [$gate getName]
     lappend dac_nets [$port_net getName] [$gate_net getName]
+    lappend pin_paths [list [get_name $port] $buffer [lindex [dict get $flop_nets H] 0] $gate \
+        [lindex [dict get $flop_nets L] 0]]
 }
 puts "cts: $rewired DAC pin gate inputs moved onto their flops' nets"
 
@@ -95,9 +110,10 @@ foreach iterm $lane_clock_pins {
 }
 
 # Each lane flop's QN drives its pin gate and one buffer, which takes the flop's other loads
-# (the other flop's load logic and the next scan input). Every pin net then has the same load,
-# and hold repair can pad those loads behind the buffer, outside the kept pin paths.
-set pin_gates [lmap name $dac_cells { $block findInst $name }]
+# (the other flop's load logic and the next scan input, which may be another lane flop's).
+# Every pin net then has the same load, and hold repair can pad those loads behind the buffer,
+# outside the kept pin paths.
+set pin_gates [lmap path $pin_paths { lindex $path 3 }]
 set isolated 0
 foreach iterm $lane_clock_pins {
     set flop [$iterm getInst]
@@ -121,6 +137,82 @@ foreach iterm $lane_clock_pins {
     incr isolated
 }
 puts "cts: $isolated lane flops drive their other loads through a buffer"
+
+# LANE PLACEMENT
+# Each pin's cells stand in the row at the pin's height, from the east end of the row: pin
+# buffer, the rising flop's load buffer, the rising flop mirrored, the pin gate, the falling
+# flop and its load buffer. Both flops' outputs then face the gate, each load buffer lies one
+# flop away, and every gate drives the same wire. The cells are firm, so that the legaliser
+# moves the rest of the lane around them. Firm cells leave the lane's group, which the
+# legaliser would check as movable ones. The lane's leaf buffer then moves to the flops' middle.
+set dbu [$block getDbUnitsPerMicron]
+set site_width [expr {round(0.054 * $dbu)}]
+set fixed_cells {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" || [$inst isFixed]} { lappend fixed_cells [$inst getBBox] }
+}
+# Rows are cut at the macros: the lane takes the eastmost piece at the pin's height.
+proc east_row_at {block y} {
+    set found ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$y < [$box yMin] || $y >= [$box yMax]} continue
+        if {$found eq "" || [$box xMax] > [[$found getBBox] xMax]} { set found $row }
+    }
+    if {$found eq ""} { error "no row at y $y" }
+    return $found
+}
+set sum_x 0
+set sum_y 0
+foreach path $pin_paths {
+    lassign $path port_name buffer rising gate falling
+    set cells {}
+    foreach inst [list $buffer $rising $gate $falling] {
+        if {$inst eq $falling} { lappend cells $inst }
+        set load_buffer [$block findInst lane_load_buffer_[regsub -all {[^A-Za-z0-9_]} [$inst getName] _]]
+        if {$load_buffer ne "NULL"} {
+            lappend cells $load_buffer
+            lappend dac_cells [$load_buffer getName]
+        }
+        if {$inst ne $falling} { lappend cells $inst }
+    }
+    set pin_box [[$block findBTerm $port_name] getBBox]
+    set row [east_row_at $block [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+    set row_box [$row getBBox]
+    set width 0
+    foreach inst $cells { incr width [[$inst getMaster] getWidth] }
+    set x [$row_box xMax]
+    set moved 1
+    while {$moved} {
+        set moved 0
+        foreach box $fixed_cells {
+            if {[$box yMax] > [$row_box yMin] && [$box yMin] < [$row_box yMax] \
+                    && [$box xMin] < $x && [$box xMax] > $x - $width} {
+                set x [$box xMin]
+                set moved 1
+            }
+        }
+    }
+    if {$x - $width < [$row_box xMin]} { error "no room for the $port_name pin path in its row" }
+    foreach inst $cells {
+        set group [$inst getGroup]
+        if {$group ne "NULL"} { $group removeInst $inst }
+        set x [expr {$x - [[$inst getMaster] getWidth]}]
+        set x [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site_width) * $site_width}]
+        set orient [$row getOrient]
+        if {$inst eq $rising} { set orient [dict get {R0 MY MX R180} $orient] }
+        $inst setOrient $orient
+        $inst setLocation $x [$row_box yMin]
+        $inst setPlacementStatus FIRM
+    }
+    foreach flop [list $rising $falling] {
+        lassign [iterm_centre [$flop findITerm CLK]] flop_x flop_y
+        incr sum_x $flop_x
+        incr sum_y $flop_y
+    }
+}
+$lane_leaf setLocation [expr {$sum_x / 36}] [expr {$sum_y / 36}]
+puts "cts: [llength $pin_paths] DAC pin paths placed in the rows of their pins"
 
 # Repairs leave the pin paths alone.
 set_dont_touch [get_cells $dac_cells]
