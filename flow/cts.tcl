@@ -23,10 +23,11 @@ puts "cts: [llength $sram_pins] SRAM clock pins taken off the tree"
 
 # SCAN ENABLE TREE
 # Case analysis holds scan_en still in both modes, so repairs would leave its net unbuffered;
-# it gets its tree while the case is lifted.
+# it gets its tree while the case is lifted. Extracted wires slowed one such tree by 4% over
+# the placement estimate, so the tree keeps a margin.
 foreach port $scan_enables($design) { unset_case_analysis [get_ports $port] }
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $scan_tree_margin -cap_margin $scan_tree_margin
 read_sdc $::env(DESIGN_SDC)
 
 # LEVEL
@@ -38,7 +39,7 @@ global_connect
 set tree_nets [expr {[info exists main_clock_nets] ? [list -clk_nets $main_clock_nets] : {}}]
 clock_tree_synthesis {*}$tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_size $clock_cluster_size
-puts "cts: [hang_sram_clocks $sram_pins $clock_sram_buffer] SRAMs hung on the register tree"
+puts "cts: [hang_sram_clocks $sram_pins $clock_sram_buffer($design)] SRAMs hung on the register tree"
 global_connect
 detailed_placement
 

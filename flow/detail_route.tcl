@@ -46,11 +46,43 @@ proc violation_nets {report} {
     return [lsort -unique $nets]
 }
 
+# From the second round on, the nets of every pin within a micron of a marker go too, since a
+# wire that stays put can hold the marker's net on the same spot.
+proc nets_near_violations {report} {
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set boxes {}
+    foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+        lappend boxes [lmap value [list [expr {$x0 - 1}] [expr {$y0 - 1}] [expr {$x1 + 1}] [expr {$y1 + 1}]] {
+            expr {round($value * $dbu)}
+        }]
+    }
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        foreach iterm [$net getITerms] {
+            set pin [$iterm getBBox]
+            foreach box $boxes {
+                lassign $box x0 y0 x1 y1
+                if {[$pin xMax] >= $x0 && [$pin xMin] <= $x1 && [$pin yMax] >= $y0 && [$pin yMin] <= $y1} {
+                    lappend nets [$net getName]
+                    break
+                }
+            }
+        }
+    }
+    return [lsort -unique $nets]
+}
+
 set block [ord::get_db_block]
 for {set round 1} {$round <= 3} {incr round} {
     detailed_route -check_only -output_drc $stage_dir/route_drc.rpt
     set nets [violation_nets $stage_dir/route_drc.rpt]
     if {![llength $nets]} break
+    if {$round > 1} { set nets [lsort -unique [concat $nets [nets_near_violations $stage_dir/route_drc.rpt]]] }
     puts "route: round $round routes [llength $nets] nets anew: [join $nets { }]"
     global_route -start_incremental
     foreach name $nets {

@@ -12,8 +12,9 @@ source $::env(PLATFORM_SETRC)
 # Macros stand on the site grid from the core's corner.
 proc snap {value step} { expr {round($value / $step) * $step} }
 # Macro pins on M4 sit on tracks 48 nm apart, so a macro stands where its origin is also a
-# multiple of that pitch: the place nearest `value` of the form origin + n * step.
-proc on_tracks {value origin step {pitch 0.048}} {
+# multiple of that pitch: the place nearest `value` of the form origin + n * step, or the
+# nearest at or above it.
+proc on_tracks {value origin step {pitch 0.048} {side nearest}} {
     set to_dbu {x { expr {round($x * 1000)} }}
     set target [apply $to_dbu $value]
     set base [apply $to_dbu $origin]
@@ -22,6 +23,7 @@ proc on_tracks {value origin step {pitch 0.048}} {
     set first [expr {round(double($target - $base) / $grid)}]
     for {set distance 0} {$distance < 200} {incr distance} {
         foreach n [list [expr {$first - $distance}] [expr {$first + $distance}]] {
+            if {$side eq "above" && $base + $n * $grid < $target} continue
             if {($base + $n * $grid) % $track == 0} { return [expr {($base + $n * $grid) / 1000.0}] }
         }
     }

@@ -117,7 +117,12 @@ puts "floorplan: $lane_cells link unit cells in the link column"
 # PINS
 # Clock at the middle of the north edge; DAC link on the east edge in the die's order, with
 # the forwarded clock among its data bits; all else on the west edge in data-flow order.
-place_edge_pins {core_clk} north $branch_pin_layer_v [expr {$die_width / 2}] [expr {$die_width / 2}]
+# The clock pin is on M5 like the straps, so it stands in the middle of the gap between two
+# strap pairs nearest the edge's middle.
+set gap_offset [expr {$core_margin + $branch_strap_offset \
+    + ($branch_strap_width + $branch_strap_spacing + $branch_strap_pitch) / 2}]
+set clock_x [expr {$gap_offset + round(($die_width / 2 - $gap_offset) / $branch_strap_pitch) * $branch_strap_pitch}]
+place_edge_pins {core_clk} north $branch_pin_layer_v $clock_x $clock_x
 
 set dac_bits [ports_matching {dac_data*}]
 set half [expr {[llength $dac_bits] / 2}]

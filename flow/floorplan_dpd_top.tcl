@@ -29,7 +29,9 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -site asap7sc7p5t
 source $::env(PLATFORM_TRACKS)
 
-set branch_x [on_tracks [expr {$die_width - $top_east_strip - $branch_width}] $core_margin $site_width]
+# The partitions stand on the grid at or east of their place, so that the east strip stays
+# within its width.
+set branch_x [on_tracks [expr {$die_width - $top_east_strip - $branch_width}] $core_margin $site_width 0.048 above]
 set margin [expr {($die_height - $stack) / 2}]
 set branch_y {}
 for {set lane 0} {$lane < 4} {incr lane} {

@@ -24,6 +24,11 @@ repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 repair_shift_hold
+
+# The scan enable tree again, on global routes and after the hold padding, with the case lifted.
+foreach port $scan_enables($design) { unset_case_analysis [get_ports $port] }
+repair_design -slew_margin $scan_tree_margin -cap_margin $scan_tree_margin
+read_built_constraints
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_after_repair.rpt
 check_placement -verbose

@@ -13,6 +13,11 @@ set pair_gap 0.4
 set link_column 10.0
 # Height of the link column's region that holds the DAC lane, centred on the east pins.
 set lane_span 12.0
+# M5 supply straps, VDD and VSS side by side, which are also the partition's supply pins.
+set branch_strap_width 0.12
+set branch_strap_spacing 0.072
+set branch_strap_pitch 2.7
+set branch_strap_offset 0.3
 
 # Top: four partition strips along the east edge, branch 0 northmost, the top's own region in
 # the west with its macros along its south and west sides, and an east strip for the DAC port
@@ -73,7 +78,10 @@ set lane_leaf_buffer BUFx12f_ASAP7_75t_L
 set lane_flops {H SDFHx4_ASAP7_75t_SL L SDFLx4_ASAP7_75t_SL}
 set lane_pin_buffer BUFx4f_ASAP7_75t_SL
 set lane_load_buffer BUFx2_ASAP7_75t_R
-set clock_sram_buffer BUFx12f_ASAP7_75t_L
+# In the partition, a BUFx12f at an SRAM's clock pins was the place of the worst supply drop,
+# 0.501% against the partition's 0.5%.
+set clock_sram_buffer(dpd_branch) BUFx6f_ASAP7_75t_L
+set clock_sram_buffer(dpd_top) BUFx12f_ASAP7_75t_L
 set sram_clock_pins {fakeregfile_128x64 {rclk wclk} fakeram_256x128 clk fakeram7_256x256 clk}
 
 # REPAIR AFTER THE TREE
@@ -82,6 +90,8 @@ set sram_clock_pins {fakeregfile_128x64 {rclk wclk} fakeram_256x128 clk fakeram7
 set setup_margin 10
 set hold_margin 15
 set routed_hold_margin 5
+# Percent of the slew and load limits kept in hand on the scan enable tree.
+set scan_tree_margin 10
 
 # ROUTING
 # Capacity kept back on each layer range for the detailed router.
