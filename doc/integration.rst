@@ -51,6 +51,28 @@ block synchronises each into its own domain. ``rst_n`` must be held for at
 least 32 ``core_clk`` cycles with the clock running. ``scan_mode`` must be
 low in functional operation; it hands every reset to the tester.
 
+Scan
+----
+
+The block has 13 scan chains, each on one clock and each starting with its
+falling-edge flops. ``scan_in[n]`` feeds chain n and ``scan_out[n]`` ends it.
+
+==========  =========================================  ===================
+chains      flops                                      clock
+==========  =========================================  ===================
+0 to 7      partition n holds chains 2n and 2n+1,      ``core_clk``
+            about 2,030 flops each
+8, 9        the top's core-domain flops, about 1,740   ``core_clk``
+            each
+10          the AHB slave's flops (107)                ``hclk``
+11, 12      observation receivers 0 and 1 (608 each)   ``fb_clk0``,
+                                                       ``fb_clk1``
+==========  =========================================  ===================
+
+In shift mode ``scan_en`` and ``scan_mode`` are high and every clock port
+runs at 100 MHz. The chains invert along their length, because the scan flops
+have an inverting output. The reset synchronisers' flops are on no chain.
+
 Port timing and loads
 ---------------------
 
@@ -86,6 +108,6 @@ may route over the block only above M9.
 Hand-off views
 --------------
 
-The Makefile builds the GDS, LEF, Liberty (SS, TT and FF), netlist, SPEF and
-SDC of both modes for ``dpd_top``. None is committed, and none has been built
-yet, since the flow has not reached routing.
+``make handoff`` builds the GDS, LEF, Liberty (SS, TT and FF, each written in
+a session of its own), netlist, SPEF and SDC of both modes for ``dpd_top``
+into ``build/handoff/``. None is committed.

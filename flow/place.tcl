@@ -22,7 +22,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq "dpd_branch"} { lappend partitions $inst }
 }
 set partitions [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $partitions]
-foreach chain [connect_partition_chains $partitions $partition_chains] {
+foreach chain [partition_chains $partitions $partition_chains] {
     puts "scan chain: [join $chain { }]"
 }
 

@@ -166,27 +166,35 @@ proc remove_unloaded_tie {net} {
     }
 }
 
+# Nets reached from a net through buffers alone, the net itself first.
+proc buffered_nets {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+        set out [[$iterm getInst] findITerm Y]
+        if {[$out getNet] ne "NULL"} { lappend nets {*}[buffered_nets [$out getNet]] }
+    }
+    return $nets
+}
+
 # Partition chains at the top: scan_in[2n+k] enters partition n's scan_in[k], and its scan_out[k]
-# leaves on scan_out[2n+k]. The RTL ties the partitions' scan inputs low.
-proc connect_partition_chains {partitions chains_each} {
+# leaves on scan_out[2n+k], as the RTL connects them, with port buffers between. The stitching
+# leaves them alone.
+proc partition_chains {partitions chains_each} {
     set block [ord::get_db_block]
     set report {}
     set index 0
     foreach partition $partitions {
         for {set k 0} {$k < $chains_each} {incr k} {
             set port [expr {$index * $chains_each + $k}]
-            set pin_in [$partition findITerm "scan_in\[$k\]"]
-            set old [$pin_in getNet]
-            $pin_in disconnect
-            if {$old ne "NULL"} { remove_unloaded_tie $old }
-            $pin_in connect [[$block findBTerm "scan_in\[$port\]"] getNet]
-            set pin_out [$partition findITerm "scan_out\[$k\]"]
-            set net [$pin_out getNet]
-            if {$net eq "NULL"} {
-                set net [odb::dbNet_create $block "[$partition getName]_scan_out_$k"]
-                $pin_out connect $net
+            set in_net [[$partition findITerm "scan_in\[$k\]"] getNet]
+            set out_net [[$partition findITerm "scan_out\[$k\]"] getNet]
+            if {$in_net eq "NULL" || $in_net ni [buffered_nets [[$block findBTerm "scan_in\[$port\]"] getNet]]} {
+                error "[$partition getName] scan_in\[$k\] is not on the port scan_in\[$port\]"
             }
-            move_port_from_tie [$block findBTerm "scan_out\[$port\]"] $net
+            if {$out_net eq "NULL" || [[$block findBTerm "scan_out\[$port\]"] getNet] ni [buffered_nets $out_net]} {
+                error "[$partition getName] scan_out\[$k\] is not on the port scan_out\[$port\]"
+            }
             lappend report [list scan_in\[$port\] scan_out\[$port\] [$partition getName]]
         }
         incr index

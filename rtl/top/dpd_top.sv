@@ -133,12 +133,12 @@ module dpd_top
   );
 
   // SCAN
-  // The chains are stitched after placement, so the RTL leaves them open.
-  assign scan_out = 13'd0;
-  assign unused_inputs = ^{scan_in, haddr[31:18], hburst, hprot, tap_valid[1], tap_frame[1],
+  // Chains 0 to 7 are the partitions', two each. The top's own chains 8 to 12 are stitched
+  // after placement, so the RTL leaves them open.
+  assign scan_out = {5'd0, branch_scan_out[3], branch_scan_out[2], branch_scan_out[1], branch_scan_out[0]};
+  assign unused_inputs = ^{scan_in[12:8], haddr[31:18], hburst, hprot, tap_valid[1], tap_frame[1],
                            tap_input[1], tap_peaking[1], tap_index[1], tap_valid[3], tap_frame[3],
-                           tap_input[3], tap_peaking[3], tap_index[3], branch_scan_out[0],
-                           branch_scan_out[1], branch_scan_out[2], branch_scan_out[3]};
+                           tap_input[3], tap_peaking[3], tap_index[3]};
 
   // INPUT STAGE
   dpd_input_stage u_input (
@@ -181,7 +181,7 @@ module dpd_top
     .dac_frame   (dac0_frame),
     .tx_fclk     (tx_fclk0),
     .scan_en     (scan_en),
-    .scan_in     (2'b00),
+    .scan_in     (scan_in[1:0]),
     .scan_out    (branch_scan_out[0])
   );
 
@@ -206,7 +206,7 @@ module dpd_top
     .dac_frame   (dac1_frame),
     .tx_fclk     (tx_fclk1),
     .scan_en     (scan_en),
-    .scan_in     (2'b00),
+    .scan_in     (scan_in[3:2]),
     .scan_out    (branch_scan_out[1])
   );
 
@@ -231,7 +231,7 @@ module dpd_top
     .dac_frame   (dac2_frame),
     .tx_fclk     (tx_fclk2),
     .scan_en     (scan_en),
-    .scan_in     (2'b00),
+    .scan_in     (scan_in[5:4]),
     .scan_out    (branch_scan_out[2])
   );
 
@@ -256,7 +256,7 @@ module dpd_top
     .dac_frame   (dac3_frame),
     .tx_fclk     (tx_fclk3),
     .scan_en     (scan_en),
-    .scan_in     (2'b00),
+    .scan_in     (scan_in[7:6]),
     .scan_out    (branch_scan_out[3])
   );
 
