@@ -19,7 +19,14 @@ module reset_sync (
     end
   end
 
-  // Scan mode hands the reset to the tester, because the flops above are not on a chain.
-  assign reset_out_n = scan_mode ? reset_in_n : second_stage;
+  // Scan mode hands the reset to the tester, because the flops above are not on a chain. Each
+  // leg of the selection is kept as a net of its own, so that synthesis adds no consensus term
+  // of the raw reset and the synchronised one, which holding scan_mode low would not block.
+  (* keep *) logic bypass_n;
+  (* keep *) logic synchronised_n;
+
+  assign bypass_n = scan_mode & reset_in_n;
+  assign synchronised_n = !scan_mode & second_stage;
+  assign reset_out_n = bypass_n | synchronised_n;
 
 endmodule
