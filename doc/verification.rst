@@ -37,7 +37,7 @@ run                checks      what it covers
                                with equal cross-products (O1, R2)
 ``core_reset``     226,840     core reset in mid-traffic, accesses during
                                and right after it, both receivers centring
-                               again (L1, L3)
+                               again, jump counts cleared (L1, L3)
 ``ahb_reset``      162,645     hresetn at each phase of an access, commit
                                once or not at all (L3, R3)
 ``fb_reset``       1,449,301   each receiver's soft reset alone, fb_clk
@@ -76,16 +76,38 @@ see them:
   specification requires a core reset of at least 32 cycles, in which zero
   slots flush every stage, so the flags' own reset changes nothing a legal
   reset can show.
+* ``dpd_control``'s command registers loaded in every cycle instead of once,
+  when a request is taken. The bridge holds the request fields from before
+  the request rises until its acknowledge has been seen, and the core reads
+  the command registers only within that time, so the mutant is equivalent.
 
 A receiver reset synchroniser stuck released survived an earlier draw and is
 now caught by the ``core_reset`` run, which checks that both receivers centre
-again after the reset.
+again after the reset. A later draw left a reader's jump count without its
+reset. The ``core_reset`` run now stops the observation clocks, resets the
+core a third time and checks that both jump counts read zero (they read 8
+before); with that reset removed in a copy of the RTL, the run fails.
 
 Faults planted by hand in copies of the RTL (not in the repository) were all
 caught except three that the ports cannot show at the bus's speed: one extra
 flop on ``irq``, the STATUS-write wait state bypassed, and the commit hold set
 to zero (the bus cannot issue a configuration operation within 16 core cycles
 of a commit).
+
+Timing exceptions within one clock
+----------------------------------
+
+The DAC pins are constrained against ``tx_fclk``, which is generated from
+``core_clk``, so their exceptions lie inside one clock. Setup is checked on
+the ``tx_fclk`` edge made by the same ``core_clk`` edge as the data (multicycle
+0), hold on the edge before (multicycle -1), and a transition launched by one
+``core_clk`` edge is never compared with the ``tx_fclk`` edge of the other
+direction (two false paths). The bench's lane monitors hold these premises in
+every run: a quarter cycle after each ``core_clk`` edge they check that
+``tx_fclkN`` has the level of that edge and that the pins carry the half
+sample (I after the rising edge, Q after the falling edge) that the same edge
+launched, for every lane and every sample. The checks are in the lane
+monitors of ``dpd_tb`` (``check_pins`` and the lane checker).
 
 Not checked
 -----------

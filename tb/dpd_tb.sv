@@ -1571,6 +1571,7 @@ module dpd_tb;
   // CORE RESET
   task automatic test_core_reset();
     int outcome;
+    int jump_before[2];
     logic [31:0] unused;
     int release_cycle;
     realtime release_time;
@@ -1694,6 +1695,37 @@ module dpd_tb;
       read_field(FB0_STATUS + 4 * receiver, 16, 5, fill);
       check(running == 1 && fill >= 3 && fill <= 13,
             $sformatf("receiver %0d after the core reset: running %0d, fill %0d", receiver, running, fill));
+    end
+
+    // a third reset with the observation clocks stopped: no reader centres again, so the jump
+    // counts read their reset value of zero
+    for (int receiver = 0; receiver < 2; receiver++) begin
+      read_field(FB0_STATUS + 4 * receiver, 25, 4, jump_before[receiver]);
+      $display("dpd_tb: receiver %0d jump count %0d before the third reset", receiver, jump_before[receiver]);
+    end
+    check(jump_before[0] != 0 || jump_before[1] != 0, "no receiver had a jump count to clear");
+    u_obs0.running = 0;
+    u_obs1.running = 0;
+    wait_cycles(20);
+    check_on = 0;
+    expect_clock = 0;
+    expect_ready = -1;
+    start_core_reset();
+    wait_cycles(2);
+    expect_quiet = 1;
+    expect_ready = 0;
+    wait_cycles(36);
+    expect_quiet = 0;
+    expect_ready = -1;
+    end_core_reset();
+    wait_cycles(4);
+    expect_clock = 1;
+    expect_ready = 1;
+    wait_cycles(100);
+    for (int receiver = 0; receiver < 2; receiver++) begin
+      int jump;
+      read_field(FB0_STATUS + 4 * receiver, 25, 4, jump);
+      check(jump == 0, $sformatf("receiver %0d jump count %0d after a core reset", receiver, jump));
     end
   endtask
 
