@@ -25,11 +25,17 @@ puts "route: $antenna_violations antenna violations"
 
 # REPAIR ON EXTRACTED WIRES
 # Estimates placed the SRAMs' clock a little early against their write data; extraction shows
-# what hold padding is still due, and each round routes and extracts again.
+# what hold padding is still due, and each round routes and extracts again. A round is kept
+# only if it betters the worst slacks, and the DAC pin window (kept cells) and the forwarded
+# clock ports (timed as data here, though sign-off finds no such path) can't be bettered, so
+# the repair leaves those ports out of its view; every round was undone with them in it.
+set forwarded_ports [get_ports -quiet {dac* tx_fclk*}]
+if {[llength $forwarded_ports]} { set_false_path -to $forwarded_ports }
 source $::env(PLATFORM_SETRC)
 repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin $routed_hold_margin \
     -extract_args [list -ext_model_file $::env(RCX_RULES)] \
     -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+read_built_constraints
 
 
 # REROUTE WHAT STILL BREAKS A RULE

@@ -86,10 +86,11 @@ set sram_clock_pins {fakeregfile_128x64 {rclk wclk} fakeram_256x128 clk fakeram7
 
 # REPAIR AFTER THE TREE
 # The SRAMs ask 50 ps of hold at every corner, and flat timing reads hold inside a partition
-# a few ps worse than the partition alone.
+# a few ps worse than the partition alone. Sign-off read an SRAM input 4 ps short of hold at
+# FF where the routed repair, at a margin of 5 ps, saw it met.
 set setup_margin 10
 set hold_margin 15
-set routed_hold_margin 5
+set routed_hold_margin 10
 # Percent of the slew and load limits kept in hand on the scan enable tree.
 set scan_tree_margin 10
 
