@@ -30,7 +30,7 @@ def step(module, net, outputs):
                 found.append(("partition", (name, pin), inverted))
             elif re.match(r"(BUF|HB)", cell):
                 waiting.append((pins["Y"], inverted))
-            elif cell.startswith("INV"):
+            elif re.match(r"(CK)?INV", cell):
                 waiting.append((pins["Y"], inverted ^ 1))
     return found
 
