@@ -1699,11 +1699,13 @@ module dpd_tb;
 
     // a third reset with the observation clocks stopped: no reader centres again, so the jump
     // counts read their reset value of zero
+    // Each count must have something to clear, so that a count kept through the reset shows
+    // either here or after the reset, whatever it started from.
     for (int receiver = 0; receiver < 2; receiver++) begin
       read_field(FB0_STATUS + 4 * receiver, 25, 4, jump_before[receiver]);
       $display("dpd_tb: receiver %0d jump count %0d before the third reset", receiver, jump_before[receiver]);
+      check(jump_before[receiver] != 0, $sformatf("receiver %0d had no jump count to clear", receiver));
     end
-    check(jump_before[0] != 0 || jump_before[1] != 0, "no receiver had a jump count to clear");
     u_obs0.running = 0;
     u_obs1.running = 0;
     wait_cycles(20);
