@@ -101,60 +101,51 @@ Notes on the methods:
 Results
 -------
 
-The latest figures come from ``make own-checks-dpd_branch`` and ``make
-own-checks-dpd_top`` at commit fe40e96, run on a copy of the routed (final)
-layouts of both levels taken from the flow's build folder while the flow was
-still being iterated. That partition holds 23,064 cells and that top 30,490.
-Neither layout is in the run table yet. Both were taken at once, so every
-figure below comes from the same pair.
+The figures come from ``make own-checks-dpd_branch`` and ``make
+own-checks-dpd_top`` on the routed layouts at RTL freeze (runs flow-042 and
+flow-043, commit 75e2595 with the scan tracer of the next commit). The
+partition holds 23,929 cells and the top 31,165.
 
 ==================  ===============  ========================================  =======
 check               case             figure                                    verdict
 ==================  ===============  ========================================  =======
-flat timing         func, SS         setup WNS -18.9 ps (TNS -904.8 ps),       FAIL
-                                     hold WNS -16.8 ps (TNS -750.2 ps)
-flat timing         func, FF         setup WNS -3.2 ps (TNS -31.3 ps),         FAIL
-                                     hold WNS -1.4 ps (TNS -7.5 ps)
-flat timing         shift, SS        setup WNS +1605.5 ps, hold WNS +13.7 ps   PASS
-flat timing         shift, FF        setup WNS +1731.5 ps, hold WNS +5.8 ps    PASS
-clock tree          SS               insertion 404.6 ps, skew 39.6 ps          PASS
-clock tree          FF               insertion 252.9 ps, skew 30.9 ps          PASS
-DAC skew            SS               31.5 to 33.9 ps over the four lanes       FAIL
-DAC skew            FF               16.3 to 18.2 ps over the four lanes       PASS
-observation window  SS, worst link   link 1, setup -2.5 ps, hold +73.5 ps      FAIL
-observation window  FF, worst link   link 0, setup +45.4 ps, hold +110.2 ps    PASS
-SLVT share          partition        16.6% of 23,064 cells                     PASS
-SLVT share          top, own cells   12.0% of 30,490 cells                     PASS
-SLVT share          block            15.4% of 122,746 cells                    PASS
-utilization         partition        52.6%                                     PASS
-channels            top              10.5 um each, east strip 12.032 um        FAIL
+flat timing         func, SS         setup WNS -15.9 ps (TNS -833.2 ps),       FAIL
+                                     hold WNS -14.1 ps (TNS -696.4 ps)
+flat timing         func, FF         setup WNS -2.1 ps (TNS -25.4 ps),         FAIL
+                                     hold WNS -0.8 ps (TNS -2.2 ps)
+flat timing         shift, SS        setup WNS +1607.0 ps, hold WNS +29.0 ps   PASS
+flat timing         shift, FF        setup WNS +1704.8 ps, hold WNS +11.3 ps   PASS
+clock tree          SS               insertion 418.8 ps, skew 45.8 ps          PASS
+clock tree          FF               insertion 257.0 ps, skew 27.0 ps          PASS
+DAC skew            SS               29.1 to 30.9 ps over the four lanes       FAIL
+DAC skew            FF               15.7 to 17.1 ps over the four lanes       PASS
+observation window  SS, worst link   link 0, setup +59.4 ps, hold +69.1 ps     PASS
+observation window  FF, worst link   link 1, setup +94.3 ps, hold +99.3 ps     PASS
+SLVT share          partition        18.8% of 23,929 cells                     PASS
+SLVT share          top, own cells   9.4% of 31,165 cells                      PASS
+SLVT share          block            16.5% of 126,881 cells                    PASS
+utilization         partition        52.7%                                     PASS
+channels            top              10.5 um each, east strip 11.6 um          PASS
 scan shift          partition        2 chains, 4,053 flops                     PASS
 scan shift          top              13 chains, 21,016 flops                   PASS
 reset               RTL and netlist  no unknown control output in 416 samples  PASS
 latency             RTL and netlist  23 cycles on all four lanes               PASS
 ==================  ===============  ========================================  =======
 
-Flat timing misses only at the DAC pins (all 64 data pins and the four frame
-pins, against the window less the sign-off's uncertainty) and, at SS, at five
-capture flops of the observation receivers. Every path inside the partitions
-and between the levels meets at both corners.
+Flat timing misses only at the DAC pins, in the ``tx_fclkN`` groups (17 pins
+a lane at SS), against the window less the sign-off's uncertainty. Every
+core_clk, hclk and fb_clk path inside the partitions and between the levels
+meets at both corners.
 
 The DAC lanes miss at SS because the flop-to-pin paths of data and clock are
-not shared below the lane's leaf buffer. They are about 140 ps long, so the 5%
-derate on each side already costs about 14 ps. The rest comes from data pins
-that switch opposite to ``tx_fclk``, whose flop and XOR delays differ from the
-clock's by up to about 25 ps at SS.
+not shared below the lane's leaf buffer, so the 5% derate on each side costs
+about 10 ps on about 100 ps of path, and the XOR pin gate's arcs differ by
+about 11 ps with its other input high or low. The run record of flow-038
+gives the details.
 
-Before the clock tree was built, the checks ran on the placed layouts. Flat
-timing with ideal clocks then read -11.6 ps of setup slack at func SS, and the
-clock tree, DAC and observation checks failed on the unbuffered clock nets
-(about 100 ns of core_clk insertion), as a layout without a tree must. The
-SLVT share, partition utilization (50.4%), scan shift and latency passed on the
-placed netlists as they do on the routed ones.
-
-The east strip is 12.032 um wide against the 12 um that the specification
-allows, because the partitions stand on the placement grid just west of 12 um
-from the die's edge.
+The scan tracer first lost the partition's chains at a CKINVDCx20 that the
+routed repair had placed on the scan input, since it took only INV cells for
+inverters; it now reads every inverter cell.
 
 Bad inputs
 ----------

@@ -480,27 +480,49 @@ registers and the hold buffers for the macros' 50 ps input hold sit in that
 channel, and only the 33-bit output stream crosses the macros.
 
 The sizes follow from the routed layouts at three taps (runs flow-019,
-flow-033 and flow-034 in the run records):
+flow-042 and flow-043 in the run records):
 
 * Partition. The first strip, 268 x 44 um from the scan netlist's area at
   52% utilization, could not be routed: 458 nets must pass the row of table
   macros, and a 44 um strip has only 302 to 392 horizontal tracks beside it.
   A strip 50 um tall gives the tracks, and the width then follows from the
   area (standard cells with 12% room for the clock tree and hold buffers, plus
-  eight table macros of 281 um2 each, at 52%): 234 x 50 um. The routed
-  partition measures 52.9%.
-* Height. Four strips and three 10 um channels take 4 x 50 + 3 x 10 = 230 um,
-  which leaves 5 um to the die's north and south edges for the top's tree and
-  straps in a 240 um die.
+  eight table macros of 281 um2 each, at 52%): 235 x 50 um.
+* Height. Four strips and three channels of about 10.5 um take 231.4 um,
+  which leaves about 4.3 um to the die's north and south edges for the top's
+  tree and straps in a 240 um die.
 * Width. The top's own region (120 um, for 31,000 routed cells at 66% around
-  the five top macros), a 20 um corridor for the input fan-out, the 234 um
-  partitions and the 12 um east strip give 386 um.
+  the five top macros), a 20 um corridor for the input fan-out, the 235 um
+  partitions and the east strip give 387 um.
 
-The die is therefore 386 x 240 um, 1.6 times as wide as tall, short of the
-requirement's "about twice". A wider strip needs a macro arrangement that
-leaves more tracks across the table macros, which has not been tried.
+The outline was fixed at RTL freeze, from run flow-043:
 
-The outline is fixed at RTL freeze.
+=====================  ================================================
+item                   value
+=====================  ================================================
+die                    387.0 x 240.0 um, origin at the south-west corner
+core box               (1.08, 1.08) to (385.92, 238.92) um
+``u_branch0``          lower left (140.40, 185.76) um, R0
+``u_branch1``          lower left (140.40, 125.28) um, R0
+``u_branch2``          lower left (140.40, 64.80) um, R0
+``u_branch3``          lower left (140.40, 4.32) um, R0
+partition              235.0 x 50.0 um each
+east strip             11.6 um, from x = 375.40 um to the die's edge
+=====================  ================================================
+
+The die is 1.6 times as wide as tall, short of the requirement's "about
+twice". A strip of 44 um, which an outline near 2:1 needs, leaves too few
+tracks across the row of 33.6 um table macros on M2 to M5. Turning the macros
+by 90 degrees was not tried: their M4 supply rails and pins would then run
+across M4's routing direction and parallel to the partition's M5 straps. The
+outline is listed as an unmet target.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL of both levels is frozen with the layouts of runs flow-042 (partition)
+and flow-043 (top). A later change to ``rtl/`` needs a reason from a report, a
+review or a failing test, and is named in the run records.
 
 Budgets
 -------

@@ -33,3 +33,12 @@ flow-031,2026-12-20,dpd_top,fill,-0.021,-1.247,-0.002,0,0,29573,4560,fe40e96,RVT
 flow-032,2026-12-20,dpd_top,fill,-0.020,-1.137,-0.003,0,0,29760,4563,b80fe7b,each SRAM hung on a leaf of its own clock tree (capture memory 0 had been on hclk); partition pins at 127 ps and own flops up to 385 ps at SS; DAC and observation windows open
 flow-033,2026-12-20,dpd_branch,fill,-0.021,-0.270,-0.004,4,3,24020,3641,000c77c,shift budgets from the mean arrival; tree 255 to 270 ps at SS with 15 ps skew; three M5 markers at the core_clk pin against a VSS strap; sign-off OPEN on the DAC window and these markers
 flow-034,2026-12-20,dpd_top,fill,-0.021,-1.043,-0.003,0,0,30987,4682,000c77c,observation windows met once the shift budgets count from the mean arrival; partition pins at 131 ps and own flops up to 435 ps at SS; DAC windows open
+flow-035,2026-12-20,dpd_branch,fill,-0.015,,-0.014,0,6,23345,3583,75367d8,DAC pin cells in the rows of their pins (flow's report); clock pin between strap pairs; six markers at SRAM pins; not signed off
+flow-036,2026-12-20,dpd_branch,fill,-0.015,-0.250,-0.002,0,0,23401,3587,75367d8,flops mirrored so both outputs face the XOR; sign-off DAC window -15.4/-13.1 ps at SS; scan enable tree 333 ps slew extracted
+flow-037,2026-12-20,dpd_top,placement,,,,,,,,75367d8,stopped at the partition chain check: port buffers between the ports and the partitions' scan pins
+flow-038,2026-12-20,dpd_branch,fill,-0.015,-0.249,-0.002,0,0,23303,3585,75367d8,scan enable tree with 10% margin; sign-off IR 0.501% at a BUFx12f SRAM clock buffer
+flow-039,2026-12-20,dpd_top,fill,-0.014,-0.664,-0.001,0,0,31818,4732,75367d8,partition scan chains in the RTL and reset bypass legs kept: equiv rtl and crossings pass; scan link met; DAC windows open
+flow-040,2026-12-20,dpd_branch,fill,-0.015,-0.250,-0.004,0,0,23428,3591,75367d8,BUFx6f SRAM clock buffers (IR 0.48%); an SRAM write address 3.7 ps short of hold at FF: the routed repair's rounds were all undone
+flow-041,2026-12-20,dpd_top,fill,,,,0,0,30429,4634,75367d8,against flow-040's partition; superseded before sign-off
+flow-042,2026-12-20,dpd_branch,fill,-0.015,-0.250,-0.002,0,0,23929,3619,75e2595,RTL freeze; routed repair with the forwarded ports out of view (501 hold buffers kept); sign-off OPEN on the DAC window alone (-15.4/-13.1 ps at SS)
+flow-043,2026-12-20,dpd_top,fill,-0.014,-0.695,-0.001,0,0,31165,4729,75e2595,RTL freeze; 387 x 240 um; sign-off OPEN on the DAC windows (-13.8/-12.9 ps at SS) and levels; own checks pass but flat timing and DAC skew at SS

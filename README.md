@@ -10,41 +10,41 @@ hardened branch partitions (`dpd_branch`) inside a top (`dpd_top`).
 
 ![Routed top level: four branch partitions along the east edge, capture and correlation memories in the south-west](doc/images/dpd_top_routed.png)
 
-The design is **not signed off**. Both levels are routed to GDS and have had
-a whole sign-off run. The DAC lane windows still miss at the slow corner, and
-the other open items are listed below and in `signoff/pending`. The RTL is not
-frozen yet.
+The design is **not signed off**. Both levels are routed to GDS and had a
+whole sign-off run at RTL freeze; each ends SIGNOFF OPEN, with the DAC lane
+windows at the slow corner as the only timing miss. The outline is 1.6:1
+instead of about 2:1. The open items are listed below and in
+`signoff/pending`.
+
+The RTL is frozen with the layouts of runs flow-042 (partition) and flow-043
+(top). A later RTL change needs a reason from a report, a review or a failing
+test. The outline is a 387 x 240 um die with the four partitions at x =
+140.4 um (specification, Floorplan).
 
 ## Targets
 
-Sign-off figures are from the last whole runs of the `signoff` command on the
-routed layouts at commit 000c77c (run flow-033 for the partition, flow-034 for
-the top, excerpts in `runs/signoff/`). Figures marked "own" are from the
-project's own checks (`doc/own_checks.rst`) on the routed layouts at commit
-fe40e96, one build earlier.
+Sign-off figures are from the whole runs of the `signoff` command on those
+layouts (commit 75e2595, excerpts in `runs/signoff/`). Figures marked "own"
+are from the project's own checks (`doc/own_checks.rst`) on the same layouts.
 
 | target | limit | measured | status |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 5% OCV, 30/10 ps uncertainty | every functional path inside the partitions and between the levels meets; setup WNS -20.7 ps (partition) and -21.3 ps (top) at SS, at the DAC pins only, plus one scan link at -1.5 ps | open |
-| DAC lane window | every bit within 25 ps of tx_fclkN at the pins, SS and FF | 31.5 to 33.9 ps at SS, 16.3 to 18.2 ps at FF (own); sign-off window, which deducts 10 ps of uncertainty, missed by 21.3 ps at SS | open |
-| observation capture | 150 ps before and after each fb_clk edge, SS and FF | met at SS and FF (flow-034) | met |
-| core_clk skew | 100 ps | 39.6 ps at SS, 30.9 ps at FF, flat to every flop (own) | met |
-| core_clk insertion | 600 ps | 404.6 ps at SS, 252.9 ps at FF (own) | met |
-| SLVT share | 25% of cells | 16.6% partition, 12.0% top, 15.4% block (own) | met |
-| partition utilization | 52% | 52.9% | met |
-| top channels | 12 um | 10.5 um between partitions; east strip 12.03 um (own) | open (east strip) |
-| outline | about twice as wide as tall | 386 x 240 um, 1.6:1 | open |
-| layers | partitions M5, top M7, M8 and M9 power | sign-off routing check passes at the top; three M5 spacing markers at the partition's clock pin | open (markers) |
-| static IR drop | 3% a rail: 0.5% partition, 2.5% top | sign-off ir passes at both levels | met |
+| core clock | 1.0 GHz at SS, 5% OCV, 30/10 ps uncertainty | every core_clk, hclk and fb_clk path meets in both modes at both corners, in sign-off and in flat timing across the hierarchy (own); the DAC pins are the next row | met |
+| DAC lane window | every bit within 25 ps of tx_fclkN at the pins, SS and FF | 29.1 to 30.9 ps at SS, 15.7 to 17.1 ps at FF (own, flat); sign-off, which deducts 10 ps of uncertainty, misses by 13.8 ps (setup) and 12.9 ps (hold) at SS and 0.5 ps at FF | open |
+| observation capture | 150 ps before and after each fb_clk edge, SS and FF | met, at least 59 ps to spare at SS (own) | met |
+| core_clk skew | 100 ps | 45.8 ps at SS, 27.0 ps at FF, flat to every flop (own) | met |
+| core_clk insertion | 600 ps | 418.8 ps at SS, 257.0 ps at FF (own) | met |
+| SLVT share | 25% of cells | 18.8% partition, 9.4% top, 16.5% block (own) | met |
+| partition utilization | 52% | 52.7% | met |
+| top channels | 12 um | 10.5 um between partitions; east strip 11.6 um (own) | met |
+| outline | about twice as wide as tall | 387 x 240 um, 1.6:1 | open |
+| layers | partitions M5, top M7, M8 and M9 power | sign-off routing passes at both levels, no router marker | met |
+| static IR drop | 3% a rail: 0.5% partition, 2.5% top | 0.48% partition, 2.31% top (sign-off) | met |
 | latency | at most 24 cycles, equal on all lanes | 23 on every lane (bench; RTL and routed netlist, own) | met |
 | throughput | 1 sample a cycle a branch | 1.0 (bench workload) | met |
 | correlation | one captured sample per two cycles | 2.0 cycles a sample | met |
 | page swap | same sample in both branches of an antenna | bench `commit` run | met |
-| cells | about 132,000 placed, plus macros | 4 x 24,020 + 30,987 = 127,067 routed, 37 macros (three taps) | reported |
-
-The partition's last whole run ends SIGNOFF OPEN (open: routing, slack); the
-top's ends SIGNOFF FAIL on one stale pending row, since removed, with equiv,
-rtl, crossings, slack and levels open.
+| cells | about 132,000 placed, plus macros | 4 x 23,929 + 31,165 = 126,881 routed, 37 macros (three taps) | reported |
 
 ## Layout
 
@@ -96,24 +96,15 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 The rows of `signoff/pending` give each miss with its figure and cause. In
 short:
 
-- DAC pin windows at both levels. 5% OCV on the lane's unshared flop, XOR and
-  buffer paths, and the XOR's rise and fall spread, take about 20 ps against
-  the partition's 10 ps share, and the partition's timing model credits no
-  clock path that data and tx_fclk share. No ECO round has been tried: the
-  cause is the lane's structure, not a repairable path.
-- The outline is 1.6:1, not about 2:1, because the partition had to grow to
-  50 um for the nets across its macro row.
-- The top's east strip measures 12.03 um against 12 um (placement grid).
-- Three M5 spacing markers where the partition's clock pin meets a VSS strap.
-- One scan link into branch 3 misses setup by 1.5 ps at SS.
-- The top's RTL ties the partitions' scan inputs low while the layout stitches
-  chains through them, so sign-off's equivalence and RTL checks see eight
-  differing macro inputs; the RTL should carry those connections.
-- The core reset synchroniser's clear path reaches the partitions' reset pins,
-  which the crossings check does not accept as its reset scheme.
-- The proof of the top's routed netlist against the RTL leaves 496 correlator
-  product registers undecided (the proof against the synthesized netlist
-  passes).
-- The top's whole sign-off has not been rerun since its stale row was removed,
-  and `make signoff` has not been run end to end.
-- The RTL is not frozen.
+- DAC pin windows at both levels. The XOR pin gate's arcs differ by about
+  11 ps at SS with its other input high or low, the flops' rise and fall
+  clock-to-output by about 4 ps, and 5% OCV on the 100 ps of unshared path
+  costs about 10 ps on each side; tx_fclk takes the same arcs, so each side of
+  the window sees the whole spread. Three lane layouts have missed the
+  partition's share (run records flow-017 and flow-038, and flow-030 in the
+  run table), so the window stays listed with its best figures. The ECO
+  stage was not tried on it, since no repairable path causes it.
+- The outline is 1.6:1, not about 2:1: the partition had to grow to 50 um for
+  the nets across its 33.6 um row of table macros.
+- The partition's sign-off ends OPEN on the DAC window, so the top's levels
+  check is open too.
