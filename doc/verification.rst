@@ -13,8 +13,8 @@ Runs
 ----
 
 Each run has a watchdog, ends in ``BENCH PASS`` only after a minimum number
-of checks, and is named by its plusargs. The counts are from the CI run of
-``make check`` at commit 069497b.
+of checks, and is named by its plusargs. The counts are from ``make check``
+as ``.ci/run`` runs it on a clean clone, at commit 97c97d9.
 
 =================  ==========  ============================================
 run                checks      what it covers
@@ -35,7 +35,7 @@ run                checks      what it covers
                                clear (O2, L7, R5)
 ``fb_offset``      1,470,991   fb_clk offset with slips, two captures apart
                                with equal cross-products (O1, R2)
-``core_reset``     226,840     core reset in mid-traffic, accesses during
+``core_reset``     229,806     core reset in mid-traffic, accesses during
                                and right after it, both receivers centring
                                again, jump counts cleared (L1, L3)
 ``ahb_reset``      162,645     hresetn at each phase of an access, commit
@@ -60,9 +60,9 @@ before it was given its reset.
 Coverage and mutants
 --------------------
 
-The sign-off command measures 99.3% of lines and 97.6% of branches, and the
-bench catches 28 of 30 mutants over all modules and 18 of 20 in control logic
-(CI run at commit 069497b). The survivors, and why no test at the ports can
+The sign-off command measures 99.2% of lines and 98.2% of branches, and the
+bench catches 28 of 30 mutants over all modules and 17 of 20 in control logic
+(the same run). The survivors, and why no test at the ports can
 see them:
 
 * ``dpd_ahb_slave`` SETTLE state, one bit of its next-state code inverted.
