@@ -1569,6 +1569,21 @@ module dpd_tb;
   endtask
 
   // CORE RESET
+  // A core reset of 38 cycles, in which the lanes must fall quiet and TREADY low.
+  task automatic pulse_core_reset();
+    check_on = 0;
+    expect_clock = 0;
+    expect_ready = -1;
+    start_core_reset();
+    wait_cycles(2);
+    expect_quiet = 1;
+    expect_ready = 0;
+    wait_cycles(36);
+    expect_quiet = 0;
+    expect_ready = -1;
+    end_core_reset();
+  endtask
+
   task automatic test_core_reset();
     int outcome;
     int jump_before[2];
@@ -1662,17 +1677,7 @@ module dpd_tb;
     wait_cycles(1500);
 
     // a second reset with the pipeline full, released with traffic running
-    check_on = 0;
-    expect_clock = 0;
-    expect_ready = -1;
-    start_core_reset();
-    wait_cycles(2);
-    expect_quiet = 1;
-    expect_ready = 0;
-    wait_cycles(36);
-    expect_quiet = 0;
-    expect_ready = -1;
-    end_core_reset();
+    pulse_core_reset();
     release_cycle = cycle;
     release_time = $realtime;
     check_from[0] = release_cycle - 30;
@@ -1697,10 +1702,9 @@ module dpd_tb;
             $sformatf("receiver %0d after the core reset: running %0d, fill %0d", receiver, running, fill));
     end
 
-    // a third reset with the observation clocks stopped: no reader centres again, so the jump
-    // counts read their reset value of zero
-    // Each count must have something to clear, so that a count kept through the reset shows
-    // either here or after the reset, whatever it started from.
+    // A third reset with the observation clocks stopped, so that no reader centres again and
+    // the jump counts read their reset value of zero. Each count must have something to clear
+    // first, so that a count kept through the reset shows either before or after it.
     for (int receiver = 0; receiver < 2; receiver++) begin
       read_field(FB0_STATUS + 4 * receiver, 25, 4, jump_before[receiver]);
       $display("dpd_tb: receiver %0d jump count %0d before the third reset", receiver, jump_before[receiver]);
@@ -1709,17 +1713,7 @@ module dpd_tb;
     u_obs0.running = 0;
     u_obs1.running = 0;
     wait_cycles(20);
-    check_on = 0;
-    expect_clock = 0;
-    expect_ready = -1;
-    start_core_reset();
-    wait_cycles(2);
-    expect_quiet = 1;
-    expect_ready = 0;
-    wait_cycles(36);
-    expect_quiet = 0;
-    expect_ready = -1;
-    end_core_reset();
+    pulse_core_reset();
     wait_cycles(4);
     expect_clock = 1;
     expect_ready = 1;
