@@ -52,6 +52,21 @@ go through the same gate arcs, since tx_fclk's pair alternates its states, so
 setup and hold each see the whole spread. This is the third attempt that
 misses the share, and the window stays listed with these figures.
 
+The worst setup path of flow-042 at SS, against the tx_fclk edge that the same
+core_clk edge makes (sign-off's report, late data and early clock derated)::
+
+    piece                 data (dac_data[0])        clock (tx_fclk)
+    leaf to flop clock    5.0                       3.3
+    flop to QN            50.6  SDFLx4, QN falls    41.2  SDFLx4, QN rises
+    XOR2x2                35.0  output rises        23.0  output falls
+    BUFx4f to the pin     21.4                      19.1
+    total                 112.0                     86.6
+
+The clock reconvergence credit covers the shared tree (31.2 ps). Without the
+derates the two sides differ by 15.5 ps, of which the gate gives 9 ps and the
+flop 5 ps; the 5% derates add 10 ps, the uncertainty 10 ps, and the share
+allows 20 ps, which leaves -15.4 ps.
+
 The same rebuild first failed sign-off's slew check: the scan enable tree,
 built with a placement estimate, reached 333 ps at nine inverter inputs
 against 320 ps once extracted. The tree now keeps 10% of the slew and load
