@@ -81,7 +81,10 @@ sign-off command on each, partition first, and then the project's own checks
 command does not: flat timing across the hierarchy, clock skew and insertion
 to every flop, the DAC lane skew, the observation window, the SLVT share,
 utilization and channels, scan shift through every chain, a four-state reset
-simulation and the latency on the routed netlist.
+simulation and the latency on the routed netlist. From a clean clone at commit
+97c97d9 it took 72 minutes on 15 cores; both levels ended SIGNOFF OPEN on the
+DAC windows, with the same figures as the runs in the targets table, and of
+the own checks only flat timing and the DAC skew failed, on the same windows.
 
 Other targets: `make synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL`,
 `picture-LEVEL`, `views-dpd_branch`, `vectors`, `model-test`.
