@@ -72,7 +72,7 @@ function checks of both levels by the sign-off command (lock, design
 description, bench, coverage and mutants), the partition's flow through global
 placement with its floorplan checks and equivalence proof, and the constraint
 checks before routing of both levels, and ends with a count of passed and
-failed steps. It took 12 minutes on 15 cores from a clean clone. Stages are redone when
+failed steps. It took 12 to 15 minutes on 15 cores from a clean clone. Stages are redone when
 the content of their inputs changes.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
