@@ -99,11 +99,12 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 The rows of `signoff/pending` give each miss with its figure and cause. In
 short:
 
-- DAC pin windows at both levels. The XOR pin gate's arcs differ by about
-  11 ps at SS with its other input high or low, the flops' rise and fall
-  clock-to-output by about 4 ps, and 5% OCV on the 100 ps of unshared path
-  costs about 10 ps on each side; tx_fclk takes the same arcs, so each side of
-  the window sees the whole spread. Three lane layouts have missed the
+- DAC pin windows at both levels. In the partition's worst path at SS, data
+  and tx_fclk differ by 15.5 ps before derating, 9 ps of it from the XOR pin
+  gate's arcs (its other input high or low) and 5 ps from the flops' rise and
+  fall clock-to-output, and 5% OCV on the 100 ps of unshared path adds 10 ps;
+  tx_fclk takes the same arcs, so each side of the window sees the whole
+  spread. Three lane layouts have missed the
   partition's share (run records flow-017 and flow-038, and flow-030 in the
   run table), so the window stays listed with its best figures. The ECO
   stage was not tried on it, since no repairable path causes it.
