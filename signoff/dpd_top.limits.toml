@@ -110,3 +110,16 @@ max = 24
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+# OUTLINE
+# A rectangle about twice as wide as tall, within the area that the partitions at 52%
+# utilization, channels of at most 12 um and the top's own logic and memories need.
+[[goal]]
+figure = "die_area_um2"
+max = 97000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.9
+max = 2.1
