@@ -42,9 +42,11 @@ for {set lane 0} {$lane < 4} {incr lane} {
 }
 
 # CAPTURE AND CORRELATION MEMORIES
-# An L along the region's west and south sides, clear of the west port strip. Two capture
-# memories stand in the west column, flipped so that their pins face east; the south row has
-# the other two back to back and then the correlation memory, each pin edge facing a channel.
+# The capture memories stand as two mirrored pairs at the region's east side, beside the
+# corridor where the partitions' tap outputs and the observation readers' data arrive, with
+# each pair's pin edges facing its own channel. The correlation memory stands in the west part
+# with its pins facing east, so that the correlator lies between the memories it reads and
+# the one it writes.
 set captures {}
 set correlation {}
 foreach inst [$block getInsts] {
@@ -60,33 +62,29 @@ if {[llength $captures] != 4 || [llength $correlation] != 1} {
 set capture_master [$db findMaster fakeram_256x128]
 set capture_width [expr {[$capture_master getWidth] / 1000.0}]
 set capture_height [expr {[$capture_master getHeight] / 1000.0}]
-set correlation_width [expr {[[$db findMaster fakeram7_256x256] getWidth] / 1000.0}]
 
+set region_east [expr {$branch_x - $top_corridor}]
+set pair_x [snap [expr {$region_east - 2 * $capture_width - $macro_channel}] $site_width]
+set east_x [expr {$pair_x + ceil(($capture_width + $macro_channel) / $site_width) * $site_width}]
+set gap [expr {($die_height - 2 * $core_margin - 2 * $capture_height) / 3}]
+set south_y [on_tracks [expr {$core_margin + $gap}] $core_margin $site_height]
+set north_y [on_tracks [expr {$die_height - $core_margin - $gap - $capture_height}] $core_margin $site_height]
+foreach {west east} $captures y [list $north_y $south_y] {
+    place_macro -macro_name $west -location [list $pair_x $y] -orientation MY -exact
+    place_macro -macro_name $east -location [list $east_x $y] -orientation R0 -exact
+}
 set column_x [snap $top_port_strip $site_width]
-set south_y [on_tracks [expr {$core_margin + 4.0}] $core_margin $site_height]
-set north_y [on_tracks [expr {$south_y + $capture_height + $macro_channel}] $core_margin $site_height]
-place_macro -macro_name [lindex $captures 0] -location [list $column_x $north_y] -orientation MY -exact
-place_macro -macro_name [lindex $captures 1] -location [list $column_x $south_y] -orientation MY -exact
-set x [expr {$column_x + ceil(($capture_width + $macro_channel) / $site_width) * $site_width}]
-place_macro -macro_name [lindex $captures 2] -location [list $x $south_y] -orientation R0 -exact
-set x [expr {$x + ceil($capture_width / $site_width) * $site_width}]
-# The two back to back keep a blocked gap between their obstructions.
-set gap_end [expr {$x + ceil($pair_gap / $site_width) * $site_width}]
-set dbu [$block getDbUnitsPerMicron]
-odb::dbBlockage_create $block [expr {round($x * $dbu)}] [expr {round($south_y * $dbu)}] \
-    [expr {round($gap_end * $dbu)}] [expr {round(($south_y + $capture_height) * $dbu)}]
-set x $gap_end
-place_macro -macro_name [lindex $captures 3] -location [list $x $south_y] -orientation MY -exact
-set x [expr {$x + ceil(($capture_width + $macro_channel) / $site_width) * $site_width}]
-place_macro -macro_name $correlation -location [list $x $south_y] -orientation R0 -exact
+set correlation_y [on_tracks [expr {$core_margin + 4.0}] $core_margin $site_height]
+place_macro -macro_name $correlation -location [list $column_x $correlation_y] -orientation MY -exact
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
 }
 
 # OBSERVATION RECEIVERS
-# Each receiver's fb_clk side (capture flops, FIFO entries and its reset synchronisers) stays
-# in the east strip beside its link's channel, where its clock and data enter. The core-side
-# reader is left to the placer, between the FIFO and its readers in the west.
+# Each receiver stays in the east strip beside its link's channel, where its clock and data
+# enter: capture flops, FIFO entries, reset synchronisers and the core-side reader. Left to the
+# placer, the reader's read index and sample register went west while the read mux stayed by
+# the entries, and the path crossed the die twice (-115 ps at global route on a 432 um die).
 set strip_x0 [expr {$die_width - $top_east_strip}]
 set strip_x1 [expr {$die_width - $core_margin}]
 foreach link {0 1} {
@@ -97,7 +95,7 @@ foreach link {0 1} {
         [expr {round($strip_x1 * $dbu)}] [expr {round(($middle + $receiver_span / 2) * $dbu)}]
     set group [odb::dbGroup_create $region receiver$link]
     foreach inst [$block getInsts] {
-        foreach part {u_writer u_reset_sync u_soft_reset_sync} {
+        foreach part {u_writer u_reader u_reset_sync u_soft_reset_sync} {
             if {[string match "u_receiver$link.$part.*" [$inst getName]]} { $group addInst $inst }
         }
     }

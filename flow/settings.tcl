@@ -20,13 +20,14 @@ set branch_strap_pitch 2.7
 set branch_strap_offset 0.3
 
 # Top: four partition strips along the east edge, branch 0 northmost, the top's own region in
-# the west with its macros along its south and west sides, and an east strip for the DAC port
-# buffers and observation receivers. The die width follows from the partition's width.
-set top_height 240.0
-set top_region_width 120.0
+# the west with the capture memories beside the corridor, and an east strip for the DAC port
+# buffers and observation receivers. The die is about twice as wide as tall: the strips keep
+# their 50 um height with narrow channels, since the top routes over them on M6 and M7.
+set top_height 216.0
+set top_region_width 165.0
 set top_corridor 20.0
 set top_east_strip 12.0
-set top_partition_channel 10.0
+set top_partition_channel 4.0
 set top_port_strip 12.0
 # Height of the east strip's region that holds each observation receiver.
 set receiver_span 90.0
