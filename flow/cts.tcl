@@ -51,7 +51,7 @@ report_stage cts_before_repair
 
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 {*}$hold_repair_options
 repair_shift_hold
 detailed_placement
 check_placement -verbose

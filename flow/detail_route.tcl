@@ -6,6 +6,8 @@ read_built_constraints
 source_tool_hooks
 source $::env(PLATFORM_SETRC)
 set_routing_layers -signal $signal_layers($design) -clock $clock_layers($design)
+set_dont_use $::env(DONT_USE)
+unset_dont_use {SDF*}
 lassign [split $signal_layers($design) -] bottom_layer top_layer
 
 # DETAILED ROUTE
@@ -32,7 +34,7 @@ puts "route: $antenna_violations antenna violations"
 set forwarded_ports [get_ports -quiet {dac* tx_fclk*}]
 if {[llength $forwarded_ports]} { set_false_path -to $forwarded_ports }
 source $::env(PLATFORM_SETRC)
-repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin $routed_hold_margin \
+repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin $routed_hold_margin -hold_args $hold_repair_options \
     -extract_args [list -ext_model_file $::env(RCX_RULES)] \
     -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 read_built_constraints

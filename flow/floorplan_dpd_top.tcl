@@ -41,6 +41,19 @@ for {set lane 0} {$lane < 4} {incr lane} {
     place_macro -macro_name [[lindex $branches $lane] getName] -location [list $branch_x $y] -orientation R0 -exact
 }
 
+# The channels carry no wire along them on the lower layers: a net between the east strip and
+# the west region went 239 um along one on M4, where double-width M6 was meant for it.
+set dbu [$block getDbUnitsPerMicron]
+set tech [$db getTech]
+for {set lane 1} {$lane < 4} {incr lane} {
+    set north [expr {round([lindex $branch_y [expr {$lane - 1}]] * $dbu)}]
+    set south [expr {round(([lindex $branch_y $lane] + $branch_height) * $dbu)}]
+    foreach layer {M2 M3 M4} {
+        odb::dbObstruction_create $block [$tech findLayer $layer] [expr {round($branch_x * $dbu)}] $south \
+            [expr {round(($branch_x + $branch_width) * $dbu)}] $north
+    }
+}
+
 # CAPTURE AND CORRELATION MEMORIES
 # The capture memories stand as two mirrored pairs at the region's east side, beside the
 # corridor where the partitions' tap outputs and the observation readers' data arrive, with

@@ -11,7 +11,9 @@ set_dont_use $::env(DONT_USE)
 unset_dont_use {SDF*}
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density($design)
+# The placer's early repair passes buffer nets that look long while the cells are still spread;
+# they are left out, and repair follows on the placed netlist.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density($design)
 
 # SCAN CHAINS, stitched by place
 foreach chain [stitch_scan_chains $scan_plan($design) $scan_column] {

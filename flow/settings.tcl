@@ -52,7 +52,7 @@ set partition_chains 2
 set scan_enables(dpd_branch) {scan_en}
 set scan_enables(dpd_top) {scan_en scan_mode}
 # Inputs whose shift-mode minimum outside delay (0) lies below func mode's, with their clock.
-set shift_hold_inputs(dpd_branch) {{in_* cfg_* out_enable rst_n peaking scan_en} core_clk}
+set shift_hold_inputs(dpd_branch) {{scan_en} core_clk}
 set shift_hold_inputs(dpd_top) {obs0_* fb_clk0 obs1_* fb_clk1}
 # Width in um of the columns along which a chain runs.
 set scan_column 20.0
@@ -75,7 +75,8 @@ set clock_max_skew 30
 set clock_max_slew 60
 set clock_cluster_size 24
 set lane_leaf_buffer BUFx12f_ASAP7_75t_L
-# Cells of the DAC lane's pin paths, rising (H) and falling (L) flops alike.
+# Cells of the DAC lane's pin paths: the partition's rising (H) and falling (L) flops, and the
+# top's one buffer a pin in the east strip.
 set lane_flops {H SDFHx4_ASAP7_75t_SL L SDFLx4_ASAP7_75t_SL}
 set lane_pin_buffer BUFx4f_ASAP7_75t_SL
 set lane_load_buffer BUFx2_ASAP7_75t_R
@@ -94,8 +95,13 @@ set hold_margin 15
 set routed_hold_margin 10
 # Percent of the slew and load limits kept in hand on the scan enable tree.
 set scan_tree_margin 10
+# Options of the hold repair that the tool hooks may add.
+set hold_repair_options {}
 
 # ROUTING
+# Layers and factor of the rule for the top's nets across the partitions.
+set crossing_rule(dpd_branch) {}
+set crossing_rule(dpd_top) {M6:M7 *2}
 # Capacity kept back on each layer range for the detailed router.
 set route_adjustment(dpd_branch) {M2-M3 0.1 M4-M5 0.05}
 set route_adjustment(dpd_top) {M2-M3 0.3 M4-M7 0.2}
