@@ -71,3 +71,71 @@ The same rebuild first failed sign-off's slew check: the scan enable tree,
 built with a placement estimate, reached 333 ps at nine inverter inputs
 against 320 ps once extracted. The tree now keeps 10% of the slew and load
 limits in hand, and is repaired again on global routes.
+
+Fourth layout: the pin gate drives the pin
+------------------------------------------
+
+The first three layouts kept the same cells and the XOR pin gate, and the
+figures above show that the cells' arcs and 5% OCV on about 100 ps of
+unshared path decide the window. Before building a fourth, each candidate
+lane was computed from the SS and FF Liberty tables with the loads and slews
+of the routed flow-042 partition (``tests/cases/lane_loads.json``, read from
+sign-off's extraction). ``scripts/lane_arcs.py`` prints the table and stops
+unless its figures for the present lane agree with sign-off's within 1 ps
+(-15.36 / -13.15 ps at SS against sign-off's -15.37 / -13.12)::
+
+    candidate                               spread SS  OCV SS  setup SS  hold SS  setup FF  hold FF  SLVT
+    (a) present lane                        16.1       10.1    -15.4     -13.2    -4.0      -2.2     +0
+    (b) all SLVT                            16.1       10.1    -15.4     -13.2    -4.0      -2.2     +0
+    (c) gate drives the pin                 15.9       8.9     -15.5     -11.3    -3.2      -1.2     -18
+    (d) XNOR2x2 and an inverter             14.6       9.5     -16.1     -17.2    -4.7      -5.0     +0
+    (d') Q-output flops                     10.2       11.6    -13.3     -13.2    -5.3      -5.3     +0
+    (d'') XNOR2x2 drives the pin            11.8       8.9     -12.0     -10.6    -2.7      -2.0     -18
+    (e) clock-selected pin                  6.2        5.1     -4.7      -2.2     -0.4      1.0      +0
+    (e') clock-selected pin with consensus  3.0        5.5     -3.8      -3.4     0.4       -0.7     +18
+    (f) e' with tx_fclk centred             3.0        5.5     -3.8      -3.4     0.4       -0.7     +18
+
+Spread and OCV share are in ps from the lane's leaf buffer, slacks in ps
+against the +-10 ps share with 10 ps of uncertainty, SLVT in cells per lane.
+
+- (b) changes nothing: every lane cell is SLVT already.
+- (c) The XOR2x2 drives the pin and its 5 fF with 32 ps of slew at SS (limit
+  320 ps), but its slow rising arc grows by as much as the buffer took away.
+- (d) An inverter after an XNOR pairs the pin's rise and fall, but the gate's
+  dependence on its other input stays, and tx_fclk, whose pair alternates,
+  moves by up to 10 ps on its own.
+- (d') The kit's Q-output flops have no scan twin, and their longer path costs
+  more OCV than the spread saves.
+- (d'') With the rising flops holding their state inverted the gate is an
+  XNOR2x2, which drives the pin with less spread than the XOR.
+- (e) and (e') The lane's leaf selects the pin between data set up half a
+  cycle earlier by opposite-edge flops, through NAND gates (the kit has no
+  MUX2). Without a consensus term, the final gate's inputs cross within
+  3.6 ps at SS when both data are 1, which OCV can turn into a glitch; (e')
+  adds the term and is hazard-free. Its clock gating margins would be 85 ps
+  (hold) and 328 ps (setup) at SS, set by hand with set_data_check, since the
+  timer infers none where the gated clock reaches only a port. Sign-off
+  would time the pin as clock used as data, and OpenSTA gives such paths no
+  reconvergence credit: checked on a small netlist, the shared 31 ps of tree
+  at SS (17 ps at FF) would count against the window, so (e') would read
+  about -35 ps. Only a clock defined at the lane's leaf would restore the
+  credit, and the architecture has no such clock.
+- (f) tx_fclk already lies within 0.3 ps of the middle of (e')'s spread; no
+  delay cell helped (a) or (d'').
+
+We built (d''), the best lane that sign-off times with the architecture's
+clocks, in run flow-056: the rising flops hold their state inverted (RTL
+``dpd_lane``), and the clock-tree step takes out the port buffer so that the
+XNOR2x2 drives the pin. The bench, the equivalence proof and the latency check
+see the same pins. Sign-off of the routed partition:
+
+=============================  ===========  ===========  ===========  ===========
+run                            setup SS     hold SS      setup FF     hold FF
+=============================  ===========  ===========  ===========  ===========
+flow-042, XOR and buffer       -15.4        -13.1        -4.0         -2.3
+flow-056, XNOR drives the pin  -10.3        -12.1        -1.5         -3.3
+=============================  ===========  ===========  ===========  ===========
+
+Setup gained 5.1 ps at SS against 3.4 from the table, hold 1.0 against 2.6,
+and hold at FF lost 1.0 ps. The window still misses its share, and (d'') is
+listed as the fourth attempt's best figure.
