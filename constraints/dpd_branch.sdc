@@ -70,9 +70,7 @@ if {!$tree_built && $mode eq "func"} {
 
 if {$mode eq "shift"} {
     set_input_delay {*}$core_clock -max 3000 [concat $core_inputs $scan_inputs]
-    # The core inputs come from the top's registers in this mode too.
-    set_input_delay {*}$core_clock -min 20 $core_inputs
-    set_input_delay {*}$core_clock -min 0 $scan_inputs
+    set_input_delay {*}$core_clock -min 0 [concat $core_inputs $scan_inputs]
     set_output_delay {*}$core_clock -max 3000 [concat $core_outputs $dac_outputs]
     set_output_delay {*}$core_clock -min 0 [concat $core_outputs $dac_outputs]
 } else {

@@ -52,7 +52,7 @@ set partition_chains 2
 set scan_enables(dpd_branch) {scan_en}
 set scan_enables(dpd_top) {scan_en scan_mode}
 # Inputs whose shift-mode minimum outside delay (0) lies below func mode's, with their clock.
-set shift_hold_inputs(dpd_branch) {{scan_en} core_clk}
+set shift_hold_inputs(dpd_branch) {{in_* cfg_* out_enable rst_n peaking scan_en} core_clk}
 set shift_hold_inputs(dpd_top) {obs0_* fb_clk0 obs1_* fb_clk1}
 # Width in um of the columns along which a chain runs.
 set scan_column 20.0
