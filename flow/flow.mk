@@ -330,34 +330,7 @@ picture-routed-$(1): $(FLOW_BUILD)/$(1)/final/$(1).png
 endef
 $(foreach level,$(LEVELS),$(eval $(call routed_picture_rule,$(level))))
 
-# HAND-OFF VIEWS OF THE TOP
-# GDS, abstract, Liberty at SS, TT and FF (one corner a session, without the input driving
-# cell), netlist, SPEF and the SDC of both modes, into build/handoff/.
-HANDOFF := build/handoff
-
-$(HANDOFF)/handoff.sha: $(FLOW_BUILD)/dpd_top/final/final.odb $(FLOW_BUILD)/dpd_top/final/dpd_top.gds FORCE
-	@flow/hash_inputs.sh $@ "" $(FLOW_BUILD)/dpd_top/final/final.odb $(FLOW_BUILD)/dpd_top/final/dpd_top.gds \
-		constraints/dpd_top.sdc $(COMMON_SCRIPTS) flow/handoff.tcl flow/handoff_sdc.tcl
-
-$(HANDOFF)/dpd_top.gds: $(HANDOFF)/handoff.sha
-	@mkdir -p $(HANDOFF)
-	@for corner in SS TT FF; do \
-		$(call level_env,dpd_top) STAGE_DIR=$(HANDOFF) SDC_NO_DRIVERS=1 VIEW_CORNER=$${corner} \
-		CELL_LIBS="$(call cell_libs,$${corner})" \
-		MACRO_LIBS="$(call macro_libs,dpd_top) $(BRANCH_FINAL_VIEWS)/dpd_branch_$${corner}.lib" \
-		ROUTED_DB=$(FLOW_BUILD)/dpd_top/final/final.odb \
-		$(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/handoff_$${corner}.log 2>&1 \
-			|| { tail -30 $(HANDOFF)/handoff_$${corner}.log; exit 1; }; \
-	done
-	@$(call level_env,dpd_top) STAGE_DIR=$(HANDOFF) SIGNOFF_MODE=shift ROUTED_DB=$(FLOW_BUILD)/dpd_top/final/final.odb \
-		$(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF)/handoff_shift.log 2>&1 \
-			|| { tail -30 $(HANDOFF)/handoff_shift.log; exit 1; }
-	cp $(FLOW_BUILD)/dpd_top/final/dpd_top.gds $@
-	@ls $(HANDOFF)
-
-handoff: $(HANDOFF)/dpd_top.gds
-
-.PHONY: handoff
+include flow/handoff.mk
 
 # SIGN-OFF OF EVERY LEVEL
 # Both levels from their sources to GDS, then the sign-off command on each, the partition first,

@@ -1,8 +1,9 @@
 source [file join [file dirname [info script]] load.tcl]
 
-# HAND-OFF VIEWS OF A ROUTED LEVEL
-# One corner a session, so that each timing model gets its own corner's delays. The SS session
-# also writes the abstract, the netlist, the parasitics and the constraints of both modes.
+# TIMING MODEL AND ABSTRACT
+# One corner a session, so that each model gets its own corner's delays. The level is timed on
+# extracted wires with its clock tree propagated, and without the input driving cell, which
+# the model would count into every arc.
 read_db $::env(ROUTED_DB)
 set ::clock_tree_built 1
 read_sdc $::env(DESIGN_SDC)
@@ -14,7 +15,4 @@ set corner $::env(VIEW_CORNER)
 write_timing_model -library_name ${design}_$corner $stage_dir/${design}_$corner.lib
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $stage_dir/$design.lef
-    write_verilog $stage_dir/$design.v
-    write_spef $stage_dir/$design.spef
-    write_sdc -no_timestamp $stage_dir/${design}_$::env(SIGNOFF_MODE).sdc
 }
