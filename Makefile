@@ -7,6 +7,7 @@ CHECK_BUILD ?= build/check
 include flow/flow.mk
 include model/vectors.mk
 include scripts/checks.mk
+include scripts/reports.mk
 
 .PHONY: check early-dpd_branch early-dpd_top
 
