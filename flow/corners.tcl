@@ -47,7 +47,7 @@ proc both_modes_view {} {
 proc repair_shift_hold {} {
     both_modes_view
     set_dont_use {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_SL}
-    repair_timing -hold -hold_margin 0 -max_buffer_percent 30 {*}$::hold_repair_options
+    repair_timing -hold -hold_margin $::shift_hold_margin -max_buffer_percent 30 {*}$::hold_repair_options
     unset_dont_use {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_SL}
     set_dont_use $::env(DONT_USE)
     unset_dont_use {SDF*}

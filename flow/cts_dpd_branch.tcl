@@ -32,9 +32,8 @@ set_cts_config -skip_nets clock_lane
 # DAC PINS
 # The scan flops have QN only, so synthesis left inverters between some flops and their pin
 # XOR, which tx_fclk's XOR lacks. Each pin gate reads the flops' QN nets directly, and takes
-# the XOR or XNOR cell that keeps its function. The gate drives the pin itself: the port buffer
-# added its own rise and fall arcs and a fifth of the unshared path. All 18 pins then get the
-# same flops and gate, so that data and tx_fclk stay matched.
+# the XOR or XNOR cell that keeps its function, so every pin has one gate and one buffer. All
+# 18 pins then get the same flops, gate and buffer, so that data and tx_fclk stay matched.
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return [$iterm getInst] }
@@ -86,14 +85,10 @@ foreach port [get_ports {dac_* tx_fclk}] {
         }
     }
     $gate swapMaster [$db findMaster [expr {$parity ? "XNOR2x2_ASAP7_75t_SL" : "XOR2x2_ASAP7_75t_SL"}]]
-    if {[llength [$gate_net getITerms]] != 2} { error "[get_name $port]'s gate has other loads than its port buffer" }
-    set gate_out [$gate findITerm Y]
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $gate_net
-    $gate_out connect $port_net
-    lappend dac_cells [$gate getName]
-    lappend dac_nets [$port_net getName]
-    lappend pin_paths [list [get_name $port] [lindex [dict get $flop_nets H] 0] $gate \
+    $buffer swapMaster [$db findMaster $lane_pin_buffer($design)]
+    lappend dac_cells [$buffer getName] [$gate getName]
+    lappend dac_nets [$port_net getName] [$gate_net getName]
+    lappend pin_paths [list [get_name $port] $buffer [lindex [dict get $flop_nets H] 0] $gate \
         [lindex [dict get $flop_nets L] 0]]
 }
 puts "cts: $rewired DAC pin gate inputs moved onto their flops' nets"
@@ -118,7 +113,7 @@ foreach iterm $lane_clock_pins {
 # (the other flop's load logic and the next scan input, which may be another lane flop's).
 # Every pin net then has the same load, and hold repair can pad those loads behind the buffer,
 # outside the kept pin paths.
-set pin_gates [lmap path $pin_paths { lindex $path 2 }]
+set pin_gates [lmap path $pin_paths { lindex $path 3 }]
 set isolated 0
 foreach iterm $lane_clock_pins {
     set flop [$iterm getInst]
@@ -144,8 +139,8 @@ foreach iterm $lane_clock_pins {
 puts "cts: $isolated lane flops drive their other loads through a buffer"
 
 # LANE PLACEMENT
-# Each pin's cells stand in the row at the pin's height, from the east end of the row: the
-# rising flop's load buffer, the rising flop mirrored, the pin gate, the falling
+# Each pin's cells stand in the row at the pin's height, from the east end of the row: pin
+# buffer, the rising flop's load buffer, the rising flop mirrored, the pin gate, the falling
 # flop and its load buffer. Both flops' outputs then face the gate, each load buffer lies one
 # flop away, and every gate drives the same wire. The cells are firm, so that the legaliser
 # moves the rest of the lane around them. Firm cells leave the lane's group, which the
@@ -170,9 +165,9 @@ proc east_row_at {block y} {
 set sum_x 0
 set sum_y 0
 foreach path $pin_paths {
-    lassign $path port_name rising gate falling
+    lassign $path port_name buffer rising gate falling
     set cells {}
-    foreach inst [list $rising $gate $falling] {
+    foreach inst [list $buffer $rising $gate $falling] {
         if {$inst eq $falling} { lappend cells $inst }
         set load_buffer [$block findInst lane_load_buffer_[regsub -all {[^A-Za-z0-9_]} [$inst getName] _]]
         if {$load_buffer ne "NULL"} {

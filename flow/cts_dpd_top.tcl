@@ -10,6 +10,7 @@ proc net_driver {net} {
 set db [ord::get_db]
 set dac_cells {}
 set dac_nets {}
+set pin_buffers {}
 foreach port [get_ports {dac* tx_fclk*}] {
     set port_net [[$block findBTerm [get_name $port]] getNet]
     set buffer [net_driver $port_net]
@@ -21,9 +22,53 @@ foreach port [get_ports {dac* tx_fclk*}] {
     if {$source eq "" || [[$source getMaster] getName] ne "dpd_branch"} {
         error "[get_name $port] is not one buffer from a partition pin"
     }
-    $buffer swapMaster [$db findMaster $lane_pin_buffer]
+    $buffer swapMaster [$db findMaster $lane_pin_buffer($design)]
     lappend dac_cells [$buffer getName]
     lappend dac_nets [$port_net getName] [$inner getName]
+    foreach iterm [$inner getITerms] {
+        if {[$iterm getInst] eq $source} { lappend pin_buffers $buffer $iterm }
+    }
+}
+
+# Each buffer stands in the row of its partition pin at the first site past the partition's
+# halo, firm, so that every lane gate in the partitions drives the same short wire. Placed
+# freely, their wires ran 1 to 4 um and the gate loads differed by up to 1.7 fF, which took
+# about 11 ps of the east strip's 5 ps share.
+set dbu [$block getDbUnitsPerMicron]
+set site [expr {round(0.054 * $dbu)}]
+set taken {}
+foreach inst [$block getInsts] {
+    if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    for {set x [$box xMin]} {$x < [$box xMax]} {incr x $site} { dict set taken "[$box yMin] $x" 1 }
+}
+foreach {buffer pin} $pin_buffers {
+    lassign [iterm_centre $pin] pin_x pin_y
+    set edge [[[$pin getInst] getBBox] xMax]
+    set row ""
+    foreach candidate [$block getRows] {
+        set box [$candidate getBBox]
+        if {$pin_y >= [$box yMin] && $pin_y < [$box yMax] && [$box xMin] >= $edge
+                && ($row eq "" || [$box xMin] < [[$row getBBox] xMin])} {
+            set row $candidate
+        }
+    }
+    if {$row eq ""} { error "no row beside partition pin [[$pin getMTerm] getName] of [[$pin getInst] getName]" }
+    set box [$row getBBox]
+    set x [$box xMin]
+    set width [[$buffer getMaster] getWidth]
+    set free 0
+    while {!$free} {
+        set free 1
+        for {set used 0} {$used < $width} {incr used $site} {
+            if {[dict exists $taken "[$box yMin] [expr {$x + $used}]"]} { set free 0 }
+        }
+        if {!$free} { incr x $site }
+    }
+    for {set used 0} {$used < $width} {incr used $site} { dict set taken "[$box yMin] [expr {$x + $used}]" 1 }
+    $buffer setOrient [$row getOrient]
+    $buffer setLocation $x [$box yMin]
+    $buffer setPlacementStatus FIRM
 }
 set_dont_touch [get_cells $dac_cells]
 set_dont_touch [get_nets $dac_nets]

@@ -75,10 +75,12 @@ set clock_max_skew 30
 set clock_max_slew 60
 set clock_cluster_size 24
 set lane_leaf_buffer BUFx12f_ASAP7_75t_L
-# Cells of the DAC lane's pin paths: the partition's rising (H) and falling (L) flops, and the
-# top's one buffer a pin in the east strip.
+# Cells of the DAC lane's pin paths: rising (H) and falling (L) flops, and one buffer a pin in
+# the partition and in the top's east strip. Of the buffers that sign-off's port rule allows,
+# BUFx5 gave the partition's lane the least spread (lane record, fourth layout).
 set lane_flops {H SDFHx4_ASAP7_75t_SL L SDFLx4_ASAP7_75t_SL}
-set lane_pin_buffer BUFx4f_ASAP7_75t_SL
+set lane_pin_buffer(dpd_branch) BUFx5_ASAP7_75t_SL
+set lane_pin_buffer(dpd_top) BUFx4f_ASAP7_75t_SL
 set lane_load_buffer BUFx2_ASAP7_75t_R
 # In the partition, a BUFx12f at an SRAM's clock pins was the place of the worst supply drop,
 # 0.501% against the partition's 0.5%.
@@ -93,6 +95,9 @@ set sram_clock_pins {fakeregfile_128x64 {rclk wclk} fakeram_256x128 clk fakeram7
 set setup_margin 10
 set hold_margin 15
 set routed_hold_margin 10
+# Hold kept in hand in shift mode. At 0 an observation input of the top missed the tester's
+# hold at FF by 0.14 ps once extracted.
+set shift_hold_margin 2
 # Percent of the slew and load limits kept in hand on the scan enable tree.
 set scan_tree_margin 10
 # Options of the hold repair that the tool hooks may add.

@@ -91,6 +91,8 @@ unless its figures for the present lane agree with sign-off's within 1 ps
     (d) XNOR2x2 and an inverter             14.6       9.5     -16.1     -17.2    -4.7      -5.0     +0
     (d') Q-output flops                     10.2       11.6    -13.3     -13.2    -5.3      -5.3     +0
     (d'') XNOR2x2 drives the pin            11.8       8.9     -12.0     -10.6    -2.7      -2.0     -18
+    (g) BUFx5 pin buffer                    16.1       10.3    -14.2     -13.1    -4.1      -2.3     +0
+    (h) XNOR2x1 and an INVx2                15.7       8.9     -13.7     -13.6    -3.6      -2.5     +0
     (e) clock-selected pin                  6.2        5.1     -4.7      -2.2     -0.4      1.0      +0
     (e') clock-selected pin with consensus  3.0        5.5     -3.8      -3.4     0.4       -0.7     +18
     (f) e' with tx_fclk centred             3.0        5.5     -3.8      -3.4     0.4       -0.7     +18
@@ -123,19 +125,35 @@ against the +-10 ps share with 10 ps of uncertainty, SLVT in cells per lane.
 - (f) tx_fclk already lies within 0.3 ps of the middle of (e')'s spread; no
   delay cell helped (a) or (d'').
 
+Rows (g) and (h), buffered variants, were added once the first build came
+back, as below.
+
 We built (d''), the best lane that sign-off times with the architecture's
-clocks, in run flow-056: the rising flops hold their state inverted (RTL
-``dpd_lane``), and the clock-tree step takes out the port buffer so that the
-XNOR2x2 drives the pin. The bench, the equivalence proof and the latency check
-see the same pins. Sign-off of the routed partition:
+clocks, in run flow-056: the rising flops held their state inverted, and the
+clock-tree step took out the port buffer so that the XNOR2x2 drove the pin.
+Its window improved, but sign-off's electrical check failed it::
+
+    fail port_buffers: 18 ports meet logic with no buffer or pad between: dac_data[0], ...
+
+Every port that switches needs a buffer, so (c) and (d'') are out. Of the
+buffered lanes, (g) keeps the RTL and the flops as they were and spreads
+least without resting on an inverter counting as a port buffer, so run
+flow-058 has the XOR lane with a BUFx5 at each pin. At the top, flow-057 also
+showed that the east strip's buffers must stand at the partition pins: placed
+freely, their wires from the partition pins ran 1 to 4 um, the pin loads
+differed by up to 1.7 fF, and the die pins read -16.1 / -18.2 ps at SS. They
+now stand firm in the row of their pin at the partition's edge.
 
 =============================  ===========  ===========  ===========  ===========
 run                            setup SS     hold SS      setup FF     hold FF
 =============================  ===========  ===========  ===========  ===========
-flow-042, XOR and buffer       -15.4        -13.1        -4.0         -2.3
+flow-042, XOR and BUFx4f       -15.4        -13.1        -4.0         -2.3
 flow-056, XNOR drives the pin  -10.3        -12.1        -1.5         -3.3
+flow-058, XOR and BUFx5        -14.5        -13.6        -4.2         -3.0
 =============================  ===========  ===========  ===========  ===========
 
-Setup gained 5.1 ps at SS against 3.4 from the table, hold 1.0 against 2.6,
-and hold at FF lost 1.0 ps. The window still misses its share, and (d'') is
-listed as the fourth attempt's best figure.
+Figures are sign-off's for the partition. flow-056 failed the port buffer
+rule and is not a candidate. flow-058 gains 0.9 ps of setup at SS and loses
+0.5 ps of hold, against 1.2 ps and 0.1 ps from the table. The window still
+misses its share, and flow-058's figures are listed as the fourth attempt's
+best.

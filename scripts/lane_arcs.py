@@ -614,6 +614,8 @@ def candidates():
         Candidate("d", "XNOR2x2 and an inverter", XorLane(gate="XNOR2x2_ASAP7_75t_SL", drivers=("INVx4_ASAP7_75t_SL",))),
         Candidate("d'", "Q-output flops", XorLane(flops=("DFFHQx4_ASAP7_75t_SL", "DFFLQx4_ASAP7_75t_SL"), output="Q")),
         Candidate("d''", "XNOR2x2 drives the pin", XorLane(gate="XNOR2x2_ASAP7_75t_SL", drivers=(), abut=True)),
+        Candidate("g", "BUFx5 pin buffer", XorLane(drivers=("BUFx5_ASAP7_75t_SL",))),
+        Candidate("h", "XNOR2x1 and an INVx2", XorLane(gate="XNOR2x1_ASAP7_75t_SL", drivers=("INVx2_ASAP7_75t_SL",))),
         Candidate("e", "clock-selected pin", SelectLane()),
         Candidate("e'", "clock-selected pin with consensus",
                   SelectLane(first_low="NAND2x2_ASAP7_75t_SL", final="NAND3x2_ASAP7_75t_SL",

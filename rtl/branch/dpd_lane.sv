@@ -1,4 +1,4 @@
-// Output flops of one DAC lane, a rising and a falling flop for every pin with an XNOR between them.
+// Output flops of one DAC lane, a rising and a falling flop for every pin with an XOR between them.
 module dpd_lane (
   input  logic        clock,
   input  logic        reset_n,
@@ -14,7 +14,6 @@ module dpd_lane (
   // Bit 17 is the forwarded clock, bit 16 the frame and bits 15:0 the data.
   logic [17:0] rise_load;
   logic [17:0] fall_load;
-  logic [17:0] rise_state_n;   // held inverted
   logic [17:0] rise_state;
   logic [17:0] fall_state;
   logic [17:0] pins;
@@ -25,18 +24,13 @@ module dpd_lane (
   assign fall_load = {rise_state[17], {fall_frame, fall_data} ^ rise_state[16:0]};
 
   // FLOPS
-  // The rising flops hold their state inverted, so that each pin gate is an XNOR of the two
-  // flops' outputs. Driving the pin itself, the XNOR's arcs spread less than the XOR's (lane
-  // record, fourth layout).
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      rise_state_n <= '1;
+      rise_state <= '0;
     end else begin
-      rise_state_n <= ~rise_load;
+      rise_state <= rise_load;
     end
   end
-
-  assign rise_state = ~rise_state_n;
 
   always_ff @(negedge clock) begin
     if (!reset_n) begin
@@ -47,7 +41,7 @@ module dpd_lane (
   end
 
   // PINS
-  assign pins = ~(rise_state_n ^ fall_state);
+  assign pins = rise_state ^ fall_state;
   assign dac_data = pins[15:0];
   assign dac_frame = pins[16];
   assign tx_fclk = pins[17];
