@@ -314,7 +314,7 @@ final-views-dpd_branch: $(BRANCH_FINAL_VIEWS)/dpd_branch.lef
 IMAGE_LAYERS_dpd_branch := M2 M3 M5
 IMAGE_LAYERS_dpd_top := M5 M6 M7
 ROUTED_IMAGE_WIDTH_dpd_branch := 1200
-ROUTED_IMAGE_WIDTH_dpd_top := 1600
+ROUTED_IMAGE_WIDTH_dpd_top := 2000
 
 define routed_picture_rule
 $(FLOW_BUILD)/$(1)/final/$(1).png: $(FLOW_BUILD)/$(1)/final/final.odb flow/picture.tcl
