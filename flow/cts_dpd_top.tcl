@@ -77,8 +77,13 @@ puts "cts: [llength $dac_cells] DAC pin buffers kept as placed"
 # FEEDBACK CLOCK TREES
 # An observation input must meet the tester's hold at FF and its capture window at SS, which
 # leaves a few ps when its RVT data path and an LVT capture clock slow down unequally between
-# the corners. The feedback clocks get trees of RVT buffers, built ahead of the others.
+# the corners. The feedback clocks get trees of RVT buffers, built ahead of the others. Their
+# sinks stand in the narrow east strip, where a leaf of 35 sinks spread over 57 um reached
+# 66 ps of clock slew at TT (limit 60), and a BUFx8 leaf of 24 sinks within 6 um still 65 ps.
+# Their leaves stay short and are built to a tighter slew; smaller leaves had made the tree
+# deeper, and an observation input then missed the tester's hold at FF.
 set feedback_clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 clock_tree_synthesis -clk_nets {fb_clk0 fb_clk1} -buf_list $feedback_clock_buffers \
-    -root_buf [lindex $feedback_clock_buffers end] -max_skew $clock_max_skew -max_slew $clock_max_slew
+    -root_buf [lindex $feedback_clock_buffers end] -max_skew $clock_max_skew -max_slew $feedback_clock_max_slew \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $feedback_leaf_span
 set main_clock_nets {core_clk hclk}

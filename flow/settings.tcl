@@ -28,6 +28,9 @@ set top_region_width 165.0
 set top_corridor 20.0
 set top_east_strip 12.0
 set top_partition_channel 4.0
+# Offset from the core's west edge of the extra M5 supply pair in the east strip of the 432 um
+# die, between the last regular pair and the core's east edge.
+set top_edge_strap 426.4
 set top_port_strip 12.0
 # Height of the east strip's region that holds each observation receiver.
 set receiver_span 90.0
@@ -74,6 +77,9 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30
 set clock_max_slew 60
 set clock_cluster_size 24
+# Slew and longest span in um of a feedback clock leaf in the east strip.
+set feedback_clock_max_slew 40
+set feedback_leaf_span 25
 set lane_leaf_buffer BUFx12f_ASAP7_75t_L
 # Cells of the DAC lane's pin paths: rising (H) and falling (L) flops, and one buffer a pin in
 # the partition and in the top's east strip. Of the buffers that sign-off's port rule allows,
