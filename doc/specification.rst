@@ -470,59 +470,61 @@ are horizontal strips stacked north to south along the east edge, branch 0
 northmost, with channels of at most 12 um between them. Data flows west to
 east inside each strip. The top's own region fills the west part of the die,
 and a strip of at most 12 um along the east edge holds the DAC port buffers
-and the two observation receivers. Observation link 0 enters beside the
-channel between branches 0 and 1, and link 1 beside the channel between
-branches 2 and 3.
+and the two observation receivers, readers included. Observation link 0
+enters beside the channel between branches 0 and 1, and link 1 beside the
+channel between branches 2 and 3. The four capture memories stand as two
+mirrored pairs at the east side of the top's region, beside the corridor
+where the partitions' tap outputs and the readers' samples arrive, and the
+correlation memory stands in the south-west with its pins facing the
+correlator.
 
 In each strip the eight table macros stand as mirrored pairs whose pin edges
 face a shared channel of at least 10 um. The address registers, read
 registers and the hold buffers for the macros' 50 ps input hold sit in that
-channel, and only the 33-bit output stream crosses the macros.
+channel.
 
-The sizes follow from the routed layouts at three taps (runs flow-019,
-flow-042 and flow-043 in the run records):
+The sizes follow from the routed layouts at three taps (run records of the
+2:1 outline and of the final layouts):
 
-* Partition. The first strip, 268 x 44 um from the scan netlist's area at
-  52% utilization, could not be routed: 458 nets must pass the row of table
-  macros, and a 44 um strip has only 302 to 392 horizontal tracks beside it.
-  A strip 50 um tall gives the tracks, and the width then follows from the
-  area (standard cells with 12% room for the clock tree and hold buffers, plus
-  eight table macros of 281 um2 each, at 52%): 235 x 50 um.
-* Height. Four strips and three channels of about 10.5 um take 231.4 um,
-  which leaves about 4.3 um to the die's north and south edges for the top's
-  tree and straps in a 240 um die.
-* Width. The top's own region (120 um, for 31,000 routed cells at 66% around
-  the five top macros), a 20 um corridor for the input fan-out, the 235 um
-  partitions and the east strip give 387 um.
+* Partition. A strip of 44 um could not be routed: about 480 nets cross the
+  row of table macros at its busiest cut, because the interpolation spreads
+  along the row and every bank's read data crosses it, and a 44 um strip has
+  only about 300 horizontal tracks beside the 33.6 um macros. A strip 50 um
+  tall gives the tracks, and the width then follows from the area (standard
+  cells with 12% room for the clock tree and hold buffers, plus eight table
+  macros of 281 um2 each, at 52%): 235 x 50 um.
+* Height. Four strips and three channels of 4 um take 212 um. The top routes
+  over the strips on M6 and M7, so a channel only separates the strips; its
+  lower layers are obstructed, so that the nets that cross the partitions
+  stay on M6 and M7, where they take double width and spacing.
+* Width. Twice the 216 um height gives 432 um: the top's own region (165 um,
+  with its five macros), a 20 um corridor for the input fan-out, the 235 um
+  partitions and the east strip. The die is 93,312 um2 against 97,000 um2.
 
-The outline was fixed at RTL freeze, from run flow-043:
+From runs flow-058 (partition) and flow-059 (top):
 
 =====================  ================================================
 item                   value
 =====================  ================================================
-die                    387.0 x 240.0 um, origin at the south-west corner
-core box               (1.08, 1.08) to (385.92, 238.92) um
-``u_branch0``          lower left (140.40, 185.76) um, R0
-``u_branch1``          lower left (140.40, 125.28) um, R0
-``u_branch2``          lower left (140.40, 64.80) um, R0
-``u_branch3``          lower left (140.40, 4.32) um, R0
+die                    432.0 x 216.0 um, origin at the south-west corner
+core box               (1.08, 1.08) to (430.92, 214.92) um
+``u_branch0``          lower left (185.328, 164.16) um, R0
+``u_branch1``          lower left (185.328, 110.16) um, R0
+``u_branch2``          lower left (185.328, 56.16) um, R0
+``u_branch3``          lower left (185.328, 2.16) um, R0
 partition              235.0 x 50.0 um each
-east strip             11.6 um, from x = 375.40 um to the die's edge
+channels               4.0 um
+east strip             11.672 um, from x = 420.328 um to the die's edge
 =====================  ================================================
-
-The die is 1.6 times as wide as tall, short of the requirement's "about
-twice". A strip of 44 um, which an outline near 2:1 needs, leaves too few
-tracks across the row of 33.6 um table macros on M2 to M5. Turning the macros
-by 90 degrees was not tried: their M4 supply rails and pins would then run
-across M4's routing direction and parallel to the partition's M5 straps. The
-outline is listed as an unmet target.
 
 RTL freeze
 ~~~~~~~~~~
 
 The RTL of both levels is frozen with the layouts of runs flow-042 (partition)
 and flow-043 (top). A later change to ``rtl/`` needs a reason from a report, a
-review or a failing test, and is named in the run records.
+review or a failing test, and is named in the run records. The fourth DAC
+lane layout changed ``dpd_lane`` for run flow-056 and was taken back (lane
+record, fourth layout), so the RTL is still that of the freeze.
 
 Budgets
 -------
@@ -543,12 +545,15 @@ DAC lane skew
 
 Every data and frame bit must switch within 25 ps of its tx_fclk edge at the
 pins. Sign-off deducts the 10 ps of tx_fclk uncertainty from that window, so
-data-to-clock skew may use 15 ps, OCV included. We give 10 ps to the partition
-(flop to partition pin) and 5 ps to the top's east strip (partition pin to die
-pin). With about 100 ps of unshared path, 5% OCV on each side already costs
-10 ps, so the unshared flop-to-pin paths are kept short and matched: the 36
-flops of a lane share one leaf buffer, and each pin has one XOR and one
-buffer.
+data-to-clock skew may use 15 ps, OCV included. We give 10.5 ps to the
+partition (flop to partition pin) and 4.5 ps to the top's east strip
+(partition pin to die pin). The split was first 10 and 5 ps; in runs flow-058
+and flow-059 the east strip took 2.1 ps on the late side and 4.5 ps on the
+early side, so its share was cut to the larger of the two. With about 100 ps
+of unshared path, 5% OCV on each side already costs 10 ps, so the unshared
+flop-to-pin paths are kept short and matched: the 36 flops of a lane share
+one leaf buffer, each partition pin has one XOR and one BUFx5 buffer, and each
+die pin one buffer in the east strip, placed at its partition pin.
 
 IR drop
 ~~~~~~~

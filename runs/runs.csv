@@ -42,3 +42,20 @@ flow-040,2026-12-20,dpd_branch,fill,-0.015,-0.250,-0.004,0,0,23428,3591,75367d8,
 flow-041,2026-12-20,dpd_top,fill,,,,0,0,30429,4634,75367d8,against flow-040's partition; superseded before sign-off
 flow-042,2026-12-20,dpd_branch,fill,-0.015,-0.250,-0.002,0,0,23929,3619,75e2595,RTL freeze; routed repair with the forwarded ports out of view (501 hold buffers kept); sign-off OPEN on the DAC window alone (-15.4/-13.1 ps at SS)
 flow-043,2026-12-20,dpd_top,fill,-0.014,-0.695,-0.001,0,0,31165,4729,75e2595,RTL freeze; 387 x 240 um; sign-off OPEN on the DAC windows (-13.8/-12.9 ps at SS) and levels; own checks pass but flat timing and DAC skew at SS
+flow-044,2026-12-21,dpd_top,global route,-0.115,,-0.020,4,,22750,3898,1fd2d0b,432 x 216 um with 4 um channels; memories in an L as flow-043; receivers' readers left to the placer cross the die twice (-114.7 ps)
+flow-045,2026-12-21,dpd_top,global route,-0.062,,-0.019,3,,22469,3867,1fd2d0b,capture memories as two pairs beside the corridor; readers -61.8 ps
+flow-046,2026-12-21,dpd_top,global route,-0.016,-1.421,-0.018,1,,22396,3862,1fd2d0b,as flow-044 with the readers in the east strip; DAC windows alone miss; placed -15.1 ps (u_capture)
+flow-047,2026-12-21,dpd_top,global route,-0.018,-1.415,-0.019,1,,22469,3867,1fd2d0b,as flow-045 with the readers in the east strip; DAC windows alone miss; placed -3.0 ps; taken
+flow-048,2026-12-21,dpd_top,fill,-0.014,,-0.014,0,0,22611,3873,1fd2d0b,flow-047 routed; sign-off slack open on the DAC windows; electrical fails slew at two 243 um M6 nets over a partition (443 and 337 ps)
+flow-049,2026-12-21,dpd_top,fill,,,,0,0,22712,,1fd2d0b,repair_design -max_wire_length 150 at placement: 9 pins over slew and one input port without its buffer; dropped
+flow-050,2026-12-21,dpd_top,floorplan (failed),,,,,,,,1fd2d0b,5 um channels with rows (1 um halo): the memories' grid halo overlapped rows (PDN-0008)
+flow-051,2026-12-21,dpd_top,fill,,,,0,0,30101,,1fd2d0b,5 um channels with rows: the placer spread u_control into them; 26808 cells placed; dropped
+flow-052,2026-12-21,dpd_top,fill,,,,0,0,30024,,1fd2d0b,as flow-051 with soft blockages over the channels: -803 ps before repair; dropped
+flow-053,2026-12-21,dpd_top,fill,-0.014,,-0.015,0,0,22681,,f4a6370,4 um channels; double width and spacing on M6-M7 for the nets across the partitions: 13 pins over slew on M4 and M2 along the channels
+flow-054,2026-12-21,dpd_top,fill,-0.014,,-0.016,0,0,21882,3833,f4a6370,as flow-053 with M2-M4 obstructed along the channels and fewer repair cells; sign-off electrical and routing pass; slack open on the DAC windows (flow-042 partition)
+flow-055,2026-12-21,dpd_branch,fill,-0.057,,,,,23310,,fd19988,XNOR pin gate without port buffer: the gate's inputs hung behind the load buffers (index of the path list); -56.8 ps
+flow-056,2026-12-21,dpd_branch,fill,-0.010,-0.204,-0.012,0,,22563,3526,fd19988,XNOR gate drives the pin; fewer repair cells; 234 x 50 um; sign-off DAC window -10.3/-12.1 ps at SS; sdc fails the 20 ps shift minimum of the core inputs
+flow-057,2026-12-21,dpd_top,fill,-0.018,-1.506,-0.020,0,0,22035,3848,fd19988,against flow-056's partition; 431 x 216 um
+flow-058,2026-12-21,dpd_branch,fill,-0.014,-0.229,-0.014,0,0,22352,3527,206a140,XOR lane with a BUFx5 pin buffer; 0 ps shift minimum again; whole sign-off OPEN on the DAC window (-14.5/-13.6 ps at SS) and FAIL on the record of cell area (3462 against 3554 um2; recorded anew)
+flow-059,2026-12-21,dpd_top,fill,-0.012,-0.717,-0.013,0,0,21977,3831,206a140,east strip buffers at the partition pins; whole sign-off: DAC windows -11.6/-13.1 ps at SS (met at FF); fails ir (4.8% at the east strip's corners) and clocks (fb_clk leaf slew 66 ps at TT); levels from the partition's record
+flow-060,2026-12-21,dpd_top,fill,,,-0.016,0,0,21992,3854,43cd5e3,M7 and M9 supply pairs over the east strip and M8 pairs centred; feedback clock leaves within 25 um
