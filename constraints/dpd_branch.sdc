@@ -91,13 +91,12 @@ if {$mode eq "shift"} {
 
 if {$mode eq "func" && [llength $dac_outputs]} {
     # DAC LINK
-    # Each pin changes on both tx_fclk edges. The partition's share of the pin window is
-    # +-10.5 ps beside the 10 ps uncertainty, so the delays stand at -+20.5 ps against the pin.
-    # The east strip took at most 4.5 ps of its share in runs flow-058 and flow-059.
-    set_output_delay -clock tx_fclk -max -20.5 $dac_outputs
-    set_output_delay -clock tx_fclk -min 20.5 $dac_outputs
-    set_output_delay -clock tx_fclk -clock_fall -max -20.5 -add_delay $dac_outputs
-    set_output_delay -clock tx_fclk -clock_fall -min 20.5 -add_delay $dac_outputs
+    # Each pin changes on both tx_fclk edges. The partition's share of the pin window is +-10 ps
+    # beside the 10 ps uncertainty, so the delays stand at -+20 ps against the pin.
+    set_output_delay -clock tx_fclk -max -20 $dac_outputs
+    set_output_delay -clock tx_fclk -min 20 $dac_outputs
+    set_output_delay -clock tx_fclk -clock_fall -max -20 -add_delay $dac_outputs
+    set_output_delay -clock tx_fclk -clock_fall -min 20 -add_delay $dac_outputs
 
     # A transition launched on the rising edge is received on tx_fclk's rising edge alone.
     set_false_path -rise_from [get_clocks core_clk] -fall_to [get_clocks tx_fclk]

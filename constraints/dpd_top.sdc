@@ -151,7 +151,7 @@ if {$mode eq "shift"} {
     }
 
     # EAST: DAC links, edge-aligned. The pin window of +-25 ps less the 10 ps uncertainty
-    # leaves +-15 ps, of which the partition takes +-10.5 and the east strip +-4.5.
+    # leaves +-15 ps, of which the partition takes +-10 and the east strip +-5.
     foreach lane $lanes {
         set dac [get_ports [list dac${lane}_data* dac${lane}_frame]]
         if {!$tree_built} {

@@ -211,7 +211,7 @@ Second reading
      - The +-18/+-7 ps split of the DAC window spends the 10 ps of tx_fclk
        uncertainty that sign-off deducts.
      - serious
-     - Split 15 ps: +-10 ps partition, +-5 ps top, OCV included; later +-10.5 and +-4.5 ps from the east strip's measured share.
+     - Split 15 ps: +-10 ps partition, +-5 ps top, OCV included; the east strip's measured share (up to 4.5 ps) keeps it.
      - sign-off output budgets on dac* and the per-lane skew report (both
        miss at SS, listed open)
    * - R5

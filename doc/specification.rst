@@ -545,11 +545,12 @@ DAC lane skew
 
 Every data and frame bit must switch within 25 ps of its tx_fclk edge at the
 pins. Sign-off deducts the 10 ps of tx_fclk uncertainty from that window, so
-data-to-clock skew may use 15 ps, OCV included. We give 10.5 ps to the
-partition (flop to partition pin) and 4.5 ps to the top's east strip
-(partition pin to die pin). The split was first 10 and 5 ps; in runs flow-058
-and flow-059 the east strip took 2.1 ps on the late side and 4.5 ps on the
-early side, so its share was cut to the larger of the two. With about 100 ps
+data-to-clock skew may use 15 ps, OCV included. We give 10 ps to the partition
+(flop to partition pin) and 5 ps to the top's east strip (partition pin to die
+pin). In runs flow-058 and flow-059 the east strip took 2.1 ps on the late
+side and 4.5 ps on the early side, which leaves 0.5 ps that could move to the
+partition. The partition's limits of sign-off hold its DAC budgets at +-20 ps
+(the share and the uncertainty), so the split stays. With about 100 ps
 of unshared path, 5% OCV on each side already costs 10 ps, so the unshared
 flop-to-pin paths are kept short and matched: the 36 flops of a lane share
 one leaf buffer, each partition pin has one XOR and one BUFx5 buffer, and each

@@ -58,4 +58,6 @@ flow-056,2026-12-21,dpd_branch,fill,-0.010,-0.204,-0.012,0,,22563,3526,fd19988,X
 flow-057,2026-12-21,dpd_top,fill,-0.018,-1.506,-0.020,0,0,22035,3848,fd19988,against flow-056's partition; 431 x 216 um
 flow-058,2026-12-21,dpd_branch,fill,-0.014,-0.229,-0.014,0,0,22352,3527,206a140,XOR lane with a BUFx5 pin buffer; 0 ps shift minimum again; whole sign-off OPEN on the DAC window (-14.5/-13.6 ps at SS) and FAIL on the record of cell area (3462 against 3554 um2; recorded anew)
 flow-059,2026-12-21,dpd_top,fill,-0.012,-0.717,-0.013,0,0,21977,3831,206a140,east strip buffers at the partition pins; whole sign-off: DAC windows -11.6/-13.1 ps at SS (met at FF); fails ir (4.8% at the east strip's corners) and clocks (fb_clk leaf slew 66 ps at TT); levels from the partition's record
-flow-060,2026-12-21,dpd_top,fill,,,-0.016,0,0,21992,3854,43cd5e3,M7 and M9 supply pairs over the east strip and M8 pairs centred; feedback clock leaves within 25 um
+flow-060,2026-12-21,dpd_top,fill,,,-0.016,0,0,21992,3854,43cd5e3,M7 and M9 supply pairs over the east strip and M8 pairs centred; feedback clock leaves within 25 um: ir 3.68% (cells 8 um from the last M5 pair) and 24 clock pins at 65 ps (BUFx8 leaves of 24 sinks)
+flow-061,2026-12-21,dpd_top,fill,-0.011,,-0.013,0,0,22028,,613b9c0,feedback leaves of 16 sinks: clocks pass; the deeper tree made obs1_data[8] miss the tester's hold at FF by 2.6 ps
+flow-062,2026-12-21,dpd_top,fill,-0.012,-0.700,-0.013,0,0,22027,,613b9c0,feedback leaves of 24 sinks within 25 um built to 40 ps; one more M5 pair in the east strip; sign-off electrical clocks and ir pass; slack open on the DAC windows alone (-11.6/-13.0 ps at SS)
