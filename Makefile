@@ -8,6 +8,7 @@ include flow/flow.mk
 include model/vectors.mk
 include scripts/checks.mk
 include scripts/reports.mk
+include scripts/integration.mk
 
 .PHONY: check early-dpd_branch early-dpd_top
 
