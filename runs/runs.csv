@@ -61,3 +61,7 @@ flow-059,2026-12-21,dpd_top,fill,-0.012,-0.717,-0.013,0,0,21977,3831,206a140,eas
 flow-060,2026-12-21,dpd_top,fill,,,-0.016,0,0,21992,3854,43cd5e3,M7 and M9 supply pairs over the east strip and M8 pairs centred; feedback clock leaves within 25 um: ir 3.68% (cells 8 um from the last M5 pair) and 24 clock pins at 65 ps (BUFx8 leaves of 24 sinks)
 flow-061,2026-12-21,dpd_top,fill,-0.011,,-0.013,0,0,22028,,613b9c0,feedback leaves of 16 sinks: clocks pass; the deeper tree made obs1_data[8] miss the tester's hold at FF by 2.6 ps
 flow-062,2026-12-21,dpd_top,fill,-0.012,-0.700,-0.013,0,0,22027,,613b9c0,feedback leaves of 24 sinks within 25 um built to 40 ps; one more M5 pair in the east strip; sign-off electrical clocks and ir pass; slack open on the DAC windows alone (-11.6/-13.0 ps at SS)
+flow-063,2026-12-21,dpd_branch,fill,-0.014,-0.220,-0.013,0,0,22313,3520,6693bab,make signoff from a clean clone with the DAC share at +-10.5 ps; sign-off sdc fails: the partition's limits hold the DAC budgets at -+20 ps; run stopped and the share put back
+flow-064,2026-12-21,dpd_top,fill,,,-0.015,0,0,22125,,6693bab,top of the stopped run; not signed off
+flow-065,2026-12-21,dpd_branch,fill,-0.014,-0.229,-0.014,0,0,22352,3527,a259248,release 1.0: make signoff from a clean clone; the DEF of flow-058 byte for byte; sign-off OPEN on the DAC window alone (-14.5/-13.6 ps at SS); 28 passed
+flow-066,2026-12-21,dpd_top,fill,-0.012,-0.700,-0.013,0,0,22027,3844,a259248,release 1.0: the DEF of flow-062 byte for byte; 432 x 216 um; sign-off OPEN on the DAC windows (-11.6/-13.0 ps at SS) and levels; 28 passed; IR 1.98%
