@@ -53,27 +53,28 @@ Results
 
 .. begin of the tables written by make lane-doc
 
-Written by ``make lane-report`` at commit 1fd2d0b with uncommitted changes,
-from the routed layouts of runs flow-042 (dpd_branch, commit 75e2595) and
-flow-043 (dpd_top, commit 75e2595), at SS and FF, in 360 s.
+Written by ``make lane-report`` at commit 1e69f33, from the routed layouts of
+runs flow-065 (dpd_branch, commit a259248) and flow-066 (dpd_top, commit
+a259248), at SS and FF, in 450 s.
 
-====  ======  ==========================  ==========================  =========  ==========  ======
-lane  corner  lag, ps (pin, edge)         lead, ps (pin, edge)        worst, ps  target, ps  result
-====  ======  ==========================  ==========================  =========  ==========  ======
-0     SS      28.5 (dac0_data[5], fall)   29.1 (dac0_data[15], rise)  29.1       25          over
-0     FF      15.8 (dac0_data[5], fall)   15.8 (dac0_data[15], rise)  15.8       25          within
-1     SS      29.2 (dac1_data[14], fall)  27.3 (dac1_data[0], rise)   29.2       25          over
-1     FF      15.7 (dac1_data[14], fall)  14.8 (dac1_data[0], rise)   15.7       25          within
-2     SS      30.9 (dac2_data[4], fall)   27.0 (dac2_data[14], rise)  30.9       25          over
-2     FF      17.1 (dac2_data[2], fall)   14.8 (dac2_data[14], rise)  17.1       25          within
-3     SS      29.9 (dac3_data[11], fall)  26.2 (dac3_data[0], rise)   29.9       25          over
-3     FF      16.4 (dac3_data[11], fall)  13.9 (dac3_data[0], rise)   16.4       25          within
-====  ======  ==========================  ==========================  =========  ==========  ======
+====  ======  =========================  ==========================  =========  ==========  ======
+lane  corner  lag, ps (pin, edge)        lead, ps (pin, edge)        worst, ps  target, ps  result
+====  ======  =========================  ==========================  =========  ==========  ======
+0     SS      25.6 (dac0_data[2], rise)  27.0 (dac0_data[15], fall)  27.0       25          over
+0     FF      15.5 (dac0_data[2], fall)  14.4 (dac0_data[15], rise)  15.5       25          within
+1     SS      25.4 (dac1_data[2], rise)  27.0 (dac1_data[15], fall)  27.0       25          over
+1     FF      15.3 (dac1_data[1], fall)  14.4 (dac1_data[15], rise)  15.3       25          within
+2     SS      25.5 (dac2_data[1], rise)  26.9 (dac2_data[15], fall)  26.9       25          over
+2     FF      15.4 (dac2_data[1], fall)  14.4 (dac2_data[15], rise)  15.4       25          within
+3     SS      25.5 (dac3_data[1], rise)  26.9 (dac3_data[15], fall)  26.9       25          over
+3     FF      15.4 (dac3_data[1], fall)  14.3 (dac3_data[15], rise)  15.4       25          within
+====  ======  =========================  ==========================  =========  ==========  ======
 
 .. end of the tables written by make lane-doc
 
-Every lane misses the 25 ps target at SS and meets it at FF. The worst pins
-are the lags at the falling edge and the leads at the rising edge. The cause
+Every lane misses the 25 ps target at SS, by 1.9 to 2.0 ps, and meets it at
+FF. At SS the worst pins are the lags at the rising edge and the leads at the
+falling edge. The cause
 is in the run record "DAC lane in pin rows, and the partition's clock pin":
 the flop, gate and buffer paths of data and tx_fclk are not shared below the
 leaf buffer, so 5% OCV on each side costs about 10 ps on about 100 ps of

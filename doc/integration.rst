@@ -1,113 +1,547 @@
 Integration notes
 =================
 
-Kinglet-DPD is delivered as one hard block, ``dpd_top``, with its four branch
-partitions placed inside it. An 8T8R part places four such blocks. These
-notes give what the chip needs around the block: pins, clocks, resets, loads
-and power. Port behaviour and the register map are in the interface
-description.
+Kinglet-DPD is delivered as one hard block, ``dpd_top``, in ASAP7 with a
+1.0 GHz core clock. Four copies of the branch partition ``dpd_branch`` stand
+inside it as strips stacked along the east edge, branch 0 northmost, and the
+top's own logic (input stage, observation receivers, capture and correlation
+memories, AHB-Lite slave) fills the west part. Antenna samples enter on the
+west edge. The four DAC links and the two observation links are on the east
+edge, and the clocks, resets, scan ports and the AHB-Lite slave on the north
+edge. The south edge has no pins. The crest-factor stage abuts the west edge
+and the on-die DACs the east edge, so the west and east pins face them.
 
-Pins by edge
-------------
+These notes give what the chip needs around the block. Port behaviour and the
+register map are in the interface description (Top ports, AHB-Lite slave), and
+the reasons for the sizes and budgets in the specification (Floorplan,
+Budgets). The block is not signed off (see Open items).
 
-=======  ==============================================================
-edge     pins
-=======  ==============================================================
-west     ``ant0_*``, ``ant1_*``, ``frame_sync`` (69 pins)
-east     four DAC links, each ``dacN_data[15:0]``, ``dacN_frame`` and
-         ``tx_fclkN`` in that order, lane 0 northmost (72 pins); two
-         observation links, each ``fb_clkN``, ``obsN_data[15:0]`` and
-         ``obsN_valid`` (36 pins), link 0 beside the channel between
-         branches 0 and 1, link 1 beside the channel between branches 2
-         and 3
-north    ``core_clk``, ``rst_n``, ``scan_en``, ``scan_mode``,
-         ``scan_in[12:0]``, ``scan_out[12:0]``, and the AHB-Lite slave
-         with ``hclk``, ``hresetn`` and ``irq`` (146 pins)
-south    none
-=======  ==============================================================
+Every figure taken from a layout names its run. The tables between the marker
+comments are written from the last routed layouts by ``make pin-map
+scan-chains REPORT_RUN="..."`` and copied here by ``make integration-doc``.
+The other figures name the run and the check that gave them, and will be
+measured again on the released layouts.
 
-The crest-factor stage abuts the west edge and the on-die DACs the east edge,
-so the west and east pins are placed to face them.
+Outline and pins
+----------------
+
+The die is about twice as wide as tall. The partitions stand at one x with
+narrow channels between them, and the top routes its nets across them on M6
+and M7. The east strip holds the DAC port buffers and the two observation
+receivers. How the outline was found is in the run record "Outline of about
+2:1".
+
+Each DAC lane stands level with its partition's east pins, with ``tx_fclkN``
+and ``dacN_frame`` between data bits 8 and 7. Observation link 0 enters beside
+the channel between branches 0 and 1, and link 1 beside the channel between
+branches 2 and 3. The scan ports of chains 11 and 12 sit at the east end of
+the north edge, above the receivers whose flops they reach. Antenna 0 is above
+antenna 1 on the west edge.
+
+.. begin of the tables written by make pin-map-dpd_top
+
+Written by ``make pin-map-dpd_top`` at commit 1e69f33, from the routed layout
+of run flow-066 (dpd_top, commit a259248), in 2 s.
+
+========================  =============================================
+item                      value
+========================  =============================================
+die                       432.000 x 216.000 um, 93,312 um2, aspect 2.00
+partition                 235.000 x 50.000 um
+channels, north to south  4.000, 4.000, 4.000 um
+north and south margins   1.840 and 2.160 um
+east strip                11.672 um, partition edge to die edge
+========================  =============================================
+
+=============  ==================  ==================  ===========
+instance       lower left, um      upper right, um     orientation
+=============  ==================  ==================  ===========
+``u_branch0``  (185.328, 164.160)  (420.328, 214.160)  R0 (N)
+``u_branch1``  (185.328, 110.160)  (420.328, 160.160)  R0 (N)
+``u_branch2``  (185.328, 56.160)   (420.328, 106.160)  R0 (N)
+``u_branch3``  (185.328, 2.160)    (420.328, 52.160)   R0 (N)
+=============  ==================  ==================  ===========
+
+Signal pins by edge, each edge from its north or west end. The first and last
+coordinates are the centres of the first and last bit of the range as written.
+
+=====  ====================  =====  =====  ==================  ==================  ==============
+edge   pins                  count  layer  first, um           last, um            pitch, um
+=====  ====================  =====  =====  ==================  ==================  ==============
+north  ``hclk``              1      M5     (9.996, 215.958)
+north  ``hresetn``           1      M5     (11.196, 215.958)
+north  ``hsel``              1      M5     (12.396, 215.958)
+north  ``htrans[1:0]``       2      M5     (13.644, 215.958)   (14.844, 215.958)   1.200
+north  ``hwrite``            1      M5     (16.044, 215.958)
+north  ``hsize[2:0]``        3      M5     (17.244, 215.958)   (19.644, 215.958)   1.200
+north  ``hburst[2:0]``       3      M5     (20.892, 215.958)   (23.292, 215.958)   1.200
+north  ``hprot[3:0]``        4      M5     (24.492, 215.958)   (28.140, 215.958)   1.200 to 1.248
+north  ``hready``            1      M5     (29.340, 215.958)
+north  ``haddr[31:0]``       32     M5     (30.540, 215.958)   (67.980, 215.958)   1.200 to 1.248
+north  ``hwdata[31:0]``      32     M5     (69.180, 215.958)   (106.620, 215.958)  1.200 to 1.248
+north  ``hrdata[31:0]``      32     M5     (107.868, 215.958)  (145.308, 215.958)  1.200 to 1.248
+north  ``hreadyout``         1      M5     (146.508, 215.958)
+north  ``hresp``             1      M5     (147.708, 215.958)
+north  ``irq``               1      M5     (148.908, 215.958)
+north  ``scan_en``           1      M5     (150.108, 215.958)
+north  ``scan_mode``         1      M5     (151.356, 215.958)
+north  ``scan_in[10:0]``     11     M5     (152.556, 215.958)  (164.604, 215.958)  1.200 to 1.248
+north  ``scan_out[10:0]``    11     M5     (165.852, 215.958)  (177.900, 215.958)  1.200 to 1.248
+north  ``rst_n``             1      M5     (179.100, 215.958)
+north  ``core_clk``          1      M5     (180.348, 215.958)
+north  ``scan_in[12:11]``    2      M5     (427.020, 215.958)  (422.988, 215.958)  4.032
+north  ``scan_out[12:11]``   2      M5     (428.988, 215.958)  (425.004, 215.958)  3.984
+east   ``dac0_data[15:8]``   8      M4     (431.958, 193.644)  (431.958, 189.948)  0.528
+east   ``tx_fclk0``          1      M4     (431.958, 189.420)
+east   ``dac0_frame``        1      M4     (431.958, 188.892)
+east   ``dac0_data[7:0]``    8      M4     (431.958, 188.364)  (431.958, 184.668)  0.528
+east   ``fb_clk0``           1      M4     (431.958, 167.580)
+east   ``obs0_valid``        1      M4     (431.958, 166.908)
+east   ``obs0_data[15:0]``   16     M4     (431.958, 166.284)  (431.958, 156.780)  0.624 to 0.672
+east   ``dac1_data[15:8]``   8      M4     (431.958, 139.644)  (431.958, 135.948)  0.528
+east   ``tx_fclk1``          1      M4     (431.958, 135.420)
+east   ``dac1_frame``        1      M4     (431.958, 134.892)
+east   ``dac1_data[7:0]``    8      M4     (431.958, 134.364)  (431.958, 130.668)  0.528
+east   ``dac2_data[15:8]``   8      M4     (431.958, 85.644)   (431.958, 81.948)   0.528
+east   ``tx_fclk2``          1      M4     (431.958, 81.420)
+east   ``dac2_frame``        1      M4     (431.958, 80.892)
+east   ``dac2_data[7:0]``    8      M4     (431.958, 80.364)   (431.958, 76.668)   0.528
+east   ``fb_clk1``           1      M4     (431.958, 59.580)
+east   ``obs1_valid``        1      M4     (431.958, 58.908)
+east   ``obs1_data[15:0]``   16     M4     (431.958, 58.284)   (431.958, 48.780)   0.624 to 0.672
+east   ``dac3_data[15:8]``   8      M4     (431.958, 31.644)   (431.958, 27.948)   0.528
+east   ``tx_fclk3``          1      M4     (431.958, 27.420)
+east   ``dac3_frame``        1      M4     (431.958, 26.892)
+east   ``dac3_data[7:0]``    8      M4     (431.958, 26.364)   (431.958, 22.668)   0.528
+west   ``ant0_tvalid``       1      M4     (0.042, 195.996)
+west   ``ant0_tready``       1      M4     (0.042, 193.404)
+west   ``ant0_tdata[31:0]``  32     M4     (0.042, 190.812)    (0.042, 110.604)    2.544 to 2.592
+west   ``frame_sync``        1      M4     (0.042, 108.012)
+west   ``ant1_tvalid``       1      M4     (0.042, 105.420)
+west   ``ant1_tready``       1      M4     (0.042, 102.828)
+west   ``ant1_tdata[31:0]``  32     M4     (0.042, 100.236)    (0.042, 19.980)     2.544 to 2.592
+=====  ====================  =====  =====  ==================  ==================  ==============
+
+=======  ======  =====  ======  =========  =========  ==========  ===========  =========  ====================
+pin      use     layer  straps  direction  width, um  first       last         pitch, um  length
+=======  ======  =====  ======  =========  =========  ==========  ===========  =========  ====================
+``VDD``  power   M9     20      vertical   1.6        x = 16.280  x = 426.680  21.600     y = 1.071 to 214.929
+``VSS``  ground  M9     20      vertical   1.6        x = 13.080  x = 423.480  21.600     y = 1.071 to 214.929
+=======  ======  =====  ======  =========  =========  ==========  ===========  =========  ====================
+
+No sign-off report of dpd_top was found, so the static drop of this layout is
+not known yet.
+
+.. end of the tables written by make pin-map-dpd_top
+
+Partition
+~~~~~~~~~
+
+The partition's pins matter to the hand-off views and to anyone who places
+the partition again. Its clock pin is on M5 in the middle of its north edge,
+its DAC link on its east edge in the order of the die's pins, and every other
+pin on its west edge in data-flow order. Its supply pins are its own M5 straps,
+which the top's M6 straps cross.
+
+.. begin of the tables written by make pin-map-dpd_branch
+
+Written by ``make pin-map-dpd_branch`` at commit 1e69f33, from the routed
+layout of run flow-065 (dpd_branch, commit a259248), in 1 s.
+
+====  ============================================
+item  value
+====  ============================================
+die   235.000 x 50.000 um, 11,750 um2, aspect 4.70
+====  ============================================
+
+Signal pins by edge, each edge from its north or west end. The first and last
+coordinates are the centres of the first and last bit of the range as written.
+
+=====  =====================  =====  =====  =================  =================  ==============
+edge   pins                   count  layer  first, um          last, um           pitch, um
+=====  =====================  =====  =====  =================  =================  ==============
+north  ``core_clk``           1      M5     (116.220, 49.958)
+east   ``dac_data[15:8]``     8      M4     (234.958, 29.484)  (234.958, 25.788)  0.528
+east   ``tx_fclk``            1      M4     (234.958, 25.260)
+east   ``dac_frame``          1      M4     (234.958, 24.732)
+east   ``dac_data[7:0]``      8      M4     (234.958, 24.204)  (234.958, 20.508)  0.528
+west   ``in_valid``           1      M4     (0.042, 47.916)
+west   ``in_frame``           1      M4     (0.042, 47.724)
+west   ``in_data[31:0]``      32     M4     (0.042, 47.484)    (0.042, 40.668)    0.192 to 0.240
+west   ``cfg_valid``          1      M4     (0.042, 40.428)
+west   ``cfg_op[1:0]``        2      M4     (0.042, 40.188)    (0.042, 39.996)    0.192
+west   ``cfg_data[71:0]``     72     M4     (0.042, 39.756)    (0.042, 24.108)    0.192 to 0.240
+west   ``cfg_addr[7:0]``      8      M4     (0.042, 23.916)    (0.042, 22.332)    0.192 to 0.240
+west   ``peaking``            1      M4     (0.042, 22.140)
+west   ``rst_n``              1      M4     (0.042, 21.900)
+west   ``scan_en``            1      M4     (0.042, 21.708)
+west   ``scan_in[1:0]``       2      M4     (0.042, 21.468)    (0.042, 21.276)    0.192
+west   ``tap_valid``          1      M4     (0.042, 21.036)
+west   ``tap_peaking[31:0]``  32     M4     (0.042, 20.796)    (0.042, 13.980)    0.192 to 0.240
+west   ``tap_input[31:0]``    32     M4     (0.042, 13.740)    (0.042, 6.924)     0.192 to 0.240
+west   ``tap_index[17:0]``    18     M4     (0.042, 6.732)     (0.042, 2.940)     0.192 to 0.240
+west   ``tap_frame``          1      M4     (0.042, 2.748)
+west   ``scan_out[1:0]``      2      M4     (0.042, 2.508)     (0.042, 2.316)     0.192
+west   ``out_enable``         1      M4     (0.042, 2.076)
+=====  =====================  =====  =====  =================  =================  ==============
+
+=======  ======  =====  ======  =========  =========  =========  ===========  =========  ===================
+pin      use     layer  straps  direction  width, um  first      last         pitch, um  length
+=======  ======  =====  ======  =========  =========  =========  ===========  =========  ===================
+``VDD``  power   M5     87      vertical   0.12       x = 1.572  x = 233.772  2.700      y = 0.000 to 50.000
+``VSS``  ground  M5     87      vertical   0.12       x = 1.380  x = 233.580  2.700      y = 0.000 to 50.000
+=======  ======  =====  ======  =========  =========  =========  ===========  =========  ===================
+
+No sign-off report of dpd_branch was found, so the static drop of this layout
+is not known yet.
+
+.. end of the tables written by make pin-map-dpd_branch
 
 Clocks
 ------
 
-* ``core_clk`` comes from the chip PLL at 1.0 GHz. The block's own tree
-  reaches every flop within 600 ps of the pin, with at most 100 ps of skew.
-* ``tx_fclk0`` to ``tx_fclk3`` are made inside the block from ``core_clk``
-  and leave with their links. Each lane's data and frame bits switch within
-  25 ps of their clock edge at the pins, at SS and FF.
-* ``fb_clk0`` and ``fb_clk1`` come from the observation ADCs, nominally at
-  1.0 GHz and asynchronous to ``core_clk``. Data must be valid 150 ps before
-  and after each edge at the pins.
-* ``hclk`` is the fabric's 250 MHz AHB clock, asynchronous to the others.
-* In scan shift every clock port is driven at 100 MHz.
+All four clocks enter on pins of the block, and ``tx_fclk0`` to ``tx_fclk3``
+leave with their links. Timing is signed off at SS (0.63 V, 100 C) with 5%
+OCV and at FF for hold, with 30 ps setup and 10 ps hold uncertainty on the
+input clocks and 10 ps on ``tx_fclkN`` (specification, Clocks and modes).
 
-Resets
-------
+===============  ==============================  ==========================================
+clock            source                          at the pins
+===============  ==============================  ==========================================
+``core_clk``     north pin, chip PLL, 1.0 GHz    main clock of the core domain
+``tx_fclkN``     east pins, made in partition N  DDR, the rising edge carries I and the
+                 from ``core_clk``               falling edge Q, low while the core is in
+                                                 reset
+``fb_clkN``      east pins, observation ADCs,    asynchronous to ``core_clk``, only
+                 1.0 GHz nominal                 frequency-locked to the ADC's tolerance
+``hclk``         north pin, AHB fabric, 250 MHz  asynchronous to the others
+===============  ==============================  ==========================================
 
-``rst_n`` and ``hresetn`` are active low and may assert asynchronously. The
-block synchronises each into its own domain. ``rst_n`` must be held for at
-least 32 ``core_clk`` cycles with the clock running. ``scan_mode`` must be
-low in functional operation; it hands every reset to the tester.
+The clock trees as achieved:
 
-Scan
-----
+==================  ==============================================  ==============  ==============================
+clock               figure                                          limit           source
+==================  ==============================================  ==============  ==============================
+``core_clk``        insertion to every flop of the top and the      600 ps, 100 ps  own clock-tree check, runs
+                    partitions 400.9 ps at SS and 249.3 ps at FF,                   flow-065 and flow-066 (Own
+                    skew 67.6 ps at SS and 48.6 ps at FF                            sign-off checks, Results)
+``tx_fclkN``        data and frame bits within 26.9 to 27.0 ps of   25 ps           lane report, runs flow-065 and
+                    their clock edge at SS and 15.3 to 15.5 ps at                   flow-066 (DAC lane skew at the
+                    FF, worst pin of each lane                                      pins, Results)
+``tx_fclkN``        falls 468.0 to 476.5 ps after the falling                       the flow's final timing of run
+                    ``core_clk`` edge at the ``core_clk`` pin, SS                   flow-066
+``dacN_*`` pins     I half 399.7 to 482.3 ps after its                              latency report, runs flow-065
+                    ``core_clk`` edge at the pin at SS, 251.9 to                    and flow-066 (Latency from the
+                    304.5 ps at FF                                                  west ports to the DAC pins,
+                                                                                    Results)
+``fb_clk0``         132.7 to 184.8 ps, skew 52.5 ps at SS, 67.3 to                  the flow's final clock report
+                    111.1 ps, skew 44.2 ps at FF                                    of run flow-066
+``fb_clk1``         132.0 to 166.5 ps, skew 41.2 ps at SS, 66.9 to                  the flow's final clock report
+                    92.0 ps, skew 31.1 ps at FF                                     of run flow-066
+``hclk``            120.8 to 143.9 ps, skew 25.3 ps at SS, 76.2 to                  the flow's final clock report
+                    89.8 ps, skew 15.0 ps at FF                                     of run flow-066
+==================  ==============================================  ==============  ==============================
 
-The block has 13 scan chains, each on one clock and each starting with its
-falling-edge flops. ``scan_in[n]`` feeds chain n and ``scan_out[n]`` ends it.
+The ``core_clk`` figures are flat, the partitions' netlists linked into the
+top's, and include the partitions' own trees. The top's registers are
+balanced to the partition flops' arrival, not to the partition clock pins, so
+that the skew holds across the whole domain.
 
-==========  =========================================  ===================
-chains      flops                                      clock
-==========  =========================================  ===================
-0 to 7      partition n holds chains 2n and 2n+1,      ``core_clk``
-            about 2,030 flops each
-8, 9        the top's core-domain flops, about 1,740   ``core_clk``
-            each
-10          the AHB slave's flops (107)                ``hclk``
-11, 12      observation receivers 0 and 1 (608 each)   ``fb_clk0``,
-                                                       ``fb_clk1``
-==========  =========================================  ===================
+Port budgets
+------------
 
-In shift mode ``scan_en`` and ``scan_mode`` are high and every clock port
-runs at 100 MHz. The chains invert along their length, because the scan flops
-have an inverting output. The reset synchronisers' flops are on no chain.
+Budgets of the core and AHB ports count from the clock edge as the block's
+registers see it (the registers' mean clock arrival), so the chip does not
+need the block's insertion delay. The observation and DAC windows count from
+the clock at the pins. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and
+every output loaded by 5 fF, in both modes. The timing views of the hand-off
+are written without the driving cell, which would otherwise be counted into
+every arc.
 
-Port timing and loads
----------------------
+In func mode ``scan_en`` and ``scan_mode`` are held low:
 
-=====================  ========================================================
-interface              assumption
-=====================  ========================================================
-antenna streams        input delay 0 to 450 ps after ``core_clk`` at the
-                       registers' mean clock arrival; ``antN_tready`` output
-                       the same
-AHB-Lite               input and output delay 0 to 2.0 ns in ``hclk``
-DAC links              edge-aligned with ``tx_fclkN``, within 25 ps
-observation links      centre-aligned, 150 ps either side of each edge
-every port             driven by a BUFx4 cell, loaded by 5 fF
-=====================  ========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 25 25
+
+   * - ports
+     - clock
+     - input delay, ps
+     - output delay, ps
+   * - ``antN_tdata``, ``antN_tvalid``, ``frame_sync``
+     - ``core_clk``
+     - 0 to 450
+     -
+   * - ``antN_tready``
+     - ``core_clk``
+     -
+     - 0 to 450
+   * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hburst``,
+       ``hprot``, ``hwdata``, ``hready``
+     - ``hclk``
+     - 0 to 2,000
+     -
+   * - ``hreadyout``, ``hresp``, ``hrdata``, ``irq``
+     - ``hclk``
+     -
+     - 0 to 2,000
+   * - ``scan_en``, ``scan_mode``, ``scan_in[9:0]``, ``scan_out[9:0]``
+     - ``core_clk``
+     - 0 to 50
+     - 0 to 50
+   * - ``scan_in[10]``, ``scan_out[10]``
+     - ``hclk``
+     - 0 to 50
+     - 0 to 50
+   * - ``scan_in[11]``, ``scan_out[11]``
+     - ``fb_clk0``
+     - 0 to 50
+     - 0 to 50
+   * - ``scan_in[12]``, ``scan_out[12]``
+     - ``fb_clk1``
+     - 0 to 50
+     - 0 to 50
+   * - ``rst_n``, ``hresetn``
+     - ``core_clk``, ``hclk``
+     - 0, and at most 1,000 to the synchronisers with no hold check
+     -
+   * - ``obsN_data``, ``obsN_valid``
+     - ``fb_clkN`` at the pin, both edges
+     - 150 to 350 after each edge, so stable 150 before and after the next
+     -
+   * - ``dacN_data``, ``dacN_frame``
+     - ``tx_fclkN`` at the pin, both edges
+     -
+     - -25 (setup) and +25 (hold), a window of 25 either side of each edge
+   * - ``tx_fclkN``
+     - ``core_clk``, both edges
+     -
+     - 0 to 450
+
+In shift mode (see Scan) every input takes 0 to 3,000 ps and every output 0
+to 3,000 ps against the clock of its registers. That is ``core_clk`` for the
+antenna, scan, reset and DAC ports and ``tx_fclkN``, ``hclk`` for the AHB
+port, ``fb_clkN`` for the observation links, and each chain's own clock for
+the scan ports of chains 10 to 12.
+
+Sign-off deducts ``tx_fclkN``'s 10 ps of uncertainty from the DAC window, so
+a lane passes there within 15 ps. Of those, the partition takes 10 ps (its
+own DAC ports stand at -20 and +20 ps against its ``tx_fclk`` pin) and the
+east strip 5 ps (specification, Budgets, DAC lane skew). The partition's other
+ports are registered on both sides, and the top's registers leave them 400 ps
+of each cycle in func mode (inputs 20 to 400 ps, outputs 0 to 400 ps, scan
+inputs 0 to 50 ps) and 0 to 3,000 ps in shift mode.
+
+Sign-off's slack check on the release layout (run flow-066, with the
+partition of run flow-065 through its timing views) meets every budget above
+except these:
+
+==========  ======  =============================  =============================
+mode        corner  setup                          hold
+==========  ======  =============================  =============================
+func        SS      -11.6 ps at ``dac3_data[1]``,  -13.0 ps at ``dac1_data[15]``,
+                    68 of 118 ends                 68 of 118 ends
+func        TT      -4.4 ps, 68 ends               -3.2 ps, 68 ends
+func        FF      -0.9 ps, 31 ends               met
+==========  ======  =============================  =============================
+
+Every other port of both modes meets at SS, TT and FF. Sign-off times the top
+through the partition's Liberty views and the memories through their typical
+views, so the figures on paths that touch a memory are estimates (see SRAM
+models).
 
 Power
 -----
 
-The block's mesh is on M8 and M9 and is fed from supply bumps on M9, each
-feeding the straps across its pad width. The static drop is held to 2.5% at
-the top and 0.5% inside a partition, together within the chip's 3% a rail.
-Table macros are taken at 2.5 mW and top macros at 4 mW. The bump pitch (35
-to 50 um a net) is set from the first power run and will be stated here with
-its figure.
+The block has one supply, VDD with its ground VSS, at 0.7 V nominal and
+0.63 V at SS. Its supply pins are the M9 straps of the top's pin map above,
+which run the whole height of the die. The grids:
 
-Routing
--------
+==========  ========  ==========================  ==========  ==========
+level       layers    use                         width, um   pitch, um
+==========  ========  ==========================  ==========  ==========
+top         M1, M2    rails along the rows        0.018       0.54
+top         M5        straps over the top's rows  0.12        10.8, and one
+                                                              more pair in the
+                                                              east strip
+top         M6        straps                      0.288       5.4
+top         M7        straps that carry M6 up     0.544       21.6
+top         M8, M9    mesh, M9 is the pins        1.6         21.6
+partition   M1, M2    rails along the rows        0.018       0.54
+partition   M5        straps, which are the pins  0.12        2.7
+==========  ========  ==========================  ==========  ==========
 
-Partitions route signals and power on M1 to M5 and bring their supplies out
-on M5. The top routes signals up to M7 and its grid on M8 and M9, so the chip
-may route over the block only above M9.
+Each partition takes its supply from the top's M6 straps where they cross its
+M5 pins. One M7 pair and one M9 pair stand over the east strip, whose port
+buffers and receivers would otherwise draw their current along M6 and the
+rails. The memories' M4 rails join the M5 straps that cross them, in both
+levels. The partition's straps are this dense because at twice their pitch its
+rails dropped 0.64% of the supply against its 0.5% share.
+
+The static drop is held to 3% a rail, shared as 0.5% inside a partition and
+2.5% at the top, because the drops of the two levels add. Sign-off takes the
+table macros at 2.5 mW and the top's memories at 4 mW, and feeds each net over
+its pins on their highest layer, each strap along its whole length. The
+configuration names no bumps, so no bump pitch is set yet and the figures
+hold for a package grid that reaches every M9 strap (see Open items).
+
+==========  ====================================  ============  ===========
+level       static drop                           share         run
+==========  ====================================  ============  ===========
+partition   0.47% (3.3 mV)                        0.5%          flow-065
+top         1.98% (13.8 mV)                       2.5%          flow-066
+==========  ====================================  ============  ===========
+
+The figures are from the whole sign-off runs of the release.
+
+Scan
+----
+
+The block has 13 scan chains, each on one clock, and each starting with its
+falling-edge flops. ``scan_in[n]`` feeds chain n and ``scan_out[n]`` ends it.
+Partition n holds chains 2n and 2n+1 (its own chains 0 and 1), and the reset
+synchronisers' flops are on no chain.
+
+==========  ===========  =============  ==============================
+mode        ``scan_en``  ``scan_mode``  clocks
+==========  ===========  =============  ==============================
+func        0            0              as in Clocks
+shift       1            1              every clock pin at 100 MHz from
+                                        the tester
+==========  ===========  =============  ==============================
+
+``scan_mode`` passes every reset past its synchroniser to the tester, and
+must be low in func mode. The own scan check shifts a random pattern through
+every chain with ``rst_n`` and ``hresetn`` held high, and sees each bit leave
+after exactly its chain's length. Chain lengths from the released netlists:
+
+.. begin of the tables written by make scan-chains
+
+Written by ``make scan-chains`` at commit 1e69f33, from the routed netlists of
+runs flow-065 (dpd_branch, commit a259248) and flow-066 (dpd_top, commit
+a259248), in 8 s.
+
+=====  ============  ==========  =====  ==================  ========================
+chain  clock         level       flops  falling-edge flops  scan_out against scan_in
+=====  ============  ==========  =====  ==================  ========================
+0      ``core_clk``  dpd_branch  2,027  18                  inverting
+1      ``core_clk``  dpd_branch  2,026  0                   not inverting
+2      ``core_clk``  dpd_branch  2,027  18                  inverting
+3      ``core_clk``  dpd_branch  2,026  0                   not inverting
+4      ``core_clk``  dpd_branch  2,027  18                  inverting
+5      ``core_clk``  dpd_branch  2,026  0                   not inverting
+6      ``core_clk``  dpd_branch  2,027  18                  inverting
+7      ``core_clk``  dpd_branch  2,026  0                   not inverting
+8      ``core_clk``  dpd_top     1,741  0                   inverting
+9      ``core_clk``  dpd_top     1,740  0                   not inverting
+10     ``hclk``      dpd_top     107    0                   inverting
+11     ``fb_clk0``   dpd_top     608    17                  not inverting
+12     ``fb_clk1``   dpd_top     608    17                  not inverting
+=====  ============  ==========  =====  ==================  ========================
+
+The chains hold 21,016 flops in all.
+
+.. end of the tables written by make scan-chains
+
+A chain whose ``scan_out`` is inverting returns the complement of what was
+shifted in, because the kit's scan flops have an inverting output and the
+chain holds an odd number of inversions.
+
+Resets
+------
+
+Both reset pins are active low and may assert at any time. Each is
+synchronised into its own domain, asserted at once and released through two
+flops, and all other logic resets synchronously from the synchronised copy,
+because the kit's scan flops have no asynchronous reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - domain
+     - reset
+     - rule
+   * - core, ``core_clk``
+     - ``rst_n``
+     - Held for at least 32 ``core_clk`` cycles with the clock running, so
+       that zero samples fill the pipeline. ``antN_tready`` is low and every
+       lane sends zero meanwhile.
+   * - partitions
+     - ``rst_n``, from the top's core synchroniser
+     - Synchronous in the partition.
+   * - observation link N, ``fb_clkN``
+     - ``rst_n`` or the link's soft reset bit
+     - Each receiver has its own synchroniser. After release its writer starts
+       on the next ``fb_clkN`` cycles and its reader centres the FIFO again.
+   * - AHB, ``hclk``
+     - ``hresetn``
+     - A pending access is abandoned and ``hreadyout`` returns high. The core
+       domain is not affected.
+
+The SDC bounds each reset pin to one core cycle (1,000 ps in func mode) to its
+synchronisers and checks no hold from it. Sign-off's recovery and removal
+checks on run flow-066 met. What a reset of one domain does to
+the others, and to an access in flight, is in the specification (Resets) and
+the interface description (Resets during an access).
+
+SRAM models
+-----------
+
+The block holds 37 macros of the kit, none with a layout of its own:
+
+======================  ======  ===============================  ===================
+macro                   count   use                              clocks
+======================  ======  ===============================  ===================
+``fakeregfile_128x64``  32      tables, eight in each partition  ``core_clk`` (read
+                                                                 and write)
+``fakeram_256x128``     4       capture memory, at the top       ``core_clk``
+``fakeram7_256x256``    1       correlation memory, at the top   ``core_clk``
+======================  ======  ===============================  ===================
+
+Their views are stand-ins:
+
+* Timing. Each Liberty view is typical only (0.7 V, 25 C). The SDC of each
+  level uses it at every corner with 10% on its own delays (0.90 early, 1.10
+  late). Every slack on a path that starts or ends at a memory, and the
+  memories' 50 ps input hold, is therefore an estimate.
+* Layout. The LEF is an abstract with pins and obstructions. The kit has no
+  GDS, so each macro is an empty cell in the block's GDS.
+* Power. Sign-off adds 2.5 mW for each table macro and 4 mW for each top
+  memory, so the static drop figures are estimates as well.
+* Simulation. The kit's models write by OR into the old word, and its register
+  file model has one port, so the benches and gate-level runs use models of
+  our own with whole-word writes.
+
+The partition is timed at the top through its own Liberty views (SS, TT and
+FF), which carry its 5% OCV in every arc. Sign-off's top-level slack is read
+through that abstract model, and the own flat timing, with the partition's
+netlist and parasitics linked in, is the cross-check (Own sign-off checks).
 
 Hand-off views
 --------------
 
-``make handoff`` builds the GDS, LEF, Liberty (SS, TT and FF, each written in
-a session of its own), netlist, SPEF and SDC of both modes for ``dpd_top``
-into ``build/handoff/``. None is committed.
+``make handoff HANDOFF_RUN=...`` writes the GDS, LEF, netlist, Liberty and
+SPEF at SS, TT and FF, and the SDC of both modes, of both levels into
+``build/handoff/`` with a manifest that names the layout run of each file.
+The kit's rule file holds one RC corner, so the three SPEF files hold the same
+extraction. None of the views is committed.
+
+Open items
+----------
+
+* The block is not signed off. Both levels end SIGNOFF OPEN in the release
+  runs (flow-065 and flow-066): every check passes but the DAC pin windows,
+  and at the top the levels check, which follows from the partition's open
+  window.
+* DAC pin windows. At SS the data at the die pins miss the 15 ps left after
+  the uncertainty by up to 11.6 ps late and 13.0 ps early (flow-066), and the
+  partition misses its own share by 14.5 ps and 13.6 ps (flow-065). The
+  flop-to-pin paths of data and clock are not shared below the lane's leaf
+  buffer, so 5% OCV on about 100 ps of path and the pin gate's arcs take the
+  whole budget. The window also misses at TT, and at FF by 0.9 ps (setup) at
+  the die pins. Each miss is listed with its figure and cause among the
+  sign-off configuration's open items, and the lane record gives the four
+  layouts tried.
+* No bump pitch is set. Sign-off's drop assumes every M9 strap fed along its
+  length, and must be run again with the chip's bumps as supply sources.

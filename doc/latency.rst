@@ -52,30 +52,30 @@ Results
 
 .. begin of the tables written by make latency-doc
 
-Written by ``make latency-report`` at commit 1fd2d0b with uncommitted changes,
-from the routed layouts of runs flow-042 (dpd_branch, commit 75e2595) and
-flow-043 (dpd_top, commit 75e2595), at SS and FF, in 411 s.
+Written by ``make latency-report`` at commit 1e69f33, from the routed layouts
+of runs flow-065 (dpd_branch, commit a259248) and flow-066 (dpd_top, commit
+a259248), at SS and FF, in 439 s.
 
 ====  ===============  =================  ====================  ====================
 lane  cycles, netlist  cycles, testbench  latency at SS, ps     latency at FF, ps
 ====  ===============  =================  ====================  ====================
-0     23               23                 22,431.4 to 22,510.6  22,265.5 to 22,310.8
-1     23               23                 22,435.4 to 22,514.7  22,268.2 to 22,312.8
-2     23               23                 22,430.1 to 22,510.2  22,266.0 to 22,311.9
-3     23               23                 22,428.3 to 22,506.0  22,263.9 to 22,307.7
+0     23               23                 22,406.8 to 22,481.9  22,259.1 to 22,303.9
+1     23               23                 22,399.7 to 22,473.7  22,251.9 to 22,295.5
+2     23               23                 22,406.0 to 22,480.7  22,258.1 to 22,302.5
+3     23               23                 22,406.7 to 22,482.3  22,259.4 to 22,304.5
 ====  ===============  =================  ====================  ====================
 
 ====  ======  =======================  ======================  ===========================
 lane  corner  west register clock, ps  I half at the pins, ps  from the register clock, ps
 ====  ======  =======================  ======================  ===========================
-0     SS      349.2 to 405.7           431.4 to 510.6          22,025.7 to 22,161.4
-0     FF      214.2 to 247.6           265.5 to 310.8          22,017.9 to 22,096.5
-1     SS      349.2 to 405.7           435.4 to 514.7          22,029.7 to 22,165.5
-1     FF      214.2 to 247.6           268.2 to 312.8          22,020.6 to 22,098.6
-2     SS      351.2 to 409.9           430.1 to 510.2          22,020.2 to 22,159.0
-2     FF      214.3 to 249.4           266.0 to 311.9          22,016.7 to 22,097.6
-3     SS      351.2 to 409.9           428.3 to 506.0          22,018.5 to 22,154.8
-3     FF      214.3 to 249.4           263.9 to 307.7          22,014.5 to 22,093.4
+0     SS      331.7 to 397.5           406.8 to 481.9          22,009.3 to 22,150.2
+0     FF      206.9 to 249.3           259.1 to 303.9          22,009.8 to 22,097.0
+1     SS      331.7 to 397.5           399.7 to 473.7          22,002.2 to 22,142.0
+1     FF      206.9 to 249.3           251.9 to 295.5          22,002.6 to 22,088.6
+2     SS      329.8 to 392.1           406.0 to 480.7          22,013.9 to 22,151.0
+2     FF      199.4 to 239.9           258.1 to 302.6          22,018.2 to 22,103.1
+3     SS      329.8 to 392.1           406.7 to 482.3          22,014.6 to 22,152.6
+3     FF      199.4 to 239.9           259.4 to 304.5          22,019.5 to 22,105.1
 ====  ======  =======================  ======================  ===========================
 
 .. end of the tables written by make latency-doc

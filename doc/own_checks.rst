@@ -102,50 +102,55 @@ Results
 -------
 
 The figures come from ``make own-checks-dpd_branch`` and ``make
-own-checks-dpd_top`` on the routed layouts at RTL freeze (runs flow-042 and
-flow-043, commit 75e2595 with the scan tracer of the next commit). The
-partition holds 23,929 cells and the top 31,165.
+own-checks-dpd_top`` as the last step of ``make signoff`` from a clean clone
+at commit a259248, on the release layouts (runs flow-065 and flow-066). The
+partition holds 22,352 cells and the top 22,027.
 
 ==================  ===============  ========================================  =======
 check               case             figure                                    verdict
 ==================  ===============  ========================================  =======
-flat timing         func, SS         setup WNS -15.9 ps (TNS -833.2 ps),       FAIL
-                                     hold WNS -14.1 ps (TNS -696.4 ps)
-flat timing         func, FF         setup WNS -2.1 ps (TNS -25.4 ps),         FAIL
-                                     hold WNS -0.8 ps (TNS -2.2 ps)
-flat timing         shift, SS        setup WNS +1607.0 ps, hold WNS +29.0 ps   PASS
-flat timing         shift, FF        setup WNS +1704.8 ps, hold WNS +11.3 ps   PASS
-clock tree          SS               insertion 418.8 ps, skew 45.8 ps          PASS
-clock tree          FF               insertion 257.0 ps, skew 27.0 ps          PASS
-DAC skew            SS               29.1 to 30.9 ps over the four lanes       FAIL
-DAC skew            FF               15.7 to 17.1 ps over the four lanes       PASS
-observation window  SS, worst link   link 0, setup +59.4 ps, hold +69.1 ps     PASS
-observation window  FF, worst link   link 1, setup +94.3 ps, hold +99.3 ps     PASS
-SLVT share          partition        18.8% of 23,929 cells                     PASS
-SLVT share          top, own cells   9.4% of 31,165 cells                      PASS
-SLVT share          block            16.5% of 126,881 cells                    PASS
-utilization         partition        52.7%                                     PASS
-channels            top              10.5 um each, east strip 11.6 um          PASS
+flat timing         func, SS         setup WNS -10.6 ps (TNS -636.6 ps),       FAIL
+                                     hold WNS -12.1 ps (TNS -771.4 ps)
+flat timing         func, FF         setup WNS -0.5 ps (TNS -2.9 ps),          FAIL
+                                     hold WNS -7.7 ps (TNS -50.4 ps)
+flat timing         shift, SS        setup WNS +1620.7 ps, hold WNS -6.0 ps    FAIL
+flat timing         shift, FF        setup WNS +1734.8 ps, hold WNS -6.8 ps    FAIL
+clock tree          SS               insertion 400.9 ps, skew 67.6 ps          PASS
+clock tree          FF               insertion 249.3 ps, skew 48.6 ps          PASS
+DAC skew            SS               26.9 to 27.0 ps over the four lanes       FAIL
+DAC skew            FF               15.3 to 15.5 ps over the four lanes       PASS
+observation window  SS, worst link   link 1, setup +101.2 ps, hold +10.7 ps    PASS
+observation window  FF, worst link   link 1, setup +117.9 ps, hold +68.2 ps    PASS
+SLVT share          partition        18.8% of 22,352 cells                     PASS
+SLVT share          top, own cells   7.2% of 22,027 cells                      PASS
+SLVT share          block            16.5% of 111,435 cells                    PASS
+utilization         partition        51.9%                                     PASS
+channels            top              4.0 um each, east strip 11.672 um         PASS
 scan shift          partition        2 chains, 4,053 flops                     PASS
 scan shift          top              13 chains, 21,016 flops                   PASS
 reset               RTL and netlist  no unknown control output in 416 samples  PASS
 latency             RTL and netlist  23 cycles on all four lanes               PASS
 ==================  ===============  ========================================  =======
 
-Flat timing misses only at the DAC pins, in the ``tx_fclkN`` groups (17 pins
-a lane at SS), against the window less the sign-off's uncertainty. Every
-core_clk, hclk and fb_clk path inside the partitions and between the levels
-meets at both corners.
+Flat timing misses setup only at the DAC pins, in the ``tx_fclkN`` groups,
+against the window less the sign-off's uncertainty, and hold at the DAC pins
+at SS. It also misses hold by up to 7.7 ps at FF (6.0 ps at SS in shift mode)
+at 13 of the top's west input registers (``u_input.port_data0`` and
+``port_data1``) and by 1.9 ps at FF at one scan input of the correlator.
+Sign-off's top run meets all of these: it times the input budgets from the
+mean clock arrival of the top's own registers, with the partitions as their
+timing models, and the top's scan input with its own extraction, while flat
+timing takes the mean over every core_clk flop of the block and the project's
+extraction. On flow-059 the same checks met with 0.6 ps (func, FF) and
+9.2 ps (shift, SS) to spare, so the port registers' padding leaves no room for
+the difference. It is listed as open; the flow's hold repair counts from the
+top's registers only.
 
 The DAC lanes miss at SS because the flop-to-pin paths of data and clock are
 not shared below the lane's leaf buffer, so the 5% derate on each side costs
 about 10 ps on about 100 ps of path, and the XOR pin gate's arcs differ by
-about 11 ps with its other input high or low. The run record of flow-038
-gives the details.
-
-The scan tracer first lost the partition's chains at a CKINVDCx20 that the
-routed repair had placed on the scan input, since it took only INV cells for
-inverters; it now reads every inverter cell.
+about 11 ps with its other input high or low. The lane record gives the four
+layouts tried.
 
 Bad inputs
 ----------

@@ -501,7 +501,7 @@ The sizes follow from the routed layouts at three taps (run records of the
   with its five macros), a 20 um corridor for the input fan-out, the 235 um
   partitions and the east strip. The die is 93,312 um2 against 97,000 um2.
 
-From runs flow-058 (partition) and flow-059 (top):
+From the release layouts, runs flow-065 (partition) and flow-066 (top):
 
 =====================  ================================================
 item                   value

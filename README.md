@@ -8,55 +8,75 @@ DACs over forwarded-clock DDR links. A capture buffer and a correlation engine
 give firmware what it needs to solve the table update. The block is four
 hardened branch partitions (`dpd_branch`) inside a top (`dpd_top`).
 
-![Routed top level: four branch partitions along the east edge, capture and correlation memories in the south-west](doc/images/dpd_top_routed.png)
+![Routed top level: four branch partitions along the east edge, capture memory pairs beside the corridor, correlation memory in the south-west](doc/images/dpd_top_routed.png)
 
-The design is **not signed off**. Both levels are routed to GDS and had a
-whole sign-off run at RTL freeze; each ends SIGNOFF OPEN, with the DAC lane
-windows at the slow corner as the only timing miss. The outline is 1.6:1
-instead of about 2:1. The open items are listed below and in
-`signoff/pending`.
+## Release 1.0
 
-The RTL is frozen with the layouts of runs flow-042 (partition) and flow-043
-(top). A later RTL change needs a reason from a report, a review or a failing
-test. The outline is a 387 x 240 um die with the four partitions at x =
-140.4 um (specification, Floorplan).
+Release 1.0 was built at commit a259248 from a clean clone with `make signoff`
+and then `make handoff`, which made the layouts of runs flow-065 (partition)
+and flow-066 (top), their sign-off runs, the project's own checks and the
+hand-off views. The later commits, up to the one tagged `release-1.0`, add
+only documents, records and report tables, so they rebuild the same layouts:
+flow-065 and flow-066 are byte for byte the DEFs of flow-058 and flow-062,
+built earlier from the same inputs.
+
+The design is **not signed off**. Both levels end SIGNOFF OPEN: every check
+passes but the DAC lane pin windows (at SS and TT, and at FF by up to 4.2 ps
+in the partition and 0.9 ps at the die pins), which stand in
+`signoff/pending` with their figures and cause, and at the top the levels
+check, which follows from the partition's open window. `signoff run
+--release`, which allows nothing open, ended SIGNOFF FAIL at both levels, with
+28 checks passed at each and slack failed (and levels at the top).
+
+The hand-off views of the release (`make handoff`, 23 files and a manifest
+naming both runs and commit a259248) were each opened by another tool with
+`make handoff-check`: 29 checks passed, 0 failed.
+
+To rebuild the release:
+
+    git checkout release-1.0
+    make signoff
+    make handoff HANDOFF_RUN_dpd_branch=flow-065 HANDOFF_RUN_dpd_top=flow-066
+    make lane-report latency-report REPORT_RUN="flow-065 flow-066"
 
 ## Targets
 
-Sign-off figures are from the whole runs of the `signoff` command on those
-layouts (commit 75e2595, excerpts in `runs/signoff/`). Figures marked "own"
-are from the project's own checks (`doc/own_checks.rst`) on the same layouts.
+Figures are from the release runs (commit a259248; sign-off excerpts in
+`runs/signoff/`). Figures marked "own" are from the project's own checks
+(`doc/own_checks.rst`) or reports on the same layouts.
 
 | target | limit | measured | status |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 5% OCV, 30/10 ps uncertainty | every core_clk, hclk and fb_clk path meets in both modes at both corners, in sign-off and in flat timing across the hierarchy (own); the DAC pins are the next row | met |
-| DAC lane window | every bit within 25 ps of tx_fclkN at the pins, SS and FF | 29.1 to 30.9 ps at SS, 15.7 to 17.1 ps at FF (own, flat); sign-off, which deducts 10 ps of uncertainty, misses by 13.8 ps (setup) and 12.9 ps (hold) at SS and 0.5 ps at FF | open |
-| observation capture | 150 ps before and after each fb_clk edge, SS and FF | met, at least 59 ps to spare at SS (own) | met |
-| core_clk skew | 100 ps | 45.8 ps at SS, 27.0 ps at FF, flat to every flop (own) | met |
-| core_clk insertion | 600 ps | 418.8 ps at SS, 257.0 ps at FF (own) | met |
-| SLVT share | 25% of cells | 18.8% partition, 9.4% top, 16.5% block (own) | met |
-| partition utilization | 52% | 52.7% | met |
-| top channels | 12 um | 10.5 um between partitions; east strip 11.6 um (own) | met |
-| outline | about twice as wide as tall | 387 x 240 um, 1.6:1 | open |
+| core clock | 1.0 GHz at SS, 5% OCV, 30/10 ps uncertainty | every core_clk, hclk and fb_clk path meets in both modes at SS, TT and FF in sign-off at both levels; the DAC pins are the next row. Flat timing across the hierarchy (own) misses hold by up to 7.7 ps at 13 west input registers and 1.9 ps at one scan input, counted from the mean arrival over the whole block | met in sign-off, open in flat timing |
+| DAC lane window | every bit within 25 ps of tx_fclkN at the pins, SS and FF | 26.9 to 27.0 ps at SS and 15.3 to 15.5 ps at FF, worst pin of each lane (own lane report, flat); sign-off, which deducts 10 ps of uncertainty, misses by 11.6 ps (setup) and 13.0 ps (hold) at SS, 4.4 and 3.2 ps at TT and 0.9 ps (setup) at FF at the die pins, and the partition its share by 14.5 and 13.6 ps at SS | open |
+| observation capture | 150 ps before and after each fb_clk edge, SS and FF | met, at least 10.7 ps to spare at SS and 68.2 ps at FF (own) | met |
+| core_clk skew | 100 ps | 67.6 ps at SS, 48.6 ps at FF, flat to every flop (own) | met |
+| core_clk insertion | 600 ps | 400.9 ps at SS, 249.3 ps at FF (own) | met |
+| SLVT share | 25% of cells | 18.8% partition, 7.2% top, 16.5% block (own) | met |
+| partition utilization | 52% | 51.9% | met |
+| outline | about twice as wide as tall, at most 97,000 um2, aspect 1.9 to 2.1 | 432 x 216 um, 93,312 um2, aspect 2.0 (sign-off goals) | met |
+| top channels | 12 um | 4.0 um between partitions; east strip 11.7 um (own) | met |
 | layers | partitions M5, top M7, M8 and M9 power | sign-off routing passes at both levels, no router marker | met |
-| static IR drop | 3% a rail: 0.5% partition, 2.5% top | 0.48% partition, 2.31% top (sign-off) | met |
+| static IR drop | 3% a rail: 0.5% partition, 2.5% top | 0.47% partition, 1.98% top (sign-off) | met |
 | latency | at most 24 cycles, equal on all lanes | 23 on every lane (bench; RTL and routed netlist, own) | met |
 | throughput | 1 sample a cycle a branch | 1.0 (bench workload) | met |
 | correlation | one captured sample per two cycles | 2.0 cycles a sample | met |
 | page swap | same sample in both branches of an antenna | bench `commit` run | met |
-| cells | about 132,000 placed, plus macros | 4 x 23,929 + 31,165 = 126,881 routed, 37 macros (three taps) | reported |
+| coverage and mutants | the bench reaches the design | partition 100% lines and branches, mutants 29 of 30 and 20 of 20; top 99.2% lines, 98.2% branches, 28 of 30 and 17 of 20 (sign-off) | met |
+| cells | about 132,000 placed, plus macros | 4 x 22,352 + 22,027 = 111,435 routed, 37 macros (4 x 18,701 + 18,820 = 93,624 at synthesis) | reported |
 
 ## Layout
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface description, integration notes, design review |
+| `doc/` | specification, interface description, integration notes, design review, DAC lane and latency reports |
 | `rtl/` | SystemVerilog of both levels (`common`, `branch`, `top`) and the SRAM models |
 | `tb/` | top-level testbench and its runs |
 | `model/` | bit-exact Python reference model and vector generator |
-| `tests/` | model tests and the generated vectors (`tests/cases/`) |
+| `tests/` | model tests, generated vectors and other test inputs (`tests/cases/`) |
 | `constraints/` | SDC of both levels, both modes |
-| `flow/` | floorplan, power grid, placement and view scripts, by stage |
+| `flow/` | floorplan, power grid, placement, routing, view and hand-off scripts, by stage |
+| `scripts/` | the project's own checks and reports |
 | `tools/` | everything specific to the synthesis, place-and-route, simulation and equivalence tools, with their versions |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
 | `runs/` | run table and records of the runs that decided something |
@@ -72,8 +92,8 @@ function checks of both levels by the sign-off command (lock, design
 description, bench, coverage and mutants), the partition's flow through global
 placement with its floorplan checks and equivalence proof, and the constraint
 checks before routing of both levels, and ends with a count of passed and
-failed steps. It took 12 to 15 minutes on 15 cores from a clean clone. Stages are redone when
-the content of their inputs changes.
+failed steps. It took 15 minutes from a clean clone of commit a259248 (11 passed, 0 failed). Stages are redone when the content of their inputs
+changes.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 sign-off command on each, partition first, and then the project's own checks
@@ -81,18 +101,26 @@ sign-off command on each, partition first, and then the project's own checks
 command does not: flat timing across the hierarchy, clock skew and insertion
 to every flop, the DAC lane skew, the observation window, the SLVT share,
 utilization and channels, scan shift through every chain, a four-state reset
-simulation and the latency on the routed netlist. From a clean clone at commit
-97c97d9 it took 72 minutes on 15 cores; both levels ended SIGNOFF OPEN on the
-DAC windows, with the same figures as the runs in the targets table, and of
-the own checks only flat timing and the DAC skew failed, on the same windows.
+simulation and the latency on the routed netlist. From a clean clone at commit a259248 it took 74 minutes on 15 cores; both levels ended SIGNOFF OPEN, and of the own checks only flat timing and the DAC skew at SS failed (`doc/own_checks.rst`, Results).
+
+`make handoff` writes the views that chip integration receives into
+`build/handoff/` from the layouts of the last `make signoff`: GDS of both
+levels (the top with its partitions merged), netlists (the top's also with the
+partition), SPEF at SS, TT and FF, SDC of both modes, LEF abstracts, Liberty
+models at SS, TT and FF and a manifest. `make handoff-check` opens each view in
+a tool other than the one that wrote it, and `make handoff-check-bad` shows it
+failing on damaged views. `make lane-report` and `make latency-report` write
+the per-lane skew and the latency tables (`doc/dac_lanes.rst`,
+`doc/latency.rst`).
 
 Other targets: `make synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL`,
-`picture-LEVEL`, `views-dpd_branch`, `vectors`, `model-test`.
+`picture-routed-LEVEL`, `final-views-dpd_branch`, `pin-map`, `vectors`,
+`model-test`.
 
 Required tools: the `signoff` command (the project's sign-off, configured in
 `signoff/`), and the tools named in `tools/README.rst`, with OpenROAD,
-Verilator, Python 3 with NumPy and pytest, and the ASAP7 platform of
-OpenROAD-flow-scripts under `$FLOW_HOME`.
+OpenSTA, KLayout's Python module, Verilator, Python 3 with NumPy and pytest,
+and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 ## Open items
 
@@ -100,15 +128,22 @@ The rows of `signoff/pending` give each miss with its figure and cause. In
 short:
 
 - DAC pin windows at both levels. In the partition's worst path at SS, data
-  and tx_fclk differ by 15.5 ps before derating, 9 ps of it from the XOR pin
-  gate's arcs (its other input high or low) and 5 ps from the flops' rise and
-  fall clock-to-output, and 5% OCV on the 100 ps of unshared path adds 10 ps;
+  and tx_fclk differ by about 16 ps before derating, from the XOR pin gate's
+  arcs (its other input high or low) and the flops' rise and fall
+  clock-to-output, and 5% OCV on the 100 ps of unshared path adds 10 ps;
   tx_fclk takes the same arcs, so each side of the window sees the whole
-  spread. Three lane layouts have missed the
-  partition's share (run records flow-017 and flow-038, and flow-030 in the
-  run table), so the window stays listed with its best figures. The ECO
-  stage was not tried on it, since no repairable path causes it.
-- The outline is 1.6:1, not about 2:1: the partition had to grow to 50 um for
-  the nets across its 33.6 um row of table macros.
-- The partition's sign-off ends OPEN on the DAC window, so the top's levels
-  check is open too.
+  spread. Four lane layouts have missed the partition's share (the lane
+  record, `runs/flow-038-dac-lane-rows.rst`). The fourth computed seven
+  candidates from Liberty: an XNOR driving the pin read 5 ps better but
+  leaves the port without the buffer that sign-off asks for, and a
+  clock-selected pin would lose the credit of the shared tree, so the
+  release has the XOR lane with a BUFx5 pin buffer. At the die pins the lanes
+  switch within 26.9 to 27.0 ps of tx_fclk at SS, against 25 ps. No ECO
+  stage was added, since no repairable path causes the miss.
+- The partition's sign-off ends OPEN on that window, so the top's levels
+  check is open too, and `signoff run --release` fails at both levels.
+- Flat timing (own) misses hold by up to 7.7 ps at the top's west input
+  registers and 1.9 ps at one correlator scan input at FF, which sign-off,
+  counting the input budgets from the top's own registers, meets.
+- No bump pitch is set: sign-off's static drop feeds every M9 strap along its
+  length.
