@@ -98,5 +98,5 @@ layers. Sign-off's electrical and routing checks pass, and slack fails only on
 the DAC windows (-14.0 ps setup and -15.5 ps hold at SS with the flow-042
 partition).
 
-The die is now 432 x 216 um. The record of the final layouts gives the figures
-of the signed layouts.
+The die is now 432 x 216 um. The record of the release layouts gives the
+figures of the layouts that were built from it.
