@@ -366,24 +366,37 @@ top         M5        straps over the top's rows  0.12        10.8, and one
                                                               east strip
 top         M6        straps                      0.288       5.4
 top         M7        straps that carry M6 up     0.544       21.6
-top         M8, M9    mesh, M9 is the pins        1.6         21.6
+top         M8, M9    mesh, M9 is the pins        2.0         7.2
 partition   M1, M2    rails along the rows        0.018       0.54
 partition   M5        straps, which are the pins  0.12        2.7
 ==========  ========  ==========================  ==========  ==========
 
 Each partition takes its supply from the top's M6 straps where they cross its
-M5 pins. One M7 pair and one M9 pair stand over the east strip, whose port
-buffers and receivers would otherwise draw their current along M6 and the
-rails. The memories' M4 rails join the M5 straps that cross them, in both
+M5 pins. One M7 pair stands over the east strip, whose port buffers and
+receivers would otherwise draw their current along M6 and the rails. The memories' M4 rails join the M5 straps that cross them, in both
 levels. The partition's straps are this dense because at twice their pitch its
 rails dropped 0.64% of the supply against its 0.5% share.
 
 The static drop is held to 3% a rail, shared as 0.5% inside a partition and
 2.5% at the top, because the drops of the two levels add. Sign-off takes the
-table macros at 2.5 mW and the top's memories at 4 mW, and feeds each net over
-its pins on their highest layer, each strap along its whole length. The
-configuration names no bumps, so no bump pitch is set yet and the figures
-hold for a package grid that reaches every M9 strap (see Open items).
+table macros at 2.5 mW and the top's memories at 4 mW. The partition is fed
+over its M5 pins. The top is fed from supply bumps on M9: 16 um pads, which
+sign-off takes as feed points 2 um apart along every M9 strap of the pad's net
+under it. Each net has a bump every 43.2 um in x and y, and the rows of the two
+nets are staggered by half a pitch. ``make bumps-table`` prints the plan from
+the routed top DEF; for the release layout it printed:
+
+=====  ====  ============================================================
+net    rows  bump centres
+=====  ====  ============================================================
+VDD    5     x 5.48 to 394.28 um every 43.2 um; y 10.8, 54.0, 97.2,
+             140.4, 183.6 um
+VSS    5     x 23.48 to 412.28 um every 43.2 um; y 32.4, 75.6, 118.8,
+             162.0, 205.2 um
+=====  ====  ============================================================
+
+The chip's bumps must stand over straps of their own net at this pitch or
+closer, with pads at least this wide, for the top's figure below to hold.
 
 ==========  ====================================  ============  ===========
 level       static drop                           share         run
@@ -543,5 +556,6 @@ Open items
   the die pins. Each miss is listed with its figure and cause among the
   sign-off configuration's open items, and the lane record gives the four
   layouts tried.
-* No bump pitch is set. Sign-off's drop assumes every M9 strap fed along its
-  length, and must be run again with the chip's bumps as supply sources.
+* The bump plan above is this block's assumption, not the chip's. If the
+  chip's bumps stand further apart or off the straps, the top's drop must be
+  run again with them as sources (``make bumps`` writes them from the DEF).

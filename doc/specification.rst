@@ -563,6 +563,22 @@ The 3% static drop per rail is shared as 0.5% inside a partition and 2.5% at
 the top, because the drops of the two levels add. Table macros are taken at
 2.5 mW and top macros at 4 mW.
 
+The top is fed from supply bumps on M9: 16 um pads, each taken as feed points
+2 um apart along every M9 strap of its net under the pad. Each net has a bump
+every 43.2 um in x and in y, six periods of the M9 straps, within the 35 to
+50 um that the plan allowed. VDD and VSS rows are staggered by half a pitch,
+so that 50 bumps of each net cover the die and bumps of the two nets stand at
+least 28 um apart. ``make bumps`` writes the bumps and their feed points from
+the routed top DEF into the sign-off configuration (``scripts/bumps.py``), and
+``make signoff`` checks them against the routed grid before the top's run.
+
+M8 and M9 carry no signals, so their straps are 2 um wide, the widest that
+the kit's rules allow for a long wire, every 7.2 um. With the bumps as
+sources, the first mesh (1.6 um straps every 21.6 um) dropped 2.93% at the
+partitions (flow-066 with bumps), most of it along M9 and M8 between the bumps
+and along the M7 straps that carried each M8 crossing's current 10.8 um either
+way. The denser mesh drops 1.65% (flow-070).
+
 Verification
 ------------
 

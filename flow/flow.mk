@@ -334,13 +334,15 @@ include flow/handoff.mk
 
 # SIGN-OFF OF EVERY LEVEL
 # Both levels from their sources to GDS, then the sign-off command on each, the partition first,
-# since the top's levels check reads the partition's run. The project's own checks follow.
+# since the top's levels check reads the partition's run; the top's bump feed points must match
+# its routed grid first. The project's own checks follow.
 SIGNOFF_RUNS := build/signoff-runs
 
 signoff:
 	$(MAKE) gds-dpd_branch final-views-dpd_branch gds-dpd_top handoff
 	@status=0; \
 	$(SIGNOFF) run signoff/dpd_branch.toml --out $(SIGNOFF_RUNS)/dpd_branch || status=1; \
+	$(MAKE) bumps-check || status=1; \
 	$(SIGNOFF) run signoff/dpd_top.toml --out $(SIGNOFF_RUNS)/dpd_top || status=1; \
 	$(MAKE) own-checks-dpd_branch own-checks-dpd_top || status=1; \
 	exit $$status

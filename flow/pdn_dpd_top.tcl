@@ -14,12 +14,16 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offs
 # port buffers there had drawn their current 8 um along the M1 and M2 rails (3.7% of drop).
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset $top_edge_strap -number_of_straps 1
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-# The offsets put one M7 and one M9 pair over the east strip and centre the M8 pairs in the
-# die's height. With the M7 and M9 pairs over the partitions' east ends, the strip's port
-# buffers and receivers drew their current along M6 and dropped 4.8% at its corners.
+# The offset puts one M7 pair over the east strip: with the pairs over the partitions' east
+# ends, the strip's port buffers and receivers drew their current along M6 and dropped 4.8% at
+# its corners.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 12.5
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 8.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 12.0
+# M8 and M9 carry no signals, so their straps stand as wide and as close as the deck allows for
+# a long wire (2 um). Fed from bumps 43.2 um apart, straps of 1.6 um every 21.6 um dropped
+# 12 mV along one M9 segment and 2.93% in all, and the M7 straps took up to 7 mV carrying each
+# M8 crossing's current 10.8 um either way (flow-066 with bumps).
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 7.2 -offset 0.8
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.6 -pitch 7.2 -offset 0.8
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -66,3 +66,36 @@ pin-map-bad:
 		PIN_MAP_DEF_dpd_branch=$(CASES)/dpd_branch_misspelt_pin.def REPORT_BUILD=$(CASES)/pin_map_misspelt_pin)
 
 .PHONY: pin-map-bad
+
+# SUPPLY BUMPS
+# The top's supply bumps and their feed points on the M9 straps, which sign-off's drop analysis
+# takes as its sources, from the routed top DEF. The committed file must match the routed grid.
+BUMPS_DEF ?= $(FLOW_BUILD)/dpd_top/final/final.def
+BUMPS_FILE := signoff/dpd_top.bumps.toml
+
+bumps:
+	python3 scripts/bumps.py sources --def $(BUMPS_DEF) --out $(BUMPS_FILE)
+
+bumps-check:
+	@python3 scripts/bumps.py check --def $(BUMPS_DEF) --committed $(BUMPS_FILE)
+
+bumps-table:
+	@python3 scripts/bumps.py table --def $(BUMPS_DEF)
+
+# A DEF whose M9 straps are gone must stop the check, and so must one whose VSS straps moved
+# by half a strap pitch.
+bumps-bad: CASES = $(REPORT_BUILD)/cases
+bumps-bad:
+	@mkdir -p $(CASES)
+	@sed '/ M9 [0-9]* + SHAPE STRIPE/d' $(BUMPS_DEF) > $(CASES)/dpd_top_no_m9.def
+	@if python3 scripts/bumps.py check --def $(CASES)/dpd_top_no_m9.def --committed $(BUMPS_FILE) \
+		> $(CASES)/bumps_no_m9.log 2>&1; then echo "bumps_no_m9: the check passed a bad input"; exit 1; fi
+	@grep '^bumps: FAIL' $(CASES)/bumps_no_m9.log && echo "bumps_no_m9: failed on the bad input, as it must"
+	@awk '/^ *- VSS /{v=1} /^ *- VDD /{v=0} v && / M9 [0-9]+ \+ SHAPE STRIPE/ {n=split($$0,a," "); \
+		for(i=1;i<n;i++) if(a[i]=="(") a[i+1]+=3600; line="     "; for(i=1;i<=n;i++) line=line" "a[i]; print line; next} {print}' \
+		$(BUMPS_DEF) > $(CASES)/dpd_top_moved_vss.def
+	@if python3 scripts/bumps.py check --def $(CASES)/dpd_top_moved_vss.def --committed $(BUMPS_FILE) \
+		> $(CASES)/bumps_moved_vss.log 2>&1; then echo "bumps_moved_vss: the check passed a bad input"; exit 1; fi
+	@grep '^bumps: FAIL' $(CASES)/bumps_moved_vss.log && echo "bumps_moved_vss: failed on the bad input, as it must"
+
+.PHONY: bumps bumps-check bumps-table bumps-bad

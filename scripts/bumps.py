@@ -1,0 +1,185 @@
+#!/usr/bin/env python3
+"""Supply bumps of the top and their feed points on the M9 straps.
+
+The top is fed from supply bumps on M9 (specification, Power and layers). Each bump stands over
+one M9 strap of its own net, and is taken as feed points along that strap across the pad's
+width. VDD and VSS bumps alternate in staggered rows, so that each net has the same pitch in
+both directions. The straps are read from the routed top DEF, so the bumps follow the grid.
+
+    bumps.py sources --def DEF --out signoff/dpd_top.bumps.toml
+    bumps.py check --def DEF --committed signoff/dpd_top.bumps.toml
+    bumps.py table --def DEF              (the bump table of the integration notes, to stdout)
+"""
+import argparse
+import re
+import sys
+from pathlib import Path
+
+LAYER = "M9"
+NETS = ("VDD", "VSS")
+# Bump pitch of each net in um, along x and y, inside the 35 to 50 um of the specification. It
+# must be a whole number of strap pitches, so that every bump stands over a strap of its net.
+PITCH_X = 43.2
+PITCH_Y = 43.2
+PAD_WIDTH = 16.0
+# Feed points along the strap under the pad, this far apart.
+POINT_STEP = 2.0
+
+
+def fail(message):
+    print(f"bumps: FAIL: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def read_straps(path):
+    """Vertical M9 stripes of each supply net: {net: [(x, y_low, y_high, width)]} in um."""
+    if not Path(path).is_file():
+        fail(f"no layout {path}")
+    units = None
+    die = None
+    straps = {net: [] for net in NETS}
+    net = None
+    in_special = False
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            if text.startswith("UNITS DISTANCE MICRONS"):
+                units = float(text.split()[3])
+            elif text.startswith("DIEAREA"):
+                values = [float(v) for v in re.findall(r"-?\d+", text)]
+                if len(values) != 4:
+                    fail(f"unparsed line {number} of {path}: {text}")
+                die = values
+            elif text.startswith("SPECIALNETS"):
+                in_special = True
+            elif text.startswith("END SPECIALNETS"):
+                in_special = False
+            elif in_special and text.startswith("- "):
+                net = text.split()[1]
+            elif in_special and net in NETS and f" {LAYER} " in f" {text} " and "STRIPE" in text:
+                match = re.search(rf"\b{LAYER} (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)", text)
+                if not match:
+                    fail(f"unparsed line {number} of {path}: {text}")
+                width, x1, y1, x2, y2 = match.groups()
+                x2 = x1 if x2 == "*" else x2
+                y2 = y1 if y2 == "*" else y2
+                if x1 != x2:
+                    fail(f"{LAYER} stripe of {net} is not vertical, line {number} of {path}")
+                straps[net].append((int(x1), min(int(y1), int(y2)), max(int(y1), int(y2)), int(width)))
+    if units is None or die is None:
+        fail(f"no units or die area in {path}")
+    for name in NETS:
+        if not straps[name]:
+            fail(f"no {LAYER} stripes of {name} in {path}")
+    scaled = {name: sorted((x / units, lo / units, hi / units, w / units) for x, lo, hi, w in set(rows))
+              for name, rows in straps.items()}
+    return [v / units for v in die], scaled
+
+
+def place_bumps(die, straps):
+    """Staggered rows: VDD bumps over every k-th VDD strap, VSS bumps over the VSS straps half
+    a pitch further along and half a pitch higher. Returns [(net, x, y, points)], where points
+    are the feed points on each strap of the bump's net whose centre line lies under the pad."""
+    step = strap_pitch(straps)
+    per_pitch = round(PITCH_X / step)
+    if per_pitch < 1 or abs(per_pitch * step - PITCH_X) > 1e-6 or per_pitch % 2:
+        fail(f"bump pitch {PITCH_X} um is not an even number of {LAYER} strap pitches ({step} um)")
+    height = die[3] - die[1]
+    rows = int(height // PITCH_Y) + 1
+    first = die[1] + (height - (rows - 1) * PITCH_Y - PITCH_Y / 2) / 2
+    bumps = []
+    for index, net in enumerate(NETS):
+        columns = straps[net][index * per_pitch // 2::per_pitch]
+        for row in range(rows):
+            y = round(first + row * PITCH_Y + index * PITCH_Y / 2, 3)
+            for x, low, high, width in columns:
+                if y - PAD_WIDTH / 2 < low or y + PAD_WIDTH / 2 > high:
+                    continue
+                under = [s for s in straps[net] if abs(s[0] - x) <= PAD_WIDTH / 2]
+                bumps.append((net, x, y, [p for s in under for p in feed_points(s[0], y)]))
+    return bumps
+
+
+def feed_points(x, y):
+    count = int(round(PAD_WIDTH / POINT_STEP)) + 1
+    start = y - PAD_WIDTH / 2
+    return [(x, round(start + step * POINT_STEP, 3)) for step in range(count)]
+
+
+def sources_text(def_path):
+    die, straps = read_straps(def_path)
+    bumps = place_bumps(die, straps)
+    lines = [
+        "# Generated by scripts/bumps.py from the routed top DEF; do not edit by hand.",
+        f"# Supply bumps on {LAYER}: {PITCH_X} by {PITCH_Y} um for each net, {PAD_WIDTH} um pads, each fed at",
+        f"# points {POINT_STEP} um apart across the pad's width along every strap of its net under it.",
+        "[power]",
+    ]
+    for net in NETS:
+        own = [b for b in bumps if b[0] == net]
+        lines.append(f"# {net}: {len(own)} bumps")
+        points = [p for b in own for p in b[3]]
+        body = ",\n".join(f'    ["{LAYER}", {x:.3f}, {y:.3f}]' for x, y in points)
+        lines.append(f"sources.{net} = [\n{body},\n]")
+    counts = ", ".join(f"{net} {sum(1 for b in bumps if b[0] == net)} bumps" for net in NETS)
+    return "\n".join(lines) + "\n", counts
+
+
+def write_sources(args):
+    text, counts = sources_text(args.def_path)
+    Path(args.out).write_text(text)
+    print(f"bumps: {args.out}: {counts}")
+
+
+def check_sources(args):
+    """The committed feed points must be the ones that the routed grid gives."""
+    text, counts = sources_text(args.def_path)
+    if not Path(args.committed).is_file():
+        fail(f"no committed feed points {args.committed}")
+    if Path(args.committed).read_text() != text:
+        fail(f"{args.committed} is not what the grid of {args.def_path} gives: run make bumps")
+    print(f"bumps: PASS {args.committed} matches {args.def_path} ({counts})")
+
+
+def strap_pitch(straps):
+    xs = [s[0] for s in straps[NETS[0]]]
+    steps = sorted({round(b - a, 3) for a, b in zip(xs, xs[1:])})
+    if len(steps) != 1:
+        fail(f"{LAYER} straps of {NETS[0]} are not evenly spaced: steps {steps}")
+    return steps[0]
+
+
+def write_table(args):
+    die, straps = read_straps(args.def_path)
+    bumps = place_bumps(die, straps)
+    print(f"Supply bumps: {PITCH_X} x {PITCH_Y} um for each net, "
+          f"{PAD_WIDTH} um pads on the {LAYER} straps, VDD and VSS rows staggered by half a pitch.\n")
+    print("=====  ====  ==========================================")
+    print("net    rows  bump centres x (um); rows y (um)")
+    print("=====  ====  ==========================================")
+    for net in NETS:
+        own = [b for b in bumps if b[0] == net]
+        xs = sorted({b[1] for b in own})
+        ys = sorted({b[2] for b in own})
+        print(f"{net:<5}  {len(ys):<4}  x {xs[0]:.2f} to {xs[-1]:.2f} every {xs[1] - xs[0]:.1f}; "
+              f"y {', '.join(f'{y:.1f}' for y in ys)}")
+    print("=====  ====  ==========================================")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    sub = parser.add_subparsers(dest="command", required=True)
+    sources = sub.add_parser("sources")
+    sources.add_argument("--def", dest="def_path", required=True)
+    sources.add_argument("--out", required=True)
+    check = sub.add_parser("check")
+    check.add_argument("--def", dest="def_path", required=True)
+    check.add_argument("--committed", required=True)
+    table = sub.add_parser("table")
+    table.add_argument("--def", dest="def_path", required=True)
+    args = parser.parse_args()
+    {"sources": write_sources, "check": check_sources, "table": write_table}[args.command](args)
+
+
+if __name__ == "__main__":
+    main()
