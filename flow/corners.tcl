@@ -36,8 +36,18 @@ proc read_built_constraints {{mode func}} {
 # takes it (the observation inputs must meet both).
 proc both_modes_view {} {
     foreach port $::scan_enables($::design) { unset_case_analysis [get_ports $port] }
+    extra_hold_inputs
+}
+
+# The inputs' hold cases beyond func mode's own: shift mode's minimum, and flat timing's earlier
+# reference.
+proc extra_hold_inputs {} {
     foreach {ports clock} $::shift_hold_inputs($::design) {
         set_input_delay {*}[at_mean_arrival $clock] -min 0 -add_delay [get_ports $ports]
+    }
+    # Inputs whose flat hold reference lies before sign-off's get the difference in hand.
+    foreach {ports clock} $::flat_hold_inputs($::design) {
+        set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$::flat_hold_offset}] -add_delay [get_ports $ports]
     }
 }
 

@@ -39,6 +39,23 @@ repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin $routed_hold_margin 
     -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 read_built_constraints
 
+# INPUT HOLD ON EXTRACTED WIRES
+# The inputs' shift-mode and flat hold cases are repaired at global route with 2 ps in hand,
+# and extraction moved one observation input's path by 6 ps: it missed the tester's hold at FF
+# by 3.8 ps in sign-off (flow-067). One more round sees them on extracted wires, with the same
+# LVT-only padding as at global route. The scan controls stay held: lifted, they put the scan
+# enable into func setup, and the round added 252 repeaters for paths that never occur.
+extra_hold_inputs
+if {[llength $forwarded_ports]} { set_false_path -to $forwarded_ports }
+set_dont_use {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_SL}
+repair_routed_timing -rounds 1 -setup_margin 0 -hold_margin $shift_hold_margin -hold_args $hold_repair_options \
+    -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+    -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+unset_dont_use {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_SL}
+set_dont_use $::env(DONT_USE)
+unset_dont_use {SDF*}
+read_built_constraints
+
 
 # REROUTE WHAT STILL BREAKS A RULE
 # At a few SRAM pins the router keeps one access stub that breaks end-of-line spacing however

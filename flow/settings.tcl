@@ -57,6 +57,16 @@ set scan_enables(dpd_top) {scan_en scan_mode}
 # Inputs whose shift-mode minimum outside delay (0) lies below func mode's, with their clock.
 set shift_hold_inputs(dpd_branch) {{in_* cfg_* out_enable rst_n peaking scan_en} core_clk}
 set shift_hold_inputs(dpd_top) {obs0_* fb_clk0 obs1_* fb_clk1}
+# Die inputs whose hold is repaired with an offset in hand, and the offset in ps. Flat timing
+# counts the die's input budgets from the mean core_clk arrival over every register, the
+# partitions' included, and sign-off from the top's own registers; on the release layouts
+# (flow-066) the first stood 35.7 ps (SS) and 16.3 ps (FF) before the second, and the west input
+# registers met sign-off's hold by 23.6 and 8.6 ps but missed flat hold by 12.1 and 7.7 ps. The
+# scan inputs of the partitions' chains are left out: their paths cross the die, keep 28 ps of
+# setup at SS, and meet flat hold.
+set flat_hold_inputs(dpd_branch) {}
+set flat_hold_inputs(dpd_top) {{ant*_tdata* ant*_tvalid frame_sync scan_in[8] scan_in[9]} core_clk}
+set flat_hold_offset 40
 # Width in um of the columns along which a chain runs.
 set scan_column 20.0
 
