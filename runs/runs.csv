@@ -65,3 +65,9 @@ flow-063,2026-12-21,dpd_branch,fill,-0.014,-0.220,-0.013,0,0,22313,3520,6693bab,
 flow-064,2026-12-21,dpd_top,fill,,,-0.015,0,0,22125,,6693bab,top of the stopped run; not signed off
 flow-065,2026-12-21,dpd_branch,fill,-0.014,-0.229,-0.014,0,0,22352,3527,a259248,release 1.0: make signoff from a clean clone; the DEF of flow-058 byte for byte; sign-off OPEN on the DAC window alone (-14.5/-13.6 ps at SS); 28 passed
 flow-066,2026-12-21,dpd_top,fill,-0.012,-0.700,-0.013,0,0,22027,3844,a259248,release 1.0: the DEF of flow-062 byte for byte; 432 x 216 um; sign-off OPEN on the DAC windows (-11.6/-13.0 ps at SS) and levels; 28 passed; IR 1.98%
+flow-067,2026-12-21,dpd_top,fill,-0.012,,-0.013,0,,22271,3873,0457f43-dirty,hold repair with 40 ps more in hand at the west and top scan inputs (flat reference); built with the old and then the new M8/M9 mesh (2 um every 7.2 um); sign-off power/ir/slack on the second build: shift hold -3.8 ps at FF at obs1_data[3]; its ir not used (the partition's run was not taken: 44 mW); runs/flow-067-bumps-and-input-hold.rst
+flow-068,2026-12-21,dpd_top,route,,,,0,,22523,,0457f43-dirty,last routed repair round in the both-modes view: scan enable in func setup (-213 ps) and 252 repeaters added; rejected
+flow-069,2026-12-21,dpd_branch,fill,,,,0,0,22352,3527,0dcd938,partition with the new routed round: DEF the same as flow-065
+flow-070,2026-12-21,dpd_top,fill,-0.012,,-0.013,0,,22276,3873,0dcd938,last routed round in the func view with the inputs' shift minimum and flat offset; sign-off slack: DAC windows only; ir 1.65% with the bumps; grid and routing pass; flat timing: DAC windows only
+flow-071,2026-12-21,dpd_branch,fill,-0.014,-0.229,-0.014,0,0,22352,3527,0dcd938,release 1.1: make signoff from a clean clone; the DEF of flow-065 byte for byte; sign-off OPEN on the DAC window alone (-14.5/-13.6 ps at SS); 28 passed
+flow-072,2026-12-21,dpd_top,fill,-0.012,-0.706,-0.013,0,0,22276,3642,0dcd938,release 1.1: the DEF of flow-070 byte for byte; fed from supply bumps 43.2 um apart; sign-off OPEN on the DAC windows (-11.6/-13.0 ps at SS) and levels; 28 passed; IR 1.65%
