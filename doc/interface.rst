@@ -7,31 +7,31 @@ This is what is seen at the ports and registers of ``dpd_top`` and
 Top ports
 ---------
 
-==================  =====  ========  ==========================================
-port                dir    clock     behaviour
-==================  =====  ========  ==========================================
-``core_clk``        in     own       1.0 GHz main clock
-``rst_n``           in     async     core reset, active low, at least 32 cycles
-``antN_tdata[31:0]``  in   core_clk  I in 15:0, Q in 31:16
-``antN_tvalid``     in     core_clk  sample valid
-``antN_tready``     out    core_clk  high when the core domain is out of reset
-``frame_sync``      in     core_clk  marks the samples of both antennas
-``dacN_data[15:0]`` out    tx_fclkN  I after the rising edge, Q after the
-                                     falling edge
-``dacN_frame``      out    tx_fclkN  high for both halves of a marked sample
-``tx_fclkN``        out    core_clk  forwarded clock, low in reset
-``fb_clkN``         in     own       observation clock, 1.0 GHz nominal
-``obsN_data[15:0]`` in     fb_clkN   I on the rising edge, Q on the falling
-``obsN_valid``      in     fb_clkN   sampled on both edges
-``hclk``            in     own       250 MHz AHB clock
-``hresetn``         in     async     AHB reset, active low
-``hsel`` ... ``hrdata``  -- hclk    AHB-Lite slave, below
-``irq``             out    hclk      level, enabled status bits
-``scan_en``         in     -         scan shift enable
-``scan_mode``       in     -         scan mode: bypasses reset synchronisers
-``scan_in[12:0]``   in     -         chain inputs
-``scan_out[12:0]``  out    -         chain outputs
-==================  =====  ========  ==========================================
+========================  =====  ========  ==========================================
+port                      dir    clock     behaviour
+========================  =====  ========  ==========================================
+``core_clk``              in     own       1.0 GHz main clock
+``rst_n``                 in     async     core reset, active low, at least 32 cycles
+``antN_tdata[31:0]``      in     core_clk  I in 15:0, Q in 31:16
+``antN_tvalid``           in     core_clk  sample valid
+``antN_tready``           out    core_clk  high when the core domain is out of reset
+``frame_sync``            in     core_clk  marks the samples of both antennas
+``dacN_data[15:0]``       out    tx_fclkN  I after the rising edge, Q after the
+                                           falling edge
+``dacN_frame``            out    tx_fclkN  high for both halves of a marked sample
+``tx_fclkN``              out    core_clk  forwarded clock, low in reset
+``fb_clkN``               in     own       observation clock, 1.0 GHz nominal
+``obsN_data[15:0]``       in     fb_clkN   I on the rising edge, Q on the falling
+``obsN_valid``            in     fb_clkN   sampled on both edges
+``hclk``                  in     own       250 MHz AHB clock
+``hresetn``               in     async     AHB reset, active low
+``hsel`` to ``hrdata``    --     hclk      AHB-Lite slave, below
+``irq``                   out    hclk      level, enabled status bits
+``scan_en``               in     -         scan shift enable
+``scan_mode``             in     -         scan mode: bypasses reset synchronisers
+``scan_in[12:0]``         in     -         chain inputs
+``scan_out[12:0]``        out    -         chain outputs
+========================  =====  ========  ==========================================
 
 N is 0 or 1 for the antenna and observation ports, and 0 to 3 for the DAC
 links. ``tx_fclkN``, ``dacN_data`` and ``dacN_frame`` switch together, edge
@@ -48,32 +48,32 @@ Partition ports
 
 All partition ports are in the core_clk domain and registered on both sides.
 
-=======================  =====  =============================================
-port                     dir    behaviour
-=======================  =====  =============================================
-``core_clk``             in     clock
-``rst_n``                in     synchronous reset from the top, active low
-``peaking``              in     static: 0 carrier branch, 1 peaking branch
-``in_valid``             in     slot valid
-``in_frame``             in     slot frame bit
-``in_data[31:0]``        in     sample, I in 15:0 and Q in 31:16
-``cfg_valid``            in     configuration operation this cycle
-``cfg_op[1:0]``          in     0 table, 1 gain table, 2 shifts, 3 commit
-``cfg_addr[7:0]``        in     node or gain entry
-``cfg_data[24*TAPS-1:0]`` in    word, gain or shifts
-``out_enable``           in     lane output enable
-``tap_valid``            out    export slot valid
-``tap_frame``            out    export slot frame bit
-``tap_input[31:0]``      out    carrier drive c
-``tap_peaking[31:0]``    out    peaking drive p
-``tap_index[17:0]``      out    ``coord_p`` in 17:9, ``coord_c`` in 8:0
-``dac_data[15:0]``       out    DDR data
-``dac_frame``            out    DDR frame
-``tx_fclk``              out    forwarded clock
-``scan_en``              in     scan shift enable
-``scan_in[1:0]``         in     chain inputs
-``scan_out[1:0]``        out    chain outputs
-=======================  =====  =============================================
+===========================  =====  =============================================
+port                         dir    behaviour
+===========================  =====  =============================================
+``core_clk``                 in     clock
+``rst_n``                    in     synchronous reset from the top, active low
+``peaking``                  in     static: 0 carrier branch, 1 peaking branch
+``in_valid``                 in     slot valid
+``in_frame``                 in     slot frame bit
+``in_data[31:0]``            in     sample, I in 15:0 and Q in 31:16
+``cfg_valid``                in     configuration operation this cycle
+``cfg_op[1:0]``              in     0 table, 1 gain table, 2 shifts, 3 commit
+``cfg_addr[7:0]``            in     node or gain entry
+``cfg_data[24*TAPS-1:0]``    in     word, gain or shifts
+``out_enable``               in     lane output enable
+``tap_valid``                out    export slot valid
+``tap_frame``                out    export slot frame bit
+``tap_input[31:0]``          out    carrier drive c
+``tap_peaking[31:0]``        out    peaking drive p
+``tap_index[17:0]``          out    ``coord_p`` in 17:9, ``coord_c`` in 8:0
+``dac_data[15:0]``           out    DDR data
+``dac_frame``                out    DDR frame
+``tx_fclk``                  out    forwarded clock
+``scan_en``                  in     scan shift enable
+``scan_in[1:0]``             in     chain inputs
+``scan_out[1:0]``            out    chain outputs
+===========================  =====  =============================================
 
 AHB-Lite slave
 --------------

@@ -26,8 +26,9 @@ cells                  24,020          30,987          without taps, fill
 cell area              3,641 um2       4,682 um2
 utilization            52.9%           65.7%
 clock insertion SS     255-270 ps      131 ps at the   underated, at the
-                                       partition pins, flops (CTS-0901)
-                                       up to 435 ps
+                                       partition       flops (CTS-0901)
+                                       pins, up to
+                                       435 ps
 =====================  ==============  ==============  =================
 
 The top's last whole run (``runs/signoff/dpd_top-flow-034.txt``) ended SIGNOFF

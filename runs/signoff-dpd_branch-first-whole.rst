@@ -59,8 +59,8 @@ dpd_branch:bench:run/test=core_reset       the first access after the core reset
                                            with ERROR (the bench's open item at the top)
 dpd_branch:coverage                        cannot run while test=core_reset fails
 dpd_branch:mutants                         cannot run while test=core_reset fails
-dpd_branch:gatesim:*/test=core_reset       as on the RTL
-dpd_branch:gatesim:*/test=fb_reset         receiver 0 counts 1,120 slips at its start from
+``dpd_branch:gatesim:*/test=core_reset``   as on the RTL
+``dpd_branch:gatesim:*/test=fb_reset``     receiver 0 counts 1,120 slips at its start from
                                            random and all-ones start states, on both
                                            netlists; passes from zeros
 =========================================  ==============================================

@@ -10,8 +10,8 @@ level                      synthesis   placed      source
 =========================  ==========  ==========  ===========================
 ``dpd_branch``, TAPS = 2   15,000      17,389      first flow run, global
                                                    placement
-``dpd_branch``, TAPS = 3   19,827      (about 23,000)  partition synthesis
-                                                   alone, at 1.0 ns
+``dpd_branch``, TAPS = 3   19,827      about       partition synthesis
+                                       23,000      alone, at 1.0 ns
 ``dpd_top`` own logic      17,743      26,697      first flow run, global
                                                    placement (taps
                                                    included)
