@@ -53,17 +53,18 @@ Results
 
 .. begin of the tables written by make lane-doc
 
-Written by ``make lane-report`` at commit 1e69f33, from the routed layouts of
-runs flow-065 (dpd_branch, commit a259248) and flow-066 (dpd_top, commit
-a259248), at SS and FF, in 450 s.
+Written by ``make lane-report`` at commit release-1.0-3-g2b55360 with
+uncommitted changes, from the routed layouts of runs flow-071 (dpd_branch,
+commit 0dcd938) and flow-072 (dpd_top, commit 0dcd938), at SS and FF, in 449
+s.
 
 ====  ======  =========================  ==========================  =========  ==========  ======
 lane  corner  lag, ps (pin, edge)        lead, ps (pin, edge)        worst, ps  target, ps  result
 ====  ======  =========================  ==========================  =========  ==========  ======
-0     SS      25.6 (dac0_data[2], rise)  27.0 (dac0_data[15], fall)  27.0       25          over
-0     FF      15.5 (dac0_data[2], fall)  14.4 (dac0_data[15], rise)  15.5       25          within
-1     SS      25.4 (dac1_data[2], rise)  27.0 (dac1_data[15], fall)  27.0       25          over
-1     FF      15.3 (dac1_data[1], fall)  14.4 (dac1_data[15], rise)  15.3       25          within
+0     SS      25.8 (dac0_data[2], rise)  26.8 (dac0_data[15], fall)  26.8       25          over
+0     FF      15.6 (dac0_data[2], fall)  14.2 (dac0_data[15], rise)  15.6       25          within
+1     SS      25.6 (dac1_data[1], rise)  26.8 (dac1_data[15], fall)  26.8       25          over
+1     FF      15.4 (dac1_data[1], fall)  14.3 (dac1_data[15], rise)  15.4       25          within
 2     SS      25.5 (dac2_data[1], rise)  26.9 (dac2_data[15], fall)  26.9       25          over
 2     FF      15.4 (dac2_data[1], fall)  14.4 (dac2_data[15], rise)  15.4       25          within
 3     SS      25.5 (dac3_data[1], rise)  26.9 (dac3_data[15], fall)  26.9       25          over

@@ -114,8 +114,9 @@ Serious findings
      - An IR split of 1.0% and 2.0% fails at the top with point-fed bumps.
      - serious
      - Split 0.5% partition and 2.5% top; bumps fed across their pad width.
-     - sign-off ir at both levels (the partition's passes; the top's is in
-       its whole run)
+     - sign-off ir at both levels, the top fed from its bumps across each
+       pad's width, 43.2 um apart for each net: 0.47% and 1.65% (runs
+       flow-071 and flow-072)
 
 Minor findings
 --------------

@@ -40,8 +40,9 @@ antenna 1 on the west edge.
 
 .. begin of the tables written by make pin-map-dpd_top
 
-Written by ``make pin-map-dpd_top`` at commit 1e69f33, from the routed layout
-of run flow-066 (dpd_top, commit a259248), in 2 s.
+Written by ``make pin-map-dpd_top`` at commit release-1.0-3-g2b55360 with
+uncommitted changes, from the routed layout of run flow-072 (dpd_top, commit
+0dcd938), in 4 s.
 
 ========================  =============================================
 item                      value
@@ -122,15 +123,15 @@ west   ``ant1_tready``       1      M4     (0.042, 102.828)
 west   ``ant1_tdata[31:0]``  32     M4     (0.042, 100.236)    (0.042, 19.980)     2.544 to 2.592
 =====  ====================  =====  =====  ==================  ==================  ==============
 
-=======  ======  =====  ======  =========  =========  ==========  ===========  =========  ====================
-pin      use     layer  straps  direction  width, um  first       last         pitch, um  length
-=======  ======  =====  ======  =========  =========  ==========  ===========  =========  ====================
-``VDD``  power   M9     20      vertical   1.6        x = 16.280  x = 426.680  21.600     y = 1.071 to 214.929
-``VSS``  ground  M9     20      vertical   1.6        x = 13.080  x = 423.480  21.600     y = 1.071 to 214.929
-=======  ======  =====  ======  =========  =========  ==========  ===========  =========  ====================
+=======  ======  =====  ======  =========  =========  =========  ===========  =========  ====================
+pin      use     layer  straps  direction  width, um  first      last         pitch, um  length
+=======  ======  =====  ======  =========  =========  =========  ===========  =========  ====================
+``VDD``  power   M9     60      vertical   2          x = 5.480  x = 430.280  7.200      y = 1.071 to 215.280
+``VSS``  ground  M9     60      vertical   2          x = 1.880  x = 426.680  7.200      y = 0.880 to 214.929
+=======  ======  =====  ======  =========  =========  =========  ===========  =========  ====================
 
-No sign-off report of dpd_top was found, so the static drop of this layout is
-not known yet.
+Sign-off of this layout gives a static drop of 1.65% (11.5 mV) against the
+level's share of 2.5%, and its drop check passed.
 
 .. end of the tables written by make pin-map-dpd_top
 
@@ -145,8 +146,9 @@ which the top's M6 straps cross.
 
 .. begin of the tables written by make pin-map-dpd_branch
 
-Written by ``make pin-map-dpd_branch`` at commit 1e69f33, from the routed
-layout of run flow-065 (dpd_branch, commit a259248), in 1 s.
+Written by ``make pin-map-dpd_branch`` at commit release-1.0-3-g2b55360 with
+uncommitted changes, from the routed layout of run flow-071 (dpd_branch,
+commit 0dcd938), in 3 s.
 
 ====  ============================================
 item  value
@@ -192,8 +194,8 @@ pin      use     layer  straps  direction  width, um  first      last         pi
 ``VSS``  ground  M5     87      vertical   0.12       x = 1.380  x = 233.580  2.700      y = 0.000 to 50.000
 =======  ======  =====  ======  =========  =========  =========  ===========  =========  ===================
 
-No sign-off report of dpd_branch was found, so the static drop of this layout
-is not known yet.
+Sign-off of this layout gives a static drop of 0.47% (3.3 mV) against the
+level's share of 0.5%, and its drop check passed.
 
 .. end of the tables written by make pin-map-dpd_branch
 
@@ -223,23 +225,23 @@ The clock trees as achieved:
 clock               figure                                          limit           source
 ==================  ==============================================  ==============  ==============================
 ``core_clk``        insertion to every flop of the top and the      600 ps, 100 ps  own clock-tree check, runs
-                    partitions 400.9 ps at SS and 249.3 ps at FF,                   flow-065 and flow-066 (Own
-                    skew 67.6 ps at SS and 48.6 ps at FF                            sign-off checks, Results)
-``tx_fclkN``        data and frame bits within 26.9 to 27.0 ps of   25 ps           lane report, runs flow-065 and
-                    their clock edge at SS and 15.3 to 15.5 ps at                   flow-066 (DAC lane skew at the
+                    partitions 406.8 ps at SS and 258.7 ps at FF,                   flow-071 and flow-072 (Own
+                    skew 69.4 ps at SS and 55.4 ps at FF                            sign-off checks, Results)
+``tx_fclkN``        data and frame bits within 26.8 to 26.9 ps of   25 ps           lane report, runs flow-071 and
+                    their clock edge at SS and 15.4 to 15.6 ps at                   flow-072 (DAC lane skew at the
                     FF, worst pin of each lane                                      pins, Results)
-``tx_fclkN``        falls 468.0 to 476.5 ps after the falling                       the flow's final timing of run
-                    ``core_clk`` edge at the ``core_clk`` pin, SS                   flow-066
-``dacN_*`` pins     I half 399.7 to 482.3 ps after its                              latency report, runs flow-065
-                    ``core_clk`` edge at the pin at SS, 251.9 to                    and flow-066 (Latency from the
-                    304.5 ps at FF                                                  west ports to the DAC pins,
+``tx_fclkN``        falls 472.1 to 480.8 ps after the falling                       the flow's final timing of run
+                    ``core_clk`` edge at the ``core_clk`` pin, SS                   flow-072
+``dacN_*`` pins     I half 403.4 to 486.8 ps after its                              latency report, runs flow-071
+                    ``core_clk`` edge at the pin at SS, 254.2 to                    and flow-072 (Latency from the
+                    307.3 ps at FF                                                  west ports to the DAC pins,
                                                                                     Results)
-``fb_clk0``         132.7 to 184.8 ps, skew 52.5 ps at SS, 67.3 to                  the flow's final clock report
-                    111.1 ps, skew 44.2 ps at FF                                    of run flow-066
-``fb_clk1``         132.0 to 166.5 ps, skew 41.2 ps at SS, 66.9 to                  the flow's final clock report
-                    92.0 ps, skew 31.1 ps at FF                                     of run flow-066
-``hclk``            120.8 to 143.9 ps, skew 25.3 ps at SS, 76.2 to                  the flow's final clock report
-                    89.8 ps, skew 15.0 ps at FF                                     of run flow-066
+``fb_clk0``         136.0 to 192.3 ps, skew 56.2 ps at SS, 68.7 to                  the flow's final clock report
+                    115.4 ps, skew 46.7 ps at FF                                    of run flow-072
+``fb_clk1``         135.4 to 179.7 ps, skew 44.3 ps at SS, 68.2 to                  the flow's final clock report
+                    100.8 ps, skew 32.6 ps at FF                                    of run flow-072
+``hclk``            124.6 to 149.8 ps, skew 25.1 ps at SS, 78.4 to                  the flow's final clock report
+                    93.6 ps, skew 15.2 ps at FF                                     of run flow-072
 ==================  ==============================================  ==============  ==============================
 
 The ``core_clk`` figures are flat, the partitions' netlists linked into the
@@ -332,17 +334,17 @@ ports are registered on both sides, and the top's registers leave them 400 ps
 of each cycle in func mode (inputs 20 to 400 ps, outputs 0 to 400 ps, scan
 inputs 0 to 50 ps) and 0 to 3,000 ps in shift mode.
 
-Sign-off's slack check on the release layout (run flow-066, with the
-partition of run flow-065 through its timing views) meets every budget above
+Sign-off's slack check on the release layout (run flow-072, with the
+partition of run flow-071 through its timing views) meets every budget above
 except these:
 
 ==========  ======  =============================  =============================
 mode        corner  setup                          hold
 ==========  ======  =============================  =============================
-func        SS      -11.6 ps at ``dac3_data[1]``,  -13.0 ps at ``dac1_data[15]``,
+func        SS      -11.6 ps at ``dac1_data[1]``,  -12.9 ps at ``dac3_data[15]``,
                     68 of 118 ends                 68 of 118 ends
-func        TT      -4.4 ps, 68 ends               -3.2 ps, 68 ends
-func        FF      -0.9 ps, 31 ends               met
+func        TT      -4.6 ps, 68 ends               -3.1 ps, 68 ends
+func        FF      -1.0 ps, 34 ends               met
 ==========  ======  =============================  =============================
 
 Every other port of both modes meets at SS, TT and FF. Sign-off times the top
@@ -401,8 +403,8 @@ closer, with pads at least this wide, for the top's figure below to hold.
 ==========  ====================================  ============  ===========
 level       static drop                           share         run
 ==========  ====================================  ============  ===========
-partition   0.47% (3.3 mV)                        0.5%          flow-065
-top         1.98% (13.8 mV)                       2.5%          flow-066
+partition   0.47% (3.3 mV)                        0.5%          flow-071
+top         1.65% (11.5 mV), fed from the bumps   2.5%          flow-072
 ==========  ====================================  ============  ===========
 
 The figures are from the whole sign-off runs of the release.
@@ -430,9 +432,9 @@ after exactly its chain's length. Chain lengths from the released netlists:
 
 .. begin of the tables written by make scan-chains
 
-Written by ``make scan-chains`` at commit 1e69f33, from the routed netlists of
-runs flow-065 (dpd_branch, commit a259248) and flow-066 (dpd_top, commit
-a259248), in 8 s.
+Written by ``make scan-chains`` at commit release-1.0-3-g2b55360 with
+uncommitted changes, from the routed netlists of runs flow-071 (dpd_branch,
+commit 0dcd938) and flow-072 (dpd_top, commit 0dcd938), in 9 s.
 
 =====  ============  ==========  =====  ==================  ========================
 chain  clock         level       flops  falling-edge flops  scan_out against scan_in
@@ -494,7 +496,7 @@ because the kit's scan flops have no asynchronous reset.
 
 The SDC bounds each reset pin to one core cycle (1,000 ps in func mode) to its
 synchronisers and checks no hold from it. Sign-off's recovery and removal
-checks on run flow-066 met. What a reset of one domain does to
+checks on run flow-072 met. What a reset of one domain does to
 the others, and to an access in flight, is in the specification (Resets) and
 the interface description (Resets during an access).
 
@@ -544,15 +546,15 @@ Open items
 ----------
 
 * The block is not signed off. Both levels end SIGNOFF OPEN in the release
-  runs (flow-065 and flow-066): every check passes but the DAC pin windows,
+  runs (flow-071 and flow-072): every check passes but the DAC pin windows,
   and at the top the levels check, which follows from the partition's open
   window.
 * DAC pin windows. At SS the data at the die pins miss the 15 ps left after
-  the uncertainty by up to 11.6 ps late and 13.0 ps early (flow-066), and the
-  partition misses its own share by 14.5 ps and 13.6 ps (flow-065). The
+  the uncertainty by up to 11.6 ps late and 12.9 ps early (flow-072), and the
+  partition misses its own share by 14.5 ps and 13.6 ps (flow-071). The
   flop-to-pin paths of data and clock are not shared below the lane's leaf
   buffer, so 5% OCV on about 100 ps of path and the pin gate's arcs take the
-  whole budget. The window also misses at TT, and at FF by 0.9 ps (setup) at
+  whole budget. The window also misses at TT, and at FF by 1.0 ps (setup) at
   the die pins. Each miss is listed with its figure and cause among the
   sign-off configuration's open items, and the lane record gives the four
   layouts tried.

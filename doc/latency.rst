@@ -52,30 +52,31 @@ Results
 
 .. begin of the tables written by make latency-doc
 
-Written by ``make latency-report`` at commit 1e69f33, from the routed layouts
-of runs flow-065 (dpd_branch, commit a259248) and flow-066 (dpd_top, commit
-a259248), at SS and FF, in 439 s.
+Written by ``make latency-report`` at commit release-1.0-3-g2b55360 with
+uncommitted changes, from the routed layouts of runs flow-071 (dpd_branch,
+commit 0dcd938) and flow-072 (dpd_top, commit 0dcd938), at SS and FF, in 451
+s.
 
 ====  ===============  =================  ====================  ====================
 lane  cycles, netlist  cycles, testbench  latency at SS, ps     latency at FF, ps
 ====  ===============  =================  ====================  ====================
-0     23               23                 22,406.8 to 22,481.9  22,259.1 to 22,303.9
-1     23               23                 22,399.7 to 22,473.7  22,251.9 to 22,295.5
-2     23               23                 22,406.0 to 22,480.7  22,258.1 to 22,302.5
-3     23               23                 22,406.7 to 22,482.3  22,259.4 to 22,304.5
+0     23               23                 22,410.0 to 22,485.5  22,261.0 to 22,306.0
+1     23               23                 22,403.4 to 22,477.7  22,254.2 to 22,298.1
+2     23               23                 22,410.8 to 22,486.0  22,261.3 to 22,306.2
+3     23               23                 22,410.7 to 22,486.8  22,262.0 to 22,307.3
 ====  ===============  =================  ====================  ====================
 
 ====  ======  =======================  ======================  ===========================
 lane  corner  west register clock, ps  I half at the pins, ps  from the register clock, ps
 ====  ======  =======================  ======================  ===========================
-0     SS      331.7 to 397.5           406.8 to 481.9          22,009.3 to 22,150.2
-0     FF      206.9 to 249.3           259.1 to 303.9          22,009.8 to 22,097.0
-1     SS      331.7 to 397.5           399.7 to 473.7          22,002.2 to 22,142.0
-1     FF      206.9 to 249.3           251.9 to 295.5          22,002.6 to 22,088.6
-2     SS      329.8 to 392.1           406.0 to 480.7          22,013.9 to 22,151.0
-2     FF      199.4 to 239.9           258.1 to 302.6          22,018.2 to 22,103.1
-3     SS      329.8 to 392.1           406.7 to 482.3          22,014.6 to 22,152.6
-3     FF      199.4 to 239.9           259.4 to 304.5          22,019.5 to 22,105.1
+0     SS      337.8 to 406.0           410.0 to 485.5          22,004.1 to 22,147.7
+0     FF      211.0 to 254.8           261.0 to 306.0          22,006.3 to 22,095.0
+1     SS      337.8 to 406.0           403.4 to 477.7          21,997.4 to 22,139.9
+1     FF      211.0 to 254.8           254.2 to 298.1          21,999.5 to 22,087.1
+2     SS      336.3 to 398.2           410.8 to 486.1          22,012.6 to 22,149.7
+2     FF      203.5 to 244.1           261.3 to 306.2          22,017.3 to 22,102.7
+3     SS      336.3 to 398.2           410.7 to 486.8          22,012.5 to 22,150.4
+3     FF      203.5 to 244.1           262.0 to 307.3          22,017.9 to 22,103.8
 ====  ======  =======================  ======================  ===========================
 
 .. end of the tables written by make latency-doc

@@ -103,27 +103,28 @@ Results
 
 The figures come from ``make own-checks-dpd_branch`` and ``make
 own-checks-dpd_top`` as the last step of ``make signoff`` from a clean clone
-at commit a259248, on the release layouts (runs flow-065 and flow-066). The
-partition holds 22,352 cells and the top 22,027.
+at commit 0dcd938, on the layouts of release 1.1 (runs flow-071 and
+flow-072). The partition holds 22,352 cells and the top 22,276.
 
 ==================  ===============  ========================================  =======
 check               case             figure                                    verdict
 ==================  ===============  ========================================  =======
-flat timing         func, SS         setup WNS -10.6 ps (TNS -636.6 ps),       FAIL
-                                     hold WNS -12.1 ps (TNS -771.4 ps)
-flat timing         func, FF         setup WNS -0.5 ps (TNS -2.9 ps),          FAIL
-                                     hold WNS -7.7 ps (TNS -50.4 ps)
-flat timing         shift, SS        setup WNS +1620.7 ps, hold WNS -6.0 ps    FAIL
-flat timing         shift, FF        setup WNS +1734.8 ps, hold WNS -6.8 ps    FAIL
-clock tree          SS               insertion 400.9 ps, skew 67.6 ps          PASS
-clock tree          FF               insertion 249.3 ps, skew 48.6 ps          PASS
-DAC skew            SS               26.9 to 27.0 ps over the four lanes       FAIL
-DAC skew            FF               15.3 to 15.5 ps over the four lanes       PASS
-observation window  SS, worst link   link 1, setup +101.2 ps, hold +10.7 ps    PASS
-observation window  FF, worst link   link 1, setup +117.9 ps, hold +68.2 ps    PASS
+flat timing         func, SS         setup WNS -10.8 ps (TNS -643.3 ps),       FAIL
+                                     hold WNS -11.9 ps (TNS -714.4 ps),
+                                     all at the DAC pins
+flat timing         func, FF         setup WNS -0.6 ps (TNS -3.7 ps) at the    FAIL
+                                     DAC pins, hold WNS +0.6 ps
+flat timing         shift, SS        setup WNS +1620.1 ps, hold WNS +9.5 ps    PASS
+flat timing         shift, FF        setup WNS +1733.9 ps, hold WNS +3.1 ps    PASS
+clock tree          SS               insertion 406.8 ps, skew 69.4 ps          PASS
+clock tree          FF               insertion 258.7 ps, skew 55.4 ps          PASS
+DAC skew            SS               26.8 to 26.9 ps over the four lanes       FAIL
+DAC skew            FF               15.4 to 15.6 ps over the four lanes       PASS
+observation window  SS, worst link   link 0, setup +96.6 ps, hold +14.9 ps     PASS
+observation window  FF, worst link   link 0, setup +121.7 ps, hold +67.1 ps    PASS
 SLVT share          partition        18.8% of 22,352 cells                     PASS
-SLVT share          top, own cells   7.2% of 22,027 cells                      PASS
-SLVT share          block            16.5% of 111,435 cells                    PASS
+SLVT share          top, own cells   8.1% of 22,276 cells                      PASS
+SLVT share          block            16.7% of 111,684 cells                    PASS
 utilization         partition        51.9%                                     PASS
 channels            top              4.0 um each, east strip 11.672 um         PASS
 scan shift          partition        2 chains, 4,053 flops                     PASS
@@ -132,19 +133,16 @@ reset               RTL and netlist  no unknown control output in 416 samples  P
 latency             RTL and netlist  23 cycles on all four lanes               PASS
 ==================  ===============  ========================================  =======
 
-Flat timing misses setup only at the DAC pins, in the ``tx_fclkN`` groups,
-against the window less the sign-off's uncertainty, and hold at the DAC pins
-at SS. It also misses hold by up to 7.7 ps at FF (6.0 ps at SS in shift mode)
-at 13 of the top's west input registers (``u_input.port_data0`` and
-``port_data1``) and by 1.9 ps at FF at one scan input of the correlator.
-Sign-off's top run meets all of these: it times the input budgets from the
-mean clock arrival of the top's own registers, with the partitions as their
-timing models, and the top's scan input with its own extraction, while flat
-timing takes the mean over every core_clk flop of the block and the project's
-extraction. On flow-059 the same checks met with 0.6 ps (func, FF) and
-9.2 ps (shift, SS) to spare, so the port registers' padding leaves no room for
-the difference. It is listed as open; the flow's hold repair counts from the
-top's registers only.
+Flat timing misses setup and hold only at the DAC pins, in the ``tx_fclkN``
+groups, against the window less the sign-off's uncertainty (at FF, setup
+only). Release 1.0 also missed hold by up to 12.1 ps at SS and 7.7 ps at FF
+at 13 of the top's west input registers and at one scan input of the
+correlator, which sign-off met: flat timing takes the input budgets from the
+mean arrival over every core_clk flop of the block, which stood 35.7 ps (SS)
+and 16.3 ps (FF) before the mean over the top's own registers that sign-off
+uses. The flow now repairs those inputs' hold with 40 ps more in hand, and
+they meet flat hold with at least 0.6 ps to spare at FF (run record
+``runs/flow-067-bumps-and-input-hold.rst``).
 
 The DAC lanes miss at SS because the flop-to-pin paths of data and clock are
 not shared below the lane's leaf buffer, so the 5% derate on each side costs

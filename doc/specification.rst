@@ -24,14 +24,14 @@ placement for the chip are in the integration notes.
 Levels
 ------
 
-=============  ==========================================  ==================
-level          contents                                    instances
-=============  ==========================================  ==================
-``dpd_branch`` shaping, index, tables, interpolation, tap  ``u_branch0`` to
-               and link units of one amplifier branch      ``u_branch3``
-``dpd_top``    input stage, observation receivers,         one
-               capture, correlation, control, partitions
-=============  ==========================================  ==================
+==============  ==========================================  ==================
+level           contents                                    instances
+==============  ==========================================  ==================
+``dpd_branch``  shaping, index, tables, interpolation, tap  ``u_branch0`` to
+                and link units of one amplifier branch      ``u_branch3``
+``dpd_top``     input stage, observation receivers,         one
+                capture, correlation, control, partitions
+==============  ==========================================  ==================
 
 Branch 0 is antenna 0 carrier, 1 is antenna 0 peaking, 2 is antenna 1 carrier
 and 3 is antenna 1 peaking. Branch n drives DAC lane n. The partition is one
@@ -501,7 +501,7 @@ The sizes follow from the routed layouts at three taps (run records of the
   with its five macros), a 20 um corridor for the input fan-out, the 235 um
   partitions and the east strip. The die is 93,312 um2 against 97,000 um2.
 
-From the release layouts, runs flow-065 (partition) and flow-066 (top):
+From the release layouts, runs flow-071 (partition) and flow-072 (top):
 
 =====================  ================================================
 item                   value

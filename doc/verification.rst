@@ -88,6 +88,20 @@ reset. The ``core_reset`` run now stops the observation clocks, resets the
 core a third time and checks that both jump counts read zero (they read 8
 before); with that reset removed in a copy of the RTL, the run fails.
 
+In the partition's run of release 1.1 (flow-071) the bench caught 28 of 30
+mutants, against 29 in release 1.0 (flow-065). The new survivor, number 21,
+inverts bit 0 of the tap unit's 30-bit sum (``u_tap.sum_q[0]``). In release
+1.0 the sign-off command proved it equivalent in 6 s and drew another mutant
+in its place. In flow-071 its proof log ends after the bounded check with no
+verdict (the proof runs under a CPU limit of 20 s), so the mutant counted as
+surviving. It is equivalent: the sum reaches the pins only through its
+register and ``dpd_round``, which adds 512 and drops 10 bits. The flip adds
+one to an even sum and takes one from an odd sum. Adding one changes the kept
+bits only if the sum plus 512 is one below a multiple of 1,024, which is odd;
+taking one changes them only if it is a multiple of 1,024, which is even. The
+sum plus 512 has the sum's parity, so neither can happen. The bench is
+unchanged.
+
 Faults planted by hand in copies of the RTL (not in the repository) were all
 caught except three that the ports cannot show at the bus's speed: one extra
 flop on ``irq``, the STATUS-write wait state bypassed, and the commit hold set

@@ -95,3 +95,34 @@ at global route with 2 ps in hand, and extraction moved it by about 6 ps; in
 the release it had happened to get a buffer. Shift-mode hold was not looked at
 again after detailed routing; the new round does, on extracted wires. The
 offset cost 249 cells at the top (22,027 to 22,276).
+
+Release 1.1
+-----------
+
+Runs flow-071 (partition) and flow-072 (top) are ``make signoff`` from a
+clean clone at commit 0dcd938, 69 minutes on 15 cores. The partition's DEF is
+that of flow-065 and flow-069 byte for byte, and the top's that of flow-070.
+The bump check of ``make signoff`` passed before the top's run.
+
+=================  ================================  ================================
+item               partition, flow-071               top, flow-072
+=================  ================================  ================================
+verdict            SIGNOFF OPEN, 28 passed           SIGNOFF OPEN, 28 passed
+open               slack: DAC window only            slack: DAC windows; levels
+DAC window, SS     -14.5 ps setup, -13.6 ps hold     -11.6 ps setup, -12.9 ps hold
+DAC window, TT     -7.6 ps setup, -6.4 ps hold       -4.6 ps setup, -3.1 ps hold
+DAC window, FF     -4.2 ps setup, -3.0 ps hold       -1.0 ps setup, hold met
+static drop        0.47%, fed at its M5 pins         1.65%, fed from the bumps
+routed cells       22,352                            22,276
+=================  ================================  ================================
+
+The record check passed at both levels without recording anew. Own checks:
+3 of 3 on the partition, 7 of 9 on the top; flat timing and the DAC skew at
+SS fail at the DAC pins alone (figures in the own checks' document, Results).
+
+The partition's mutant check passed with 28 of 30 caught, one fewer than in
+flow-065: the proof that found mutant 21 equivalent in release 1.0 ended
+without a verdict in this run, so it counted as a survivor (the verification
+document gives the mutant and why it is equivalent). The ``--release`` runs
+ended SIGNOFF FAIL at both levels with 28 checks passed, on slack (and levels
+at the top), as they allow nothing open.

@@ -10,60 +10,63 @@ hardened branch partitions (`dpd_branch`) inside a top (`dpd_top`).
 
 ![Routed top level: four branch partitions along the east edge, capture memory pairs beside the corridor, correlation memory in the south-west](doc/images/dpd_top_routed.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 was built at commit a259248 from a clean clone with `make signoff`
-and then `make handoff`, which made the layouts of runs flow-065 (partition)
-and flow-066 (top), their sign-off runs, the project's own checks and the
-hand-off views. The later commits, up to the one tagged `release-1.0`, add
-only documents, records and report tables, so they rebuild the same layouts:
-flow-065 and flow-066 are byte for byte the DEFs of flow-058 and flow-062,
-built earlier from the same inputs.
+Release 1.1 was built at commit 0dcd938 from a clean clone with `make signoff`
+(69 minutes on 15 cores), which made the layouts of runs flow-071 (partition)
+and flow-072 (top), their sign-off runs, the project's own checks and the
+hand-off views. The later commits, up to the one tagged `release-1.1`, add
+only documents, records and report tables, so they rebuild the same layouts.
+Against release 1.0 (tag `release-1.0`, runs flow-065 and flow-066), the
+partition's DEF is the same byte for byte; the top is fed from supply bumps in
+sign-off, with a denser M8/M9 mesh, and its hold repair keeps 40 ps more in
+hand at the west inputs, so that flat timing across the hierarchy meets their
+hold too (run record `runs/flow-067-bumps-and-input-hold.rst`).
 
 The design is **not signed off**. Both levels end SIGNOFF OPEN: every check
 passes but the DAC lane pin windows (at SS and TT, and at FF by up to 4.2 ps
-in the partition and 0.9 ps at the die pins), which stand in
+in the partition and 1.0 ps at the die pins), which stand in
 `signoff/pending` with their figures and cause, and at the top the levels
 check, which follows from the partition's open window. `signoff run
 --release`, which allows nothing open, ended SIGNOFF FAIL at both levels, with
 28 checks passed at each and slack failed (and levels at the top).
 
 The hand-off views of the release (`make handoff`, 23 files and a manifest
-naming both runs and commit a259248) were each opened by another tool with
-`make handoff-check`: 29 checks passed, 0 failed.
+naming both runs and commit 0dcd938) were each opened by another tool with
+`make handoff-check`: 29 passed, 0 failed.
 
 To rebuild the release:
 
-    git checkout release-1.0
+    git checkout release-1.1
     make signoff
-    make handoff HANDOFF_RUN_dpd_branch=flow-065 HANDOFF_RUN_dpd_top=flow-066
-    make lane-report latency-report REPORT_RUN="flow-065 flow-066"
+    make handoff HANDOFF_RUN_dpd_branch=flow-071 HANDOFF_RUN_dpd_top=flow-072
+    make lane-report latency-report REPORT_RUN="flow-071 flow-072"
 
 ## Targets
 
-Figures are from the release runs (commit a259248; sign-off excerpts in
+Figures are from the release runs (commit 0dcd938; sign-off excerpts in
 `runs/signoff/`). Figures marked "own" are from the project's own checks
 (`doc/own_checks.rst`) or reports on the same layouts.
 
 | target | limit | measured | status |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 5% OCV, 30/10 ps uncertainty | every core_clk, hclk and fb_clk path meets in both modes at SS, TT and FF in sign-off at both levels; the DAC pins are the next row. Flat timing across the hierarchy (own) misses hold by up to 7.7 ps at 13 west input registers and 1.9 ps at one scan input, counted from the mean arrival over the whole block | met in sign-off, open in flat timing |
-| DAC lane window | every bit within 25 ps of tx_fclkN at the pins, SS and FF | 26.9 to 27.0 ps at SS and 15.3 to 15.5 ps at FF, worst pin of each lane (own lane report, flat); sign-off, which deducts 10 ps of uncertainty, misses by 11.6 ps (setup) and 13.0 ps (hold) at SS, 4.4 and 3.2 ps at TT and 0.9 ps (setup) at FF at the die pins, and the partition its share by 14.5 and 13.6 ps at SS | open |
-| observation capture | 150 ps before and after each fb_clk edge, SS and FF | met, at least 10.7 ps to spare at SS and 68.2 ps at FF (own) | met |
-| core_clk skew | 100 ps | 67.6 ps at SS, 48.6 ps at FF, flat to every flop (own) | met |
-| core_clk insertion | 600 ps | 400.9 ps at SS, 249.3 ps at FF (own) | met |
-| SLVT share | 25% of cells | 18.8% partition, 7.2% top, 16.5% block (own) | met |
+| core clock | 1.0 GHz at SS, 5% OCV, 30/10 ps uncertainty | every core_clk, hclk and fb_clk path meets in both modes at SS, TT and FF in sign-off at both levels, and in flat timing across the hierarchy (own); the DAC pins are the next row | met |
+| DAC lane window | every bit within 25 ps of tx_fclkN at the pins, SS and FF | 26.8 to 26.9 ps at SS and 15.4 to 15.6 ps at FF, worst pin of each lane (own, flat); sign-off, which deducts 10 ps of uncertainty, misses by 11.6 ps (setup) and 12.9 ps (hold) at SS, 4.6 and 3.1 ps at TT and 1.0 ps (setup) at FF at the die pins, and the partition its share by 14.5 and 13.6 ps at SS | open |
+| observation capture | 150 ps before and after each fb_clk edge, SS and FF | met, at least 14.9 ps to spare at SS and 67.1 ps at FF (own) | met |
+| core_clk skew | 100 ps | 69.4 ps at SS, 55.4 ps at FF, flat to every flop (own) | met |
+| core_clk insertion | 600 ps | 406.8 ps at SS, 258.7 ps at FF (own) | met |
+| SLVT share | 25% of cells | 18.8% partition, 8.1% top, 16.7% block (own) | met |
 | partition utilization | 52% | 51.9% | met |
 | outline | about twice as wide as tall, at most 97,000 um2, aspect 1.9 to 2.1 | 432 x 216 um, 93,312 um2, aspect 2.0 (sign-off goals) | met |
 | top channels | 12 um | 4.0 um between partitions; east strip 11.7 um (own) | met |
 | layers | partitions M5, top M7, M8 and M9 power | sign-off routing passes at both levels, no router marker | met |
-| static IR drop | 3% a rail: 0.5% partition, 2.5% top | 0.47% partition, 1.98% top (sign-off) | met |
+| static IR drop | 3% a rail: 0.5% partition, 2.5% top | 0.47% partition; 1.65% top, fed from supply bumps every 43.2 um a net (sign-off) | met |
 | latency | at most 24 cycles, equal on all lanes | 23 on every lane (bench; RTL and routed netlist, own) | met |
 | throughput | 1 sample a cycle a branch | 1.0 (bench workload) | met |
 | correlation | one captured sample per two cycles | 2.0 cycles a sample | met |
 | page swap | same sample in both branches of an antenna | bench `commit` run | met |
-| coverage and mutants | the bench reaches the design | partition 100% lines and branches, mutants 29 of 30 and 20 of 20; top 99.2% lines, 98.2% branches, 28 of 30 and 17 of 20 (sign-off) | met |
-| cells | about 132,000 placed, plus macros | 4 x 22,352 + 22,027 = 111,435 routed, 37 macros (4 x 18,701 + 18,820 = 93,624 at synthesis) | reported |
+| coverage and mutants | the bench reaches the design | partition 100% lines and branches, mutants 28 of 30 and 20 of 20 (the new survivor is an equivalent mutant whose proof ended without a verdict in this run, `doc/verification.rst`); top 99.2% lines, 98.2% branches, 28 of 30 and 17 of 20 (sign-off) | met |
+| cells | about 132,000 placed, plus macros | 4 x 22,352 + 22,276 = 111,684 routed, 37 macros (4 x 18,701 + 18,820 = 93,624 at synthesis) | reported |
 
 ## Layout
 
@@ -101,7 +104,14 @@ sign-off command on each, partition first, and then the project's own checks
 command does not: flat timing across the hierarchy, clock skew and insertion
 to every flop, the DAC lane skew, the observation window, the SLVT share,
 utilization and channels, scan shift through every chain, a four-state reset
-simulation and the latency on the routed netlist. From a clean clone at commit a259248 it took 74 minutes on 15 cores; both levels ended SIGNOFF OPEN, and of the own checks only flat timing and the DAC skew at SS failed (`doc/own_checks.rst`, Results).
+simulation and the latency on the routed netlist. Before the top's run it
+checks that the supply bumps in `signoff/dpd_top.bumps.toml`, which sign-off
+takes as the top's supply sources, match the routed grid (`make bumps` writes
+them from the routed DEF, `make bumps-table` prints the plan, `make bumps-bad`
+shows the check failing). From a clean clone at commit 0dcd938 it took 69
+minutes on 15 cores; both levels ended SIGNOFF OPEN, and of the own checks only
+flat timing and the DAC skew at SS failed, both at the DAC pins alone
+(`doc/own_checks.rst`, Results).
 
 `make handoff` writes the views that chip integration receives into
 `build/handoff/` from the layouts of the last `make signoff`: GDS of both
@@ -138,12 +148,10 @@ short:
   leaves the port without the buffer that sign-off asks for, and a
   clock-selected pin would lose the credit of the shared tree, so the
   release has the XOR lane with a BUFx5 pin buffer. At the die pins the lanes
-  switch within 26.9 to 27.0 ps of tx_fclk at SS, against 25 ps. No ECO
+  switch within 26.8 to 26.9 ps of tx_fclk at SS, against 25 ps. No ECO
   stage was added, since no repairable path causes the miss.
 - The partition's sign-off ends OPEN on that window, so the top's levels
   check is open too, and `signoff run --release` fails at both levels.
-- Flat timing (own) misses hold by up to 7.7 ps at the top's west input
-  registers and 1.9 ps at one correlator scan input at FF, which sign-off,
-  counting the input budgets from the top's own registers, meets.
-- No bump pitch is set: sign-off's static drop feeds every M9 strap along its
-  length.
+- The supply bumps (every 43.2 um a net, 16 um pads on the M9 straps) are
+  this block's assumption for the top's static drop; the chip's bump plan
+  must match it or be run again as the sources.
