@@ -95,7 +95,7 @@ function checks of both levels by the sign-off command (lock, design
 description, bench, coverage and mutants), the partition's flow through global
 placement with its floorplan checks and equivalence proof, and the constraint
 checks before routing of both levels, and ends with a count of passed and
-failed steps. It took 15 minutes from a clean clone of commit a259248 (11 passed, 0 failed). Stages are redone when the content of their inputs
+failed steps. It took 14 minutes from a clean clone of commit a6472e5 (11 passed, 0 failed). Stages are redone when the content of their inputs
 changes.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
