@@ -9,13 +9,15 @@ include model/vectors.mk
 include scripts/checks.mk
 include scripts/reports.mk
 include scripts/integration.mk
+include flow/eco.mk
 
 .PHONY: check early-dpd_branch early-dpd_top
 
 # CONTINUOUS INTEGRATION
 # Every step runs, and the summary line counts the ones that failed.
-CHECK_STEPS ?= model-test bench-four-state function-dpd_top function-dpd_branch place-dpd_branch check-floorplan-bad \
-	check-place-dpd_branch check-floorplan-dpd_branch equiv-dpd_branch early-dpd_branch early-dpd_top
+CHECK_STEPS ?= model-test bench-four-state function-dpd_top function-dpd_branch eco-function-dpd_top eco-function-dpd_branch \
+	place-dpd_branch check-floorplan-bad \
+	check-place-dpd_branch check-floorplan-dpd_branch equiv-dpd_branch early-dpd_branch early-dpd_top eco-bad
 
 check:
 	@scripts/run_steps.sh $(CHECK_BUILD) $(CHECK_STEPS)

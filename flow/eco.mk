@@ -1,0 +1,162 @@
+# ECO OF THE RELEASED LAYOUTS
+# Release 1.2 comes as an ECO on release 1.1's routed databases. Its source changes are patches in
+# eco/, applied in the order of eco/series to a copy of the tree, so that the release's own
+# sources stay as they are and still rebuild its databases. The copy is a project of its own: the
+# ECO's layouts, views and sign-off runs are in its build folder, where its configurations find them.
+ECO_TREE := build/eco/tree
+ECO_DIR := $(ECO_TREE)/build
+ECO_BUILD := $(ECO_DIR)/flow
+ECO_PATCHES := $(addprefix eco/,$(shell cat eco/series 2>/dev/null))
+RELEASE_BUILD ?= build/flow
+
+eco_files = $(addprefix $(ECO_TREE)/,$(shell python3 flow/design_files.py $(ECO_TREE)/designs/$(1).json files 2>/dev/null))
+
+# The ECO's flow runs in a make of its own, with the copy's RTL and the ECO's build folder. The
+# top's synthesis reads the release's placed partition model, which is held as it stands.
+ECO_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) OWN_BUILD=$(ECO_DIR)/own HANDOFF=$(ECO_DIR)/handoff \
+	RTL_FILES_dpd_branch="$(call eco_files,dpd_branch)" RTL_FILES_dpd_top="$(call eco_files,dpd_top)" \
+	BRANCH_VIEWS=$(RELEASE_BUILD)/dpd_branch/views -o $(RELEASE_BUILD)/dpd_branch/views/views.sha
+
+# RELEASE 1.2
+# From a clean clone: release 1.1's databases from the frozen sources, the patched copy, the ECO at
+# both levels, sign-off of both ECO configurations, the own checks on the ECO layouts and the
+# revision's hand-off views. Every step runs, and a failed one fails the whole.
+eco:
+	$(MAKE) gds-dpd_branch final-views-dpd_branch gds-dpd_top
+	$(MAKE) eco-tree
+	$(MAKE) eco-flow
+	@status=0; \
+	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) eco-handoff || status=1; \
+	exit $$status
+
+# PATCHED COPY OF THE TREE
+eco-tree:
+	@scripts/eco_tree.sh $(ECO_TREE) $(ECO_PATCHES)
+
+# DESIGN AND BENCH OF THE REVISION
+# For continuous integration: the patched sources and bench, judged by each ECO configuration.
+ECO_FUNCTION_CHECKS ?= design,bench
+
+eco-function-%: eco-tree
+	cd $(ECO_TREE) && $(SIGNOFF) run signoff/$*_eco.toml --only $(ECO_FUNCTION_CHECKS) --out build/check/$*-function
+
+# ECO STAGE
+# Each level starts from its released routed database and writes the ECO revision's database,
+# DEF and netlists into final/, where the release's view, GDS and report rules find them.
+ECO_SCRIPTS := $(POST_SCRIPTS) flow/eco.tcl
+
+define eco_stage_rule
+$(FLOW_BUILD)/$(1)/eco.sha: FORCE
+	@test -f $(RELEASE_BUILD)/$(1)/final/final.odb || { echo "no released database of $(1)"; exit 1; }
+	@flow/hash_inputs.sh $$@ "$$(DONT_USE)" $(RELEASE_BUILD)/$(1)/final/final.odb constraints/$(1).sdc \
+		$$(ECO_SCRIPTS) flow/eco_$(1).tcl $$(wildcard $$(PARTITION_LEFS_$(1)) $$(PARTITION_LIBS_$(1)) $$(PARTITION_LIBS_FAST_$(1)))
+
+$(FLOW_BUILD)/$(1)/eco/eco.done: $(FLOW_BUILD)/$(1)/eco.sha
+	mkdir -p $(FLOW_BUILD)/$(1)/eco $(FLOW_BUILD)/$(1)/final
+	rm -f $(FLOW_BUILD)/$(1)/final/*
+	cp $(RELEASE_BUILD)/$(1)/final/final.def $(FLOW_BUILD)/$(1)/eco/start.def
+	@$$(call corner_env,$(1)) STAGE_DIR=$(FLOW_BUILD)/$(1)/eco FINAL_DIR=$(FLOW_BUILD)/$(1)/final \
+	RELEASE_DB=$(RELEASE_BUILD)/$(1)/final/final.odb \
+	$$(PNR_RUN) flow/eco_$(1).tcl > $(FLOW_BUILD)/$(1)/eco/eco.log 2>&1 \
+		|| { tail -30 $(FLOW_BUILD)/$(1)/eco/eco.log; exit 1; }
+	@grep -E "^eco:" $(FLOW_BUILD)/$(1)/eco/eco.log
+	@cat $(FLOW_BUILD)/$(1)/eco/eco_summary.txt
+	touch $$@
+
+eco-stage-$(1): $(FLOW_BUILD)/$(1)/eco/eco.done
+
+.PHONY: eco-stage-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call eco_stage_rule,$(level))))
+
+# The ECO's final databases come from the ECO stage alone, so the flow's own final stage is held.
+ECO_HOLD := $(foreach level,$(LEVELS),-o $(ECO_BUILD)/$(level)/final/final.odb -o $(ECO_BUILD)/$(level)/final.sha)
+
+.PHONY: eco-tree
+
+# ECO FLOW
+# Synthesis of the patched RTL, which the equivalence check of each ECO level compares with; the
+# registers whose next state it changes against the release's synthesis; the partition's ECO with
+# its views and GDS, and then the top's ECO, laid out with those views.
+eco-flow:
+	$(ECO_MAKE) synth-dpd_branch synth-dpd_top
+	$(ECO_MAKE) eco-changes-dpd_branch eco-changes-dpd_top
+	$(ECO_MAKE) eco-stage-dpd_branch
+	$(ECO_MAKE) $(ECO_HOLD) final-views-dpd_branch gds-dpd_branch
+	$(ECO_MAKE) eco-stage-dpd_top
+	$(ECO_MAKE) $(ECO_HOLD) gds-dpd_top
+
+# CHANGED REGISTERS
+# The release's synthesis against the patched one, register by register. The list must name
+# exactly the registers that the level's ECO script edits.
+ECO_EDITS_dpd_branch := u_tap.u_round_i.result[0] u_tap.u_round_q.result[0]
+ECO_EDITS_dpd_top := u_control.response_data[0]
+
+define eco_changes_rule
+eco-changes-$(1): $(FLOW_BUILD)/$(1)/synth/synth.v
+	python3 tools/eco_changes.py $(FLOW_BUILD)/$(1)/changes $(1) $(RELEASE_BUILD)/$(1)/synth/synth.v \
+		$(FLOW_BUILD)/$(1)/synth/synth.v $(EQUIV_CLOCKS_$(1)) "$(ECO_EDITS_$(1))" -- $(CELL_LIBS) $(call macro_libs,$(1)) \
+		$(if $(filter dpd_top,$(1)),$(BRANCH_VIEWS)/dpd_branch_SS.lib)
+
+.PHONY: eco-changes-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call eco_changes_rule,$(level))))
+
+.PHONY: eco-flow
+
+# SIGN-OFF OF THE ECO REVISION
+# From the copy's root, the partition first, into the folder where the top's configuration reads
+# the partition's run. The top's bump feed points must match its ECO layout too.
+ECO_SIGNOFF_RUNS := build/signoff-runs
+ECO_SIGNOFF_ONLY ?=
+
+eco-signoff:
+	@status=0; \
+	(cd $(ECO_TREE) && $(SIGNOFF) run signoff/dpd_branch_eco.toml $(ECO_SIGNOFF_ONLY) --out $(ECO_SIGNOFF_RUNS)/dpd_branch) || status=1; \
+	$(ECO_MAKE) bumps-check || status=1; \
+	(cd $(ECO_TREE) && $(SIGNOFF) run signoff/dpd_top_eco.toml $(ECO_SIGNOFF_ONLY) --out $(ECO_SIGNOFF_RUNS)/dpd_top) || status=1; \
+	exit $$status
+
+# OWN CHECKS AND HAND-OFF OF THE REVISION
+eco-own-checks:
+	@status=0; $(ECO_MAKE) own-checks-dpd_branch || status=1; $(ECO_MAKE) own-checks-dpd_top || status=1; exit $$status
+
+eco-handoff:
+	$(ECO_MAKE) $(ECO_HOLD) handoff
+	$(ECO_MAKE) $(ECO_HOLD) handoff-check
+
+.PHONY: eco eco-signoff eco-own-checks eco-handoff
+
+# PICTURES OF THE ECO
+# Each routed level with the ECO's cells highlighted, and a close-up of them.
+define eco_picture_rule
+eco-picture-$(1):
+	@$$(call level_env,$(1)) LAYOUT_DEF=$(FLOW_BUILD)/$(1)/final/final.def ECO_CELLS='eco_revision1_*' ECO_MARGIN=3 \
+	IMAGE=$(FLOW_BUILD)/$(1)/eco/$(1)_eco.png CLOSE_UP=$(FLOW_BUILD)/$(1)/eco/$(1)_eco_close_up.png \
+	IMAGE_WIDTH=$$(ROUTED_IMAGE_WIDTH_$(1)) IMAGE_LAYERS="$$(IMAGE_LAYERS_$(1)) M1 M4" QT_QPA_PLATFORM=offscreen $$(OPENROAD_RUN) scripts/eco_picture.tcl \
+		> $(FLOW_BUILD)/$(1)/eco/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/eco/picture.log; exit 1; }
+	@grep '^eco picture' $(FLOW_BUILD)/$(1)/eco/picture.log
+	mkdir -p doc/images
+	cp $(FLOW_BUILD)/$(1)/eco/$(1)_eco.png $(FLOW_BUILD)/$(1)/eco/$(1)_eco_close_up.png doc/images/
+
+.PHONY: eco-picture-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call eco_picture_rule,$(level))))
+
+# BAD CASES
+# The change finder must fail on two equal netlists, and the copy must refuse a patch outside the
+# sources and the bench.
+eco-bad:
+	@mkdir -p build/eco/cases
+	@if python3 tools/eco_changes.py build/eco/cases/no_change dpd_branch $(RELEASE_BUILD)/dpd_branch/synth/synth.v \
+		$(RELEASE_BUILD)/dpd_branch/synth/synth.v core_clk "$(ECO_EDITS_dpd_branch)" -- $(CELL_LIBS) \
+		$(call macro_libs,dpd_branch) > build/eco/cases/no_change.log 2>&1; then \
+		echo "eco changes: passed two equal netlists"; exit 1; fi
+	@tail -1 build/eco/cases/no_change.log; echo "eco changes: failed on two equal netlists, as it must"
+	@if scripts/eco_tree.sh build/eco/cases/tree tests/cases/eco_outside_sources.patch > build/eco/cases/outside.log 2>&1; then \
+		echo "eco tree: applied a patch outside the sources"; exit 1; fi
+	@cat build/eco/cases/outside.log; echo "eco tree: refused a patch outside the sources, as it must"
+
+.PHONY: eco-bad

@@ -1,0 +1,42 @@
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) { read_lef $lef }
+foreach lef $::env(MACRO_LEFS) { read_lef $lef }
+read_def $::env(LAYOUT_DEF)
+
+# ECO CELLS
+# Their bounding box, widened by a margin, is the area of the close-up.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cells {}
+foreach inst [$block getInsts] {
+    if {[string match $::env(ECO_CELLS) [$inst getName]]} { lappend cells $inst }
+}
+if {![llength $cells]} { error "eco picture: no cell matches $::env(ECO_CELLS)" }
+set margin [expr {$::env(ECO_MARGIN) * $dbu}]
+set x0 [tcl::mathfunc::min {*}[lmap inst $cells {[$inst getBBox] xMin}]]
+set y0 [tcl::mathfunc::min {*}[lmap inst $cells {[$inst getBBox] yMin}]]
+set x1 [tcl::mathfunc::max {*}[lmap inst $cells {[$inst getBBox] xMax}]]
+set y1 [tcl::mathfunc::max {*}[lmap inst $cells {[$inst getBBox] yMax}]]
+set die [$block getDieArea]
+set ::close_up [lmap value [list [expr {max($x0 - $margin, [$die xMin])}] [expr {max($y0 - $margin, [$die yMin])}] \
+    [expr {min($x1 + $margin, [$die xMax])}] [expr {min($y1 + $margin, [$die yMax])}]] {
+    expr {$value / double($dbu)}
+}]
+puts "eco picture: [llength $cells] cells, close-up [join $::close_up { }] um"
+
+# The whole level with the ECO cells highlighted, and a close-up of them with their wires.
+set view {
+    gui::fit
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Misc/Instances/*" visible false
+    gui::set_display_controls "Misc/Instances/Pins" visible true
+    foreach layer $::env(IMAGE_LAYERS) { gui::set_display_controls "Layers/$layer" visible true }
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Misc/Scale bar" visible true
+    select -type Inst -name $::env(ECO_CELLS) -highlight 0
+    save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE)
+    save_image -area $::close_up -width $::env(IMAGE_WIDTH) $::env(CLOSE_UP)
+}
+gui::show $view false
