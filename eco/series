@@ -1,1 +1,4 @@
 rtl.patch
+model.patch
+vectors.patch
+bench.patch
