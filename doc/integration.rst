@@ -533,6 +533,30 @@ FF), which carry its 5% OCV in every arc. Sign-off's top-level slack is read
 through that abstract model, and the own flat timing, with the partition's
 netlist and parasitics linked in, is the cross-check (Own sign-off checks).
 
+Release 1.2
+-----------
+
+Release 1.2 is an ECO of release 1.1 with two changes that the chip sees:
+
+* The DAC samples range from -32767 to 32767 on every lane. Release 1.1 could
+  drive code -32768 on negative saturation (specification, Tap unit).
+* REVISION at 0x0054 reads 1, where release 1.x has no register and reads
+  zero, so firmware can tell which range a block drives (interface
+  description, Registers).
+
+Nothing changed at any pin. Sign-off's frozen comparison of each ECO layout
+with the released DEF finds the pins, pin order, outline, clock tree and the
+place of every start cell unchanged (runs flow-077 and flow-078), and the
+partition's LEF abstract is the same byte for byte. The timing views differ
+from release 1.1's by at most 0.01 ps in a few tables, and by the ten new
+cells' 1.2 um2 of area and their leakage, and the DAC windows are release
+1.1's to the femtosecond. ``make eco`` writes the revision's hand-off views into
+``build/eco/tree/build/handoff/`` with their manifest.
+
+Release 1.x has no spare cells, so the ECO placed new cells on free sites and
+changed the base layers. A later change that must keep the base layers (a
+metal-only ECO) needs spare cells, which only a new base release can add.
+
 Hand-off views
 --------------
 
@@ -558,6 +582,8 @@ Open items
   the die pins. Each miss is listed with its figure and cause among the
   sign-off configuration's open items, and the lane record gives the four
   layouts tried.
+* Release 1.x has no spare cells, so a metal-only change needs a new base
+  release (Release 1.2).
 * The bump plan above is this block's assumption, not the chip's. If the
   chip's bumps stand further apart or off the straps, the top's drop must be
   run again with them as sources (``make bumps`` writes them from the DEF).

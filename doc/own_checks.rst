@@ -150,6 +150,32 @@ about 10 ps on about 100 ps of path, and the XOR pin gate's arcs differ by
 about 11 ps with its other input high or low. The lane record gives the four
 layouts tried.
 
+Release 1.2
+~~~~~~~~~~~
+
+``make eco`` runs the same checks on the ECO layouts (runs flow-077 and
+flow-078, from a clean clone at commit 4892efd; the working tree's flow-075
+and flow-076 are the same DEFs and gave the same figures). The reset and
+latency runs read the patched RTL. Every figure equals release 1.1's except
+these:
+
+==================  ===============  ========================================  =======
+check               case             figure                                    verdict
+==================  ===============  ========================================  =======
+clock tree          SS               insertion 406.8 ps, skew 69.5 ps          PASS
+                                     (119.0 ps early to late)
+clock tree          FF               insertion 258.7 ps, skew 55.4 ps          PASS
+                                     (82.5 ps early to late)
+flat timing         shift, FF        setup WNS +1734.2 ps, hold WNS +3.1 ps    PASS
+SLVT share          partition        18.8% of 22,362 cells                     PASS
+SLVT share          top, own cells   8.1% of 22,283 cells                      PASS
+SLVT share          block            16.7% of 111,731 cells                    PASS
+==================  ===============  ========================================  =======
+
+So the partition passes 3 of 3 and the top 7 of 9. Flat timing fails at the
+DAC pins alone (func SS setup -10.8 ps and hold -11.9 ps, func FF setup
+-0.6 ps), and the DAC skew at SS is 26.8 to 26.9 ps, as in release 1.1.
+
 Bad inputs
 ----------
 

@@ -76,7 +76,8 @@ gain shift, index shifts    5 each    unsigned, 0 to 31
 grid coordinate             9         unsigned, 4 integer and 5 fraction
                                       bits, 0 to 479 (below 15.0)
 coefficient I, Q            12, 12    10 fraction bits (-2.0 to below 2.0)
-DAC sample I, Q             16, 16    integer, -32768 to 32767
+DAC sample I, Q             16, 16    integer, -32768 to 32767 (release
+                                      1.1), -32767 to 32767 (release 1.2)
 ==========================  ========  =====================================
 
 Below, ``>>>`` is an arithmetic right shift (rounding towards minus
@@ -173,10 +174,12 @@ the drive of the slot m cycles earlier::
 
     acc_i = sum over m of (cm.i * d[n-m].i - cm.q * d[n-m].q)
     acc_q = sum over m of (cm.i * d[n-m].q + cm.q * d[n-m].i)
-    y.i = sat((acc_i + 512) >>> 10, -32768, 32767), and Q alike
+    y.i = sat((acc_i + 512) >>> 10, low, 32767), and Q alike
 
-Four real multiplies a tap (twelve with three taps), a sum, rounding and
-saturation. A coefficient of 1024 on tap 0 and zero elsewhere passes d
+The low bound is -32768 in release 1.1 and -32767 in release 1.2, so that
+code -32768 never reaches a DAC and the drive's range is symmetric, like the
+input clip. Four real multiplies a tap (twelve with three taps), a sum,
+rounding and saturation. A coefficient of 1024 on tap 0 and zero elsewhere passes d
 unchanged.
 
 Link unit
@@ -526,6 +529,39 @@ review or a failing test, and is named in the run records. The fourth DAC
 lane layout changed ``dpd_lane`` for run flow-056 and was taken back (lane
 record, fourth layout), so the RTL is still that of the freeze.
 
+Release 1.2 ECO
+~~~~~~~~~~~~~~~
+
+Release 1.2 lowers the tap unit's saturation bound to -32767 (Tap unit) and
+adds the REVISION register at 0x0054 (interface description, Registers). It
+is made as an ECO on release 1.1's routed layouts. The frozen RTL, model,
+bench and scripts stay as they are, so that make still rebuilds release 1.1,
+and the source changes are patches in ``eco/`` that ``make eco-tree`` applies
+to a copy of the tree.
+
+Both changes only set one register bit where release 1.1 leaves it low, so
+each is written as explicit edits on that bit, and a comparison of the
+release's synthesis with the patched RTL's finds the changed registers:
+
+- The codes -32768 and -32767 differ in bit 0 alone, so bit 0 of each
+  rounder's result is set wherever the released next state is 0x8000 (both
+  on negative saturation and on a rounded -32768). Five gates a rounder read
+  the data pins of bits 15 to 1.
+- A read loads the response in the EXECUTE state and never waits for the
+  commit holdoff, so bit 0 of the response is set on a read of word 0x15 of
+  the register page in that state. Seven gates read the command, state and
+  address registers.
+
+The ECO script of each level (``flow/eco_dpd_branch.tcl``,
+``flow/eco_dpd_top.tcl``) starts from the released routed database, places
+the new gates on free sites beside their register with every other cell
+locked, routes only the nets that gained or lost a pin, fills the gaps again,
+and fails if setup or hold through a rerouted net is missed. The partition's
+ECO database is the master of all four instances. Each level has its own
+sign-off configuration for the revision, with the same limits, a frozen
+comparison with the released DEF (pins, pin order, outline, clock tree and the
+placement of every start cell) and the plan's cell and net counts as goals.
+
 Budgets
 -------
 
@@ -540,6 +576,14 @@ partition flops' arrival (pin arrival plus the partition's insertion, taken
 from its routed views), not to the partition pins, so the skew across the
 whole domain stays within 100 ps.
 
+The 100 ps target is held to the spread of the late arrivals over every
+core_clk flop of the block, with the same 5% derate on both ends (69.4 ps at
+SS in release 1.1). That is the part of skew that the trees' balance decides.
+The same check also prints the latest late arrival against the earliest early
+one (119.0 ps at SS), which adds the gap between the late and the early
+derate over the earliest flop's whole insertion (49.6 ps). Sign-off's setup and hold checks already take that OCV on every
+path, so that figure is given beside the other but not held to the target.
+
 DAC lane skew
 ~~~~~~~~~~~~~
 
@@ -549,8 +593,11 @@ data-to-clock skew may use 15 ps, OCV included. We give 10 ps to the partition
 (flop to partition pin) and 5 ps to the top's east strip (partition pin to die
 pin). In runs flow-058 and flow-059 the east strip took 2.1 ps on the late
 side and 4.5 ps on the early side, which leaves 0.5 ps that could move to the
-partition. The partition's limits of sign-off hold its DAC budgets at +-20 ps
-(the share and the uncertainty), so the split stays. With about 100 ps
+partition. The partition's DAC budgets of +-20 ps (the share and the
+uncertainty) are set in the project's own partition configuration, not in the
+locked limits, and the partition's SDC must agree with them. Moving that
+0.5 ps would change both for a gain of 0.5 ps against a miss of 14.5 ps, so
+the split stays. With about 100 ps
 of unshared path, 5% OCV on each side already costs 10 ps, so the unshared
 flop-to-pin paths are kept short and matched: the 36 flops of a lane share
 one leaf buffer, each partition pin has one XOR and one BUFx5 buffer, and each

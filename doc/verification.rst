@@ -108,6 +108,41 @@ flop on ``irq``, the STATUS-write wait state bypassed, and the commit hold set
 to zero (the bus cannot issue a configuration operation within 16 core cycles
 of a commit).
 
+Release 1.2 bench
+-----------------
+
+The bench of release 1.2 is a patch in ``eco/`` (``bench.patch``), applied
+with the RTL, model and vector patches to a copy of the tree. The release
+bench above stays as it is. The patch changes three things:
+
+* The bench's reference model saturates at -32767, and ``vectors`` reads the
+  vectors of the patched Python model, whose expected lines differ from
+  release 1.1's only where a half read 0x8000 (112 of 1,536 lines, every one
+  0x8001 now).
+* A new ``clip`` run sets tap 0 to 2047 and the other taps to zero on every
+  node of all four branches, with unit gains, and holds one input sample at a
+  time on both antennas. For each held sample it compares 32 slots on every
+  lane with pin values worked out from the specification: -32767, -32768 (the
+  input clip) and -16392 (which rounds to exactly -32768) all give -32767 on
+  both halves, -16391 gives -32766, and 32767 gives 32767.
+* ``busy_irq`` reads REVISION (0x00000001), writes 0xFFFFFFFE to it and reads
+  0x00000001 again, and ``check_pins`` fails any run in which a lane carries
+  0x8000 in either half, in every sample, valid or not, reset and idle
+  included.
+
+On the patched copy all 11 runs pass in Verilator (24.8 s in all) and in the
+four-state simulator, and ``make model-test`` passes 35 tests. On the release
+RTL with the patched bench every run fails on the 0x8000 assertion, and
+``clip`` fails with 3,474 failures, the pins reading -32768 for each negative
+case. Coverage and mutants of the patched copy (sign-off's function group,
+before the ECO's whole runs): top 99.25% of lines and 98.25% of branches,
+mutants 28 of 30 and 17 of 20; partition 100% and 100%, 28 of 30 and 20 of 20.
+The survivors are those of release 1.1 described above. The ``dpd_round``
+mutants that were drawn (``pass`` stuck at 1, a result bit inverted) are
+caught by ``clip``, and no mutant was drawn in the REVISION decode. The bench
+has no switch to run release 1.x behaviour; the Python model's revision 0
+covers that.
+
 Timing exceptions within one clock
 ----------------------------------
 

@@ -29,7 +29,7 @@ run         finding                                          change
 059         slack: obs1_data[14] 0.14 ps short of hold at    shift-mode hold repair keeps 2 ps in hand
             FF in shift mode
 063         sdc: the partition's DAC budgets at -+20.5 ps    the share stays +-10 ps (specification,
-            break its limits of -+20 ps                      Budgets, DAC lane skew)
+            break its configuration's -+20 ps                Budgets, DAC lane skew)
 058         record: cell area 3462 um2 against 3554 um2      recorded anew
 ==========  ===============================================  ============================================
 
