@@ -81,12 +81,12 @@ ECO_HOLD := $(foreach level,$(LEVELS),-o $(ECO_BUILD)/$(level)/final/final.odb -
 # registers whose next state it changes against the release's synthesis; the partition's ECO with
 # its views and GDS, and then the top's ECO, laid out with those views.
 eco-flow:
-	$(ECO_MAKE) synth-dpd_branch synth-dpd_top
-	$(ECO_MAKE) eco-changes-dpd_branch eco-changes-dpd_top
-	$(ECO_MAKE) eco-stage-dpd_branch
-	$(ECO_MAKE) $(ECO_HOLD) final-views-dpd_branch gds-dpd_branch
-	$(ECO_MAKE) eco-stage-dpd_top
-	$(ECO_MAKE) $(ECO_HOLD) gds-dpd_top
+	@echo "eco: synthesis of the patched RTL"; $(ECO_MAKE) synth-dpd_branch synth-dpd_top
+	@$(ECO_MAKE) eco-changes-dpd_branch eco-changes-dpd_top
+	@echo "eco: partition"; $(ECO_MAKE) eco-stage-dpd_branch
+	@$(ECO_MAKE) $(ECO_HOLD) final-views-dpd_branch gds-dpd_branch
+	@echo "eco: top"; $(ECO_MAKE) eco-stage-dpd_top
+	@$(ECO_MAKE) $(ECO_HOLD) gds-dpd_top
 
 # CHANGED REGISTERS
 # The release's synthesis against the patched one, register by register. The list must name
@@ -124,8 +124,8 @@ eco-own-checks:
 	@status=0; $(ECO_MAKE) own-checks-dpd_branch || status=1; $(ECO_MAKE) own-checks-dpd_top || status=1; exit $$status
 
 eco-handoff:
-	$(ECO_MAKE) $(ECO_HOLD) handoff
-	$(ECO_MAKE) $(ECO_HOLD) handoff-check
+	@$(ECO_MAKE) $(ECO_HOLD) handoff
+	@$(ECO_MAKE) $(ECO_HOLD) handoff-check
 
 .PHONY: eco eco-signoff eco-own-checks eco-handoff
 
