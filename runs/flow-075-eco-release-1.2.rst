@@ -16,10 +16,14 @@ Start
 
 The machine that held flow-071 and flow-072 was replaced, and their DEFs went
 with it, so we could not compare the rebuilt layouts with them byte for byte.
-The rebuilt layouts of release 1.1 give the same cell counts (22,352 and
-22,276), and sign-off's figures of the ECO runs lie within 2% of those
-recorded for release 1.1 (the record check passes). Both builds of this
-session gave these DEFs, whose hashes later builds can be held to:
+``make signoff`` in the clean clone at 4892efd, after ``make eco`` had built
+the release databases there, signed off the rebuilt layouts of release 1.1.
+Every line of both sign-off reports equals that of flow-071 and flow-072 but
+the pending rows' text and the run times: the same verdicts (SIGNOFF OPEN, 28
+passed at each level), every slack to the femtosecond, and the same figures
+(cells, cell area, wire length 1.7835e+05 and 2.8336e+05 um, power 77.893
+and 355.53 mW). Both builds of this session gave these DEFs, whose hashes
+later builds can be held to:
 
 ==========  ==========  ================================================================
 run         level       sha256 of final.def

@@ -71,8 +71,8 @@ flow-069,2026-12-21,dpd_branch,fill,,,,0,0,22352,3527,0dcd938,partition with the
 flow-070,2026-12-21,dpd_top,fill,-0.012,,-0.013,0,,22276,3873,0dcd938,last routed round in the func view with the inputs' shift minimum and flat offset; sign-off slack: DAC windows only; ir 1.65% with the bumps; grid and routing pass; flat timing: DAC windows only
 flow-071,2026-12-21,dpd_branch,fill,-0.014,-0.229,-0.014,0,0,22352,3527,0dcd938,release 1.1: make signoff from a clean clone; the DEF of flow-065 byte for byte; sign-off OPEN on the DAC window alone (-14.5/-13.6 ps at SS); 28 passed
 flow-072,2026-12-21,dpd_top,fill,-0.012,-0.706,-0.013,0,0,22276,3642,0dcd938,release 1.1: the DEF of flow-070 byte for byte; fed from supply bumps 43.2 um apart; sign-off OPEN on the DAC windows (-11.6/-13.0 ps at SS) and levels; 28 passed; IR 1.65%
-flow-073,2026-12-21,dpd_branch,fill,-0.014,-0.229,-0.014,0,0,22352,3527,c898ba4,release 1.1 rebuilt on a new machine (working tree and a clean clone at 4892efd give the same DEF); the start of the release 1.2 ECO; flow-071's DEF was lost with the old machine
-flow-074,2026-12-21,dpd_top,fill,-0.012,-0.706,-0.013,0,0,22276,3642,c898ba4,release 1.1 rebuilt on a new machine (the same DEF in both builds); the start of the release 1.2 ECO
+flow-073,2026-12-21,dpd_branch,fill,-0.014,-0.229,-0.014,0,0,22352,3527,4892efd,release 1.1 rebuilt on a new machine (working tree and a clean clone give the same DEF); make signoff: sign-off OPEN with 28 passed and every figure of flow-071 (whose DEF was lost with the old machine); the start of the release 1.2 ECO
+flow-074,2026-12-21,dpd_top,fill,-0.012,-0.706,-0.013,0,0,22276,3642,4892efd,release 1.1 rebuilt on a new machine (the same DEF in both builds); make signoff: sign-off OPEN on the DAC windows and levels with 28 passed and every figure of flow-072; the start of the release 1.2 ECO
 flow-075,2026-12-21,dpd_branch,eco,-0.014,-0.229,-0.014,0,0,22362,3528,4892efd,release 1.2 ECO in the working tree: 10 cells at the rounders' bit 0; 42 nets rerouted by the stage; setup 72.1 ps and hold 29.1 ps through them; sign-off OPEN on the DAC window alone; 28 passed
 flow-076,2026-12-21,dpd_top,eco,-0.012,-0.706,-0.013,0,0,22283,3643,4892efd,release 1.2 ECO in the working tree: 7 cells at the response's bit 0 (REVISION); 28 nets rerouted by the stage; partial sign-off (slack OPEN on the DAC windows; equiv and rtl pass)
 flow-077,2026-12-21,dpd_branch,eco,-0.014,-0.229,-0.014,0,0,22362,3528,4892efd,release 1.2: make eco from a clean clone; the DEF of flow-075; sign-off OPEN on the DAC window alone (-14.5/-13.6 ps at SS as in release 1.1); frozen and goals pass (10 cells added; 43 nets); 28 passed

@@ -50,7 +50,8 @@ sources):
 ## Release 1.1
 
 Release 1.1 was built at commit 0dcd938 from a clean clone with `make signoff`
-(69 to 125 minutes on 15 cores over the runs we have), which made the layouts of runs flow-071 (partition)
+(69 to 125 minutes on 15 cores over the runs from a clean clone that we have),
+which made the layouts of runs flow-071 (partition)
 and flow-072 (top), their sign-off runs, the project's own checks and the
 hand-off views. The later commits, up to the one tagged `release-1.1`, add
 only documents, records and report tables, so they rebuild the same layouts.
@@ -75,9 +76,12 @@ naming both runs and commit 0dcd938) were each opened by another tool with
 `make signoff` still rebuilds release 1.1 from the frozen sources, also on
 the release 1.2 commits. The machine that held flow-071 and flow-072 was
 replaced and their DEFs were lost, so the rebuilt layouts (flow-073 and
-flow-074, the same byte for byte in two builds) are held to their cell counts
-and to the sign-off figures recorded for release 1.1. Their hashes are in the
-release 1.2 run record.
+flow-074, the same byte for byte in two builds, their hashes in the release
+1.2 run record) could not be compared with them byte for byte. `make signoff`
+in a clean clone at commit 4892efd gave every verdict, slack and figure of
+flow-071 and flow-072 again (SIGNOFF OPEN, 28 passed at each level), and
+the own checks gave 3 of 3 and 7 of 9 as before. That run took 96 minutes,
+the layouts having been built in that clone by `make eco` just before.
 
 To rebuild the release:
 
