@@ -149,8 +149,9 @@ both ECO configurations on the patched copy of the tree, the partition's flow
 through global placement with its floorplan checks and equivalence proof, the
 constraint checks before routing of both levels, and the ECO's bad cases
 (`make eco-bad`), and ends with a count of passed and failed steps.
-It took 19 minutes from a clean clone of commit 266e70d, beside another run on
-the machine (14 passed, 0 failed). Stages are redone when the content of their inputs changes.
+From clean clones it took 19 minutes at commit 266e70d and 22 minutes at
+commit 5d20103 (14 passed, 0 failed each), a little over the 20-minute aim;
+the two ECO function steps take about 2.5 minutes of that. Stages are redone when the content of their inputs changes.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 sign-off command on each, partition first, and then the project's own checks
