@@ -14,8 +14,10 @@ include flow/eco.mk
 .PHONY: check early-dpd_branch early-dpd_top
 
 # CONTINUOUS INTEGRATION
-# Every step runs, and the summary line counts the ones that failed.
-CHECK_STEPS ?= model-test bench-four-state function-dpd_top function-dpd_branch eco-function-dpd_top eco-function-dpd_branch \
+# Every step runs, and the summary line counts the ones that failed. The ECO's function steps
+# (eco-function-LEVEL) judge the design and bench of a patched copy, so they come back with the
+# next ECO's patches; with eco/series empty there is no copy to judge. eco-bad needs no patch.
+CHECK_STEPS ?= model-test bench-four-state function-dpd_top function-dpd_branch \
 	place-dpd_branch check-floorplan-bad \
 	check-place-dpd_branch check-floorplan-dpd_branch equiv-dpd_branch early-dpd_branch early-dpd_top eco-bad
 

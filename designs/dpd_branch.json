@@ -38,6 +38,9 @@
     "files": [
       "rtl/common/reset_sync.sv",
       "rtl/common/sync_bit.sv",
+      "rtl/common/revision_ties.sv",
+      "rtl/models/TIEHIx1_ASAP7_75t_R.sv",
+      "rtl/models/TIELOx1_ASAP7_75t_R.sv",
       "rtl/top/dpd_sync_bus.sv",
       "rtl/top/dpd_input_stage.sv",
       "rtl/top/dpd_obs_writer.sv",
@@ -72,7 +75,8 @@
       "+test=ahb_reset",
       "+test=fb_reset",
       "+test=busy_irq",
-      "+test=gaps"
+      "+test=gaps",
+      "+test=clip"
     ]
   },
   "macros": [

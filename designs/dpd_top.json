@@ -5,6 +5,7 @@
     "rtl/common/clock_gate.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/sync_bit.sv",
+    "rtl/common/revision_ties.sv",
     "rtl/branch/dpd_delay.sv",
     "rtl/branch/dpd_flag_delay.sv",
     "rtl/branch/dpd_config.sv",
@@ -93,7 +94,8 @@
       "+test=ahb_reset",
       "+test=fb_reset",
       "+test=busy_irq",
-      "+test=gaps"
+      "+test=gaps",
+      "+test=clip"
     ]
   },
   "macros": [

@@ -124,8 +124,9 @@ offset    name             access  fields
 0x004C    FB0_STATUS       RO      15:0 slips, 20:16 fill, 24 running,
                                    28:25 jump count
 0x0050    FB1_STATUS       RO      the same for receiver 1
-0x0054    REVISION         RO      7:0 revision, 1 from release 1.2
-                                   (unmapped in release 1.x: reads zero)
+0x0054    REVISION         RO      7:0 revision: 2 in release 2.0, 1 in
+                                   release 1.2 (unmapped in releases 1.0
+                                   and 1.1: reads zero)
 0x0400    GAIN0[0..31]     WO      15:0 shadow gain entry, antenna 0,
                                    one word each up to 0x047C
 0x0480    GAIN1[0..31]     WO      the same for antenna 1, to 0x04FC
@@ -138,7 +139,10 @@ offset    name             access  fields
 Write-only registers read as zero. All registers but REVISION reset with the
 core domain, to zero. REVISION is a constant and ignores writes. Firmware reads
 it to tell which DAC range a block has: release 1.1 reads zero there and can
-drive code -32768, while release 1.2 reads 1 and drives -32767 to 32767. The
+drive code -32768, while releases 1.2 (1) and 2.0 (2) drive -32767 to 32767.
+Each bit of REVISION comes from a tie cell of its own (specification,
+Floorplan, Spare cells), so that a change in the metal layers alone can set a
+later revision number. The
 slip and jump counts of a receiver survive its soft reset.
 CAP_CTRL takes effect at the next CAP_START, and CORR_CFG is taken when a pass
 starts, so writing either while busy changes nothing in progress. SRC_B = 3

@@ -1,4 +1,0 @@
-rtl.patch
-model.patch
-vectors.patch
-bench.patch

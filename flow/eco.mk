@@ -1,8 +1,12 @@
 # ECO OF THE RELEASED LAYOUTS
-# Release 1.2 comes as an ECO on release 1.1's routed databases. Its source changes are patches in
+# A revision made as an ECO on the released routed databases. Its source changes are patches in
 # eco/, applied in the order of eco/series to a copy of the tree, so that the release's own
 # sources stay as they are and still rebuild its databases. The copy is a project of its own: the
 # ECO's layouts, views and sign-off runs are in its build folder, where its configurations find them.
+# Release 1.2 was made so on release 1.1 (tag release-1.2, where its patches stay). Release 2.0
+# holds that change in its sources, so eco/series is empty; the level scripts (flow/eco_LEVEL.tcl),
+# their configurations and ECO_EDITS still describe release 1.2's change, as the form that the
+# next change replaces.
 ECO_TREE := build/eco/tree
 ECO_DIR := $(ECO_TREE)/build
 ECO_BUILD := $(ECO_DIR)/flow
@@ -17,10 +21,10 @@ ECO_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) OWN_BUILD=$(ECO_
 	RTL_FILES_dpd_branch="$(call eco_files,dpd_branch)" RTL_FILES_dpd_top="$(call eco_files,dpd_top)" \
 	BRANCH_VIEWS=$(RELEASE_BUILD)/dpd_branch/views -o $(RELEASE_BUILD)/dpd_branch/views/views.sha
 
-# RELEASE 1.2
-# From a clean clone: release 1.1's databases from the frozen sources, the patched copy, the ECO at
-# both levels, sign-off of both ECO configurations, the own checks on the ECO layouts and the
-# revision's hand-off views. Every step runs, and a failed one fails the whole.
+# THE WHOLE ECO
+# From a clean clone: the release's databases from its sources, the patched copy, the ECO at both
+# levels, sign-off of both ECO configurations, the own checks on the ECO layouts and the revision's
+# hand-off views. Every step runs, and a failed one fails the whole.
 eco:
 	$(MAKE) gds-dpd_branch final-views-dpd_branch gds-dpd_top
 	$(MAKE) eco-tree

@@ -9,19 +9,31 @@ COMMIT_HOLD = 16
 CAPTURE_SLOTS = 1024
 NODES = GRID * GRID
 
+# The revision that the REVISION register reads: 0 in releases 1.0 and 1.1, whose tap unit
+# reaches -32768, 1 in release 1.2 and 2 in release 2.0, which both stop at -32767.
+REVISION = 2
+
 OP_TABLE = 0
 OP_GAIN = 1
 OP_SHIFT = 2
 OP_COMMIT = 3
 
 # REGISTER OFFSETS
+REG_ID = 0x0000
 REG_LANE_EN = 0x0004
 REG_COMMIT = 0x0008
+REG_PAGE = 0x000C
 REG_SHIFT = (0x0018, 0x001C)
 REG_TAB_DATA = (0x0020, 0x0024, 0x0028)
 REG_TAB_WRITE = 0x002C
+REG_REVISION = 0x0054
 REG_GAIN = (0x0400, 0x0480)
+REG_WINDOWS = 0x10000
 SETUP_END = 0xFFFFFFFF
+IDENTITY = 0x4B4450
+
+# Registers the model leaves out
+REG_OUTSIDE = (0x0010, 0x0014, 0x0030, 0x0038, 0x0044, 0x0048, 0x004C, 0x0050)
 
 
 # ARITHMETIC
@@ -48,6 +60,14 @@ def scale(value, gain):
 
 def average(values):
     return (sum(values) + 2) >> 2
+
+
+def tap_floor(revision):
+    return -32768 if revision == 0 else -32767
+
+
+def round_tap(acc, revision=REVISION):
+    return sat((acc + 512) >> 10, tap_floor(revision), 32767)
 
 
 def lerp(u, w, f):
@@ -86,9 +106,10 @@ def word_address(a, b, page):
 # BRANCH PARTITION
 class Branch:
 
-    def __init__(self, peaking, taps=TAPS):
+    def __init__(self, peaking, taps=TAPS, revision=REVISION):
         self.peaking = peaking
         self.taps = taps
+        self.revision = revision
         self.banks = [[0] * BANK_WORDS for _ in range(4)]
         self.gain_shadow = [0] * GAIN_ENTRIES
         self.gain_table = [0] * GAIN_ENTRIES
@@ -209,7 +230,7 @@ class Branch:
         self.drives = drives[:self.taps - 1]
         acc_i = sum(cm[0] * dm[0] - cm[1] * dm[1] for cm, dm in zip(coefficients, drives))
         acc_q = sum(cm[0] * dm[1] + cm[1] * dm[0] for cm, dm in zip(coefficients, drives))
-        y = (sat((acc_i + 512) >> 10, -32768, 32767), sat((acc_q + 512) >> 10, -32768, 32767))
+        y = (round_tap(acc_i, self.revision), round_tap(acc_q, self.revision))
 
         # link
         send = bool(valid) and bool(self.out_enable)
@@ -242,9 +263,10 @@ def west_port(tdata, tvalid):
 
 class Top:
 
-    def __init__(self, taps=TAPS):
+    def __init__(self, taps=TAPS, revision=REVISION):
         self.taps = taps
-        self.branches = [Branch(peaking=n & 1, taps=taps) for n in range(4)]
+        self.revision = revision
+        self.branches = [Branch(peaking=n & 1, taps=taps, revision=revision) for n in range(4)]
         self.reset()
 
     def reset(self):
@@ -285,6 +307,23 @@ class Top:
                 if 0 <= entry < 4 * GAIN_ENTRIES and entry % 4 == 0:
                     self.configure(self.branches[2 * antenna:2 * antenna + 2], OP_GAIN, entry // 4, data & 0xFFFF)
 
+    # Releases 1.0 and 1.1 leave REVISION unmapped, so revision 0 reads zero there as well.
+    def read(self, address):
+        address &= 0x3FFFF
+        if address in REG_OUTSIDE or address >= REG_WINDOWS:
+            raise ValueError("register 0x%05X is not modelled" % address)
+        if address == REG_ID:
+            return IDENTITY << 8 | self.taps
+        if address == REG_LANE_EN:
+            return self.lane_enable
+        if address == REG_PAGE:
+            return self.branches[0].page | self.branches[2].page << 1
+        if address in REG_TAB_DATA:
+            return self.tab_data[REG_TAB_DATA.index(address)]
+        if address == REG_REVISION:
+            return self.revision
+        return 0
+
     def step(self, tdata0, tdata1, tvalid0, tvalid1, frame_sync):
         slots = []
         for antenna, (tdata, tvalid) in enumerate(((tdata0, tvalid0), (tdata1, tvalid1))):
@@ -313,8 +352,8 @@ def split_input_word(word):
 
 # Writes are applied after reset and before the first input word. The slots
 # in the pipeline ahead of the stream are invalid and zero.
-def lane_outputs(writes, input_words, taps=TAPS):
-    top = Top(taps)
+def lane_outputs(writes, input_words, taps=TAPS, revision=REVISION):
+    top = Top(taps, revision)
     for address, data in writes:
         top.write(address, data)
     return [expected_word(top.step(*split_input_word(word))) for word in input_words]

@@ -353,8 +353,8 @@ package dpd_ref_pkg;
         acc_i += longint'(coef[0]) * d_i - longint'(coef[1]) * d_q;
         acc_q += longint'(coef[0]) * d_q + longint'(coef[1]) * d_i;
       end
-      y_i = int'(saturate((acc_i + 512) >>> 10, -32768, 32767));
-      y_q = int'(saturate((acc_q + 512) >>> 10, -32768, 32767));
+      y_i = int'(saturate((acc_i + 512) >>> 10, -32767, 32767));
+      y_q = int'(saturate((acc_q + 512) >>> 10, -32767, 32767));
       return known;
     endfunction
 

@@ -137,9 +137,45 @@ def test_tap_sum_rounds_and_saturates():
     assert [slot["y"] for slot in run(branch, [(3, -3), (1, -1)])] == [(2, -1), (1, 0)]
     branch = make_branch(0, [(2047, 0), (2047, 0)])
     slots = run(branch, [(32767, -32767), (32767, -32767)])
-    assert slots[1]["y"] == (32767, -32768)
+    assert slots[1]["y"] == (32767, -32767)
     branch = make_branch(0, [(-2048, 0), (0, 0)])
-    assert run(branch, [(-32767, 32767)])[0]["y"] == (32767, -32768)
+    assert run(branch, [(-32767, 32767)])[0]["y"] == (32767, -32767)
+
+
+def test_tap_saturation_bounds_of_every_revision():
+    assert [dpd.tap_floor(revision) for revision in (0, 1, 2)] == [-32768, -32767, -32767]
+    assert dpd.REVISION == 2
+    for revision, floor in ((0, -32768), (1, -32767), (2, -32767)):
+        assert dpd.round_tap(-32768 * 1024, revision) == floor
+        assert dpd.round_tap(-32767 * 1024 - 513, revision) == floor
+        assert dpd.round_tap(-32767 * 1024 - 512, revision) == -32767
+        assert dpd.round_tap(-32766 * 1024, revision) == -32766
+        assert dpd.round_tap(-(1 << 29), revision) == floor
+        assert dpd.round_tap(32767 * 1024 + 511, revision) == 32767
+        assert dpd.round_tap(1 << 29, revision) == 32767
+
+    # 2047 * -16392 rounds to exactly -32768, which only revision 0 sends.
+    for peaking in (0, 1):
+        for revision, floor in ((0, -32768), (1, -32767), (2, -32767)):
+            branch = dpd.Branch(peaking, revision=revision)
+            branch.write_gains([16384] * dpd.GAIN_ENTRIES)
+            branch.write_shifts(31, 31, 31)
+            write_tables(branch, padded([(2047, 0)]))
+            branch.commit()
+            branch.out_enable = 1
+            slots = run(branch, [(-16392, -16392)] * 4 + [(-32767, 32767)] * 4 + [(-16391, 32767)] * 4)
+            assert [slot["dac"] for slot in slots[3::4]] == [(floor, floor), (floor, 32767), (-32766, 32767)]
+
+
+def test_no_tap_output_reaches_minus_32768():
+    rng = np.random.default_rng(11)
+    samples = random_samples(12, 400)
+    for peaking in (0, 1):
+        branch = make_branch(peaking, lambda a, b: [tuple(int(v) for v in rng.integers(-2048, 2048, size=2))
+                                                    for _ in range(dpd.TAPS)], shifts=(31, 24, 23))
+        outputs = [value for slot in run(branch, samples) for value in slot["y"]]
+        assert -32768 not in outputs
+        assert outputs.count(-32767) > 10 and outputs.count(32767) > 10
 
 
 # INDEX AND TABLES
@@ -319,6 +355,33 @@ def test_register_writes_reach_the_named_partitions():
     assert top.branches[2].gain_shift == 7
 
 
+def test_register_reads_and_revision():
+    assert dpd.Top().read(dpd.REG_REVISION) == 2
+    for revision in (0, 1, 2):
+        top = dpd.Top(revision=revision)
+        assert top.read(dpd.REG_ID) == 0x4B4450 << 8 | dpd.TAPS
+        assert top.read(dpd.REG_REVISION) == revision
+        top.write(dpd.REG_REVISION, 0xFFFFFFFF)
+        assert top.read(dpd.REG_REVISION) == revision
+        assert top.read(0x0058) == 0 and top.read(dpd.REG_COMMIT) == 0
+        top.write(dpd.REG_LANE_EN, 0x1A)
+        top.write(dpd.REG_TAB_DATA[1], 0x7ABCDEF)
+        assert top.read(dpd.REG_LANE_EN) == 0xA and top.read(dpd.REG_TAB_DATA[1]) == 0xABCDEF
+        top.write(dpd.REG_COMMIT, 2)
+        top.step(0, 0, 0, 0, 0)
+        assert top.read(dpd.REG_PAGE) == 2
+        top.reset()
+        assert top.read(dpd.REG_PAGE) == 0 and top.read(dpd.REG_LANE_EN) == 0
+        assert top.read(dpd.REG_REVISION) == revision
+        try:
+            top.read(0x0010)
+        except ValueError:
+            pass
+        else:
+            raise AssertionError("STATUS read from a model that has none")
+    assert [branch.revision for branch in dpd.Top(revision=0).branches] == [0] * 4
+
+
 # EXPORT AND CAPTURE
 def test_export_ports():
     slot = {"valid": 1, "frame": 0, "c": (-1, 2), "p": (3, -32767), "coord_c": 479, "coord_p": 5}
@@ -441,6 +504,25 @@ def test_vector_files_match_their_generator(tmp_path):
     make_vectors.generate(tmp_path)
     for name in ("setup.hex", "input.hex", "expected.hex"):
         assert (tmp_path / name).read_bytes() == (VECTORS / name).read_bytes(), name
+
+
+def test_vectors_differ_from_release_only_at_the_low_bound():
+    writes = make_vectors.read_setup(VECTORS / "setup.hex")
+    inputs = [int(line, 16) for line in (VECTORS / "input.hex").read_text().split()]
+    expected = [int(line, 16) for line in (VECTORS / "expected.hex").read_text().split()]
+    release = dpd.lane_outputs(writes, inputs, revision=0)
+    moved = 0
+    for new, old in zip(expected, release):
+        for half in range(8):
+            shift = 33 * (half >> 1) + 16 * (half & 1)
+            new_value, old_value = new >> shift & 0xFFFF, old >> shift & 0xFFFF
+            assert new_value != 0x8000
+            if new_value != old_value:
+                assert (new_value, old_value) == (0x8001, 0x8000)
+                moved += 1
+    assert moved > 0
+    frame_mask = sum(1 << 33 * lane + 32 for lane in range(4))
+    assert all(new & frame_mask == old & frame_mask for new, old in zip(expected, release))
 
 
 def test_vector_file_format():

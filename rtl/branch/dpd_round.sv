@@ -15,8 +15,8 @@ module dpd_round (
       result <= '0;
     end else if (rounded > 20'sd32767) begin
       result <= 16'sd32767;
-    end else if (rounded < -20'sd32768) begin
-      result <= -16'sd32768;
+    end else if (rounded < -20'sd32767) begin
+      result <= -16'sd32767;
     end else begin
       result <= rounded[15:0];
     end

@@ -55,6 +55,13 @@ module dpd_control
   localparam logic [23:0] IDENTITY = 24'h4B4450;
   localparam logic [1:0]  MEMORY_LATENCY = 2'd2;
 
+  // Revision number, from tie cells that a metal-only change can rewire.
+  (* dont_touch = "true" *) logic [7:0] revision;
+
+  revision_ties u_revision (
+    .revision (revision)
+  );
+
   // Word offsets of the registers
   localparam logic [5:0] REG_ID = 6'h00;
   localparam logic [5:0] REG_LANE_EN = 6'h01;
@@ -75,6 +82,7 @@ module dpd_control
   localparam logic [5:0] REG_FB_CTRL = 6'h12;
   localparam logic [5:0] REG_FB0_STATUS = 6'h13;
   localparam logic [5:0] REG_FB1_STATUS = 6'h14;
+  localparam logic [5:0] REG_REVISION = 6'h15;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -243,6 +251,7 @@ module dpd_control
         REG_FB_CTRL: register_value = {30'd0, receiver_reset};
         REG_FB0_STATUS: register_value = {3'd0, jump0, running0, 3'd0, fill0, slip_count0};
         REG_FB1_STATUS: register_value = {3'd0, jump1, running1, 3'd0, fill1, slip_count1};
+        REG_REVISION: register_value = {24'd0, revision};
         default: begin
           for (int tap = 0; tap < TAPS; tap++) begin
             if (register_index == REG_TAB_DATA0 + 6'(tap)) begin
