@@ -76,8 +76,9 @@ gain shift, index shifts    5 each    unsigned, 0 to 31
 grid coordinate             9         unsigned, 4 integer and 5 fraction
                                       bits, 0 to 479 (below 15.0)
 coefficient I, Q            12, 12    10 fraction bits (-2.0 to below 2.0)
-DAC sample I, Q             16, 16    integer, -32768 to 32767 (release
-                                      1.1), -32767 to 32767 (release 1.2)
+DAC sample I, Q             16, 16    integer, -32767 to 32767 (release
+                                      1.2 and later; -32768 to 32767 in
+                                      releases 1.0 and 1.1)
 ==========================  ========  =====================================
 
 Below, ``>>>`` is an arithmetic right shift (rounding towards minus
@@ -176,8 +177,8 @@ the drive of the slot m cycles earlier::
     acc_q = sum over m of (cm.i * d[n-m].q + cm.q * d[n-m].i)
     y.i = sat((acc_i + 512) >>> 10, low, 32767), and Q alike
 
-The low bound is -32768 in release 1.1 and -32767 in release 1.2, so that
-code -32768 never reaches a DAC and the drive's range is symmetric, like the
+The low bound is -32767 from release 1.2 on (-32768 in releases 1.0 and 1.1),
+so that code -32768 never reaches a DAC and the drive's range is symmetric, like the
 input clip. Four real multiplies a tap (twelve with three taps), a sum,
 rounding and saturation. A coefficient of 1024 on tap 0 and zero elsewhere passes d
 unchanged.
@@ -520,17 +521,128 @@ channels               4.0 um
 east strip             11.672 um, from x = 420.328 um to the die's edge
 =====================  ================================================
 
+Spare cells
+~~~~~~~~~~~
+
+From release 2.0 both levels carry groups of spare cells, so that a late fix
+can be made in the metal layers alone, on the routed databases, with no cell
+added, moved or resized. The plan below was written before the first layout
+with spares; the spare cell report (``make spares-LEVEL``) measures it on each
+routed layout.
+
+*The group.* A fix in this block is mostly a register's next state changed
+under a condition: a match of register bits (an address, a state, a code) or'ed
+or and'ed into a next state, a polarity turned, a new state bit, or a net
+buffered or delayed. The flops have QN only, so a literal may need an
+inverter. One group, in LVT cells so that the SLVT share does not rise:
+
+=============  =====  ================================================
+cell           count  for
+=============  =====  ================================================
+INVx2          2      a literal's polarity, an inverted control
+BUFx2          2      a long new leg, or a hold delay
+NAND2x1        2      two-input terms and small trees
+NOR2x1         2      two-input terms and small trees
+NOR3x1         1      three terms matched together
+AOI21x1        1      an enable or a select in one cell
+OAI21x1        1      an enable or a select in one cell
+AO21x1         1      a next state or'ed with a match term
+AND5x1         1      a wide match of register bits
+OR5x1          2      a wide match of register bits at zero
+XOR2x1         1      an inversion under a control bit, a compare bit
+SDFHx1         1      a new state bit or pipeline stage
+TIEHIx1        1      a constant 1 (a revision bit raised)
+TIELOx1        1      ties every input of the group; a constant 0
+=============  =====  ================================================
+
+That is 19 cells and 2.07 um2, on two rows of about 4 um.
+
+*Worked example: release 1.2's change.* In each rounder, bit 0 of the result
+loads its old next state or a 15-bit match on the data pins of bits 15 to 1
+(bit 15 at one, bits 14 to 1 at zero). From one group: an OR5 on bits 14 to
+10, an OR5 on bits 9 to 5, a NOR2 on bits 4 and 3 and one on bits 2 and 1, a
+NAND2 of the two NOR2, a NOR3 of the two OR5 and the NAND2 (all 14 bits at
+zero), and the AO21 (bit 15 and the NOR3, or the old next state) onto the
+register's D pin: 7 cells of one group. The partition's two rounders take two
+groups. The top's change, bit 0 of the bus response on a 20-bit match of
+command, state and address registers, needs four 5-input gates (each group
+has one AND5 and two OR5), with inverters for literals of the other polarity,
+so it takes two neighbouring groups.
+
+*How far, and how many.* No register may lie more than 40 um (Manhattan,
+cell centre to group centre) from a group. A spare of drive x1 slows by about
+1 ps a um of wire at SS (estimate: the AO21x1 table at SS gives 5.1 ps a fF
+between 5.8 and 11.5 fF, and the kit's wire estimate is 0.17 fF a um), so a
+fix whose two legs each run 40 um costs about 80 ps, less than a tenth of the
+cycle. Places are set on a grid whose
+rows are at most 40 um apart and whose columns are as far apart as the reach
+leaves; a place under a macro moves to the nearest free sites, and a place
+within 20 um of a group already placed is left out.
+
+* Partition: two rows of places (13 and 37 um), a place in each of the four
+  macro pairs' channels, where the address and read registers sit, and two
+  columns over the logic west of the macros: 12 groups, 228 cells. That is
+  about 1.1% of the partition's cells and 25 um2 of area, 0.2 points of
+  utilization against the 52% target and its 3-point tolerance.
+* Top: six rows and five columns over the top's own region west of the
+  partitions, a place in each capture pair's channel at the rows level with
+  the pair, and in the east strip two groups beside each observation
+  receiver, between its link pins and the DAC pins above and below: 34
+  groups, 646 cells, about 70 um2. That is near 3% of the top's cells, more
+  than the usual 1 to 2%, because the top's own region is large for its
+  logic: the plan bounds the distance, not the density.
+
+*Where they may not go.* The partition's link column, whose rows hold the DAC
+pin paths and the lane, gets none. In the top's east strip the rows of the DAC
+port buffers and of the observation link pins are kept out, with 2 um to
+spare. Macro halos and placement blockages are kept out at both levels. The
+groups are placed by ``flow/spares.tcl`` at the floorplan stage, after the
+taps and before the power grid and global placement, from places that each
+level's floorplan script derives from its macros and pins, and are fixed
+there, so that no later step moves them.
+
+*Connections.* Instances are named ``spare_gNN_CELL_K`` and each group's tie
+net ``spare_gNN_tie_low``: the group's TIELOx1 ties every input of the group,
+no input floats, and every output is left unconnected. The spare logic cells
+and the tie nets are dont_touch, so that no repair resizes, buffers or removes
+them. The spare flop's clock pin is on core_clk from the start, so that the
+tree builder takes it as a sink among its neighbours: a metal-only change
+cannot rebuild or rebalance the tree, and a flop hung later on a leaf that was
+built without it would arrive unbalanced, while on the tree it is balanced and
+timed by every sign-off run (D, SE and SI on the tie net, so it holds zero).
+It is left free of dont_touch, which would stop the tree builder. Spare flops
+are not in the scan chains; the floorplan check counts them apart.
+
+*REVISION in metal.* The eight bits of REVISION come from the tie cells
+``u_control.u_revision.u_bit0`` to ``u_bit7`` (TIEHIx1 for a one, TIELOx1 for
+a zero: release 2.0 reads 2), each driving its own net
+``u_control.revision[0]`` to ``[7]`` into the read logic. Synthesis keeps
+them (dont_touch on the cells and nets) and folds no constant into the
+readers. A metal-only revision change cuts a bit's net from its tie cell and
+joins it to a tie of the other value: a spare group's TIEHIx1, whose output
+is free, to raise a bit, or a TIELOx1 output (another REVISION bit at zero,
+or a group's tie net) to clear one. Raising 2 to 3 takes one spare TIEHIx1
+and wires only.
+
 RTL freeze
 ~~~~~~~~~~
 
-The RTL of both levels is frozen with the layouts of runs flow-042 (partition)
+The RTL of both levels was frozen with the layouts of runs flow-042 (partition)
 and flow-043 (top). A later change to ``rtl/`` needs a reason from a report, a
 review or a failing test, and is named in the run records. The fourth DAC
 lane layout changed ``dpd_lane`` for run flow-056 and was taken back (lane
-record, fourth layout), so the RTL is still that of the freeze.
+record, fourth layout). Release 2.0 changes the RTL for the first time since
+the freeze: it takes release 1.2's change (the rounders' low bound of -32767
+and the REVISION register), whose reason is in the release 1.2 ECO below, and
+the REVISION bits come from their own tie cells (Spare cells).
 
 Release 1.2 ECO
 ~~~~~~~~~~~~~~~
+
+Release 2.0 holds this change in its sources, and its patches stay at the tag
+``release-1.2``. The ECO stage, its procedures and the two level scripts stay
+as the worked form for the next change, which release 2.0's spare cells let
+be made in the metal layers alone.
 
 Release 1.2 lowers the tap unit's saturation bound to -32767 (Tap unit) and
 adds the REVISION register at 0x0054 (interface description, Registers). It

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 source [file join [file dirname [info script]] pins.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 read_verilog $::env(SYNTH_NETLIST)
 link_design $design
@@ -48,6 +49,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 puts "floorplan: $unswapped reset synchroniser flops stay off the scan chains"
+
+# SPARE CELLS
+# At the places that the level's script gives, fixed before global placement.
+place_spare_groups $spare_places $spare_keepouts core_clk
 
 # POWER GRID
 source [file join [file dirname [info script]] pdn_$design.tcl]

@@ -138,3 +138,20 @@ set west_pins [ports_matching {in_* cfg_* peaking rst* scan_en scan_in* tap_* sc
 set others [ports_matching {*} [concat $placed $west_pins]]
 set west_pins [concat $west_pins $others]
 place_edge_pins $west_pins west $branch_pin_layer_h [expr {$die_height - $core_margin - 1.0}] [expr {$core_margin + 1.0}]
+
+# SPARE CELL PLACES
+# One group in each pair's channel at each row of places, where the address and read registers
+# sit, then a grid over the logic west of the macros. The link column, whose rows hold the DAC
+# pin paths and the lane, gets none. The groups are placed once the taps stand (floorplan.tcl).
+set core_top [expr {$core_margin + $core_height}]
+set spare_places {}
+set grid_rows [spare_grid $core_margin $core_margin [expr {$core_margin + 1.0}] $core_top $spare_reach]
+for {set pair 0} {$pair < $pairs} {incr pair} {
+    set west_box [[lindex $macros [expr {2 * $pair}]] getBBox]
+    set east_box [[lindex $macros [expr {2 * $pair + 1}]] getBBox]
+    set channel_x [expr {([$west_box xMax] + [$east_box xMin]) / (2.0 * $dbu)}]
+    foreach place $grid_rows { lappend spare_places [list $channel_x [lindex $place 1]] }
+}
+set macro_west [expr {[[[lindex $macros 0] getBBox] xMin] / double($dbu) - $macro_halo}]
+lappend spare_places {*}[spare_grid $core_margin $core_margin $macro_west $core_top $spare_reach]
+set spare_keepouts [list [list [expr {$core_right - $link_column}] 0.0 $die_width $die_height]]

@@ -152,3 +152,50 @@ set north_pins [ports_matching {hclk hresetn hsel htrans* hwrite hsize* hburst* 
 set placed [concat $east_pins $west_pins $north_pins $feedback_scan]
 lappend north_pins {*}[ports_matching {*} $placed]
 place_edge_pins $north_pins north $top_pin_layer_v 10.0 [expr {$branch_x - 5.0}]
+
+# SPARE CELL PLACES
+# A grid over the top's own region, west of the partitions' halo; one group in each capture
+# pair's channel at each row of places level with the pair; and in the east strip two groups
+# beside each observation receiver, between its link's pins and the DAC pins above and below.
+# The strip's rows that hold the DAC port buffers and the link pins' capture paths are kept out,
+# with 2 um to spare. The groups are placed once the taps stand (floorplan.tcl).
+set region_box [list $core_margin $core_margin [expr {$branch_x - $macro_halo}] [expr {$die_height - $core_margin}]]
+set grid [spare_grid {*}$region_box $spare_reach]
+set spare_places {}
+foreach {west east} $captures {
+    set west_box [[$block findInst $west] getBBox]
+    set east_box [[$block findInst $east] getBBox]
+    set channel_x [expr {([$west_box xMax] + [$east_box xMin]) / (2.0 * $dbu)}]
+    foreach y [lsort -real -unique [lmap place $grid { lindex $place 1 }]] {
+        if {$y > [$west_box yMin] / double($dbu) && $y < [$west_box yMax] / double($dbu)} {
+            lappend spare_places [list $channel_x $y]
+        }
+    }
+}
+set strip_middle [expr {($strip_x0 + $strip_x1) / 2}]
+set spare_keepouts {}
+proc pin_span {block names} {
+    set low ""
+    set high ""
+    foreach name $names {
+        set box [[$block findBTerm $name] getBBox]
+        if {$low eq "" || [$box yMin] < $low} { set low [$box yMin] }
+        if {$high eq "" || [$box yMax] > $high} { set high [$box yMax] }
+    }
+    list $low $high
+}
+for {set lane 0} {$lane < 4} {incr lane} {
+    lassign [pin_span $block [ports_matching [list dac${lane}_* tx_fclk$lane]]] low high
+    lappend spare_keepouts [list $strip_x0 [expr {$low / double($dbu) - 2.0}] $die_width [expr {$high / double($dbu) + 2.0}]]
+}
+foreach link {0 1} {
+    lassign [pin_span $block [ports_matching [list fb_clk$link obs${link}_valid obs${link}_data*]]] low high
+    set low [expr {$low / double($dbu)}]
+    set high [expr {$high / double($dbu)}]
+    lappend spare_keepouts [list $strip_x0 [expr {$low - 2.0}] $die_width [expr {$high + 2.0}]]
+    set upper_dac [lindex [lindex $spare_keepouts [expr {2 * $link}]] 1]
+    set lower_dac [lindex [lindex $spare_keepouts [expr {2 * $link + 1}]] 3]
+    lappend spare_places [list $strip_middle [expr {($high + 2.0 + $upper_dac) / 2}]]
+    lappend spare_places [list $strip_middle [expr {($low - 2.0 + $lower_dac) / 2}]]
+}
+lappend spare_places {*}$grid

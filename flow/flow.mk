@@ -67,7 +67,7 @@ macro_libs = $(foreach m,$(MACROS_$(1)),$(LIB_DIR)/$(m).lib)
 include tools/tools.mk
 
 COMMON_SCRIPTS := flow/load.tcl flow/settings.tcl flow/scan.tcl tools/tools.mk tools/pnr_hooks.tcl
-floorplan_scripts = $(COMMON_SCRIPTS) flow/pins.tcl flow/floorplan.tcl flow/floorplan_$(1).tcl flow/pdn_$(1).tcl
+floorplan_scripts = $(COMMON_SCRIPTS) flow/pins.tcl flow/spares.tcl flow/floorplan.tcl flow/floorplan_$(1).tcl flow/pdn_$(1).tcl
 PLACE_SCRIPTS := $(COMMON_SCRIPTS) flow/place.tcl flow/report.tcl flow/path_units.py
 
 # Environment of one level's stages.
@@ -319,7 +319,7 @@ ROUTED_IMAGE_WIDTH_dpd_top := 2000
 define routed_picture_rule
 $(FLOW_BUILD)/$(1)/final/$(1).png: $(FLOW_BUILD)/$(1)/final/final.odb flow/picture.tcl
 	@$$(call level_env,$(1)) LAYOUT_DEF=$(FLOW_BUILD)/$(1)/final/final.def IMAGE=$$@ IMAGE_WIDTH=$$(ROUTED_IMAGE_WIDTH_$(1)) \
-	IMAGE_LAYERS="$$(IMAGE_LAYERS_$(1))" QT_QPA_PLATFORM=offscreen $$(OPENROAD_RUN) flow/picture.tcl \
+	IMAGE_LAYERS="$$(IMAGE_LAYERS_$(1))" HIGHLIGHT='spare_*' QT_QPA_PLATFORM=offscreen $$(OPENROAD_RUN) flow/picture.tcl \
 		> $(FLOW_BUILD)/$(1)/final/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/final/picture.log; exit 1; }
 
 picture-routed-$(1): $(FLOW_BUILD)/$(1)/final/$(1).png
@@ -330,12 +330,34 @@ picture-routed-$(1): $(FLOW_BUILD)/$(1)/final/$(1).png
 endef
 $(foreach level,$(LEVELS),$(eval $(call routed_picture_rule,$(level))))
 
+# PICTURES OF THE SPARE CELLS
+# Each routed level with its spare cells marked, and a close-up of group 00 with the wires of
+# every layer that a metal-only change may use.
+SPARE_LAYERS_dpd_branch := M1 M2 M3 M4 M5
+SPARE_LAYERS_dpd_top := M1 M2 M3 M4 M5 M6 M7
+
+define spare_picture_rule
+spare-picture-$(1): $(FLOW_BUILD)/$(1)/final/final.odb
+	@mkdir -p $(FLOW_BUILD)/$(1)/spares
+	@$$(call level_env,$(1)) LAYOUT_DEF=$(FLOW_BUILD)/$(1)/final/final.def ECO_CELLS='spare_*' CLOSE_UP_CELLS='spare_g00_*' \
+	ECO_MARGIN=4 IMAGE=$(FLOW_BUILD)/$(1)/spares/$(1)_spares.png CLOSE_UP=$(FLOW_BUILD)/$(1)/spares/$(1)_spares_close_up.png \
+	IMAGE_WIDTH=$$(ROUTED_IMAGE_WIDTH_$(1)) IMAGE_LAYERS="$$(SPARE_LAYERS_$(1))" QT_QPA_PLATFORM=offscreen \
+	$$(OPENROAD_RUN) scripts/eco_picture.tcl > $(FLOW_BUILD)/$(1)/spares/picture.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/$(1)/spares/picture.log; exit 1; }
+	@grep '^eco picture' $(FLOW_BUILD)/$(1)/spares/picture.log
+	mkdir -p doc/images
+	cp $(FLOW_BUILD)/$(1)/spares/$(1)_spares.png $(FLOW_BUILD)/$(1)/spares/$(1)_spares_close_up.png doc/images/
+
+.PHONY: spare-picture-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call spare_picture_rule,$(level))))
+
 include flow/handoff.mk
 
 # SIGN-OFF OF EVERY LEVEL
 # Both levels from their sources to GDS, then the sign-off command on each, the partition first,
 # since the top's levels check reads the partition's run; the top's bump feed points must match
-# its routed grid first. The project's own checks follow.
+# its routed grid first. The project's own checks and the spare cell reports follow.
 SIGNOFF_RUNS := build/signoff-runs
 
 signoff:
@@ -345,6 +367,7 @@ signoff:
 	$(MAKE) bumps-check || status=1; \
 	$(SIGNOFF) run signoff/dpd_top.toml --out $(SIGNOFF_RUNS)/dpd_top || status=1; \
 	$(MAKE) own-checks-dpd_branch own-checks-dpd_top || status=1; \
+	$(MAKE) spares-dpd_branch spares-dpd_top || status=1; \
 	exit $$status
 
 .PHONY: signoff

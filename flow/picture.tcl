@@ -4,7 +4,7 @@ foreach lef $::env(MACRO_LEFS) { read_lef $lef }
 read_def $::env(LAYOUT_DEF)
 
 # Cells, macros and pins, with the signal layers of a routed level; the supply straps would
-# hide the placement.
+# hide the placement. HIGHLIGHT, where given, names cells to mark (the spare cells).
 set view {
     gui::fit
     gui::set_display_controls "*" visible false
@@ -18,6 +18,7 @@ set view {
     gui::set_display_controls "Nets/Power" visible false
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
+    if {[info exists ::env(HIGHLIGHT)]} { select -type Inst -name $::env(HIGHLIGHT) -highlight 0 }
     save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE)
 }
 gui::show $view false

@@ -83,6 +83,8 @@ proc stitch_scan_chains {plan column_width} {
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {![string match SDF* $master]} continue
+        # Spare flops stay off the chains: a metal-only change may take one.
+        if {[string match spare_* [$inst getName]]} continue
         set edge [expr {[string match SDFL* $master] ? 0 : 1}]
         lassign [$inst getLocation] x y
         set column [expr {int($x / ($column_width * 1000.0))}]

@@ -35,6 +35,18 @@ set top_port_strip 12.0
 # Height of the east strip's region that holds each observation receiver.
 set receiver_span 90.0
 
+# SPARE CELLS (specification, Floorplan, Spare cells)
+# One group, in LVT: cell and count, in the order the cells stand along the group's two rows.
+# Release 1.2's change, a 15-bit match or'ed into a register's next state, takes the two OR5,
+# two NOR2, a NAND2, the NOR3 and the AO21 of one group.
+set spare_group {INVx2 2 BUFx2 2 NAND2x1 2 NOR2x1 2 NOR3x1 1 AOI21x1 1 OAI21x1 1 AO21x1 1
+    AND5x1 1 OR5x1 2 XOR2x1 1 SDFHx1 1 TIEHIx1 1 TIELOx1 1}
+set spare_flavour _ASAP7_75t_L
+# Largest distance in um (Manhattan) from any point of a level's standard-cell area to the
+# nearest group: an x1 spare slows by about 1 ps a um of wire at SS, so a fix whose two legs run
+# this far costs about 80 ps (specification, Floorplan, Spare cells).
+set spare_reach 40.0
+
 # LAYERS
 set branch_pin_layer_h M4
 set branch_pin_layer_v M5

@@ -233,7 +233,12 @@ proc reaches_port {net term} {
 set faults {}
 set chained 0
 set flops 0
-foreach inst [$block getInsts] { if {[string match SDF* [[$inst getMaster] getName]]} { incr flops } }
+set spare_flops 0
+# Spare flops (spare_*) stay off the chains, so that a metal-only change can take one.
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} { incr spare_flops } else { incr flops }
+}
 foreach term [$block getBTerms] {
     if {![regexp {^scan_in\[(\d+)\]$} [$term getName] -> index]} continue
     set net [$term getNet]
@@ -251,6 +256,7 @@ foreach term [$block getBTerms] {
         }
         if {$kind eq ""} break
         incr length
+        if {[string match spare_* [$next getName]]} { lappend faults "chain $index takes spare flop [$next getName]" }
         set rising [string match SDFH* [[$next getMaster] getName]]
         if {!$rising && $seen_rising} { lappend faults "chain $index: falling-edge [$next getName] after a rising-edge flop" }
         set seen_rising [expr {$seen_rising || $rising}]
@@ -266,7 +272,7 @@ foreach term [$block getBTerms] {
     if {($length > 0 || [dict exists $clocks partition]) && ($out eq "NULL" || ![reaches_port $net $out])} { lappend faults "chain $index does not reach scan_out\[$index\]" }
 }
 verdict scan_chains [expr {[llength $faults] == 0 && $chained == $flops}] \
-    "$chained of $flops scan flops on chains [join [lrange $faults 0 5] {; }]"
+    "$chained of $flops scan flops on chains, $spare_flops spare flops off them [join [lrange $faults 0 5] {; }]"
 
 if {[llength $failures]} {
     puts "check_floorplan: $level failed: [join $failures { }]"

@@ -272,3 +272,32 @@ OWN_BAD_CASES := own-bad-flat-timing own-bad-clock-tree own-bad-dac-skew own-bad
 own-bad-cases: $(OWN_BAD_CASES)
 
 .PHONY: own-bad-cases $(OWN_BAD_CASES)
+
+# SPARE CELLS AND REVISION BITS
+# The spare cell report of each level's layout, with its checks: the whole mix in every group,
+# inputs tied, outputs free, fixed, every register within the planned reach; at the top also the
+# REVISION bits, each on its own tie net (interface description, REVISION: 2 in release 2.0).
+REVISION_VALUE := 2
+SPARE_REVISION_dpd_top := --revision $(REVISION_VALUE)
+define spares_rule
+spares-$(1):
+	@mkdir -p $$(OWN_RUN)/$(1)
+	@echo "$(1): $$(OWN_STAGE_$(1)) layout $$(OWN_DEF_$(1))"
+	@python3 scripts/spare_report.py $(1) --def $$(OWN_DEF_$(1)) --netlist $$(OWN_NETLIST_$(1)) \
+		--lefs $$(CELL_LEFS) $$(call macro_lefs,$(1)) --settings flow/settings.tcl $$(SPARE_REVISION_$(1)) \
+		--out $$(OWN_RUN)/$(1)/spares.txt
+
+.PHONY: spares-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call spares_rule,$(level))))
+
+# The report's checks must fail on a spare input moved off its tie net, and on a REVISION bit
+# whose tie cell no longer drives its net.
+spares-bad:
+	@mkdir -p $(CASES)
+	@python3 scripts/damage.py pin spare_g00_NAND2x1_4 A "1'b0" $(OWN_NETLIST_dpd_branch) $(CASES)/dpd_branch_spare_input.v
+	@$(call expect_failure,spare_input,spares,spares-dpd_branch OWN_NETLIST_dpd_branch=$(CASES)/dpd_branch_spare_input.v)
+	@python3 scripts/damage.py pin u_control.u_revision.u_bit1 H "" $(OWN_NETLIST_dpd_top) $(CASES)/dpd_top_revision_bit.v
+	@$(call expect_failure,revision_bit,spares,spares-dpd_top OWN_NETLIST_dpd_top=$(CASES)/dpd_top_revision_bit.v)
+
+.PHONY: spares-bad

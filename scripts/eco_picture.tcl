@@ -4,14 +4,18 @@ foreach lef $::env(MACRO_LEFS) { read_lef $lef }
 read_def $::env(LAYOUT_DEF)
 
 # ECO CELLS
-# Their bounding box, widened by a margin, is the area of the close-up.
+# The cells that ECO_CELLS names are highlighted; the bounding box of those that CLOSE_UP_CELLS
+# names (the same, unless given), widened by a margin, is the area of the close-up.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set close_pattern [expr {[info exists ::env(CLOSE_UP_CELLS)] ? $::env(CLOSE_UP_CELLS) : $::env(ECO_CELLS)}]
 set cells {}
+set marked 0
 foreach inst [$block getInsts] {
-    if {[string match $::env(ECO_CELLS) [$inst getName]]} { lappend cells $inst }
+    if {[string match $::env(ECO_CELLS) [$inst getName]]} { incr marked }
+    if {[string match $close_pattern [$inst getName]]} { lappend cells $inst }
 }
-if {![llength $cells]} { error "eco picture: no cell matches $::env(ECO_CELLS)" }
+if {!$marked || ![llength $cells]} { error "eco picture: no cell matches $::env(ECO_CELLS) or $close_pattern" }
 set margin [expr {$::env(ECO_MARGIN) * $dbu}]
 set x0 [tcl::mathfunc::min {*}[lmap inst $cells {[$inst getBBox] xMin}]]
 set y0 [tcl::mathfunc::min {*}[lmap inst $cells {[$inst getBBox] yMin}]]
@@ -22,9 +26,10 @@ set ::close_up [lmap value [list [expr {max($x0 - $margin, [$die xMin])}] [expr 
     [expr {min($x1 + $margin, [$die xMax])}] [expr {min($y1 + $margin, [$die yMax])}]] {
     expr {$value / double($dbu)}
 }]
-puts "eco picture: [llength $cells] cells, close-up [join $::close_up { }] um"
+puts "eco picture: $marked cells marked, close-up of [llength $cells] cells, [join $::close_up { }] um"
 
-# The whole level with the ECO cells highlighted, and a close-up of them with their wires.
+# The whole level with the ECO cells highlighted, and a close-up of them with the signal and
+# clock wires on the layers that IMAGE_LAYERS names.
 set view {
     gui::fit
     gui::set_display_controls "*" visible false
@@ -37,6 +42,9 @@ set view {
     gui::set_display_controls "Misc/Scale bar" visible true
     select -type Inst -name $::env(ECO_CELLS) -highlight 0
     save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE)
+    gui::set_display_controls "Nets/Signal" visible true
+    gui::set_display_controls "Nets/Clock" visible true
+    gui::set_display_controls "Shape Types/Routing/*" visible true
     save_image -area $::close_up -width $::env(IMAGE_WIDTH) $::env(CLOSE_UP)
 }
 gui::show $view false

@@ -1,0 +1,223 @@
+# SPARE CELLS
+# Groups of unused cells for a later change in the metal layers alone (specification,
+# Floorplan, Spare cells). Each level's floorplan script gives the places it wants; a group
+# goes to the free sites nearest each place, in two rows of the core, and is fixed there
+# before global placement, so that no later step moves it. Every input is tied through the
+# group's tie-low cell, outputs stay unconnected, and the flop's clock pin is on the core
+# clock's root net, so that the tree builder takes it as a sink like any other register.
+
+# Free site spans of each row, as {row {x0 x1} ...} in database units: rows less what fixed
+# cells, macros with their halo, placement blockages and the keep-out boxes cover.
+proc spare_free_spans {keepouts halo_um} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set halo [expr {round($halo_um * $dbu)}]
+    set covers {}
+    foreach inst [$block getInsts] {
+        if {![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} continue
+        set box [$inst getBBox]
+        set grow [expr {[[$inst getMaster] isBlock] ? $halo : 0}]
+        lappend covers [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+            [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        lappend covers [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach box $keepouts {
+        lappend covers [lmap value $box { expr {round($value * $dbu)} }]
+    }
+    set spans {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set free [list [list [$box xMin] [$box xMax]]]
+        foreach cover $covers {
+            lassign $cover x0 y0 x1 y1
+            if {$y1 <= [$box yMin] || $y0 >= [$box yMax]} continue
+            set cut {}
+            foreach span $free {
+                lassign $span a b
+                if {$x1 <= $a || $x0 >= $b} { lappend cut $span; continue }
+                if {$x0 > $a} { lappend cut [list $a $x0] }
+                if {$x1 < $b} { lappend cut [list $x1 $b] }
+            }
+            set free $cut
+        }
+        dict set spans $row $free
+    }
+    return $spans
+}
+
+# The group's cells, each a master name, in the order they stand along their rows.
+proc spare_masters {} {
+    set masters {}
+    foreach {cell count} $::spare_group {
+        for {set n 0} {$n < $count} {incr n} { lappend masters $cell$::spare_flavour }
+    }
+    return $masters
+}
+
+# Places one group with its centre nearest (x, y) in um: the cells split over two rows that
+# touch, each half on free sites of its row. The sites taken leave the free spans. Returns
+# the group's centre in um.
+proc spare_place_group {index x y spans_name} {
+    upvar $spans_name spans
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set dbu [$block getDbUnitsPerMicron]
+    set masters [lmap name [spare_masters] { $db findMaster $name }]
+    if {[lsearch $masters NULL] >= 0} { error "spares: a master of the group is missing from the libraries" }
+    set half [expr {([llength $masters] + 1) / 2}]
+    set parts [list [lrange $masters 0 [expr {$half - 1}]] [lrange $masters $half end]]
+    set widths [lmap part $parts { tcl::mathop::+ {*}[lmap m $part { $m getWidth }] }]
+    set site [[[lindex [dict keys $spans] 0] getSite] getWidth]
+    set want_x [expr {round($x * $dbu)}]
+    set want_y [expr {round($y * $dbu)}]
+
+    # Rows by their lower edge, so that a row and the one above it are found together.
+    set rows_at {}
+    foreach row [dict keys $spans] { dict lappend rows_at [[$row getBBox] yMin] $row }
+
+    set best ""
+    dict for {row free} $spans {
+        set box [$row getBBox]
+        set above_y [$box yMax]
+        if {![dict exists $rows_at $above_y]} continue
+        foreach above [dict get $rows_at $above_y] {
+            # Spans where both rows are free for the wider half.
+            set need [tcl::mathfunc::max {*}$widths]
+            foreach span $free {
+                foreach other [dict get $spans $above] {
+                    set a [expr {max([lindex $span 0], [lindex $other 0])}]
+                    set b [expr {min([lindex $span 1], [lindex $other 1])}]
+                    set origin [[$row getBBox] xMin]
+                    set a [expr {$origin + (($a - $origin + $site - 1) / $site) * $site}]
+                    if {$b - $a < $need} continue
+                    set start [expr {min(max($want_x - $need / 2, $a), $b - $need)}]
+                    set start [expr {$origin + (($start - $origin) / $site) * $site}]
+                    if {$start < $a} { incr start $site }
+                    if {$start + $need > $b} continue
+                    set cost [expr {abs($start + $need / 2 - $want_x) + abs($above_y - $want_y)}]
+                    if {$best eq "" || $cost < [lindex $best 0]} {
+                        set best [list $cost $row $above $start]
+                    }
+                }
+            }
+        }
+    }
+    if {$best eq ""} { error "spares: no free place for group $index near ($x, $y)" }
+    lassign $best cost row above start
+
+    # A place that a macro or keep-out covers moves to the nearest free sites. A group is left
+    # out where another already stands within half the reach of its sites.
+    set centre_x [expr {($start + [tcl::mathfunc::max {*}$widths] / 2.0) / $dbu}]
+    set centre_y [expr {[[$above getBBox] yMin] / double($dbu)}]
+    foreach placed $::spare_centres {
+        lassign $placed other_x other_y
+        if {abs($other_x - $centre_x) + abs($other_y - $centre_y) < $::spare_reach / 2.0} { return "" }
+    }
+
+    set tie_low ""
+    set loads {}
+    set cells {}
+    foreach part $parts place_row [list $row $above] {
+        set cell_x $start
+        foreach master $part {
+            set kind [string map [list $::spare_flavour ""] [$master getName]]
+            set name [format "spare_g%02d_%s_%d" $index $kind [llength $cells]]
+            set inst [odb::dbInst_create $block $master $name]
+            $inst setOrient [$place_row getOrient]
+            $inst setLocation $cell_x [[$place_row getBBox] yMin]
+            $inst setPlacementStatus FIRM
+            incr cell_x [$master getWidth]
+            lappend cells $inst
+            if {[string match TIELO* [$master getName]]} { set tie_low $inst }
+            foreach mterm [$master getMTerms] {
+                if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
+                lappend loads [$inst findITerm [$mterm getName]]
+            }
+        }
+        # The sites taken leave the row's free spans.
+        set taken_end $cell_x
+        set kept {}
+        foreach span [dict get $spans $place_row] {
+            lassign $span a b
+            if {$taken_end <= $a || $start >= $b} { lappend kept $span; continue }
+            if {$start > $a} { lappend kept [list $a $start] }
+            if {$taken_end < $b} { lappend kept [list $taken_end $b] }
+        }
+        dict set spans $place_row $kept
+    }
+    if {$tie_low eq ""} { error "spares: the group has no tie-low cell" }
+
+    # Inputs: the tie-low net, but for a flop's clock pin, which joins the core clock.
+    set tie_net [odb::dbNet_create $block [format "spare_g%02d_tie_low" $index]]
+    [$tie_low findITerm L] connect $tie_net
+    foreach iterm $loads {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+            $iterm connect $::spare_clock_net
+        } else {
+            $iterm connect $tie_net
+        }
+    }
+    lappend ::spare_centres [list $centre_x $centre_y]
+    return [list $centre_x $centre_y [llength $cells]]
+}
+
+# Places a group at each of the given places {x y} in um, nearest free sites first, and fixes
+# the spares against later steps: no repair resizes, buffers or removes them.
+proc place_spare_groups {places keepouts clock_port} {
+    set block [ord::get_db_block]
+    set ::spare_clock_net [[$block findBTerm $clock_port] getNet]
+    set spans [spare_free_spans $keepouts $::macro_halo]
+    set ::spare_centres {}
+    set index 0
+    set total 0
+    foreach place $places {
+        lassign $place x y
+        set placed [spare_place_group $index $x $y spans]
+        if {$placed eq ""} {
+            puts [format "spares: none at (%.1f, %.1f) um, which a group nearby serves" $x $y]
+            continue
+        }
+        lassign $placed centre_x centre_y count
+        puts [format "spares: group %02d at (%.1f, %.1f) um, asked (%.1f, %.1f), %d cells" \
+            $index $centre_x $centre_y $x $y $count]
+        incr index
+        incr total $count
+    }
+    set logic {}
+    set ties {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match spare_* $name]} continue
+        # Flops stay free of dont_touch, which would stop the tree builder from taking them.
+        if {![string match SDF* [[$inst getMaster] getName]]} { lappend logic $name }
+    }
+    foreach net [$block getNets] {
+        if {[string match spare_g*_tie_low [$net getName]]} { lappend ties [$net getName] }
+    }
+    set_dont_touch [get_cells $logic]
+    set_dont_touch [get_nets $ties]
+    puts "spares: $index groups, $total cells"
+    return $index
+}
+
+# Places of a grid over a box in um whose every point lies within `reach` um (Manhattan) of a
+# place: rows at most `reach` apart, and columns as far apart as the reach leaves after the rows.
+proc spare_grid {x0 y0 x1 y1 reach} {
+    set rows [expr {int(ceil(($y1 - $y0) / double($reach)))}]
+    set half_y [expr {($y1 - $y0) / (2.0 * $rows)}]
+    set half_x [expr {$reach - $half_y}]
+    if {$half_x <= 0} { error "spares: $rows rows leave no reach across" }
+    set columns [expr {int(ceil(($x1 - $x0) / (2.0 * $half_x)))}]
+    set step_x [expr {($x1 - $x0) / $columns}]
+    set step_y [expr {($y1 - $y0) / $rows}]
+    set places {}
+    for {set row 0} {$row < $rows} {incr row} {
+        for {set column 0} {$column < $columns} {incr column} {
+            lappend places [list [expr {$x0 + ($column + 0.5) * $step_x}] [expr {$y0 + ($row + 0.5) * $step_y}]]
+        }
+    }
+    return $places
+}
