@@ -86,7 +86,18 @@ proc hang_sram_clocks {taken buffer_master} {
         # Beside the pins, on the channel side of the SRAM.
         set inst [[lindex $iterms 0] getInst]
         set box [$inst getBBox]
-        if {$x <= [$box xMin]} { set x [expr {$x - 2000}] } else { set x [expr {$x + 2000}] }
+        set west [expr {$x <= [$box xMin]}]
+        if {$west} { set x [expr {$x - 2000}] } else { set x [expr {$x + 2000}] }
+        # Where the level asks it, centred on the nearest supply strap pair on the channel side,
+        # so that its current reaches the straps without running along the rails.
+        if {[dict exists $::sram_buffer_straps $::design]} {
+            lassign [dict get $::sram_buffer_straps $::design] first pitch
+            set width [$master getWidth]
+            set centre [expr {$x + $width / 2}]
+            set steps [expr {($centre - $first) / double($pitch)}]
+            set steps [expr {$west ? floor($steps) : ceil($steps)}]
+            set x [expr {round($first + $steps * $pitch - $width / 2)}]
+        }
         $buffer setLocation $x [expr {$y - 300}]
         $buffer setPlacementStatus PLACED
         incr hung

@@ -54,6 +54,18 @@ puts "floorplan: $unswapped reset synchroniser flops stay off the scan chains"
 # At the places that the level's script gives, fixed before global placement.
 place_spare_groups $spare_places $spare_keepouts core_clk
 
+# Tie cells that a metal-only change rewires keep their cells and nets through every repair.
+set programmable 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $metal_programmable [$inst getName]]} continue
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 1 }
+    }
+    incr programmable
+}
+puts "floorplan: $programmable metal-programmable tie cells kept with their nets"
+
 # POWER GRID
 source [file join [file dirname [info script]] pdn_$design.tcl]
 

@@ -155,10 +155,10 @@ place_edge_pins $north_pins north $top_pin_layer_v 10.0 [expr {$branch_x - 5.0}]
 
 # SPARE CELL PLACES
 # A grid over the top's own region, west of the partitions' halo; one group in each capture
-# pair's channel at each row of places level with the pair; and in the east strip two groups
-# beside each observation receiver, between its link's pins and the DAC pins above and below.
-# The strip's rows that hold the DAC port buffers and the link pins' capture paths are kept out,
-# with 2 um to spare. The groups are placed once the taps stand (floorplan.tcl).
+# pair's channel at each row of places level with the pair; and one group in the east strip at
+# each row of places. The strip's rows that hold the DAC port buffers and the link pins'
+# capture paths are kept out, with 2 um to spare, so a place there moves to the nearest free
+# rows. The groups are placed once the taps stand (floorplan.tcl).
 set region_box [list $core_margin $core_margin [expr {$branch_x - $macro_halo}] [expr {$die_height - $core_margin}]]
 set grid [spare_grid {*}$region_box $spare_reach]
 set spare_places {}
@@ -193,9 +193,8 @@ foreach link {0 1} {
     set low [expr {$low / double($dbu)}]
     set high [expr {$high / double($dbu)}]
     lappend spare_keepouts [list $strip_x0 [expr {$low - 2.0}] $die_width [expr {$high + 2.0}]]
-    set upper_dac [lindex [lindex $spare_keepouts [expr {2 * $link}]] 1]
-    set lower_dac [lindex [lindex $spare_keepouts [expr {2 * $link + 1}]] 3]
-    lappend spare_places [list $strip_middle [expr {($high + 2.0 + $upper_dac) / 2}]]
-    lappend spare_places [list $strip_middle [expr {($low - 2.0 + $lower_dac) / 2}]]
+}
+foreach y [lsort -real -unique [lmap place $grid { lindex $place 1 }]] {
+    lappend spare_places [list $strip_middle $y]
 }
 lappend spare_places {*}$grid

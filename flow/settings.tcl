@@ -42,6 +42,9 @@ set receiver_span 90.0
 set spare_group {INVx2 2 BUFx2 2 NAND2x1 2 NOR2x1 2 NOR3x1 1 AOI21x1 1 OAI21x1 1 AO21x1 1
     AND5x1 1 OR5x1 2 XOR2x1 1 SDFHx1 1 TIEHIx1 1 TIELOx1 1}
 set spare_flavour _ASAP7_75t_L
+# Cells that a metal-only change rewires and that every step keeps with their output nets: the
+# REVISION bits' tie cells, which repair would otherwise take for constants.
+set metal_programmable {u_control.u_revision.u_bit*}
 # Largest distance in um (Manhattan) from any point of a level's standard-cell area to the
 # nearest group: an x1 spare slows by about 1 ps a um of wire at SS, so a fix whose two legs run
 # this far costs about 80 ps (specification, Floorplan, Spare cells).
@@ -115,6 +118,13 @@ set lane_load_buffer BUFx2_ASAP7_75t_R
 set clock_sram_buffer(dpd_branch) BUFx6f_ASAP7_75t_L
 set clock_sram_buffer(dpd_top) BUFx12f_ASAP7_75t_L
 set sram_clock_pins {fakeregfile_128x64 {rclk wclk} fakeram_256x128 clk fakeram7_256x256 clk}
+# In the partition each SRAM clock buffer stands centred on a supply strap pair: the first pair's
+# centre and the pitch, in database units. Its current, the largest of any cell there, ran 2.3 um
+# along the rails to the next pair and left its VSS pin 0.516% down, over the partition's 0.5%,
+# on the first layout with spare cells (0.474% on release 1.1's, with a quieter neighbour).
+set sram_buffer_straps [dict create dpd_branch [list \
+    [expr {round(($core_margin + $branch_strap_offset + ($branch_strap_width + $branch_strap_spacing) / 2) * 1000)}] \
+    [expr {round($branch_strap_pitch * 1000)}]]]
 
 # REPAIR AFTER THE TREE
 # The SRAMs ask 50 ps of hold at every corner, and flat timing reads hold inside a partition

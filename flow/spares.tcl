@@ -78,19 +78,20 @@ proc spare_place_group {index x y spans_name} {
     set rows_at {}
     foreach row [dict keys $spans] { dict lappend rows_at [[$row getBBox] yMin] $row }
 
-    set best ""
+    # Every pair of touching rows offers, in each span that both leave free for the wider
+    # half, the sites nearest the place.
+    set need [tcl::mathfunc::max {*}$widths]
+    set candidates {}
     dict for {row free} $spans {
         set box [$row getBBox]
         set above_y [$box yMax]
         if {![dict exists $rows_at $above_y]} continue
         foreach above [dict get $rows_at $above_y] {
-            # Spans where both rows are free for the wider half.
-            set need [tcl::mathfunc::max {*}$widths]
             foreach span $free {
                 foreach other [dict get $spans $above] {
                     set a [expr {max([lindex $span 0], [lindex $other 0])}]
                     set b [expr {min([lindex $span 1], [lindex $other 1])}]
-                    set origin [[$row getBBox] xMin]
+                    set origin [$box xMin]
                     set a [expr {$origin + (($a - $origin + $site - 1) / $site) * $site}]
                     if {$b - $a < $need} continue
                     set start [expr {min(max($want_x - $need / 2, $a), $b - $need)}]
@@ -98,24 +99,30 @@ proc spare_place_group {index x y spans_name} {
                     if {$start < $a} { incr start $site }
                     if {$start + $need > $b} continue
                     set cost [expr {abs($start + $need / 2 - $want_x) + abs($above_y - $want_y)}]
-                    if {$best eq "" || $cost < [lindex $best 0]} {
-                        set best [list $cost $row $above $start]
-                    }
+                    lappend candidates [list $cost $row $above $start]
                 }
             }
         }
     }
-    if {$best eq ""} { error "spares: no free place for group $index near ($x, $y)" }
-    lassign $best cost row above start
+    if {![llength $candidates]} { error "spares: no free place for group $index near ($x, $y)" }
 
-    # A place that a macro or keep-out covers moves to the nearest free sites. A group is left
-    # out where another already stands within half the reach of its sites.
-    set centre_x [expr {($start + [tcl::mathfunc::max {*}$widths] / 2.0) / $dbu}]
-    set centre_y [expr {[[$above getBBox] yMin] / double($dbu)}]
-    foreach placed $::spare_centres {
-        lassign $placed other_x other_y
-        if {abs($other_x - $centre_x) + abs($other_y - $centre_y) < $::spare_reach / 2.0} { return "" }
+    # A place that a macro or keep-out covers moves to the nearest free sites, within the reach,
+    # where no group stands within half the reach already; where there are none, it is left out.
+    set chosen ""
+    foreach candidate [lsort -real -index 0 $candidates] {
+        lassign $candidate cost row above start
+        if {$cost > $::spare_reach * $dbu} break
+        set centre_x [expr {($start + $need / 2.0) / $dbu}]
+        set centre_y [expr {[[$above getBBox] yMin] / double($dbu)}]
+        set near 0
+        foreach placed $::spare_centres {
+            lassign $placed other_x other_y
+            if {abs($other_x - $centre_x) + abs($other_y - $centre_y) < $::spare_reach / 2.0} { set near 1 }
+        }
+        if {!$near} { set chosen $candidate; break }
     }
+    if {$chosen eq ""} { return "" }
+    lassign $chosen cost row above start
 
     set tie_low ""
     set loads {}
