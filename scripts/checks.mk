@@ -301,3 +301,30 @@ spares-bad:
 	@$(call expect_failure,revision_bit,spares,spares-dpd_top OWN_NETLIST_dpd_top=$(CASES)/dpd_top_revision_bit.v)
 
 .PHONY: spares-bad
+
+# PINS AND OUTLINE AGAINST AN EARLIER RELEASE
+# Chip integration has the block placed, so a base release keeps each level's die area, pins
+# and pin order. PINS_BEFORE_LEVEL names the earlier release's routed DEF of that level.
+define pins_rule
+pins-$(1):
+	@test -n "$$(PINS_BEFORE_$(1))" || { echo "pins $(1): FAIL give PINS_BEFORE_$(1)=the earlier release's DEF"; exit 1; }
+	@python3 scripts/compare_pins.py $(1) $$(PINS_BEFORE_$(1)) $$(OWN_DEF_$(1))
+
+.PHONY: pins-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call pins_rule,$(level))))
+
+# The comparison must fail on two pins that trade places and on a die grown by one unit.
+pins-bad:
+	@mkdir -p $(CASES)
+	@python3 scripts/damage.py swap-pins 'dac_data[0]' 'dac_data[1]' $(OWN_DEF_dpd_branch) $(CASES)/dpd_branch_pin_order.def
+	@if python3 scripts/compare_pins.py dpd_branch $(OWN_DEF_dpd_branch) $(CASES)/dpd_branch_pin_order.def; then \
+		echo "pins: passed two pins that traded places"; exit 1; fi
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+		open(sys.argv[2], "w").write(re.sub(r"^(DIEAREA .* )(\d+)( \) ;)", lambda m: m.group(1) + str(int(m.group(2)) + 1) + m.group(3), text, count=1, flags=re.M))' \
+		$(OWN_DEF_dpd_top) $(CASES)/dpd_top_grown.def
+	@if python3 scripts/compare_pins.py dpd_top $(OWN_DEF_dpd_top) $(CASES)/dpd_top_grown.def; then \
+		echo "pins: passed a grown die"; exit 1; fi
+	@echo "pins: failed on both bad inputs, as it must"
+
+.PHONY: pins-bad

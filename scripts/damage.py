@@ -50,6 +50,22 @@ def move(args):
     open(args.target, "w").write(text)
 
 
+def swap_pins(args):
+    """Swaps the places of two pins of a DEF, which changes the order along their edge."""
+    text = open(args.source).read()
+    places = []
+    for name in (args.first, args.second):
+        match = re.search(rf"- {re.escape(name)} \+ NET .*?\+ (?:FIXED|PLACED) (\( -?\d+ -?\d+ \))", text, re.S)
+        if not match:
+            sys.exit(f"damage: no pin {name} in {args.source}")
+        places.append(match)
+    first, second = places
+    spans = sorted([(first.start(1), first.end(1), second.group(1)), (second.start(1), second.end(1), first.group(1))])
+    for start, end, value in reversed(spans):
+        text = text[:start] + value + text[end:]
+    open(args.target, "w").write(text)
+
+
 parser = argparse.ArgumentParser()
 commands = parser.add_subparsers(required=True)
 command = commands.add_parser("spef")
@@ -66,6 +82,10 @@ command.add_argument("instance")
 command.add_argument("dx", type=int)
 command.add_argument("dy", type=int)
 command.set_defaults(run=move)
+command = commands.add_parser("swap-pins")
+command.add_argument("first")
+command.add_argument("second")
+command.set_defaults(run=swap_pins)
 for command in commands.choices.values():
     command.add_argument("source")
     command.add_argument("target")

@@ -96,13 +96,21 @@ module = netlist.Module(path, name)
 chains = chains_of(module, partition_chains)
 
 # EVERY FLOP ON A CHAIN
-flops = sum(1 for cell, _ in module.instances.values() if cell.startswith("SDF"))
+# Spare flops (spare_*) stay off the chains, so that a metal-only change can take one; a chain
+# that reaches one fails like any other miscount.
+def scan_flops(netlist_module):
+    names = [name for name, (cell, _) in netlist_module.instances.items() if cell.startswith("SDF")]
+    return sum(1 for name in names if not name.startswith("spare_")), sum(1 for name in names if name.startswith("spare_"))
+
+
+flops, spares = scan_flops(module)
 if args.partition:
     partitions = sum(1 for cell, _ in module.instances.values() if cell == "dpd_branch")
-    flops += partitions * sum(1 for cell, _ in partition.instances.values() if cell.startswith("SDF"))
+    flops += partitions * scan_flops(partition)[0]
+    spares += partitions * scan_flops(partition)[1]
 chained = sum(length for length, _, _ in chains)
 if chained != flops:
-    sys.exit(f"scan_chains {name}: FAIL {chained} of {flops} scan flops on chains")
+    sys.exit(f"scan_chains {name}: FAIL {chained} of {flops} scan flops on chains ({spares} spare flops kept off)")
 for index, (length, parity, edges) in enumerate(chains):
     print(f"chain {index}: {length} flops, {edges.count('fall')} on the falling edge, {'inverting' if parity else 'not inverting'}")
 
