@@ -3,35 +3,35 @@ dpd_branch,bench_corr_cycles_per_sample,2
 dpd_branch,bench_lane_samples_per_cycle,1
 dpd_branch,bench_latency_cycles,23
 dpd_branch,bench_latency_spread_cycles,0
-dpd_branch,cell_area_um2,3462.01
+dpd_branch,cell_area_um2,3475.89
 dpd_branch,core_area_um2,11125.2
 dpd_branch,die_area_um2,11750
 dpd_branch,excepted_endpoints,68
 dpd_branch,exceptions,6
-dpd_branch,hold_slack_ns,-0.013116
+dpd_branch,hold_slack_ns,-0.013787
 dpd_branch,multicycles,-1
 dpd_branch,period_ns,1
-dpd_branch,power_mw,77.8627
-dpd_branch,setup_slack_ns,-0.015373
-dpd_branch,synth_cells,18701
+dpd_branch,power_mw,77.898
+dpd_branch,setup_slack_ns,-0.014116
+dpd_branch,synth_cells,18678
 dpd_branch,timed_endpoints,17304
-dpd_branch,wire_length_um,176962
+dpd_branch,wire_length_um,174799
 dpd_top,bench_corr_cycles_per_sample,2
 dpd_top,bench_lane_samples_per_cycle,1
 dpd_top,bench_latency_cycles,23
 dpd_top,bench_latency_spread_cycles,0
-dpd_top,cell_area_um2,3600.18
+dpd_top,cell_area_um2,3735.38
 dpd_top,core_area_um2,91917
 dpd_top,die_area_um2,93312
 dpd_top,die_aspect,2
 dpd_top,excepted_endpoints,2220
 dpd_top,exceptions,20
-dpd_top,hold_slack_ns,-0.013067
+dpd_top,hold_slack_ns,-0.010922
 dpd_top,max_delays_ns,19.8
 dpd_top,multicycles,-1
 dpd_top,period_ns,1
-dpd_top,power_mw,355.091
-dpd_top,setup_slack_ns,-0.011597
-dpd_top,synth_cells,18820
+dpd_top,power_mw,355.694
+dpd_top,setup_slack_ns,-0.00918
+dpd_top,synth_cells,18813
 dpd_top,timed_endpoints,22078
-dpd_top,wire_length_um,279423
+dpd_top,wire_length_um,285099
