@@ -505,7 +505,9 @@ The sizes follow from the routed layouts at three taps (run records of the
   with its five macros), a 20 um corridor for the input fan-out, the 235 um
   partitions and the east strip. The die is 93,312 um2 against 97,000 um2.
 
-From the release layouts, runs flow-071 (partition) and flow-072 (top):
+From the release layouts, runs flow-071 (partition) and flow-072 (top) of
+release 1.1; release 2.0's (flow-083 and flow-084) have the same outline,
+places and pins:
 
 =====================  ================================================
 item                   value
@@ -576,8 +578,9 @@ between 5.8 and 11.5 fF, and the kit's wire estimate is 0.17 fF a um), so a
 fix whose two legs each run 40 um costs about 80 ps, less than a tenth of the
 cycle. Places are set on a grid whose
 rows are at most 40 um apart and whose columns are as far apart as the reach
-leaves; a place under a macro moves to the nearest free sites, and a place
-within 20 um of a group already placed is left out.
+leaves. A place that a macro or keep-out covers moves to the nearest free
+sites within the reach where no group stands within 20 um (half the reach);
+where there are none, it is left out.
 
 * Partition: two rows of places (13 and 37 um), a place in each of the four
   macro pairs' channels, where the address and read registers sit, and two
@@ -586,11 +589,15 @@ within 20 um of a group already placed is left out.
   utilization against the 52% target and its 3-point tolerance.
 * Top: six rows and five columns over the top's own region west of the
   partitions, a place in each capture pair's channel at the rows level with
-  the pair, and in the east strip two groups beside each observation
-  receiver, between its link pins and the DAC pins above and below: 34
-  groups, 646 cells, about 70 um2. That is near 3% of the top's cells, more
-  than the usual 1 to 2%, because the top's own region is large for its
-  logic: the plan bounds the distance, not the density.
+  the pair, and a place in the east strip at each of the six rows, moved out
+  of the kept-out rows: 42 groups, 798 cells, 87 um2. That is about 3.5% of
+  the top's cells (2.3% of its cell area), more than the usual 1 to 2%,
+  because the top's own region is large for its logic, which covers about an
+  eighth of it: the plan bounds the distance, not the density. The first
+  layout with spares had 34 groups here, and 23 registers beside the west
+  capture macros and in the east strip lay up to 42.7 um from a group; the
+  move rule and the strip's places above are the correction (release 2.0
+  run record).
 
 *Where they may not go.* The partition's link column, whose rows hold the DAC
 pin paths and the lane, gets none. In the top's east strip the rows of the DAC
@@ -690,10 +697,11 @@ whole domain stays within 100 ps.
 
 The 100 ps target is held to the spread of the late arrivals over every
 core_clk flop of the block, with the same 5% derate on both ends (69.4 ps at
-SS in release 1.1). That is the part of skew that the trees' balance decides.
-The same check also prints the latest late arrival against the earliest early
-one (119.0 ps at SS), which adds the gap between the late and the early
-derate over the earliest flop's whole insertion (49.6 ps). Sign-off's setup and hold checks already take that OCV on every
+SS in release 1.1, 43.7 ps in release 2.0). That is the part of skew that the
+trees' balance decides. The same check also prints the latest late arrival
+against the earliest early one (119.0 ps at SS in release 1.1, 88.4 ps in
+release 2.0), which adds the gap between the late and the early derate over
+the earliest flop's whole insertion (49.6 ps in release 1.1). Sign-off's setup and hold checks already take that OCV on every
 path, so that figure is given beside the other but not held to the target.
 
 DAC lane skew

@@ -108,12 +108,19 @@ flop on ``irq``, the STATUS-write wait state bypassed, and the commit hold set
 to zero (the bus cannot issue a configuration operation within 16 core cycles
 of a commit).
 
-Release 1.2 bench
------------------
+Release 1.2 and 2.0 bench
+-------------------------
 
-The bench of release 1.2 is a patch in ``eco/`` (``bench.patch``), applied
-with the RTL, model and vector patches to a copy of the tree. The release
-bench above stays as it is. The patch changes three things:
+The bench of release 1.2 was a patch in ``eco/`` (``bench.patch``, at the tag
+``release-1.2``), applied with the RTL, model and vector patches to a copy of
+the tree. Release 2.0's sources hold that patch, with REVISION reading 2
+(``busy_irq`` expects 0x00000002). On release 2.0's RTL all 11 runs pass in
+Verilator (sign-off's bench at both levels) and in the four-state simulator
+(``make bench-four-state``), and ``make model-test`` passes 35 tests;
+coverage and mutants are release 1.2's (partition 100% and 100%, 28 of 30 and
+20 of 20; top 99.25% and 98.25%, 28 of 30 and 17 of 20, runs flow-081 and
+flow-082), with the same survivors. No mutant was drawn in the REVISION tie
+cells, which hold no logic. The patch changes three things:
 
 * The bench's reference model saturates at -32767, and ``vectors`` reads the
   vectors of the patched Python model, whose expected lines differ from
