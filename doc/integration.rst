@@ -225,23 +225,24 @@ The clock trees as achieved:
 clock               figure                                          limit           source
 ==================  ==============================================  ==============  ==============================
 ``core_clk``        insertion to every flop of the top and the      600 ps, 100 ps  own clock-tree check, runs
-                    partitions 406.8 ps at SS and 258.7 ps at FF,                   flow-071 and flow-072 (Own
-                    skew 69.4 ps at SS and 55.4 ps at FF                            sign-off checks, Results)
+                    partitions 359.5 ps at SS and 226.4 ps at FF,                   flow-083 and flow-084 (Own
+                    skew 43.7 ps at SS and 35.3 ps at FF                            sign-off checks, Release 2.0)
 ``tx_fclkN``        data and frame bits within 26.8 to 26.9 ps of   25 ps           lane report, runs flow-071 and
                     their clock edge at SS and 15.4 to 15.6 ps at                   flow-072 (DAC lane skew at the
                     FF, worst pin of each lane                                      pins, Results)
 ``tx_fclkN``        falls 472.1 to 480.8 ps after the falling                       the flow's final timing of run
-                    ``core_clk`` edge at the ``core_clk`` pin, SS                   flow-072
+                    ``core_clk`` edge at the ``core_clk`` pin, SS                   flow-072 (release 1.1; not
+                                                                                    measured again for 2.0)
 ``dacN_*`` pins     I half 403.4 to 486.8 ps after its                              latency report, runs flow-071
                     ``core_clk`` edge at the pin at SS, 254.2 to                    and flow-072 (Latency from the
                     307.3 ps at FF                                                  west ports to the DAC pins,
                                                                                     Results)
-``fb_clk0``         136.0 to 192.3 ps, skew 56.2 ps at SS, 68.7 to                  the flow's final clock report
-                    115.4 ps, skew 46.7 ps at FF                                    of run flow-072
-``fb_clk1``         135.4 to 179.7 ps, skew 44.3 ps at SS, 68.2 to                  the flow's final clock report
-                    100.8 ps, skew 32.6 ps at FF                                    of run flow-072
-``hclk``            124.6 to 149.8 ps, skew 25.1 ps at SS, 78.4 to                  the flow's final clock report
-                    93.6 ps, skew 15.2 ps at FF                                     of run flow-072
+``fb_clk0``         133.3 to 190.3 ps, skew 57.1 ps at SS, 69.0 to                  the flow's final clock report
+                    115.2 ps, skew 46.2 ps at FF                                    of run flow-084
+``fb_clk1``         133.1 to 203.1 ps, skew 70.0 ps at SS, 66.9 to                  the flow's final clock report
+                    120.9 ps, skew 54.0 ps at FF                                    of run flow-084
+``hclk``            131.3 to 155.2 ps, skew 23.9 ps at SS, 84.2 to                  the flow's final clock report
+                    99.2 ps, skew 15.0 ps at FF                                     of run flow-084
 ==================  ==============================================  ==============  ==============================
 
 The ``core_clk`` figures are flat, the partitions' netlists linked into the
@@ -334,17 +335,18 @@ ports are registered on both sides, and the top's registers leave them 400 ps
 of each cycle in func mode (inputs 20 to 400 ps, outputs 0 to 400 ps, scan
 inputs 0 to 50 ps) and 0 to 3,000 ps in shift mode.
 
-Sign-off's slack check on the release layout (run flow-072, with the
-partition of run flow-071 through its timing views) meets every budget above
-except these:
+Sign-off's slack check on the release 2.0 layout (run flow-084, with the
+partition of run flow-083 through its timing views) meets every budget above
+except these (release 1.1 and 1.2: -11.6 and -12.9 ps at SS, -4.6 and -3.1
+ps at TT, -1.0 ps setup at FF):
 
 ==========  ======  =============================  =============================
 mode        corner  setup                          hold
 ==========  ======  =============================  =============================
-func        SS      -11.6 ps at ``dac1_data[1]``,  -12.9 ps at ``dac3_data[15]``,
+func        SS      -9.2 ps at ``dac0_data[0]``,   -10.9 ps at ``dac2_data[15]``,
                     68 of 118 ends                 68 of 118 ends
-func        TT      -4.6 ps, 68 ends               -3.1 ps, 68 ends
-func        FF      -1.0 ps, 34 ends               met
+func        TT      -2.1 ps, 57 ends               -2.0 ps, 57 ends
+func        FF      met                            met
 ==========  ======  =============================  =============================
 
 Every other port of both modes meets at SS, TT and FF. Sign-off times the top
@@ -403,8 +405,8 @@ closer, with pads at least this wide, for the top's figure below to hold.
 ==========  ====================================  ============  ===========
 level       static drop                           share         run
 ==========  ====================================  ============  ===========
-partition   0.47% (3.3 mV)                        0.5%          flow-071
-top         1.65% (11.5 mV), fed from the bumps   2.5%          flow-072
+partition   0.28% (2.0 mV)                        0.5%          flow-083
+top         1.57% (11.0 mV), fed from the bumps   2.5%          flow-084
 ==========  ====================================  ============  ===========
 
 The figures are from the whole sign-off runs of the release.
@@ -555,7 +557,38 @@ cells' 1.2 um2 of area and their leakage, and the DAC windows are release
 
 Release 1.x has no spare cells, so the ECO placed new cells on free sites and
 changed the base layers. A later change that must keep the base layers (a
-metal-only ECO) needs spare cells, which only a new base release can add.
+metal-only ECO) needs spare cells, which only a new base release can add:
+release 2.0 is that release.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new base release, built by ``make signoff`` from sources
+that hold release 1.2's function, with spare cells and a REVISION number that
+a change in the metal layers alone can set. For the chip:
+
+* Pins, pin order and outline are release 1.1's (and 1.2's) at both levels:
+  ``make pins-LEVEL`` compared the die area and every pin's direction, layer,
+  shape, place and orientation, and the order along each edge, with release
+  1.1's routed DEFs (runs flow-073 and flow-074, the sha256 of each in the
+  release 1.2 run record): 230 pins of the partition and 325 of the top, the
+  same. The placed block needs no change.
+* Function: release 1.2's. The DAC samples range from -32767 to 32767 and
+  REVISION at 0x0054 reads 2 (interface description, Registers).
+* Spare cells (specification, Floorplan, Spare cells): groups of 19 LVT cells
+  (two INVx2, two BUFx2, two NAND2x1, two NOR2x1, NOR3x1, AOI21x1, OAI21x1,
+  AO21x1, AND5x1, two OR5x1, XOR2x1, SDFHx1, TIEHIx1 and TIELOx1), named
+  ``spare_gNN_CELL_K``, fixed at the floorplan stage so that no register lies
+  more than 40 um from a group. Each partition has 12 groups (228 cells), the
+  top's own region 42 (798 cells), 1,710 in the block. Every spare input is
+  on its group's tie-low net and every output is free; the spare flops are on
+  the core_clk tree and off the scan chains. They are in the netlists, the
+  LEF abstracts' obstructions and the GDS like any cell, and draw leakage and
+  the spare flops' clock power only.
+* A metal-only revision change rewires a REVISION bit's net
+  ``u_control.revision[k]`` from its tie cell ``u_control.u_revision.u_bitk``
+  to a tie of the other value: a spare group's TIEHIx1 to raise a bit, a
+  TIELOx1 to clear one. Raising 2 to 3 takes one spare TIEHIx1 and wires.
 
 Hand-off views
 --------------
@@ -570,20 +603,22 @@ Open items
 ----------
 
 * The block is not signed off. Both levels end SIGNOFF OPEN in the release
-  runs (flow-071 and flow-072): every check passes but the DAC pin windows,
-  and at the top the levels check, which follows from the partition's open
-  window.
+  2.0 runs (flow-083 and flow-084), as in releases 1.1 and 1.2: every check
+  passes but the DAC pin windows, and at the top the levels check, which
+  follows from the partition's open window.
 * DAC pin windows. At SS the data at the die pins miss the 15 ps left after
-  the uncertainty by up to 11.6 ps late and 12.9 ps early (flow-072), and the
-  partition misses its own share by 14.5 ps and 13.6 ps (flow-071). The
-  flop-to-pin paths of data and clock are not shared below the lane's leaf
-  buffer, so 5% OCV on about 100 ps of path and the pin gate's arcs take the
-  whole budget. The window also misses at TT, and at FF by 1.0 ps (setup) at
-  the die pins. Each miss is listed with its figure and cause among the
+  the uncertainty by up to 9.2 ps late and 10.9 ps early (flow-084; 11.6 and
+  12.9 ps in releases 1.1 and 1.2), and the partition misses its own share by
+  14.1 ps and 13.8 ps (flow-083). The flop-to-pin paths of data and clock are
+  not shared below the lane's leaf buffer, so 5% OCV on about 100 ps of path
+  and the pin gate's arcs take the whole budget. The window also misses at
+  TT, and meets at FF at the die pins. Each miss is listed with its figure and cause among the
   sign-off configuration's open items, and the lane record gives the four
   layouts tried.
-* Release 1.x has no spare cells, so a metal-only change needs a new base
-  release (Release 1.2).
+* The spare cells have not yet served a change: the plan's worked example
+  (release 1.2's change in one group a rounder) was counted on the cell mix,
+  not routed. The next change, on release 2.0's routed databases, is the first
+  that uses them.
 * The bump plan above is this block's assumption, not the chip's. If the
   chip's bumps stand further apart or off the straps, the top's drop must be
   run again with them as sources (``make bumps`` writes them from the DEF).

@@ -150,6 +150,52 @@ about 10 ps on about 100 ps of path, and the XOR pin gate's arcs differ by
 about 11 ps with its other input high or low. The lane record gives the four
 layouts tried.
 
+Release 2.0
+~~~~~~~~~~~
+
+``make signoff`` ran the same checks on release 2.0's layouts (runs flow-083
+and flow-084 from a clean clone at commit 9133604; the working tree's
+flow-081 and flow-082 are the same DEFs and gave these figures). The netlists
+hold the spare cells (228 a partition, 798 at the top), which the SLVT share
+counts as cells and the scan check keeps apart from the chains:
+
+==================  ===============  ========================================  =======
+check               case             figure                                    verdict
+==================  ===============  ========================================  =======
+flat timing         func, SS         setup WNS -10.2 ps (TNS -623.9 ps),       FAIL
+                                     hold WNS -12.2 ps (TNS -725.1 ps),
+                                     all at the DAC pins
+flat timing         func, FF         setup WNS -0.3 ps (TNS -1.5 ps) at the    FAIL
+                                     DAC pins, hold WNS +0.3 ps
+flat timing         shift, SS        setup WNS +1619.2 ps, hold WNS +18.1 ps   PASS
+flat timing         shift, FF        setup WNS +1736.5 ps, hold WNS +1.2 ps    PASS
+clock tree          SS               insertion 359.5 ps, skew 43.7 ps          PASS
+                                     (88.4 ps early to late)
+clock tree          FF               insertion 226.4 ps, skew 35.3 ps          PASS
+                                     (60.1 ps early to late)
+DAC skew            SS               26.7 to 27.2 ps over the four lanes       FAIL
+DAC skew            FF               15.1 to 15.3 ps over the four lanes       PASS
+observation window  SS, worst link   link 0, setup +123.3 ps, hold +7.5 ps     PASS
+observation window  FF, worst link   link 1, setup +132.2 ps, hold +56.3 ps    PASS
+SLVT share          partition        19.3% of 22,394 cells                     PASS
+SLVT share          top, own cells   8.6% of 23,016 cells                      PASS
+SLVT share          block            17.1% of 112,592 cells                    PASS
+utilization         partition        52.0%                                     PASS
+channels            top              4.0 um each, east strip 11.672 um         PASS
+scan shift          partition        2 chains, 4,053 flops                     PASS
+scan shift          top              13 chains, 21,016 flops                   PASS
+reset               RTL and netlist  no unknown control output in 416 samples  PASS
+latency             RTL and netlist  23 cycles on all four lanes               PASS
+==================  ===============  ========================================  =======
+
+So the partition passes 3 of 3 and the top 7 of 9, failing only at the DAC
+pins. Against release 1.2 the clock skew fell (43.7 against 69.5 ps at SS),
+the DAC skew at SS is 0.1 ps better on lane 0 and 0.3 ps worse on lane 2, the
+observation window's hold at SS has 7.5 ps to spare on link 0 instead of
+14.9, and the SLVT share rose 0.5 points at each level (run record
+``runs/flow-079-release-2.0-spares.rst``). The spare cell reports
+(``make spares-LEVEL``) pass at both levels.
+
 Release 1.2
 ~~~~~~~~~~~
 

@@ -216,6 +216,33 @@ What failed on the way
 Sign-off
 --------
 
-The clean clone at 9133604 (``make signoff``, flow-083 and flow-084): see
-the excerpts in ``runs/signoff/dpd_branch-flow-083.txt`` and
-``runs/signoff/dpd_top-flow-084.txt``.
+``make signoff`` in a clean clone at 9133604 took 110 minutes on 15 cores
+(beside a CI run for part of it). It built flow-083 and flow-084, the DEFs of
+flow-081 and flow-082 byte for byte, and every figure of their sign-off
+reports equals the working tree's (the record check, written from flow-081
+and flow-082, passed):
+
+.. code-block:: text
+
+    SIGNOFF OPEN dpd_branch (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN dpd_top (not signed off): 28 passed; open: slack, levels; not applicable: frozen, antenna, rebuilt, faults
+
+The open items are the DAC window rows of ``signoff/pending`` and, at the
+top, the levels check, which follows from the partition's OPEN verdict.
+``signoff run --release`` was not run again; with the slack rows open it
+cannot pass. The own checks that followed gave 3 of 3 on the partition and 7
+of 9 on the top, flat timing and the DAC skew at SS failing at the DAC pins
+alone, and both spare reports passed (excerpts in
+``runs/signoff/dpd_branch-flow-083.txt`` and
+``runs/signoff/dpd_top-flow-084.txt``; own checks, Results, Release 2.0).
+
+Hand-off: ``make handoff HANDOFF_RUN_dpd_branch=flow-083
+HANDOFF_RUN_dpd_top=flow-084`` in the clone wrote 23 views with a manifest
+naming both runs and commit 9133604 (clean), and ``make handoff-check``
+passed 29 of 29. Its own timing of the views, which asks only that each mode
+and corner times, read shift-mode hold -12.4 ps at FF at
+``u_receiver1.u_writer.rise_data[1]`` (from ``obs1_data[1]``), where sign-off
+reads +3.7 ps on that path and release 1.2's views read +2.0 ps at worst.
+The path's capture flop sits on another fb_clk1 leaf than the reference flop
+of the input budget (22 ps apart at FF in sign-off); the difference between
+the two timings was not traced.

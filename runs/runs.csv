@@ -77,3 +77,9 @@ flow-075,2026-12-21,dpd_branch,eco,-0.014,-0.229,-0.014,0,0,22362,3528,4892efd,r
 flow-076,2026-12-21,dpd_top,eco,-0.012,-0.706,-0.013,0,0,22283,3643,4892efd,release 1.2 ECO in the working tree: 7 cells at the response's bit 0 (REVISION); 28 nets rerouted by the stage; partial sign-off (slack OPEN on the DAC windows; equiv and rtl pass)
 flow-077,2026-12-21,dpd_branch,eco,-0.014,-0.229,-0.014,0,0,22362,3528,4892efd,release 1.2: make eco from a clean clone; the DEF of flow-075; sign-off OPEN on the DAC window alone (-14.5/-13.6 ps at SS as in release 1.1); frozen and goals pass (10 cells added; 43 nets); 28 passed
 flow-078,2026-12-21,dpd_top,eco,-0.012,-0.706,-0.013,0,0,22283,3643,4892efd,release 1.2: the DEF of flow-076; sign-off OPEN on the DAC windows (-11.6/-12.9 ps at SS as in release 1.1) and levels; frozen and goals pass (7 cells added; 29 nets); 28 passed; IR 1.65%
+flow-079,2026-12-21,dpd_branch,fill,-0.014,-0.225,-0.014,0,0,22558,3554,d85c095,release 2.0 first layout: release 1.2's RTL with 12 spare groups (228 cells); sign-off FAIL: IR 0.516% at an SRAM clock buffer (limit 0.5%) and record (wire length +2.8%); slack OPEN on the DAC window
+flow-080,2026-12-21,dpd_top,fill,,,,0,0,22864,3946,d85c095,release 2.0 first top: 34 spare groups; REVISION bit 1 tie removed by placement repair and 23 registers beyond the 40 um reach (spare report FAIL); not signed off
+flow-081,2026-12-21,dpd_branch,fill,-0.014,-0.226,-0.014,0,0,22394,3541,a0fded1,release 2.0 in the working tree: SRAM clock buffers on strap pairs (IR 0.28%); sign-off OPEN on the DAC window with 27 passed (record written); spares PASS (12 groups; 38.2 um)
+flow-082,2026-12-21,dpd_top,fill,-0.009,-0.549,-0.011,0,0,23016,3967,a0fded1,release 2.0 in the working tree: 42 spare groups; REVISION ties kept; sign-off OPEN on the DAC windows and levels with 27 passed (record written); spares PASS (35.0 um)
+flow-083,2026-12-21,dpd_branch,fill,-0.014,-0.226,-0.014,0,0,22394,3541,9133604,release 2.0: make signoff from a clean clone; the DEF of flow-081; sign-off OPEN on the DAC window (-14.1/-13.8 ps at SS); 28 passed; own 3 of 3
+flow-084,2026-12-21,dpd_top,fill,-0.009,-0.549,-0.011,0,0,23016,3967,9133604,release 2.0: the DEF of flow-082; sign-off OPEN on the DAC windows (-9.2/-10.9 ps at SS; met at FF) and levels; 28 passed; IR 1.57%; own 7 of 9 (DAC pins only); spares PASS
