@@ -53,22 +53,21 @@ Results
 
 .. begin of the tables written by make lane-doc
 
-Written by ``make lane-report`` at commit release-1.0-3-g2b55360 with
-uncommitted changes, from the routed layouts of runs flow-071 (dpd_branch,
-commit 0dcd938) and flow-072 (dpd_top, commit 0dcd938), at SS and FF, in 449
-s.
+Written by ``make lane-report`` at commit eeaa1a5, from the routed layouts of
+runs flow-083 (dpd_branch, commit 9133604) and flow-084 (dpd_top, commit
+9133604), at SS and FF, in 434 s.
 
 ====  ======  =========================  ==========================  =========  ==========  ======
 lane  corner  lag, ps (pin, edge)        lead, ps (pin, edge)        worst, ps  target, ps  result
 ====  ======  =========================  ==========================  =========  ==========  ======
-0     SS      25.8 (dac0_data[2], rise)  26.8 (dac0_data[15], fall)  26.8       25          over
-0     FF      15.6 (dac0_data[2], fall)  14.2 (dac0_data[15], rise)  15.6       25          within
-1     SS      25.6 (dac1_data[1], rise)  26.8 (dac1_data[15], fall)  26.8       25          over
-1     FF      15.4 (dac1_data[1], fall)  14.3 (dac1_data[15], rise)  15.4       25          within
-2     SS      25.5 (dac2_data[1], rise)  26.9 (dac2_data[15], fall)  26.9       25          over
-2     FF      15.4 (dac2_data[1], fall)  14.4 (dac2_data[15], rise)  15.4       25          within
-3     SS      25.5 (dac3_data[1], rise)  26.9 (dac3_data[15], fall)  26.9       25          over
-3     FF      15.4 (dac3_data[1], fall)  14.3 (dac3_data[15], rise)  15.4       25          within
+0     SS      25.2 (dac0_data[1], rise)  26.7 (dac0_data[15], fall)  26.7       25          over
+0     FF      15.3 (dac0_data[1], fall)  14.3 (dac0_data[15], rise)  15.3       25          within
+1     SS      25.2 (dac1_data[1], rise)  26.8 (dac1_data[15], fall)  26.8       25          over
+1     FF      15.3 (dac1_data[1], fall)  14.3 (dac1_data[15], rise)  15.3       25          within
+2     SS      25.0 (dac2_data[0], rise)  27.2 (dac2_data[15], fall)  27.2       25          over
+2     FF      15.1 (dac2_data[1], fall)  14.7 (dac2_data[15], rise)  15.1       25          within
+3     SS      25.0 (dac3_data[1], rise)  26.9 (dac3_data[15], fall)  26.9       25          over
+3     FF      15.2 (dac3_data[1], fall)  14.5 (dac3_data[15], rise)  15.2       25          within
 ====  ======  =========================  ==========================  =========  ==========  ======
 
 .. end of the tables written by make lane-doc

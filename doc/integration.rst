@@ -40,9 +40,8 @@ antenna 1 on the west edge.
 
 .. begin of the tables written by make pin-map-dpd_top
 
-Written by ``make pin-map-dpd_top`` at commit release-1.0-3-g2b55360 with
-uncommitted changes, from the routed layout of run flow-072 (dpd_top, commit
-0dcd938), in 4 s.
+Written by ``make pin-map-dpd_top`` at commit eeaa1a5, from the routed layout
+of run flow-084 (dpd_top, commit 9133604), in 6 s.
 
 ========================  =============================================
 item                      value
@@ -130,7 +129,7 @@ pin      use     layer  straps  direction  width, um  first      last         pi
 ``VSS``  ground  M9     60      vertical   2          x = 1.880  x = 426.680  7.200      y = 0.880 to 214.929
 =======  ======  =====  ======  =========  =========  =========  ===========  =========  ====================
 
-Sign-off of this layout gives a static drop of 1.65% (11.5 mV) against the
+Sign-off of this layout gives a static drop of 1.57% (11.0 mV) against the
 level's share of 2.5%, and its drop check passed.
 
 .. end of the tables written by make pin-map-dpd_top
@@ -146,9 +145,8 @@ which the top's M6 straps cross.
 
 .. begin of the tables written by make pin-map-dpd_branch
 
-Written by ``make pin-map-dpd_branch`` at commit release-1.0-3-g2b55360 with
-uncommitted changes, from the routed layout of run flow-071 (dpd_branch,
-commit 0dcd938), in 3 s.
+Written by ``make pin-map-dpd_branch`` at commit eeaa1a5, from the routed
+layout of run flow-083 (dpd_branch, commit 9133604), in 4 s.
 
 ====  ============================================
 item  value
@@ -194,7 +192,7 @@ pin      use     layer  straps  direction  width, um  first      last         pi
 ``VSS``  ground  M5     87      vertical   0.12       x = 1.380  x = 233.580  2.700      y = 0.000 to 50.000
 =======  ======  =====  ======  =========  =========  =========  ===========  =========  ===================
 
-Sign-off of this layout gives a static drop of 0.47% (3.3 mV) against the
+Sign-off of this layout gives a static drop of 0.28% (2.0 mV) against the
 level's share of 0.5%, and its drop check passed.
 
 .. end of the tables written by make pin-map-dpd_branch
@@ -227,15 +225,15 @@ clock               figure                                          limit       
 ``core_clk``        insertion to every flop of the top and the      600 ps, 100 ps  own clock-tree check, runs
                     partitions 359.5 ps at SS and 226.4 ps at FF,                   flow-083 and flow-084 (Own
                     skew 43.7 ps at SS and 35.3 ps at FF                            sign-off checks, Release 2.0)
-``tx_fclkN``        data and frame bits within 26.8 to 26.9 ps of   25 ps           lane report, runs flow-071 and
-                    their clock edge at SS and 15.4 to 15.6 ps at                   flow-072 (DAC lane skew at the
+``tx_fclkN``        data and frame bits within 26.7 to 27.2 ps of   25 ps           lane report, runs flow-083 and
+                    their clock edge at SS and 15.1 to 15.3 ps at                   flow-084 (DAC lane skew at the
                     FF, worst pin of each lane                                      pins, Results)
 ``tx_fclkN``        falls 472.1 to 480.8 ps after the falling                       the flow's final timing of run
                     ``core_clk`` edge at the ``core_clk`` pin, SS                   flow-072 (release 1.1; not
                                                                                     measured again for 2.0)
-``dacN_*`` pins     I half 403.4 to 486.8 ps after its                              latency report, runs flow-071
-                    ``core_clk`` edge at the pin at SS, 254.2 to                    and flow-072 (Latency from the
-                    307.3 ps at FF                                                  west ports to the DAC pins,
+``dacN_*`` pins     I half 372.6 to 462.5 ps after its                              latency report, runs flow-083
+                    ``core_clk`` edge at the pin at SS, 229.6 to                    and flow-084 (Latency from the
+                    287.8 ps at FF                                                  west ports to the DAC pins,
                                                                                     Results)
 ``fb_clk0``         133.3 to 190.3 ps, skew 57.1 ps at SS, 69.0 to                  the flow's final clock report
                     115.2 ps, skew 46.2 ps at FF                                    of run flow-084
@@ -434,9 +432,9 @@ after exactly its chain's length. Chain lengths from the released netlists:
 
 .. begin of the tables written by make scan-chains
 
-Written by ``make scan-chains`` at commit release-1.0-3-g2b55360 with
-uncommitted changes, from the routed netlists of runs flow-071 (dpd_branch,
-commit 0dcd938) and flow-072 (dpd_top, commit 0dcd938), in 9 s.
+Written by ``make scan-chains`` at commit eeaa1a5, from the routed netlists of
+runs flow-083 (dpd_branch, commit 9133604) and flow-084 (dpd_top, commit
+9133604), in 13 s.
 
 =====  ============  ==========  =====  ==================  ========================
 chain  clock         level       flops  falling-edge flops  scan_out against scan_in

@@ -52,31 +52,30 @@ Results
 
 .. begin of the tables written by make latency-doc
 
-Written by ``make latency-report`` at commit release-1.0-3-g2b55360 with
-uncommitted changes, from the routed layouts of runs flow-071 (dpd_branch,
-commit 0dcd938) and flow-072 (dpd_top, commit 0dcd938), at SS and FF, in 451
-s.
+Written by ``make latency-report`` at commit eeaa1a5, from the routed layouts
+of runs flow-083 (dpd_branch, commit 9133604) and flow-084 (dpd_top, commit
+9133604), at SS and FF, in 542 s.
 
 ====  ===============  =================  ====================  ====================
 lane  cycles, netlist  cycles, testbench  latency at SS, ps     latency at FF, ps
 ====  ===============  =================  ====================  ====================
-0     23               23                 22,410.0 to 22,485.5  22,261.0 to 22,306.0
-1     23               23                 22,403.4 to 22,477.7  22,254.2 to 22,298.1
-2     23               23                 22,410.8 to 22,486.0  22,261.3 to 22,306.2
-3     23               23                 22,410.7 to 22,486.8  22,262.0 to 22,307.3
+0     23               23                 22,376.2 to 22,445.5  22,233.5 to 22,273.5
+1     23               23                 22,372.5 to 22,441.2  22,229.6 to 22,268.9
+2     23               23                 22,390.9 to 22,462.5  22,246.1 to 22,287.8
+3     23               23                 22,384.6 to 22,455.8  22,241.8 to 22,283.4
 ====  ===============  =================  ====================  ====================
 
 ====  ======  =======================  ======================  ===========================
 lane  corner  west register clock, ps  I half at the pins, ps  from the register clock, ps
 ====  ======  =======================  ======================  ===========================
-0     SS      337.8 to 406.0           410.0 to 485.5          22,004.1 to 22,147.7
-0     FF      211.0 to 254.8           261.0 to 306.0          22,006.3 to 22,095.0
-1     SS      337.8 to 406.0           403.4 to 477.7          21,997.4 to 22,139.9
-1     FF      211.0 to 254.8           254.2 to 298.1          21,999.5 to 22,087.1
-2     SS      336.3 to 398.2           410.8 to 486.1          22,012.6 to 22,149.7
-2     FF      203.5 to 244.1           261.3 to 306.2          22,017.3 to 22,102.7
-3     SS      336.3 to 398.2           410.7 to 486.8          22,012.5 to 22,150.4
-3     FF      203.5 to 244.1           262.0 to 307.3          22,017.9 to 22,103.8
+0     SS      280.7 to 330.3           376.2 to 445.5          22,046.0 to 22,164.8
+0     FF      172.1 to 199.9           233.5 to 273.4          22,033.6 to 22,101.3
+1     SS      280.7 to 330.3           372.6 to 441.2          22,042.3 to 22,160.6
+1     FF      172.1 to 199.9           229.6 to 268.9          22,029.8 to 22,096.8
+2     SS      277.9 to 328.7           390.9 to 462.5          22,062.2 to 22,184.6
+2     FF      171.6 to 204.3           246.1 to 287.8          22,041.8 to 22,116.2
+3     SS      277.9 to 328.7           384.6 to 455.8          22,055.9 to 22,177.8
+3     FF      171.6 to 204.3           241.8 to 283.4          22,037.5 to 22,111.8
 ====  ======  =======================  ======================  ===========================
 
 .. end of the tables written by make latency-doc

@@ -33,7 +33,9 @@ and two additions for later fixes in the metal layers alone (run record
 
 `make signoff` from a clean clone at commit 9133604 built runs flow-083
 (partition) and flow-084 (top), the DEFs of the working tree's flow-081 and
-flow-082 byte for byte. Both levels end SIGNOFF OPEN, with only the DAC pin
+flow-082 byte for byte. The later commits, up to the one tagged
+`release-2.0`, change only documents, records, the tools' notes and the
+pending rows' text, so they rebuild the same layouts. Both levels end SIGNOFF OPEN, with only the DAC pin
 windows of `signoff/pending` open (and at the top the levels check that
 follows from the partition's open window). Against release 1.2 the die-pin
 window is about 2 ps better at SS and TT and met at FF (-9.2/-10.9 ps at SS,
