@@ -101,10 +101,12 @@ offset    name             access  fields
 0x000C    PAGE             RO      0 antenna 0 active page, 1 antenna 1
 0x0010    STATUS           RW1C    0 capture done, 1 correlation done,
                                    2 slip on receiver 0, 3 slip on
-                                   receiver 1, 4 busy error;
+                                   receiver 1, 4 busy error, 5 clear
+                                   done (release 2.1 and later);
                                    RO: 8 armed, 9 capturing,
                                    10 correlating, 11 clearing
-0x0014    IRQ_EN           RW      4:0 enables for STATUS 4:0
+0x0014    IRQ_EN           RW      5:0 enables for STATUS 5:0 (bit 5
+                                   from release 2.1; 4:0 before)
 0x0018    SHIFT0           WO      4:0 gain shift, 12:8 carrier shift,
                                    20:16 peaking shift, antenna 0
 0x001C    SHIFT1           WO      the same for antenna 1
@@ -124,9 +126,10 @@ offset    name             access  fields
 0x004C    FB0_STATUS       RO      15:0 slips, 20:16 fill, 24 running,
                                    28:25 jump count
 0x0050    FB1_STATUS       RO      the same for receiver 1
-0x0054    REVISION         RO      7:0 revision: 2 in release 2.0, 1 in
-                                   release 1.2 (unmapped in releases 1.0
-                                   and 1.1: reads zero)
+0x0054    REVISION         RO      7:0 revision: 3 in release 2.1, 2 in
+                                   release 2.0, 1 in release 1.2
+                                   (unmapped in releases 1.0 and 1.1:
+                                   reads zero)
 0x0400    GAIN0[0..31]     WO      15:0 shadow gain entry, antenna 0,
                                    one word each up to 0x047C
 0x0480    GAIN1[0..31]     WO      the same for antenna 1, to 0x04FC
@@ -139,7 +142,10 @@ offset    name             access  fields
 Write-only registers read as zero. All registers but REVISION reset with the
 core domain, to zero. REVISION is a constant and ignores writes. Firmware reads
 it to tell which DAC range a block has: release 1.1 reads zero there and can
-drive code -32768, while releases 1.2 (1) and 2.0 (2) drive -32767 to 32767.
+drive code -32768, while releases 1.2 (1), 2.0 (2) and 2.1 (3) drive -32767 to
+32767. A REVISION of 3 or more also tells firmware that STATUS bit 5 and
+IRQ_EN bit 5 exist; releases 2.0 and earlier read both as zero and ignore
+writes to them.
 Each bit of REVISION comes from a tie cell of its own (specification,
 Floorplan, Spare cells), so that a change in the metal layers alone can set a
 later revision number. The
@@ -148,7 +154,11 @@ CAP_CTRL takes effect at the next CAP_START, and CORR_CFG is taken when a pass
 starts, so writing either while busy changes nothing in progress. SRC_B = 3
 acts as feedback. A COMMIT with neither bit set does nothing. The hold of 16
 cycles after a commit applies to every configuration operation, of either
-antenna. A clear sets no status bit: firmware polls STATUS bit 11. A SHIFT or GAIN write goes to the shadow copies of both partitions of
+antenna. From release 2.1 the end of a clear pass sets STATUS bit 5 (clear
+done), at the same core clock edge at which STATUS bit 11 (clearing) falls, so
+that a read never sees the clear ended without the bit; releases 2.0 and
+earlier set no status bit and firmware polls STATUS bit 11. A CORR_CLEAR that
+is refused as busy sets only bit 4. A SHIFT or GAIN write goes to the shadow copies of both partitions of
 the antenna. A TAB_WRITE writes TAB_DATA0 to TAB_DATA(TAPS-1) as node (a, b) of
 the shadow page of the named branch. A COMMIT with both bits set commits both
 antennas on the same cycle.
@@ -177,6 +187,8 @@ capture armed, frame never comes           stays armed; a core reset ends it
 STATUS clear with another bit still set    completes; ``irq`` stays high
 STATUS clear as a new event arrives        completes; the new bit is kept
                                            and ``irq`` stays high
+clear pass ends as STATUS bit 5 is         completes; bit 5 is kept and
+written with 1 (release 2.1)               ``irq`` stays high if enabled
 =========================================  ==================================
 
 The write of STATUS completes only after ``irq`` has taken the new status, so

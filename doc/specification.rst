@@ -375,7 +375,9 @@ A pass reads two capture slots per sample (a's and b's) and does one
 read-modify-write of the node word, in two cycles a sample. The write of one
 sample and the read of the next can hit the same node, so the engine forwards
 its own pending sum. Passes add to the words. A clear writes zero to all 256
-words in 256 cycles. ``CORR_CYCLES`` holds the number of cycles between the
+words in 256 cycles; from release 2.1 the pass ends at the edge that writes
+the last word (address 255), and that edge lowers ``clearing`` and sets STATUS
+bit 5 together (Control unit). ``CORR_CYCLES`` holds the number of cycles between the
 first and the last capture read of the last pass, plus one, which is 2,048 for
 a full pass.
 
@@ -389,6 +391,18 @@ writes and memory reads are executed in the core domain. Accesses wait with
 busy state, and a start, a clear or a memory read that meets it ends with
 ERROR and sets a status bit. The register map and the outcome of every
 collision are in the interface description.
+
+From release 2.1, STATUS bit 5 (clear done) is set at the core clock edge
+at which a clear pass ends: the edge at which the pass writes its last word
+and ``clearing`` (STATUS bit 11) falls, so a read that sees bit 11 low after
+a clear also sees bit 5 set. It is written to one to clear it, like bits 0 to
+4, and an event wins over a clearing write of the same bit on the same edge.
+A CORR_CLEAR refused as busy starts no pass and so sets only bit 4. IRQ_EN
+bit 5 enables it into ``irq`` exactly as bits 0 to 4 are. A core reset clears
+STATUS and IRQ_EN and stops a pass in progress; the abandoned pass never
+ends, so it sets no bit after the reset. An AHB reset does not touch the core
+domain, so a pass running across it ends and sets bit 5. Release 2.0 and
+earlier have no bit 5: both read zero there.
 
 ``irq`` is a level in the hclk domain: the OR of the enabled status bits,
 passed through a two-flop synchroniser. A write to STATUS completes only after
@@ -646,10 +660,8 @@ the REVISION bits come from their own tie cells (Spare cells).
 Release 1.2 ECO
 ~~~~~~~~~~~~~~~
 
-Release 2.0 holds this change in its sources, and its patches stay at the tag
-``release-1.2``. The ECO stage, its procedures and the two level scripts stay
-as the worked form for the next change, which release 2.0's spare cells let
-be made in the metal layers alone.
+Release 2.0 holds this change in its sources, and its patches and level
+scripts stay at the tag ``release-1.2``.
 
 Release 1.2 lowers the tap unit's saturation bound to -32767 (Tap unit) and
 adds the REVISION register at 0x0054 (interface description, Registers). It
@@ -671,15 +683,130 @@ release's synthesis with the patched RTL's finds the changed registers:
   the register page in that state. Seven gates read the command, state and
   address registers.
 
-The ECO script of each level (``flow/eco_dpd_branch.tcl``,
-``flow/eco_dpd_top.tcl``) starts from the released routed database, places
+The ECO script of each level (at the tag ``release-1.2``) started from the
+released routed database, placed
 the new gates on free sites beside their register with every other cell
-locked, routes only the nets that gained or lost a pin, fills the gaps again,
-and fails if setup or hold through a rerouted net is missed. The partition's
-ECO database is the master of all four instances. Each level has its own
+locked, routed only the nets that gained or lost a pin, filled the gaps again,
+and failed if setup or hold through a rerouted net was missed. The partition's
+ECO database was the master of all four instances. Each level had its own
 sign-off configuration for the revision, with the same limits, a frozen
 comparison with the released DEF (pins, pin order, outline, clock tree and the
 placement of every start cell) and the plan's cell and net counts as goals.
+
+Release 2.1 ECO
+~~~~~~~~~~~~~~~
+
+Release 2.1 adds STATUS bit 5 (clear done), its enable in IRQ_EN and REVISION
+3 (Control unit; interface description, Registers). It is made on release
+2.0's routed top in the metal layers alone: no cell is added, removed, moved
+or resized, and the new logic takes spare cells of the top's groups (Spare
+cells). The partition stays release 2.0's in all four instances. The RTL,
+model, vectors and bench changes are patches in ``eco/`` that ``make
+eco-tree`` applies to a copy, so that make still rebuilds release 2.0 from the
+sources.
+
+*The logic in gates.* The flops have QN alone, so each register literal below
+is taken inverted, and the released netlist already has the decodes and resets
+that the change needs. We read each reused net's function from its cone by
+evaluation; the change finder and the equivalence check then prove the whole.
+
+===================  =================  ========================================
+released net         driver             function
+===================  =================  ========================================
+``u_control._0719_`` ``u_control._1586_`` not (register write in EXECUTE at
+                                        STATUS)
+``u_control._0698_`` ``u_control._1565_`` register write in EXECUTE at IRQ_EN,
+                                        or core reset
+``u_control._0184_`` ``u_control._1051_`` register index 0x04 (STATUS)
+``u_control._0185_`` ``u_control._1052_`` register index 0x05 (IRQ_EN)
+``u_control._0270_`` ``u_control._1137_`` register read in EXECUTE
+``net11732``         ``load_slew11737``   core reset released (reset_n)
+``net11522``         ``load_slew11527``   core reset asserted
+``u_control._0980_`` ``u_control._1847_`` released next state of ``irq_level``
+``u_control._0304_`` ``u_control._1171_`` released next state of response bit 5
+===================  =================  ========================================
+
+- Clear done is a NOR of the QN outputs of ``clearing`` and
+  ``clear_address[7:0]`` (two OR5 and a NOR2).
+- ``status[5]`` loads ``reset_n and (clear done or (status[5] and not
+  (STATUS write and data[5])))``: a NOR2 for the clearing write, a NOR2 for
+  the hold, an OAI21 with ``reset_n`` and an inverter onto D.
+- ``irq_enable[5]`` loads ``data[5] and not reset`` under the released load
+  term and holds otherwise: two NOR2 and an AO21. The load term is high in
+  reset, when the data term is low, so the flop clears.
+- ``irq_level`` loads its released next state or ``status[5] and
+  irq_enable[5] and reset_n`` (a NOR2 and an AO21).
+- Response bit 5 loads its released next state or, on a register read,
+  ``status[5]`` at index 0x04 and ``irq_enable[5]`` at 0x05. Release 2.0
+  loads zero there on both reads, so the or is exact. Two inverters, two
+  NAND2, an AOI21 whose B stays on the tie net (a NAND2) and an AO21.
+- REVISION bit 0's reader moves onto ``u_control.revision[1]``, whose TIEHI
+  stands 2 um away. Bit 0's TIELO keeps its net, which no longer has a
+  reader, and every spare TIEHI stays free.
+
+*Which spares.* The ECO script takes, for each gate, the free spare of its
+kind nearest (Manhattan, cell centre) to the centroid of the registers or
+cells it joins, and prints the choice. All are within the 40 um reach.
+
+=======================  ======  ===============  ===========================
+gates                    group   group centre     joins, distance
+=======================  ======  ===============  ===========================
+clear done: OR5, OR5,    g25     (114.9, 90.0)    clear registers, 9 to 12 um
+NOR2
+status[5]: SDFHx1,       g31     (169.0, 125.7)   status[4:0], 21.5 um
+2 NOR2, OAI21, INVx2
+irq_enable[5]: SDFHx1,   g26     (169.0, 90.0)    irq_enable[4:0], 23.7 um
+2 NOR2, AO21
+irq_level: NOR2, AO21    g00     (141.9, 125.7)   irq_level, 24 to 26 um
+read of bit 5: 2 INVx2,  g05     (141.9, 90.0)    response bit 5, 16 to 17 um
+2 NAND2, AOI21, AO21
+=======================  ======  ===============  ===========================
+
+That is 20 cells of five groups, 2.3% of the top's 798 spares; each group keeps
+the rest of its mix.
+
+*Nets.* The change makes 20 new nets and moves pins on 26 released ones: the
+five groups' tie nets, the nine reused nets above (the two released next
+states lose their flop's D pin), the QN nets of ``clearing``,
+``clear_address[7:0]`` and ``command_data[5]``, and both REVISION nets.
+Each new net is routed on the top's signal layers (M2 to M7), under the
+grid's M8 and M9, which stay as they are. The placed estimates (half
+perimeter of the pins): the clear-done net 88 um from g25 to g31, the two new
+flops' outputs 65 um each (to g00 and g05), the three nets of the read term
+and ``irq_level``'s D net 16 to 36 um, the rest under 3 um. At about 1 ps a
+um for an x1 spare at SS, the longest new path (the clear registers through
+four gates and 90 um into ``status[5]``) is about 350 ps of the 1000 ps
+``core_clk`` cycle, so every new path should keep more than 500 ps of setup
+slack at SS. Every new path has at least two gates and a few um of wire
+between flops on neighbouring leaves, so hold at FF should keep more than
+20 ps. The run record holds the routed lengths and slacks.
+
+*Reset, clock and scan of the spare flops.* The spare flops have no reset
+pin, like every scan flop of the kit: the synchronous reset reaches D through
+the OAI21 (``reset_n``) for ``status[5]`` and through the load and data terms
+for ``irq_enable[5]``, as above. Their clock pins were core_clk sinks of the
+tree from release 2.0, on leaves beside their groups, so the tree is not
+touched. They stay off the scan chains: joining a chain would take a
+neighbour's scan output and the scan enable in metal, reorder a chain and
+change the shift length and every pattern that the tester holds for release
+2.0. Their SE and SI stay on the tie net, so in every mode they load their
+functional D. Two of the top's 4,814 functional registers are therefore
+neither set nor read by scan; the gates that read them feed ``irq_level``
+and response bit 5, which are on chains. The scan check counts them apart
+with the other spare flops, and the 13 chains keep their lengths.
+
+*Stage and sign-off.* ``flow/eco_dpd_top.tcl`` starts from release 2.0's
+routed database, wires the spares, and gives only the new nets and the nets
+that gained or lost a pin to one incremental global route and one detailed
+route. It writes its own database and fails if setup or hold through a
+rerouted net is missed. A hold or setup repair, if one were needed, could
+take spare buffers and inverters alone. ``signoff/dpd_top_eco.toml`` holds the
+ECO to the release's limits with a frozen comparison (base layers, pins, pin
+order, outline, clock tree, and M8, V8 and M9) and goals of zero cells added,
+removed, moved or resized and at most 55 nets rerouted: the 46 of the plan and
+a margin for neighbours that the router shifts. ``signoff/dpd_branch_eco.toml``
+shows the partition unchanged: its netlist, clock tree, base layers and
+signal layers against release 2.0's DEF, with no net rerouted.
 
 Budgets
 -------
