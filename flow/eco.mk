@@ -3,10 +3,9 @@
 # eco/, applied in the order of eco/series to a copy of the tree, so that the release's own
 # sources stay as they are and still rebuild its databases. The copy is a project of its own: the
 # ECO's layouts, views and sign-off runs are in its build folder, where its configurations find them.
-# Release 1.2 was made so on release 1.1 (tag release-1.2, where its patches stay). Release 2.0
-# holds that change in its sources, so eco/series is empty; the level scripts (flow/eco_LEVEL.tcl),
-# their configurations and ECO_EDITS still describe release 1.2's change, as the form that the
-# next change replaces.
+# Release 1.2 was made so on release 1.1 (tag release-1.2, where its patches stay). Release 2.1 is
+# made on release 2.0 in the metal layers alone, from the top's spare cells; the partition stays
+# release 2.0's.
 ECO_TREE := build/eco/tree
 ECO_DIR := $(ECO_TREE)/build
 ECO_BUILD := $(ECO_DIR)/flow
@@ -22,11 +21,12 @@ ECO_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) OWN_BUILD=$(ECO_
 	BRANCH_VIEWS=$(RELEASE_BUILD)/dpd_branch/views -o $(RELEASE_BUILD)/dpd_branch/views/views.sha
 
 # THE WHOLE ECO
-# From a clean clone: the release's databases from its sources, the patched copy, the ECO at both
-# levels, sign-off of both ECO configurations, the own checks on the ECO layouts and the revision's
-# hand-off views. Every step runs, and a failed one fails the whole.
+# From a clean clone: the release's databases from its sources, held to their recorded hashes,
+# the patched copy, the ECO, sign-off of both ECO configurations, the own checks on the ECO
+# layouts and the revision's hand-off views. Every step runs, and a failed one fails the whole.
 eco:
 	$(MAKE) gds-dpd_branch final-views-dpd_branch gds-dpd_top
+	$(MAKE) eco-release-check
 	$(MAKE) eco-tree
 	$(MAKE) eco-flow
 	@status=0; \
@@ -39,6 +39,21 @@ eco:
 eco-tree:
 	@scripts/eco_tree.sh $(ECO_TREE) $(ECO_PATCHES)
 
+# RELEASE DATABASES
+# The ECO starts from release 2.0's routed layouts, which the release's sources rebuild byte for
+# byte (release 2.0 run record).
+RELEASE_DEF_SHA256_dpd_branch := 056131791569e06833262a4125cde77d88298b82ad9bb1a0b8c3cc672b8f177a
+RELEASE_DEF_SHA256_dpd_top := 917939bc223e56c5259f89bea9a70df929e242f462b539c894d14510c6e8f044
+
+eco-release-check:
+	@status=0; for level in $(LEVELS); do \
+		case $$level in dpd_branch) want=$(RELEASE_DEF_SHA256_dpd_branch);; *) want=$(RELEASE_DEF_SHA256_dpd_top);; esac; \
+		have=$$(sha256sum < $(RELEASE_BUILD)/$$level/final/final.def | cut -d' ' -f1) || have=none; \
+		if [ "$$have" = "$$want" ]; then echo "eco: $$level release DEF $$have, as recorded"; \
+		else echo "eco: $$level release DEF $$have, not the recorded $$want"; status=1; fi; done; exit $$status
+
+.PHONY: eco-release-check
+
 # DESIGN AND BENCH OF THE REVISION
 # For continuous integration: the patched sources and bench, judged by each ECO configuration.
 ECO_FUNCTION_CHECKS ?= design,bench
@@ -47,9 +62,10 @@ eco-function-%: eco-tree
 	cd $(ECO_TREE) && $(SIGNOFF) run signoff/$*_eco.toml --only $(ECO_FUNCTION_CHECKS) --out build/check/$*-function
 
 # ECO STAGE
-# Each level starts from its released routed database and writes the ECO revision's database,
-# DEF and netlists into final/, where the release's view, GDS and report rules find them.
+# The top starts from its released routed database and writes the ECO revision's database, DEF
+# and netlists into final/, where the release's view, GDS and report rules find them.
 ECO_SCRIPTS := $(POST_SCRIPTS) flow/eco.tcl
+ECO_LEVELS := dpd_top
 
 define eco_stage_rule
 $(FLOW_BUILD)/$(1)/eco.sha: FORCE
@@ -73,20 +89,36 @@ eco-stage-$(1): $(FLOW_BUILD)/$(1)/eco/eco.done
 
 .PHONY: eco-stage-$(1)
 endef
-$(foreach level,$(LEVELS),$(eval $(call eco_stage_rule,$(level))))
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_stage_rule,$(level))))
+
+# The partition is release 2.0's: its routed database, netlists and synthesis are copied, and its
+# views and GDS are written again from them.
+RELEASE_PARTITION_FILES := final/final.odb final/final.def final/final.v final/final_pg.v synth/synth.v
+
+eco-stage-dpd_branch:
+	@for file in $(RELEASE_PARTITION_FILES); do \
+		test -f $(RELEASE_BUILD)/dpd_branch/$$file || { echo "no released $$file of dpd_branch"; exit 1; }; \
+		mkdir -p $(FLOW_BUILD)/dpd_branch/$$(dirname $$file); \
+		cmp -s $(RELEASE_BUILD)/dpd_branch/$$file $(FLOW_BUILD)/dpd_branch/$$file \
+			|| cp $(RELEASE_BUILD)/dpd_branch/$$file $(FLOW_BUILD)/dpd_branch/$$file; done
+	@echo "eco: dpd_branch is release 2.0's, DEF $$(sha256sum < $(FLOW_BUILD)/dpd_branch/final/final.def | cut -d' ' -f1)"
+	@mkdir -p $(FLOW_BUILD)/dpd_branch/eco && cp $(FLOW_BUILD)/dpd_branch/final/final.def $(FLOW_BUILD)/dpd_branch/eco/start.def
+
+.PHONY: eco-stage-dpd_branch
 
 # The ECO's final databases come from the ECO stage alone, so the flow's own final stage is held.
-ECO_HOLD := $(foreach level,$(LEVELS),-o $(ECO_BUILD)/$(level)/final/final.odb -o $(ECO_BUILD)/$(level)/final.sha)
+ECO_HOLD := $(foreach level,$(LEVELS),-o $(ECO_BUILD)/$(level)/final/final.odb -o $(ECO_BUILD)/$(level)/final.sha) \
+	-o $(ECO_BUILD)/dpd_branch/synth/synth.v -o $(ECO_BUILD)/dpd_branch/synth.sha
 
 .PHONY: eco-tree
 
 # ECO FLOW
-# Synthesis of the patched RTL, which the equivalence check of each ECO level compares with; the
-# registers whose next state it changes against the release's synthesis; the partition's ECO with
-# its views and GDS, and then the top's ECO, laid out with those views.
+# Synthesis of the patched top, which its equivalence check compares with; the registers whose
+# next state it changes against the release's synthesis; the partition as released, with its
+# views and GDS; and then the top's ECO.
 eco-flow:
-	@echo "eco: synthesis of the patched RTL"; $(ECO_MAKE) synth-dpd_branch synth-dpd_top
-	@$(ECO_MAKE) eco-changes-dpd_branch eco-changes-dpd_top
+	@echo "eco: synthesis of the patched top"; $(ECO_MAKE) synth-dpd_top
+	@$(ECO_MAKE) eco-changes-dpd_top
 	@echo "eco: partition"; $(ECO_MAKE) eco-stage-dpd_branch
 	@$(ECO_MAKE) $(ECO_HOLD) final-views-dpd_branch gds-dpd_branch
 	@echo "eco: top"; $(ECO_MAKE) eco-stage-dpd_top
@@ -95,8 +127,8 @@ eco-flow:
 # CHANGED REGISTERS
 # The release's synthesis against the patched one, register by register. The list must name
 # exactly the registers that the level's ECO script edits.
-ECO_EDITS_dpd_branch := u_tap.u_round_i.result[0] u_tap.u_round_q.result[0]
-ECO_EDITS_dpd_top := u_control.response_data[0]
+ECO_EDITS_dpd_top := u_control.response_data[0] u_control.response_data[5] u_control.irq_level \
+	u_control.status[5] u_control.irq_enable[5]
 
 define eco_changes_rule
 eco-changes-$(1): $(FLOW_BUILD)/$(1)/synth/synth.v
@@ -106,7 +138,7 @@ eco-changes-$(1): $(FLOW_BUILD)/$(1)/synth/synth.v
 
 .PHONY: eco-changes-$(1)
 endef
-$(foreach level,$(LEVELS),$(eval $(call eco_changes_rule,$(level))))
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_changes_rule,$(level))))
 
 .PHONY: eco-flow
 
@@ -134,20 +166,23 @@ eco-handoff:
 .PHONY: eco eco-signoff eco-own-checks eco-handoff
 
 # PICTURES OF THE ECO
-# Each routed level with the ECO's cells highlighted, and a close-up of them.
+# The routed top with the spares that the ECO took highlighted, and a close-up of the change's
+# area with its new nets and the wires of every signal layer.
 define eco_picture_rule
 eco-picture-$(1):
-	@$$(call level_env,$(1)) LAYOUT_DEF=$(FLOW_BUILD)/$(1)/final/final.def ECO_CELLS='eco_revision1_*' ECO_MARGIN=3 \
-	IMAGE=$(FLOW_BUILD)/$(1)/eco/$(1)_eco.png CLOSE_UP=$(FLOW_BUILD)/$(1)/eco/$(1)_eco_close_up.png \
-	IMAGE_WIDTH=$$(ROUTED_IMAGE_WIDTH_$(1)) IMAGE_LAYERS="$$(IMAGE_LAYERS_$(1)) M1 M4" QT_QPA_PLATFORM=offscreen $$(OPENROAD_RUN) scripts/eco_picture.tcl \
+	@test -s $(FLOW_BUILD)/$(1)/eco/eco_taken.txt || { echo "eco picture: no spare list of $(1)"; exit 1; }
+	@$$(call level_env,$(1)) LAYOUT_DEF=$(FLOW_BUILD)/$(1)/final/final.def ECO_CELLS="$$$$(cat $(FLOW_BUILD)/$(1)/eco/eco_taken.txt)" \
+	ECO_NETS='eco_*' ECO_MARGIN=3 IMAGE=$(FLOW_BUILD)/$(1)/eco/$(1)_eco.png CLOSE_UP=$(FLOW_BUILD)/$(1)/eco/$(1)_eco_close_up.png \
+	CLOSE_UP_NETS=$(FLOW_BUILD)/$(1)/eco/$(1)_eco_nets.png \
+	IMAGE_WIDTH=$$(ROUTED_IMAGE_WIDTH_$(1)) IMAGE_LAYERS="$$(SPARE_LAYERS_$(1))" QT_QPA_PLATFORM=offscreen $$(OPENROAD_RUN) scripts/eco_picture.tcl \
 		> $(FLOW_BUILD)/$(1)/eco/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/eco/picture.log; exit 1; }
 	@grep '^eco picture' $(FLOW_BUILD)/$(1)/eco/picture.log
 	mkdir -p doc/images
-	cp $(FLOW_BUILD)/$(1)/eco/$(1)_eco.png $(FLOW_BUILD)/$(1)/eco/$(1)_eco_close_up.png doc/images/
+	cp $(FLOW_BUILD)/$(1)/eco/$(1)_eco.png $(FLOW_BUILD)/$(1)/eco/$(1)_eco_close_up.png $(FLOW_BUILD)/$(1)/eco/$(1)_eco_nets.png doc/images/
 
 .PHONY: eco-picture-$(1)
 endef
-$(foreach level,$(LEVELS),$(eval $(call eco_picture_rule,$(level))))
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_picture_rule,$(level))))
 
 # BAD CASES
 # The change finder must fail on two equal netlists, and the copy must refuse a patch outside the
@@ -155,7 +190,7 @@ $(foreach level,$(LEVELS),$(eval $(call eco_picture_rule,$(level))))
 eco-bad:
 	@mkdir -p build/eco/cases
 	@if python3 tools/eco_changes.py build/eco/cases/no_change dpd_branch $(RELEASE_BUILD)/dpd_branch/synth/synth.v \
-		$(RELEASE_BUILD)/dpd_branch/synth/synth.v core_clk "$(ECO_EDITS_dpd_branch)" -- $(CELL_LIBS) \
+		$(RELEASE_BUILD)/dpd_branch/synth/synth.v core_clk "u_tap.u_round_i.result[0]" -- $(CELL_LIBS) \
 		$(call macro_libs,dpd_branch) > build/eco/cases/no_change.log 2>&1; then \
 		echo "eco changes: passed two equal netlists"; exit 1; fi
 	@tail -1 build/eco/cases/no_change.log; echo "eco changes: failed on two equal netlists, as it must"

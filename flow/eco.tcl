@@ -1,10 +1,8 @@
-# Procedures of the ECO stage, sourced after the released routed database is read.
+# Procedures of the metal-only ECO stage, sourced after the released routed database is read.
 
-set eco_flavour _ASAP7_75t_L
-set eco_window 1.0
-set eco_cells {}
 set eco_nets {}
 set eco_touched {}
+set eco_taken {}
 
 # REGISTERS BY RTL NAME
 # Synthesis appends the flop's kind after a dollar sign, so the index cuts it off, as well as the
@@ -24,153 +22,112 @@ proc register {name} {
     return [dict get $::registers $name]
 }
 
-# The net that carries a register's value, and whether it carries it inverted (SDFH has QN alone).
-proc register_output {name} {
-    set inst [register $name]
-    foreach {pin inverted} {Q 0 QN 1} {
-        set iterm [$inst findITerm $pin]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { return [list [$iterm getNet] $inverted] }
-    }
-    error "eco: register $name drives no net"
-}
-
-proc data_net {name} {
-    set net [[[register $name] findITerm D] getNet]
-    if {$net eq "NULL"} { error "eco: register $name has no data net" }
+# The flops have QN alone, so every register literal is its inverted value.
+proc register_inverted {name} {
+    set net [[[register $name] findITerm QN] getNet]
+    if {$net eq "NULL"} { error "eco: register $name drives no net" }
     return $net
 }
 
-# NEW GATES
-# Inputs connect in the order of the cell's sorted input names (A, B, C or A1, A2, B).
-proc eco_gate {master inputs} {
-    set block [ord::get_db_block]
-    set cell [[ord::get_db] findMaster $master$::eco_flavour]
-    if {$cell eq "NULL"} { error "eco: no cell $master$::eco_flavour" }
-    set number [llength $::eco_cells]
-    set inst [odb::dbInst_create $block $cell "${::eco_prefix}_$number"]
-    set output [odb::dbNet_create $block "${::eco_prefix}_net$number"]
-    set pins {}
-    foreach mterm [$cell getMTerms] {
-        if {[$mterm getSigType] ne "SIGNAL"} continue
-        if {[$mterm getIoType] eq "INPUT"} { lappend pins [$mterm getName] }
-        if {[$mterm getIoType] eq "OUTPUT"} { set output_pin [$mterm getName] }
+# A net of the released netlist that the plan reuses, held to the driver the plan read it from,
+# so that a database other than the release's stops the stage.
+proc released_net {name driver} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} { error "eco: no net $name in the released database" }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getInst] getName] eq $driver} { return $net }
     }
-    if {[llength $pins] != [llength $inputs]} { error "eco: $master takes [llength $pins] inputs, not [llength $inputs]" }
-    foreach pin [lsort $pins] net $inputs {
-        [$inst findITerm $pin] connect $net
-        if {[string match "${::eco_prefix}_net*" [$net getName]] == 0} { lappend ::eco_touched $net }
-    }
-    [$inst findITerm $output_pin] connect $output
-    lappend ::eco_cells $inst
-    lappend ::eco_nets $output
-    return $output
+    error "eco: net $name is not driven by $driver"
 }
 
-array set gate_masters {
-    AND,2 AND2x2 AND,3 AND3x1 AND,4 AND4x1 AND,5 AND5x1
-    OR,2 OR2x2 OR,3 OR3x1 OR,4 OR4x1 OR,5 OR5x1
-    NOR,1 INVx1 NOR,2 NOR2x1 NOR,3 NOR3x1
+# SPARE CELLS
+# A spare is free while its output is unconnected and every input is on its group's tie net.
+proc spare_index {} {
+    set index [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^spare_g(\d+)_(\w+?)_\d+$} [$inst getName] -> group kind]} continue
+        set free 1
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "CLK"} continue
+            if {[$iterm isOutputSignal] || [[$iterm getNet] getName] ne "spare_g${group}_tie_low"} { set free 0 }
+        }
+        if {$free} { dict lappend index $kind $inst }
+    }
+    return $index
 }
 
-# Gates of up to five inputs, taken from the front of the list and their outputs queued at the
-# back, until no more than target nets are left.
-proc eco_reduce {kind nets target} {
-    while {[llength $nets] > $target} {
-        set size [expr {min(5, [llength $nets] - $target + 1)}]
-        set group [lrange $nets 0 [expr {$size - 1}]]
-        set nets [lrange $nets $size end]
-        lappend nets [eco_gate $::gate_masters($kind,$size) $group]
-    }
-    return $nets
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
 }
 
-# A register's next state becomes its released one or'ed with a match of literals: pairs of a net
-# and the value at which it matches.
-proc eco_set_where {register literals} {
-    set ones {}
-    set zeros {}
-    foreach {net value} $literals {
-        if {$value} { lappend ones $net } else { lappend zeros $net }
+# The free spare of a kind nearest (Manhattan) to the centroid of the cells that the new gate
+# joins. The choice is printed with its distance.
+proc spare_take {role kind anchors} {
+    if {![dict exists $::spares $kind] || ![llength [dict get $::spares $kind]]} {
+        error "eco: no free spare $kind left for $role"
     }
-    set terms $ones
-    if {[llength $zeros]} {
-        set zeros [eco_reduce OR $zeros 3]
-        lappend terms [eco_gate $::gate_masters(NOR,[llength $zeros]) $zeros]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set x 0.0
+    set y 0.0
+    foreach anchor $anchors {
+        lassign [centre $anchor] ax ay
+        set x [expr {$x + $ax / [llength $anchors]}]
+        set y [expr {$y + $ay / [llength $anchors]}]
     }
-    set terms [eco_reduce AND $terms 2]
-
-    set data [[register $register] findITerm D]
-    set released [$data getNet]
-    $data disconnect
-    if {[llength $terms] == 2} {
-        set next [eco_gate AO21x1 [list {*}$terms $released]]
-    } else {
-        set next [eco_gate OR2x2 [list [lindex $terms 0] $released]]
-    }
-    $data connect $next
-    puts "eco: $register now loads its released next state or a match of [expr {[llength $literals] / 2}] literals"
-}
-
-# A literal on a register's value, through whichever output it has.
-proc register_literal {name value} {
-    lassign [register_output $name] net inverted
-    list $net [expr {$value ^ $inverted}]
-}
-
-# PLACEMENT
-# Each new cell starts on the register it feeds. Fillers within the window around it make room,
-# every other cell is locked, and the legaliser moves only the new cells onto free sites.
-proc eco_place {anchors window_um} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set reach [expr {round($window_um * $dbu)}]
-    set spots {}
-    foreach {inst anchor} $anchors {
-        lassign [$anchor getLocation] x y
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        lappend spots $x $y
-    }
-    set removed 0
-    foreach filler [$block getInsts] {
-        if {![string match FILLER* [[$filler getMaster] getName]]} continue
-        lassign [$filler getLocation] fx fy
-        foreach {x y} $spots {
-            if {abs($fx - $x) <= $reach && abs($fy - $y) <= $reach} {
-                odb::dbInst_destroy $filler
-                incr removed
-                break
-            }
+    set best ""
+    foreach inst [dict get $::spares $kind] {
+        lassign [centre $inst] sx sy
+        set distance [expr {(abs($sx - $x) + abs($sy - $y)) / $dbu}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
         }
     }
-    puts "eco: $removed fillers removed around [expr {[llength $anchors] / 2}] new cells"
-
-    set new [dict create]
-    foreach {inst anchor} $anchors { dict set new [$inst getName] 1 }
-    set held {}
-    foreach inst [$block getInsts] {
-        if {[dict exists $new [$inst getName]]} continue
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend held $inst
-        }
-    }
-    detailed_placement
-    foreach inst $held { $inst setPlacementStatus PLACED }
-
-    foreach {inst anchor} $anchors {
-        lassign [$inst getLocation] x y
-        lassign [$anchor getLocation] ax ay
-        puts [format "eco: %s %s at (%.3f, %.3f), %.2f um from %s" [$inst getName] [[$inst getMaster] getName] \
-            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
-            [expr {(abs($x - $ax) + abs($y - $ay)) / double($dbu)}] [$anchor getName]]
-    }
+    dict set ::spares $kind [lsearch -all -inline -not -exact [dict get $::spares $kind] $best]
+    $best setDoNotTouch 0
+    lappend ::eco_taken $best
+    lassign [centre $best] sx sy
+    puts [format "eco: %-16s takes %-24s at (%.2f, %.2f), %.1f um from %s" $role [$best getName] \
+        [expr {$sx / $dbu}] [expr {$sy / $dbu}] $best_distance [join [lmap a $anchors {$a getName}] ", "]]
+    return $best
 }
+
+# Moves a pin of a taken spare from its tie net (or a released pin from its net) onto a net.
+# Both nets lose their wires and are routed again.
+proc rewire {inst pin net} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { error "eco: [$inst getName] has no pin $pin" }
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        $old setDoNotTouch 0
+        lappend ::eco_touched $old
+        $iterm disconnect
+    }
+    $net setDoNotTouch 0
+    $iterm connect $net
+    lappend ::eco_touched $net
+}
+
+# A taken spare with its inputs in the order of its pins, and a new net on its output.
+proc spare_gate {role kind anchors inputs} {
+    set inst [spare_take $role $kind $anchors]
+    foreach {pin net} $inputs { rewire $inst $pin $net }
+    set output_pin [expr {[string match SDF* $kind] ? "QN" : "Y"}]
+    set net [odb::dbNet_create [ord::get_db_block] "eco_$role"]
+    [$inst findITerm $output_pin] connect $net
+    lappend ::eco_nets $net
+    dict set ::eco_cells $role $inst
+    return $net
+}
+
+proc cell {role} { dict get $::eco_cells $role }
 
 # ROUTING
 # Only the new nets and the nets that gained or lost a pin lose their wires and are routed again.
 proc eco_route {bottom_layer top_layer report} {
-    set block [ord::get_db_block]
     set nets [lsort -unique [concat $::eco_nets $::eco_touched]]
     foreach net $nets {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
@@ -180,6 +137,16 @@ proc eco_route {bottom_layer top_layer report} {
     set names [lsort [lmap net $nets {$net getName}]]
     puts "eco: [llength $names] nets routed again: [join $names { }]"
     return $names
+}
+
+# The taken spares and every edited net are dont_touch again, so that no later repair undoes them.
+# The taken spares are listed for the pictures and the spare report.
+proc eco_hold_edits {} {
+    foreach inst $::eco_taken { $inst setDoNotTouch 1 }
+    foreach net [concat $::eco_nets $::eco_touched] { $net setDoNotTouch 1 }
+    set file [open $::stage_dir/eco_taken.txt w]
+    puts $file [join [lsort [lmap inst $::eco_taken {$inst getName}]] \n]
+    close $file
 }
 
 # TIMING OF THE CHANGE
@@ -206,4 +173,17 @@ proc eco_timing {names} {
     foreach delay {max min} {
         if {[dict get $worst $delay] < 0} { error "eco: the change misses [expr {$delay eq {max} ? {setup} : {hold}}]" }
     }
+}
+
+# Routed length of each net of the change.
+proc eco_wires {names} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set file [open $::stage_dir/eco_wires.txt w]
+    foreach name $names {
+        set wire [[$block findNet $name] getWire]
+        set length [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / double($dbu)}]
+        puts $file [format "%-32s %8.1f um" $name $length]
+    }
+    close $file
 }

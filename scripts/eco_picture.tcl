@@ -4,16 +4,22 @@ foreach lef $::env(MACRO_LEFS) { read_lef $lef }
 read_def $::env(LAYOUT_DEF)
 
 # ECO CELLS
-# The cells that ECO_CELLS names are highlighted; the bounding box of those that CLOSE_UP_CELLS
+# The cells that the patterns of ECO_CELLS name are highlighted, and the nets of ECO_NETS if given; the bounding box of those that CLOSE_UP_CELLS
 # names (the same, unless given), widened by a margin, is the area of the close-up.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set close_pattern [expr {[info exists ::env(CLOSE_UP_CELLS)] ? $::env(CLOSE_UP_CELLS) : $::env(ECO_CELLS)}]
 set cells {}
 set marked 0
+proc matches {patterns name} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
 foreach inst [$block getInsts] {
-    if {[string match $::env(ECO_CELLS) [$inst getName]]} { incr marked }
-    if {[string match $close_pattern [$inst getName]]} { lappend cells $inst }
+    if {[matches $::env(ECO_CELLS) [$inst getName]]} { incr marked }
+    if {[matches $close_pattern [$inst getName]]} { lappend cells $inst }
 }
 if {!$marked || ![llength $cells]} { error "eco picture: no cell matches $::env(ECO_CELLS) or $close_pattern" }
 set margin [expr {$::env(ECO_MARGIN) * $dbu}]
@@ -40,11 +46,19 @@ set view {
     gui::set_display_controls "Nets/Power" visible false
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
-    select -type Inst -name $::env(ECO_CELLS) -highlight 0
+    foreach pattern $::env(ECO_CELLS) { select -type Inst -name $pattern -highlight 0 }
+    if {[info exists ::env(ECO_NETS)]} {
+        foreach pattern $::env(ECO_NETS) { select -type Net -name $pattern -highlight 1 }
+    }
     save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE)
     gui::set_display_controls "Nets/Signal" visible true
     gui::set_display_controls "Nets/Clock" visible true
     gui::set_display_controls "Shape Types/Routing/*" visible true
     save_image -area $::close_up -width $::env(IMAGE_WIDTH) $::env(CLOSE_UP)
+    if {[info exists ::env(CLOSE_UP_NETS)]} {
+        gui::set_display_controls "Nets/Signal" visible false
+        gui::set_display_controls "Nets/Clock" visible false
+        save_image -area $::close_up -width $::env(IMAGE_WIDTH) $::env(CLOSE_UP_NETS)
+    }
 }
 gui::show $view false

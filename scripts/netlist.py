@@ -24,7 +24,8 @@ class Module:
     def __init__(self, path, top):
         with open(path) as handle:
             text = handle.read()
-        start = text.find(f"module {top} (")
+        found = re.search(rf"^module {top}\s*\(", text, re.M)
+        start = found.start() if found else -1
         if start < 0:
             raise SystemExit(f"no module {top} in {path}")
         text = text[start:text.find("endmodule", start)]

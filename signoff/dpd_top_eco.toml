@@ -1,22 +1,24 @@
-# Release 1.2, the ECO revision of the top, with the partition's ECO revision in all four
-# instances. It runs from the patched copy of the tree that make eco builds, where the release's
-# configuration finds the patched sources, the ECO's layouts and the partition's ECO run.
+# Release 2.1, the metal-only ECO of the top on release 2.0's routed database, with release 2.0's
+# partition in all four instances. It runs from the patched copy of the tree that make eco builds,
+# where the release's configuration finds the patched sources, the ECO's layout and the
+# partition's run.
 include = ["signoff/dpd_top.toml"]
 # The revision is the same block, so it keeps the block's name, open items and recorded figures.
 name = "dpd_top"
 
 [frozen]
 start = "build/flow/dpd_top/eco/start.def"
-keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "the start is release 1.1's routed DEF, copied by the ECO stage; the change adds gates and new nets, so logic and netlist are left out"
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M8", "V8", "M9"]
+reason = "the start is release 2.0's routed DEF, copied by the ECO stage. A metal-only change keeps every cell, fill included, where it stands, and the spare flops that it takes were clock tree sinks from the start. The change is routed on the top's signal layers, M2 to M7, so only the grid's M8, V8 and M9 are held. Logic and netlist change with the function"
 
 # ECO PLAN
-# Seven gates on bit 0 of the response register (four AND, an OR2, a NOR3 and an AO21), their
-# seven nets, the response bit's data net and the twenty register outputs that the match reads:
-# 7 cells and 28 nets, with a margin for neighbouring wires that the router shifts.
+# 21 spare cells of six groups (specification, Release 2.1 ECO) and 45 nets: 20 new, five tie
+# nets that lose a pin, and 20 released nets that gain one. The margin of 10 is for neighbours
+# that the router shifts to make way (two in the ECO stage's own run).
 [[goal]]
 figure = "cells_added"
-max = 7
+max = 0
 
 [[goal]]
 figure = "cells_removed"
@@ -32,4 +34,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 35
+max = 55
