@@ -37,8 +37,8 @@ HANDOFF_NOTE_gds_dpd_top := Copied unchanged. The four partitions are merged fro
 HANDOFF_NOTE_netlist := Scan chains stitched. Filler and tap cells are in the GDS only.
 HANDOFF_NOTE_spef := Extracted with coupling capacitance. The kit's rule file holds one RC corner, so SS, TT and FF \
 	hold the same extraction, and the corner names the cell Liberty it goes with.
-HANDOFF_NOTE_sdc := Read as the final stage timed the layout, with clocks propagated and port budgets against the \
-	mean register clock arrival.
+HANDOFF_NOTE_sdc := Read on the extracted layout at the slow and fast corners, with clocks propagated and port \
+	budgets against the mean register clock arrival.
 HANDOFF_NOTE_lef := Signal and supply pins. Every layer the level uses is blocked over its whole area.
 HANDOFF_NOTE_lib := Timed on extracted wires without the input driving cell.
 HANDOFF_NOTE_branch_views := Copied unchanged from the views the top was laid out with.

@@ -1,9 +1,12 @@
 source [file join [file dirname [info script]] corners.tcl]
 
 # CONSTRAINTS OF ONE MODE
-# Read as the final stage read them, at both corners and before extraction, so that each port
-# budget keeps the reference register that the layout was timed against.
+# Read at both corners on the extracted wires that the hand-off parasitics hold, so that each
+# port budget counts from the mean register clock arrival of the delivered views. Without the
+# wires, the register nearest the mean can sit far from it once the tree's wires are timed.
 read_db $::env(ROUTED_DB)
+source $::env(PLATFORM_SETRC)
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 read_built_constraints $::env(SIGNOFF_MODE)
 set path $stage_dir/${design}_$::env(SIGNOFF_MODE).sdc
 write_sdc -no_timestamp $path
