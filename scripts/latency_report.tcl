@@ -64,5 +64,18 @@ foreach lane {0 1 2 3} {
         $corner $lane [lindex $pick(min) 0] [lindex $pick(max) 0]]
 }
 close $table
+
+# FORWARDED CLOCKS
+# Each tx_fclk pin falls with the falling core_clk edge, half a period after the rising one.
+foreach lane {0 1 2 3} {
+    set fall {}
+    foreach side {min max} {
+        set paths [find_timing_paths -fall_from [get_clocks core_clk] -fall_to [get_ports tx_fclk$lane] -path_delay $side]
+        if {![llength $paths]} { fail "tx_fclk$lane has no $side path from the falling core_clk edge" }
+        lappend fall [expr {[ps [[lindex $paths 0] data_arrival_time]] - [ps $period] / 2.0}]
+    }
+    puts [format "latency_report %s lane %d: tx_fclk%d falls %.1f to %.1f ps after the falling core_clk edge" \
+        $corner $lane $lane {*}$fall]
+}
 file rename -force $::env(LATENCY_TABLE).part $::env(LATENCY_TABLE)
 puts "latency_report $corner: wrote $::env(LATENCY_TABLE)"
