@@ -14,10 +14,10 @@ include flow/eco.mk
 .PHONY: check early-dpd_branch early-dpd_top
 
 # CONTINUOUS INTEGRATION
-# Every step runs, and the summary line counts the ones that failed. The ECO's function steps
-# (eco-function-LEVEL) judge the design and bench of a patched copy, so they come back with the
-# next ECO's patches; with eco/series empty there is no copy to judge. eco-bad needs no patch.
-CHECK_STEPS ?= model-test bench-four-state function-dpd_top function-dpd_branch \
+# Every step runs, and the summary line counts the ones that failed. The two levels' function
+# checks run side by side. The ECO's function step judges the design and bench of the patched
+# copy at the top, where release 2.1 changes; the partition's bench is the same top-level bench.
+CHECK_STEPS ?= model-test bench-four-state function-levels eco-function-dpd_top \
 	place-dpd_branch check-floorplan-bad \
 	check-place-dpd_branch check-floorplan-dpd_branch equiv-dpd_branch early-dpd_branch early-dpd_top eco-bad
 
@@ -35,6 +35,11 @@ function-$(1):
 .PHONY: function-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call function_rule,$(level))))
+
+function-levels:
+	$(MAKE) --no-print-directory -j2 --output-sync=target $(addprefix function-,$(LEVELS))
+
+.PHONY: function-levels
 
 # CONSTRAINTS BEFORE ROUTING
 # The partition is judged on its placed layout, the top on its synthesized netlist.
