@@ -804,9 +804,11 @@ take spare buffers and inverters alone. ``signoff/dpd_top_eco.toml`` holds the
 ECO to the release's limits with a frozen comparison (base layers, pins, pin
 order, outline, clock tree, and M8, V8 and M9) and goals of zero cells added,
 removed, moved or resized and at most 55 nets rerouted: the 46 of the plan and
-a margin for neighbours that the router shifts. ``signoff/dpd_branch_eco.toml``
-shows the partition unchanged: its netlist, clock tree, base layers and
-signal layers against release 2.0's DEF, with no net rerouted.
+a margin for neighbours that the router shifts. The partition's DEF is
+release 2.0's byte for byte (``make eco`` checks its sha256), which leaves a
+frozen comparison nothing to compare, so the partition is signed off with the
+release's own configuration in the patched copy, where its bench runs the
+patched top.
 
 Budgets
 -------

@@ -102,7 +102,6 @@ eco-stage-dpd_branch:
 		cmp -s $(RELEASE_BUILD)/dpd_branch/$$file $(FLOW_BUILD)/dpd_branch/$$file \
 			|| cp $(RELEASE_BUILD)/dpd_branch/$$file $(FLOW_BUILD)/dpd_branch/$$file; done
 	@echo "eco: dpd_branch is release 2.0's, DEF $$(sha256sum < $(FLOW_BUILD)/dpd_branch/final/final.def | cut -d' ' -f1)"
-	@mkdir -p $(FLOW_BUILD)/dpd_branch/eco && cp $(FLOW_BUILD)/dpd_branch/final/final.def $(FLOW_BUILD)/dpd_branch/eco/start.def
 
 .PHONY: eco-stage-dpd_branch
 
@@ -144,13 +143,15 @@ $(foreach level,$(ECO_LEVELS),$(eval $(call eco_changes_rule,$(level))))
 
 # SIGN-OFF OF THE ECO REVISION
 # From the copy's root, the partition first, into the folder where the top's configuration reads
-# the partition's run. The top's bump feed points must match its ECO layout too.
+# the partition's run. The partition's layout is release 2.0's byte for byte, which leaves a
+# frozen comparison nothing to compare, so it runs from the release's configuration, with the
+# copy's bench. The top's bump feed points must match its ECO layout too.
 ECO_SIGNOFF_RUNS := build/signoff-runs
 ECO_SIGNOFF_ONLY ?=
 
 eco-signoff:
 	@status=0; \
-	(cd $(ECO_TREE) && $(SIGNOFF) run signoff/dpd_branch_eco.toml $(ECO_SIGNOFF_ONLY) --out $(ECO_SIGNOFF_RUNS)/dpd_branch) || status=1; \
+	(cd $(ECO_TREE) && $(SIGNOFF) run signoff/dpd_branch.toml $(ECO_SIGNOFF_ONLY) --out $(ECO_SIGNOFF_RUNS)/dpd_branch) || status=1; \
 	$(ECO_MAKE) bumps-check || status=1; \
 	(cd $(ECO_TREE) && $(SIGNOFF) run signoff/dpd_top_eco.toml $(ECO_SIGNOFF_ONLY) --out $(ECO_SIGNOFF_RUNS)/dpd_top) || status=1; \
 	exit $$status
