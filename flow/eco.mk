@@ -32,6 +32,7 @@ eco:
 	@status=0; \
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) eco-spares-masks || status=1; \
 	$(MAKE) eco-handoff || status=1; \
 	exit $$status
 
@@ -160,11 +161,22 @@ eco-signoff:
 eco-own-checks:
 	@status=0; $(ECO_MAKE) own-checks-dpd_branch || status=1; $(ECO_MAKE) own-checks-dpd_top || status=1; exit $$status
 
+# The spare report of each ECO layout against the release's places, with REVISION 3, and the
+# masks of each level against the release's GDS: metal and via layers alone may differ.
+ECO_REVISION := 3
+
+eco-spares-masks:
+	@status=0; for level in $(LEVELS); do \
+		$(ECO_MAKE) spares-$$level REVISION_VALUE=$(ECO_REVISION) \
+			SPARES_BASE_$$level=$(RELEASE_BUILD)/$$level/final/final.def || status=1; \
+		$(ECO_MAKE) masks-$$level MASKS_BEFORE_$$level=$(RELEASE_BUILD)/$$level/final/$$level.gds || status=1; \
+	done; exit $$status
+
 eco-handoff:
 	@$(ECO_MAKE) $(ECO_HOLD) handoff
 	@$(ECO_MAKE) $(ECO_HOLD) handoff-check
 
-.PHONY: eco eco-signoff eco-own-checks eco-handoff
+.PHONY: eco eco-signoff eco-own-checks eco-spares-masks eco-handoff
 
 # PICTURES OF THE ECO
 # The routed top with the spares that the ECO took highlighted, and a close-up of the change's

@@ -274,33 +274,81 @@ own-bad-cases: $(OWN_BAD_CASES)
 .PHONY: own-bad-cases $(OWN_BAD_CASES)
 
 # SPARE CELLS AND REVISION BITS
-# The spare cell report of each level's layout, with its checks: the whole mix in every group,
-# inputs tied, outputs free, fixed, every register within the planned reach; at the top also the
-# REVISION bits, each on its own tie net (interface description, REVISION: 2 in release 2.0).
-REVISION_VALUE := 2
-SPARE_REVISION_dpd_top := --revision $(REVISION_VALUE)
+# The spare cell report of each level's layout, with its checks: every group held the whole mix,
+# the spares fixed where the floorplan put them, the remaining ones tied and unconnected, every
+# register within the planned reach; at the top also the REVISION bits, each driven by a tie
+# cell of its value (interface description, REVISION: 2 in release 2.0). A metal-only change
+# gives its own value, its layout and, in SPARES_BASE_LEVEL, the released DEF, against which
+# every spare, taken or not, must keep its place.
+REVISION_VALUE ?= 2
+SPARE_REVISION_dpd_top = --revision $(REVISION_VALUE)
 define spares_rule
 spares-$(1):
 	@mkdir -p $$(OWN_RUN)/$(1)
 	@echo "$(1): $$(OWN_STAGE_$(1)) layout $$(OWN_DEF_$(1))"
 	@python3 scripts/spare_report.py $(1) --def $$(OWN_DEF_$(1)) --netlist $$(OWN_NETLIST_$(1)) \
 		--lefs $$(CELL_LEFS) $$(call macro_lefs,$(1)) --settings flow/settings.tcl $$(SPARE_REVISION_$(1)) \
-		--out $$(OWN_RUN)/$(1)/spares.txt
+		$$(if $$(SPARES_BASE_$(1)),--base $$(SPARES_BASE_$(1))) --out $$(OWN_RUN)/$(1)/spares.txt
 
 .PHONY: spares-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call spares_rule,$(level))))
 
-# The report's checks must fail on a spare input moved off its tie net, and on a REVISION bit
-# whose tie cell no longer drives its net.
+# The report's checks must fail on a spare input moved off its tie net, on a REVISION bit whose
+# tie cell no longer drives its net, and, on a netlist rewired as for revision 3 (bit 0 from a
+# spare group's TIEHI), on that TIEHI moved by three sites and on the revision value left at 2.
+# The rewired netlist must pass first, so that each of its cases fails for its own damage.
+SPARE_REVISION_TIE ?= spare_g26_TIEHIx1_17
 spares-bad:
 	@mkdir -p $(CASES)
 	@python3 scripts/damage.py pin spare_g00_NAND2x1_4 A "1'b0" $(OWN_NETLIST_dpd_branch) $(CASES)/dpd_branch_spare_input.v
 	@$(call expect_failure,spare_input,spares,spares-dpd_branch OWN_NETLIST_dpd_branch=$(CASES)/dpd_branch_spare_input.v)
 	@python3 scripts/damage.py pin u_control.u_revision.u_bit1 H "" $(OWN_NETLIST_dpd_top) $(CASES)/dpd_top_revision_bit.v
 	@$(call expect_failure,revision_bit,spares,spares-dpd_top OWN_NETLIST_dpd_top=$(CASES)/dpd_top_revision_bit.v)
+	@python3 scripts/damage.py pin u_control.u_revision.u_bit0 L "" $(OWN_NETLIST_dpd_top) $(CASES)/dpd_top_revision_3.part.v
+	@python3 scripts/damage.py pin --add $(SPARE_REVISION_TIE) H '\u_control.revision[0] ' \
+		$(CASES)/dpd_top_revision_3.part.v $(CASES)/dpd_top_revision_3.v && rm $(CASES)/dpd_top_revision_3.part.v
+	@$(OWN_MAKE) spares-dpd_top OWN_RUN=$(CASES)/spare_rewired OWN_NETLIST_dpd_top=$(CASES)/dpd_top_revision_3.v \
+		REVISION_VALUE=3 > $(CASES)/spare_rewired.log 2>&1 \
+		|| { tail -3 $(CASES)/spare_rewired.log; echo "spare_rewired: the check failed the rewired netlist"; exit 1; }
+	@echo "spare_rewired: passed the rewired netlist, as it must"
+	@python3 scripts/damage.py move $(SPARE_REVISION_TIE) 162 0 $(OWN_DEF_dpd_top) $(CASES)/dpd_top_spare_moved.def
+	@$(call expect_failure,spare_moved,spares,spares-dpd_top OWN_NETLIST_dpd_top=$(CASES)/dpd_top_revision_3.v \
+		OWN_DEF_dpd_top=$(CASES)/dpd_top_spare_moved.def REVISION_VALUE=3)
+	@$(call expect_failure,revision_value,spares,spares-dpd_top OWN_NETLIST_dpd_top=$(CASES)/dpd_top_revision_3.v)
 
 .PHONY: spares-bad
+
+# MASKS AGAINST AN EARLIER RELEASE
+# A metal-only change leaves every layer below the metal stack as it was. The two GDS files of a
+# level, flattened from its top cell, are compared layer by layer: MASKS_BEFORE_LEVEL, the
+# earlier release's, and MASKS_AFTER_LEVEL, this tree's unless given.
+MASK_MAPS := $(PLATFORM_DIR)/KLayout/asap7.lyp $(PLATFORM_DIR)/KLayout/asap7.lyt
+define masks_rule
+MASKS_AFTER_$(1) ?= $(FLOW_BUILD)/$(1)/final/$(1).gds
+masks-$(1):
+	@test -n "$$(MASKS_BEFORE_$(1))" || { echo "masks $(1): FAIL give MASKS_BEFORE_$(1)=the earlier release's GDS"; exit 1; }
+	@status=0; $$(RUN_CHECK) $$(OWN_RUN)/$(1)/masks.log $$(PYTHON_EXE) scripts/compare_masks.py compare $(1) \
+		$$(MASKS_BEFORE_$(1)) $$(MASKS_AFTER_$(1)) --maps $$(MASK_MAPS) --threads $$(OWN_THREADS) || status=1; \
+	grep -E '^ *[0-9]+/[0-9]+ ' $$(OWN_RUN)/$(1)/masks.log; exit $$$$status
+
+.PHONY: masks-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call masks_rule,$(level))))
+
+# The comparison must fail on a standard cell of the top moved by three sites, naming layers
+# below the metal stack, and on a GDS that is not there.
+masks-bad:
+	@mkdir -p $(CASES)
+	@$(PYTHON_EXE) scripts/compare_masks.py move dpd_top $(MASKS_AFTER_dpd_top) $(CASES)/dpd_top_moved_cell.gds
+	@$(call expect_failure,masks_moved,masks,masks-dpd_top MASKS_BEFORE_dpd_top=$(MASKS_AFTER_dpd_top) \
+		MASKS_AFTER_dpd_top=$(CASES)/dpd_top_moved_cell.gds)
+	@grep -q 'masks dpd_top: FAIL .* other than metal and via differ: 1/0 well' $(CASES)/masks_moved.log \
+		|| { echo "masks_moved: the verdict names no base layer"; exit 1; }
+	@$(call expect_failure,masks_missing,masks,masks-dpd_top MASKS_BEFORE_dpd_top=$(MASKS_AFTER_dpd_top) \
+		MASKS_AFTER_dpd_top=$(CASES)/no_such.gds)
+
+.PHONY: masks-bad
 
 # PINS AND OUTLINE AGAINST AN EARLIER RELEASE
 # Chip integration has the block placed, so a base release keeps each level's die area, pins

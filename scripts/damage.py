@@ -28,14 +28,19 @@ def spef(args):
 
 
 def pin(args):
-    """Connects one pin of one instance to a new value."""
+    """Connects one pin of one instance to a new value. A pin that the netlist leaves out, as it
+    does an unconnected output, is added with --add."""
     text = open(args.source).read()
     head = re.search(rf"^ *\S+ \\?{re.escape(args.instance)} +\(", text, re.M)
     if not head:
         sys.exit(f"damage: no instance {args.instance} in {args.source}")
     end = text.find(");", head.end())
-    body, count = re.subn(rf"\.{args.pin}\([^()]*\)", f".{args.pin}({args.value})", text[head.end():end], count=1)
-    if not count:
+    connection = f".{args.pin}({args.value})"
+    body, count = re.subn(rf"\.{args.pin}\([^()]*\)", lambda _: connection, text[head.end():end], count=1)
+    if not count and args.add:
+        body = body.rstrip()
+        body = f"{body}{',' if body else ''}\n    {connection}"
+    elif not count:
         sys.exit(f"damage: {args.instance} has no pin {args.pin}")
     open(args.target, "w").write(text[:head.end()] + body + text[end:])
 
@@ -76,6 +81,7 @@ command = commands.add_parser("pin")
 command.add_argument("instance")
 command.add_argument("pin")
 command.add_argument("value")
+command.add_argument("--add", action="store_true")
 command.set_defaults(run=pin)
 command = commands.add_parser("move")
 command.add_argument("instance")
