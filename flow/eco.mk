@@ -178,6 +178,16 @@ eco-handoff:
 
 .PHONY: eco eco-signoff eco-own-checks eco-spares-masks eco-handoff
 
+# REPORTS OF THE REVISION
+# Lane skew and latency on the ECO's routed layouts; ECO_REPORT_RUN names their runs for the
+# documents, into which lane-doc and latency-doc copy the tables (REPORT_BUILD=$(ECO_DIR)/reports).
+ECO_REPORT_RUN ?=
+
+eco-reports:
+	@$(ECO_MAKE) lane-report latency-report REPORT_BUILD=$(ECO_DIR)/reports REPORT_RUN="$(ECO_REPORT_RUN)"
+
+.PHONY: eco-reports
+
 # PICTURES OF THE ECO
 # The routed top with the spares that the ECO took highlighted, and a close-up of the change's
 # area with its new nets and the wires of every signal layer.
