@@ -228,3 +228,158 @@ Second reading
      - A commit copies gain table and shifts from shadow to active and keeps
        the shadow; only the table pages swap.
      - ``commit``: two commits with only tables rewritten
+
+Release 2.1 reading
+-------------------
+
+We read the specification (Correlation engine, Control unit, Resets, Spare
+cells and Release 2.1 ECO), the interface description (register map, Ordering
+and collisions, Resets during an access), ``eco/rtl.patch`` against the
+release 2.0 RTL, ``flow/eco_dpd_top.tcl`` with ``flow/eco.tcl``, and the
+``clear_done`` test in ``eco/bench.patch``. We also read the ECO stage's log,
+timing and wire reports of its last run in the ECO tree, whose netlist has the
+gates of the present script, and evaluated the cones of the reused nets in
+release 2.0's netlist with random register values. We did not read
+``eco/model.patch``, the spare report script or the sign-off scripts, and we
+ran no flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The plan keeps the tester's release 2.0 patterns because the spare
+       flops stay off the chains. Their SE is on the tie net, so in every
+       shift cycle ``status[5]`` and ``irq_enable[5]`` load their functional D
+       from what the chains hold (``clearing`` high with ``clear_address`` at
+       255, or an IRQ_EN load with ``command_data[5]`` high). The next capture
+       loads ``irq_level`` and ``response_data[5]`` with a term that the 2.0
+       patterns do not model, and a good die can fail. Both flops stay at zero
+       only if ``rst_n`` is low in the last shift cycle of every pattern.
+     - serious
+     - The ECO plan (specification, Release 2.1 ECO) now says that a test
+       program for release 2.1 treats both flops as non-scan, holds
+       ``rst_n`` low in the last shift cycle of each pattern, which clears
+       them through D, and simulates its patterns again on the 2.1 netlist.
+     - Not covered: the project holds no scan pattern set, so no pattern was
+       run on the ECO netlist (open item in the README). The own scan check
+       shifts through all 13 chains; sign-off's equiv compares only with
+       ``scan_en`` and ``scan_mode`` low.
+   * - E2
+     - The RTL patch turns ``u_bit0`` into a TIEHIx1, while the ECO keeps
+       ``u_bit0`` a TIELOx1 with no reader and moves its reader onto
+       ``revision[1]``. The Spare cells section still says that raising 2 to
+       3 takes a spare TIEHIx1, and the comment in
+       ``signoff/dpd_top_eco.toml`` counts 21 cells of six groups and 45
+       nets. Equivalence holds, but the patched sources no longer describe
+       the layout cell for cell (the check run made with the swapped tie cell
+       counted one cell added and one removed).
+     - minor
+     - Proposed: the RTL patch keeps ``u_bit0`` a TIELOx1 and drives
+       ``revision[0]`` from bit 1's tie. Done instead: the patch stays as a
+       base release would build REVISION 3, the ECO plan says that the
+       netlist takes bit 0 from bit 1's TIEHI and that equivalence proves the
+       read value, and the Spare cells paragraph and the sign-off comment
+       describe the rewiring, 20 cells of five groups and 46 nets.
+     - Sign-off's equiv against the patched synthesis, the frozen
+       comparison's cell figures (zero added and removed), and the REVISION
+       read in ``+test=clear_done``
+   * - E3
+     - The plan expects more than 500 ps of setup slack at SS on every new
+       path. The ECO stage reports 368.6 to 383.0 ps through the gates of
+       ``status[5]``, ``irq_enable[5]`` and ``irq_level``, whose inputs arrive
+       late through the released decodes, and 171.1 ps at
+       ``response_data[5]``. The released memory read path of that bit now
+       passes through the new AO21 and 16 um of wire, and it is the lowest of
+       the 32 response bits (bit 10 follows at 184.5 ps).
+     - minor
+     - The run record gives the routed slack of every new path and of the two
+       released paths that the change lengthens (``irq_level`` 509.0 to 383.0
+       ps, response bit 5 221.0 to 171.1 ps at SS), against the plan's
+       estimate.
+     - The ECO stage's timing of the rerouted nets and sign-off's slack, with
+       release 2.0's slack at ``response_data[5]`` in the run record
+   * - E4
+     - A CORR_CLEAR executed in the last cycle of a clear (``clearing`` high
+       at address 255) is refused, and the same edge sets bits 4 and 5. The
+       specification says that a refused CORR_CLEAR sets only bit 4, and the
+       collision table has no row for this case, although the bench expects
+       STATUS 0x30.
+     - minor
+     - A collision row in the interface description. The access ends with
+       ERROR and STATUS shows bit 4 and, from the pass that ended, bit 5. The
+       Control unit text says that the refusal itself sets only bit 4.
+     - ``+test=clear_done`` sweep of the pass end (refused probes)
+   * - E5
+     - Firmware that issues CORR_CLEAR and then polls bit 5 sees the bit that
+       an earlier clear left set, and takes the new clear as done at once.
+       The interface description does not ask for bit 5 to be cleared first.
+     - minor
+     - The interface description tells firmware that waits on bit 5 to write
+       0x20 to STATUS before CORR_CLEAR, or else to wait on bit 11.
+     - Firmware notes in the interface description; no run starts a clear
+       with bit 5 already set
+   * - E6
+     - Firmware written for release 2.0 that writes ones to all of IRQ_EN
+       works there, because bit 5 is ignored. On release 2.1 the same write
+       enables clear done, which that firmware never clears, so ``irq``
+       stays high after its first CORR_CLEAR.
+     - minor
+     - The interface description says that bits a release does not define
+       read as zero and are to be written as zero.
+     - Firmware notes (no run)
+   * - E7
+     - The plan gives its 20 spare cells as 2.3% of the top's 798 spares.
+       Twenty of 798 is 2.5%.
+     - minor
+     - The specification says 2.5%.
+     - The spare report after the ECO (``make spares-dpd_top``)
+   * - E8
+     - The specification says the clear ends at the edge that writes address
+       255. At that edge ``clearing`` falls and the port registers take the
+       write, and the macro stores word 255 one edge later. No read is
+       affected, since a host read reaches the macro two edges after it
+       executes, but the sentence misstates when the word is written.
+     - minor
+     - The specification says that the pass ends at the edge that issues the
+       write of address 255, which the macro stores on the next edge, before
+       any host read reaches it.
+     - Reasoning only: no run reads node 255 as the first access after bit 11
+       falls
+
+These cases were worked and found clean:
+
+* A clear pass from CORR_CLEAR to its end. ``clearing`` rises before the
+  acknowledge reaches hclk, and bit 5 is set on the edge at which bit 11
+  falls.
+* Bit 5 read, a write of zero ignored, a write of one clearing it. The read
+  term's ``_0270_`` includes the register page, so no other page aliases it.
+* ``irq`` from bit 5 with IRQ_EN bit 5, and a clearing write of STATUS that
+  completes after ``irq`` has taken the new status (same path as bits 0 to 4).
+* Polling bit 11 against bit 5, which change on the same edge.
+* REVISION reads 3 through the moved reader ``u_control._1056_``.
+* A core reset in a clear and on the edge at which the pass would end. The
+  OAI21's B input on ``reset_n`` wins, and ``clearing`` clears. The bench has
+  the first case only.
+* An hclk reset in a clear, and the first access after each reset.
+* A pass end on the same edge as a write of one to bit 5 (the event wins).
+* A CORR_CLEAR refused while clearing sets bit 4 alone.
+* IRQ_EN writes during a core reset. The load term is high and the data term
+  low, so the flop clears.
+* Every gate equation of the plan against the RTL patch, with QN polarity,
+  and the function of each of the nine reused nets.
+* Spare reach, groups and distances (9.0 to 25.7 um in the stage's log).
+* The long nets (88.2, 67.3 and 68.4 um routed), with 617.8 ps of setup slack
+  at SS on the clear-done net and no electrical violation.
+* Hold at FF, at least 59.2 ps on new nets and 21.5 ps on rerouted released
+  nets.
+* Reset reaching D of both spare flops, their SE and SI on the tie net, and
+  the 13 chains unchanged.
+* 20 new and 26 released nets, 46 rerouted as planned.
+* Releases 2.0 and earlier read zero at STATUS bit 5 and IRQ_EN bit 5 and
+  ignore writes there.

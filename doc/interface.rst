@@ -87,7 +87,10 @@ response takes two cycles, with ``hreadyout`` low in the first.
 
 Addresses not in the map read as zero and ignore writes, with OKAY, and so
 do writes to the CAPTURE and CORRELATION windows. ``haddr[31:18]`` is not
-decoded.
+decoded. Bits that a release does not define read as zero and must be written
+as zero: firmware for release 2.0 that writes ones to all of IRQ_EN enables
+clear done on release 2.1, and ``irq`` then stays high after a clear until
+STATUS bit 5 is cleared.
 
 Registers
 ---------
@@ -158,7 +161,10 @@ antenna. From release 2.1 the end of a clear pass sets STATUS bit 5 (clear
 done), at the same core clock edge at which STATUS bit 11 (clearing) falls, so
 that a read never sees the clear ended without the bit; releases 2.0 and
 earlier set no status bit and firmware polls STATUS bit 11. A CORR_CLEAR that
-is refused as busy sets only bit 4. A SHIFT or GAIN write goes to the shadow copies of both partitions of
+is refused as busy sets only bit 4 (and bit 5 if the pass in progress ends on
+that edge). Firmware that waits on bit 5 writes 0x20 to STATUS before the
+CORR_CLEAR, so that a bit left by an earlier clear is not taken for the new
+one; otherwise it waits on bit 11. A SHIFT or GAIN write goes to the shadow copies of both partitions of
 the antenna. A TAB_WRITE writes TAB_DATA0 to TAB_DATA(TAPS-1) as node (a, b) of
 the shadow page of the named branch. A COMMIT with both bits set commits both
 antennas on the same cycle.
@@ -189,6 +195,9 @@ STATUS clear as a new event arrives        completes; the new bit is kept
                                            and ``irq`` stays high
 clear pass ends as STATUS bit 5 is         completes; bit 5 is kept and
 written with 1 (release 2.1)               ``irq`` stays high if enabled
+CORR_CLEAR on the last cycle of a clear    ERROR, no new pass; STATUS bit 4
+(release 2.1)                              set, and bit 5 from the pass that
+                                           ends on the same edge
 =========================================  ==================================
 
 The write of STATUS completes only after ``irq`` has taken the new status, so

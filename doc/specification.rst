@@ -375,9 +375,10 @@ A pass reads two capture slots per sample (a's and b's) and does one
 read-modify-write of the node word, in two cycles a sample. The write of one
 sample and the read of the next can hit the same node, so the engine forwards
 its own pending sum. Passes add to the words. A clear writes zero to all 256
-words in 256 cycles; from release 2.1 the pass ends at the edge that writes
-the last word (address 255), and that edge lowers ``clearing`` and sets STATUS
-bit 5 together (Control unit). ``CORR_CYCLES`` holds the number of cycles between the
+words in 256 cycles; from release 2.1 the pass ends at the edge that issues
+the write of the last word (address 255), which the memory stores on the next
+edge, before any host read can reach it. That edge lowers ``clearing`` and
+sets STATUS bit 5 together (Control unit). ``CORR_CYCLES`` holds the number of cycles between the
 first and the last capture read of the last pass, plus one, which is 2,048 for
 a full pass.
 
@@ -393,11 +394,13 @@ ERROR and sets a status bit. The register map and the outcome of every
 collision are in the interface description.
 
 From release 2.1, STATUS bit 5 (clear done) is set at the core clock edge
-at which a clear pass ends: the edge at which the pass writes its last word
-and ``clearing`` (STATUS bit 11) falls, so a read that sees bit 11 low after
-a clear also sees bit 5 set. It is written to one to clear it, like bits 0 to
-4, and an event wins over a clearing write of the same bit on the same edge.
-A CORR_CLEAR refused as busy starts no pass and so sets only bit 4. IRQ_EN
+at which a clear pass ends: the edge at which the pass issues the write of its
+last word and ``clearing`` (STATUS bit 11) falls, so a read that sees bit 11
+low after a clear also sees bit 5 set. It is written to one to clear it, like
+bits 0 to 4, and an event wins over a clearing write of the same bit on the
+same edge. A CORR_CLEAR refused as busy starts no pass, and the refusal sets
+only bit 4; on the last cycle of a pass the same edge also ends the pass and
+sets bit 5. IRQ_EN
 bit 5 enables it into ``irq`` exactly as bits 0 to 4 are. A core reset clears
 STATUS and IRQ_EN and stops a pass in progress; the abandoned pass never
 ends, so it sets no bit after the reset. An AHB reset does not touch the core
@@ -643,7 +646,8 @@ readers. A metal-only revision change cuts a bit's net from its tie cell and
 joins it to a tie of the other value: a spare group's TIEHIx1, whose output
 is free, to raise a bit, or a TIELOx1 output (another REVISION bit at zero,
 or a group's tie net) to clear one. Raising 2 to 3 takes one spare TIEHIx1
-and wires only.
+and wires only, or no cell at all where a TIEHI of another bit stands near the
+reader: release 2.1 moved bit 0's reader onto bit 1's net (Release 2.1 ECO).
 
 RTL freeze
 ~~~~~~~~~~
@@ -742,7 +746,9 @@ released net         driver             function
   NAND2, an AOI21 whose B stays on the tie net (a NAND2) and an AO21.
 - REVISION bit 0's reader moves onto ``u_control.revision[1]``, whose TIEHI
   stands 2 um away. Bit 0's TIELO keeps its net, which no longer has a
-  reader, and every spare TIEHI stays free.
+  reader, and every spare TIEHI stays free. The RTL patch makes ``u_bit0`` a
+  TIEHIx1, as a base release would build it; the equivalence checks prove the
+  read value of the netlist against it.
 
 *Which spares.* The ECO script takes, for each gate, the free spare of its
 kind nearest (Manhattan, cell centre) to the centroid of the registers or
@@ -762,7 +768,7 @@ read of bit 5: 2 INVx2,  g05     (141.9, 90.0)    response bit 5, 16 to 17 um
 2 NAND2, AOI21, AO21
 =======================  ======  ===============  ===========================
 
-That is 20 cells of five groups, 2.3% of the top's 798 spares; each group keeps
+That is 20 cells of five groups, 2.5% of the top's 798 spares; each group keeps
 the rest of its mix.
 
 *Nets.* The change makes 20 new nets and moves pins on 26 released ones: the
@@ -793,7 +799,14 @@ change the shift length and every pattern that the tester holds for release
 functional D. Two of the top's 4,814 functional registers are therefore
 neither set nor read by scan; the gates that read them feed ``irq_level``
 and response bit 5, which are on chains. The scan check counts them apart
-with the other spare flops, and the 13 chains keep their lengths.
+with the other spare flops, and the 13 chains keep their lengths. In shift
+the two flops load their functional D from what the chains hold, and their
+outputs reach ``irq_level`` and response bit 5, so a pattern set for release
+2.0 is not valid as it stands. A test program for release 2.1 treats both as
+non-scan flops: it holds ``rst_n`` low in the last shift cycle of each
+pattern (scan mode bypasses the reset synchronisers, so the tester drives the
+reset), which clears both through D, and the patterns are simulated again on
+the release 2.1 netlist before use.
 
 *Stage and sign-off.* ``flow/eco_dpd_top.tcl`` starts from release 2.0's
 routed database, wires the spares, and gives only the new nets and the nets

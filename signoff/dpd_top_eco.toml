@@ -13,9 +13,9 @@ layers = ["M8", "V8", "M9"]
 reason = "the start is release 2.0's routed DEF, copied by the ECO stage. A metal-only change keeps every cell, fill included, where it stands, and the spare flops that it takes were clock tree sinks from the start. The change is routed on the top's signal layers, M2 to M7, so only the grid's M8, V8 and M9 are held. Logic and netlist change with the function"
 
 # ECO PLAN
-# 21 spare cells of six groups (specification, Release 2.1 ECO) and 45 nets: 20 new, five tie
-# nets that lose a pin, and 20 released nets that gain one. The margin of 10 is for neighbours
-# that the router shifts to make way (two in the ECO stage's own run).
+# 20 spare cells of five groups (specification, Release 2.1 ECO) and 46 nets: 20 new, five tie
+# nets that lose a pin, and 21 released nets that gain or lose one. The margin of 9 is for
+# neighbours that the router shifts to make way (two in the ECO stage's own run).
 [[goal]]
 figure = "cells_added"
 max = 0
