@@ -24,7 +24,7 @@ dpd_top,cell_area_um2,3735.38
 dpd_top,core_area_um2,91917
 dpd_top,die_area_um2,93312
 dpd_top,die_aspect,2
-dpd_top,excepted_endpoints,2220
+dpd_top,excepted_endpoints,2224
 dpd_top,exceptions,20
 dpd_top,hold_slack_ns,-0.010922
 dpd_top,max_delays_ns,19.8
