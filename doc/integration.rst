@@ -462,6 +462,16 @@ A chain whose ``scan_out`` is inverting returns the complement of what was
 shifted in, because the kit's scan flops have an inverting output and the
 chain holds an odd number of inversions.
 
+Release 2.1 keeps these chains. Its two new registers (``status[5]`` and
+``irq_enable[5]``, spare flops ``spare_g31_SDFHx1_16`` and
+``spare_g26_SDFHx1_16``) are on no chain: they load their functional D in
+shift too, and their outputs reach ``irq_level`` and bit 5 of the bus
+response, which are on chains. A pattern set for release 2.0 is therefore not
+valid on release 2.1 as it stands. The test program treats the two as
+non-scan flops, holds ``rst_n`` low in the last shift cycle of each pattern,
+which clears both through D, and is simulated again on the release 2.1
+netlist. The project holds no pattern set, so this was not run.
+
 Resets
 ------
 
@@ -588,6 +598,45 @@ a change in the metal layers alone can set. For the chip:
   to a tie of the other value: a spare group's TIEHIx1 to raise a bit, a
   TIELOx1 to clear one. Raising 2 to 3 takes one spare TIEHIx1 and wires.
 
+Release 2.1
+-----------
+
+Release 2.1 is a metal-only change of release 2.0's top, made by ``make eco``
+on release 2.0's routed databases from the spare cells alone (specification,
+Release 2.1 ECO). For the chip:
+
+* Function: STATUS bit 5 (clear done) is set at the end of each correlation
+  clear, IRQ_EN bit 5 enables it into ``irq``, and REVISION reads 3
+  (interface description, Registers). Releases 2.0 and earlier read both
+  bits as zero.
+* No cell was added, removed, moved or resized, and the fill is unchanged.
+  Pins, pin order, outline and the clock tree are release 2.0's (sign-off's
+  frozen comparison, runs flow-086 and flow-088). The partition is release
+  2.0's byte for byte in all four instances, so its views are unchanged.
+* The top's new mask set is M2 to M7 and V1 to V6. Every other layer of both
+  GDS files equals release 2.0's, M1, V0, M8, V7 to V9 and all base layers
+  included (``make masks-LEVEL``, run flow-088):
+
+==========  ======================================================
+level       layers that differ from release 2.0
+==========  ======================================================
+top         M2, M3, M4, M5, M6, M7 and V1, V2, V3, V4, V5, V6
+partition   none
+==========  ======================================================
+
+* Two spare flops became functional registers (``status[5]`` and
+  ``irq_enable[5]``, as ``spare_g31_SDFHx1_16`` and ``spare_g26_SDFHx1_16``).
+  They stay off the scan chains, so the 13 chains and their lengths are
+  release 2.0's; these two of the top's 4,814 registers are neither loaded
+  nor read by scan.
+* The timing views of the top differ from release 2.0's only on paths that
+  the new nets touch: the DAC windows equal release 2.0's to the femtosecond
+  (runs flow-087 and flow-088), and the worst new path keeps 368.6 ps of setup
+  at SS and 59.2 ps of hold at FF.
+
+``make eco`` writes the revision's hand-off views into
+``build/eco/tree/build/handoff/`` with their manifest.
+
 Hand-off views
 --------------
 
@@ -597,13 +646,24 @@ SPEF at SS, TT and FF, and the SDC of both modes, of both levels into
 The kit's rule file holds one RC corner, so the three SPEF files hold the same
 extraction. None of the views is committed.
 
+The SDC of each mode is written from the routed database after extraction, so
+each port budget counts from the register nearest the mean clock arrival of
+the delivered views, as sign-off's does. Release 2.0's views were written
+before extraction: on ``fb_clk1`` their reference was a reset synchroniser 17
+ps before the mean arrival, and timing them gave shift-mode hold -12.4 ps at
+FF at ``u_receiver1.u_writer.rise_data[1]``, where sign-off reads +3.7 ps. The
+sign-off figure is the right one for the block, and release 2.1's views give
+it (run record of release 2.1). Release 1.2's views had the reference 10 ps
+after the mean, so their link 1 hold figures were about 10 ps optimistic.
+
 Open items
 ----------
 
 * The block is not signed off. Both levels end SIGNOFF OPEN in the release
-  2.0 runs (flow-083 and flow-084), as in releases 1.1 and 1.2: every check
-  passes but the DAC pin windows, and at the top the levels check, which
-  follows from the partition's open window.
+  2.0 runs (flow-083 and flow-084) and release 2.1's (flow-087 and flow-088),
+  as in releases 1.1 and 1.2: every check passes but the DAC pin windows, and
+  at the top the levels check, which follows from the partition's open
+  window.
 * DAC pin windows. At SS the data at the die pins miss the 15 ps left after
   the uncertainty by up to 9.2 ps late and 10.9 ps early (flow-084; 11.6 and
   12.9 ps in releases 1.1 and 1.2), and the partition misses its own share by
@@ -613,10 +673,18 @@ Open items
   TT, and meets at FF at the die pins. Each miss is listed with its figure and cause among the
   sign-off configuration's open items, and the lane record gives the four
   layouts tried.
-* The spare cells have not yet served a change: the plan's worked example
-  (release 1.2's change in one group a rounder) was counted on the cell mix,
-  not routed. The next change, on release 2.0's routed databases, is the first
-  that uses them.
+* Release 2.1 took 20 of the top's 798 spares (five groups beside the
+  control unit and the correlation accumulator); 778 remain, and every group
+  but those five keeps its whole mix. Five groups in the west column (g12,
+  g17, g27, g32, g37) serve no register.
+* Release 2.1's two new registers are off the scan chains (see Scan): a test
+  program for release 2.1 must treat them as non-scan flops. No pattern set
+  was simulated.
+* The observation capture hold at SS keeps 7.5 ps on link 0 (14.9 ps in
+  release 1.2), because two of link 0's capture flops sit on a later clock
+  leaf at the far edge of the receiver region since release 2.0's placement.
+  A metal-only release cannot move them; the next base release should place
+  each link's capture flops beside its pins on one leaf.
 * The bump plan above is this block's assumption, not the chip's. If the
   chip's bumps stand further apart or off the straps, the top's drop must be
   run again with them as sources (``make bumps`` writes them from the DEF).

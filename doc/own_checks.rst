@@ -196,6 +196,24 @@ observation window's hold at SS has 7.5 ps to spare on link 0 instead of
 ``runs/flow-079-release-2.0-spares.rst``). The spare cell reports
 (``make spares-LEVEL``) pass at both levels.
 
+Release 2.1
+~~~~~~~~~~~
+
+``make eco`` ran the same checks on release 2.1's layouts (runs flow-087 and
+flow-088, from a clean clone at commit 8600d83); the reset and latency runs
+read the patched RTL and the ECO netlist. The partition is release 2.0's, and
+at the top every figure equals release 2.0's but one: flat timing in shift
+mode at SS has +1618.8 ps of setup (+1619.2 ps in release 2.0). So the
+partition passes 3 of 3 and the top 7 of 9, failing only at the DAC pins as
+before. The scan check shifts through the same 13 chains and 21,016 flops;
+the two spare flops that became registers are on no chain and are counted
+apart with the other spares. The observation window keeps the 7.5 ps of hold
+at SS on link 0 (the release 2.1 run record traces it). ``make
+eco-spares-masks`` adds the spare report after the change (20 spares taken
+at the top, 778 left, REVISION 3 read from tie cells; the partition's 228
+untouched) and the mask comparison with release 2.0 (the top differs on M2 to
+M7 and V1 to V6, the partition on no layer).
+
 Release 1.2
 ~~~~~~~~~~~
 

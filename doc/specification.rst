@@ -614,7 +614,11 @@ where there are none, it is left out.
   layout with spares had 34 groups here, and 23 registers beside the west
   capture macros and in the east strip lay up to 42.7 um from a group; the
   move rule and the strip's places above are the correction (release 2.0
-  run record).
+  run record). On release 2.0's layout five groups of the west column (g12,
+  g17, g27, g32 and g37) have no register within reach, and group g10 in the
+  east strip moved two of link 0's capture flops onto a later clock leaf
+  (release 2.1 run record). The next base release places groups only where
+  registers lie within reach, and keeps each link's capture rows clear.
 
 *Where they may not go.* The partition's link column, whose rows hold the DAC
 pin paths and the lane, gets none. In the top's east strip the rows of the DAC

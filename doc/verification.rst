@@ -150,6 +150,66 @@ caught by ``clip``, and no mutant was drawn in the REVISION decode. The bench
 has no switch to run release 1.x behaviour; the Python model's revision 0
 covers that.
 
+Release 2.1 bench
+-----------------
+
+Release 2.1's bench is ``eco/bench.patch``, applied with the RTL and model
+patches to the copy that ``make eco-tree`` writes. No vector changes: revision
+3 keeps the -32767 floor, and the generator's test passes on the patched model.
+The patch sets ``REVISION_VALUE`` to 3, makes every run that clears the node
+words check that each STATUS read shows exactly one of bit 11 and bit 5, has
+``busy_irq``, ``capture_corr`` and ``core_reset`` expect or write bit 5 where
+the interface description gives it, and adds a twelfth run, ``clear_done``:
+
+* REVISION reads 3 and ignores a write; IRQ_EN reads back 0x3F, 0x20 and 0x1F.
+* After a clear STATUS reads exactly 0x20. Writes of 0 and of every bit but 5
+  keep bit 5, and a write of 0x20 clears it. ``irq`` follows IRQ_EN bit 5 and
+  is low when the clearing write completes; with two sources, clearing bit 5
+  leaves ``irq`` high and clearing bit 4 drops it.
+* An edge sweep finds the end of a pass, then steps three kinds of access one
+  core cycle at a time over 12 cycles around it, hclk being held low for whole
+  core periods. A read always shows exactly one of bits 11 and 5. A CORR_CLEAR
+  is refused up to and including the last edge and sets only bit 4, and is
+  taken one cycle later. A write of 0x20 on the last edge keeps bit 5 (the
+  event wins) and completes with ``irq`` high; one cycle later it clears the
+  bit and completes with ``irq`` low.
+* A CORR_CLEAR refused while armed, capturing, correlating or clearing sets
+  only bit 4 and starts nothing; the ends of a capture and of a pass set only
+  bits 0 and 1.
+* A core reset in the middle of a clear: a CORR_CLEAR in the first cycle after
+  the release ends with ERROR and does nothing, and STATUS, IRQ_EN and
+  ``irq`` read zero, still after 600 cycles.
+* An hclk reset in the middle of a clear abandons the read in flight; the first
+  read after it is OKAY and shows the clear running, and bit 5 and ``irq``
+  rise when it ends. A second hclk reset of 80 cycles that spans the end of
+  the pass is followed by a read of 0x20 with ``irq`` high, IRQ_EN kept.
+
+The model learns STATUS, IRQ_EN and ``irq`` at revision 3 (six new tests, 41
+in all). On the patched copy all 12 runs pass in Verilator and in the
+four-state simulator (``clear_done`` takes 29 us of simulated time). On
+release 2.0's RTL ``clear_done`` fails with 61 errors (REVISION 2, no bit 5,
+``irq`` never rises). The bench is now at sign-off's limit of 12 runs.
+
+Sign-off's function checks of the ECO configuration on the patched copy
+(``make eco``, run flow-088) pass: bench 18 of 18 items, 99.25% of lines and
+98.25% of branches, mutants 28 of 30 (four more proved equivalent) and 17 of
+20 in control logic, with release 2.0's survivors. The partition's run of the
+same bench in the copy (flow-087) gives 100% and 100%, 28 of 30 and 20 of
+20. ``make check`` runs the top's design and bench on the copy
+(``eco-function-dpd_top``).
+
+No mutant of the draw fell in the new logic. Thirteen faults planted by hand
+in a copy of the patched RTL (not in the repository) were run against
+``clear_done``: bit 5 set one cycle early, one cycle late or 128 cycles
+early, the STATUS write winning the collision, bit 5 never set, IRQ_EN bit 5
+not written, ``irq`` blind to bit 5, REVISION reading 2, STATUS bit 5 or
+``clearing`` without reset, writes not clearing bit 5, and bit 5 reading 0
+were all caught. The one survivor drops ``clearing`` from the clear-done
+term; it is equivalent, since the clear address stays 0 whenever no pass runs.
+The sweep assumes hclk at four core periods, as the bench runs it, and that a
+CORR_CLEAR and a STATUS write issued at the same offset execute on the same
+core edge, which holds in this bridge but is not stated in the specification.
+
 Timing exceptions within one clock
 ----------------------------------
 

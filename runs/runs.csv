@@ -83,3 +83,7 @@ flow-081,2026-12-21,dpd_branch,fill,-0.014,-0.226,-0.014,0,0,22394,3541,a0fded1,
 flow-082,2026-12-21,dpd_top,fill,-0.009,-0.549,-0.011,0,0,23016,3967,a0fded1,release 2.0 in the working tree: 42 spare groups; REVISION ties kept; sign-off OPEN on the DAC windows and levels with 27 passed (record written); spares PASS (35.0 um)
 flow-083,2026-12-21,dpd_branch,fill,-0.014,-0.226,-0.014,0,0,22394,3541,9133604,release 2.0: make signoff from a clean clone; the DEF of flow-081; sign-off OPEN on the DAC window (-14.1/-13.8 ps at SS); 28 passed; own 3 of 3
 flow-084,2026-12-21,dpd_top,fill,-0.009,-0.549,-0.011,0,0,23016,3967,9133604,release 2.0: the DEF of flow-082; sign-off OPEN on the DAC windows (-9.2/-10.9 ps at SS; met at FF) and levels; 28 passed; IR 1.57%; own 7 of 9 (DAC pins only); spares PASS
+flow-085,2026-12-22,dpd_branch,fill,-0.014,-0.226,-0.014,0,0,22394,3541,8600d83,release 2.1 partition: release 2.0's layout (DEF sha256 as flow-083) signed off in the patched copy of the working tree with the release configuration; OPEN on the DAC window; 27 passed
+flow-086,2026-12-22,dpd_top,eco,-0.009,-0.549,-0.011,0,0,23016,3967,8600d83,release 2.1 metal-only ECO in the working tree: 20 spares of 5 groups; 46 nets rerouted by the stage (48 with 2 neighbours); 0 router violations; new paths setup >= 368.6 ps SS and hold >= 59.2 ps FF; sign-off subsets (frozen; equiv; rtl; goals; structure; timing) pass but the DAC windows
+flow-087,2026-12-22,dpd_branch,fill,-0.014,-0.226,-0.014,0,0,22394,3541,8600d83,release 2.1: make eco from a clean clone; release 2.0's partition DEF byte for byte; sign-off OPEN on the DAC window (-14.1/-13.8 ps at SS); 27 passed; own 3 of 3
+flow-088,2026-12-22,dpd_top,eco,-0.009,-0.549,-0.011,0,0,23016,3967,8600d83,release 2.1: make eco from a clean clone; the DEF of flow-086; frozen 8 of 8; goals 0 cells added/removed/moved/resized and 48 nets rerouted (at most 55); equiv and rtl pass; DAC windows as release 2.0; masks M2-M7 and V1-V6

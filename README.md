@@ -10,6 +10,50 @@ hardened branch partitions (`dpd_branch`) inside a top (`dpd_top`).
 
 ![Routed top level: four branch partitions along the east edge, capture memory pairs beside the corridor, correlation memory in the south-west, spare cell groups in green (run flow-084)](doc/images/dpd_top_routed.png)
 
+## Release 2.1
+
+Release 2.1 is a metal-only change of release 2.0's top, made from its spare
+cells on the routed database (run record `runs/flow-085-eco-release-2.1.rst`;
+specification, Release 2.1 ECO):
+
+- STATUS bit 5 (clear done, RW1C) is set on the edge at which a correlation
+  clear ends, together with the fall of STATUS bit 11, so firmware need not
+  poll. IRQ_EN bit 5 enables it into `irq`, and REVISION reads 3. Releases
+  2.0 and earlier read both bits as zero (`doc/interface.rst`).
+- 20 spare cells of five groups next to the control unit and the correlation
+  accumulator carry the change, two of them spare flops that became
+  `status[5]` and `irq_enable[5]`; REVISION bit 0's reader takes bit 1's tie
+  net. No cell was added, removed, moved or resized, and the fill is
+  unchanged. The spare flops stay off the scan chains.
+- Masks: the top's M2 to M7 and V1 to V6 change; M1, V0, M8, M9, V7 to V9 and
+  every base layer are release 2.0's (`make masks-LEVEL`). The partition is
+  release 2.0's byte for byte.
+
+`make eco` from a clean clone (runs flow-087 and flow-088; the release's
+layouts were built there first, and held to release 2.0's recorded sha256)
+ends with both levels SIGNOFF OPEN on the DAC window rows of
+`signoff/pending` alone (and the top's levels check that follows from the
+partition's), with 27 passed on the partition and 28 at the top. At the top, frozen passes 8 of 8
+(base layers, pins, pin order, outline, clock tree, M8, V8, M9), the goals
+read 0 cells added, removed, moved or resized and 48 nets rerouted (at most
+55), and equiv and rtl pass against the patched RTL. The DAC window figures
+equal release 2.0's to the femtosecond. The worst new path keeps 368.6 ps of
+setup at SS and 59.2 ps of hold at FF. The own checks give release 2.0's figures: 3 of 3 on the partition and 7
+of 9 on the top, where flat timing and the DAC skew at SS fail at the DAC
+pins alone; scan shift passes through all 13 chains, reset passes, and the
+latency is 23 cycles on every lane. The spare report shows 20 spares taken
+and 778 left at the top, REVISION 3 read from tie cells, and the mask
+comparison passes at both levels. The hand-off views (23 files, with a
+manifest naming flow-087, flow-088 and commit 8600d83, clean) passed `make
+handoff-check`, 29 of 29. The design is **not
+signed off**.
+
+To rebuild release 2.1:
+
+    git checkout release-2.1
+    make eco HANDOFF_RUN_dpd_branch=flow-087 HANDOFF_RUN_dpd_top=flow-088
+    make eco-reports ECO_REPORT_RUN="flow-087 flow-088"
+
 ## Release 2.0
 
 Release 2.0 is a new base release with release 1.2's function in its sources
@@ -63,6 +107,7 @@ To rebuild release 2.0:
 | 1.0 | `release-1.0` | `make signoff` | flow-065, flow-066 | `git checkout release-1.0 && make signoff` |
 | 1.1 | `release-1.1` | `make signoff`: supply bumps in the top's sign-off, denser M8/M9 mesh, 40 ps more hold in hand at the west inputs | flow-071, flow-072 (rebuilt as flow-073, flow-074) | `git checkout release-1.1 && make signoff` |
 | 1.2 | `release-1.2` | `make eco`: a functional ECO on release 1.1's routed databases (rounders' low bound, REVISION reads 1), patches in `eco/` applied to a copy of the tree | flow-077, flow-078 | `git checkout release-1.2 && make eco HANDOFF_RUN_dpd_branch=flow-077 HANDOFF_RUN_dpd_top=flow-078` |
+| 2.0 | `release-2.0` | `make signoff`: a base release with spare cells and a REVISION on tie cells (above) | flow-083, flow-084 | `git checkout release-2.0 && make signoff` |
 
 Release 1.1 rebuilt on a new machine gave every verdict and figure of
 flow-071 and flow-072 (`runs/flow-075-eco-release-1.2.rst`); the sha256 of its
@@ -72,17 +117,18 @@ as release 2.0 does.
 
 ## Targets
 
-Figures are from the release 2.0 runs (`make signoff` from a clean clone at
-commit 9133604, runs flow-083 and flow-084; sign-off excerpts in
+Figures are from the release 2.1 runs (`make eco` from a clean clone at
+commit 8600d83, runs flow-087 and flow-088; sign-off excerpts in
 `runs/signoff/`). Figures marked "own" are from the project's own checks
-(`doc/own_checks.rst`) or reports on the same layouts. Release 1.2's figures
-(flow-077 and flow-078) are in the release 2.0 run record.
+(`doc/own_checks.rst`) or reports on the same layouts. Release 2.1 changes
+only the top's metal layers, so every figure but those named in its run
+record equals release 2.0's (flow-083 and flow-084).
 
 | target | limit | measured | status |
 |---|---|---|---|
 | core clock | 1.0 GHz at SS, 5% OCV, 30/10 ps uncertainty | every core_clk, hclk and fb_clk path meets in both modes at SS, TT and FF in sign-off at both levels, and in flat timing across the hierarchy (own); the DAC pins are the next row | met |
 | DAC lane window | every bit within 25 ps of tx_fclkN at the pins, SS and FF | 26.7 to 27.2 ps at SS and 15.1 to 15.3 ps at FF, worst pin of each lane (own, flat); sign-off, which deducts 10 ps of uncertainty, misses by 9.2 ps (setup) and 10.9 ps (hold) at SS and 2.1 and 2.0 ps at TT at the die pins, and meets at FF; the partition misses its share by 14.1 and 13.8 ps at SS | open |
-| observation capture | 150 ps before and after each fb_clk edge, SS and FF | met, at least 7.5 ps to spare at SS (link 0 hold; 14.9 ps in release 1.2) and 56.3 ps at FF (own) | met |
+| observation capture | 150 ps before and after each fb_clk edge, SS and FF | met, at least 7.5 ps to spare at SS (link 0 hold; 14.9 ps in release 1.2, cause in the release 2.1 run record) and 56.3 ps at FF (own) | met |
 | core_clk skew | 100 ps | 43.7 ps at SS and 35.3 ps at FF, spread of the late arrivals over every flop; from the earliest early to the latest late arrival with the derates, 88.4 and 60.1 ps, which the target is not held to (specification, Budgets, Clock) (own) | met |
 | core_clk insertion | 600 ps | 359.5 ps at SS, 226.4 ps at FF (own) | met |
 | SLVT share | 25% of cells | 19.3% partition, 8.6% top, 17.1% block (own) | met |
@@ -95,9 +141,10 @@ commit 9133604, runs flow-083 and flow-084; sign-off excerpts in
 | throughput | 1 sample a cycle a branch | 1.0 (bench workload) | met |
 | correlation | one captured sample per two cycles | 2.0 cycles a sample | met |
 | page swap | same sample in both branches of an antenna | bench `commit` run | met |
-| coverage and mutants | the bench reaches the design | partition 100% lines and branches, mutants 28 of 30 and 20 of 20; top 99.25% lines, 98.25% branches, 28 of 30 and 17 of 20; the survivors are release 1.1's, each explained in `doc/verification.rst` (sign-off) | met |
-| spare cells | a group within reach of every register (plan: 40 um) | partition 12 groups, largest register distance 38.2 um; top 42 groups, 35.0 um; every input tied, outputs free, fixed (`make spares-LEVEL`) | met |
-| cells | about 132,000 placed, plus macros | 4 x 22,394 + 23,016 = 112,592 routed: 110,882 functional and 1,710 spare; 37 macros (release 1.2: 4 x 22,362 + 22,283 = 111,731) | reported |
+| coverage and mutants | the bench reaches the design | partition 100% lines and branches, mutants 28 of 30 and 20 of 20; top 99.25% lines, 98.25% branches, 28 of 30 and 17 of 20, with release 2.1's `clear_done` run; the survivors are release 1.1's, each explained in `doc/verification.rst` (sign-off) | met |
+| spare cells | a group within reach of every register (plan: 40 um) | partition 12 groups, largest register distance 38.2 um; top 42 groups, 20 spares taken by release 2.1 and 778 left, 35.0 um; every remaining input tied, outputs free, every spare at its release 2.0 place (`make spares-LEVEL`) | met |
+| metal-only change | no cell added, removed, moved or resized; base layers kept | 0, 0, 0 and 0, 48 nets rerouted (plan 46, at most 55); masks M2 to M7 and V1 to V6 (sign-off frozen and goals, `make masks-LEVEL`) | met |
+| cells | about 132,000 placed, plus macros | 4 x 22,394 + 23,016 = 112,592 routed: 110,882 functional and 1,710 spare, of which release 2.1 takes 20; 37 macros (release 1.2: 4 x 22,362 + 22,283 = 111,731) | reported |
 
 ## Layout
 
@@ -110,7 +157,7 @@ commit 9133604, runs flow-083 and flow-084; sign-off excerpts in
 | `tests/` | model tests, generated vectors and other test inputs (`tests/cases/`) |
 | `constraints/` | SDC of both levels, both modes |
 | `flow/` | floorplan, power grid, placement, routing, ECO, view and hand-off scripts, by stage |
-| `eco/` | the next ECO's patches to RTL, model, vectors and bench, applied in the order of `eco/series` (empty in release 2.0; release 1.2's are at its tag) |
+| `eco/` | release 2.1's patches to RTL, model and bench, applied in the order of `eco/series` to a copy of the tree (release 1.2's are at its tag) |
 | `scripts/` | the project's own checks and reports |
 | `tools/` | everything specific to the synthesis, place-and-route, simulation and equivalence tools, with their versions |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
@@ -124,16 +171,15 @@ The test command, which CI runs, is:
 
 It runs the model tests, every bench run in the four-state simulator, the
 function checks of both levels by the sign-off command (lock, design
-description, bench, coverage and mutants), the partition's flow through
-global placement with its floorplan checks (spare flops counted apart from
-the chains) and equivalence proof, the constraint checks before routing of
-both levels, and the ECO's bad cases (`make eco-bad`), and ends with a count
-of passed and failed steps. The ECO's design and bench steps
-(`eco-function-LEVEL`) judge a patched copy of the tree, so they return to CI
-with the next ECO's patches; release 2.0's `eco/series` is empty. From a clean clone at commit 2fe472f it
-took 20 minutes (1197 s, 12 passed, 0 failed), with the release's own checks
-running beside it; at d5f4156, beside the release's top sign-off, 22 minutes.
-Stages are redone when the content of their inputs changes.
+description, bench, coverage and mutants; the two levels side by side), the
+design and bench of release 2.1's patched copy at the top
+(`eco-function-dpd_top`), the partition's flow through global placement with
+its floorplan checks (spare flops counted apart from the chains) and
+equivalence proof, the constraint checks before routing of both levels, and
+the ECO's bad cases (`make eco-bad`), and ends with a count of passed and
+failed steps. From a clean clone at commit 0d0a59d it took 16 minutes (979 s, 12
+passed, 0 failed), beside a top sign-off run. Stages are redone when the content of their inputs
+changes.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 sign-off command on each, partition first, then the project's own checks
@@ -154,27 +200,37 @@ failed, both at the DAC pins alone (`doc/own_checks.rst`, Results), so make
 ends with an error.
 
 `make spares-LEVEL` writes the spare cell report of a routed level
-(`scripts/spare_report.py`: groups, cells by kind and place, share, largest
-register distance) and checks the mix, ties, free outputs, fixed places and
-reach, and at the top the eight REVISION tie nets; `make spares-bad` shows it
-failing on a spare input moved off its tie and on a REVISION bit without its
-tie cell. `make spare-picture-LEVEL` draws the level with its spares marked
+(`scripts/spare_report.py`: groups with their registers within reach, taken
+and remaining cells by kind, places, share, largest register distance) and
+checks the mix, ties, free outputs, fixed places and reach, and at the top
+that every REVISION reader is driven by a tie of its bit's value
+(`REVISION_VALUE`, 2 by default; `SPARES_BASE_LEVEL` holds every spare to an
+earlier release's place). `make spares-bad` shows it failing on a spare input
+moved off its tie, a REVISION bit without its tie, a moved spare and a wrong
+revision value. `make masks-LEVEL MASKS_BEFORE_LEVEL=GDS` compares a level's
+GDS with an earlier release's layer by layer and passes only where metal and
+via layers alone differ; `make masks-bad` shows it failing on a moved cell. `make spare-picture-LEVEL` draws the level with its spares marked
 and a close-up of one group with every routing layer. `make pins-LEVEL
 PINS_BEFORE_LEVEL=DEF` compares die area, pins and pin order with an earlier
 release's DEF, and `make pins-bad` shows it failing.
 
-`make eco` builds an ECO revision from a clean checkout: the release's
-routed databases from its sources, the patched copy of the tree (`make
-eco-tree`, in `build/eco/tree`, from the patches of `eco/series`), the
-synthesis of the patched RTL and the registers it changes
-(`eco-changes-LEVEL`), the ECO of both levels with the partition's views and
-the GDS (`eco-flow`), sign-off of both ECO configurations from the copy's root
-(`eco-signoff`), the own checks on the ECO layouts (`eco-own-checks`) and the
-revision's hand-off views with their check (`eco-handoff`). Release 1.2 was
-built so (at its tag, 130 minutes from a clean clone). In release 2.0 the
-series is empty and the level scripts (`flow/eco_LEVEL.tcl`) still hold
-release 1.2's edits, as the form that the next change replaces; that change
-can use the spare cells and keep the base layers.
+`make eco` builds release 2.1 from a clean checkout: release 2.0's routed
+databases from the sources, held to their recorded sha256
+(`eco-release-check`), the patched copy of the tree (`make eco-tree`, in
+`build/eco/tree`, from the patches of `eco/series`), the synthesis of the
+patched top and the registers it changes (`eco-changes-dpd_top`), the
+partition as released and the top's metal-only ECO with its GDS (`eco-flow`,
+`flow/eco_dpd_top.tcl`), sign-off from the copy's root (`eco-signoff`: the
+partition with its release configuration, the top with
+`signoff/dpd_top_eco.toml`), the own checks on the ECO layouts
+(`eco-own-checks`), the spare report and the mask comparison against release
+2.0 (`eco-spares-masks`) and the revision's hand-off views with their check
+(`eco-handoff`). `make eco-reports` writes the lane and latency reports of
+the ECO layouts, and `make eco-picture-dpd_top` the pictures of the change.
+From a clean clone, with release 2.0's layouts already built there (24
+minutes), `make eco` took 99 minutes on 15 cores, most of it the two
+sign-off runs and the own checks; its top sign-off failed only the record
+check until the record was renewed, and was run again there (run record). Release 1.2 was built the same way at its tag.
 
 `make handoff` writes the views that chip integration receives into
 `build/handoff/` from the layouts of the last `make signoff`: GDS of both
@@ -215,27 +271,44 @@ short:
   of a path mends the miss, so no timing ECO was made.
 - The partition's sign-off ends OPEN on that window, so the top's levels
   check is open too, and `signoff run --release` fails at both levels.
-- Release 2.0's DAC figures are not all at or better than release 1.2's: the
+- Release 2.0's DAC figures (release 2.1's are the same) are not all at or better than release 1.2's: the
   lane cells stand where they did, but the rebuilt clock trees moved the
   partition's window 0.3 ps towards hold (hold side 13.8 ps short at SS, was
   13.6) and lane 2's flat skew at SS is 27.2 ps (was 26.9), while the worst
   miss at each level improved (run record, Release 1.2 against 2.0).
 - The observation capture hold at SS has 7.5 ps to spare on link 0 (14.9 ps
-  in release 1.2); a spare group of the east strip stands just outside the
-  link pins' keep-out, and was not shown to be the cause. The hand-off check's
-  own timing of the delivered views, which only asks that each mode and
-  corner times, reads shift-mode hold -12.4 ps at FF at an observation capture
-  flop of link 1 (`obs1_data[1]`), where sign-off reads +3.7 ps on that path
-  and release 1.2's views read +2.0 ps; the difference was not traced.
-- The top's spares are 3.5% of its cells, above the usual 1 to 2%: its own
-  region is large for its logic and the plan bounds distance, not density.
-  The spare cells have not yet served a change; the plan's worked example was
-  counted on the cell mix, not routed.
-- The ECO stage's level scripts and sign-off configurations still describe
-  release 1.2's change; the next change replaces them. Its sign-off runs from
-  the patched copy of the tree, where the lock check reads N/A; the copy's
-  limits are the tree's, since the copy refuses any patch outside the
-  sources, model, vectors, bench and design files.
+  in release 1.2). Traced in the release 2.1 run record: at global placement
+  two capture flops of link 0 moved onto a clock leaf at the far edge of the
+  receiver region, about 19 ps later, pushed by spare group g10 just below
+  the link pins' keep-out. No cell may move in a metal-only release; the next
+  base release should place each link's capture flops by script on one leaf
+  beside its pins and widen the spare keep-out to their rows.
+- Release 2.0's delivered hand-off SDC counted the input budgets from a
+  reference register picked without the tree's wires, so timing those views
+  read shift hold -12.4 ps at FF on link 1 where sign-off reads +3.7 ps. The
+  hand-off SDC is now written after extraction; release 2.1's views read
+  +2.9 ps at worst in shift at FF, and the hand-off check passes 29 of 29.
+- Five of the top's 42 spare groups (g12, g17, g27, g32, g37, the west
+  column) serve no register; they stay, since no cell may move. The top's
+  spares are 3.5% of its cells, above the usual 1 to 2%. The next base
+  release's plan should place groups only where registers are in reach.
+- Release 2.1's two new registers are spare flops off the scan chains. They
+  load functional data in shift and feed `irq_level` and bit 5 of the bus
+  response, so a test program for 2.1 must treat them as non-scan flops and
+  hold `rst_n` low in the last shift cycle (integration notes, Scan); the
+  project has no pattern set, so this was not simulated.
+- Release 2.1 changes twelve masks, M2 to M7 and V1 to V6: the router took M6
+  and M7 for the three long new nets even with their global routes held
+  below, and holding those layers would need the special-net splice that we
+  did not write. Its sign-off runs from the patched copy of the tree, where
+  the lock check reads N/A; the copy's limits are the tree's, since the copy
+  refuses any patch outside the sources, model, vectors, bench and design
+  files.
+- `runs/signoff.csv` holds release 2.1's excepted endpoints at the top
+  (2224). `make signoff` on this tree rebuilds release 2.0's layouts byte for
+  byte, but its record check then reads 2220 against 2224; at the tag
+  `release-2.0` the record is release 2.0's. The bench is at sign-off's limit
+  of 12 runs.
 - The supply bumps (every 43.2 um a net, 16 um pads on the M9 straps) are
   this block's assumption for the top's static drop; the chip's bump plan
   must match it or be run again as the sources.
