@@ -114,6 +114,13 @@ That is 20 of the top's 798 spares; 778 remain, every other group keeps its
 whole mix, and the largest register distance to a group with spares left is
 still 35.0 um. REVISION reads 3: bit 0's reader takes bit 1's TIEHI net.
 
+``make eco-picture-dpd_top`` drew the change from flow-086's DEF, which is
+flow-088's: ``doc/images/dpd_top_eco.png`` marks the taken spares on the
+whole top, ``doc/images/dpd_top_eco_close_up.png`` shows the change's area
+(111.5 to 174.5 um by 86.9 to 129.1 um) with the wires of every signal layer,
+and ``doc/images/dpd_top_eco_nets.png`` the same area with the 20 new nets
+alone, crossing the capture memories on the upper layers.
+
 Masks
 -----
 
