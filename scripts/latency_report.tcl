@@ -66,15 +66,23 @@ foreach lane {0 1 2 3} {
 close $table
 
 # FORWARDED CLOCKS
-# Each tx_fclk pin falls with the falling core_clk edge, half a period after the rising one.
+# Each tx_fclk pin falls with the falling core_clk edge. Its arrival there is the capture clock
+# delay of the DAC pins' falling-edge checks: early in setup, late in hold.
 foreach lane {0 1 2 3} {
+    set pins [get_ports [list dac${lane}_data* dac${lane}_frame]]
     set fall {}
-    foreach side {min max} {
-        set paths [find_timing_paths -fall_from [get_clocks core_clk] -fall_to [get_ports tx_fclk$lane] -path_delay $side]
-        if {![llength $paths]} { fail "tx_fclk$lane has no $side path from the falling core_clk edge" }
-        lappend fall [expr {[ps [[lindex $paths 0] data_arrival_time]] - [ps $period] / 2.0}]
+    foreach side {max min} {
+        set delays {}
+        foreach path [find_timing_paths -to $pins -path_delay $side -group_path_count 2000 -endpoint_path_count 4] {
+            set capture [$path target_clk_edge]
+            if {[get_name [$capture clock]] eq "tx_fclk$lane" && [$capture transition] eq "v"} {
+                lappend delays [ps [$path target_clk_delay]]
+            }
+        }
+        if {![llength $delays]} { fail "lane $lane: no $side check at the falling tx_fclk$lane edge" }
+        lappend fall [tcl::mathfunc::[expr {$side eq "max" ? "min" : "max"}] {*}$delays]
     }
-    puts [format "latency_report %s lane %d: tx_fclk%d falls %.1f to %.1f ps after the falling core_clk edge" \
+    puts [format "latency_report %s lane %d: tx_fclk%d falls %.1f (early) to %.1f ps (late) after the falling core_clk edge" \
         $corner $lane $lane {*}$fall]
 }
 file rename -force $::env(LATENCY_TABLE).part $::env(LATENCY_TABLE)
