@@ -53,9 +53,9 @@ Results
 
 .. begin of the tables written by make lane-doc
 
-Written by ``make lane-report`` at commit eeaa1a5, from the routed layouts of
-runs flow-083 (dpd_branch, commit 9133604) and flow-084 (dpd_top, commit
-9133604), at SS and FF, in 434 s.
+Written by ``make lane-report`` at commit baddc9f, from the routed layouts of
+runs flow-087 (dpd_branch, commit 8600d83) and flow-088 (dpd_top, commit
+8600d83), at SS and FF, in 452 s.
 
 ====  ======  =========================  ==========================  =========  ==========  ======
 lane  corner  lag, ps (pin, edge)        lead, ps (pin, edge)        worst, ps  target, ps  result

@@ -223,16 +223,17 @@ The clock trees as achieved:
 clock               figure                                          limit           source
 ==================  ==============================================  ==============  ==============================
 ``core_clk``        insertion to every flop of the top and the      600 ps, 100 ps  own clock-tree check, runs
-                    partitions 359.5 ps at SS and 226.4 ps at FF,                   flow-083 and flow-084 (Own
-                    skew 43.7 ps at SS and 35.3 ps at FF                            sign-off checks, Release 2.0)
-``tx_fclkN``        data and frame bits within 26.7 to 27.2 ps of   25 ps           lane report, runs flow-083 and
-                    their clock edge at SS and 15.1 to 15.3 ps at                   flow-084 (DAC lane skew at the
+                    partitions 359.5 ps at SS and 226.4 ps at FF,                   flow-087 and flow-088, as in
+                    skew 43.7 ps at SS and 35.3 ps at FF                            flow-083 and flow-084
+``tx_fclkN``        data and frame bits within 26.7 to 27.2 ps of   25 ps           lane report, runs flow-087 and
+                    their clock edge at SS and 15.1 to 15.3 ps at                   flow-088 (DAC lane skew at the
                     FF, worst pin of each lane                                      pins, Results)
-``tx_fclkN``        falls 472.1 to 480.8 ps after the falling                       the flow's final timing of run
-                    ``core_clk`` edge at the ``core_clk`` pin, SS                   flow-072 (release 1.1; not
-                                                                                    measured again for 2.0)
-``dacN_*`` pins     I half 372.6 to 462.5 ps after its                              latency report, runs flow-083
-                    ``core_clk`` edge at the pin at SS, 229.6 to                    and flow-084 (Latency from the
+``tx_fclkN``        falls 394.0 (early) to 480.6 ps (late) after                    latency report's log, runs
+                    the falling ``core_clk`` edge at the                            flow-087 and flow-088 (late
+                    ``core_clk`` pin at SS, 238.0 to 295.3 ps at                    per lane at SS: 461.9, 457.1,
+                    FF, derates included                                            480.6, 473.3 ps)
+``dacN_*`` pins     I half 372.6 to 462.5 ps after its                              latency report, runs flow-087
+                    ``core_clk`` edge at the pin at SS, 229.6 to                    and flow-088 (Latency from the
                     287.8 ps at FF                                                  west ports to the DAC pins,
                                                                                     Results)
 ``fb_clk0``         133.3 to 190.3 ps, skew 57.1 ps at SS, 69.0 to                  the flow's final clock report
@@ -244,7 +245,10 @@ clock               figure                                          limit       
 ==================  ==============================================  ==============  ==============================
 
 The ``core_clk`` figures are flat, the partitions' netlists linked into the
-top's, and include the partitions' own trees. The top's registers are
+top's, and include the partitions' own trees. The ``tx_fclkN`` fall came from
+release 1.1's final timing until release 2.0 (472.1 to 480.8 ps, late); the
+latency report now measures it on each layout, from the capture clock of the
+DAC pins' falling-edge checks. The top's registers are
 balanced to the partition flops' arrival, not to the partition clock pins, so
 that the skew holds across the whole domain.
 

@@ -52,9 +52,9 @@ Results
 
 .. begin of the tables written by make latency-doc
 
-Written by ``make latency-report`` at commit eeaa1a5, from the routed layouts
-of runs flow-083 (dpd_branch, commit 9133604) and flow-084 (dpd_top, commit
-9133604), at SS and FF, in 542 s.
+Written by ``make latency-report`` at commit 4e8adfb, from the routed layouts
+of runs flow-087 (dpd_branch, commit 8600d83) and flow-088 (dpd_top, commit
+8600d83), at SS and FF, in 367 s.
 
 ====  ===============  =================  ====================  ====================
 lane  cycles, netlist  cycles, testbench  latency at SS, ps     latency at FF, ps
@@ -68,13 +68,13 @@ lane  cycles, netlist  cycles, testbench  latency at SS, ps     latency at FF, p
 ====  ======  =======================  ======================  ===========================
 lane  corner  west register clock, ps  I half at the pins, ps  from the register clock, ps
 ====  ======  =======================  ======================  ===========================
-0     SS      280.7 to 330.3           376.2 to 445.5          22,046.0 to 22,164.8
-0     FF      172.1 to 199.9           233.5 to 273.4          22,033.6 to 22,101.3
-1     SS      280.7 to 330.3           372.6 to 441.2          22,042.3 to 22,160.6
-1     FF      172.1 to 199.9           229.6 to 268.9          22,029.8 to 22,096.8
-2     SS      277.9 to 328.7           390.9 to 462.5          22,062.2 to 22,184.6
-2     FF      171.6 to 204.3           246.1 to 287.8          22,041.8 to 22,116.2
-3     SS      277.9 to 328.7           384.6 to 455.8          22,055.9 to 22,177.8
+0     SS      280.6 to 330.2           376.2 to 445.5          22,046.0 to 22,164.8
+0     FF      172.1 to 199.8           233.5 to 273.4          22,033.6 to 22,101.3
+1     SS      280.6 to 330.2           372.6 to 441.2          22,042.3 to 22,160.6
+1     FF      172.1 to 199.8           229.6 to 268.9          22,029.8 to 22,096.8
+2     SS      278.0 to 328.7           390.9 to 462.5          22,062.2 to 22,184.6
+2     FF      171.6 to 204.3           246.1 to 287.8          22,041.7 to 22,116.2
+3     SS      278.0 to 328.7           384.6 to 455.8          22,055.9 to 22,177.8
 3     FF      171.6 to 204.3           241.8 to 283.4          22,037.5 to 22,111.8
 ====  ======  =======================  ======================  ===========================
 
