@@ -718,21 +718,19 @@ is taken inverted, and the released netlist already has the decodes and resets
 that the change needs. We read each reused net's function from its cone by
 evaluation; the change finder and the equivalence check then prove the whole.
 
-===================  =================  ========================================
-released net         driver             function
-===================  =================  ========================================
-``u_control._0719_`` ``u_control._1586_`` not (register write in EXECUTE at
-                                        STATUS)
-``u_control._0698_`` ``u_control._1565_`` register write in EXECUTE at IRQ_EN,
-                                        or core reset
-``u_control._0184_`` ``u_control._1051_`` register index 0x04 (STATUS)
-``u_control._0185_`` ``u_control._1052_`` register index 0x05 (IRQ_EN)
-``u_control._0270_`` ``u_control._1137_`` register read in EXECUTE
-``net11732``         ``load_slew11737``   core reset released (reset_n)
-``net11522``         ``load_slew11527``   core reset asserted
-``u_control._0980_`` ``u_control._1847_`` released next state of ``irq_level``
-``u_control._0304_`` ``u_control._1171_`` released next state of response bit 5
-===================  =================  ========================================
+====================  ====================  ==================================================
+released net          driver                function
+====================  ====================  ==================================================
+``u_control._0719_``  ``u_control._1586_``  not (register write in EXECUTE at STATUS)
+``u_control._0698_``  ``u_control._1565_``  register write in EXECUTE at IRQ_EN, or core reset
+``u_control._0184_``  ``u_control._1051_``  register index 0x04 (STATUS)
+``u_control._0185_``  ``u_control._1052_``  register index 0x05 (IRQ_EN)
+``u_control._0270_``  ``u_control._1137_``  register read in EXECUTE
+``net11732``          ``load_slew11737``    core reset released (reset_n)
+``net11522``          ``load_slew11527``    core reset asserted
+``u_control._0980_``  ``u_control._1847_``  released next state of ``irq_level``
+``u_control._0304_``  ``u_control._1171_``  released next state of response bit 5
+====================  ====================  ==================================================
 
 - Clear done is a NOR of the QN outputs of ``clearing`` and
   ``clear_address[7:0]`` (two OR5 and a NOR2).
@@ -782,8 +780,8 @@ states lose their flop's D pin), the QN nets of ``clearing``,
 Each new net is routed on the top's signal layers (M2 to M7), under the
 grid's M8 and M9, which stay as they are. The placed estimates (half
 perimeter of the pins): the clear-done net 88 um from g25 to g31, the two new
-flops' outputs 65 um each (to g00 and g05), the three nets of the read term
-and ``irq_level``'s D net 16 to 36 um, the rest under 3 um. At about 1 ps a
+flops' outputs 65 um each (to g00 and g05), the D nets of ``irq_level`` and
+response bit 5 25 and 16 um, the rest under 3 um. At about 1 ps a
 um for an x1 spare at SS, the longest new path (the clear registers through
 four gates and 90 um into ``status[5]``) is about 350 ps of the 1000 ps
 ``core_clk`` cycle, so every new path should keep more than 500 ps of setup

@@ -99,16 +99,16 @@ everywhere, at 59.2 ps or more.
 Spares taken and left, from the spare report after the ECO (``make
 spares-dpd_top REVISION_VALUE=3`` with release 2.0's DEF as the base):
 
-=====  ===============  ===========  ======  =====================================
-group  centre, um       registers    taken   cells
-                        within reach
-=====  ===============  ===========  ======  =====================================
-g00    (142.6, 125.8)   430          2       NOR2x1, AO21x1
-g05    (142.6, 90.2)    611          6       2 INVx2, 2 NAND2x1, AOI21x1, AO21x1
-g25    (115.5, 90.2)    861          3       2 OR5x1, NOR2x1
-g26    (169.6, 90.2)    654          4       2 NOR2x1, AO21x1, SDFHx1
-g31    (169.6, 125.8)   591          5       INVx2, 2 NOR2x1, OAI21x1, SDFHx1
-=====  ===============  ===========  ======  =====================================
+=====  ===============  ==============  ======  =====================================
+group  centre, um       registers in    taken   cells
+                        reach
+=====  ===============  ==============  ======  =====================================
+g00    (142.6, 125.8)   430             2       NOR2x1, AO21x1
+g05    (142.6, 90.2)    611             6       2 INVx2, 2 NAND2x1, AOI21x1, AO21x1
+g25    (115.5, 90.2)    861             3       2 OR5x1, NOR2x1
+g26    (169.6, 90.2)    654             4       2 NOR2x1, AO21x1, SDFHx1
+g31    (169.6, 125.8)   591             5       INVx2, 2 NOR2x1, OAI21x1, SDFHx1
+=====  ===============  ==============  ======  =====================================
 
 That is 20 of the top's 798 spares; 778 remain, every other group keeps its
 whole mix, and the largest register distance to a group with spares left is
@@ -288,7 +288,7 @@ mutants, all/control           28/30, 20/20     28/30, 20/20     28/30, 17/20   
 own checks                     3 of 3           3 of 3           7 of 9           7 of 9
 spares taken / left            0 / 228          0 / 228          0 / 798          20 / 778
 masks against release 2.0      (base)           none             (base)           M2-M7, V1-V6
-hand-off shift hold, FF        (own view check) (own)            -12.4 ps         +2.9 ps
+hand-off shift hold, FF        -0.8 ps          +11.5 ps         -12.4 ps         +2.9 ps
 lock                           pass             N/A (the copy)   pass             N/A (the copy)
 =============================  ===============  ===============  ===============  ===============
 
@@ -297,8 +297,9 @@ no lane cell or wire was touched. The partition's layout is the same, and
 its power moves by 0.0005 mW because the activity comes from the workload run
 of the patched copy's bench. The synthesized cell count at the top is the patched RTL's, which
 equiv compares with. The hand-off figure is the worst shift-mode hold at FF
-of the hand-off check's own timing of the delivered top views (release 2.0's
-views before the hand-off SDC fix). Power at TT rises by 0.01 mW: the two
+of the hand-off check's own timing of the delivered views of each level;
+release 2.0's views were written before the hand-off SDC fix, which moves the
+partition's figure too. Power at TT rises by 0.01 mW: the two
 spare flops now switch, and the new nets add about 0.6 mm of wire.
 
 Not checked
