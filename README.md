@@ -180,8 +180,9 @@ design and bench of release 2.1's patched copy at the top
 its floorplan checks (spare flops counted apart from the chains) and
 equivalence proof, the constraint checks before routing of both levels, and
 the ECO's bad cases (`make eco-bad`), and ends with a count of passed and
-failed steps. From a clean clone at commit 0d0a59d it took 16 minutes (979 s, 12
-passed, 0 failed), beside a top sign-off run. Stages are redone when the content of their inputs
+failed steps. From a clean clone at commit 464abec it took 12 minutes (737 s, 12 passed,
+0 failed) on a quiet machine, and 16 minutes at 0d0a59d beside a top
+sign-off run; the later commits change only documents and the tools' notes. Stages are redone when the content of their inputs
 changes.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
