@@ -15,9 +15,9 @@ include flow/eco.mk
 
 # CONTINUOUS INTEGRATION
 # Every step runs, and the summary line counts the ones that failed. The two levels' function
-# checks run side by side. The ECO's function step judges the design and bench of the patched
-# copy at the top, where release 2.1 changes; the partition's bench is the same top-level bench.
-CHECK_STEPS ?= model-test bench-four-state function-levels eco-function-dpd_top \
+# checks run side by side. The ECO's function step (eco-function-dpd_top) judges a patched copy
+# and returns to this list with the next ECO's patches; eco/series is empty in release 3.0.
+CHECK_STEPS ?= model-test bench-four-state function-levels \
 	place-dpd_branch check-floorplan-bad \
 	check-place-dpd_branch check-floorplan-dpd_branch equiv-dpd_branch early-dpd_branch early-dpd_top eco-bad
 

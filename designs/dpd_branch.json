@@ -76,7 +76,8 @@
       "+test=fb_reset",
       "+test=busy_irq",
       "+test=gaps",
-      "+test=clip"
+      "+test=clip",
+      "+test=clear_done"
     ]
   },
   "macros": [

@@ -1,3 +1,0 @@
-rtl.patch
-model.patch
-bench.patch

@@ -3,9 +3,11 @@
 # eco/, applied in the order of eco/series to a copy of the tree, so that the release's own
 # sources stay as they are and still rebuild its databases. The copy is a project of its own: the
 # ECO's layouts, views and sign-off runs are in its build folder, where its configurations find them.
-# Release 1.2 was made so on release 1.1 (tag release-1.2, where its patches stay). Release 2.1 is
-# made on release 2.0 in the metal layers alone, from the top's spare cells; the partition stays
-# release 2.0's.
+# Release 1.2 was made so on release 1.1 (tag release-1.2, where its patches stay). Release 2.1 was
+# made on release 2.0 in the metal layers alone, from the top's spare cells, the partition staying
+# release 2.0's (tag release-2.1, where its patches stay). Release 3.0's sources hold release 2.1's
+# function and eco/series is empty: the hashes, edits and register lists below are still release
+# 2.1's, kept as the form for the next change, and only the tag release-2.1 rebuilds their inputs.
 ECO_TREE := build/eco/tree
 ECO_DIR := $(ECO_TREE)/build
 ECO_BUILD := $(ECO_DIR)/flow

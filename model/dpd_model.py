@@ -10,8 +10,9 @@ CAPTURE_SLOTS = 1024
 NODES = GRID * GRID
 
 # The revision that the REVISION register reads: 0 in releases 1.0 and 1.1, whose tap unit
-# reaches -32768, 1 in release 1.2 and 2 in release 2.0, which both stop at -32767.
-REVISION = 2
+# reaches -32768, 1 in release 1.2 and 2 in release 2.0, which both stop at -32767, and 3 in
+# release 2.1, which adds STATUS bit 5 (clear done) and its enable in IRQ_EN.
+REVISION = 3
 
 OP_TABLE = 0
 OP_GAIN = 1
@@ -23,9 +24,14 @@ REG_ID = 0x0000
 REG_LANE_EN = 0x0004
 REG_COMMIT = 0x0008
 REG_PAGE = 0x000C
+REG_STATUS = 0x0010
+REG_IRQ_EN = 0x0014
 REG_SHIFT = (0x0018, 0x001C)
 REG_TAB_DATA = (0x0020, 0x0024, 0x0028)
 REG_TAB_WRITE = 0x002C
+REG_CAP_START = 0x0034
+REG_CORR_START = 0x003C
+REG_CORR_CLEAR = 0x0040
 REG_REVISION = 0x0054
 REG_GAIN = (0x0400, 0x0480)
 REG_WINDOWS = 0x10000
@@ -33,7 +39,17 @@ SETUP_END = 0xFFFFFFFF
 IDENTITY = 0x4B4450
 
 # Registers the model leaves out
-REG_OUTSIDE = (0x0010, 0x0014, 0x0030, 0x0038, 0x0044, 0x0048, 0x004C, 0x0050)
+REG_OUTSIDE = (0x0030, 0x0038, 0x0044, 0x0048, 0x004C, 0x0050)
+
+# STATUS BITS
+STATUS_BUSY_ERROR = 4
+STATUS_CLEAR_DONE = 5
+STATUS_CLEARING = 11
+CLEAR_WORDS = 256
+
+# Access outcomes
+OKAY = 0
+ERROR = 1
 
 
 # ARITHMETIC
@@ -68,6 +84,18 @@ def tap_floor(revision):
 
 def round_tap(acc, revision=REVISION):
     return sat((acc + 512) >> 10, tap_floor(revision), 32767)
+
+
+# STATUS AND INTERRUPT
+# The write-one-to-clear bits of STATUS, which IRQ_EN enables bit for bit. Revision 3 adds bit 5;
+# earlier revisions read zero there and ignore writes to it.
+def status_events(revision=REVISION):
+    return 0x3F if revision >= 3 else 0x1F
+
+
+# One core edge of those bits: an event of the edge wins over a clearing write of the same edge.
+def next_status(status, cleared, events, revision=REVISION):
+    return (status & ~cleared | events) & status_events(revision)
 
 
 def lerp(u, w, f):
@@ -267,13 +295,27 @@ class Top:
         self.taps = taps
         self.revision = revision
         self.branches = [Branch(peaking=n & 1, taps=taps, revision=revision) for n in range(4)]
+        self.correlator = Correlator()
         self.reset()
 
+    # A core reset stops a clear pass where it is. The pass never ends, so it sets no status bit,
+    # and the node words keep what it had written.
     def reset(self):
         for branch in self.branches:
             branch.reset()
         self.lane_enable = 0
         self.tab_data = [0, 0, 0]
+        self.status = 0
+        self.irq_enable = 0
+        self.clear_address = None
+
+    # Captures and correlation passes are left out, so a clear pass is the only busy state.
+    def busy(self):
+        return self.clear_address is not None
+
+    # The level that the control unit passes to the hclk synchroniser of irq.
+    def irq_level(self):
+        return int(bool(self.status & self.irq_enable))
 
     # The control unit holds an operation that follows a commit. Before the
     # stream starts the pipeline only carries idle slots, so let them pass.
@@ -283,10 +325,22 @@ class Top:
         for branch in branches:
             branch.configure(op, addr, data)
 
+    # Returns the access's outcome. A start refused as busy sets only the busy error bit.
     def write(self, address, data):
         address &= 0x3FFFF
         data &= 0xFFFFFFFF
-        if address == REG_LANE_EN:
+        if address in (REG_CAP_START, REG_CORR_START, REG_CORR_CLEAR) and self.busy():
+            self.status = next_status(self.status, 0, 1 << STATUS_BUSY_ERROR, self.revision)
+            return ERROR
+        if address == REG_CORR_CLEAR:
+            self.clear_address = 0
+        elif address in (REG_CAP_START, REG_CORR_START):
+            raise ValueError("register 0x%05X starts what the model leaves out" % address)
+        elif address == REG_STATUS:
+            self.status = next_status(self.status, data, 0, self.revision)
+        elif address == REG_IRQ_EN:
+            self.irq_enable = data & status_events(self.revision)
+        elif address == REG_LANE_EN:
             self.lane_enable = data & 15
             for lane, branch in enumerate(self.branches):
                 branch.out_enable = self.lane_enable >> lane & 1
@@ -306,6 +360,7 @@ class Top:
                 entry = address - REG_GAIN[antenna]
                 if 0 <= entry < 4 * GAIN_ENTRIES and entry % 4 == 0:
                     self.configure(self.branches[2 * antenna:2 * antenna + 2], OP_GAIN, entry // 4, data & 0xFFFF)
+        return OKAY
 
     # Releases 1.0 and 1.1 leave REVISION unmapped, so revision 0 reads zero there as well.
     def read(self, address):
@@ -318,13 +373,30 @@ class Top:
             return self.lane_enable
         if address == REG_PAGE:
             return self.branches[0].page | self.branches[2].page << 1
+        if address == REG_STATUS:
+            return self.status | int(self.busy()) << STATUS_CLEARING
+        if address == REG_IRQ_EN:
+            return self.irq_enable
         if address in REG_TAB_DATA:
             return self.tab_data[REG_TAB_DATA.index(address)]
         if address == REG_REVISION:
             return self.revision
         return 0
 
-    def step(self, tdata0, tdata1, tvalid0, tvalid1, frame_sync):
+    # One core edge. A clear pass writes one node word an edge, and the edge that writes word 255
+    # ends the pass and sets STATUS bit 5 together. status_write holds the data of a STATUS write
+    # executed on the same edge.
+    def step(self, tdata0, tdata1, tvalid0, tvalid1, frame_sync, status_write=0):
+        events = 0
+        if self.busy():
+            self.correlator.words[self.clear_address] = 0
+            if self.clear_address == CLEAR_WORDS - 1:
+                self.clear_address = None
+                events = 1 << STATUS_CLEAR_DONE
+            else:
+                self.clear_address += 1
+        self.status = next_status(self.status, status_write, events, self.revision)
+
         slots = []
         for antenna, (tdata, tvalid) in enumerate(((tdata0, tvalid0), (tdata1, tvalid1))):
             valid, xi, xq = west_port(tdata, tvalid)

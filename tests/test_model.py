@@ -143,9 +143,9 @@ def test_tap_sum_rounds_and_saturates():
 
 
 def test_tap_saturation_bounds_of_every_revision():
-    assert [dpd.tap_floor(revision) for revision in (0, 1, 2)] == [-32768, -32767, -32767]
-    assert dpd.REVISION == 2
-    for revision, floor in ((0, -32768), (1, -32767), (2, -32767)):
+    assert [dpd.tap_floor(revision) for revision in (0, 1, 2, 3)] == [-32768, -32767, -32767, -32767]
+    assert dpd.REVISION == 3
+    for revision, floor in ((0, -32768), (1, -32767), (2, -32767), (3, -32767)):
         assert dpd.round_tap(-32768 * 1024, revision) == floor
         assert dpd.round_tap(-32767 * 1024 - 513, revision) == floor
         assert dpd.round_tap(-32767 * 1024 - 512, revision) == -32767
@@ -156,7 +156,7 @@ def test_tap_saturation_bounds_of_every_revision():
 
     # 2047 * -16392 rounds to exactly -32768, which only revision 0 sends.
     for peaking in (0, 1):
-        for revision, floor in ((0, -32768), (1, -32767), (2, -32767)):
+        for revision, floor in ((0, -32768), (1, -32767), (2, -32767), (3, -32767)):
             branch = dpd.Branch(peaking, revision=revision)
             branch.write_gains([16384] * dpd.GAIN_ENTRIES)
             branch.write_shifts(31, 31, 31)
@@ -356,8 +356,8 @@ def test_register_writes_reach_the_named_partitions():
 
 
 def test_register_reads_and_revision():
-    assert dpd.Top().read(dpd.REG_REVISION) == 2
-    for revision in (0, 1, 2):
+    assert dpd.Top().read(dpd.REG_REVISION) == 3
+    for revision in (0, 1, 2, 3):
         top = dpd.Top(revision=revision)
         assert top.read(dpd.REG_ID) == 0x4B4450 << 8 | dpd.TAPS
         assert top.read(dpd.REG_REVISION) == revision
@@ -374,12 +374,106 @@ def test_register_reads_and_revision():
         assert top.read(dpd.REG_PAGE) == 0 and top.read(dpd.REG_LANE_EN) == 0
         assert top.read(dpd.REG_REVISION) == revision
         try:
-            top.read(0x0010)
+            top.read(0x0030)
         except ValueError:
             pass
         else:
-            raise AssertionError("STATUS read from a model that has none")
+            raise AssertionError("CAP_CTRL read from a model that has none")
     assert [branch.revision for branch in dpd.Top(revision=0).branches] == [0] * 4
+
+
+# STATUS, IRQ_EN AND CLEAR DONE
+def idle_steps(top, count, status_write=0):
+    for _ in range(count):
+        top.step(0, 0, 0, 0, 0, status_write)
+
+
+def clear_to_last_edge(top):
+    assert top.write(dpd.REG_CORR_CLEAR, 1) == dpd.OKAY
+    idle_steps(top, dpd.CLEAR_WORDS - 1)
+    assert top.read(dpd.REG_STATUS) >> dpd.STATUS_CLEARING & 1
+
+
+def test_status_and_irq_enable_bits_of_every_revision():
+    assert [dpd.status_events(revision) for revision in (0, 1, 2, 3)] == [0x1F, 0x1F, 0x1F, 0x3F]
+    for revision, mask in ((0, 0x1F), (1, 0x1F), (2, 0x1F), (3, 0x3F)):
+        top = dpd.Top(revision=revision)
+        assert top.read(dpd.REG_STATUS) == 0 and top.read(dpd.REG_IRQ_EN) == 0
+        top.write(dpd.REG_IRQ_EN, 0xFFFFFFFF)
+        assert top.read(dpd.REG_IRQ_EN) == mask
+        top.write(dpd.REG_IRQ_EN, 0x20)
+        assert top.read(dpd.REG_IRQ_EN) == 0x20 & mask
+        assert dpd.next_status(0, 0, 0x3F, revision) == mask
+        assert dpd.next_status(mask, 0x20, 0, revision) == mask & 0x1F
+
+
+def test_clear_pass_sets_clear_done_as_clearing_falls():
+    for revision, done in ((2, 0), (3, 0x20)):
+        top = dpd.Top(revision=revision)
+        top.correlator.words[:] = 7
+        assert top.write(dpd.REG_CORR_CLEAR, 1) == dpd.OKAY
+        seen = []
+        for _ in range(dpd.CLEAR_WORDS + 8):
+            seen.append(top.read(dpd.REG_STATUS))
+            top.step(0, 0, 0, 0, 0)
+        assert seen[:dpd.CLEAR_WORDS] == [0x800] * dpd.CLEAR_WORDS
+        assert seen[dpd.CLEAR_WORDS:] == [done] * 8
+        assert not top.correlator.words.any()
+
+
+def test_clear_done_is_written_one_to_clear_and_enabled_into_irq():
+    top = dpd.Top()
+    top.write(dpd.REG_IRQ_EN, 0x1F)
+    clear_to_last_edge(top)
+    idle_steps(top, 1)
+    assert top.read(dpd.REG_STATUS) == 0x20 and top.irq_level() == 0
+    top.write(dpd.REG_IRQ_EN, 0x20)
+    assert top.irq_level() == 1
+    for data in (0, 0x1F, 0xFFFFFFDF):
+        top.write(dpd.REG_STATUS, data)
+        assert top.read(dpd.REG_STATUS) == 0x20 and top.irq_level() == 1
+    top.write(dpd.REG_STATUS, 0x20)
+    assert top.read(dpd.REG_STATUS) == 0 and top.irq_level() == 0
+
+
+def test_clear_done_wins_over_a_clearing_write_of_the_same_edge():
+    for late, kept in ((0, 1), (1, 0)):
+        top = dpd.Top()
+        top.write(dpd.REG_IRQ_EN, 0x20)
+        clear_to_last_edge(top)
+        idle_steps(top, late)
+        idle_steps(top, 1, status_write=0x20)
+        assert top.read(dpd.REG_STATUS) == kept << 5
+        assert top.irq_level() == kept
+
+
+def test_refused_clear_sets_only_the_busy_error_bit():
+    top = dpd.Top()
+    assert top.write(dpd.REG_CORR_CLEAR, 1) == dpd.OKAY
+    idle_steps(top, 100)
+    for address in (dpd.REG_CORR_CLEAR, dpd.REG_CORR_START, dpd.REG_CAP_START):
+        assert top.write(address, 1) == dpd.ERROR
+        assert top.read(dpd.REG_STATUS) == 0x810
+    idle_steps(top, dpd.CLEAR_WORDS - 100)
+    assert top.read(dpd.REG_STATUS) == 0x30
+    top.write(dpd.REG_STATUS, 0x30)
+    idle_steps(top, 2 * dpd.CLEAR_WORDS)
+    assert top.read(dpd.REG_STATUS) == 0
+
+
+def test_core_reset_abandons_a_clear_pass():
+    top = dpd.Top()
+    top.write(dpd.REG_IRQ_EN, 0x3F)
+    clear_to_last_edge(top)
+    idle_steps(top, 1)
+    top.correlator.words[:] = 5
+    top.write(dpd.REG_CORR_CLEAR, 1)
+    idle_steps(top, 100)
+    top.reset()
+    assert top.read(dpd.REG_STATUS) == 0 and top.read(dpd.REG_IRQ_EN) == 0 and top.irq_level() == 0
+    idle_steps(top, 2 * dpd.CLEAR_WORDS)
+    assert top.read(dpd.REG_STATUS) == 0
+    assert not top.correlator.words[:100].any() and (top.correlator.words[100:] == 5).all()
 
 
 # EXPORT AND CAPTURE

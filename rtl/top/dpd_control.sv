@@ -35,6 +35,7 @@ module dpd_control
   output logic                correlation_clear,
   input  logic                correlating,
   input  logic                clearing,
+  input  logic                clear_done,
   input  logic                correlation_done,
   input  logic [15:0]         correlation_cycles,
   output logic                node_request,
@@ -108,8 +109,8 @@ module dpd_control
   logic        busy;
 
   logic [1:0]  page;
-  logic [4:0]  status;
-  logic [4:0]  irq_enable;
+  logic [5:0]  status;
+  logic [5:0]  irq_enable;
   logic [23:0] table_data [3];
   logic [4:0]  holdoff;
 
@@ -122,8 +123,8 @@ module dpd_control
   logic        memory_read;
   logic        execute;
   logic        refuse;
-  logic [4:0]  status_clear;
-  logic [4:0]  status_set;
+  logic [5:0]  status_clear;
+  logic [5:0]  status_set;
   logic [31:0] register_value;
   logic [CFG_BITS-1:0] table_word;
   logic                unused_bits;
@@ -242,8 +243,8 @@ module dpd_control
         REG_ID: register_value = {IDENTITY, 8'(TAPS)};
         REG_LANE_EN: register_value = {28'd0, lane_enable};
         REG_PAGE: register_value = {30'd0, page};
-        REG_STATUS: register_value = {20'd0, clearing, correlating, capturing, armed, 3'd0, status};
-        REG_IRQ_EN: register_value = {27'd0, irq_enable};
+        REG_STATUS: register_value = {20'd0, clearing, correlating, capturing, armed, 2'd0, status};
+        REG_IRQ_EN: register_value = {26'd0, irq_enable};
         REG_CAP_CTRL: register_value = {30'd0, capture_at_frame, capture_antenna};
         REG_CORR_CFG: register_value = {5'd0, correlation_offset, 13'd0, correlation_source_b,
                                         correlation_source_a};
@@ -267,7 +268,7 @@ module dpd_control
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       lane_enable <= 4'd0;
-      irq_enable <= 5'd0;
+      irq_enable <= 6'd0;
       capture_antenna <= 1'b0;
       capture_at_frame <= 1'b0;
       correlation_source_a <= 1'b0;
@@ -277,7 +278,7 @@ module dpd_control
     end else if (execute && command_write && in_registers) begin
       case (register_index)
         REG_LANE_EN: lane_enable <= command_data[3:0];
-        REG_IRQ_EN: irq_enable <= command_data[4:0];
+        REG_IRQ_EN: irq_enable <= command_data[5:0];
         REG_CAP_CTRL: begin
           capture_antenna <= command_data[0];
           capture_at_frame <= command_data[1];
@@ -318,14 +319,15 @@ module dpd_control
   end
 
   // STATUS AND INTERRUPT
-  // A new event wins over a clear of the same bit in the same cycle.
+  // A new event wins over a clear of the same bit in the same cycle. Bit 5 (clear done) is set at
+  // the edge at which a clear pass ends, the same edge at which STATUS bit 11 (clearing) falls.
   assign status_clear = (execute && command_write && in_registers && register_index == REG_STATUS)
-                        ? command_data[4:0] : 5'd0;
-  assign status_set = {execute && refuse, slip, correlation_done, capture_done};
+                        ? command_data[5:0] : 6'd0;
+  assign status_set = {clear_done, execute && refuse, slip, correlation_done, capture_done};
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      status <= 5'd0;
+      status <= 6'd0;
       irq_level <= 1'b0;
     end else begin
       status <= (status & ~status_clear) | status_set;

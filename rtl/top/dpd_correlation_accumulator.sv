@@ -12,6 +12,7 @@ module dpd_correlation_accumulator (
   input  logic [7:0]   host_address,
   output logic [255:0] node_data,
   output logic         clearing,
+  output logic         clear_done,
   output logic         active
 );
 
@@ -229,6 +230,10 @@ module dpd_correlation_accumulator (
       end
     end
   end
+
+  // The clear pass ends at the edge that writes its last word (address 255) and lowers clearing.
+  // A clear cannot restart a pass, since the control unit refuses CORR_CLEAR while clearing.
+  assign clear_done = clearing && clear_address == 8'd255;
 
   // MEMORY PORT
   // Reads go out one cycle after dispatch and writes five cycles after that, so they alternate.

@@ -15,6 +15,7 @@ module dpd_correlator (
   output logic [255:0] node_data,
   output logic         correlating,
   output logic         clearing,
+  output logic         clear_done,
   output logic         done,
   output logic [15:0]  cycles
 );
@@ -218,6 +219,7 @@ module dpd_correlator (
     .host_address   (host_address),
     .node_data      (node_data),
     .clearing       (clearing),
+    .clear_done     (clear_done),
     .active         (accumulator_active)
   );
 

@@ -107,6 +107,7 @@ module dpd_top
   logic                correlation_clear;
   logic                correlating;
   logic                clearing;
+  logic                clear_done;
   logic                correlation_done;
   logic [15:0]         correlation_cycles;
   logic                correlator_request;
@@ -349,6 +350,7 @@ module dpd_top
     .node_data       (node_data),
     .correlating     (correlating),
     .clearing        (clearing),
+    .clear_done      (clear_done),
     .done            (correlation_done),
     .cycles          (correlation_cycles)
   );
@@ -411,6 +413,7 @@ module dpd_top
     .correlation_clear    (correlation_clear),
     .correlating          (correlating),
     .clearing             (clearing),
+    .clear_done           (clear_done),
     .correlation_done     (correlation_done),
     .correlation_cycles   (correlation_cycles),
     .node_request         (host_node_request),
