@@ -24,7 +24,7 @@ dpd_top,cell_area_um2,3735.38
 dpd_top,core_area_um2,91917
 dpd_top,die_area_um2,93312
 dpd_top,die_aspect,2
-dpd_top,excepted_endpoints,2224
+dpd_top,excepted_endpoints,2220
 dpd_top,exceptions,20
 dpd_top,hold_slack_ns,-0.010922
 dpd_top,max_delays_ns,19.8
@@ -35,3 +35,22 @@ dpd_top,setup_slack_ns,-0.00918
 dpd_top,synth_cells,18813
 dpd_top,timed_endpoints,22078
 dpd_top,wire_length_um,285099
+dpd_top-eco,bench_corr_cycles_per_sample,2
+dpd_top-eco,bench_lane_samples_per_cycle,1
+dpd_top-eco,bench_latency_cycles,23
+dpd_top-eco,bench_latency_spread_cycles,0
+dpd_top-eco,cell_area_um2,3735.38
+dpd_top-eco,core_area_um2,91917
+dpd_top-eco,die_area_um2,93312
+dpd_top-eco,die_aspect,2
+dpd_top-eco,excepted_endpoints,2224
+dpd_top-eco,exceptions,20
+dpd_top-eco,hold_slack_ns,-0.010922
+dpd_top-eco,max_delays_ns,19.8
+dpd_top-eco,multicycles,-1
+dpd_top-eco,period_ns,1
+dpd_top-eco,power_mw,355.694
+dpd_top-eco,setup_slack_ns,-0.00918
+dpd_top-eco,synth_cells,18813
+dpd_top-eco,timed_endpoints,22078
+dpd_top-eco,wire_length_um,285099

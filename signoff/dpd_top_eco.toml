@@ -3,8 +3,9 @@
 # where the release's configuration finds the patched sources, the ECO's layout and the
 # partition's run.
 include = ["signoff/dpd_top.toml"]
-# The revision is the same block, so it keeps the block's name, open items and recorded figures.
-name = "dpd_top"
+# A variant of the top: the top's open-item rows cover it, and its figures are recorded apart
+# from the base layout's, which a later base release rebuilds.
+name = "dpd_top-eco"
 
 [frozen]
 start = "build/flow/dpd_top/eco/start.def"
