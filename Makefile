@@ -9,6 +9,7 @@ include model/vectors.mk
 include scripts/checks.mk
 include scripts/reports.mk
 include scripts/integration.mk
+include scripts/power.mk
 include flow/eco.mk
 
 .PHONY: check early-dpd_branch early-dpd_top

@@ -1,0 +1,53 @@
+# POWER BREAKDOWN
+# Categories of a sign-off run's power at TT: make power-breakdown-LEVEL POWER_RUN_DIR_LEVEL=DIR
+# [POWER_RUN_ID_LEVEL=RUN]. A partition at the top counts at its own run's figure, by default the
+# run folder's sibling named after it (POWER_BLOCK_RUNS_LEVEL = CELL=DIR ...).
+
+POWER_BUILD ?= build/power
+POWER_THREADS ?= 4
+POWER_TIMEOUT ?= 3600
+POWER_STA ?= openroad -no_splash -no_init -threads $(POWER_THREADS) -exit
+POWER_CASE ?= tests/cases/power_breakdown_cut
+
+# Fails unless the RST file parses without a warning.
+power_rst_valid = python3 -c 'import sys, docutils.core; \
+	docutils.core.publish_doctree(open(sys.argv[1]).read(), source_path=sys.argv[1], \
+	settings_overrides={"halt_level": 2, "report_level": 2})' $(1) \
+	|| { echo "power_breakdown: FAIL $(1) is not valid reStructuredText"; exit 1; }
+
+power-breakdown-%:
+	@if [ -z "$(POWER_RUN_DIR_$*)" ]; then echo "power_breakdown $*: FAIL POWER_RUN_DIR_$* is not set"; exit 1; fi
+	@for file in power/instances.tsv power/power.tcl power/ports.sdc power/mode.sdc activity/activity.tcl \
+		report.json; do \
+		[ -f "$(POWER_RUN_DIR_$*)/$$file" ] || { echo "power_breakdown $*: FAIL no $(POWER_RUN_DIR_$*)/$$file"; exit 1; }; \
+	done
+	@[ -f signoff/$*.limits.toml ] || { echo "power_breakdown $*: FAIL no signoff/$*.limits.toml"; exit 1; }
+	@rm -rf $(POWER_BUILD)/$*; mkdir -p $(POWER_BUILD)/$*/sta
+	@start=$$(date +%s); \
+	POWER_RUN_DIR=$(POWER_RUN_DIR_$*) POWER_OUT=$(POWER_BUILD)/$*/sta \
+		timeout $(POWER_TIMEOUT) $(POWER_STA) scripts/power_breakdown.tcl > $(POWER_BUILD)/$*/sta/sta.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 124 ]; then echo "power_breakdown $*: FAIL OpenSTA timed out after $(POWER_TIMEOUT) s"; exit 1; fi; \
+	if [ $$status -ne 0 ] || [ ! -f $(POWER_BUILD)/$*/sta/sta.done ]; then \
+		grep -v 'STA-1212' $(POWER_BUILD)/$*/sta/sta.log | tail -n 5 | sed 's/^/    | /'; \
+		echo "power_breakdown $*: FAIL OpenSTA exit status $$status ($(POWER_BUILD)/$*/sta/sta.log)"; exit 1; fi; \
+	echo "power_breakdown $*: OpenSTA $$(( $$(date +%s) - start )) s"
+	@python3 scripts/power_breakdown.py --level $* --run-dir $(POWER_RUN_DIR_$*) --sta-dir $(POWER_BUILD)/$*/sta \
+		--limits signoff/$*.limits.toml --run-id "$(POWER_RUN_ID_$*)" \
+		$(addprefix --block-run ,$(POWER_BLOCK_RUNS_$*)) \
+		--csv $(POWER_BUILD)/$*/power_$*.csv --rst $(POWER_BUILD)/$*/power_$*.rst
+	@$(call power_rst_valid,$(POWER_BUILD)/$*/power_$*.rst)
+
+# The tables alone on a made-up block of nine instances (tests/cases/power_breakdown_cut) whose
+# instance table has line 6 cut short: they must fail, and on that line.
+power-breakdown-bad:
+	@rm -rf $(POWER_BUILD)/bad; mkdir -p $(POWER_BUILD)/bad
+	@python3 scripts/power_breakdown.py --level case --run-dir $(POWER_CASE)/run --sta-dir $(POWER_CASE)/sta \
+		--limits $(POWER_CASE)/limits.toml --csv $(POWER_BUILD)/bad/case.csv --rst $(POWER_BUILD)/bad/case.rst \
+		> $(POWER_BUILD)/bad/case.log 2>&1; status=$$?; sed 's/^/    | /' $(POWER_BUILD)/bad/case.log; \
+	if [ $$status -eq 0 ]; then echo "power-breakdown-bad: FAIL the tables passed a cut instance table"; exit 1; fi; \
+	if ! grep -q 'FAIL .*instances.tsv line [0-9]*: [0-9]* fields, 6 expected' $(POWER_BUILD)/bad/case.log; then \
+		echo "power-breakdown-bad: FAIL the tables failed, but not on the cut line"; exit 1; fi; \
+	echo "power-breakdown-bad: pass (the cut line was found)"
+
+.PHONY: power-breakdown-bad
