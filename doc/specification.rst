@@ -132,9 +132,11 @@ Tables
 
 Node (a, b), with a on the carrier axis and b on the peaking axis, each 0 to
 15, lies in bank ``(a & 1, b & 1)`` at word address ``{page, a >> 1, b >> 1}``
-(7 bits). Each bank is a ``fakeregfile_128x64`` with its read and write clocks
-both on ``core_clk``. The four corners of a cell have four different parities,
-so one read of each bank gives all four.
+(7 bits). Each bank is a ``fakeregfile_128x64`` whose read clock is
+``core_clk``. From release 3.0 its write clock comes through a clock gate
+that is enabled only in the cycle that writes the bank (Power). The four
+corners of a cell have four different parities, so one read of each bank
+gives all four.
 
 =============  ===========================================
 word bits      contents
@@ -308,7 +310,9 @@ Capture unit
 The capture unit stores 1,024 consecutive slots of one antenna (selected by
 register), starting on command or at the next slot whose frame bit is set.
 Each slot is a 128-bit word in four ``fakeram_256x128`` macros arranged in
-depth (slot s in macro s >> 8 at address s & 255).
+depth (slot s in macro s >> 8 at address s & 255). From release 3.0 each
+macro is clocked through a clock gate enabled by its own chip enable, so a
+macro sees a clock edge only in the cycles that select it (Power).
 
 ===========  ==================================================
 bits         contents
@@ -335,7 +339,8 @@ cycle as the slot's export.
 Correlation engine
 ~~~~~~~~~~~~~~~~~~
 
-A pass reads the capture memory and accumulates into one ``fakeram7_256x256``
+A pass reads the capture memory and accumulates into one ``fakeram7_256x256``,
+clocked from release 3.0 through a clock gate enabled by its chip enable,
 whose word per grid node holds:
 
 ==========  ==================================================
@@ -889,6 +894,121 @@ sources, the first mesh (1.6 um straps every 21.6 um) dropped 2.93% at the
 partitions (flow-066 with bumps), most of it along M9 and M8 between the bumps
 and along the M7 straps that carried each M8 crossing's current 10.8 um either
 way. The denser mesh drops 1.65% (flow-070).
+
+Power
+-----
+
+Sign-off measures power at TT on the bench's workload run (167.6 us of
+traffic on all four lanes, with configuration, capture and correlation
+passes), with extracted parasitics. Each macro counts its Liberty power plus
+the allowance of the limits (2.5 mW a table macro, 4 mW a top macro), and the
+top counts each partition at its own run's figure. The macro views charge
+1.345 pJ on each edge of each clock pin, whether the macro is enabled or not,
+so a clock pin that toggles every cycle costs 2.69 mW. A real memory's data
+sheet decides how much of that it draws when it is not selected, so the macro
+figures below are estimates from the views.
+
+Release 2.1 breakdown
+~~~~~~~~~~~~~~~~~~~~~
+
+The project's breakdown (``make power-breakdown-LEVEL`` on a sign-off run
+folder) splits sign-off's figure by category. On release 2.1's runs flow-087
+(partition) and flow-088 (top) it sums to sign-off's power within 0.00001 mW.
+The register and macro clock-pin parts are estimates (the same instances
+evaluated again with their data-side activity set to zero).
+
+==================================  ==========  ==========
+category (mW at TT)                 partition   top's own
+==================================  ==========  ==========
+clock tree buffers and gates        2.00        2.81
+register clock pins                 3.56        5.16
+registers, data side                2.50        0.65
+combinational logic                 5.38        1.21
+hold buffers                        0.17        0.13
+macro clock pins                    43.04       13.45
+macros, other pins and leakage      1.22        0.65
+macro allowance of the limits       20.00       20.00
+spare cells                         0.02        0.05
+total                               77.90       44.10
+==================================  ==========  ==========
+
+The top's 355.70 mW adds the four partitions (311.59 mW) to its own 44.10.
+Of the partition's combinational logic, the tap unit takes 2.31 mW, the
+interpolation 1.59 and the shaping unit 0.83. Logic leakage at TT is 0.05 mW a
+partition (0.047 of it SLVT) against 1.03 mW of macro leakage. Of the
+partition's 1,552 hold buffers, 1,084 sit on scan shift paths. The largest
+instance groups are the four table banks (16.1 mW each with their
+allowance), the tap unit (3.0 mW) and the clock tree (2.0 mW) in the
+partition, and the capture memory (27.3 mW) and the correlation accumulator
+(9.0 mW) at the top.
+
+Release 3.0 plan
+~~~~~~~~~~~~~~~~
+
+The macro clock pins are the largest item by far, and their enables are low
+in almost every cycle of the workload: a table bank's write enable in 0.04%
+of cycles, a capture macro's chip enable in 0.8% and the correlation macro's
+in 2.4%. The table read clocks run in every cycle that carries a sample (72%
+of the workload). We weighed each change against its saving and its risk.
+
+==  =====================================  ============  ========================================  =========
+#   change                                 saving (mW)   risk                                      decision
+==  =====================================  ============  ========================================  =========
+1   gate each table macro's write clock    21.5 a        hold at the write pins if the gated       taken
+    with the bank's write enable           partition     clock lands late; enable from a
+                                                         register, a whole cycle ahead
+2   gate each capture macro's clock with   10.7          hold at the macro pins; enable from       taken
+    its chip enable                                      registers
+3   gate the correlation macro's clock     2.6           as 2                                      taken
+    with its chip enable
+4   gate the table read clocks in slots    at most 6.0   puts the lane's valid flag on a gate      not taken
+    without a sample                       a partition   enable and changes what the tables
+                                                         drive in empty slots
+5   clock gates for registers whose        at most 3.6   each gate is a branch the tree            not taken
+    enable is mostly low (configuration,   a partition,  balances coarsely: skew, and hold at FF
+    shadow copies, capture, correlation,   5.2 top       on gated clocks
+    control)
+6   fewer levels and smaller buffers in    about 0.4 a   the DAC lane leaf and the observation     not taken
+    the core_clk tree                      partition,    trees hang on it
+                                           0.6 top
+7   hold buffers by cause                  at most 0.2   hold at FF                                not taken
+8   downsizing and higher Vt on paths      under 0.5     setup at SS                               not taken
+    with slack after routing
+==  =====================================  ============  ========================================  =========
+
+Changes 1 to 3 are expected to take the partition from 77.9 to about 56.4
+mW and the block from 355.7 to about 256 mW, well inside the targets (72.0
+and 330.0 mW), so changes 4 to 8 stay for a later release. None of the three
+touches a register, the DAC lanes, the observation receivers or the
+registers' clock tree.
+
+Release 3.0 targets, held as goals in the release's own sign-off
+configurations (not in the limits):
+
+* partition ``power_mw`` at most 72.0 at TT (release 2.1: 77.9);
+* top ``power_mw`` at most 330.0 at TT (release 2.1: 355.7);
+* everything else at least as release 2.1: every core_clk, hclk and fb_clk
+  path met in both modes at SS, TT and FF, the DAC pin windows no worse than
+  release 2.1's (partition -14.1/-13.8 ps, die pins -9.2/-10.9 ps at SS, met
+  at FF), the observation window, core_clk skew and insertion, static IR,
+  SLVT share, pins, pin order and outline equal to release 1.1's, latency 23
+  on every lane, scan shift through the 13 chains, and flat timing.
+
+The three macro clock gates use the clock-gate wrapper, with ``scan_en`` as
+the test enable, like the partition's other gates. In shift mode every macro
+clock therefore runs as in release 2.1, and in func and capture modes a gate
+opens only in the cycles in which its macro was enabled before, so the
+function is unchanged (the bench and the equivalence check both run on it).
+Each enable comes from a register that resets low (``write_enable`` in the
+tables, ``port_request`` and the registered address in the capture and
+correlation units), so no macro is clocked in the first cycle after a reset.
+
+The layout treats a gate as it treats an SRAM's clock buffer. Before the tree
+is built, its clock pin is taken off the tree and the gated net is held, and
+once the tree stands the gate hangs on the parent of the register leaf
+nearest the macro, beside the macro's pin. The wrapper's x1 gate drove the
+25 fF pin at 200 ps of slew, so the layout sizes the gate to ICGx4 (LVT, as
+the tree's buffers are).
 
 Verification
 ------------

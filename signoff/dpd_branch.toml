@@ -81,3 +81,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by place after global placement"
+
+# RELEASE 3.0 POWER
+# At TT on the workload, with the macro allowance of the limits (release 2.1: 77.9 mW).
+[[goal]]
+figure = "power_mw"
+max = 72.0
