@@ -1,6 +1,8 @@
 # CLOCK TREE HELPERS
 
-# Clock pins of SRAMs, taken off the net before the tree is built: {iterm net}.
+# Clock pins of SRAMs, taken off the net before the tree is built: {iterm net}. Where an SRAM's
+# clock comes from a clock gate that clocks nothing else, the gate's clock pin is taken instead,
+# and the SRAM stays on the gated net.
 proc unhang_sram_clocks {masters pins} {
     set taken {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -8,11 +10,47 @@ proc unhang_sram_clocks {masters pins} {
         foreach pin $pins {
             set iterm [$inst findITerm $pin]
             if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-            lappend taken [list $iterm [$iterm getNet]]
-            $iterm disconnect
+            set gate [sram_clock_gate [$iterm getNet] $masters]
+            if {$gate eq ""} {
+                lappend taken [list $iterm [$iterm getNet]]
+                $iterm disconnect
+                continue
+            }
+            set clock_pin [$gate findITerm CLK]
+            if {[$clock_pin getNet] eq "NULL"} continue
+            lappend taken [list $clock_pin [$clock_pin getNet]]
+            $clock_pin disconnect
+            # The wrapper's x1 gate left a 25 fF pin at 200 ps of slew, and repair took the
+            # unclocked net for a signal and buffered it.
+            $gate swapMaster [[ord::get_db] findMaster $::sram_clock_gate]
+            set gated_net [[$gate findITerm GCLK] getNet]
+            $gated_net setSigType CLOCK
+            $gated_net setDoNotTouch 1
         }
     }
     return $taken
+}
+
+# The clock gate that drives an SRAM clock net, if that net clocks SRAMs alone.
+proc sram_clock_gate {net masters} {
+    set gate ""
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal] && [string match ICG* [$master getName]]} {
+            set gate [$iterm getInst]
+        } elseif {[$master getName] ni $masters} {
+            return ""
+        }
+    }
+    return $gate
+}
+
+# The SRAM clock pin that a gate clocks.
+proc gated_sram_pin {gate} {
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { return $iterm }
+    }
+    error "clock gate [$gate getName] clocks no SRAM"
 }
 
 # Centre of an instance's pin in dbu.
@@ -62,8 +100,15 @@ proc hang_sram_clocks {taken buffer_master} {
     }
     set hung 0
     dict for {name iterms} $by_inst {
+        # A clock gate takes the buffer's place, beside the pin of the SRAM it clocks.
+        set gate ""
+        set sram_pin [lindex $iterms 0]
+        if {[string match ICG* [[[$sram_pin getInst] getMaster] getName]]} {
+            set gate [$sram_pin getInst]
+            set sram_pin [gated_sram_pin $gate]
+        }
         set leaves [register_leaves [dict get $roots $name]]
-        lassign [iterm_centre [lindex $iterms 0]] x y
+        lassign [iterm_centre $sram_pin] x y
         set best ""
         set best_distance 0
         foreach leaf $leaves {
@@ -76,15 +121,25 @@ proc hang_sram_clocks {taken buffer_master} {
         }
         if {$best eq ""} { error "no register leaf for the clock pins of $name" }
         set parent [[$best findITerm A] getNet]
-        set safe [regsub -all {[^A-Za-z0-9_]} $name _]
-        set buffer [odb::dbInst_create $block $master clock_sram_buffer_$safe]
-        set net [odb::dbNet_create $block clock_sram_$safe]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect $parent
-        [$buffer findITerm Y] connect $net
-        foreach iterm $iterms { $iterm connect $net }
+        if {$gate ne ""} {
+            [[$gate findITerm GCLK] getNet] setDoNotTouch 0
+            set cell_master [$gate getMaster]
+            [lindex $iterms 0] connect $parent
+            set cell $gate
+            set drop 570
+        } else {
+            set safe [regsub -all {[^A-Za-z0-9_]} $name _]
+            set cell [odb::dbInst_create $block $master clock_sram_buffer_$safe]
+            set net [odb::dbNet_create $block clock_sram_$safe]
+            $net setSigType CLOCK
+            [$cell findITerm A] connect $parent
+            [$cell findITerm Y] connect $net
+            foreach iterm $iterms { $iterm connect $net }
+            set cell_master $master
+            set drop 300
+        }
         # Beside the pins, on the channel side of the SRAM.
-        set inst [[lindex $iterms 0] getInst]
+        set inst [$sram_pin getInst]
         set box [$inst getBBox]
         set west [expr {$x <= [$box xMin]}]
         if {$west} { set x [expr {$x - 2000}] } else { set x [expr {$x + 2000}] }
@@ -92,14 +147,14 @@ proc hang_sram_clocks {taken buffer_master} {
         # so that its current reaches the straps without running along the rails.
         if {[dict exists $::sram_buffer_straps $::design]} {
             lassign [dict get $::sram_buffer_straps $::design] first pitch
-            set width [$master getWidth]
+            set width [$cell_master getWidth]
             set centre [expr {$x + $width / 2}]
             set steps [expr {($centre - $first) / double($pitch)}]
             set steps [expr {$west ? floor($steps) : ceil($steps)}]
             set x [expr {round($first + $steps * $pitch - $width / 2)}]
         }
-        $buffer setLocation $x [expr {$y - 300}]
-        $buffer setPlacementStatus PLACED
+        $cell setLocation $x [expr {$y - $drop}]
+        $cell setPlacementStatus PLACED
         incr hung
     }
     return $hung

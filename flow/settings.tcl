@@ -118,6 +118,7 @@ set lane_load_buffer BUFx2_ASAP7_75t_R
 set clock_sram_buffer(dpd_branch) BUFx6f_ASAP7_75t_L
 set clock_sram_buffer(dpd_top) BUFx12f_ASAP7_75t_L
 set sram_clock_pins {fakeregfile_128x64 {rclk wclk} fakeram_256x128 clk fakeram7_256x256 clk}
+set sram_clock_gate ICGx4_ASAP7_75t_L
 # In the partition each SRAM clock buffer stands centred on a supply strap pair: the first pair's
 # centre and the pitch, in database units. Its current, the largest of any cell there, ran 2.3 um
 # along the rails to the next pair and left its VSS pin 0.516% down, over the partition's 0.5%,

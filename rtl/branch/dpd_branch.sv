@@ -159,6 +159,7 @@ module dpd_branch
   dpd_tables u_tables (
     .clock              (core_clk),
     .reset_n            (rst_n),
+    .scan_enable        (scan_en),
     .peaking            (peaking),
     .carrier_coordinate (carrier_coordinate_12),
     .peaking_coordinate (peaking_coordinate_12),

@@ -4,6 +4,7 @@ module dpd_tables
 (
   input  logic                       clock,
   input  logic                       reset_n,
+  input  logic                       scan_enable,
   input  logic                       peaking,
   input  logic [COORD_BITS-1:0]      carrier_coordinate,
   input  logic [COORD_BITS-1:0]      peaking_coordinate,
@@ -111,6 +112,7 @@ module dpd_tables
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     dpd_table_bank u_bank (
       .clock         (clock),
+      .scan_enable   (scan_enable),
       .read_address  (read_address_13[bank]),
       .read_word     (bank_words[bank]),
       .write_enable  (write_enable[bank]),

@@ -2,6 +2,7 @@
 module dpd_capture (
   input  logic         clock,
   input  logic         reset_n,
+  input  logic         scan_enable,
   input  logic         tap0_valid,
   input  logic         tap0_frame,
   input  logic [31:0]  tap0_input,
@@ -128,7 +129,8 @@ module dpd_capture (
   end
 
   dpd_capture_memory u_memory (
-    .clock      (clock),
+    .clock       (clock),
+    .scan_enable (scan_enable),
     .request    (port_request),
     .write      (port_write),
     .address    (port_address),

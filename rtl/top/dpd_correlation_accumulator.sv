@@ -2,6 +2,7 @@
 module dpd_correlation_accumulator (
   input  logic         clock,
   input  logic         reset_n,
+  input  logic         scan_enable,
   input  logic         dispatch,
   input  logic         skip,
   input  logic [7:0]   node,
@@ -264,7 +265,8 @@ module dpd_correlation_accumulator (
   assign memory_write_data = port_zero ? '0 : pending_word;
 
   dpd_correlation_memory u_memory (
-    .clock      (clock),
+    .clock       (clock),
+    .scan_enable (scan_enable),
     .request    (port_request),
     .write      (port_write),
     .address    (port_address),

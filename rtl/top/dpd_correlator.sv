@@ -2,6 +2,7 @@
 module dpd_correlator (
   input  logic         clock,
   input  logic         reset_n,
+  input  logic         scan_enable,
   input  logic         start,
   input  logic         clear,
   input  logic         source_a,
@@ -209,6 +210,7 @@ module dpd_correlator (
   dpd_correlation_accumulator u_accumulator (
     .clock          (clock),
     .reset_n        (reset_n),
+    .scan_enable    (scan_enable),
     .dispatch       (dispatch),
     .skip           (dispatch_skip),
     .node           (entry_node[dispatch_slot]),

@@ -302,6 +302,7 @@ module dpd_top
   dpd_capture u_capture (
     .clock              (core_clk),
     .reset_n            (core_reset_n),
+    .scan_enable        (scan_en),
     .tap0_valid         (tap_valid[0]),
     .tap0_frame         (tap_frame[0]),
     .tap0_input         (tap_input[0]),
@@ -337,6 +338,7 @@ module dpd_top
   dpd_correlator u_correlator (
     .clock           (core_clk),
     .reset_n         (core_reset_n),
+    .scan_enable     (scan_en),
     .start           (correlation_start),
     .clear           (correlation_clear),
     .source_a        (correlation_source_a),
