@@ -51,3 +51,49 @@ power-breakdown-bad:
 	echo "power-breakdown-bad: pass (the cut line was found)"
 
 .PHONY: power-breakdown-bad
+
+# STAGE POWER
+# Power of a clock tree or global routing database at TT on a sign-off run's workload activity:
+# make power-stage-LEVEL POWER_STAGE_DB_LEVEL=ODB POWER_ACTIVITY_LEVEL=RUN/activity/activity.tcl
+# POWER_STAGE_NAME=LABEL [POWER_STAGE_BLOCK_MW_LEVEL=MW]. Parasitics come from global routing
+# for a grt database and from placement otherwise (POWER_STAGE_PARASITICS_LEVEL overrides).
+POWER_STAGE_RUN ?= $(PNR_BIN) -no_init -no_splash -threads $(POWER_THREADS) -exit
+POWER_STAGE_NAME ?= stage
+stage_parasitics = $(or $(POWER_STAGE_PARASITICS_$(1)),$(if $(filter grt.odb,$(notdir $(POWER_STAGE_DB_$(1)))),global_routing,placement))
+
+power-stage-%:
+	@for var in POWER_STAGE_DB_$*=$(POWER_STAGE_DB_$*) POWER_ACTIVITY_$*=$(POWER_ACTIVITY_$*); do \
+		[ -n "$${var#*=}" ] || { echo "power_stage $*: FAIL $${var%%=*} is not set"; exit 1; }; \
+		[ -f "$${var#*=}" ] || { echo "power_stage $*: FAIL no $${var#*=}"; exit 1; }; \
+	done
+	@[ -f signoff/$*.limits.toml ] || { echo "power_stage $*: FAIL no signoff/$*.limits.toml"; exit 1; }
+	@rm -rf $(POWER_BUILD)/stage-$*-$(POWER_STAGE_NAME); mkdir -p $(POWER_BUILD)/stage-$*-$(POWER_STAGE_NAME)
+	@out=$(POWER_BUILD)/stage-$*-$(POWER_STAGE_NAME); start=$$(date +%s); \
+	$(call corner_env,$*) POWER_STAGE_DB=$(POWER_STAGE_DB_$*) POWER_ACTIVITY=$(POWER_ACTIVITY_$*) \
+	POWER_OUT=$$out POWER_LIMITS=signoff/$*.limits.toml POWER_PARASITICS=$(call stage_parasitics,$*) \
+	POWER_BLOCK_MW=$(POWER_STAGE_BLOCK_MW_$*) \
+		timeout $(POWER_TIMEOUT) $(POWER_STAGE_RUN) scripts/stage_power.tcl > $$out/stage.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 124 ]; then echo "power_stage $*: FAIL timed out after $(POWER_TIMEOUT) s"; exit 1; fi; \
+	if [ $$status -ne 0 ] || [ ! -f $$out/stage.done ]; then \
+		grep -v 'STA-1212' $$out/stage.log | tail -n 5 | sed 's/^/    | /'; \
+		echo "power_stage $*: FAIL exit status $$status ($$out/stage.log)"; exit 1; fi; \
+	grep '^stage power:' $$out/stage.log; \
+	echo "power_stage $* $(POWER_STAGE_NAME): $(call stage_parasitics,$*) parasitics, $$(( $$(date +%s) - start )) s"
+
+# A workload that names no pin of the design (tests/cases/power_stage_foreign) must stop the
+# stage power on its annotation share.
+POWER_STAGE_BAD_DB ?= $(FLOW_BUILD)/dpd_branch/cts/cts.odb
+
+power-stage-bad:
+	@rm -rf $(POWER_BUILD)/stage-bad; mkdir -p $(POWER_BUILD)/stage-bad
+	@$(MAKE) --no-print-directory power-stage-dpd_branch POWER_STAGE_NAME=bad-case \
+		POWER_STAGE_DB_dpd_branch=$(POWER_STAGE_BAD_DB) \
+		POWER_ACTIVITY_dpd_branch=tests/cases/power_stage_foreign/activity/activity.tcl \
+		> $(POWER_BUILD)/stage-bad/case.log 2>&1; status=$$?; sed 's/^/    | /' $(POWER_BUILD)/stage-bad/case.log; \
+	if [ $$status -eq 0 ]; then echo "power-stage-bad: FAIL the stage power passed a foreign workload"; exit 1; fi; \
+	if ! grep -q 'the workload annotates 0.00% of the register and macro pins' $(POWER_BUILD)/stage-dpd_branch-bad-case/stage.log; then \
+		echo "power-stage-bad: FAIL the stage power failed, but not on the annotation share"; exit 1; fi; \
+	echo "power-stage-bad: pass (the annotation share stopped it)"
+
+.PHONY: power-stage-bad
