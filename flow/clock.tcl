@@ -11,6 +11,9 @@ proc unhang_sram_clocks {masters pins} {
             set iterm [$inst findITerm $pin]
             if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
             set gate [sram_clock_gate [$iterm getNet] $masters]
+            if {$gate eq "" && [gate_behind_buffer [$iterm getNet]]} {
+                error "a buffer stands between a clock gate and [$inst getName]/$pin"
+            }
             if {$gate eq ""} {
                 lappend taken [list $iterm [$iterm getNet]]
                 $iterm disconnect
@@ -43,6 +46,23 @@ proc sram_clock_gate {net masters} {
         }
     }
     return $gate
+}
+
+# A repair buffer between a gate and its SRAM would leave the gate driving a dead net once the
+# SRAM hangs on a buffer of its own.
+proc gate_behind_buffer {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match {BUF*} [[$inst getMaster] getName]] && ![string match {INV*} [[$inst getMaster] getName]]} { return 0 }
+        set input [[$inst findITerm A] getNet]
+        if {$input eq "NULL"} { return 0 }
+        foreach driver [$input getITerms] {
+            if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} { return 1 }
+        }
+        return [gate_behind_buffer $input]
+    }
+    return 0
 }
 
 # The SRAM clock pin that a gate clocks.
