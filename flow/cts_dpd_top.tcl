@@ -74,6 +74,85 @@ set_dont_touch [get_cells $dac_cells]
 set_dont_touch [get_nets $dac_nets]
 puts "cts: [llength $dac_cells] DAC pin buffers kept as placed"
 
+# OBSERVATION CAPTURE FLOPS
+# Each link's 34 capture flops stand in the rows of their pins, firm: the rising flop at the
+# row's east end and the falling flop west of it. Left to the placer, two of link 0's falling
+# flops went 19 um north onto a leaf about 19 ps later at SS and left the capture window 7.5
+# ps of hold. Firm cells leave the receiver's group, which the legaliser would check as
+# movable ones. Their clock pins leave the feedback clock until its tree stands.
+set capture_flops {}
+foreach inst [$block getInsts] {
+    if {![regexp {^u_receiver([01])\.u_writer\.(rise|fall)_(valid|data\\?\[([0-9]+)\\?\])} [$inst getName] -> link edge bit index]} continue
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set port [expr {$bit eq "valid" ? "obs${link}_valid" : "obs${link}_data\[$index\]"}]
+    dict lappend capture_flops "$link $edge" [list $inst $port]
+}
+foreach link {0 1} {
+    foreach edge {rise fall} {
+        if {![dict exists $capture_flops "$link $edge"] || [llength [dict get $capture_flops "$link $edge"]] != 17} {
+            error "link $link has no 17 capture flops on its $edge edge"
+        }
+    }
+}
+set fixed_cells {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" || [$inst isFixed]} { lappend fixed_cells [$inst getBBox] }
+}
+proc east_row_at {block y} {
+    set found ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$y < [$box yMin] || $y >= [$box yMax]} continue
+        if {$found eq "" || [$box xMax] > [[$found getBBox] xMax]} { set found $row }
+    }
+    if {$found eq ""} { error "no row at y $y" }
+    return $found
+}
+set capture_cells {}
+foreach link {0 1} {
+    set by_port {}
+    foreach edge {rise fall} {
+        foreach entry [dict get $capture_flops "$link $edge"] {
+            lassign $entry inst port
+            dict lappend by_port $port $inst
+        }
+    }
+    dict for {port flops} $by_port {
+        set pin_box [[$block findBTerm $port] getBBox]
+        set row [east_row_at $block [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+        set row_box [$row getBBox]
+        set width 0
+        foreach inst $flops { incr width [[$inst getMaster] getWidth] }
+        set x [$row_box xMax]
+        set moved 1
+        while {$moved} {
+            set moved 0
+            foreach box $fixed_cells {
+                if {[$box yMax] > [$row_box yMin] && [$box yMin] < [$row_box yMax] \
+                        && [$box xMin] < $x && [$box xMax] > $x - $width} {
+                    set x [$box xMin]
+                    set moved 1
+                }
+            }
+        }
+        if {$x - $width < [$row_box xMin]} { error "no room for the capture flops of $port in its row" }
+        foreach inst $flops {
+            set group [$inst getGroup]
+            if {$group ne "NULL"} { $group removeInst $inst }
+            set x [expr {$x - [[$inst getMaster] getWidth]}]
+            set x [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site) * $site}]
+            $inst setOrient [$row getOrient]
+            $inst setLocation $x [$row_box yMin]
+            $inst setPlacementStatus FIRM
+            lappend capture_cells [$inst getName]
+        }
+    }
+}
+foreach key [dict keys $capture_flops] {
+    foreach entry [dict get $capture_flops $key] { [[lindex $entry 0] findITerm CLK] disconnect }
+}
+puts "cts: [llength $capture_cells] observation capture flops placed in the rows of their pins"
+
 # FEEDBACK CLOCK TREES
 # An observation input must meet the tester's hold at FF and its capture window at SS, which
 # leaves a few ps when its RVT data path and an LVT capture clock slow down unequally between
@@ -87,3 +166,56 @@ clock_tree_synthesis -clk_nets {fb_clk0 fb_clk1} -buf_list $feedback_clock_buffe
     -root_buf [lindex $feedback_clock_buffers end] -max_skew $clock_max_skew -max_slew $feedback_clock_max_slew \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $feedback_leaf_span
 set main_clock_nets {core_clk hclk}
+
+# CAPTURE LEAVES
+# Each edge's 17 capture flops hang on one leaf of their own, which joins the receiver's region
+# and stands among them. The tree's buffers stand outside the region, so its leaves reach the
+# capture rows in the region's middle over about 45 um of wire. The capture leaf is fed from
+# the net that drives the buffer above the register leaf nearest the flops: fed from the net
+# just above that leaf, link 1's flops arrived at about 183 ps at SS, late in the tree's spread
+# of 135 to 195 ps, and kept 11.7 ps of capture hold.
+foreach link {0 1} {
+    set root [[$block findBTerm fb_clk$link] getNet]
+    set leaves [register_leaves $root]
+    set region_group [$block findGroup receiver$link]
+    foreach edge {rise fall} {
+        set sum_x 0
+        set sum_y 0
+        set pins {}
+        foreach entry [dict get $capture_flops "$link $edge"] {
+            set iterm [[lindex $entry 0] findITerm CLK]
+            lappend pins $iterm
+            lassign [iterm_centre $iterm] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set x [expr {$sum_x / 17}]
+        set y [expr {$sum_y / 17}]
+        set best ""
+        foreach leaf $leaves {
+            lassign [$leaf getLocation] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} { error "no register leaf of fb_clk$link" }
+        set leaf [odb::dbInst_create $block [$db findMaster $capture_leaf_buffer] clock_capture_leaf_${link}_$edge]
+        set net [odb::dbNet_create $block clock_capture_${link}_$edge]
+        $net setSigType CLOCK
+        set parent [[$best findITerm A] getNet]
+        set upper [net_driver $parent]
+        if {$upper ne "" && [string match BUF* [[$upper getMaster] getName]]} { set parent [[$upper findITerm A] getNet] }
+        [$leaf findITerm A] connect $parent
+        [$leaf findITerm Y] connect $net
+        foreach iterm $pins { $iterm connect $net }
+        if {$region_group ne "NULL"} { $region_group addInst $leaf }
+        $leaf setLocation [expr {$x - [[$leaf getMaster] getWidth]}] [expr {$y - 135}]
+        $leaf setPlacementStatus PLACED
+        lappend capture_cells [$leaf getName]
+        set_dont_touch [get_nets [$net getName]]
+        puts "cts: capture flops of link $link, $edge edge, on [$leaf getName] under [$parent getName]"
+    }
+}
+set_dont_touch [get_cells $capture_cells]

@@ -154,25 +154,12 @@ lappend north_pins {*}[ports_matching {*} $placed]
 place_edge_pins $north_pins north $top_pin_layer_v 10.0 [expr {$branch_x - 5.0}]
 
 # SPARE CELL PLACES
-# A grid over the top's own region, west of the partitions' halo; one group in each capture
-# pair's channel at each row of places level with the pair; and one group in the east strip at
-# each row of places. The strip's rows that hold the DAC port buffers and the link pins'
-# capture paths are kept out, with 2 um to spare, so a place there moves to the nearest free
-# rows. The groups are placed once the taps stand (floorplan.tcl).
-set region_box [list $core_margin $core_margin [expr {$branch_x - $macro_halo}] [expr {$die_height - $core_margin}]]
-set grid [spare_grid {*}$region_box $spare_reach]
-set spare_places {}
-foreach {west east} $captures {
-    set west_box [[$block findInst $west] getBBox]
-    set east_box [[$block findInst $east] getBBox]
-    set channel_x [expr {([$west_box xMax] + [$east_box xMin]) / (2.0 * $dbu)}]
-    foreach y [lsort -real -unique [lmap place $grid { lindex $place 1 }]] {
-        if {$y > [$west_box yMin] / double($dbu) && $y < [$west_box yMax] / double($dbu)} {
-            lappend spare_places [list $channel_x $y]
-        }
-    }
-}
-set strip_middle [expr {($strip_x0 + $strip_x1) / 2}]
+# Candidates on a grid of an eighth of the reach over the whole core. Only those that bring
+# registers within reach are kept (spares.tcl): the top's own logic covers about an eighth of
+# its region, and a grid over all of it left five groups in the north-west serving none. The
+# strip's rows that hold the DAC port buffers and each link's capture flops, which stand in
+# the rows of their pins (cts_dpd_top.tcl), are kept out with 2 um to spare, so that no group
+# takes a place there and no capture flop is pushed away from its pin.
 set spare_keepouts {}
 proc pin_span {block names} {
     set low ""
@@ -190,11 +177,24 @@ for {set lane 0} {$lane < 4} {incr lane} {
 }
 foreach link {0 1} {
     lassign [pin_span $block [ports_matching [list fb_clk$link obs${link}_valid obs${link}_data*]]] low high
-    set low [expr {$low / double($dbu)}]
-    set high [expr {$high / double($dbu)}]
-    lappend spare_keepouts [list $strip_x0 [expr {$low - 2.0}] $die_width [expr {$high + 2.0}]]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMax] < round($strip_x0 * $dbu)} continue
+        foreach name [ports_matching [list obs${link}_valid obs${link}_data*]] {
+            set pin [[$block findBTerm $name] getBBox]
+            set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            if {$pin_y >= [$box yMin] && $pin_y < [$box yMax]} {
+                set low [expr {min($low, [$box yMin])}]
+                set high [expr {max($high, [$box yMax])}]
+            }
+        }
+    }
+    lappend spare_keepouts [list $strip_x0 [expr {$low / double($dbu) - 2.0}] $die_width [expr {$high / double($dbu) + 2.0}]]
 }
-foreach y [lsort -real -unique [lmap place $grid { lindex $place 1 }]] {
-    lappend spare_places [list $strip_middle $y]
+set spare_places {}
+set step [expr {$spare_reach / 8.0}]
+for {set y [expr {$core_margin + $step / 2}]} {$y < $die_height - $core_margin} {set y [expr {$y + $step}]} {
+    for {set x [expr {$core_margin + $step / 2}]} {$x < $die_width - $core_margin} {set x [expr {$x + $step}]} {
+        lappend spare_places [list $x $y]
+    }
 }
-lappend spare_places {*}$grid

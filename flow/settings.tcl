@@ -49,6 +49,12 @@ set metal_programmable {u_control.u_revision.u_bit*}
 # nearest group: an x1 spare slows by about 1 ps a um of wire at SS, so a fix whose two legs run
 # this far costs about 80 ps (specification, Floorplan, Spare cells).
 set spare_reach 40.0
+# At the top, groups stand only where registers are, chosen on a first placement that is then
+# undone; registers moved by up to this many um (Manhattan) by the placement that counts. With
+# 6 um, three input registers beside the partitions' west edge ended 43 to 50 um from the
+# nearest group, having moved by at least 11 and 16 um once the partitions' release 3.0 views
+# were read.
+set spare_register_margin(dpd_top) 16.0
 
 # LAYERS
 set branch_pin_layer_h M4
@@ -105,6 +111,8 @@ set clock_cluster_size 24
 # Slew and longest span in um of a feedback clock leaf in the east strip.
 set feedback_clock_max_slew 40
 set feedback_leaf_span 25
+# Leaf of each edge's 17 capture flops of an observation link.
+set capture_leaf_buffer BUFx8_ASAP7_75t_R
 set lane_leaf_buffer BUFx12f_ASAP7_75t_L
 # Cells of the DAC lane's pin paths: rising (H) and falling (L) flops, and one buffer a pin in
 # the partition and in the top's east strip. Of the buffers that sign-off's port rule allows,

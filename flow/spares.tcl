@@ -172,7 +172,9 @@ proc spare_place_group {index x y spans_name} {
 }
 
 # Places a group at each of the given places {x y} in um, nearest free sites first, and fixes
-# the spares against later steps: no repair resizes, buffers or removes them.
+# the spares against later steps: no repair resizes, buffers or removes them. A level with a
+# register margin in the settings gives candidate places instead, of which those that serve
+# registers are kept (spare_register_places).
 proc place_spare_groups {places keepouts clock_port} {
     set block [ord::get_db_block]
     set ::spare_clock_net [[$block findBTerm $clock_port] getNet]
@@ -180,18 +182,28 @@ proc place_spare_groups {places keepouts clock_port} {
     set ::spare_centres {}
     set index 0
     set total 0
-    foreach place $places {
-        lassign $place x y
-        set placed [spare_place_group $index $x $y spans]
-        if {$placed eq ""} {
-            puts [format "spares: none at (%.1f, %.1f) um, which a group nearby serves" $x $y]
-            continue
+    # By registers, a second round places the groups that registers need once the placer sees
+    # the first round's groups, which move them by up to 20 um.
+    set by_registers [info exists ::spare_register_margin($::design)]
+    set candidates $places
+    for {set round 0} {$round < ($by_registers ? 2 : 1)} {incr round} {
+        if {$by_registers} {
+            set places [spare_register_places $candidates $spans [spare_register_points] \
+                $::spare_register_margin($::design) $::spare_centres]
         }
-        lassign $placed centre_x centre_y count
-        puts [format "spares: group %02d at (%.1f, %.1f) um, asked (%.1f, %.1f), %d cells" \
-            $index $centre_x $centre_y $x $y $count]
-        incr index
-        incr total $count
+        foreach place $places {
+            lassign $place x y
+            set placed [spare_place_group $index $x $y spans]
+            if {$placed eq ""} {
+                puts [format "spares: none at (%.1f, %.1f) um, which a group nearby serves" $x $y]
+                continue
+            }
+            lassign $placed centre_x centre_y count
+            puts [format "spares: group %02d at (%.1f, %.1f) um, asked (%.1f, %.1f), %d cells" \
+                $index $centre_x $centre_y $x $y $count]
+            incr index
+            incr total $count
+        }
     }
     set logic {}
     set ties {}
@@ -204,8 +216,8 @@ proc place_spare_groups {places keepouts clock_port} {
     foreach net [$block getNets] {
         if {[string match spare_g*_tie_low [$net getName]]} { lappend ties [$net getName] }
     }
-    set_dont_touch [get_cells $logic]
-    set_dont_touch [get_nets $ties]
+    if {[llength $logic]} { set_dont_touch [get_cells $logic] }
+    if {[llength $ties]} { set_dont_touch [get_nets $ties] }
     puts "spares: $index groups, $total cells"
     return $index
 }
@@ -227,4 +239,162 @@ proc spare_grid {x0 y0 x1 y1 reach} {
         }
     }
     return $places
+}
+
+# REGISTERS
+# Centres in um of the level's registers after a global and a detailed placement of the netlist
+# as it stands, which are undone afterwards, so that the placement stage starts as before. The
+# global placement is the placement stage's own: without timing, the west port and transport
+# registers and the capture read registers stood up to 29 um beyond the reach of the groups
+# chosen on it once the placement stage had placed them.
+proc spare_register_points {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set saved {}
+    foreach inst [$block getInsts] {
+        if {[$inst isFixed] || [$inst getPlacementStatus] eq "FIRM" || [[$inst getMaster] isBlock]} continue
+        lappend saved [list $inst [$inst getPlacementStatus] [$inst getLocation]]
+    }
+    set_routing_layers -signal $::signal_layers($::design) -clock $::clock_layers($::design)
+    set_dont_use $::env(DONT_USE)
+    unset_dont_use {SDF*}
+    global_placement -timing_driven -keep_resize_below_overflow 0 -density $::place_density($::design)
+    detailed_placement
+    set points {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^(SDF|DFF|ASYNC)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+        set box [$inst getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / (2.0 * $dbu)}] \
+            [expr {([$box yMin] + [$box yMax]) / (2.0 * $dbu)}]]
+    }
+    foreach entry $saved {
+        lassign $entry inst status location
+        $inst setLocation {*}$location
+        $inst setPlacementStatus $status
+    }
+    puts "spares: [llength $points] registers placed for the choice of places, placement undone"
+    return $points
+}
+
+# The fewest candidate places that bring every register within the reach less `margin` of a
+# group, those already placed included, chosen greedily by the registers each adds, then by all
+# registers within reach. A candidate counts only where a whole group fits on free sites at it,
+# and none stands within half the reach of one chosen or placed before, so that each group is
+# placed where it was chosen. The margin allows for registers that the placement stage puts
+# elsewhere.
+proc spare_register_places {candidates spans points margin placed} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set reach $::spare_reach
+    set cover [expr {$reach - $margin}]
+
+    # Free spans by row height, and the width of the group's wider half.
+    set free_at {}
+    set height 0
+    dict for {row free} $spans {
+        set box [$row getBBox]
+        set height [$box dy]
+        foreach span $free { dict lappend free_at [$box yMin] $span }
+    }
+    set widths [lmap master [spare_masters] { [[ord::get_db] findMaster $master] getWidth }]
+    set half [expr {([llength $widths] + 1) / 2}]
+    set need [expr {max([tcl::mathop::+ {*}[lrange $widths 0 [expr {$half - 1}]]], \
+        [tcl::mathop::+ {*}[lrange $widths $half end]])}]
+    set core [$block getCoreArea]
+    set step [expr {round($::spare_reach / 8.0 * $dbu)}]
+    set usable {}
+    foreach place $candidates {
+        lassign $place x y
+        set boundary [expr {[$core yMin] + round(($y * $dbu - [$core yMin]) / double($height)) * $height}]
+        set want [expr {round($x * $dbu)}]
+        set below [expr {[dict exists $free_at [expr {$boundary - $height}]] ? [dict get $free_at [expr {$boundary - $height}]] : {}}]
+        set above [expr {[dict exists $free_at $boundary] ? [dict get $free_at $boundary] : {}}]
+        set best ""
+        foreach span $below {
+            foreach other $above {
+                set a [expr {max([lindex $span 0], [lindex $other 0]) + $height}]
+                set b [expr {min([lindex $span 1], [lindex $other 1]) - $height}]
+                if {$b - $a < $need} continue
+                set centre [expr {min(max($want, $a + $need / 2), $b - $need / 2)}]
+                if {abs($centre - $want) <= $step && ($best eq "" || abs($centre - $want) < abs($best - $want))} {
+                    set best $centre
+                }
+            }
+        }
+        if {$best ne ""} { lappend usable [list [expr {double($best) / $dbu}] [expr {double($boundary) / $dbu}]] }
+    }
+
+    # Registers in bins of 2 um, counted at the bin's centre.
+    set bin 2.0
+    set bins {}
+    foreach point $points {
+        lassign $point x y
+        dict incr bins "[expr {int(floor($x / $bin))}] [expr {int(floor($y / $bin))}]"
+    }
+    set covered_bins {}
+    set density {}
+    foreach place $usable {
+        lassign $place x y
+        set near {}
+        set all 0
+        dict for {key count} $bins {
+            lassign $key i j
+            set distance [expr {abs(($i + 0.5) * $bin - $x) + abs(($j + 0.5) * $bin - $y)}]
+            if {$distance <= $reach} { incr all $count }
+            if {$distance <= $cover} { lappend near $key }
+        }
+        lappend covered_bins $near
+        lappend density $all
+    }
+
+    # Greedy choice.
+    set open $bins
+    set chosen {}
+    set excluded [lrepeat [llength $usable] 0]
+    foreach centre $placed {
+        lassign $centre centre_x centre_y
+        dict for {key count} $bins {
+            lassign $key i j
+            if {abs(($i + 0.5) * $bin - $centre_x) + abs(($j + 0.5) * $bin - $centre_y) <= $cover} { dict unset open $key }
+        }
+        for {set index 0} {$index < [llength $usable]} {incr index} {
+            lassign [lindex $usable $index] x y
+            if {abs($x - $centre_x) + abs($y - $centre_y) < $reach / 2.0} { lset excluded $index 1 }
+        }
+    }
+    while {[dict size $open]} {
+        set best -1
+        set best_gain 0
+        set best_density 0
+        for {set index 0} {$index < [llength $usable]} {incr index} {
+            if {[lindex $excluded $index]} continue
+            set gain 0
+            foreach key [lindex $covered_bins $index] {
+                if {[dict exists $open $key]} { incr gain [dict get $open $key] }
+            }
+            if {$gain > $best_gain || ($gain == $best_gain && $gain > 0 && [lindex $density $index] > $best_density)} {
+                set best $index
+                set best_gain $gain
+                set best_density [lindex $density $index]
+            }
+        }
+        if {$best < 0} break
+        lassign [lindex $usable $best] best_x best_y
+        lappend chosen [list $best_x $best_y]
+        foreach key [lindex $covered_bins $best] { dict unset open $key }
+        for {set index 0} {$index < [llength $usable]} {incr index} {
+            lassign [lindex $usable $index] x y
+            if {abs($x - $best_x) + abs($y - $best_y) < $reach / 2.0} { lset excluded $index 1 }
+        }
+        puts [format "spares: place (%.1f, %.1f) um adds %d registers, %d within reach" $best_x $best_y $best_gain $best_density]
+    }
+    set left [tcl::mathop::+ 0 {*}[dict values $open]]
+    dict for {key count} $open {
+        lassign $key i j
+        puts [format "spares: %d registers at (%.0f, %.0f) um beyond %.1f um of every place" $count \
+            [expr {($i + 0.5) * $bin}] [expr {($j + 0.5) * $bin}] $cover]
+    }
+    puts [format "spares: %d places of %d candidates bring %d of %d registers within %.1f um; %d left beyond" \
+        [llength $chosen] [llength $usable] [expr {[llength $points] - $left}] [llength $points] $cover $left]
+    return $chosen
 }
