@@ -277,10 +277,10 @@ own-bad-cases: $(OWN_BAD_CASES)
 # The spare cell report of each level's layout, with its checks: every group held the whole mix,
 # the spares fixed where the floorplan put them, the remaining ones tied and unconnected, every
 # register within the planned reach; at the top also the REVISION bits, each driven by a tie
-# cell of its value (interface description, REVISION: 2 in release 2.0). A metal-only change
+# cell of its value (interface description, REVISION: 3 from release 3.0). A metal-only change
 # gives its own value, its layout and, in SPARES_BASE_LEVEL, the released DEF, against which
 # every spare, taken or not, must keep its place.
-REVISION_VALUE ?= 2
+REVISION_VALUE ?= 3
 SPARE_REVISION_dpd_top = --revision $(REVISION_VALUE)
 define spares_rule
 spares-$(1):
@@ -295,8 +295,9 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call spares_rule,$(level))))
 
 # The report's checks must fail on a spare input moved off its tie net, on a REVISION bit whose
-# tie cell no longer drives its net, and, on a netlist rewired as for revision 3 (bit 0 from a
-# spare group's TIEHI), on that TIEHI moved by three sites and on the revision value left at 2.
+# tie cell no longer drives its net, and, on a netlist rewired as a metal-only change to revision
+# 7 would be (bit 2 from a spare group's TIEHI), on that TIEHI moved by three sites and on the
+# revision value left at 3.
 # The rewired netlist must pass first, so that each of its cases fails for its own damage.
 SPARE_REVISION_TIE ?= spare_g26_TIEHIx1_17
 spares-bad:
@@ -305,17 +306,17 @@ spares-bad:
 	@$(call expect_failure,spare_input,spares,spares-dpd_branch OWN_NETLIST_dpd_branch=$(CASES)/dpd_branch_spare_input.v)
 	@python3 scripts/damage.py pin u_control.u_revision.u_bit1 H "" $(OWN_NETLIST_dpd_top) $(CASES)/dpd_top_revision_bit.v
 	@$(call expect_failure,revision_bit,spares,spares-dpd_top OWN_NETLIST_dpd_top=$(CASES)/dpd_top_revision_bit.v)
-	@python3 scripts/damage.py pin u_control.u_revision.u_bit0 L "" $(OWN_NETLIST_dpd_top) $(CASES)/dpd_top_revision_3.part.v
-	@python3 scripts/damage.py pin --add $(SPARE_REVISION_TIE) H '\u_control.revision[0] ' \
-		$(CASES)/dpd_top_revision_3.part.v $(CASES)/dpd_top_revision_3.v && rm $(CASES)/dpd_top_revision_3.part.v
-	@$(OWN_MAKE) spares-dpd_top OWN_RUN=$(CASES)/spare_rewired OWN_NETLIST_dpd_top=$(CASES)/dpd_top_revision_3.v \
-		REVISION_VALUE=3 > $(CASES)/spare_rewired.log 2>&1 \
+	@python3 scripts/damage.py pin u_control.u_revision.u_bit2 L "" $(OWN_NETLIST_dpd_top) $(CASES)/dpd_top_revision_7.part.v
+	@python3 scripts/damage.py pin --add $(SPARE_REVISION_TIE) H '\u_control.revision[2] ' \
+		$(CASES)/dpd_top_revision_7.part.v $(CASES)/dpd_top_revision_7.v && rm $(CASES)/dpd_top_revision_7.part.v
+	@$(OWN_MAKE) spares-dpd_top OWN_RUN=$(CASES)/spare_rewired OWN_NETLIST_dpd_top=$(CASES)/dpd_top_revision_7.v \
+		REVISION_VALUE=7 > $(CASES)/spare_rewired.log 2>&1 \
 		|| { tail -3 $(CASES)/spare_rewired.log; echo "spare_rewired: the check failed the rewired netlist"; exit 1; }
 	@echo "spare_rewired: passed the rewired netlist, as it must"
 	@python3 scripts/damage.py move $(SPARE_REVISION_TIE) 162 0 $(OWN_DEF_dpd_top) $(CASES)/dpd_top_spare_moved.def
-	@$(call expect_failure,spare_moved,spares,spares-dpd_top OWN_NETLIST_dpd_top=$(CASES)/dpd_top_revision_3.v \
-		OWN_DEF_dpd_top=$(CASES)/dpd_top_spare_moved.def REVISION_VALUE=3)
-	@$(call expect_failure,revision_value,spares,spares-dpd_top OWN_NETLIST_dpd_top=$(CASES)/dpd_top_revision_3.v)
+	@$(call expect_failure,spare_moved,spares,spares-dpd_top OWN_NETLIST_dpd_top=$(CASES)/dpd_top_revision_7.v \
+		OWN_DEF_dpd_top=$(CASES)/dpd_top_spare_moved.def REVISION_VALUE=7)
+	@$(call expect_failure,revision_value,spares,spares-dpd_top OWN_NETLIST_dpd_top=$(CASES)/dpd_top_revision_7.v)
 
 .PHONY: spares-bad
 
