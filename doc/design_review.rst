@@ -383,3 +383,126 @@ These cases were worked and found clean:
 * 20 new and 26 released nets, 46 rerouted as planned.
 * Releases 2.0 and earlier read zero at STATUS bit 5 and IRQ_EN bit 5 and
   ignore writes there.
+
+Release 3.0 reading
+-------------------
+
+We read the Power section of the specification (breakdown, plan and
+targets) with Clocks and modes, Tables, Capture unit, Correlation engine,
+Resets, Latency, Floorplan and Budgets, the RTL change (the three memories'
+clock gates), the layout's handling of the gates in ``flow/clock.tcl``, the
+constraints and both sign-off configurations. We read the partition's first
+release 3.0 layout (its stage reports and its sign-off run) against release
+2.1's, and the top only at its clock tree stage. We simulated the three
+gated memories against the ungated ones of release 2.1 in the four-state
+simulator, cycle by cycle with read data and contents compared, over about
+11,000 cycles for each of three seeds with X enables at power-up, resets, a
+full fill and ``scan_en`` toggled under traffic; a gate enabled by the wrong
+signal failed that bench with 2,889 mismatches. We ran no flow, no bench run
+of the project and no sign-off of our own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The plan said that the registers' clock tree is untouched. The
+       partition's tree came out with 9 levels against 7 on the changed
+       netlist (mean register arrival 195.0 to 230.0 ps at SS, spread 21.4 to
+       32.9 ps, the lane flops 201 to 251 ps), and at the top's clock tree
+       stage the registers reached 500 ps against 349, leaving about 50 ps of
+       the 600 ps insertion budget before routing.
+     - serious
+     - Not mended in the partition: its tree keeps 9 levels (open item).
+       The top's first clock tree stage was read with part of release 3.0's
+       top changes. With all of them (capture flops firm in their pin rows,
+       spare groups placed by register density) the routed top on the
+       partition's final views reaches 409.4 ps of insertion and 58.4 ps of
+       skew at SS (255.5 and 43.3 ps at FF), against 359.5 and 43.7 ps in
+       release 2.1.
+     - Own check ``make own-clock-tree`` on the release 3.0 layouts (run
+       record of release 3.0)
+   * - P2
+     - The DAC window of the partition at SS reads -14.19 ps on the setup
+       side against release 2.1's -14.12 (the hold side -13.61 against
+       -13.79). The target "no worse than release 2.1" misses by 0.07 ps,
+       and no goal holds it.
+     - minor
+     - The lane's cells, places and pin paths are release 2.1's; the window
+       moved with the tree above the lane leaf. The miss is listed in the
+       README's open items with its figure, and the pending rows give release
+       3.0's figures.
+     - Sign-off ``slack`` output_setup/func/SS (pending row)
+   * - P3
+     - The power goals (72 and 330 mW) lie far above the expected 56.4 and
+       256 mW, so a lost gate (2.69 mW) would pass. The layout could also
+       lose a gate silently: with a repair buffer between a gate and its
+       macro, the macro would hang on a plain buffer and the gate drive a dead
+       net.
+     - minor
+     - The goals stand about 1.5 mW above release 3.0's figures, below the
+       cost of one lost gate, with the issue's targets in their comments. The
+       layout stops when a buffer stands between a gate and an SRAM clock pin
+       (seen to stop on a partition database with such a buffer added).
+     - Sign-off ``goals``; the clock tree stage's own stop
+   * - P4
+     - The plan said the gate enables come from registers that reset low,
+       the registered address included; ``port_address`` has no reset.
+     - minor
+     - Corrected: the request and write-enable registers reset low and the
+       address is and'ed with the request.
+     - Document
+   * - P5
+     - A table macro's read and write clocks now come from different cells
+       and arrive about 14 ps apart at SS (within 0.7 ps in release 2.1). The
+       model returns the old word for a read in a write cycle, and the views
+       hold no read-to-write clock check.
+     - minor
+     - The Tables section records the separation. No cycle reads and writes
+       the same word. The integration notes ask for the memory's data sheet
+       rule on independent clocks.
+     - Not covered (our own timing query only)
+   * - P6
+     - The gates add faults that scan cannot observe, since the memories are
+       in no chain and there is no memory self-test (an enable stuck at zero
+       makes a table ignore every write). The ``scan_en`` net into the gates'
+       test enable is held by case analysis in both modes and never timed.
+     - minor
+     - The integration notes ask the test program for a functional pattern
+       that writes a table page and a capture block and reads them back
+       through a lane and the host port, and say that ``scan_en`` changes
+       with the clock low or stopped.
+     - Not covered
+   * - P7
+     - The whole saving is the macro views' charge on unselected clock
+       edges; a real memory draws less there. The workload's average falls,
+       but during a correlation pass the correlation macro and one capture
+       macro are clocked every cycle, so the peak is release 2.1's.
+     - minor
+     - The Power section says so, and the integration notes give the peak
+       beside the workload figure.
+     - Not covered (sign-off's power runs the workload only)
+
+Cases we worked and found sound:
+
+* Cycle equivalence at the memory ports. Every state update of the three
+  models is conditioned on the enable that opens the gate, so a gate passes an
+  edge exactly when the memory acts on it (the simulation above, with the
+  capture memory's read bank register and the correlation read-modify-write).
+* Resets. The enable registers reset synchronously, and on the edge that sees
+  the reset they still hold the previous cycle's value, so a store, a
+  correlation write or a clear's last write in flight is kept as in release
+  2.1, and nothing is clocked until the first request after the reset. The
+  hclk and soft resets reach no gate enable.
+* Scan shift and back. The test enable opens every gate in shift, so the
+  memories see every edge as in release 2.1; in capture the gates follow the
+  enables.
+* Hold at the gated write pins at FF: at least 18.1 ps (release 2.1: 12.8).
+  Gate enable setup at least 472 ps at SS and hold at least 86 ps at FF.
+* Lane latency 23 with no spread, and the plan's arithmetic (nothing counted
+  twice; the partition measured 56.41 mW against the plan's 56.4).

@@ -136,7 +136,10 @@ Node (a, b), with a on the carrier axis and b on the peaking axis, each 0 to
 ``core_clk``. From release 3.0 its write clock comes through a clock gate
 that is enabled only in the cycle that writes the bank (Power). The four
 corners of a cell have four different parities, so one read of each bank
-gives all four.
+gives all four. The read and write clocks of a macro come from different
+cells, so they no longer arrive together (about 14 ps apart at SS in the
+first release 3.0 layout). No cycle reads and writes the same word, since
+writes go to the shadow page.
 
 =============  ===========================================
 word bits      contents
@@ -609,21 +612,30 @@ where there are none, it is left out.
   columns over the logic west of the macros: 12 groups, 228 cells. That is
   about 1.1% of the partition's cells and 25 um2 of area, 0.2 points of
   utilization against the 52% target and its 3-point tolerance.
-* Top: six rows and five columns over the top's own region west of the
-  partitions, a place in each capture pair's channel at the rows level with
-  the pair, and a place in the east strip at each of the six rows, moved out
-  of the kept-out rows: 42 groups, 798 cells, 87 um2. That is about 3.5% of
-  the top's cells (2.3% of its cell area), more than the usual 1 to 2%,
-  because the top's own region is large for its logic, which covers about an
-  eighth of it: the plan bounds the distance, not the density. The first
-  layout with spares had 34 groups here, and 23 registers beside the west
-  capture macros and in the east strip lay up to 42.7 um from a group; the
-  move rule and the strip's places above are the correction (release 2.0
-  run record). On release 2.0's layout five groups of the west column (g12,
-  g17, g27, g32 and g37) have no register within reach, and group g10 in the
-  east strip moved two of link 0's capture flops onto a later clock leaf
-  (release 2.1 run record). The next base release places groups only where
-  registers lie within reach, and keeps each link's capture rows clear.
+* Top, releases 2.0 and 2.1: six rows and five columns over the top's own
+  region west of the partitions, a place in each capture pair's channel at
+  the rows level with the pair, and a place in the east strip at each of the
+  six rows: 42 groups, 798 cells, 87 um2, about 3.5% of the top's cells. On
+  release 2.0's layout five groups of the west column (g12, g17, g27, g32
+  and g37) had no register within reach, and group g10 in the east strip
+  moved two of link 0's capture flops onto a later clock leaf (release 2.1
+  run record).
+* Top, from release 3.0: groups stand only where registers are. Candidate
+  places lie on a 5 um grid over the whole core; the registers' places come
+  from a scratch timing-driven global and detailed placement of the netlist,
+  which is then undone. Places are chosen greedily, each by the registers it
+  brings within the reach less a margin of 16 um (the placement that counts
+  moved three input registers by 11 to 16 um or more from their scratch
+  places), then by all registers in reach; no two groups stand within half
+  the reach; a second round adds groups for registers that the first round's
+  groups pushed away. Each link's capture rows are kept out. On release
+  3.0's layout (run record of release 3.0): 42 groups, 798 cells, 87 um2,
+  3.45% of the top's cells and 2.33% of its cell area, and no group without
+  a register in reach. The share stays above the usual 1 to 2% because the
+  top's input and transport registers move far between a scratch placement
+  and the real one, so the margin must be wide. One input register
+  (``u_input.ant1_data[6]``) still lies 40.3 um from its nearest group, 0.3
+  um beyond the reach, and the spare report fails on it (open item).
 
 *Where they may not go.* The partition's link column, whose rows hold the DAC
 pin paths and the lane, gets none. In the top's east strip the rows of the DAC
@@ -979,8 +991,16 @@ of the workload). We weighed each change against its saving and its risk.
 Changes 1 to 3 are expected to take the partition from 77.9 to about 56.4
 mW and the block from 355.7 to about 256 mW, well inside the targets (72.0
 and 330.0 mW), so changes 4 to 8 stay for a later release. None of the three
-touches a register, the DAC lanes, the observation receivers or the
-registers' clock tree.
+touches a register, the DAC lanes or the observation receivers. The
+registers' clock tree is built again on the changed netlist, and the tree
+builder chooses its own levels (see the run record of release 3.0).
+
+The saving is the macro views' saving. A real memory usually draws much less
+clock power when it is not selected, so release 2.1's macro figures and the
+savings above are estimates, and so is meeting the targets. The workload's
+average falls, but not its peak: during a correlation pass the correlation
+macro and one capture macro are clocked in every cycle, and during a table
+write burst the written bank's two macros are, as in release 2.1.
 
 Release 3.0 targets, held as goals in the release's own sign-off
 configurations (not in the limits):
@@ -999,9 +1019,10 @@ the test enable, like the partition's other gates. In shift mode every macro
 clock therefore runs as in release 2.1, and in func and capture modes a gate
 opens only in the cycles in which its macro was enabled before, so the
 function is unchanged (the bench and the equivalence check both run on it).
-Each enable comes from a register that resets low (``write_enable`` in the
-tables, ``port_request`` and the registered address in the capture and
-correlation units), so no macro is clocked in the first cycle after a reset.
+Each enable is a register that resets low (``write_enable`` in the tables,
+``port_request`` in the capture and correlation units, and'ed with the
+registered address, which has no reset, in the capture memory), so no macro
+is clocked in the first cycle after a reset.
 
 The layout treats a gate as it treats an SRAM's clock buffer. Before the tree
 is built, its clock pin is taken off the tree and the gated net is held, and
