@@ -10,6 +10,33 @@ hardened branch partitions (`dpd_branch`) inside a top (`dpd_top`).
 
 ![Routed top level: four branch partitions along the east edge, capture memory pairs beside the corridor, correlation memory in the south-west, spare cell groups in green (run flow-084)](doc/images/dpd_top_routed.png)
 
+## Release 3.0 (in progress, not tagged)
+
+Release 3.0 is a base release with release 2.1's function and less power
+(specification, Power; run record `runs/flow-089-release-3.0-power.rst`):
+
+- Clock gates (the clock-gate wrapper, sized to ICGx4 by the layout) in front
+  of every table macro's write clock, each capture macro's clock and the
+  correlation macro's clock, enabled by registers that reset low; in shift
+  mode every gate is open. The registers' clock tree is built again.
+- The top's observation capture flops stand firm in the rows of their pins on
+  leaves of their own, and its spare groups stand only where registers are
+  (specification, Floorplan, Spare cells).
+- Sign-off configurations hold power goals (partition 58.0 mW, top to be set
+  from its run) below the release's targets of 72.0 and 330.0 mW; the ECO
+  configuration of release 2.1 is the variant `dpd_top-eco`, whose figures are
+  recorded apart.
+
+Measured so far (working tree, runs flow-089 and flow-090): the partition
+draws 56.41 mW at TT (release 2.1: 77.90), sign-off OPEN on the DAC window
+alone (-14.19/-13.61 ps at SS against release 2.1's -14.12/-13.79), 27
+passed; its pins, pin order and outline equal release 1.1's. At the top the
+observation capture hold at SS is 26.6 and 33.8 ps (release 2.1: 7.5 and
+15.8) and the core_clk tree 409.4 ps of insertion and 58.4 ps of skew at SS,
+on a first top layout. Still to do: the top's sign-off figures, `make
+signoff` from a clean clone, hand-off views, lane and latency reports and the
+tag. The design is **not signed off**.
+
 ## Release 2.1
 
 Release 2.1 is a metal-only change of release 2.0's top, made from its spare
@@ -111,6 +138,7 @@ To rebuild release 2.0:
 | 1.1 | `release-1.1` | `make signoff`: supply bumps in the top's sign-off, denser M8/M9 mesh, 40 ps more hold in hand at the west inputs | flow-071, flow-072 (rebuilt as flow-073, flow-074) | `git checkout release-1.1 && make signoff` |
 | 1.2 | `release-1.2` | `make eco`: a functional ECO on release 1.1's routed databases (rounders' low bound, REVISION reads 1), patches in `eco/` applied to a copy of the tree | flow-077, flow-078 | `git checkout release-1.2 && make eco HANDOFF_RUN_dpd_branch=flow-077 HANDOFF_RUN_dpd_top=flow-078` |
 | 2.0 | `release-2.0` | `make signoff`: a base release with spare cells and a REVISION on tie cells (above) | flow-083, flow-084 | `git checkout release-2.0 && make signoff` |
+| 2.1 | `release-2.1` | `make eco`: a metal-only ECO of release 2.0's top from spare cells (STATUS bit 5, REVISION 3) | flow-087, flow-088 | `git checkout release-2.1 && make eco HANDOFF_RUN_dpd_branch=flow-087 HANDOFF_RUN_dpd_top=flow-088` |
 
 Release 1.1 rebuilt on a new machine gave every verdict and figure of
 flow-071 and flow-072 (`runs/flow-075-eco-release-1.2.rst`); the sha256 of its
@@ -260,6 +288,13 @@ and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 The rows of `signoff/pending` give each miss with its figure and cause. In
 short:
 
+- Release 3.0: the partition's DAC window at SS reads -14.19 ps on the
+  setup side against release 2.1's -14.12 (0.07 ps worse; the hold side is
+  0.18 ps better); the lane is release 2.1's and the window moved with the
+  tree above its leaf. The partition's tree has 9 levels against 7. One top
+  input register lies 40.3 um from its nearest spare group (reach 40 um), so
+  `make spares-dpd_top` fails. The top's sign-off, `make signoff` from a clean
+  clone and the hand-off of release 3.0 are still to be run.
 - DAC pin windows at both levels. In the partition's worst path at SS, data
   and tx_fclk differ by about 16 ps before derating, from the XOR pin gate's
   arcs (its other input high or low) and the flops' rise and fall
