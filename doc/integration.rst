@@ -641,6 +641,46 @@ partition   none
 ``make eco`` writes the revision's hand-off views into
 ``build/eco/tree/build/handoff/`` with their manifest.
 
+Release 3.0
+-----------
+
+Release 3.0 is a new base release with release 2.1's function and registers
+(REVISION 3 from its tie cells) and gated macro clocks (specification,
+Power). Its layouts are built again, so its pins, pin order and outline are
+compared with release 1.1's (``make pins-LEVEL``; the partition's equal them,
+run flow-089) and every mask changes. What the chip needs to know:
+
+* Memory clocks. Each table macro's write clock, each capture macro's clock
+  and the correlation macro's clock pass a clock gate that opens only in
+  cycles in which the macro acts. A table macro's read and write clocks now
+  come from different cells and arrive about 14 ps apart at SS (within 0.7 ps
+  in release 2.1). No cycle reads and writes the same word, but the memory
+  that replaces the table model must allow independent read and write
+  clocks at that offset; its data sheet decides, and the views hold no check
+  between the two.
+* Test. In shift mode every gate is open, so scan behaves as in release 2.1.
+  The gates add faults that scan cannot observe: the memories are in no chain
+  and there is no memory self-test, so a gate enable stuck at zero makes a
+  macro ignore its writes. The test program needs a functional pattern that
+  writes a table page and a capture block and reads them back through a
+  lane and the host port. ``scan_en`` reaches the gates' test enables and is
+  held by case analysis in both modes, so it is never timed there: change it
+  only with the core clock low or stopped.
+* Power. The figures are the macro views': the workload's average falls
+  (partition 77.90 to 56.41 mW at TT, run flow-089), but its peak does not.
+  During a correlation pass the correlation macro and one capture macro are
+  clocked in every cycle, and during a table write burst the written bank's
+  two macros are, as in release 2.1; size the supply for that peak.
+* Metal-only changes after release 3.0. Release 2.1's change took M6 and M7
+  for three long nets even with their global routes held below M6 (run
+  record of release 2.1). The next metal-only change can keep its routes on
+  M2 to M5 only by routing its new nets in a scratch session from the routed
+  DEF with M5 as the top routing layer and splicing those wires into the
+  routed database, a step the project has not written yet; without it the
+  router may again take M6 and M7, and the mask list then includes them.
+  Release 3.0's spare groups stand only where registers are, which shortens
+  such nets, but that does not remove the need for the splice.
+
 Hand-off views
 --------------
 
