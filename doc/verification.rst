@@ -210,6 +210,22 @@ The sweep assumes hclk at four core periods, as the bench runs it, and that a
 CORR_CLEAR and a STATUS write issued at the same offset execute on the same
 core edge, which holds in this bridge but is not stated in the specification.
 
+Release 3.0 clock gates
+-----------------------
+
+Release 3.0 runs the locked bench of release 2.1 unchanged. The partition's
+sign-off run flow-089 (function checks in the same run) passes the bench,
+coverage and mutants, with the two survivors of release 1.1 (16, the flag
+delay's reset inverted, and 21, bit 0 of the tap sum inverted) and no drawn
+mutant in the new gating logic; the function checks of both levels pass in
+CI. The top's mutant draw of release 3.0 is part of its sign-off run, which
+is recorded with its run (README, Release 3.0). No mutant of the gating logic
+was planted by hand in this release: a gate whose enable is stuck at one
+draws more power and keeps the function, so the bench cannot see it, and only
+the power goals (about 1.5 mW above the release's figures, below the 2.69 mW
+of one lost gate) would, by the arithmetic of the specification, Power (not run); that is an open item for a bench change after this
+release, not a test that this release has.
+
 Timing exceptions within one clock
 ----------------------------------
 
