@@ -53,8 +53,8 @@ set spare_reach 40.0
 # undone; registers moved by up to this many um (Manhattan) by the placement that counts. With
 # 6 um, three input registers beside the partitions' west edge ended 43 to 50 um from the
 # nearest group, having moved by at least 11 and 16 um once the partitions' release 3.0 views
-# were read.
-set spare_register_margin(dpd_top) 16.0
+# were read; with 16 um one input register still ended 40.3 um from its group.
+set spare_register_margin(dpd_top) 20.0
 
 # LAYERS
 set branch_pin_layer_h M4
