@@ -20,21 +20,21 @@ dpd_top,bench_corr_cycles_per_sample,2
 dpd_top,bench_lane_samples_per_cycle,1
 dpd_top,bench_latency_cycles,23
 dpd_top,bench_latency_spread_cycles,0
-dpd_top,cell_area_um2,3735.38
+dpd_top,cell_area_um2,3752.94
 dpd_top,core_area_um2,91917
 dpd_top,die_area_um2,93312
 dpd_top,die_aspect,2
-dpd_top,excepted_endpoints,2220
+dpd_top,excepted_endpoints,2224
 dpd_top,exceptions,20
-dpd_top,hold_slack_ns,-0.010922
+dpd_top,hold_slack_ns,-0.014117
 dpd_top,max_delays_ns,19.8
 dpd_top,multicycles,-1
 dpd_top,period_ns,1
-dpd_top,power_mw,355.694
-dpd_top,setup_slack_ns,-0.00918
-dpd_top,synth_cells,18813
-dpd_top,timed_endpoints,22078
-dpd_top,wire_length_um,285099
+dpd_top,power_mw,256.321
+dpd_top,setup_slack_ns,-0.013293
+dpd_top,synth_cells,18871
+dpd_top,timed_endpoints,22096
+dpd_top,wire_length_um,286910
 dpd_top-eco,bench_corr_cycles_per_sample,2
 dpd_top-eco,bench_lane_samples_per_cycle,1
 dpd_top-eco,bench_latency_cycles,23
