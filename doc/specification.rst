@@ -624,18 +624,17 @@ where there are none, it is left out.
   places lie on a 5 um grid over the whole core; the registers' places come
   from a scratch timing-driven global and detailed placement of the netlist,
   which is then undone. Places are chosen greedily, each by the registers it
-  brings within the reach less a margin of 16 um (the placement that counts
-  moved three input registers by 11 to 16 um or more from their scratch
-  places), then by all registers in reach; no two groups stand within half
-  the reach; a second round adds groups for registers that the first round's
-  groups pushed away. Each link's capture rows are kept out. On release
-  3.0's layout (run record of release 3.0): 42 groups, 798 cells, 87 um2,
-  3.45% of the top's cells and 2.33% of its cell area, and no group without
-  a register in reach. The share stays above the usual 1 to 2% because the
-  top's input and transport registers move far between a scratch placement
-  and the real one, so the margin must be wide. One input register
-  (``u_input.ant1_data[6]``) still lies 40.3 um from its nearest group, 0.3
-  um beyond the reach, and the spare report fails on it (open item).
+  brings within the reach less a margin of 20 um (the placement that counts
+  moved input registers by 11 to 16 um or more from their scratch places;
+  with a margin of 16 um one register still ended 40.3 um from its group),
+  then by all registers in reach; no two groups stand within half the reach;
+  a second round adds groups for registers that the first round's groups
+  pushed away. Each link's capture rows are kept out. On release 3.0's
+  layout (run record of release 3.0): 43 groups, 817 cells, 3.50% of the
+  top's cells and 2.37% of its cell area, every register within 24.2 um of
+  a group. The share stays above the usual 1 to 2% because the top's input
+  and transport registers move far between a scratch placement and the real
+  one, so the margin must be wide.
 
 *Where they may not go.* The partition's link column, whose rows hold the DAC
 pin paths and the lane, gets none. In the top's east strip the rows of the DAC
