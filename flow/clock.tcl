@@ -179,3 +179,34 @@ proc hang_sram_clocks {taken buffer_master} {
     }
     return $hung
 }
+
+# Moves a cell's clock input up the tree by a number of buffer levels: each step takes the net
+# that feeds the buffer driving its present net. Returns the new net's driver and its distance
+# in um (Manhattan) from the cell.
+proc lift_clock_input {inst levels} {
+    set iterm [$inst findITerm A]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    for {set level 0} {$level < $levels} {incr level} {
+        set net [$iterm getNet]
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            error "[$inst getName]: no tree buffer drives [$net getName] ($level of $levels levels up)"
+        }
+        set up [[$driver findITerm A] getNet]
+        $iterm disconnect
+        $iterm connect $up
+    }
+    $inst setDoNotTouch $kept
+    set driver ""
+    foreach pin [[$iterm getNet] getITerms] {
+        if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+    }
+    lassign [$inst getLocation] x y
+    lassign [$driver getLocation] dx dy
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [$driver getName] [expr {(abs($x - $dx) + abs($y - $dy)) / double($dbu)}]
+}

@@ -40,6 +40,18 @@ set tree_nets [expr {[info exists main_clock_nets] ? [list -clk_nets $main_clock
 clock_tree_synthesis {*}$tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_size $clock_cluster_size
 puts "cts: [hang_sram_clocks $sram_pins $clock_sram_buffer($design)] SRAMs hung on the register tree"
+
+# DAC LANE FEED
+# The tree takes the lane leaf's input as one register sink, so the lane flops come a leaf
+# buffer later than the registers. The partition's timing view carries the whole clock path
+# to the DAC pins in each arc, so that at the top the derates act on it without the credit of
+# the common path: each ps of lane latency costs about 0.1 ps of the die pins' window. The
+# leaf is fed the given number of levels higher up.
+set lane_lift [expr {[dict exists $lane_leaf_lift $design] ? [dict get $lane_leaf_lift $design] : 0}]
+if {$lane_lift > 0} {
+    lassign [lift_clock_input [$block findInst clock_lane_leaf] $lane_lift] driver distance
+    puts [format "cts: DAC lane leaf fed by %s, %d levels up, %.1f um away" $driver $lane_lift $distance]
+}
 global_connect
 detailed_placement
 

@@ -114,6 +114,11 @@ set feedback_leaf_span 25
 # Leaf of each edge's 17 capture flops of an observation link.
 set capture_leaf_buffer BUFx8_ASAP7_75t_R
 set lane_leaf_buffer BUFx12f_ASAP7_75t_L
+# Tree levels above its leaf from which the DAC lane leaf is fed, by level (see the clock tree
+# stage). In release 3.0's partition, 0, 1, 2 and 3 levels gave a spread of the SS view's DAC and
+# tx_fclk arcs of 38.3, 35.4, 34.0 and 33.3 ps; at 2 the lane flops come 52 ps earlier (167 ps
+# at SS) and sign-off's port skew reads 43.9 ps against its 50; at 3 it read 59.7 ps.
+set lane_leaf_lift {dpd_branch 2}
 # Cells of the DAC lane's pin paths: rising (H) and falling (L) flops, and one buffer a pin in
 # the partition and in the top's east strip. Of the buffers that sign-off's port rule allows,
 # BUFx5 gave the partition's lane the least spread (lane record, fourth layout).
