@@ -3,38 +3,38 @@ dpd_branch,bench_corr_cycles_per_sample,2
 dpd_branch,bench_lane_samples_per_cycle,1
 dpd_branch,bench_latency_cycles,23
 dpd_branch,bench_latency_spread_cycles,0
-dpd_branch,cell_area_um2,3475.32
+dpd_branch,cell_area_um2,3490.44
 dpd_branch,core_area_um2,11125.2
 dpd_branch,die_area_um2,11750
 dpd_branch,excepted_endpoints,68
 dpd_branch,exceptions,6
-dpd_branch,hold_slack_ns,-0.01361
+dpd_branch,hold_slack_ns,-0.013625
 dpd_branch,multicycles,-1
 dpd_branch,period_ns,1
-dpd_branch,power_mw,56.4087
-dpd_branch,setup_slack_ns,-0.014188
+dpd_branch,power_mw,56.3308
+dpd_branch,setup_slack_ns,-0.014115
 dpd_branch,synth_cells,18653
 dpd_branch,timed_endpoints,17320
-dpd_branch,wire_length_um,181308
+dpd_branch,wire_length_um,178274
 dpd_top,bench_corr_cycles_per_sample,2
 dpd_top,bench_lane_samples_per_cycle,1
 dpd_top,bench_latency_cycles,23
 dpd_top,bench_latency_spread_cycles,0
-dpd_top,cell_area_um2,3752.94
+dpd_top,cell_area_um2,3740.54
 dpd_top,core_area_um2,91917
 dpd_top,die_area_um2,93312
 dpd_top,die_aspect,2
 dpd_top,excepted_endpoints,2224
 dpd_top,exceptions,20
-dpd_top,hold_slack_ns,-0.014117
+dpd_top,hold_slack_ns,-0.01034
 dpd_top,max_delays_ns,19.8
 dpd_top,multicycles,-1
 dpd_top,period_ns,1
-dpd_top,power_mw,256.321
-dpd_top,setup_slack_ns,-0.013293
+dpd_top,power_mw,255.906
+dpd_top,setup_slack_ns,-0.008967
 dpd_top,synth_cells,18871
 dpd_top,timed_endpoints,22096
-dpd_top,wire_length_um,286910
+dpd_top,wire_length_um,282362
 dpd_top-eco,bench_corr_cycles_per_sample,2
 dpd_top-eco,bench_lane_samples_per_cycle,1
 dpd_top-eco,bench_latency_cycles,23

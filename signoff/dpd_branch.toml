@@ -84,8 +84,8 @@ reason = "scan flops are swapped in after the floorplan and stitched by place af
 
 # RELEASE 3.0 POWER
 # At TT on the workload, with the macro allowance of the limits (release 2.1: 77.9 mW). The
-# release's target is 72.0 mW (specification, Power); the goal stands 1.6 mW above release
-# 3.0's 56.41 mW, below the 2.69 mW that one lost table write gate would add, so that it holds
+# release's target is 72.0 mW (specification, Power); the goal stands 1.7 mW above release
+# 3.0's 56.33 mW, below the 2.69 mW that one lost table write gate would add, so that it holds
 # what the release reached.
 [[goal]]
 figure = "power_mw"
