@@ -629,12 +629,16 @@ where there are none, it is left out.
   with a margin of 16 um one register still ended 40.3 um from its group),
   then by all registers in reach; no two groups stand within half the reach;
   a second round adds groups for registers that the first round's groups
-  pushed away. Each link's capture rows are kept out. On release 3.0's
-  layout (run record of release 3.0): 43 groups, 817 cells, 3.50% of the
-  top's cells and 2.37% of its cell area, every register within 24.2 um of
-  a group. The share stays above the usual 1 to 2% because the top's input
-  and transport registers move far between a scratch placement and the real
-  one, so the margin must be wide.
+  pushed away. Each link's capture rows are kept out. The placement that
+  counts can still put a register far from its scratch place: once the
+  partition's views changed with the DAC lane feed, an input register moved
+  from (171, 100) to (181, 17) um, 54 um from the nearest group. So the
+  placement stage, after its global placement, gives each register west of
+  the partitions that lies beyond the reach less 5 um of every group a group
+  of its own at the nearest free sites, before legalisation. The share stays
+  above the usual 1 to 2% because the top's input and transport registers
+  move far between a scratch placement and the real one, so the margin must
+  be wide; the release's counts are in its run record.
 
 *Where they may not go.* The partition's link column, whose rows hold the DAC
 pin paths and the lane, gets none. In the top's east strip the rows of the DAC
@@ -1029,6 +1033,24 @@ once the tree stands the gate hangs on the parent of the register leaf
 nearest the macro, beside the macro's pin. The wrapper's x1 gate drove the
 25 fF pin at 200 ps of slew, so the layout sizes the gate to ICGx4 (LVT, as
 the tree's buffers are).
+
+*DAC lane feed (added after the first release 3.0 layouts).* On the changed
+netlist the tree builder chose 9 levels against release 2.1's 7, and the DAC
+lane flops came about 50 ps later behind the partition's clock pin (219
+against 201 ps at SS, early). The partition's timing view carries the whole
+clock path in each arc from the clock pin to a DAC pin, and the top derates
+those arcs without the credit of the common path, so the die pins' window
+lost about 4 ps on each side (-13.3/-14.1 ps at SS, and 1.1 ps short at FF).
+The lane's cells, places, leaf and pin paths stay release 2.1's; only the net
+that feeds the lane leaf moves two levels up the tree, so the lane flops come
+52 ps earlier (167 ps at SS). On the release layouts (runs flow-091 and
+flow-092) the partition reads -14.115/-13.625 ps and the die pins -9.0/-10.3
+ps at SS, each no worse than release 2.1's, and the die pins meet at FF. The
+cost is skew: the lane flops are now the earliest registers, and the top's
+core_clk skew at SS rose from 53.2 to 92.8 ps (limit 100), the partition's
+port skew in sign-off from 21.2 to 43.9 ps (its limit 50). Fed three levels
+up, a trial partition read 59.7 ps of port skew and failed. Setup into the
+lane flops had at least 152 ps to spare at SS before the change.
 
 Verification
 ------------

@@ -68,7 +68,7 @@ include tools/tools.mk
 
 COMMON_SCRIPTS := flow/load.tcl flow/settings.tcl flow/scan.tcl tools/tools.mk tools/pnr_hooks.tcl
 floorplan_scripts = $(COMMON_SCRIPTS) flow/pins.tcl flow/spares.tcl flow/floorplan.tcl flow/floorplan_$(1).tcl flow/pdn_$(1).tcl
-PLACE_SCRIPTS := $(COMMON_SCRIPTS) flow/place.tcl flow/report.tcl flow/path_units.py
+PLACE_SCRIPTS := $(COMMON_SCRIPTS) flow/place.tcl flow/spares.tcl flow/report.tcl flow/path_units.py
 
 # Environment of one level's stages.
 level_env = DESIGN=$(1) \

@@ -28,6 +28,21 @@ foreach chain [partition_chains $partitions $partition_chains] {
     puts "scan chain: [join $chain { }]"
 }
 
+# SPARE REACH
+# A level whose spare groups follow its registers gets groups for registers that the placement
+# put beyond the reach of every group (spares.tcl), west of the partitions, whose east strip has
+# groups of its own; the legaliser below moves the movable cells off them.
+if {[info exists spare_register_margin($design)]} {
+    source [file join [file dirname [info script]] spares.tcl]
+    set west_limit ""
+    foreach inst $partitions {
+        set x [expr {[[$inst getBBox] xMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+        if {$west_limit eq "" || $x < $west_limit} { set west_limit $x }
+    }
+    if {$west_limit eq ""} { error "spares: no partition bounds the reach round" }
+    spare_reach_round $west_limit $spare_reach_round_margin core_clk
+}
+
 # PORT BUFFERS, DESIGN AND TIMING REPAIR
 estimate_parasitics -placement
 buffer_ports -inputs -outputs

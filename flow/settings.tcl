@@ -55,6 +55,9 @@ set spare_reach 40.0
 # nearest group, having moved by at least 11 and 16 um once the partitions' release 3.0 views
 # were read; with 16 um one input register still ended 40.3 um from its group.
 set spare_register_margin(dpd_top) 20.0
+# After the placement, a register farther than the reach less this many um from every group gets
+# a group of its own (place stage); the legaliser and repairs move registers by a few um.
+set spare_reach_round_margin 5.0
 
 # LAYERS
 set branch_pin_layer_h M4

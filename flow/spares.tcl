@@ -398,3 +398,73 @@ proc spare_register_places {candidates spans points margin placed} {
         [llength $chosen] [llength $usable] [expr {[llength $points] - $left}] [llength $points] $cover $left]
     return $chosen
 }
+
+# REACH AFTER THE PLACEMENT THAT COUNTS
+# The groups are chosen on a scratch placement, and the placement stage can put a register far
+# from where that one had it: once the partitions' views changed, an input register stood at
+# (171, 100) um in the scratch placement and at (181, 17) um in the real one, 54 um from the
+# nearest group. After the global placement, each register west of `west_limit` um that lies
+# beyond the reach less `margin` of every group gets a group at the free sites nearest it; the
+# legaliser then moves the movable cells off them. Returns the number of groups added.
+proc spare_reach_round {west_limit margin clock_port} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set boxes {}
+    set last -1
+    foreach inst [$block getInsts] {
+        if {![regexp {^spare_g0*(\d+)_} [$inst getName] -> index]} continue
+        set box [$inst getBBox]
+        if {[dict exists $boxes $index]} {
+            lassign [dict get $boxes $index] x0 y0 x1 y1
+            dict set boxes $index [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+        } else {
+            dict set boxes $index [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        set last [expr {max($last, $index)}]
+    }
+    if {$last < 0} { error "spares: no group stands before the reach round" }
+    set ::spare_centres {}
+    dict for {index box} $boxes {
+        lassign $box x0 y0 x1 y1
+        lappend ::spare_centres [list [expr {($x0 + $x1) / (2.0 * $dbu)}] [expr {($y0 + $y1) / (2.0 * $dbu)}]]
+    }
+    set ::spare_clock_net [[$block findBTerm $clock_port] getNet]
+    set cover [expr {$::spare_reach - $margin}]
+    set spans [spare_free_spans {} $::macro_halo]
+    set added 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(SDF|DFF|ASYNC)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / (2.0 * $dbu)}]
+        set y [expr {([$box yMin] + [$box yMax]) / (2.0 * $dbu)}]
+        if {$x >= $west_limit} continue
+        set nearest ""
+        foreach centre $::spare_centres {
+            lassign $centre cx cy
+            set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+            if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+        }
+        if {$nearest ne "" && $nearest <= $cover} continue
+        set index [expr {$last + 1 + $added}]
+        set placed [spare_place_group $index $x $y spans]
+        if {$placed eq ""} { error [format "spares: no place for a group near %s at (%.1f, %.1f) um" [$inst getName] $x $y] }
+        lassign $placed centre_x centre_y count
+        puts [format "spares: group %02d at (%.1f, %.1f) um for %s at (%.1f, %.1f) um, %.1f um from the nearest group, %d cells" \
+            $index $centre_x $centre_y [$inst getName] $x $y $nearest $count]
+        incr added
+    }
+    set logic {}
+    set ties {}
+    for {set index [expr {$last + 1}]} {$index <= $last + $added} {incr index} {
+        foreach inst [$block getInsts] {
+            if {![string match [format "spare_g%02d_*" $index] [$inst getName]]} continue
+            if {![string match SDF* [[$inst getMaster] getName]]} { lappend logic [$inst getName] }
+        }
+        lappend ties [format "spare_g%02d_tie_low" $index]
+    }
+    if {[llength $logic]} { set_dont_touch [get_cells $logic] }
+    if {[llength $ties]} { set_dont_touch [get_nets $ties] }
+    puts "spares: $added groups added after the placement"
+    return $added
+}
