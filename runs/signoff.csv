@@ -20,21 +20,21 @@ dpd_top,bench_corr_cycles_per_sample,2
 dpd_top,bench_lane_samples_per_cycle,1
 dpd_top,bench_latency_cycles,23
 dpd_top,bench_latency_spread_cycles,0
-dpd_top,cell_area_um2,3740.54
+dpd_top,cell_area_um2,3834.29
 dpd_top,core_area_um2,91917
 dpd_top,die_area_um2,93312
 dpd_top,die_aspect,2
 dpd_top,excepted_endpoints,2224
 dpd_top,exceptions,20
-dpd_top,hold_slack_ns,-0.01034
+dpd_top,hold_slack_ns,-0.010272
 dpd_top,max_delays_ns,19.8
 dpd_top,multicycles,-1
 dpd_top,period_ns,1
-dpd_top,power_mw,255.906
-dpd_top,setup_slack_ns,-0.008967
+dpd_top,power_mw,256.116
+dpd_top,setup_slack_ns,-0.009153
 dpd_top,synth_cells,18871
 dpd_top,timed_endpoints,22096
-dpd_top,wire_length_um,282362
+dpd_top,wire_length_um,286466
 dpd_top-eco,bench_corr_cycles_per_sample,2
 dpd_top-eco,bench_lane_samples_per_cycle,1
 dpd_top-eco,bench_latency_cycles,23
