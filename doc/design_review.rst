@@ -418,26 +418,29 @@ of the project and no sign-off of our own.
        stage the registers reached 500 ps against 349, leaving about 50 ps of
        the 600 ps insertion budget before routing.
      - serious
-     - Not mended in the partition: its tree keeps 9 levels (open item).
-       The top's first clock tree stage was read with part of release 3.0's
-       top changes. With all of them (capture flops firm in their pin rows,
-       spare groups placed by register density) the routed top on the
-       partition's final views reaches 409.4 ps of insertion and 58.4 ps of
-       skew at SS (255.5 and 43.3 ps at FF), against 359.5 and 43.7 ps in
-       release 2.1.
+     - The tree keeps 9 levels (open item). The DAC lane leaf, which the
+       tree takes as one register sink, is fed two levels higher up, so the
+       lane flops come 52 ps earlier (specification, Power, DAC lane feed).
+       On the release layouts (runs flow-091 and flow-092) the top reads
+       403.5 ps of insertion and 88.4 ps of skew at SS (253.0 and 53.1 ps at
+       FF), against 359.5 and 43.7 ps in release 2.1; see P8 for the skew.
      - Own check ``make own-clock-tree`` on the release 3.0 layouts (run
        record of release 3.0)
    * - P2
-     - The DAC window of the partition at SS reads -14.19 ps on the setup
+     - The DAC window of the partition at SS read -14.19 ps on the setup
        side against release 2.1's -14.12 (the hold side -13.61 against
-       -13.79). The target "no worse than release 2.1" misses by 0.07 ps,
-       and no goal holds it.
-     - minor
-     - The lane's cells, places and pin paths are release 2.1's; the window
-       moved with the tree above the lane leaf. The miss is listed in the
-       README's open items with its figure, and the pending rows give release
-       3.0's figures.
-     - Sign-off ``slack`` output_setup/func/SS (pending row)
+       -13.79). The target "no worse than release 2.1" missed by 0.07 ps,
+       and no goal holds it. At the die pins the first release 3.0 layout
+       read -13.3/-14.1 ps at SS against -9.2/-10.9 (run flow-090; found on
+       that run, after the reading).
+     - serious
+     - The lane feed of P1. With it the partition reads -14.115/-13.625 ps
+       at SS (release 2.1: -14.116/-13.787) and the die pins -9.15/-10.27
+       ps at SS (release 2.1: -9.18/-10.92) and meet at FF (runs flow-091 and
+       flow-092). At TT the die pins' setup side reads -2.7 ps against
+       release 2.1's -2.1.
+     - Sign-off ``slack`` output_setup and output_hold at both levels
+       (pending rows with release 3.0's figures)
    * - P3
      - The power goals (72 and 330 mW) lie far above the expected 56.4 and
        256 mW, so a lost gate (2.69 mW) would pass. The layout could also
@@ -487,6 +490,20 @@ of the project and no sign-off of our own.
      - The Power section says so, and the integration notes give the peak
        beside the workload figure.
      - Not covered (sign-off's power runs the workload only)
+   * - P8
+     - Found while making the fix of P1 and P2, not by the reading: with the
+       lane leaf fed two levels up, the 144 lane flops come before every
+       other register, so the top's core_clk skew at SS rose from 53.2 to
+       92.8 ps on the first layout with it and reads 88.4 ps on the release's
+       (limit 100), and the partition's port skew in sign-off from 21.2 to
+       43.9 ps (limit 50). Three levels up read 59.7 ps and failed.
+       A later tree with one more level above the lane could cross either
+       limit.
+     - serious
+     - Kept, with the margins stated in the specification (Power, DAC lane
+       feed) and the README; the lift is a setting (``lane_leaf_lift``) that
+       the clock tree stage reports with the feeding buffer and distance.
+     - Own check ``make own-clock-tree``; sign-off ``clocks`` port_skew
 
 Cases we worked and found sound:
 

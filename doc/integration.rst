@@ -647,8 +647,8 @@ Release 3.0
 Release 3.0 is a new base release with release 2.1's function and registers
 (REVISION 3 from its tie cells) and gated macro clocks (specification,
 Power). Its layouts are built again, so its pins, pin order and outline are
-compared with release 1.1's (``make pins-LEVEL``; the partition's equal them,
-run flow-089) and every mask changes. What the chip needs to know:
+compared with release 1.1's (``make pins-LEVEL``; both levels equal them,
+runs flow-091 and flow-092) and every mask changes. What the chip needs to know:
 
 * Memory clocks. Each table macro's write clock, each capture macro's clock
   and the correlation macro's clock pass a clock gate that opens only in
@@ -666,8 +666,19 @@ run flow-089) and every mask changes. What the chip needs to know:
   lane and the host port. ``scan_en`` reaches the gates' test enables and is
   held by case analysis in both modes, so it is never timed there: change it
   only with the core clock low or stopped.
+* DAC lanes. The partition's lane flops are clocked 52 ps earlier behind its
+  clock pin than in release 2.1 (its lane leaf is fed two tree levels up), so
+  the partition's Liberty arcs from core_clk to the DAC pins and tx_fclk are
+  about 55 ps shorter at SS (about 249 to 284 ps, against 304 to 343 ps
+  before the change). The window between each data pin and tx_fclk is what
+  the DAC sees; it is no worse than release 2.1's at either level (runs
+  flow-091 and flow-092). The lane flops are now the earliest registers of
+  the block: the core_clk skew over every flop is 88.4 ps at SS against the
+  100 ps budget, so a top that adds registers on an early leaf has little
+  room.
 * Power. The figures are the macro views': the workload's average falls
-  (partition 77.90 to 56.41 mW at TT, run flow-089), but its peak does not.
+  (partition 77.90 to 56.33 mW and block 355.69 to 256.12 mW at TT, runs
+  flow-091 and flow-092), but its peak does not.
   During a correlation pass the correlation macro and one capture macro are
   clocked in every cycle, and during a table write burst the written bank's
   two macros are, as in release 2.1; size the supply for that peak.

@@ -214,6 +214,53 @@ at the top, 778 left, REVISION 3 read from tie cells; the partition's 228
 untouched) and the mask comparison with release 2.0 (the top differs on M2 to
 M7 and V1 to V6, the partition on no layer).
 
+Release 3.0
+~~~~~~~~~~~
+
+``make signoff`` ran the same checks on release 3.0's layouts (runs flow-091
+and flow-092 from a clean clone at commit c806e8b):
+
+==================  ===============  ========================================  =======
+check               case             figure                                    verdict
+==================  ===============  ========================================  =======
+flat timing         func, SS         setup WNS -10.6 ps (TNS -638.8 ps),       FAIL
+                                     hold WNS -11.8 ps (TNS -714.5 ps),
+                                     all at the DAC pins
+flat timing         func, FF         setup WNS -0.5 ps (TNS -2.2 ps) at the    FAIL
+                                     DAC pins, hold WNS +0.6 ps
+flat timing         shift, SS        setup WNS +1619.5 ps, hold WNS +27.9 ps   PASS
+flat timing         shift, FF        setup WNS +1730.2 ps, hold WNS +9.1 ps    PASS
+clock tree          SS               insertion 403.5 ps, skew 88.4 ps          PASS
+                                     (130.8 ps early to late)
+clock tree          FF               insertion 253.0 ps, skew 53.1 ps          PASS
+                                     (79.0 ps early to late)
+DAC skew            SS               26.3 to 26.8 ps over the four lanes       FAIL
+DAC skew            FF               15.1 to 15.5 ps over the four lanes       PASS
+observation window  SS, worst link   link 1, setup +124.8 ps, hold +23.5 ps    PASS
+observation window  FF, worst link   link 0, setup +122.6 ps, hold +76.9 ps    PASS
+SLVT share          partition        17.4% of 22,561 cells                     PASS
+SLVT share          top, own cells   10.1% of 24,045 cells                     PASS
+SLVT share          block            15.9% of 114,289 cells                    PASS
+utilization         partition        52.2%                                     PASS
+channels            top              4.0 um each, east strip 11.672 um         PASS
+scan shift          partition        2 chains, 4,053 flops                     PASS
+scan shift          top              13 chains, 21,018 flops                   PASS
+reset               RTL and netlist  no unknown control output in 416 samples  PASS
+latency             RTL and netlist  23 cycles on all four lanes               PASS
+==================  ===============  ========================================  =======
+
+So the partition passes 3 of 3 and the top 7 of 9, failing only at the DAC
+pins. Against release 2.1 the clock skew at SS rose from 43.7 to 88.4 ps,
+since the partitions' DAC lane flops are now fed higher up the tree and come
+first (specification, Power, DAC lane feed); the DAC skew at SS is 0.4 ps
+better on the worst lane and 0.2 ps worse at FF; the observation window's
+hold at SS has at least 23.5 ps to spare (7.5 ps in release 2.1). The top's
+scan check counts 21,018 flops (21,016 in release 2.1), two more, as
+release 2.1's two new registers (STATUS bit 5 and its IRQ_EN bit), made from
+spare flops there, are now in the RTL; the chains were not compared flop by
+flop. The spare cell reports pass at both levels (run record
+``runs/flow-089-release-3.0-power.rst``).
+
 Release 1.2
 ~~~~~~~~~~~
 

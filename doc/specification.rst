@@ -1044,11 +1044,12 @@ lost about 4 ps on each side (-13.3/-14.1 ps at SS, and 1.1 ps short at FF).
 The lane's cells, places, leaf and pin paths stay release 2.1's; only the net
 that feeds the lane leaf moves two levels up the tree, so the lane flops come
 52 ps earlier (167 ps at SS). On the release layouts (runs flow-091 and
-flow-092) the partition reads -14.115/-13.625 ps and the die pins -9.0/-10.3
-ps at SS, each no worse than release 2.1's, and the die pins meet at FF. The
-cost is skew: the lane flops are now the earliest registers, and the top's
-core_clk skew at SS rose from 53.2 to 92.8 ps (limit 100), the partition's
-port skew in sign-off from 21.2 to 43.9 ps (its limit 50). Fed three levels
+flow-092) the partition reads -14.115/-13.625 ps and the die pins
+-9.15/-10.27 ps at SS, each no worse than release 2.1's (-14.116/-13.787 and
+-9.18/-10.92), and the die pins meet at FF. The cost is skew: the lane flops
+are now the earliest registers, and the top's core_clk skew at SS rose from
+53.2 to 88.4 ps (limit 100), the partition's port skew in sign-off from 21.2
+to 43.9 ps (its limit 50). Fed three levels
 up, a trial partition read 59.7 ps of port skew and failed. Setup into the
 lane flops had at least 152 ps to spare at SS before the change.
 

@@ -1,5 +1,5 @@
 Release 2.0: spare cells and a metal-programmable REVISION
-=========================================================
+==========================================================
 
 Release 2.0 is a base release built by ``make signoff`` from sources that hold
 release 1.2's function (the rounders saturate to -32767, REVISION at 0x0054),

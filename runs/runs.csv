@@ -89,3 +89,5 @@ flow-087,2026-12-22,dpd_branch,fill,-0.014,-0.226,-0.014,0,0,22394,3541,8600d83,
 flow-088,2026-12-22,dpd_top,eco,-0.009,-0.549,-0.011,0,0,23016,3967,8600d83,release 2.1: make eco from a clean clone; the DEF of flow-086; frozen 8 of 8; goals 0 cells added/removed/moved/resized and 48 nets rerouted (at most 55); equiv and rtl pass; DAC windows as release 2.0; masks M2-M7 and V1-V6
 flow-089,2026-12-22,dpd_branch,fill,-0.014,-0.227,-0.014,0,0,22329,3475,768e2af,release 3.0 partition (table write clocks gated): 56.41 mW at TT (2.1: 77.90); sign-off OPEN on the DAC window (-14.19/-13.61 ps at SS); 27 passed; pins equal release 1.1's
 flow-090,2026-12-22,dpd_top,fill,-0.013,-0.831,-0.014,0,0,23321,3753,2cd13f7,release 3.0 without the lane feed change: make signoff from a clean clone (partition DEF as flow-089, sign-off OPEN on the DAC window alone; 28 passed); top 256.32 mW at TT (2.1: 355.69); sign-off OPEN on the DAC windows (-13.3/-14.1 ps at SS; -1.1 ps setup at FF) and levels; 28 passed; IR 1.53%; own clock tree, spares and pins pass; flat SS and FF and DAC skew at SS fail
+flow-091,2026-12-22,dpd_branch,fill,-0.014,-0.228,-0.014,0,0,22561,3490,c806e8b,release 3.0 partition: make signoff from a clean clone; DAC lane leaf fed two tree levels up; 56.33 mW at TT (2.1: 77.90); sign-off OPEN on the DAC window alone (-14.115/-13.625 ps at SS; 2.1: -14.116/-13.787); 28 passed; own 3 of 3; pins equal release 1.1's
+flow-092,2026-12-22,dpd_top,fill,-0.009,-0.536,-0.010,0,0,24045,3834,c806e8b,release 3.0 top: the same make signoff; 256.12 mW at TT (2.1: 355.69); sign-off OPEN on the DAC windows (-9.15/-10.27 ps at SS; met at FF) and levels; 28 passed; IR 1.51%; own 7 of 9 (flat timing and DAC skew at SS, DAC pins only); spares PASS (42 groups, 28.8 um); pins equal release 1.1's

@@ -10,7 +10,7 @@ hardened branch partitions (`dpd_branch`) inside a top (`dpd_top`).
 
 ![Routed top level: four branch partitions along the east edge, capture memory pairs beside the corridor, correlation memory in the south-west, spare cell groups in green (run flow-084)](doc/images/dpd_top_routed.png)
 
-## Release 3.0 (in progress, not tagged)
+## Release 3.0
 
 Release 3.0 is a base release with release 2.1's function and less power
 (specification, Power; run record `runs/flow-089-release-3.0-power.rst`):
@@ -19,23 +19,29 @@ Release 3.0 is a base release with release 2.1's function and less power
   of every table macro's write clock, each capture macro's clock and the
   correlation macro's clock, enabled by registers that reset low; in shift
   mode every gate is open. The registers' clock tree is built again.
+- The partition's DAC lane leaf is fed two tree levels above its leaf, so the
+  lane flops come 52 ps earlier behind the partition's clock pin; the lane's
+  cells, places and pin paths are release 2.1's (specification, Power, DAC
+  lane feed).
 - The top's observation capture flops stand firm in the rows of their pins on
   leaves of their own, and its spare groups stand only where registers are
   (specification, Floorplan, Spare cells).
-- Sign-off configurations hold power goals (partition 58.0 mW, top to be set
-  from its run) below the release's targets of 72.0 and 330.0 mW; the ECO
-  configuration of release 2.1 is the variant `dpd_top-eco`, whose figures are
-  recorded apart.
+- Sign-off configurations hold power goals (partition 58.0 mW, top 258.0 mW)
+  below the release's targets of 72.0 and 330.0 mW; the ECO configuration of
+  release 2.1 is the variant `dpd_top-eco`, whose figures are recorded apart.
 
-Measured so far (working tree, runs flow-089 and flow-090): the partition
-draws 56.41 mW at TT (release 2.1: 77.90), sign-off OPEN on the DAC window
-alone (-14.19/-13.61 ps at SS against release 2.1's -14.12/-13.79), 27
-passed; its pins, pin order and outline equal release 1.1's. At the top the
-observation capture hold at SS is 26.6 and 33.8 ps (release 2.1: 7.5 and
-15.8) and the core_clk tree 409.4 ps of insertion and 58.4 ps of skew at SS,
-on a first top layout. Still to do: the top's sign-off figures, `make
-signoff` from a clean clone, hand-off views, lane and latency reports and the
-tag. The design is **not signed off**.
+Measured (`make signoff` from a clean clone at c806e8b, runs flow-091 and
+flow-092): the partition draws 56.33 mW at TT (release 2.1: 77.90) and the
+block 256.12 mW (release 2.1: 355.69), against targets of 72.0 and 330.0.
+Both levels end SIGNOFF OPEN on the DAC windows alone (and the top's levels
+check, which follows the partition), 28 passed at each level. The DAC windows
+are no worse than release 2.1's: the partition reads -14.115/-13.625 ps at SS
+(release 2.1: -14.116/-13.787), the die pins -9.15/-10.27 ps at SS
+(-9.18/-10.92) and meet at FF. Of the own checks only flat timing and the DAC
+skew at SS fail, both at the DAC pins alone; the core_clk skew at SS is 88.4
+ps against the limit of 100 (release 2.1: 43.7), the cost of the lane feed.
+Pins, pin order and outline of both levels equal release 1.1's. The design
+is **not signed off**: the DAC windows stay open as in every release.
 
 ## Release 2.1
 
@@ -148,34 +154,34 @@ as release 2.0 does.
 
 ## Targets
 
-Figures are from the release 2.1 runs (`make eco` from a clean clone at
-commit 8600d83, runs flow-087 and flow-088; sign-off excerpts in
+Figures are from the release 3.0 runs (`make signoff` from a clean clone at
+commit c806e8b, runs flow-091 and flow-092; sign-off excerpts in
 `runs/signoff/`). Figures marked "own" are from the project's own checks
-(`doc/own_checks.rst`) or reports on the same layouts. Release 2.1 changes
-only the top's metal layers, so every figure but those named in its run
-record equals release 2.0's (flow-083 and flow-084).
+(`doc/own_checks.rst`) or reports on the same layouts. The release's own
+targets (power, and everything else at least as release 2.1) are in the
+specification, Power, Release 3.0 plan.
 
 | target | limit | measured | status |
 |---|---|---|---|
+| power (release 3.0) | partition at most 72.0 mW, block at most 330.0 mW at TT on the workload (release 2.1: 77.90 and 355.69) | partition 56.33 mW, block 256.12 mW (sign-off; goals 58.0 and 258.0) | met |
 | core clock | 1.0 GHz at SS, 5% OCV, 30/10 ps uncertainty | every core_clk, hclk and fb_clk path meets in both modes at SS, TT and FF in sign-off at both levels, and in flat timing across the hierarchy (own); the DAC pins are the next row | met |
-| DAC lane window | every bit within 25 ps of tx_fclkN at the pins, SS and FF | 26.7 to 27.2 ps at SS and 15.1 to 15.3 ps at FF, worst pin of each lane (own, flat); sign-off, which deducts 10 ps of uncertainty, misses by 9.2 ps (setup) and 10.9 ps (hold) at SS and 2.1 and 2.0 ps at TT at the die pins, and meets at FF; the partition misses its share by 14.1 and 13.8 ps at SS | open |
-| observation capture | 150 ps before and after each fb_clk edge, SS and FF | met, at least 7.5 ps to spare at SS (link 0 hold; 14.9 ps in release 1.2, cause in the release 2.1 run record) and 56.3 ps at FF (own) | met |
-| core_clk skew | 100 ps | 43.7 ps at SS and 35.3 ps at FF, spread of the late arrivals over every flop; from the earliest early to the latest late arrival with the derates, 88.4 and 60.1 ps, which the target is not held to (specification, Budgets, Clock) (own) | met |
-| core_clk insertion | 600 ps | 359.5 ps at SS, 226.4 ps at FF (own) | met |
-| SLVT share | 25% of cells | 19.3% partition, 8.6% top, 17.1% block (own) | met |
-| partition utilization | 52% | 52.0%, spares included | met |
+| DAC lane window | every bit within 25 ps of tx_fclkN at the pins, SS and FF | 26.3 to 26.8 ps at SS and 15.1 to 15.5 ps at FF, worst pin of each lane (release 2.1: 26.7 to 27.2 and 15.1 to 15.3) (own, flat); sign-off, which deducts 10 ps of uncertainty, misses by 9.15 ps (setup) and 10.27 ps (hold) at SS and 2.7 and 1.7 ps at TT at the die pins, and meets at FF (release 2.1: 9.2 and 10.9 ps at SS); the partition misses its share by 14.1 and 13.6 ps at SS (release 2.1: 14.1 and 13.8) | open |
+| observation capture | 150 ps before and after each fb_clk edge, SS and FF | met, at least 23.5 ps to spare at SS (link 1 hold; release 2.1: 7.5 ps on link 0) and 76.9 ps at FF (own) | met |
+| core_clk skew | 100 ps | 88.4 ps at SS and 53.1 ps at FF (release 2.1: 43.7 and 35.3), spread of the late arrivals over every flop; the DAC lane flops are the earliest (specification, Power, DAC lane feed); from the earliest early to the latest late arrival with the derates, 130.8 and 79.0 ps, which the target is not held to (specification, Budgets, Clock) (own) | met |
+| core_clk insertion | 600 ps | 403.5 ps at SS, 253.0 ps at FF (release 2.1: 359.5 and 226.4) (own) | met |
+| SLVT share | 25% of cells | 17.4% partition, 10.1% top, 15.9% block (release 2.1: 19.3, 8.6 and 17.1) (own) | met |
+| partition utilization | 52% | 52.2%, spares included; cells 3555 um2 (release 2.1: 52.0%) | met |
 | outline and pins | about twice as wide as tall, at most 97,000 um2, aspect 1.9 to 2.1; pins as placed by chip integration | 432 x 216 um, 93,312 um2, aspect 2.0 (sign-off goals); die area, pins and pin order of both levels equal release 1.1's (`make pins-LEVEL`) | met |
 | top channels | 12 um | 4.0 um between partitions; east strip 11.7 um (own) | met |
 | layers | partitions M5, top M7, M8 and M9 power | sign-off routing passes at both levels, no router marker | met |
-| static IR drop | 3% a rail: 0.5% partition, 2.5% top | 0.28% partition; 1.57% top, fed from supply bumps every 43.2 um a net (sign-off) | met |
+| static IR drop | 3% a rail: 0.5% partition, 2.5% top | 0.22% partition; 1.51% top, fed from supply bumps every 43.2 um a net (sign-off) | met |
 | latency | at most 24 cycles, equal on all lanes | 23 on every lane (bench; RTL and routed netlist, own) | met |
 | throughput | 1 sample a cycle a branch | 1.0 (bench workload) | met |
 | correlation | one captured sample per two cycles | 2.0 cycles a sample | met |
 | page swap | same sample in both branches of an antenna | bench `commit` run | met |
-| coverage and mutants | the bench reaches the design | partition 100% lines and branches, mutants 28 of 30 and 20 of 20; top 99.25% lines, 98.25% branches, 28 of 30 and 17 of 20, with release 2.1's `clear_done` run; the survivors are release 1.1's, each explained in `doc/verification.rst` (sign-off) | met |
-| spare cells | a group within reach of every register (plan: 40 um) | partition 12 groups, largest register distance 38.2 um; top 42 groups, 20 spares taken by release 2.1 and 778 left, 35.0 um; every remaining input tied, outputs free, every spare at its release 2.0 place (`make spares-LEVEL`) | met |
-| metal-only change | no cell added, removed, moved or resized; base layers kept | 0, 0, 0 and 0, 48 nets rerouted (plan 46, at most 55); masks M2 to M7 and V1 to V6 (sign-off frozen and goals, `make masks-LEVEL`) | met |
-| cells | about 132,000 placed, plus macros | 4 x 22,394 + 23,016 = 112,592 routed: 110,882 functional and 1,710 spare, of which release 2.1 takes 20; 37 macros (release 1.2: 4 x 22,362 + 22,283 = 111,731) | reported |
+| coverage and mutants | the bench reaches the design | sign-off's coverage passes at both levels with release 2.1's locked bench; mutants 93.3% and 100% (control) in the partition, 96.7% and 85.0% at the top; the survivors are release 1.1's, each explained in `doc/verification.rst` (sign-off) | met |
+| spare cells | a group within reach of every register (plan: 40 um) | partition 12 groups, 228 cells, largest register distance 38.2 um; top 42 groups, 798 cells, largest register distance 28.8 um, one group (g41) added by the placement stage for an input register; REVISION 3 from its tie cells (`make spares-LEVEL`) | met |
+| cells | about 132,000 placed, plus macros | 4 x 22,561 + 24,045 = 114,289 routed: 112,579 functional and 1,710 spare; 37 macros (release 2.1: 4 x 22,394 + 23,016 = 112,592) | reported |
 
 ## Layout
 
@@ -288,13 +294,16 @@ and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 The rows of `signoff/pending` give each miss with its figure and cause. In
 short:
 
-- Release 3.0: the partition's DAC window at SS reads -14.19 ps on the
-  setup side against release 2.1's -14.12 (0.07 ps worse; the hold side is
-  0.18 ps better); the lane is release 2.1's and the window moved with the
-  tree above its leaf. The partition's tree has 9 levels against 7. One top
-  input register lies 40.3 um from its nearest spare group (reach 40 um), so
-  `make spares-dpd_top` fails. The top's sign-off, `make signoff` from a clean
-  clone and the hand-off of release 3.0 are still to be run.
+- Release 3.0: the partition's tree has 9 levels against release 2.1's 7;
+  the DAC lane leaf is fed two levels higher up to keep the DAC windows at
+  release 2.1's, which makes the lane flops the earliest registers: core_clk
+  skew 88.4 ps at SS against 100, and the partition's port skew in sign-off
+  43.9 ps against 50. The die pins' setup side at SS is 0.03 ps better than
+  release 2.1's, at TT 0.6 ps worse (-2.7 against -2.1 ps). The top's spare
+  group for a register that its placement moved (g41) came with 667 more
+  hold buffers and 94 um2 more cell area at the top than the layout without
+  it, not traced. The partition's macro power is the views' estimate
+  (specification, Power).
 - DAC pin windows at both levels. In the partition's worst path at SS, data
   and tx_fclk differ by about 16 ps before derating, from the XOR pin gate's
   arcs (its other input high or low) and the flops' rise and fall
