@@ -53,21 +53,21 @@ Results
 
 .. begin of the tables written by make lane-doc
 
-Written by ``make lane-report`` at commit baddc9f, from the routed layouts of
-runs flow-087 (dpd_branch, commit 8600d83) and flow-088 (dpd_top, commit
-8600d83), at SS and FF, in 452 s.
+Written by ``make lane-report`` at commit a6fcbfd, from the routed layouts of
+runs flow-091 (dpd_branch, commit c806e8b) and flow-092 (dpd_top, commit
+c806e8b), at SS and FF, in 264 s.
 
 ====  ======  =========================  ==========================  =========  ==========  ======
 lane  corner  lag, ps (pin, edge)        lead, ps (pin, edge)        worst, ps  target, ps  result
 ====  ======  =========================  ==========================  =========  ==========  ======
-0     SS      25.2 (dac0_data[1], rise)  26.7 (dac0_data[15], fall)  26.7       25          over
-0     FF      15.3 (dac0_data[1], fall)  14.3 (dac0_data[15], rise)  15.3       25          within
-1     SS      25.2 (dac1_data[1], rise)  26.8 (dac1_data[15], fall)  26.8       25          over
-1     FF      15.3 (dac1_data[1], fall)  14.3 (dac1_data[15], rise)  15.3       25          within
-2     SS      25.0 (dac2_data[0], rise)  27.2 (dac2_data[15], fall)  27.2       25          over
-2     FF      15.1 (dac2_data[1], fall)  14.7 (dac2_data[15], rise)  15.1       25          within
-3     SS      25.0 (dac3_data[1], rise)  26.9 (dac3_data[15], fall)  26.9       25          over
-3     FF      15.2 (dac3_data[1], fall)  14.5 (dac3_data[15], rise)  15.2       25          within
+0     SS      25.1 (dac0_data[1], rise)  26.8 (dac0_data[13], fall)  26.8       25          over
+0     FF      15.2 (dac0_data[1], fall)  14.4 (dac0_data[13], rise)  15.2       25          within
+1     SS      25.6 (dac1_data[1], rise)  26.3 (dac1_data[13], fall)  26.3       25          over
+1     FF      15.5 (dac1_data[1], fall)  14.1 (dac1_data[13], rise)  15.5       25          within
+2     SS      25.2 (dac2_data[0], rise)  26.7 (dac2_data[13], fall)  26.7       25          over
+2     FF      15.2 (dac2_data[1], fall)  14.3 (dac2_data[13], rise)  15.2       25          within
+3     SS      25.1 (dac3_data[0], rise)  26.6 (dac3_data[15], fall)  26.6       25          over
+3     FF      15.1 (dac3_data[1], fall)  14.3 (dac3_data[15], rise)  15.1       25          within
 ====  ======  =========================  ==========================  =========  ==========  ======
 
 .. end of the tables written by make lane-doc

@@ -52,30 +52,30 @@ Results
 
 .. begin of the tables written by make latency-doc
 
-Written by ``make latency-report`` at commit 4e8adfb, from the routed layouts
-of runs flow-087 (dpd_branch, commit 8600d83) and flow-088 (dpd_top, commit
-8600d83), at SS and FF, in 367 s.
+Written by ``make latency-report`` at commit a6fcbfd, from the routed layouts
+of runs flow-091 (dpd_branch, commit c806e8b) and flow-092 (dpd_top, commit
+c806e8b), at SS and FF, in 287 s.
 
 ====  ===============  =================  ====================  ====================
 lane  cycles, netlist  cycles, testbench  latency at SS, ps     latency at FF, ps
 ====  ===============  =================  ====================  ====================
-0     23               23                 22,376.2 to 22,445.5  22,233.5 to 22,273.5
-1     23               23                 22,372.5 to 22,441.2  22,229.6 to 22,268.9
-2     23               23                 22,390.9 to 22,462.5  22,246.1 to 22,287.8
-3     23               23                 22,384.6 to 22,455.8  22,241.8 to 22,283.4
+0     23               23                 22,375.2 to 22,443.9  22,237.5 to 22,278.2
+1     23               23                 22,371.6 to 22,439.7  22,233.6 to 22,273.7
+2     23               23                 22,379.5 to 22,448.4  22,241.4 to 22,282.5
+3     23               23                 22,380.9 to 22,450.6  22,243.0 to 22,284.5
 ====  ===============  =================  ====================  ====================
 
 ====  ======  =======================  ======================  ===========================
 lane  corner  west register clock, ps  I half at the pins, ps  from the register clock, ps
 ====  ======  =======================  ======================  ===========================
-0     SS      280.6 to 330.2           376.2 to 445.5          22,046.0 to 22,164.8
-0     FF      172.1 to 199.8           233.5 to 273.4          22,033.6 to 22,101.3
-1     SS      280.6 to 330.2           372.6 to 441.2          22,042.3 to 22,160.6
-1     FF      172.1 to 199.8           229.6 to 268.9          22,029.8 to 22,096.8
-2     SS      278.0 to 328.7           390.9 to 462.5          22,062.2 to 22,184.6
-2     FF      171.6 to 204.3           246.1 to 287.8          22,041.7 to 22,116.2
-3     SS      278.0 to 328.7           384.6 to 455.8          22,055.9 to 22,177.8
-3     FF      171.6 to 204.3           241.8 to 283.4          22,037.5 to 22,111.8
+0     SS      337.6 to 392.2           375.2 to 443.9          21,983.1 to 22,106.3
+0     FF      214.5 to 249.1           237.5 to 278.2          21,988.4 to 22,063.8
+1     SS      337.6 to 392.2           371.6 to 439.7          21,979.5 to 22,102.1
+1     FF      214.5 to 249.1           233.6 to 273.6          21,984.5 to 22,059.2
+2     SS      320.7 to 375.2           379.5 to 448.4          22,004.3 to 22,127.7
+2     FF      194.7 to 227.7           241.4 to 282.4          22,013.7 to 22,087.8
+3     SS      320.7 to 375.2           380.9 to 450.6          22,005.7 to 22,129.9
+3     FF      194.7 to 227.7           243.0 to 284.5          22,015.3 to 22,089.8
 ====  ======  =======================  ======================  ===========================
 
 .. end of the tables written by make latency-doc

@@ -199,3 +199,18 @@ fails at the DAC pins alone (func SS and FF), as in every release; the flat
 DAC skew at SS is 0.4 ps better than release 2.1's on the worst lane, and at
 FF 0.2 ps worse (15.5 against 15.3 ps, limit 25). The top's SLVT share rose
 from 8.6% to 10.1% with its hold buffers.
+
+Reports, pictures and hand-off
+------------------------------
+
+In the clean clone of flow-091 and flow-092, brought to a6fcbfd (documents
+only after c806e8b): ``make lane-report latency-report`` with the run names
+and ``make lane-doc latency-doc`` wrote the tables of ``doc/dac_lanes.rst``
+and ``doc/latency.rst`` (23 cycles on every lane in the netlist and the
+bench); ``make picture-routed-dpd_branch picture-routed-dpd_top
+spare-picture-dpd_top`` drew ``doc/images`` (release 2.0's pictures, which
+its run record names, are at its tag); ``make handoff
+HANDOFF_RUN_dpd_branch=flow-091 HANDOFF_RUN_dpd_top=flow-092`` wrote the 23
+views with their manifest (commit a6fcbfd, the tree marked dirty by the two
+report documents, which no view reads), and ``make handoff-check`` passed 29
+of 29.

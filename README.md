@@ -8,7 +8,7 @@ DACs over forwarded-clock DDR links. A capture buffer and a correlation engine
 give firmware what it needs to solve the table update. The block is four
 hardened branch partitions (`dpd_branch`) inside a top (`dpd_top`).
 
-![Routed top level: four branch partitions along the east edge, capture memory pairs beside the corridor, correlation memory in the south-west, spare cell groups in green (run flow-084)](doc/images/dpd_top_routed.png)
+![Routed top level: four branch partitions along the east edge, capture memory pairs beside the corridor, correlation memory in the south-west, spare cell groups in green (release 3.0, run flow-092)](doc/images/dpd_top_routed.png)
 
 ## Release 3.0
 
@@ -214,9 +214,9 @@ design and bench of release 2.1's patched copy at the top
 its floorplan checks (spare flops counted apart from the chains) and
 equivalence proof, the constraint checks before routing of both levels, and
 the ECO's bad cases (`make eco-bad`), and ends with a count of passed and
-failed steps. From a clean clone at commit 464abec it took 12 minutes (737 s, 12 passed,
-0 failed) on a quiet machine, and 16 minutes at 0d0a59d beside a top
-sign-off run; the later commits change only documents and the tools' notes. Stages are redone when the content of their inputs
+failed steps. From a clean clone at commit a6fcbfd it took 6 minutes (362 s, 11 passed,
+0 failed) beside the release's report runs; the later commits change only
+documents. Stages are redone when the content of their inputs
 changes.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
@@ -230,12 +230,13 @@ reports (`spares-dpd_branch`, `spares-dpd_top`). Before the top's run it
 checks that the supply bumps in `signoff/dpd_top.bumps.toml`, which sign-off
 takes as the top's supply sources, match the routed grid (`make bumps` writes
 them from the routed DEF, `make bumps-table` prints the plan, `make bumps-bad`
-shows the check failing). From a clean clone at commit 9133604 it took 110
-minutes on 15 cores, beside a CI run for part of it (69 to 125 minutes over
-the runs from clean clones that we have); both levels ended SIGNOFF OPEN with
-28 passed, and of the own checks only flat timing and the DAC skew at SS
-failed, both at the DAC pins alone (`doc/own_checks.rst`, Results), so make
-ends with an error.
+shows the check failing). From a clean clone at commit c806e8b (release 3.0,
+runs flow-091 and flow-092) it took 43 minutes on 15 cores, beside own checks
+of a trial clone for part of it (41 to 45 minutes over the three clean clones
+of release 3.0, 69 to 125 minutes for earlier releases); both levels ended
+SIGNOFF OPEN with 28 passed, and of the own checks only flat timing and the
+DAC skew at SS failed, both at the DAC pins alone (`doc/own_checks.rst`,
+Results), so make ends with an error.
 
 `make spares-LEVEL` writes the spare cell report of a routed level
 (`scripts/spare_report.py`: groups with their registers within reach, taken
@@ -252,7 +253,7 @@ and a close-up of one group with every routing layer. `make pins-LEVEL
 PINS_BEFORE_LEVEL=DEF` compares die area, pins and pin order with an earlier
 release's DEF, and `make pins-bad` shows it failing.
 
-`make eco` builds release 2.1 from a clean checkout: release 2.0's routed
+`make eco` built release 2.1 at its tag (`release-2.1`), from a clean checkout: release 2.0's routed
 databases from the sources, held to their recorded sha256
 (`eco-release-check`), the patched copy of the tree (`make eco-tree`, in
 `build/eco/tree`, from the patches of `eco/series`), the synthesis of the
@@ -268,7 +269,7 @@ the ECO layouts, and `make eco-picture-dpd_top` the pictures of the change.
 From a clean clone, with release 2.0's layouts already built there (24
 minutes), `make eco` took 99 minutes on 15 cores, most of it the two
 sign-off runs and the own checks; its top sign-off failed only the record
-check until the record was renewed, and was run again there (run record). Release 1.2 was built the same way at its tag.
+check until the record was renewed, and was run again there (run record). Release 1.2 was built the same way at its tag. From release 3.0 the ECO patch list `eco/series` is empty, since release 2.1's function is in the sources; `make eco` was not run on release 3.0.
 
 `make handoff` writes the views that chip integration receives into
 `build/handoff/` from the layouts of the last `make signoff`: GDS of both
