@@ -128,7 +128,7 @@ group. A debugging print in the choice of places showed that register at
 placement stage now gives such a register a group of its own after its
 global placement (specification, Floorplan, Spare cells): on the release top
 one group, g41 at (181.0, 17.3) um, and the spare report passes with every
-register within 28.8 um of a group. The top then took 667 more hold buffers
+register within 28.8 um of a group (42 groups, 798 cells, 3.32% of the top's cells, none serving no register). The top then took 667 more hold buffers
 than the layout at fdd0e55 (2,023 against 1,356 in the power breakdown's
 count: core to core 655 against 398, into the macros' pins 792 against 478),
 most of them at the clock tree stage (1,251 against 908); the tree was built

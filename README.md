@@ -136,7 +136,7 @@ To rebuild release 2.0:
     make handoff HANDOFF_RUN_dpd_branch=flow-083 HANDOFF_RUN_dpd_top=flow-084
     make lane-report latency-report REPORT_RUN="flow-083 flow-084"
 
-## Earlier releases
+## Releases
 
 | release | tag | how it was made | runs | rebuild |
 |---|---|---|---|---|
@@ -145,12 +145,14 @@ To rebuild release 2.0:
 | 1.2 | `release-1.2` | `make eco`: a functional ECO on release 1.1's routed databases (rounders' low bound, REVISION reads 1), patches in `eco/` applied to a copy of the tree | flow-077, flow-078 | `git checkout release-1.2 && make eco HANDOFF_RUN_dpd_branch=flow-077 HANDOFF_RUN_dpd_top=flow-078` |
 | 2.0 | `release-2.0` | `make signoff`: a base release with spare cells and a REVISION on tie cells (above) | flow-083, flow-084 | `git checkout release-2.0 && make signoff` |
 | 2.1 | `release-2.1` | `make eco`: a metal-only ECO of release 2.0's top from spare cells (STATUS bit 5, REVISION 3) | flow-087, flow-088 | `git checkout release-2.1 && make eco HANDOFF_RUN_dpd_branch=flow-087 HANDOFF_RUN_dpd_top=flow-088` |
+| 3.0 | `release-3.0` | `make signoff`: a base release with gated macro clocks (above) | flow-091, flow-092 | `git checkout release-3.0 && make signoff HANDOFF_RUN_dpd_branch=flow-091 HANDOFF_RUN_dpd_top=flow-092` |
 
 Release 1.1 rebuilt on a new machine gave every verdict and figure of
 flow-071 and flow-072 (`runs/flow-075-eco-release-1.2.rst`); the sha256 of its
 rebuilt DEFs and of release 2.0's are in the run records, so later builds can
-be held to them. Each earlier release ends SIGNOFF OPEN on the DAC windows,
-as release 2.0 does.
+be held to them, and those of release 3.0 (partition 51aa2b7d..., top
+64d4b046...) are in its run record. Every release ends SIGNOFF OPEN on the
+DAC windows.
 
 ## Targets
 
@@ -179,8 +181,8 @@ specification, Power, Release 3.0 plan.
 | throughput | 1 sample a cycle a branch | 1.0 (bench workload) | met |
 | correlation | one captured sample per two cycles | 2.0 cycles a sample | met |
 | page swap | same sample in both branches of an antenna | bench `commit` run | met |
-| coverage and mutants | the bench reaches the design | sign-off's coverage passes at both levels with release 2.1's locked bench; mutants 93.3% and 100% (control) in the partition, 96.7% and 85.0% at the top; the survivors are release 1.1's, each explained in `doc/verification.rst` (sign-off) | met |
-| spare cells | a group within reach of every register (plan: 40 um) | partition 12 groups, 228 cells, largest register distance 38.2 um; top 42 groups, 798 cells, largest register distance 28.8 um, one group (g41) added by the placement stage for an input register; REVISION 3 from its tie cells (`make spares-LEVEL`) | met |
+| coverage and mutants | the bench reaches the design | partition 100% lines and branches, mutants 28 of 30 and 20 of 20 (control); top 99.25% lines, 98.25% branches, 29 of 30 and 17 of 20, with release 2.1's locked bench (release 2.1: the same but 28 of 30 at the top); the survivors are release 1.1's, each explained in `doc/verification.rst` (sign-off) | met |
+| spare cells | a group within reach of every register (plan: 40 um) | partition 12 groups, 228 cells, largest register distance 38.2 um; top 42 groups, 798 cells (3.32% of its cells, above the usual 1 to 2% since its registers are sparse and move between the scratch and the real placement), none serving no register, largest register distance 28.8 um, one group (g41) added by the placement stage for an input register; REVISION 3 from its tie cells (`make spares-LEVEL`) | met |
 | cells | about 132,000 placed, plus macros | 4 x 22,561 + 24,045 = 114,289 routed: 112,579 functional and 1,710 spare; 37 macros (release 2.1: 4 x 22,394 + 23,016 = 112,592) | reported |
 
 ## Layout
