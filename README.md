@@ -152,7 +152,9 @@ flow-071 and flow-072 (`runs/flow-075-eco-release-1.2.rst`); the sha256 of its
 rebuilt DEFs and of release 2.0's are in the run records, so later builds can
 be held to them, and those of release 3.0 (partition 51aa2b7d..., top
 64d4b046...) are in its run record. Every release ends SIGNOFF OPEN on the
-DAC windows.
+DAC windows. The tags point at these commits, so that a clone without tags can
+check them out: `release-1.0` 0457f43, `release-1.1` c898ba4, `release-1.2`
+55fc3fe, `release-2.0` 601a8a8, `release-2.1` 717df52, `release-3.0` 3e9394f.
 
 ## Targets
 
