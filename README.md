@@ -218,8 +218,9 @@ design and bench of release 2.1's patched copy at the top
 its floorplan checks (spare flops counted apart from the chains) and
 equivalence proof, the constraint checks before routing of both levels, and
 the ECO's bad cases (`make eco-bad`), and ends with a count of passed and
-failed steps. From a clean clone at commit a6fcbfd it took 6 minutes (362 s, 11 passed,
-0 failed) beside the release's report runs; the later commits change only
+failed steps. From a clean clone at commit 3e9394f (`release-3.0`) it took 8
+minutes (469 s, 11 passed, 0 failed) on a quiet machine, and 6 minutes at
+a6fcbfd beside the release's report runs; the later commits change only
 documents. Stages are redone when the content of their inputs
 changes.
 
