@@ -20,22 +20,30 @@ flow-090  dpd_top     2cd13f7     ``make signoff`` from a clean clone, before th
                                   lane feed: the partition as flow-089 and the top
                                   (its record written by a working-tree run on the
                                   same DEF)
-flow-091  dpd_branch  fdd0e55     ``make signoff`` from a clean clone: the release's
+unnamed   both        fdd0e55     ``make signoff`` from a clean clone with the lane
+                                  feed, before the spare reach round: the partition
+                                  as flow-091, and a top that failed its spare
+                                  report (below)
+flow-091  dpd_branch  c806e8b     ``make signoff`` from a clean clone: the release's
                                   partition, with the lane feed
-flow-092  dpd_top     fdd0e55     the same ``make signoff``: the release's top
+flow-092  dpd_top     c806e8b     the same ``make signoff``: the release's top, with
+                                  the spare reach round
 ========  ==========  ==========  ==================================================
 
-The sign-off records of flow-091 and flow-092 were written with ``--record``
-in the working tree at 2af626e on the same DEFs (the working tree, the trial
-clone and the clean clone gave the same sha256).
+The partition's sign-off record was written with ``--record`` in the working
+tree at 2af626e, on the DEF that the working tree, the trial clone and both
+clean clones gave. The top's record written there belonged to the top before
+the spare reach round (the clone at fdd0e55), and commit c806e8b renewed it
+with flow-092's sign-off figures.
 
 ==========  ==========  ================================================================
 run         level       sha256 of final.def
 ==========  ==========  ================================================================
 flow-089    dpd_branch  3d862560ed36d6dd8bd935cff74b915137a5635394117608a5b82baacf9af848
 flow-090    dpd_top     f4a3839bf2bfa6eee0ea35ff3058b0fc709646fe47267d81f3efe90f4bb08505
+unnamed     dpd_top     5f6ea4fd3a2d93052ef78684df2d2dfeb1af1a549948e3d1a71f44899ea44e82
 flow-091    dpd_branch  51aa2b7d88f82881189743b12b240f0c78c9f57209404f6bd41335c16491ceed
-flow-092    dpd_top     5f6ea4fd3a2d93052ef78684df2d2dfeb1af1a549948e3d1a71f44899ea44e82
+flow-092    dpd_top     64d4b046b55a9d0a005f962381b817e45a53e006fb848b638ff041dc66dad70a
 ==========  ==========  ================================================================
 
 Before the lane feed, every rebuild of the partition gave flow-089's DEF, the

@@ -1,0 +1,301 @@
+Kinglet-DPD releases
+====================
+
+Kinglet-DPD is released as a tagged commit from which both levels,
+``dpd_branch`` and ``dpd_top``, can be built again. A base release is built
+from its sources by ``make signoff``. A metal-only revision is built by ``make
+eco`` on the routed databases of the release before it, with the patches of
+``eco/series`` applied to a copy of the tree. Every release so far ends
+SIGNOFF OPEN on the DAC windows, so the design is **not signed off**.
+
+Releases and rebuilds
+---------------------
+
+The tags point at the commits below, so that a clone without tags can check
+them out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 11 9 35 16 32
+
+   * - release
+     - tag
+     - commit
+     - how it was made
+     - runs
+     - rebuild
+   * - 3.0
+     - ``release-3.0``
+     - 3e9394f
+     - ``make signoff``: a base release with gated macro clocks
+     - flow-091, flow-092
+     - ``git checkout release-3.0 && make signoff
+       HANDOFF_RUN_dpd_branch=flow-091 HANDOFF_RUN_dpd_top=flow-092``
+   * - 2.1
+     - ``release-2.1``
+     - 717df52
+     - ``make eco``: a metal-only ECO of release 2.0's top from spare cells
+       (STATUS bit 5, REVISION 3)
+     - flow-087, flow-088
+     - ``git checkout release-2.1 && make eco
+       HANDOFF_RUN_dpd_branch=flow-087 HANDOFF_RUN_dpd_top=flow-088``
+   * - 2.0
+     - ``release-2.0``
+     - 601a8a8
+     - ``make signoff``: a base release with spare cells and a REVISION on
+       tie cells
+     - flow-083, flow-084
+     - ``git checkout release-2.0 && make signoff``
+   * - 1.2
+     - ``release-1.2``
+     - 55fc3fe
+     - ``make eco``: a functional ECO on release 1.1's routed databases
+       (rounders' low bound, REVISION reads 1), patches in ``eco/`` applied
+       to a copy of the tree
+     - flow-077, flow-078
+     - ``git checkout release-1.2 && make eco
+       HANDOFF_RUN_dpd_branch=flow-077 HANDOFF_RUN_dpd_top=flow-078``
+   * - 1.1
+     - ``release-1.1``
+     - c898ba4
+     - ``make signoff``: supply bumps in the top's sign-off, denser M8/M9
+       mesh, 40 ps more hold in hand at the west inputs
+     - flow-071, flow-072 (rebuilt as flow-073, flow-074)
+     - ``git checkout release-1.1 && make signoff``
+   * - 1.0
+     - ``release-1.0``
+     - 0457f43
+     - ``make signoff``
+     - flow-065, flow-066
+     - ``git checkout release-1.0 && make signoff``
+
+Release 1.1 rebuilt on a new machine gave every verdict and figure of
+flow-071 and flow-072 (run record of release 1.2, flow-075). The sha256 of its
+rebuilt DEFs and of release 2.0's are in the run records, so later builds can
+be held to them. Those of release 3.0 (partition 51aa2b7d..., top
+64d4b046...) are in its run record.
+
+Release 3.0
+-----------
+
+Release 3.0 is a base release with release 2.1's function and less power
+(specification, Power; run record of release 3.0, flow-089):
+
+* Clock gates (the clock-gate wrapper, sized to ICGx4 by the layout) stand in
+  front of every table macro's write clock, each capture macro's clock and
+  the correlation macro's clock, enabled by registers that reset low. In
+  shift mode every gate is open. The registers' clock tree is built again.
+* The partition's DAC lane leaf is fed two tree levels above its leaf, so the
+  lane flops come 52 ps earlier behind the partition's clock pin. The lane's
+  cells, places and pin paths are release 2.1's (specification, Power, DAC
+  lane feed).
+* The top's observation capture flops stand firm in the rows of their pins on
+  leaves of their own, and its spare groups stand only where registers are
+  (specification, Floorplan, Spare cells).
+* Release 2.1's two new registers (STATUS bit 5 and IRQ_EN bit 5) are
+  ordinary registers in the RTL, and ``eco/series`` is empty. They are scan
+  flops on the top's chains: the scan check counts 21,018 flops (21,016 in
+  release 2.1), and in flow-092's routed netlist ``u_control.status[5]`` and
+  ``u_control.irq_enable[5]`` have their SE and SI pins on a chain.
+* The sign-off configurations hold power goals (partition 58.0 mW, top 258.0
+  mW) below the release's targets of 72.0 and 330.0 mW. The ECO
+  configuration of release 2.1 is the variant ``dpd_top-eco``, whose figures
+  are recorded apart.
+
+``make signoff`` from a clean clone at commit c806e8b built runs flow-091 and
+flow-092. The partition draws 56.33 mW at TT and the block 256.12 mW,
+against targets of 72.0 and 330.0. Both levels end SIGNOFF OPEN on the DAC
+windows alone (and the top's levels check, which follows the partition), 28
+passed at each level. The DAC windows are no worse than release 2.1's and
+meet at FF at the die pins. Of the own checks only flat timing and the DAC
+skew at SS fail, both at the DAC pins alone. The core_clk skew at SS rose to
+88.4 ps against the limit of 100, the cost of the lane feed. Pins, pin order
+and outline of both levels equal release 1.1's.
+
+Against release 2.1 (runs flow-087 and flow-088), with "own" marking the
+project's own checks:
+
+===========================================  ==========================  ==========================
+figure                                       release 2.1                 release 3.0
+===========================================  ==========================  ==========================
+power at TT, partition and block             77.90 and 355.69 mW         56.33 and 256.12 mW
+partition DAC window at SS                   -14.116/-13.787 ps          -14.115/-13.625 ps
+die-pin DAC window at SS                     -9.18/-10.92 ps             -9.15/-10.27 ps
+die-pin DAC window, setup at TT              -2.1 ps                     -2.7 ps
+DAC lane skew at SS, worst pin a lane (own)  26.7 to 27.2 ps             26.3 to 26.8 ps
+DAC lane skew at FF, worst pin a lane (own)  15.1 to 15.3 ps             15.1 to 15.5 ps
+observation capture hold at SS (own)         7.5 ps (link 0)             23.5 ps (link 1)
+core_clk skew at SS and FF (own)             43.7 and 35.3 ps            88.4 and 53.1 ps
+core_clk insertion at SS and FF (own)        359.5 and 226.4 ps          403.5 and 253.0 ps
+SLVT share, partition, top, block (own)      19.3%, 8.6%, 17.1%          17.4%, 10.1%, 15.9%
+partition utilization                        52.0%                       52.2%
+partition clock tree levels                  7                           9
+cells routed                                 4 x 22,394 + 23,016         4 x 22,561 + 24,045
+                                             = 112,592                   = 114,289
+top mutants                                  28 of 30 and 17 of 20       29 of 30 and 17 of 20
+===========================================  ==========================  ==========================
+
+The die pins' setup side at SS is 0.03 ps better than release 2.1's, and at
+TT 0.6 ps worse. Coverage of both levels equals release 2.1's.
+
+From a clean clone at c806e8b, ``make signoff`` took 43 minutes on 15 cores,
+beside own checks of a trial clone for part of it (41 to 45 minutes over the
+three clean clones of release 3.0, 69 to 125 minutes for earlier releases).
+Make ends with an error, since the own checks fail at the DAC pins (Own
+sign-off checks, Release 3.0). ``make check`` from a clean clone at commit
+3e9394f (``release-3.0``) took 8 minutes (469 s, 11 passed, 0 failed) on a
+quiet machine, and 6 minutes at a6fcbfd beside the release's report runs.
+The later commits change only documents.
+
+The lane and latency reports, the pictures and the hand-off views were
+written in the clean clone of flow-091 and flow-092 after it was brought to
+a6fcbfd, and ``make handoff-check`` passed 29 of 29 (run record). The
+manifest therefore names commit a6fcbfd, with the tree marked dirty by the
+two report documents, rather than c806e8b. ``make eco`` was not run on
+release 3.0.
+
+Release 2.1
+-----------
+
+Release 2.1 is a metal-only change of release 2.0's top, made from its spare
+cells on the routed database (run record of release 2.1, flow-085;
+specification, Release 2.1 ECO):
+
+* STATUS bit 5 (clear done, RW1C) is set on the edge at which a correlation
+  clear ends, together with the fall of STATUS bit 11, so firmware need not
+  poll. IRQ_EN bit 5 enables it into ``irq``, and REVISION reads 3. Releases
+  2.0 and earlier read both bits as zero (interface description, Registers).
+* 20 spare cells of five groups next to the control unit and the correlation
+  accumulator carry the change, two of them spare flops that became
+  ``status[5]`` and ``irq_enable[5]``. REVISION bit 0's reader takes bit 1's
+  tie net. No cell was added, removed, moved or resized, and the fill is
+  unchanged. The spare flops stay off the scan chains.
+* Masks: the top's M2 to M7 and V1 to V6 change. M1, V0, M8, M9, V7 to V9 and
+  every base layer are release 2.0's (``make masks-LEVEL``). The partition is
+  release 2.0's byte for byte.
+
+``make eco`` built the release at its tag from a clean checkout, with the top
+signed off by ``signoff/dpd_top_eco.toml`` from the patched copy of the tree.
+From a clean clone, with release 2.0's layouts already built there (24
+minutes), it took 99 minutes on 15 cores, most of it the two sign-off runs
+and the own checks. Release 1.2 was built the same way at its tag.
+
+The run (flow-087 and flow-088) ends with both levels SIGNOFF OPEN on the DAC
+window rows of ``signoff/pending`` alone (and the top's levels check that
+follows from the partition's), with 27 passed on the partition and 28 at the
+top. The top's run within ``make eco`` failed the record check on its
+excepted endpoints (2224 against release 2.0's 2220). With that figure
+renewed in ``runs/signoff.csv``, the top's sign-off was run again in the
+clone. At the top, frozen passes 8 of 8 (base layers, pins, pin order,
+outline, clock tree, M8, V8, M9), the goals read 0 cells added, removed,
+moved or resized and 48 nets rerouted (at most 55), and equiv and rtl pass
+against the patched RTL. The DAC window figures equal release 2.0's to the
+femtosecond. The worst new path keeps 368.6 ps of setup at SS and 59.2 ps of
+hold at FF. The own checks give release 2.0's figures: 3 of 3 on the
+partition and 7 of 9 on the top, where flat timing and the DAC skew at SS
+fail at the DAC pins alone. Scan shift passes through all 13 chains, reset
+passes, and the latency is 23 cycles on every lane. The spare report shows 20
+spares taken and 778 left at the top, REVISION 3 read from tie cells, and
+the mask comparison passes at both levels. The hand-off views (23 files, with
+a manifest naming flow-087, flow-088 and commit 8600d83, clean) passed ``make
+handoff-check``, 29 of 29.
+
+To rebuild release 2.1::
+
+    git checkout release-2.1
+    make eco HANDOFF_RUN_dpd_branch=flow-087 HANDOFF_RUN_dpd_top=flow-088
+    make eco-reports ECO_REPORT_RUN="flow-087 flow-088"
+
+Open items of release 2.1, as we left them:
+
+* The two new registers are spare flops off the scan chains. They load
+  functional data in shift and feed ``irq_level`` and bit 5 of the bus
+  response, so a test program for 2.1 must treat them as non-scan flops and
+  hold ``rst_n`` low in the last shift cycle (integration notes, Scan). The
+  project has no pattern set, so this was not simulated. Release 3.0 has both
+  on the chains.
+* The release changes twelve masks, M2 to M7 and V1 to V6. The router took M6
+  and M7 for the three long new nets even with their global routes held
+  below, and holding those layers would need the special-net splice that we
+  did not write. Its sign-off runs from the patched copy of the tree, where
+  the lock check reads N/A. The copy's limits are the tree's, since the copy
+  refuses any patch outside the sources, model, vectors, bench and design
+  files.
+* The observation capture hold at SS has 7.5 ps to spare on link 0 (14.9 ps
+  in release 1.2). Traced in the release 2.1 run record: at global placement
+  two capture flops of link 0 moved onto a clock leaf at the far edge of the
+  receiver region, about 19 ps later, pushed by spare group g10 just below
+  the link pins' keep-out. No cell may move in a metal-only release. Release
+  3.0 places the capture flops firm in their pin rows and reads at least 23.5
+  ps.
+* Five of the top's 42 spare groups (g12, g17, g27, g32, g37, the west
+  column) serve no register. They stay, since no cell may move. The top's
+  spares are 3.5% of its cells, above the usual 1 to 2%. Release 3.0 places
+  groups only where registers are, and none serves no register.
+* ``runs/signoff.csv`` held release 2.1's excepted endpoints at the top
+  (2224). ``make signoff`` on that tree rebuilt release 2.0's layouts byte for
+  byte, but its record check then read 2220 against 2224. At the tag
+  ``release-2.0`` the record is release 2.0's, and release 3.0's record is
+  its own.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new base release with release 1.2's function in its sources
+and two additions for later fixes in the metal layers alone (run record of
+release 2.0, flow-079):
+
+* Function as release 1.2: the tap unit saturates to -32767..32767, and
+  REVISION at 0x0054 reads 2. Its eight bits come from tie cells of their own
+  (``u_control.u_revision.u_bit0..7`` onto ``u_control.revision[0..7]``), so
+  a metal-only change can set any bit by rewiring it to a tie of the other
+  value (specification, Floorplan, Spare cells).
+* Spare cells: groups of 19 LVT cells (inverters, buffers, NAND2, NOR2, NOR3,
+  AOI21, OAI21, AO21, AND5, OR5, XOR2, a scan flop and two ties), placed and
+  fixed at the floorplan stage so that no register lies more than 40 um from
+  a group. There are 12 groups (228 cells, 1.0%) in each partition and 42
+  (798 cells, 3.5%) in the top's sparse own region, 1,710 in the block.
+  Inputs are tied and outputs free, the spare flops are on the core_clk tree
+  and off the scan chains, and all are named ``spare_*``.
+* Pins, pin order and outline are release 1.1's (and 1.2's) at both levels
+  (``make pins-LEVEL`` against release 1.1's DEFs: 230 and 325 pins the
+  same).
+
+``make signoff`` from a clean clone at commit 9133604 built runs flow-083
+(partition) and flow-084 (top), the DEFs of the working tree's flow-081 and
+flow-082 byte for byte. The later commits, up to the one tagged
+``release-2.0``, change only documents, records, the tools' notes and the
+pending rows' text, so they rebuild the same layouts. Both levels end SIGNOFF
+OPEN, with only the DAC pin windows of ``signoff/pending`` open (and at the
+top the levels check that follows from the partition's open window). Against
+release 1.2 the die-pin window is about 2 ps better at SS and TT and met at
+FF (-9.2/-10.9 ps at SS, was -11.6/-12.9), the partition's own share moved
+0.3 ps towards hold (-14.1/-13.8 ps, was -14.5/-13.6), core_clk skew fell to
+43.7 ps at SS and the partition's static drop to 0.28%. The own checks give 3
+of 3 on the partition and 7 of 9 on the top, where flat timing and the DAC
+skew at SS fail at the DAC pins alone. Scan shift passes through all 13
+chains, reset passes, and the latency is 23 cycles on every lane. ``make
+spares-LEVEL`` passes at both levels. The hand-off views (23 files, with a
+manifest naming flow-083, flow-084 and commit 9133604, clean) passed ``make
+handoff-check``, 29 of 29.
+
+To rebuild release 2.0::
+
+    git checkout release-2.0
+    make signoff
+    make handoff HANDOFF_RUN_dpd_branch=flow-083 HANDOFF_RUN_dpd_top=flow-084
+    make lane-report latency-report REPORT_RUN="flow-083 flow-084"
+
+Open items of release 2.0, as we left them:
+
+* Its DAC figures (release 2.1's are the same) are not all at or better than
+  release 1.2's. The lane cells stand where they did, but the rebuilt clock
+  trees moved the partition's window 0.3 ps towards hold (hold side 13.8 ps
+  short at SS, was 13.6) and lane 2's flat skew at SS is 27.2 ps (was 26.9),
+  while the worst miss at each level improved (run record of release 2.0,
+  Release 1.2 against 2.0).
+* The delivered hand-off SDC counted the input budgets from a reference
+  register picked without the tree's wires, so timing those views read shift
+  hold -12.4 ps at FF on link 1 where sign-off reads +3.7 ps. The hand-off SDC
+  is now written after extraction. Release 2.1's views read +2.9 ps at worst
+  in shift at FF, and the hand-off check passes 29 of 29.
