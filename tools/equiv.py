@@ -60,6 +60,8 @@ def main():
         command += ["--blackbox", box]
     for lib in libs:
         command += ["--lib", lib]
+    for define in os.environ.get("EQUIV_DEFINES", "").split():
+        command += ["-D", define]
     subprocess.run(command + [os.path.realpath(f) for f in rtl], check=True)
 
     without_scan_outputs(netlist, os.path.join(inputs, "netlist.v"))

@@ -37,7 +37,7 @@ UNMATCHED_PATTERN := STA-0(36[0-9]|37[0-9]|471)|not found\.|does nothing
 # The placed netlist, scan chains stitched and scan_en held at 0, against the RTL. Partitions
 # are boxes on both sides, compared at their pins.
 equiv-%: $(FLOW_BUILD)/%/place/place.odb
-	EQUIV_BLACKBOXES="$(BLACKBOXES_$*)" EQUIV_HELD="$(EQUIV_HELD_$*)" python3 tools/equiv.py $(FLOW_BUILD)/$* $* \
+	EQUIV_BLACKBOXES="$(BLACKBOXES_$*)" EQUIV_HELD="$(EQUIV_HELD_$*)" EQUIV_DEFINES="$(RTL_DEFINES_$*)" python3 tools/equiv.py $(FLOW_BUILD)/$* $* \
 		$(FLOW_BUILD)/$*/place/place.v $(FLOW_BUILD)/$*/synth/stages $(EQUIV_CLOCKS_$*) \
 		-- $(CELL_LIBS) $(call macro_libs,$*) -- $(RTL_FILES_$*)
 
@@ -49,8 +49,9 @@ BENCH_RUNS := $(shell cat tb/runs.txt 2>/dev/null | tr ' ' '@')
 
 bench-four-state:
 	@mkdir -p $(BENCH_BUILD)
-	@for file in $(shell python3 flow/design_files.py designs/dpd_top.json files) rtl/models/*.sv \
+	@for file in $(RTL_FILES_dpd_top) rtl/models/*.sv \
 		$(shell cat tb/files.txt); do echo "$(CURDIR)/$$file"; done > $(BENCH_BUILD)/files.f
+	@for define in $(RTL_DEFINES_dpd_top); do echo "+define+$$define"; done >> $(BENCH_BUILD)/files.f
 	@status=0; for run in $(BENCH_RUNS); do \
 		args=$$(echo $$run | tr '@' ' '); name=$$(echo $$run | sed 's/+test=//; s/@.*//'); \
 		if $(SIM_BIN) sim -f $(BENCH_BUILD)/files.f --top dpd_tb --seed 1 $$args > $(BENCH_BUILD)/$$name.log 2>&1 \
