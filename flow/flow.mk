@@ -26,16 +26,33 @@ export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 # scan mode bypasses; the floorplan stops on any other flop that has no scan twin.
 export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*
 
+# CONFIGURATION
+# taps3 is the three-tap block. A derivative has its own design descriptions and sign-off
+# configurations (NAME_CONFIG.json, NAME_CONFIG.toml) and its own outline, macro rows, pin
+# spans and tree settings (flow/config/CONFIG.tcl), read by the same scripts.
+CONFIG ?= taps3
+CONFIGS := taps3 taps2
+ifeq ($(filter $(CONFIG),$(CONFIGS)),)
+$(error CONFIG is $(CONFIG), not one of $(CONFIGS))
+endif
+CONFIG_SUFFIX := $(if $(filter taps3,$(CONFIG)),,_$(CONFIG))
+CONFIG_SETTINGS := $(wildcard flow/config/$(CONFIG).tcl)
+export FLOW_CONFIG := $(CONFIG)
+signoff_config = signoff/$(1)$(CONFIG_SUFFIX).toml
+
 # DESIGNS
-# File lists come from designs/NAME.json; RTL_FILES_NAME on the command line replaces one.
-design_key = $(if $(wildcard designs/$(1).json),$(shell python3 flow/design_files.py designs/$(1).json $(2)))
+# File lists and defines come from designs/NAME.json; RTL_FILES_NAME on the command line replaces one.
+design_json = designs/$(1)$(CONFIG_SUFFIX).json
+design_key = $(if $(wildcard $(call design_json,$(1))),$(shell python3 flow/design_files.py $(call design_json,$(1)) $(2)))
 RTL_FILES_dpd_branch ?= $(call design_key,dpd_branch,files)
 RTL_FILES_dpd_top ?= $(call design_key,dpd_top,files)
 RTL_INCLUDES_dpd_branch ?= $(call design_key,dpd_branch,inc)
 RTL_INCLUDES_dpd_top ?= $(call design_key,dpd_top,inc)
+RTL_DEFINES_dpd_branch ?= $(call design_key,dpd_branch,defines)
+RTL_DEFINES_dpd_top ?= $(call design_key,dpd_top,defines)
 
-# Table taps: read from the branch RTL's parameter, unless given.
-TAPS ?= $(or $(shell sed -n 's/.*param[^=]*\bTAPS *= *\([0-9]\+\).*/\1/p' $(filter rtl/%,$(RTL_FILES_dpd_branch)) /dev/null | head -1),2)
+# Table taps of the configuration, as its RTL defines them.
+TAPS := $(or $(patsubst DPD_TAPS=%,%,$(filter DPD_TAPS=%,$(RTL_DEFINES_dpd_branch))),3)
 export TAPS
 
 EQUIV_CLOCKS_dpd_branch := core_clk
@@ -66,7 +83,7 @@ macro_libs = $(foreach m,$(MACROS_$(1)),$(LIB_DIR)/$(m).lib)
 
 include tools/tools.mk
 
-COMMON_SCRIPTS := flow/load.tcl flow/settings.tcl flow/scan.tcl tools/tools.mk tools/pnr_hooks.tcl
+COMMON_SCRIPTS := flow/load.tcl flow/settings.tcl $(CONFIG_SETTINGS) flow/scan.tcl tools/tools.mk tools/pnr_hooks.tcl
 floorplan_scripts = $(COMMON_SCRIPTS) flow/pins.tcl flow/spares.tcl flow/floorplan.tcl flow/floorplan_$(1).tcl flow/pdn_$(1).tcl
 PLACE_SCRIPTS := $(COMMON_SCRIPTS) flow/place.tcl flow/spares.tcl flow/report.tcl flow/path_units.py
 
@@ -81,19 +98,19 @@ level_env = DESIGN=$(1) \
 define level_rules
 # SYNTHESIS
 $(FLOW_BUILD)/$(1)/synth.sha: FORCE
-	@flow/hash_inputs.sh $$@ "$$(DONT_USE) $$(SYNTH_EFFORT) $$(SYNTH_LEAK_PRICE) $$(VTS)" \
+	@flow/hash_inputs.sh $$@ "$$(DONT_USE) $$(SYNTH_EFFORT) $$(SYNTH_LEAK_PRICE) $$(VTS)$$(if $$(RTL_DEFINES_$(1)), $$(RTL_DEFINES_$(1)))" \
 		$$(RTL_FILES_$(1)) constraints/$(1).sdc $$(SYNTH_SCRIPT) tools/tools.mk \
 		$$(wildcard $$(SYNTH_PARTITION_LIBS_$(1)))
 
 $(FLOW_BUILD)/$(1)/synth/synth.v: $(FLOW_BUILD)/$(1)/synth.sha
-	@test -n "$$(RTL_FILES_$(1))" || { echo "no RTL files for $(1): designs/$(1).json or RTL_FILES_$(1)"; exit 1; }
+	@test -n "$$(RTL_FILES_$(1))" || { echo "no RTL files for $(1): $$(call design_json,$(1)) or RTL_FILES_$(1)"; exit 1; }
 	mkdir -p $(FLOW_BUILD)/$(1)/synth
 	@SYNTH_TOP=$(1) SYNTH_OUT=$(FLOW_BUILD)/$(1)/synth \
 	SYNTH_CELL_LIBS="$$(CELL_LIBS)" \
 	SYNTH_MACRO_LIBS="$$(call macro_libs,$(1)) $$(wildcard $$(SYNTH_PARTITION_LIBS_$(1)))" \
 	SYNTH_LEFS="$$(TECH_LEF) $$(CELL_LEFS) $$(call macro_lefs,$(1))" \
 	SYNTH_DONT_USE="$$(DONT_USE)" \
-	SYNTH_FILES="$$(RTL_FILES_$(1))" SYNTH_INCLUDES="$$(RTL_INCLUDES_$(1))" SYNTH_DEFINES="" \
+	SYNTH_FILES="$$(RTL_FILES_$(1))" SYNTH_INCLUDES="$$(RTL_INCLUDES_$(1))" SYNTH_DEFINES="$$(RTL_DEFINES_$(1))" \
 	SYNTH_BLACKBOXES="$$(BLACKBOXES_$(1))" \
 	SYNTH_SDC=constraints/$(1).sdc SYNTH_SDC_DIR=/opt/signoff \
 	$$(SYNTH_RUN) > $(FLOW_BUILD)/$(1)/synth/synth.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/synth/synth.log; exit 1; }
@@ -360,14 +377,14 @@ include flow/handoff.mk
 # its routed grid first. The project's own checks and the spare cell reports follow.
 SIGNOFF_RUNS := build/signoff-runs
 
-signoff:
+signoff-config:
 	$(MAKE) gds-dpd_branch final-views-dpd_branch gds-dpd_top handoff
 	@status=0; \
-	$(SIGNOFF) run signoff/dpd_branch.toml --out $(SIGNOFF_RUNS)/dpd_branch || status=1; \
+	$(SIGNOFF) run $(call signoff_config,dpd_branch) --out $(SIGNOFF_RUNS)/dpd_branch || status=1; \
 	$(MAKE) bumps-check || status=1; \
-	$(SIGNOFF) run signoff/dpd_top.toml --out $(SIGNOFF_RUNS)/dpd_top || status=1; \
+	$(SIGNOFF) run $(call signoff_config,dpd_top) --out $(SIGNOFF_RUNS)/dpd_top || status=1; \
 	$(MAKE) own-checks-dpd_branch own-checks-dpd_top || status=1; \
 	$(MAKE) spares-dpd_branch spares-dpd_top || status=1; \
 	exit $$status
 
-.PHONY: signoff
+.PHONY: signoff-config

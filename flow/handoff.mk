@@ -23,9 +23,11 @@ handoff_views = $(1).gds $(1).lef $(1).v $(foreach corner,$(HANDOFF_CORNERS),$(1
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,$(foreach level,$(LEVELS),$(call handoff_views,$(level))) dpd_top_flat.v)
 
 # Manifest record of each file as it is written: level, file, make target, script, source, note,
-# commit, state of the work tree and layout run.
+# commit, state of the work tree and layout run. A configuration built in a copy of the tree names
+# the commit and state of the tree it was copied from (SOURCE_COMMIT, SOURCE_STATE).
 handoff_record = mkdir -p $(HANDOFF_RECORDS); \
-	if ! commit=$$(git rev-parse HEAD 2>/dev/null); then commit=unknown; tree=unknown; \
+	if [ -n "$(SOURCE_COMMIT)" ]; then commit=$(SOURCE_COMMIT); tree=$(SOURCE_STATE); \
+	elif ! commit=$$(git rev-parse HEAD 2>/dev/null); then commit=unknown; tree=unknown; \
 	elif [ -n "$$(git status --porcelain)" ]; then tree=dirty; else tree=clean; fi; \
 	for file in $(6); do echo "$(1)|$$file|$(2)|$(3)|$(4)|$(5)|$$commit|$$tree|$(HANDOFF_RUN_$(1))" \
 		> $(HANDOFF_RECORDS)/$$file.rec; done

@@ -24,15 +24,15 @@ def gain_table(antenna):
     return [round(16384 * (1.0 + rise * (entry / 31) ** power)) for entry in range(dpd.GAIN_ENTRIES)]
 
 
-def coefficients(rng, branch, a, b):
+def coefficients(rng, branch, a, b, taps):
     tap0_i = 1024 + round(90 * math.cos(0.4 * a + 0.3 * b + branch) + 5 * (a - b)) + int(rng.integers(-30, 31))
     tap0_q = round(120 * math.sin(0.35 * a - 0.25 * b + branch)) + int(rng.integers(-30, 31))
     tap1_i = int(rng.integers(-90, 91))
     tap1_q = int(rng.integers(-90, 91))
-    taps = [(tap0_i, tap0_q), (tap1_i, tap1_q)]
-    for _ in range(2, dpd.TAPS):
-        taps.append((int(rng.integers(-40, 41)), int(rng.integers(-40, 41))))
-    return taps[:dpd.TAPS]
+    values = [(tap0_i, tap0_q), (tap1_i, tap1_q)]
+    for _ in range(2, taps):
+        values.append((int(rng.integers(-40, 41)), int(rng.integers(-40, 41))))
+    return values[:taps]
 
 
 # A few nodes on the far rows and columns take the extreme coefficients, so
@@ -45,7 +45,7 @@ EXTREME_NODES = {
 }
 
 
-def setup_writes(rng):
+def setup_writes(rng, taps):
     writes = []
     for antenna in range(2):
         gain_shift, carrier_shift, peaking_shift = SHIFTS[antenna]
@@ -57,11 +57,11 @@ def setup_writes(rng):
     for branch in range(4):
         for a in range(dpd.GRID):
             for b in range(dpd.GRID):
-                taps = coefficients(rng, branch, a, b)
+                values = coefficients(rng, branch, a, b, taps)
                 if (branch, a, b) in EXTREME_NODES:
                     extreme = EXTREME_NODES[(branch, a, b)]
-                    taps = (extreme + [(0, 0)] * dpd.TAPS)[:dpd.TAPS]
-                for tap, (real, imag) in enumerate(taps):
+                    values = (extreme + [(0, 0)] * taps)[:taps]
+                for tap, (real, imag) in enumerate(values):
                     data = dpd.to_unsigned(real, 12) | dpd.to_unsigned(imag, 12) << 12
                     writes.append((dpd.REG_TAB_DATA[tap], data))
                 writes.append((dpd.REG_TAB_WRITE, branch << 8 | a << 4 | b))
@@ -154,13 +154,13 @@ def read_setup(path):
     return writes
 
 
-def generate(directory):
+def generate(directory, taps):
     directory = pathlib.Path(directory)
     directory.mkdir(parents=True, exist_ok=True)
     rng = np.random.default_rng(SEED)
-    writes = setup_writes(rng)
+    writes = setup_writes(rng, taps)
     words = input_stream(rng)
-    expected = dpd.lane_outputs(writes, words)
+    expected = dpd.lane_outputs(writes, words, taps=taps)
 
     setup = [address << 32 | data for address, data in writes] + [dpd.SETUP_END << 32]
     write_hex(directory / "setup.hex", setup, 16)
@@ -168,8 +168,8 @@ def generate(directory):
     write_hex(directory / "expected.hex", expected, 33)
 
 
-def expect(setup_path, input_path, output_path):
-    expected = dpd.lane_outputs(read_setup(setup_path), read_hex(input_path))
+def expect(setup_path, input_path, output_path, taps):
+    expected = dpd.lane_outputs(read_setup(setup_path), read_hex(input_path), taps=taps)
     write_hex(output_path, expected, 33)
 
 
@@ -177,11 +177,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="tests/cases/vectors")
     parser.add_argument("--expect", nargs=3, metavar=("SETUP", "INPUT", "EXPECTED"))
+    parser.add_argument("--taps", type=int, default=dpd.TAPS, choices=(1, 2, 3))
     args = parser.parse_args()
     if args.expect:
-        expect(*args.expect)
+        expect(*args.expect, args.taps)
     else:
-        generate(args.out)
+        generate(args.out, args.taps)
 
 
 if __name__ == "__main__":

@@ -6,7 +6,7 @@ VECTOR_DIR := tests/cases/vectors
 
 # VECTORS
 vectors:
-	$(MODEL_ENV) $(MODEL_PYTHON) model/make_vectors.py --out $(VECTOR_DIR)
+	$(MODEL_ENV) $(MODEL_PYTHON) model/make_vectors.py --out $(VECTOR_DIR) --taps $(TAPS)
 
 # MODEL TESTS
 model-test:

@@ -165,7 +165,7 @@ $(foreach level,$(LEVELS),$(eval $(call own_scan_rule,$(level))))
 # Every control output of dpd_top known in reset and after it, on the RTL and on the netlist.
 own-reset:
 	@mkdir -p $(OWN_RUN)/dpd_top/rtl
-	@printf '%s\n' $(RTL_FILES_dpd_top) $(wildcard rtl/models/*.sv) > $(OWN_RUN)/dpd_top/rtl/rtl.f
+	@printf '%s\n' $(RTL_FILES_dpd_top) $(wildcard rtl/models/*.sv) $(addprefix +define+,$(RTL_DEFINES_dpd_top)) > $(OWN_RUN)/dpd_top/rtl/rtl.f
 	@status=0; $(RUN_CHECK) $(OWN_RUN)/dpd_top/reset_rtl.log $(OWN_SIM) -f $(OWN_RUN)/dpd_top/rtl/rtl.f \
 		scripts/reset_tb.sv --top reset_tb +subject=rtl || status=1; \
 	$(call sim_files,dpd_top) && \
@@ -177,7 +177,7 @@ own-reset:
 # The RTL runs first, as a check of the bench itself.
 own-latency:
 	@mkdir -p $(OWN_RUN)/dpd_top/rtl
-	@printf '%s\n' $(RTL_FILES_dpd_top) $(wildcard rtl/models/*.sv) > $(OWN_RUN)/dpd_top/rtl/rtl.f
+	@printf '%s\n' $(RTL_FILES_dpd_top) $(wildcard rtl/models/*.sv) $(addprefix +define+,$(RTL_DEFINES_dpd_top)) > $(OWN_RUN)/dpd_top/rtl/rtl.f
 	@status=0; $(RUN_CHECK) $(OWN_RUN)/dpd_top/latency_rtl.log $(OWN_SIM) -f $(OWN_RUN)/dpd_top/rtl/rtl.f \
 		scripts/latency_tb.sv --top latency_tb +subject=rtl || status=1; \
 	$(call sim_files,dpd_top) && \
@@ -354,10 +354,17 @@ masks-bad:
 # PINS AND OUTLINE AGAINST AN EARLIER RELEASE
 # Chip integration has the block placed, so a base release keeps each level's die area, pins
 # and pin order. PINS_BEFORE_LEVEL names the earlier release's routed DEF of that level.
+# A derivative on its own outline keeps each pin's edge and order; the partition of fewer taps lacks
+# the configuration bits of the taps it does not have.
+ifneq ($(CONFIG_SUFFIX),)
+PINS_OPTIONS_dpd_branch := --order --absent 'cfg_data\[(4[89]|[5-6][0-9]|7[01])\]'
+PINS_OPTIONS_dpd_top := --order
+endif
+
 define pins_rule
 pins-$(1):
 	@test -n "$$(PINS_BEFORE_$(1))" || { echo "pins $(1): FAIL give PINS_BEFORE_$(1)=the earlier release's DEF"; exit 1; }
-	@python3 scripts/compare_pins.py $(1) $$(PINS_BEFORE_$(1)) $$(OWN_DEF_$(1))
+	@python3 scripts/compare_pins.py $(1) $$(PINS_BEFORE_$(1)) $$(OWN_DEF_$(1)) $$(PINS_OPTIONS_$(1))
 
 .PHONY: pins-$(1)
 endef
@@ -369,11 +376,17 @@ pins-bad:
 	@python3 scripts/damage.py swap-pins 'dac_data[0]' 'dac_data[1]' $(OWN_DEF_dpd_branch) $(CASES)/dpd_branch_pin_order.def
 	@if python3 scripts/compare_pins.py dpd_branch $(OWN_DEF_dpd_branch) $(CASES)/dpd_branch_pin_order.def; then \
 		echo "pins: passed two pins that traded places"; exit 1; fi
+	@if python3 scripts/compare_pins.py dpd_branch $(OWN_DEF_dpd_branch) $(CASES)/dpd_branch_pin_order.def --order; then \
+		echo "pins: the order comparison passed two pins that traded places"; exit 1; fi
+	@grep -v 'cfg_data\[3\]' $(OWN_DEF_dpd_branch) > $(CASES)/dpd_branch_pin_gone.def
+	@if python3 scripts/compare_pins.py dpd_branch $(OWN_DEF_dpd_branch) $(CASES)/dpd_branch_pin_gone.def --order \
+		--absent 'cfg_data\[(4[89]|[5-6][0-9]|7[01])\]'; then \
+		echo "pins: the order comparison passed a missing pin that a derivative keeps"; exit 1; fi
 	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
 		open(sys.argv[2], "w").write(re.sub(r"^(DIEAREA .* )(\d+)( \) ;)", lambda m: m.group(1) + str(int(m.group(2)) + 1) + m.group(3), text, count=1, flags=re.M))' \
 		$(OWN_DEF_dpd_top) $(CASES)/dpd_top_grown.def
 	@if python3 scripts/compare_pins.py dpd_top $(OWN_DEF_dpd_top) $(CASES)/dpd_top_grown.def; then \
 		echo "pins: passed a grown die"; exit 1; fi
-	@echo "pins: failed on both bad inputs, as it must"
+	@echo "pins: failed on every bad input, as it must"
 
 .PHONY: pins-bad

@@ -71,7 +71,7 @@ pin-map-bad:
 # The top's supply bumps and their feed points on the M9 straps, which sign-off's drop analysis
 # takes as its sources, from the routed top DEF. The committed file must match the routed grid.
 BUMPS_DEF ?= $(FLOW_BUILD)/dpd_top/final/final.def
-BUMPS_FILE := signoff/dpd_top.bumps.toml
+BUMPS_FILE := signoff/dpd_top$(CONFIG_SUFFIX).bumps.toml
 
 bumps:
 	python3 scripts/bumps.py sources --def $(BUMPS_DEF) --out $(BUMPS_FILE)

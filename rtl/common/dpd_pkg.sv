@@ -1,7 +1,11 @@
 // Shared sizes and codes of the predistorter.
 package dpd_pkg;
 
-  localparam int TAPS = 3;                      // memory taps, 1 to 3
+`ifdef DPD_TAPS
+  localparam int TAPS = `DPD_TAPS;              // memory taps, 1 to 3
+`else
+  localparam int TAPS = 3;
+`endif
   localparam int COEF_BITS = 12;
   localparam int WORD_BITS = 2 * COEF_BITS * TAPS;
   localparam int COORD_BITS = 9;
