@@ -73,6 +73,25 @@ proc gated_sram_pin {gate} {
     error "clock gate [$gate getName] clocks no SRAM"
 }
 
+# Register clock gates whose gated net has more sinks than one leaf takes get the given cell.
+proc size_register_clock_gates {limit master} {
+    set sized {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        if {[[$inst findITerm CLK] getNet] eq "NULL"} continue
+        set gated_net [[$inst findITerm GCLK] getNet]
+        if {$gated_net eq "NULL"} continue
+        set sinks 0
+        foreach iterm [$gated_net getITerms] {
+            if {[$iterm isInputSignal]} { incr sinks }
+        }
+        if {$sinks <= $limit} continue
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        lappend sized [$inst getName]
+    }
+    return $sized
+}
+
 # Centre of an instance's pin in dbu.
 proc iterm_centre {iterm} {
     set box [$iterm getBBox]

@@ -34,6 +34,12 @@ read_sdc $::env(DESIGN_SDC)
 source [file join [file dirname [info script]] cts_$design.tcl]
 global_connect
 
+# REGISTER CLOCK GATES
+if {$register_clock_gate ne ""} {
+    set sized_gates [size_register_clock_gates $clock_cluster_size $register_clock_gate]
+    puts "cts: [llength $sized_gates] register clock gates take $register_clock_gate: $sized_gates"
+}
+
 # CLOCK TREE
 # A level that builds some trees of its own names the nets left to this one.
 set tree_nets [expr {[info exists main_clock_nets] ? [list -clk_nets $main_clock_nets] : {}}]

@@ -31,7 +31,7 @@ set_cts_config -skip_nets clock_lane
 
 # DAC PINS
 # The scan flops have QN only, so synthesis left inverters between some flops and their pin
-# XOR, which tx_fclk's XOR lacks. Each pin gate reads the flops' QN nets directly, and takes
+# XOR, which tx_fclk's XOR lacks, and placement may buffer a flop's QN for its other loads. Each pin gate reads the flops' QN nets directly, and takes
 # the XOR or XNOR cell that keeps its function, so every pin has one gate and one buffer. All
 # 18 pins then get the same flops, gate and buffer, so that data and tx_fclk stay matched.
 proc net_driver {net} {
@@ -45,6 +45,7 @@ set rewired 0
 set pin_paths {}
 set dac_cells {}
 set dac_nets {}
+set walked_buffers {}
 foreach port [get_ports {dac_* tx_fclk}] {
     set port_net [[$block findBTerm [get_name $port]] getNet]
     set buffer [net_driver $port_net]
@@ -58,10 +59,10 @@ foreach port [get_ports {dac_* tx_fclk}] {
         set iterm [$gate findITerm $pin]
         set net [$iterm getNet]
         set driver [net_driver $net]
-        while {$driver ne "" && [string match INV* [[$driver getMaster] getName]]} {
+        while {$driver ne "" && [regexp {^(INV|BUF)} [[$driver getMaster] getName] -> kind]} {
+            if {$kind eq "INV"} { set parity [expr {!$parity}] } else { lappend walked_buffers [$driver getName] }
             set net [[$driver findITerm A] getNet]
             set driver [net_driver $net]
-            set parity [expr {!$parity}]
         }
         if {$driver eq "" || ![string match SDF* [[$driver getMaster] getName]]} {
             error "[get_name $port] is not an XOR of two flops"
@@ -93,9 +94,19 @@ foreach port [get_ports {dac_* tx_fclk}] {
 }
 puts "cts: $rewired DAC pin gate inputs moved onto their flops' nets"
 
-# Inverters left without a load go.
+# Inverters and walked buffers left without a load go.
 foreach inst [$block getInsts] {
     if {![string match INV* [[$inst getMaster] getName]]} continue
+    set out [[$inst findITerm Y] getNet]
+    if {$out ne "NULL" && [llength [$out getITerms]] == 1 && [llength [$out getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out
+    }
+}
+
+foreach name $walked_buffers {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
     set out [[$inst findITerm Y] getNet]
     if {$out ne "NULL" && [llength [$out getITerms]] == 1 && [llength [$out getBTerms]] == 0} {
         odb::dbInst_destroy $inst

@@ -20,6 +20,7 @@ set branch_height [expr {[$branch_master getHeight] / 1000.0}]
 
 # OUTLINE
 set die_width [expr {ceil($top_region_width + $top_corridor + $branch_width + $top_east_strip)}]
+if {[info exists top_width]} { set die_width $top_width }
 set die_height $top_height
 set stack [expr {4 * $branch_height + 3 * $top_partition_channel}]
 if {$stack > $die_height - 4.0} { error "four partitions of $branch_height um and their channels do not fit in $die_height um" }

@@ -17,7 +17,7 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # The offset puts one M7 pair over the east strip: with the pairs over the partitions' east
 # ends, the strip's port buffers and receivers drew their current along M6 and dropped 4.8% at
 # its corners.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 12.5
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset $top_strap_offset_m7
 # M8 and M9 carry no signals, so their straps stand as wide and as close as the deck allows for
 # a long wire (2 um). Fed from bumps 43.2 um apart, straps of 1.6 um every 21.6 um dropped
 # 12 mV along one M9 segment and 2.93% in all, and the M7 straps took up to 7 mV carrying each

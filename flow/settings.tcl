@@ -31,6 +31,8 @@ set top_partition_channel 4.0
 # Offset from the core's west edge of the extra M5 supply pair in the east strip of the 432 um
 # die, between the last regular pair and the core's east edge.
 set top_edge_strap 426.4
+# Offset of the M7 straps, so that one pair stands over the east strip.
+set top_strap_offset_m7 12.5
 set top_port_strip 12.0
 # Height of the east strip's region that holds each observation receiver.
 set receiver_span 90.0
@@ -135,6 +137,12 @@ set clock_sram_buffer(dpd_branch) BUFx6f_ASAP7_75t_L
 set clock_sram_buffer(dpd_top) BUFx12f_ASAP7_75t_L
 set sram_clock_pins {fakeregfile_128x64 {rclk wclk} fakeram_256x128 clk fakeram7_256x256 clk}
 set sram_clock_gate ICGx4_ASAP7_75t_L
+# A register clock gate with more sinks than one leaf takes may get a larger cell before the tree.
+# Behind an x1 gate the tree builder puts a root buffer, and that branch then sets the depth of
+# the whole tree: release 3.0's 9 levels against release 2.0's 7 came from the gain table's
+# activity gate (517 flops) hanging two levels deeper on the new placement. Release 3.0 keeps
+# its tree; the derivative sizes the gate.
+set register_clock_gate {}
 # In the partition each SRAM clock buffer stands centred on a supply strap pair: the first pair's
 # centre and the pitch, in database units. Its current, the largest of any cell there, ran 2.3 um
 # along the rails to the next pair and left its VSS pin 0.516% down, over the partition's 0.5%,
@@ -167,3 +175,9 @@ set route_adjustment(dpd_branch) {M2-M3 0.1 M4-M5 0.05}
 set route_adjustment(dpd_top) {M2-M3 0.3 M4-M7 0.2}
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# DERIVATIVES
+# A derivative's outline, macro rows, pin spans and tree settings replace the ones above.
+if {[info exists ::env(FLOW_CONFIG)] && [file exists [file join [file dirname [info script]] config $::env(FLOW_CONFIG).tcl]]} {
+    source [file join [file dirname [info script]] config $::env(FLOW_CONFIG).tcl]
+}
