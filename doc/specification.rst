@@ -40,10 +40,12 @@ internal clock tree. Its role comes from the static input ``peaking``, tied at
 the top, because a hardened block takes no parameter override.
 
 The memory tap count ``TAPS`` is a package constant (``dpd_pkg``). One to
-three are accepted, and the design uses three, the count that comes nearest
+three are accepted, and the block uses three, the count that comes nearest
 the estimate of 132,000 placed cells (see the run record on the tap count). A
 table word then needs 72 bits, so each bank is two macros, a partition has
-eight table macros and the block 37 macros in all.
+eight table macros and the block 37 macros in all. The two-tap derivative
+sets ``DPD_TAPS=2`` in its design descriptions, which gives one macro a bank,
+four a partition and 21 in the block (Two-tap derivative).
 
 Clocks and modes
 ----------------
@@ -1052,6 +1054,186 @@ are now the earliest registers, and the top's core_clk skew at SS rose from
 to 43.9 ps (its limit 50). Fed three levels
 up, a trial partition read 59.7 ps of port skew and failed. Setup into the
 lane flops had at least 152 ps to spare at SS before the change.
+
+Two-tap derivative
+------------------
+
+A second radio needs the same block with two memory taps. The derivative
+keeps the RTL, bench, constraints and flow scripts of the three-tap block and
+differs only in settings: its design descriptions define ``DPD_TAPS=2``, and
+``flow/config/taps2.tcl`` gives its outline, strip height, strap offsets and
+receiver span. Function, clocks, modes, interfaces, port budgets, reset
+behaviour, pin sides and the order of the pins on each edge are the
+three-tap block's. ID reads 2 in its low byte and REVISION reads 3. The
+locked limits apply unchanged. The derivative's own targets are goals in its
+sign-off configurations (``dpd_branch-taps2``, ``dpd_top-taps2``).
+
+The bench reads its vectors from ``tests/cases/vectors``, so the derivative
+is built and signed off in a copy of the tree (``make taps2-TARGET``, in
+``build/taps2/tree``) where the model has written the vectors at two taps. The
+copy holds every tracked file unchanged otherwise. Sign-off's lock check reads
+N/A there, since the copy has no locked tree beside it; the bench and limits
+it would compare are the tracked files, which the main tree's lock check
+covers.
+
+Sizing
+~~~~~~
+
+First synthesis at two taps (1.0 ns, SS), against the three-tap block:
+
+=========================  ==============  ==============  =================
+item                       three taps      two taps        source
+=========================  ==============  ==============  =================
+partition cells            18,653          15,134          synthesis
+partition cell area        2,849 um2       2,327 um2       synthesis
+with scan flops            3,144 um2       2,587 um2       floorplan
+table macros               8 (2,247 um2)   4 (1,124 um2)   8.36 x 33.6 um
+top cells, own logic       18,871          18,657          synthesis
+top cell area              2,927 um2       2,901 um2       synthesis
+top macros                 5               5               84 um tall
+=========================  ==============  ==============  =================
+
+*Partition.* At 52% with 12% growth the core needs (2,587 x 1.12 + 1,124) /
+0.52 = 7,733 um2. The four macros stand upright in two mirrored pairs, pin
+edges facing a shared channel, as in the three-tap strip. Turned by 90
+degrees a macro would be 8.4 um tall, but its M4 pins would then face north or
+south and take vias, which broke the spacing to the macro's own M4 rails in
+the first layouts (hence the planar pin access of the floorplan), and the row
+of four would be 134 um long. Upright, the strip must hold 33.6 um plus two 2
+um halos, so 40 um is the lowest height. Every net between the west logic and
+the east pair crosses the row of macros above or below them, so the height is
+set by routing, not by area. We placed and globally routed the partition at
+four heights (the run record of release 4.0):
+
+=========  ===========  ================  ============  ====================
+height     width        overflow, first   tightest      result
+                        route (tracks)    place
+=========  ===========  ================  ============  ====================
+40 um      207 um       4,034             208%          361 nets across 254
+                                                        tracks: no route
+41 um      203 um       169               131%          routed, 0 violations
+42 um      198 um       75                127%          routed, 0 violations
+44 um      189 um       0                 119%          not routed
+50 um      235 um       198               132%          the three-tap strip,
+(3 taps)                                                routed
+=========  ===========  ================  ============  ====================
+
+A strip of 41 um is the lowest that routes, and the partition is 203 x 41 um.
+
+*Height.* Four strips and three channels of 4 um take 176 um. With 2 um
+between the stack and the core's edge, the die is 180 um tall.
+
+*Width.* The east strip (12 um), the partitions (203 um), the corridor (20 um)
+and the top's region need at least 346 um. The region holds the correlation
+macro (33.3 um) behind the 12 um port strip, the two capture pairs (45.4 um)
+and a column of logic between them. At the lowest aspect of 1.9 the die
+could be 346 um wide, and at 2.0 it is 360 um, which gives the region 125 um
+(165 um at three taps). We take 360 um, twice the height as in the three-tap
+block.
+
+The height sets the area. The width needed by the contents (346 um) is less
+than twice the height, so the aspect limit sets the width, and every um of
+strip height costs 4 um of die height and 8 um of width. A 41 um strip is the
+lowest that routes, so 360 x 180 um (64,800 um2, aspect 2.0) is the smallest
+die at the aspect of the three-tap block, against the target of 68,000 um2.
+
+=====================  ================================================
+item                   value
+=====================  ================================================
+die                    360.0 x 180.0 um
+partition              203.0 x 41.0 um each
+channels               4.0 um
+east strip             12 um
+top's own region       125 um
+=====================  ================================================
+
+The five top macros are 84 um tall, so both capture pairs still stand one
+above the other beside the corridor with 3.3 um between them and the core's
+edges, and the correlation macro stands in the south-west.
+
+Budgets
+~~~~~~~
+
+*Transport.* The partitions' west edge moves from 185 um to 145 um from the
+die's west pins, so the transport paths from the west port registers are 40
+um shorter, and the input and tap export budgets of the partition (400 ps) are
+unchanged.
+
+*East strip, DAC and observation.* The strip, the DAC port buffers beside each
+partition's pins, the link column and the lane cells are the three-tap
+block's, so the DAC split (10 ps to the partition, 5 ps to the strip) and the
+observation receivers stay as they are. Each receiver's region spans its two
+partitions and their channel (80 um of the 86 um).
+
+*Clock.* The partitions' clock pins, in the middle of their north edges, span
+135 um from branch 0 to branch 3 (162 um at three taps), and each partition's
+tree spans 203 x 41 um (235 x 50 um), so the insertion of 600 ps holds with
+more room than at three taps. The partition's tree is planned below (Clock
+tree).
+
+*Latency.* TAPS changes the width of the tap sum, not its stages, so the
+pipeline of Latency holds: 23 cycles on every lane (the bench's workload run
+at two taps reads 23, spread 0).
+
+Clock tree
+~~~~~~~~~~
+
+Release 3.0's partition tree has 9 levels where release 2.0's had 7 (design
+review, P1). We traced it on the release layouts. The tree builder balances
+every register against its slowest branch, which is the gain table's
+activity gate (``u_shaping.u_gain_table.u_active_gate``, an x1 gate with 517
+flops behind it). Behind an x1 gate the builder puts a root buffer and three
+more levels, so the depth of the whole tree is the gate's own level plus
+three. Release 3.0's netlist moved the flops by a median of 15 um, the path
+to that gate took two more buffers, and every other branch was padded by two
+levels to match. The new write gates are not the cause: with them taken off,
+the tree on release 3.0's placement still has 9 levels, and release 3.0's
+scripts on release 2.0's placement give 7.
+
+Sized to ICGx4 before the tree, the gate drives its subtree itself, the root
+buffer goes, and the tree comes back to release 2.0's depth on the placements
+of releases 1.1, 2.0 and 3.0. The registers then come a leaf buffer before the
+DAC lane flops, which hang on a leaf of their own, so the lane leaf is fed one
+level up to bring them back to release 2.0's arrival. On release 3.0's
+placement, sized and fed one level up, the port skew in sign-off was 24.5 ps
+(43.9 ps in release 3.0) and the SS view's DAC spread 34.3/33.7 ps (33.6/34.0).
+
+The derivative sizes the gate (``register_clock_gate``) and feeds its lane
+leaf one level up (``lane_leaf_lift``). The three-tap block keeps release
+3.0's tree, since its layouts must stay release 3.0's, and rebuilding its top
+tree on the changed partition gave a top skew of 94.4 ps against 88.4 ps. The
+fix waits for the three-tap block's next base release.
+
+Power grid, spares and pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the three-tap block's, with straps at the same pitches from the
+same offsets. Two offsets follow the 360 um width: the extra M5 pair in the
+east strip and one M7 pair over it. Supply bumps stand every 43.2 um a net as
+at three taps, and ``make taps2-bumps`` writes them from the routed top. The
+spare groups are placed by register density as at three taps (Spare cells),
+with every register within 40 um of a group. Pins keep their edges and their
+order on each edge, and their places follow the outline. The partition has
+24 fewer ``cfg_data`` bits.
+
+Targets
+~~~~~~~
+
+Held as goals in the derivative's sign-off configurations, beside the locked
+limits:
+
+* die area at most 68,000 um2 (aspect 1.9 to 2.1 as locked);
+* partition ``power_mw`` at most 40.0 and top ``power_mw`` at most 200.0 at
+  TT on the workload.
+
+And, as the three-tap block meets them: every core_clk, hclk and fb_clk path
+met in both modes at SS, TT and FF; DAC pin windows no worse than release
+3.0's (partition -14.1/-13.6 ps, die pins -9.15/-10.27 ps at SS, met at FF);
+observation hold of at least 14 ps at SS on both links; core_clk skew at most
+100 ps and insertion at most 600 ps; static IR; SLVT at most 25%; partition
+utilization within 3 points of 52%; top channels at most 12 um; scan shift
+through every chain; the four-state reset; flat timing; and the lane and
+latency reports.
 
 Verification
 ------------
