@@ -154,7 +154,7 @@ def read_setup(path):
     return writes
 
 
-def generate(directory, taps):
+def generate(directory, taps=dpd.TAPS):
     directory = pathlib.Path(directory)
     directory.mkdir(parents=True, exist_ok=True)
     rng = np.random.default_rng(SEED)
@@ -168,7 +168,7 @@ def generate(directory, taps):
     write_hex(directory / "expected.hex", expected, 33)
 
 
-def expect(setup_path, input_path, output_path, taps):
+def expect(setup_path, input_path, output_path, taps=dpd.TAPS):
     expected = dpd.lane_outputs(read_setup(setup_path), read_hex(input_path), taps=taps)
     write_hex(output_path, expected, 33)
 

@@ -600,6 +600,20 @@ def test_vector_files_match_their_generator(tmp_path):
         assert (tmp_path / name).read_bytes() == (VECTORS / name).read_bytes(), name
 
 
+def test_two_tap_vectors_write_two_taps_a_node(tmp_path):
+    make_vectors.generate(tmp_path, taps=2)
+    writes = make_vectors.read_setup(tmp_path / "setup.hex")
+    addresses = [address for address, _ in writes]
+    nodes = addresses.count(dpd.REG_TAB_WRITE)
+    assert nodes == 4 * dpd.GRID * dpd.GRID
+    assert addresses.count(dpd.REG_TAB_DATA[0]) == nodes
+    assert addresses.count(dpd.REG_TAB_DATA[1]) == nodes
+    assert addresses.count(dpd.REG_TAB_DATA[2]) == 0
+    inputs = make_vectors.read_hex(tmp_path / "input.hex")
+    expected = make_vectors.read_hex(tmp_path / "expected.hex")
+    assert expected == dpd.lane_outputs(writes, inputs, taps=2)
+
+
 def test_vectors_differ_from_release_only_at_the_low_bound():
     writes = make_vectors.read_setup(VECTORS / "setup.hex")
     inputs = [int(line, 16) for line in (VECTORS / "input.hex").read_text().split()]
