@@ -54,10 +54,11 @@ own_parasitics = test -f $(OWN_DEF_$(1)) || { echo "$(1): no layout $(OWN_DEF_$(
 # Both netlists linked, each level's parasitics, the top's SDC, one corner a session.
 corner_libs = $(call cell_libs,$(1)) $(call macro_libs,dpd_branch) $(call macro_libs,dpd_top)
 flat_inputs = @$(call own_parasitics,dpd_branch); $(call own_parasitics,dpd_top); \
-	git show HEAD:constraints/dpd_top.sdc > $(OWN_BUILD)/dpd_top/dpd_top.sdc; \
+	{ git show HEAD:constraints/dpd_top.sdc 2> /dev/null || cat constraints/dpd_top.sdc; } > $(OWN_BUILD)/dpd_top/dpd_top.sdc; \
 	echo "dpd_branch: $(OWN_STAGE_dpd_branch) layout $(OWN_DEF_dpd_branch)"; \
 	echo "dpd_top: $(OWN_STAGE_dpd_top) layout $(OWN_DEF_dpd_top)"
-# The committed SDC, so that edits in the work tree don't enter a run unseen.
+# The committed SDC, so that edits in the work tree don't enter a run unseen; a copy of the tree
+# outside the repository has only its own.
 FLAT_SDC ?= $(OWN_BUILD)/dpd_top/dpd_top.sdc
 flat_env = CORNER=$${corner} CORNER_LIBS="$(call corner_libs,$${corner})" \
 	BRANCH_NETLIST=$(OWN_TIMING_NETLIST_dpd_branch) TOP_NETLIST=$(OWN_TIMING_NETLIST_dpd_top) \
@@ -215,9 +216,15 @@ expect_failure = if $(OWN_MAKE) $(3) OWN_RUN=$(CASES)/$(1) > $(CASES)/$(1).log 2
 # The core clock at 700 ps.
 own-bad-flat-timing:
 	@mkdir -p $(CASES)
-	@git show HEAD:constraints/dpd_top.sdc | sed 's/set core_period 1000$$/set core_period 700/' > $(CASES)/dpd_top_700ps.sdc
+	@{ git show HEAD:constraints/dpd_top.sdc 2> /dev/null || cat constraints/dpd_top.sdc; } | sed 's/set core_period 1000$$/set core_period 700/' > $(CASES)/dpd_top_700ps.sdc
 	@grep -q 'core_period 700' $(CASES)/dpd_top_700ps.sdc
 	@$(call expect_failure,flat_timing,flat_timing,own-flat-timing FLAT_SDC=$(CASES)/dpd_top_700ps.sdc OWN_MODES=func OWN_CORNERS=SS)
+
+# Constraints with no clock, which time no path.
+own-bad-flat-timing-unconstrained:
+	@mkdir -p $(CASES)
+	@: > $(CASES)/dpd_top_empty.sdc
+	@$(call expect_failure,flat_timing_unconstrained,flat_timing,own-flat-timing FLAT_SDC=$(CASES)/dpd_top_empty.sdc OWN_MODES=func OWN_CORNERS=SS)
 
 # The wire from the core_clk pin a thousand times as resistive and capacitive.
 own-bad-clock-tree:
@@ -267,7 +274,7 @@ own-bad-latency:
 	@python3 scripts/damage.py pin u_branch2 in_valid "1'b0" $(OWN_NETLIST_dpd_top) $(CASES)/dpd_top_no_valid.v
 	@$(call expect_failure,latency_sim,latency_sim,own-latency OWN_NETLIST_dpd_top=$(CASES)/dpd_top_no_valid.v)
 
-OWN_BAD_CASES := own-bad-flat-timing own-bad-clock-tree own-bad-dac-skew own-bad-obs-window own-bad-vt-share \
+OWN_BAD_CASES := own-bad-flat-timing own-bad-flat-timing-unconstrained own-bad-clock-tree own-bad-dac-skew own-bad-obs-window own-bad-vt-share \
 	own-bad-layout own-bad-scan own-bad-reset own-bad-latency
 own-bad-cases: $(OWN_BAD_CASES)
 

@@ -5,7 +5,7 @@ direction, layer, shape, place and orientation, and the order of the pins along 
 Usage: compare_pins.py LEVEL BEFORE.def AFTER.def [--order [--absent REGEX]]
 Prints 'pins LEVEL: PASS ...' when the two agree, else 'pins LEVEL: FAIL ...' with the first
 differences, and exits 1. With --order, for a derivative on its own outline, only the edge, layer,
-direction and order along the edge of each pin are compared; pins of BEFORE that match --absent may
+direction and order along the edge of each signal pin are compared; pins of BEFORE that match --absent may
 be missing from AFTER.
 """
 import argparse
@@ -41,6 +41,15 @@ def edge_order(die, pins):
             along = y if edge in ("west", "east") else x
             edges.setdefault(edge, []).append((along, name))
     return {edge: [name for _, name in sorted(items)] for edge, items in edges.items()}
+
+
+def signal_pins(path, pins):
+    """The pins of a DEF that are not supply pins, whose straps follow the outline."""
+    text = open(path).read()
+    section = text[text.index("\nPINS"):text.index("END PINS")]
+    supply = {entry.split()[0].replace("\\", "") for entry in section.split("\n    - ")[1:]
+              if re.search(r"\+ USE (POWER|GROUND)", entry)}
+    return {name: pin for name, pin in pins.items() if name not in supply}
 
 
 def compare_order(level, before_die, before, after_die, after, absent):
@@ -81,7 +90,8 @@ def main():
     before_die, before = read(before_path)
     after_die, after = read(after_path)
     if args.order:
-        return compare_order(level, before_die, before, after_die, after, args.absent)
+        return compare_order(level, before_die, signal_pins(before_path, before), after_die,
+                             signal_pins(after_path, after), args.absent)
     faults = []
     if before_die != after_die:
         faults.append(f"die area {before_die} became {after_die}")
