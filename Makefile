@@ -62,6 +62,7 @@ early-dpd_top: $(FLOW_BUILD)/dpd_top/synth/synth.v
 DERIVATIVE_TREE := build/taps2/tree
 SOURCE_COMMIT = $(shell git rev-parse HEAD 2>/dev/null || echo unknown)
 SOURCE_STATE = $(shell git rev-parse HEAD > /dev/null 2>&1 && { test -z "$$(git status --porcelain)" && echo clean || echo dirty; } || echo unknown)
+SOURCE_DESCRIBE = $(shell git describe --always --dirty 2>/dev/null)
 
 taps2-tree:
 	@scripts/variant_tree.sh $(DERIVATIVE_TREE) taps2
@@ -75,7 +76,8 @@ signoff: signoff-config
 endif
 
 taps2-%: taps2-tree
-	@$(MAKE) --no-print-directory -C $(DERIVATIVE_TREE) CONFIG=taps2 SOURCE_COMMIT=$(SOURCE_COMMIT) SOURCE_STATE=$(SOURCE_STATE) $*
+	@$(MAKE) --no-print-directory -C $(DERIVATIVE_TREE) CONFIG=taps2 SOURCE_COMMIT=$(SOURCE_COMMIT) SOURCE_STATE=$(SOURCE_STATE) \
+		SOURCE_DESCRIBE=$(SOURCE_DESCRIBE) $*
 
 print-taps:
 	@echo $(TAPS)
@@ -95,3 +97,12 @@ designs-bad:
 	@if python3 flow/design_variant.py designs/dpd_branch.json taps2 $(CHECK_BUILD)/cases/dpd_branch_taps2.json --check; then \
 		echo "designs: passed a description that lost a file"; exit 1; fi
 	@echo "designs: failed on a description that lost a file, as it must"
+
+# The derivative's lane and latency tables, from its copy's last reports.
+lane-doc-taps2 latency-doc-taps2:
+	@$(MAKE) --no-print-directory $(subst -taps2,,$@) CONFIG=taps2 REPORT_BUILD=$(DERIVATIVE_TREE)/build/reports
+
+integration-doc-taps2:
+	@$(MAKE) --no-print-directory integration-doc CONFIG=taps2 REPORT_BUILD=$(DERIVATIVE_TREE)/build/reports
+
+.PHONY: lane-doc-taps2 latency-doc-taps2 integration-doc-taps2

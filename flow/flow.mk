@@ -160,8 +160,8 @@ $(FLOW_BUILD)/$(1)/place/$(1).png: $(FLOW_BUILD)/$(1)/place/place.odb
 	QT_QPA_PLATFORM=offscreen $$(OPENROAD_RUN) flow/picture.tcl > $(FLOW_BUILD)/$(1)/place/picture.log 2>&1
 
 picture-$(1): $(FLOW_BUILD)/$(1)/place/$(1).png
-	mkdir -p doc/images
-	cp $$< doc/images/$(1)_placed.png
+	mkdir -p $$(IMAGE_DIR)
+	cp $$< $$(IMAGE_DIR)/$(1)$$(CONFIG_SUFFIX)_placed.png
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) picture-$(1)
 endef
@@ -328,6 +328,9 @@ final-views-dpd_branch: $(BRANCH_FINAL_VIEWS)/dpd_branch.lef
 .PHONY: final-views-dpd_branch
 
 # PICTURES OF THE ROUTED LEVELS
+# Pictures go into doc/images, a derivative's with its name; the derivative's copy of the tree
+# is given the main tree's folder (make taps2-picture-routed-LEVEL IMAGE_DIR=$PWD/doc/images).
+IMAGE_DIR ?= doc/images
 IMAGE_LAYERS_dpd_branch := M2 M3 M5
 IMAGE_LAYERS_dpd_top := M5 M6 M7
 ROUTED_IMAGE_WIDTH_dpd_branch := 1200
@@ -340,8 +343,8 @@ $(FLOW_BUILD)/$(1)/final/$(1).png: $(FLOW_BUILD)/$(1)/final/final.odb flow/pictu
 		> $(FLOW_BUILD)/$(1)/final/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/final/picture.log; exit 1; }
 
 picture-routed-$(1): $(FLOW_BUILD)/$(1)/final/$(1).png
-	mkdir -p doc/images
-	cp $$< doc/images/$(1)_routed.png
+	mkdir -p $$(IMAGE_DIR)
+	cp $$< $$(IMAGE_DIR)/$(1)$$(CONFIG_SUFFIX)_routed.png
 
 .PHONY: picture-routed-$(1)
 endef
@@ -362,8 +365,9 @@ spare-picture-$(1): $(FLOW_BUILD)/$(1)/final/final.odb
 	$$(OPENROAD_RUN) scripts/eco_picture.tcl > $(FLOW_BUILD)/$(1)/spares/picture.log 2>&1 \
 		|| { tail -20 $(FLOW_BUILD)/$(1)/spares/picture.log; exit 1; }
 	@grep '^eco picture' $(FLOW_BUILD)/$(1)/spares/picture.log
-	mkdir -p doc/images
-	cp $(FLOW_BUILD)/$(1)/spares/$(1)_spares.png $(FLOW_BUILD)/$(1)/spares/$(1)_spares_close_up.png doc/images/
+	mkdir -p $$(IMAGE_DIR)
+	cp $(FLOW_BUILD)/$(1)/spares/$(1)_spares.png $$(IMAGE_DIR)/$(1)$$(CONFIG_SUFFIX)_spares.png
+	cp $(FLOW_BUILD)/$(1)/spares/$(1)_spares_close_up.png $$(IMAGE_DIR)/$(1)$$(CONFIG_SUFFIX)_spares_close_up.png
 
 .PHONY: spare-picture-$(1)
 endef

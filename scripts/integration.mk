@@ -9,7 +9,7 @@ PIN_MAP_NETLIST_dpd_branch ?= $(FLOW_BUILD)/dpd_branch/final/final.v
 PIN_MAP_NETLIST_dpd_top ?= $(FLOW_BUILD)/dpd_top/final/final.v
 
 # A named run must match the cell count of its level's netlist, as in the other reports.
-pin_map_facts = --runs "$(REPORT_RUN)" --commit $$(git describe --always --dirty) \
+pin_map_facts = --runs "$(REPORT_RUN)" --commit $(or $(SOURCE_DESCRIBE),$$(git describe --always --dirty)) \
 	--netlists dpd_branch=$(PIN_MAP_NETLIST_dpd_branch) dpd_top=$(PIN_MAP_NETLIST_dpd_top)
 
 # PIN MAP OF EACH LEVEL
@@ -42,11 +42,12 @@ scan-chains:
 .PHONY: pin-map scan-chains
 
 # DOCUMENT
+# A derivative's tables go into blocks of their own (make integration-doc-taps2).
 integration-doc:
 	@python3 scripts/pin_map.py doc --document doc/integration.rst \
 		--targets pin-map-dpd_top pin-map-dpd_branch scan-chains \
 		--fragments $(REPORT_BUILD)/pin_map_dpd_top.rst $(REPORT_BUILD)/pin_map_dpd_branch.rst \
-		$(REPORT_BUILD)/scan_chains.rst
+		$(REPORT_BUILD)/scan_chains.rst $(if $(CONFIG_SUFFIX),--marker-suffix $(subst _,-,$(CONFIG_SUFFIX)))
 
 .PHONY: integration-doc
 

@@ -164,7 +164,7 @@ def lanes(args):
 
 # DOCUMENT
 # The block between the two marker comments is replaced with the report's first tables.
-def insert(report, target, fragment, document, tables):
+def insert(report, target, fragment, document, tables, marker=None):
     record = Path(fragment).with_suffix(".json")
     if not Path(fragment).is_file() or not record.is_file():
         fail(report, f"no report {fragment}: run make {target} first")
@@ -173,8 +173,9 @@ def insert(report, target, fragment, document, tables):
         fail(report, f"the report {fragment} names no run: run make {target} with REPORT_RUN")
     blocks = Path(fragment).read_text().strip().split("\n\n")
     text = Path(document).read_text()
-    begin = BEGIN.format(target=target.replace("-report", "-doc"))
-    end = END.format(target=target.replace("-report", "-doc"))
+    marker = marker or target.replace("-report", "-doc")
+    begin = BEGIN.format(target=marker)
+    end = END.format(target=marker)
     if text.count(begin) != 1 or text.count(end) != 1 or text.index(begin) > text.index(end):
         fail(report, f"{document} has no single block between '{begin}' and '{end}'")
     head, rest = text.split(begin + "\n", 1)
@@ -184,7 +185,7 @@ def insert(report, target, fragment, document, tables):
 
 
 def doc(args):
-    insert(REPORT, "lane-report", args.fragment, args.document, 2)
+    insert(REPORT, "lane-report", args.fragment, args.document, 2, args.marker)
 
 
 if __name__ == "__main__":
@@ -198,6 +199,7 @@ if __name__ == "__main__":
     command = commands.add_parser("doc")
     command.add_argument("fragment")
     command.add_argument("document")
+    command.add_argument("--marker")
     command.set_defaults(run=doc)
     args = parser.parse_args()
     args.run(args)

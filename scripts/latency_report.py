@@ -125,7 +125,7 @@ def simulation(args):
 
 
 def doc(args):
-    insert(REPORT, "latency-report", args.fragment, args.document, 3)
+    insert(REPORT, "latency-report", args.fragment, args.document, 3, args.marker)
 
 
 if __name__ == "__main__":
@@ -143,6 +143,7 @@ if __name__ == "__main__":
     command = commands.add_parser("doc")
     command.add_argument("fragment")
     command.add_argument("document")
+    command.add_argument("--marker")
     command.set_defaults(run=doc)
     args = parser.parse_args()
     args.run(args)

@@ -447,7 +447,7 @@ def doc(args):
             fail(REPORT, f"no report {fragment} that names its run: run make {target} with REPORT_RUN")
     for target, fragment in zip(args.targets, args.fragments):
         blocks = Path(fragment).read_text().strip().split("\n\n")
-        insert(REPORT, target, fragment, args.document, len(blocks))
+        insert(REPORT, target, fragment, args.document, len(blocks), target + args.marker_suffix)
 
 
 def provenance_arguments(command):
@@ -482,6 +482,7 @@ if __name__ == "__main__":
     command.add_argument("--document", required=True)
     command.add_argument("--targets", nargs="+", required=True)
     command.add_argument("--fragments", nargs="+", required=True)
+    command.add_argument("--marker-suffix", default="")
     command.set_defaults(run=doc)
     args = parser.parse_args()
     args.run(args)

@@ -9,7 +9,7 @@ REPORT_RUN ?=
 DAC_SKEW_TARGET ?= 25
 
 report_netlists = dpd_branch=$(OWN_NETLIST_dpd_branch) dpd_top=$(OWN_NETLIST_dpd_top)
-report_facts = --runs "$(REPORT_RUN)" --commit $$(git describe --always --dirty) --netlists $(report_netlists) \
+report_facts = --runs "$(REPORT_RUN)" --commit $(or $(SOURCE_DESCRIBE),$$(git describe --always --dirty)) --netlists $(report_netlists) \
 	--layouts $(OWN_DEF_dpd_branch) $(OWN_DEF_dpd_top) --seconds $$(( $$(date +%s) - $$(cat $(1)/start) ))
 
 # Both levels must be routed, since a placed layout has no clock tree to measure.
@@ -74,11 +74,15 @@ latency-report:
 
 # DOCUMENTS
 # The tables of the last report go into the document, between its two marker comments.
+# A derivative's tables go into blocks of their own (make lane-doc CONFIG=taps2
+# REPORT_BUILD=build/taps2/tree/build/reports).
+DOC_MARKER = $(if $(CONFIG_SUFFIX),--marker $(1)$(subst _,-,$(CONFIG_SUFFIX)))
+
 lane-doc:
-	@python3 scripts/lane_report.py doc $(REPORT_BUILD)/dac_lanes.rst doc/dac_lanes.rst
+	@python3 scripts/lane_report.py doc $(REPORT_BUILD)/dac_lanes.rst doc/dac_lanes.rst $(call DOC_MARKER,lane-doc)
 
 latency-doc:
-	@python3 scripts/latency_report.py doc $(REPORT_BUILD)/latency.rst doc/latency.rst
+	@python3 scripts/latency_report.py doc $(REPORT_BUILD)/latency.rst doc/latency.rst $(call DOC_MARKER,latency-doc)
 
 .PHONY: lane-doc latency-doc
 
