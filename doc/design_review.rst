@@ -424,6 +424,12 @@ of the project and no sign-off of our own.
        On the release layouts (runs flow-091 and flow-092) the top reads
        403.5 ps of insertion and 88.4 ps of skew at SS (253.0 and 53.1 ps at
        FF), against 359.5 and 43.7 ps in release 2.1; see P8 for the skew.
+       Traced in release 4.0 (specification, Two-tap derivative, Clock
+       tree): the gain table's x1 activity gate hangs two levels deeper on
+       the new placement, and the builder pads every branch to it. Sized to
+       ICGx4 the gate brings the tree back to 7 levels; the derivative takes
+       that fix, and the three-tap block keeps its release 3.0 tree until its
+       next base release.
      - Own check ``make own-clock-tree`` on the release 3.0 layouts (run
        record of release 3.0)
    * - P2
@@ -502,7 +508,9 @@ of the project and no sign-off of our own.
      - serious
      - Kept, with the margins stated in the specification (Power, DAC lane
        feed) and the README; the lift is a setting (``lane_leaf_lift``) that
-       the clock tree stage reports with the feeding buffer and distance.
+       the clock tree stage reports with the feeding buffer and distance. In
+       the two-tap derivative, with the activity gate sized (P1), the lane
+       leaf is fed one level up and the partition's port skew reads 24.1 ps.
      - Own check ``make own-clock-tree``; sign-off ``clocks`` port_skew
 
 Cases we worked and found sound:
@@ -523,3 +531,236 @@ Cases we worked and found sound:
   Gate enable setup at least 472 ps at SS and hold at least 86 ps at FF.
 * Lane latency 23 with no spread, and the plan's arithmetic (nothing counted
   twice; the partition measured 56.41 mW against the plan's 56.4).
+
+Release 4.0 reading
+-------------------
+
+We read the specification's Two-tap derivative section whole, with Levels,
+Floorplan and Spare cells, Latency, the Budgets (Clock, DAC lane skew, IR
+drop) and Power, and the interface description's ports and registers. We read
+the derivative's settings, floorplan, power grid and clock tree scripts, its
+sign-off configurations and the locked limits. The layouts read are the
+derivative's trial layouts in its copy of the tree (partition DEF 3eb62527,
+top DEF e3c985e4), with their stage logs and reports, the sign-off trial of
+their slack and clocks, and the copy's full sign-off of both levels on the same
+DEFs, which ended while we read. Release 3.0's figures are those of runs
+flow-091 and flow-092 and of its run record. On the trial layouts we ran the
+own checks of the clock tree, DAC skew, observation window, layout figures,
+spares and SLVT share, with their reports written outside the tree, the pin
+comparison against release 3.0's routed DEFs and the bump table. We ran no
+flow stage, no bench and no sign-off of our own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The Clock budget says that the insertion of 600 ps holds with more
+       room than at three taps, since the partitions' clock pins stand
+       closer. On the trial the top's tree comes later. Its earliest sink, a
+       partition clock pin, is reached at 173.3 ps at SS against 98.7 ps in
+       release 3.0 (final stage latency reports), and sign-off clocks the
+       top's own registers at 404.8 to 427.1 ps (mean 417.3) against 335.8 to
+       366.3 ps (mean 349.9) in flow-092. Our flat clock tree check reads
+       456.2 ps of insertion and 90.5 ps of skew at SS (release 3.0: 403.5
+       and 88.4 ps), from branch 2's lane flops at 365.7 ps to a correlator
+       register. Both limits hold, but the insertion has 53 ps less room, the
+       skew keeps 9.5 ps, and the plan gives neither figure nor a cause. The
+       later launch also takes 19 ps of setup slack from the transport paths,
+       although they are 40 um shorter (452.2 against 471.6 ps at SS).
+     - serious
+     - The Clock budget now gives the figures of the first layouts in place
+       of the claim, and says that the cause is not found. Before repair the
+       top's clock tree stage read 217.7 to 527.3 ps at SS against 126.2 to
+       450.6 ps at three taps, with the same settings. The skew margin (9.5
+       ps at SS) is an open item of the release.
+     - ``make taps2-own-clock-tree`` on the derivative's release layouts at
+       SS and FF, and sign-off ``clocks`` of ``dpd_top-taps2``
+   * - T2
+     - The targets ask for DAC pin windows no worse than release 3.0's. The
+       partition reads -14.356/-13.137 ps at SS (release 3.0:
+       -14.115/-13.625) and -4.094 ps on the setup side at FF (-4.060), so
+       the setup side misses by 0.24 ps. The lift of one level was chosen on
+       release 3.0's placement, where the SS view's spread (34.3 against
+       33.6 ps) already pointed that way. No lift trial was run on the
+       derivative, whose tree has 6 levels, not release 2.0's 7 (clock tree
+       stage log, lane leaf fed 29.8 um away). The die pins read
+       -8.76/-10.16 ps at SS and meet at FF. No goal holds the windows, and at
+       the plan's commit the open rows of the DAC windows carry the names
+       ``dpd_branch`` and ``dpd_top``, which do not match
+       ``dpd_branch-taps2`` or ``dpd_top-taps2``. The copy's sign-off
+       therefore ends FAIL on slack at both levels, not OPEN, although both
+       configurations say that the three-tap rows cover them.
+     - serious
+     - The lift of one level was the derivative's own layout (the trial's),
+       and levels 0 and 2 were then built on the derivative too (run record of
+       release 4.0). Two levels gave -14.17 ps on the setup side but missed
+       shift-mode hold at the die pins. The setup side stays 0.24 ps short of
+       release 3.0's and is listed in open rows named for both derivative
+       configurations, with the die pins' gain of 0.39 and 0.11 ps.
+     - Sign-off ``slack`` output_setup and output_hold of both derivative
+       configurations at SS, TT and FF, and ``own-dac-skew`` (26.3 to
+       26.7 ps at SS on the trial, release 3.0 26.3 to 26.8)
+   * - T3
+     - The strip height is derived as 33.6 um plus two 2 um halos, which
+       takes the macros as centred. A macro's origin must lie on the row grid
+       and on the 48 nm M4 tracks, which in this flow meet every 2.16 um, so
+       in the 41 um strip the macros stand from 4.32 to 37.92 um (floorplan
+       log) in a core from 1.08 to 39.69 um. Above them 1.77 um remains, less
+       than the halo, so no row above the macros takes a cell and the halo
+       reaches past the core's edge. Below them four rows remain. The room
+       for the nets that cross the row of macros is 3.08 um above and 4.32 um
+       below, not about 3.7 um on each side.
+     - minor
+     - The Sizing paragraph now gives the placed macros, the rows below them
+       and the uneven room, and says that the route trials were made with
+       this placement.
+     - The partition's floorplan log, sign-off ``placement`` (taps at most
+       12.42 um from a cell) and the routed trial's 0 violations
+   * - T4
+     - The same 2.16 um grid moves the partitions and the capture memories
+       of the top. The partitions stand at y = 136.08, 92.88, 47.52 and
+       2.16 um, so the channels are 2.2, 4.4 and 4.4 um (own layout check),
+       not 4.0 um, and the clock pins lie 133.9 um apart, not 135. The
+       capture pairs stand from 4.32 to 88.32 and from 90.72 to 174.72 um, so
+       2.4 um lie between the pairs, all of it under both halos, and 3.24 and
+       4.02 um between the pairs and the core's edges, against the 3.3 um of
+       the plan. At three taps the pairs were 15.3 um apart. The link 0 pins
+       are centred at 134.08 um, 0.9 um below the middle of their channel.
+       The Width paragraph also says that at the aspect of 1.9 the die could
+       be 346 um wide. At 180 um that aspect gives 342 um, and 346 um is what
+       the contents need (aspect 1.92).
+     - minor
+     - The Height, Width and Sizing paragraphs now give the placed channels
+       and gaps and the aspect figures. The channels stay as placed, all
+       within 12 um. The link pins stay 0.9 um off their channel's middle,
+       inside the 80 um receiver regions.
+     - ``own-layout-dpd_top`` (channels 2.2, 4.4 and 4.4 um, limit 12) and
+       the top's floorplan log
+   * - T5
+     - Two strap offsets follow the 360 um width. The extra M5 pair stands at
+       x = 352.48 um and the next regular pair at 357.78 um, while the
+       strip's DAC port buffers stand at x = 350.30 um. At three taps the
+       strip's first pair (422.58 um) stood at its buffers (422.44 um). The
+       copy's sign-off reads 1.15% (VDD) and 1.32% (VSS) of drop against the
+       2.5% share, and both worst points now lie in the east strip, at a
+       core_clk buffer at (350.57, 93.69) um and an fb_clk1 buffer at
+       (355.48, 85.86) um. Release 3.0's lay in the top's region. There are
+       36 VDD and 32 VSS bumps in four rows, where the IR drop budget gives
+       50 of each net, and the plan gives neither count nor drop.
+     - minor
+     - We moved the pair over the port buffers (``top_edge_strap`` 349.4
+       um). The drop read 1.11% and 1.34% against 1.15% and 1.32%, the worst
+       points stayed at feedback clock buffers in the strip, and the rebuilt
+       top tree took the die pins' window 0.3 ps and the skew 2.4 ps the
+       wrong way, so the pair stays at 351.4 um. The plan now gives the bump
+       counts.
+     - Sign-off ``ir`` of ``dpd_top-taps2`` fed from its bumps, after
+       ``make taps2-bumps-check``
+   * - T6
+     - The power goals of 40.0 and 200.0 mW stand far above the figures.
+       The copy's sign-off reads 32.02 mW for the partition and 158.31 mW for
+       the block (top's own 30.25 mW). As in release 3.0's reading (P3), a
+       lost table write gate or capture gate (2.69 mW a clock pin) would pass
+       under goals 8.0 and 41.7 mW above the figures.
+     - minor
+     - The goals now stand at 33.5 and 160.0 mW, with the targets of 40.0
+       and 200.0 mW in the comments, as for release 3.0.
+     - Sign-off ``goals`` of both derivative configurations
+   * - T7
+     - The plan says that the spare groups are placed by register density as
+       at three taps. That holds for the top (40 groups, 760 cells, largest
+       register distance 24.8 um). The partition takes the grid of Spare
+       cells, which in a 41 um strip is one row of places at y = 20.2 um, so
+       it has 6 groups and 114 cells (0.64% of its cells, largest register
+       distance 34.9 um), against 12 groups and 228 cells at three taps. The
+       reach holds, but the counts are not in the plan.
+     - minor
+     - The plan now gives the partition's one row of places and its six
+       groups. Six groups still give release 1.2's kind of change its two.
+     - ``make taps2-spares-dpd_branch`` and ``make taps2-spares-dpd_top``
+   * - T8
+     - The plan keeps each pin's edge and its order on the edge. The pin
+       comparison for a derivative (``--order``) fails on both trial levels
+       against release 3.0's DEFs, because it compares the supply pins shape
+       by shape, and the smaller outline has fewer straps (VDD and VSS with
+       225 against 261 M5 shapes in the partition, 50 against 60 M9 shapes
+       at the top). The signal pins pass on every edge, 185 west, 18 east
+       and 1 north in the partition.
+     - minor
+     - The comparison by edge and order now leaves the supply pins out, and
+       passes on both levels against release 3.0's routed DEFs.
+     - ``make taps2-pins-dpd_branch`` and ``make taps2-pins-dpd_top`` with
+       ``PINS_BEFORE_LEVEL``, and ``make pins-bad``
+   * - T9
+     - A chip integrator of the derivative needs its own pin places (the
+       west pins 2.06 um apart instead of 2.59 um, the north pins at least
+       0.91 um apart instead of 1.2 um), supply pins (50 M9 straps a net instead of 60), bump table,
+       clock insertion and skew at the die, workload and peak power, scan
+       chain lengths (3,571 flops a partition on two chains against 4,053)
+       and timing views. The plan names none of these, nor says that the
+       integration notes and the hand-off get a derivative's block, and it
+       does not say that only the ID's low byte tells the two releases apart,
+       since both read REVISION 3.
+     - minor
+     - The integration notes get a section of the derivative, written from
+       its release runs, its hand-off views are written and checked apart,
+       and the plan says that firmware reads the tap count from ID.
+     - The integration tables written for the derivative and
+       ``make taps2-handoff-check`` on its release runs
+
+These cases were worked and found sound:
+
+* The partition's area. The plan's 7,733 um2 is (2,587 x 1.12 + 1,124) /
+  0.52, and the placed core is 7,754 um2 (143 rows, 203 x 41 um die). Its
+  utilization reads 48.6% at the floorplan and 51.6% on the routed trial,
+  within 3 points of 52%.
+* The partition's west edge. It holds 185 pins (209 less the 24
+  ``cfg_data`` bits) over 36.86 um, 0.20 um apart on average and at least
+  0.192 um (four M4 tracks), the same least spacing as at three taps.
+* The top's outline. 360 x 180 um is 64,800 um2 at aspect 2.0, within the
+  target of 68,000 um2 and the locked 97,000 um2 and 1.9 to 2.1, and the
+  east strip is 11.848 um wide (limit 12). The top routed with no violation.
+* The mirrored pairs. Each pair's channel is 12.21 um wide (at least 10),
+  the pairs stand 0.44 um apart behind a blockage, and a spare group stands
+  in each channel.
+* The correlation macro, from (11.99, 4.32) to (45.24, 88.32) um with its pins
+  facing east.
+* Transport and tap export budgets at SS. From the transport registers to the
+  partition inputs 452.2 ps of setup slack, from the port registers to the
+  transport registers 613.6 ps and from the tap exports to the capture
+  registers 650.8 ps. Hold reads at least 37.4 ps at SS and 32.6 ps at FF on
+  the exports and 64.0 ps at FF on the inputs. Inside the partition the input
+  paths keep 178.9 ps and the exports 314.7 ps of setup slack at SS within
+  their 400 ps budgets.
+* The east strip and the observation links. The die pins' DAC window meets
+  at FF (1.0 and 2.8 ps), and our DAC skew check reads 14.9 to 15.2 ps at FF.
+  The fb_clk port skew is 38.5 and 32.2 ps at SS (limit 50, release 3.0 32.7
+  and 32.9 ps), and our window check keeps 32.7 and 36.7 ps of hold at SS
+  (target 14) and at least 127.0 ps of setup. The 80 um receiver regions are
+  59% full (53% at 90 um and three taps), and the placer raised their density
+  to 0.59 to fit them.
+* The partition's tree. One gate took ICGx4, the tree has 6 levels, and the
+  port skew is 24.06 ps in sign-off (the plan's 24.5). Partition skew is
+  50.3 ps.
+* Latency at two taps. No stage count depends on ``TAPS``, which sets the
+  number of products and the length of one combinational sum in the tap
+  unit, and the bench's workload run at two taps reads 23 cycles with no
+  spread.
+* The partition's drop, 0.254% (VDD) and 0.231% (VSS) against 0.5%, and the
+  SLVT share, 13.9% in the partition, 8.2% at the top and 12.5% in the block.
+* The bumps' reach. No point of the die lies farther than 47.5 um from a bump
+  of its net (VSS at the north-east corner), against 47.6 um at three taps.
+* ID reads the tap count in its low byte, and the spare report reads
+  REVISION 3 from its tie cells on the trial top.
+
+We could not settle why the top's tree comes later on the smaller die (T1),
+nor whether the 41 um strip routes with the same margin when rebuilt, since
+the plan rests on one route trial a height. We did not run flat timing, the
+scan shift, the four-state reset or the netlist latency on the derivative's
+netlists, and no run measures its peak power.

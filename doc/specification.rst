@@ -1119,21 +1119,28 @@ height     width        overflow, first   tightest      result
 =========  ===========  ================  ============  ====================
 
 A strip of 41 um is the lowest that routes, and the partition is 203 x 41 um.
+A macro's origin must lie on the rows and on the M4 tracks, which meet every
+2.16 um, so in the 41 um strip the macros stand from 4.32 to 37.92 um in a
+core from 1.08 to 39.69 um. Four rows lie below them and none above, and the
+nets across the row of macros have 4.3 um of room below it and 1.8 um above.
+The trials were made with this placement.
 
 *Height.* Four strips and three channels of 4 um take 176 um. With 2 um
-between the stack and the core's edge, the die is 180 um tall.
+between the stack and the core's edge, the die is 180 um tall. On the 2.16 um
+grid the partitions stand at y = 2.16, 47.52, 92.88 and 136.08 um, so the
+channels are 4.4, 4.4 and 2.2 um from south to north, all within 12 um.
 
 *Width.* The east strip (12 um), the partitions (203 um), the corridor (20 um)
 and the top's region need at least 346 um. The region holds the correlation
 macro (33.3 um) behind the 12 um port strip, the two capture pairs (45.4 um)
-and a column of logic between them. At the lowest aspect of 1.9 the die
-could be 346 um wide, and at 2.0 it is 360 um, which gives the region 125 um
-(165 um at three taps). We take 360 um, twice the height as in the three-tap
-block.
+and a column of logic between them. The lowest aspect of 1.9 allows 342 um,
+so the contents set the narrowest die at 346 um (aspect 1.92). At 2.0 the die
+is 360 um wide, which gives the region 125 um (165 um at three taps). We take
+360 um, twice the height as in the three-tap block.
 
 The height sets the area. The width needed by the contents (346 um) is less
-than twice the height, so the aspect limit sets the width, and every um of
-strip height costs 4 um of die height and 8 um of width. A 41 um strip is the
+than twice the height, so the aspect sets the width, and every um of strip
+height costs 4 um of die height and 8 um of width. A 41 um strip is the
 lowest that routes, so 360 x 180 um (64,800 um2, aspect 2.0) is the smallest
 die at the aspect of the three-tap block, against the target of 68,000 um2.
 
@@ -1148,8 +1155,10 @@ top's own region       125 um
 =====================  ================================================
 
 The five top macros are 84 um tall, so both capture pairs still stand one
-above the other beside the corridor with 3.3 um between them and the core's
-edges, and the correlation macro stands in the south-west.
+above the other beside the corridor, from 4.32 to 88.32 um and from 90.72 to
+174.72 um, 2.4 um apart (15.3 um at three taps). No cell stands between them,
+since the halos cover the gap, and the correlation macro stands in the
+south-west.
 
 Budgets
 ~~~~~~~
@@ -1166,10 +1175,15 @@ observation receivers stay as they are. Each receiver's region spans its two
 partitions and their channel (80 um of the 86 um).
 
 *Clock.* The partitions' clock pins, in the middle of their north edges, span
-135 um from branch 0 to branch 3 (162 um at three taps), and each partition's
-tree spans 203 x 41 um (235 x 50 um), so the insertion of 600 ps holds with
-more room than at three taps. The partition's tree is planned below (Clock
-tree).
+134 um from branch 0 to branch 3 (162 um at three taps), and each partition's
+tree spans 203 x 41 um (235 x 50 um). We expected the insertion to fall with
+the distances. It rose instead: on the first derivative layouts the top's
+tree reaches the partition pins at 173 ps at SS (99 ps at three taps) and its
+own registers at 417 ps on average (350 ps), 54 ps after the partitions'
+flops, so the flat insertion is 456 ps and the skew 90.5 ps (403.5 and 88.4
+ps at three taps), within 600 and 100 ps. We have not found why the top's
+tree builder lays its registers later on the smaller die (an open item). The
+partition's tree is planned below (Clock tree).
 
 *Latency.* TAPS changes the width of the tap sum, not its stages, so the
 pipeline of Latency holds: 23 cycles on every lane (the bench's workload run
@@ -1210,11 +1224,17 @@ Power grid, spares and pins
 The grid is the three-tap block's, with straps at the same pitches from the
 same offsets. Two offsets follow the 360 um width: the extra M5 pair in the
 east strip and one M7 pair over it. Supply bumps stand every 43.2 um a net as
-at three taps, and ``make taps2-bumps`` writes them from the routed top. The
-spare groups are placed by register density as at three taps (Spare cells),
-with every register within 40 um of a group. Pins keep their edges and their
-order on each edge, and their places follow the outline. The partition has
-24 fewer ``cfg_data`` bits.
+at three taps, which on the smaller die are 36 VDD and 32 VSS bumps in four
+rows each (50 of each at three taps), and ``make taps2-bumps`` writes them
+from the routed top. No point of the die lies farther than 47.5 um from a
+bump of its net. The top's groups of spare cells are placed by register
+density as at three taps (Spare cells). The partition's take its grid, which
+in a 41 um strip is one row of places, six groups of 114 cells in all
+against twelve at three taps, still two for release 1.2's kind of change.
+Every register stays within 40 um of a group. Pins keep their edges and
+their order on each edge, and their places follow the outline. The partition
+has 24 fewer ``cfg_data`` bits. Firmware tells the two blocks apart by the
+low byte of ID, since both read REVISION 3.
 
 Targets
 ~~~~~~~

@@ -9,6 +9,8 @@ design = "designs/dpd_top_taps2.json"
 figure = "die_area_um2"
 max = 68000
 
+# The target is 200.0 mW at TT (specification, Two-tap derivative); the goal stands 1.7 mW above
+# release 4.0's 158.31 mW, below the 10.8 mW that one lost table write gate in each partition would add.
 [[goal]]
 figure = "power_mw"
-max = 200.0
+max = 160.0
