@@ -75,9 +75,15 @@ else
 signoff: signoff-config
 endif
 
+# The derivative's layout runs are named apart (make signoff HANDOFF_RUN_dpd_branch=... and
+# TAPS2_RUN_dpd_branch=...).
+TAPS2_RUN_dpd_branch ?= unrecorded
+TAPS2_RUN_dpd_top ?= unrecorded
+
 taps2-%: taps2-tree
 	@$(MAKE) --no-print-directory -C $(DERIVATIVE_TREE) CONFIG=taps2 SOURCE_COMMIT=$(SOURCE_COMMIT) SOURCE_STATE=$(SOURCE_STATE) \
-		SOURCE_DESCRIBE=$(SOURCE_DESCRIBE) $*
+		SOURCE_DESCRIBE=$(SOURCE_DESCRIBE) HANDOFF_RUN_dpd_branch=$(TAPS2_RUN_dpd_branch) \
+		HANDOFF_RUN_dpd_top=$(TAPS2_RUN_dpd_top) $*
 
 print-taps:
 	@echo $(TAPS)

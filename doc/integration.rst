@@ -692,6 +692,47 @@ runs flow-091 and flow-092) and every mask changes. What the chip needs to know:
   Release 3.0's spare groups stand only where registers are, which shortens
   such nets, but that does not remove the need for the splice.
 
+Two-tap derivative
+------------------
+
+The two-tap derivative (release 4.0) is a second block, ``dpd_top`` with
+``TAPS`` 2, for a radio that needs two memory taps. Its ports, pin edges, pin
+order, clocks, modes, budgets, resets and register map are the three-tap
+block's. ID reads 2 in its low byte (3 in the three-tap block), and both read
+REVISION 3, so firmware reads the tap count from ID. Each table bank is one
+macro, and ``TAB_DATA2`` reads zero. The hand-off views of the derivative are
+written and checked apart (``make taps2-handoff``, ``make
+taps2-handoff-check``) into the copy's ``build/handoff``.
+
+* Outline. 360 x 180 um (64,800 um2, aspect 2.0), against 432 x 216 um. The
+  partitions are 203 x 41 um, so every pin of the die moves with the outline.
+  The tables below give the places.
+* Partition pins. ``cfg_data`` has 48 bits (72 at three taps); every other
+  pin is the three-tap partition's, in the same order on the same edges.
+* Power. At TT on the workload the partition draws 32.0 mW and the block
+  158.3 mW (56.3 and 256.1 mW at three taps), with the macro figures from
+  the views as estimates. The peak falls in proportion: a table write burst
+  clocks one macro of the bank, where the three-tap bank clocks two.
+* Bumps. The top is fed from bumps every 43.2 um a net as at three taps, which
+  on the smaller die are 36 VDD and 32 VSS bumps in four rows of each net. The
+  plan printed by ``make taps2-bumps-table`` is in the table below.
+* Clocks. The core_clk tree of the derivative's top is later than the
+  three-tap block's (insertion 456 ps against 403.5 ps at SS) and its skew
+  has 9.5 ps to spare against 100 ps. A top that adds registers on the
+  derivative needs to check both.
+
+.. begin of the tables written by make pin-map-dpd_top-taps2
+
+.. end of the tables written by make pin-map-dpd_top-taps2
+
+.. begin of the tables written by make pin-map-dpd_branch-taps2
+
+.. end of the tables written by make pin-map-dpd_branch-taps2
+
+.. begin of the tables written by make scan-chains-taps2
+
+.. end of the tables written by make scan-chains-taps2
+
 Hand-off views
 --------------
 
@@ -714,32 +755,22 @@ after the mean, so their link 1 hold figures were about 10 ps optimistic.
 Open items
 ----------
 
-* The block is not signed off. Both levels end SIGNOFF OPEN in the release
-  2.0 runs (flow-083 and flow-084) and release 2.1's (flow-087 and flow-088),
-  as in releases 1.1 and 1.2: every check passes but the DAC pin windows, and
-  at the top the levels check, which follows from the partition's open
-  window.
+* Neither block is signed off. Both levels of both blocks end SIGNOFF OPEN on
+  the DAC pin windows alone, and at the top on the levels check, which follows
+  from the partition's open window (release 3.0, runs flow-091 and flow-092;
+  the derivative's runs are in the release notes).
 * DAC pin windows. At SS the data at the die pins miss the 15 ps left after
-  the uncertainty by up to 9.2 ps late and 10.9 ps early (flow-084; 11.6 and
-  12.9 ps in releases 1.1 and 1.2), and the partition misses its own share by
-  14.1 ps and 13.8 ps (flow-083). The flop-to-pin paths of data and clock are
-  not shared below the lane's leaf buffer, so 5% OCV on about 100 ps of path
-  and the pin gate's arcs take the whole budget. The window also misses at
-  TT, and meets at FF at the die pins. Each miss is listed with its figure and cause among the
-  sign-off configuration's open items, and the lane record gives the four
-  layouts tried.
-* Release 2.1 took 20 of the top's 798 spares (five groups beside the
-  control unit and the correlation accumulator); 778 remain, and every group
-  but those five keeps its whole mix. Five groups in the west column (g12,
-  g17, g27, g32, g37) serve no register.
-* Release 2.1's two new registers are off the scan chains (see Scan): a test
-  program for release 2.1 must treat them as non-scan flops. No pattern set
-  was simulated.
-* The observation capture hold at SS keeps 7.5 ps on link 0 (14.9 ps in
-  release 1.2), because two of link 0's capture flops sit on a later clock
-  leaf at the far edge of the receiver region since release 2.0's placement.
-  A metal-only release cannot move them; the next base release should place
-  each link's capture flops beside its pins on one leaf.
+  the uncertainty by up to 9.15 ps late and 10.27 ps early in release 3.0, and
+  by 8.76 and 10.16 ps in the derivative; the partitions miss their own share
+  by 14.1 and 13.6 ps (derivative 14.4 and 13.1 ps). The flop-to-pin paths of
+  data and clock are not shared below the lane's leaf buffer, so 5% OCV on
+  about 100 ps of path and the pin gate's arcs take the whole budget. The
+  window also misses at TT and meets at FF at the die pins. Each miss is
+  listed with its figure and cause among the sign-off configuration's open
+  items.
+* Clock skew. The three-tap block's core_clk skew is 88.4 ps at SS and the
+  derivative's 90.5 ps, against 100 ps, with the DAC lane flops the earliest
+  registers.
 * The bump plan above is this block's assumption, not the chip's. If the
   chip's bumps stand further apart or off the straps, the top's drop must be
   run again with them as sources (``make bumps`` writes them from the DEF).

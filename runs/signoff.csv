@@ -16,6 +16,23 @@ dpd_branch,setup_slack_ns,-0.014115
 dpd_branch,synth_cells,18653
 dpd_branch,timed_endpoints,17320
 dpd_branch,wire_length_um,178274
+dpd_branch-taps2,bench_corr_cycles_per_sample,2
+dpd_branch-taps2,bench_lane_samples_per_cycle,1
+dpd_branch-taps2,bench_latency_cycles,23
+dpd_branch-taps2,bench_latency_spread_cycles,0
+dpd_branch-taps2,cell_area_um2,2831.71
+dpd_branch-taps2,core_area_um2,7753.89
+dpd_branch-taps2,die_area_um2,8323
+dpd_branch-taps2,excepted_endpoints,68
+dpd_branch-taps2,exceptions,6
+dpd_branch-taps2,hold_slack_ns,-0.013137
+dpd_branch-taps2,multicycles,-1
+dpd_branch-taps2,period_ns,1
+dpd_branch-taps2,power_mw,32.0157
+dpd_branch-taps2,setup_slack_ns,-0.014356
+dpd_branch-taps2,synth_cells,15134
+dpd_branch-taps2,timed_endpoints,15072
+dpd_branch-taps2,wire_length_um,120690
 dpd_top,bench_corr_cycles_per_sample,2
 dpd_top,bench_lane_samples_per_cycle,1
 dpd_top,bench_latency_cycles,23
@@ -54,3 +71,22 @@ dpd_top-eco,setup_slack_ns,-0.00918
 dpd_top-eco,synth_cells,18813
 dpd_top-eco,timed_endpoints,22078
 dpd_top-eco,wire_length_um,285099
+dpd_top-taps2,bench_corr_cycles_per_sample,2
+dpd_top-taps2,bench_lane_samples_per_cycle,1
+dpd_top-taps2,bench_latency_cycles,23
+dpd_top-taps2,bench_latency_spread_cycles,0
+dpd_top-taps2,cell_area_um2,3687.78
+dpd_top-taps2,core_area_um2,63567.5
+dpd_top-taps2,die_area_um2,64800
+dpd_top-taps2,die_aspect,2
+dpd_top-taps2,excepted_endpoints,2176
+dpd_top-taps2,exceptions,20
+dpd_top-taps2,hold_slack_ns,-0.01016
+dpd_top-taps2,max_delays_ns,19.8
+dpd_top-taps2,multicycles,-1
+dpd_top-taps2,period_ns,1
+dpd_top-taps2,power_mw,30.2465
+dpd_top-taps2,setup_slack_ns,-0.008759
+dpd_top-taps2,synth_cells,18657
+dpd_top-taps2,timed_endpoints,21712
+dpd_top-taps2,wire_length_um,264112
