@@ -261,6 +261,49 @@ spare flops there, are now in the RTL; the chains were not compared flop by
 flop. The spare cell reports pass at both levels (run record
 ``runs/flow-089-release-3.0-power.rst``).
 
+Release 4.0, two taps
+~~~~~~~~~~~~~~~~~~~~~
+
+``make taps2-signoff-config`` and ``make taps2-own-checks-dpd_top`` ran the
+same checks on the derivative's layouts (runs flow-094 and flow-095, in its
+copy of the tree):
+
+==================  ===============  ========================================  =======
+check               case             figure                                    verdict
+==================  ===============  ========================================  =======
+flat timing         func, SS         setup WNS -10.5 ps (TNS -638.8 ps),       FAIL
+                                     hold WNS -11.7 ps (TNS -730.3 ps),
+                                     all at the DAC pins
+flat timing         func, FF         setup WNS -0.2 ps (TNS -0.5 ps) at the    FAIL
+                                     DAC pins, hold WNS +0.8 ps
+flat timing         shift, SS        setup WNS +1655.9 ps, hold WNS +17.1 ps   PASS
+flat timing         shift, FF        setup WNS +1776.0 ps, hold WNS +11.3 ps   PASS
+clock tree          SS               insertion 456.2 ps, skew 90.5 ps          PASS
+                                     (138.2 ps early to late)
+clock tree          FF               insertion 288.1 ps, skew 55.0 ps          PASS
+                                     (86.1 ps early to late)
+DAC skew            SS               26.3 to 26.7 ps over the four lanes       FAIL
+DAC skew            FF               14.9 to 15.2 ps over the four lanes       PASS
+observation window  SS, worst link   link 0, setup +127.0 ps, hold +32.7 ps    PASS
+observation window  FF, worst link   link 1, setup +125.9 ps, hold +84.1 ps    PASS
+SLVT share          partition        13.9% of 17,737 cells                     PASS
+SLVT share          top, own cells   8.2% of 22,777 cells                      PASS
+SLVT share          block            12.5% of 93,725 cells                     PASS
+utilization         partition        51.6%                                     PASS
+channels            top              4.4, 4.4 and 2.2 um, east strip           PASS
+                                     11.848 um
+scan shift          partition        2 chains, 3,571 flops                     PASS
+scan shift          top              13 chains, 19,042 flops                   PASS
+reset               RTL and netlist  no unknown control output in 416 samples  PASS
+latency             RTL and netlist  23 cycles on all four lanes               PASS
+==================  ===============  ========================================  =======
+
+So the partition passes 3 of 3 and the top 7 of 9, failing only at the DAC
+pins, as at three taps. The first run of these checks in the copy passed flat
+timing with no path timed, because the copy had no repository to read the
+committed SDC from; the check now fails on constraints that time nothing
+(Bad inputs), and the figures above are from the run after that change.
+
 Release 1.2
 ~~~~~~~~~~~
 
@@ -294,38 +337,40 @@ Each check has a make target that damages a copy of its input and passes only
 when the check gives its own FAIL verdict. The damaged copies and logs stay in
 ``build/own/cases/``.
 
-========================  ========================================================
-target                    damage
-========================  ========================================================
-``own-bad-flat-timing``   the committed top SDC with core_clk at 700 ps
-``own-bad-clock-tree``    the top's wire from the core_clk pin 1000 times as
-                          resistive and capacitive in a copy of its SPEF
-``own-bad-dac-skew``      the same for the wire of ``dac0_data[3]``
-``own-bad-obs-window``    the same for the wire of ``obs0_data[0]``
-``own-bad-vt-share``      every RVT cell of the partition's netlist made SLVT
-``own-bad-layout``        ``u_branch1`` moved 5 um south in a copy of the top's DEF
-``own-bad-scan``          one chain flop of the partition with its scan enable
-                          tied low, which the trace does not see
-``own-bad-reset``         the reset pin of ``u_branch0`` tied high in the top's
-                          netlist
-``own-bad-latency``       the sample valid of ``u_branch2`` tied low
-========================  ========================================================
+========================================  ========================================================
+target                                    damage
+========================================  ========================================================
+``own-bad-flat-timing``                   the committed top SDC with core_clk at 700 ps
+``own-bad-flat-timing-unconstrained``     an empty top SDC, which defines no clock
+``own-bad-clock-tree``                    the top's wire from the core_clk pin 1000 times as
+                                          resistive and capacitive in a copy of its SPEF
+``own-bad-dac-skew``                      the same for the wire of ``dac0_data[3]``
+``own-bad-obs-window``                    the same for the wire of ``obs0_data[0]``
+``own-bad-vt-share``                      every RVT cell of the partition's netlist made SLVT
+``own-bad-layout``                        ``u_branch1`` moved 5 um south in a copy of the top's DEF
+``own-bad-scan``                          one chain flop of the partition with its scan enable
+                                          tied low, which the trace does not see
+``own-bad-reset``                         the reset pin of ``u_branch0`` tied high in the top's
+                                          netlist
+``own-bad-latency``                       the sample valid of ``u_branch2`` tied low
+========================================  ========================================================
 
 Each case was seen to fail on the routed layouts, with these verdicts:
 
-========================  ========================================================
-target                    verdict on the damaged copy
-========================  ========================================================
-``own-bad-flat-timing``   func SS setup WNS -269.2 ps
-``own-bad-clock-tree``    SS insertion 10,963 ps, skew 1,024 ps
-``own-bad-dac-skew``      lane 0 data 534,968 ps after ``tx_fclk0``
-``own-bad-obs-window``    link 0 setup slack -131,625 ps
-``own-bad-vt-share``      partition SLVT 73.8%
-``own-bad-layout``        channel of 15.5 um below branch 0
-``own-bad-scan``          35 bits wrong on the partition's chains
-``own-bad-reset``         7,488 unknown control outputs in 416 samples
-``own-bad-latency``       lane 2 never sends the marker
-========================  ========================================================
+========================================  ========================================================
+target                                    verdict on the damaged copy
+========================================  ========================================================
+``own-bad-flat-timing``                   func SS setup WNS -269.2 ps
+``own-bad-flat-timing-unconstrained``     func SS: the constraints define no clock (release 4.0)
+``own-bad-clock-tree``                    SS insertion 10,963 ps, skew 1,024 ps
+``own-bad-dac-skew``                      lane 0 data 534,968 ps after ``tx_fclk0``
+``own-bad-obs-window``                    link 0 setup slack -131,625 ps
+``own-bad-vt-share``                      partition SLVT 73.8%
+``own-bad-layout``                        channel of 15.5 um below branch 0
+``own-bad-scan``                          35 bits wrong on the partition's chains
+``own-bad-reset``                         7,488 unknown control outputs in 416 samples
+``own-bad-latency``                       lane 2 never sends the marker
+========================================  ========================================================
 
 Not checked
 -----------

@@ -226,6 +226,34 @@ the power goals (about 1.5 mW above the release's figures, below the 2.69 mW
 of one lost gate) would, by the arithmetic of the specification, Power (not run); that is an open item for a bench change after this
 release, not a test that this release has.
 
+Two-tap derivative
+------------------
+
+The derivative runs the same locked bench, which takes ``TAPS`` from the RTL
+package, with vectors written by the model at two taps in the derivative's
+copy of the tree (``make taps2-tree``). The bench reads ID with the tap count
+in its low byte and ``TAB_DATA1`` and ``TAB_DATA2`` by the tap count, so no
+run depended on three taps. The model tests check that the two-tap vectors
+write two taps a node and that their expected words are the model's at two
+taps. Every bench run passes in the four-state simulator and in sign-off at
+two taps (workload: 1.0 sample a cycle, 23 cycles on every lane, no spread,
+2.0 cycles a correlated sample). We found nothing in the bench that is wrong
+at two taps.
+
+Sign-off of the derivative's partition (flow-094) measures 100% of lines and
+branches and catches 29 of 30 mutants and 20 of 20 in control logic, one
+more than the three-tap partition. The survivor is the flag delay's reset
+inverted (number 16), as at three taps. The derivative's top (flow-095)
+measures 99.25% of lines and 98.25% of branches, as at three taps, and
+catches 17 of 20 control mutants, as at three taps, but 28 of 30 over all
+modules against the three-tap top's 29. Its draw differs, since the netlist
+differs. The survivors are of the kinds listed under Coverage and mutants:
+the AHB slave's SETTLE code (11), the clock gate of shadow gain entry 30 of
+branch 2 clocked on the inverted clock (19), the reset of the interpolation
+stage's slot flags (105, 106) and the command registers loaded in every cycle
+(108). The locked bench cannot be changed, so the derivative's top stays one
+mutant short of the three-tap figure, which is listed as open.
+
 Timing exceptions within one clock
 ----------------------------------
 

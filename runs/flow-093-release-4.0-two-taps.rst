@@ -147,8 +147,8 @@ Own checks and spares of flow-094 and flow-095
 ----------------------------------------------
 
 Partition 3 of 3. Top 7 of 9: flat timing fails at the DAC pins alone (SS
-setup -10.5 ps and hold -11.7 ps; FF setup -0.2 ps, where release 3.0 met
-FF), and the DAC skew at SS (26.3 to 26.7 ps against 25). core_clk insertion
+setup -10.5 ps and hold -11.7 ps; FF setup -0.2 ps, against -0.5 ps in
+release 3.0), and the DAC skew at SS (26.3 to 26.7 ps against 25). core_clk insertion
 456.2 ps and skew 90.5 ps at SS (288.1 and 55.0 ps at FF). Observation hold
 at SS at least 32.7 ps. SLVT 13.9%, 8.2% and 12.5% (partition, top, block).
 Channels 2.2, 4.4 and 4.4 um, east strip 11.848 um. Scan shift through 13
