@@ -81,6 +81,13 @@ leaf buffer, so 5% OCV on each side costs about 10 ps on about 100 ps of
 path, and the XOR's rising output follows a falling input about 11 ps later
 with its other input high than with it low.
 
+The two-tap derivative's lanes, on its own layouts (``make taps2-lane-report``,
+copied by ``make lane-doc-taps2``):
+
+.. begin of the tables written by make lane-doc-taps2
+
+.. end of the tables written by make lane-doc-taps2
+
 Failures
 --------
 

@@ -85,6 +85,13 @@ specification requires. At either corner the lanes reach their pins within
 about 10 ps of each other. The spread inside a lane, about 80 ps at SS and 45
 ps at FF, is the OCV on the clock tree and the difference between pins.
 
+The two-tap derivative's lanes, on its own layouts (``make taps2-latency-report``,
+copied by ``make latency-doc-taps2``):
+
+.. begin of the tables written by make latency-doc-taps2
+
+.. end of the tables written by make latency-doc-taps2
+
 Failures
 --------
 
