@@ -2,7 +2,8 @@ Kinglet-DPD releases
 ====================
 
 Kinglet-DPD is released as a tagged commit from which both levels,
-``dpd_branch`` and ``dpd_top``, can be built again. A base release is built
+``dpd_branch`` and ``dpd_top``, can be built again, from release 4.0 in two
+configurations, three taps and two. A base release is built
 from its sources by ``make signoff``. A metal-only revision is built by ``make
 eco`` on the routed databases of the release before it, with the patches of
 ``eco/series`` applied to a copy of the tree. Every release so far ends
@@ -24,6 +25,15 @@ them out.
      - how it was made
      - runs
      - rebuild
+   * - 4.0
+     - ``release-4.0``
+     - see the tag
+     - ``make signoff``: release 3.0's three-tap block rebuilt byte for byte,
+       and the two-tap derivative on a 360 x 180 um die
+     - flow-096, flow-097 (three taps); flow-098, flow-099 (two taps)
+     - ``git checkout release-4.0 && make signoff
+       HANDOFF_RUN_dpd_branch=flow-096 HANDOFF_RUN_dpd_top=flow-097
+       TAPS2_RUN_dpd_branch=flow-098 TAPS2_RUN_dpd_top=flow-099``
    * - 3.0
      - ``release-3.0``
      - 3e9394f
@@ -74,6 +84,43 @@ flow-071 and flow-072 (run record of release 1.2, flow-075). The sha256 of its
 rebuilt DEFs and of release 2.0's are in the run records, so later builds can
 be held to them. Those of release 3.0 (partition 51aa2b7d..., top
 64d4b046...) are in its run record.
+
+Release 4.0
+-----------
+
+Release 4.0 adds the two-tap derivative beside release 3.0's three-tap block
+(specification, Two-tap derivative; run record of release 4.0, flow-093):
+
+* The derivative is a configuration, not a copy: its design descriptions
+  define ``DPD_TAPS=2``, and ``flow/config/taps2.tcl`` gives its outline,
+  strap offsets, receiver span and clock tree settings. It is built and
+  signed off in a copy of the tree (``make taps2-TARGET``) in which the model
+  writes the bench's vectors at two taps, with the sign-off configurations
+  ``dpd_branch-taps2`` and ``dpd_top-taps2``.
+* Four table macros a partition and 21 in the block. Partitions of 203 x 41
+  um, the lowest strip that routes, and a die of 360 x 180 um (64,800 um2,
+  aspect 2.0) against 432 x 216 um.
+* The partition's tree is built from the traced cause of release 3.0's 9
+  levels: the gain table's activity gate is sized to ICGx4 before the tree,
+  which takes it to 6 levels, and the DAC lane leaf is fed one level up.
+* ID reads 2 in its low byte; REVISION reads 3 in both configurations.
+* The three-tap block's layouts are release 3.0's byte for byte (partition
+  51aa2b7d..., top 64d4b046...), so it keeps release 3.0's figures.
+
+``make signoff`` from a clean clone at commit 7bd3a17 built the three-tap
+block as runs flow-096 and flow-097 and the derivative as flow-098 and
+flow-099.
+
+==========  ================  ================================================================
+run         level             sha256 of final.def
+==========  ================  ================================================================
+flow-096    dpd_branch        51aa2b7d88f82881189743b12b240f0c78c9f57209404f6bd41335c16491ceed
+flow-097    dpd_top           64d4b046b55a9d0a005f962381b817e45a53e006fb848b638ff041dc66dad70a
+flow-098    dpd_branch-taps2  3eb6252737a415dba1ead7879ba09e048853cabe1d0f664e175e97652a41be8b
+flow-099    dpd_top-taps2     e3c985e4c8b78d1988467cf5fa2828911322e5fcf80279fa92bf50796bf31d45
+==========  ================  ================================================================
+
+RESULTS_PLACEHOLDER
 
 Release 3.0
 -----------

@@ -94,3 +94,7 @@ flow-092,2026-12-22,dpd_top,fill,-0.009,-0.536,-0.010,0,0,24045,3834,c806e8b,rel
 flow-093,2026-12-23,dpd_branch-taps2,fill,-0.014,,-0.013,0,0,17952,2895,5a35c54,two-tap derivative first layout: 41 um strip (203 x 41 um) and release 3.0's tree settings (lane leaf fed two levels); sign-off FAIL on port skew 50.4 ps (limit 50) and the DAC window (-14.338/-13.255 ps at SS; record not yet written); 32.05 mW at TT; working tree
 flow-094,2026-12-23,dpd_branch-taps2,fill,-0.014,-0.233,-0.013,0,0,17737,2875,cd3d621,two-tap derivative partition: gain table's activity gate sized to ICGx4 (tree 6 levels), lane leaf fed one level; sign-off OPEN on the DAC window alone (-14.356/-13.137 ps at SS; release 3.0 -14.115/-13.625), 26 passed, written with --record; port skew 24.1 ps; 32.02 mW at TT; own 3 of 3; spares PASS (6 groups, 34.9 um); working tree copy
 flow-095,2026-12-23,dpd_top-taps2,fill,-0.009,-0.513,-0.010,0,0,22777,3879,cd3d621,two-tap derivative top: 360 x 180 um (64,800 um2); sign-off written with --record: DAC windows -8.76/-10.16 ps at SS (release 3.0 -9.15/-10.27), met at FF, levels follows the partition's run; block 158.31 mW at TT; IR 1.32%; own 7 of 9 (flat timing and DAC skew at SS, DAC pins only; core_clk skew 90.5 ps, insertion 456.2 ps); spares PASS (40 groups, 24.8 um); pins by edge and order as release 3.0's
+flow-096,2026-12-23,dpd_branch,fill,-0.014,-0.228,-0.014,0,0,22561,3490,7bd3a17,release 4.0's three-tap partition: make signoff from a clean clone; DEF sha256 51aa2b7d as release 3.0's flow-091; sign-off OPEN on the DAC window alone (-14.115/-13.625 ps at SS); 28 passed; own 3 of 3
+flow-097,2026-12-23,dpd_top,fill,-0.009,-0.536,-0.010,0,0,24045,3834,7bd3a17,release 4.0's three-tap top: the same make signoff; DEF sha256 64d4b046 as release 3.0's flow-092; sign-off OPEN on the DAC windows and levels; 28 passed; hand-off check 29 of 29
+flow-098,2026-12-23,dpd_branch-taps2,fill,-0.014,-0.233,-0.013,0,0,17737,2875,7bd3a17,release 4.0's two-tap partition: the same make signoff, in the derivative's copy of the tree
+flow-099,2026-12-23,dpd_top-taps2,fill,-0.009,-0.513,-0.010,0,0,22777,3879,7bd3a17,release 4.0's two-tap top: the same make signoff, in the derivative's copy of the tree
