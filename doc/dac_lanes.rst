@@ -53,9 +53,9 @@ Results
 
 .. begin of the tables written by make lane-doc
 
-Written by ``make lane-report`` at commit a6fcbfd, from the routed layouts of
-runs flow-091 (dpd_branch, commit c806e8b) and flow-092 (dpd_top, commit
-c806e8b), at SS and FF, in 264 s.
+Written by ``make lane-report`` at commit 13001a7, from the routed layouts of
+runs flow-096 (dpd_branch, commit 7bd3a17) and flow-097 (dpd_top, commit
+7bd3a17), at SS and FF, in 373 s.
 
 ====  ======  =========================  ==========================  =========  ==========  ======
 lane  corner  lag, ps (pin, edge)        lead, ps (pin, edge)        worst, ps  target, ps  result

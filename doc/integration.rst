@@ -40,8 +40,8 @@ antenna 1 on the west edge.
 
 .. begin of the tables written by make pin-map-dpd_top
 
-Written by ``make pin-map-dpd_top`` at commit eeaa1a5, from the routed layout
-of run flow-084 (dpd_top, commit 9133604), in 6 s.
+Written by ``make pin-map-dpd_top`` at commit 13001a7, from the routed layout
+of run flow-097 (dpd_top, commit 7bd3a17), in 4 s.
 
 ========================  =============================================
 item                      value
@@ -129,7 +129,7 @@ pin      use     layer  straps  direction  width, um  first      last         pi
 ``VSS``  ground  M9     60      vertical   2          x = 1.880  x = 426.680  7.200      y = 0.880 to 214.929
 =======  ======  =====  ======  =========  =========  =========  ===========  =========  ====================
 
-Sign-off of this layout gives a static drop of 1.57% (11.0 mV) against the
+Sign-off of this layout gives a static drop of 1.51% (10.6 mV) against the
 level's share of 2.5%, and its drop check passed.
 
 .. end of the tables written by make pin-map-dpd_top
@@ -145,8 +145,8 @@ which the top's M6 straps cross.
 
 .. begin of the tables written by make pin-map-dpd_branch
 
-Written by ``make pin-map-dpd_branch`` at commit eeaa1a5, from the routed
-layout of run flow-083 (dpd_branch, commit 9133604), in 4 s.
+Written by ``make pin-map-dpd_branch`` at commit 13001a7, from the routed
+layout of run flow-096 (dpd_branch, commit 7bd3a17), in 4 s.
 
 ====  ============================================
 item  value
@@ -192,7 +192,7 @@ pin      use     layer  straps  direction  width, um  first      last         pi
 ``VSS``  ground  M5     87      vertical   0.12       x = 1.380  x = 233.580  2.700      y = 0.000 to 50.000
 =======  ======  =====  ======  =========  =========  =========  ===========  =========  ===================
 
-Sign-off of this layout gives a static drop of 0.28% (2.0 mV) against the
+Sign-off of this layout gives a static drop of 0.22% (1.5 mV) against the
 level's share of 0.5%, and its drop check passed.
 
 .. end of the tables written by make pin-map-dpd_branch
@@ -436,9 +436,9 @@ after exactly its chain's length. Chain lengths from the released netlists:
 
 .. begin of the tables written by make scan-chains
 
-Written by ``make scan-chains`` at commit eeaa1a5, from the routed netlists of
-runs flow-083 (dpd_branch, commit 9133604) and flow-084 (dpd_top, commit
-9133604), in 13 s.
+Written by ``make scan-chains`` at commit 13001a7, from the routed netlists of
+runs flow-096 (dpd_branch, commit 7bd3a17) and flow-097 (dpd_top, commit
+7bd3a17), in 10 s.
 
 =====  ============  ==========  =====  ==================  ========================
 chain  clock         level       flops  falling-edge flops  scan_out against scan_in
@@ -451,14 +451,14 @@ chain  clock         level       flops  falling-edge flops  scan_out against sca
 5      ``core_clk``  dpd_branch  2,026  0                   not inverting
 6      ``core_clk``  dpd_branch  2,027  18                  inverting
 7      ``core_clk``  dpd_branch  2,026  0                   not inverting
-8      ``core_clk``  dpd_top     1,741  0                   inverting
-9      ``core_clk``  dpd_top     1,740  0                   not inverting
+8      ``core_clk``  dpd_top     1,742  0                   not inverting
+9      ``core_clk``  dpd_top     1,741  0                   inverting
 10     ``hclk``      dpd_top     107    0                   inverting
 11     ``fb_clk0``   dpd_top     608    17                  not inverting
 12     ``fb_clk1``   dpd_top     608    17                  not inverting
 =====  ============  ==========  =====  ==================  ========================
 
-The chains hold 21,016 flops in all.
+The chains hold 21,018 flops in all.
 
 .. end of the tables written by make scan-chains
 

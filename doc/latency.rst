@@ -52,9 +52,9 @@ Results
 
 .. begin of the tables written by make latency-doc
 
-Written by ``make latency-report`` at commit a6fcbfd, from the routed layouts
-of runs flow-091 (dpd_branch, commit c806e8b) and flow-092 (dpd_top, commit
-c806e8b), at SS and FF, in 287 s.
+Written by ``make latency-report`` at commit 13001a7, from the routed layouts
+of runs flow-096 (dpd_branch, commit 7bd3a17) and flow-097 (dpd_top, commit
+7bd3a17), at SS and FF, in 392 s.
 
 ====  ===============  =================  ====================  ====================
 lane  cycles, netlist  cycles, testbench  latency at SS, ps     latency at FF, ps

@@ -176,10 +176,12 @@ def insert(report, target, fragment, document, tables, marker=None):
     marker = marker or target.replace("-report", "-doc")
     begin = BEGIN.format(target=marker)
     end = END.format(target=marker)
-    if text.count(begin) != 1 or text.count(end) != 1 or text.index(begin) > text.index(end):
+    begin_line, end_line = begin + "\n", end + "\n"
+    if text.count(begin_line) != 1 or text.count(end_line) != 1 or text.index(begin_line) > text.index(end_line):
         fail(report, f"{document} has no single block between '{begin}' and '{end}'")
-    head, rest = text.split(begin + "\n", 1)
-    _, tail = rest.split(end, 1)
+    head, rest = text.split(begin_line, 1)
+    _, tail = rest.split(end_line, 1)
+    tail = "\n" + tail
     Path(document).write_text(head + begin + "\n\n" + "\n\n".join(blocks[:tables]) + "\n\n" + end + tail)
     print(f"{report}: {document} now holds the tables of {fragment}")
 
