@@ -10,7 +10,7 @@ PIN_MAP_NETLIST_dpd_top ?= $(FLOW_BUILD)/dpd_top/final/final.v
 
 # A named run must match the cell count of its level's netlist, as in the other reports.
 pin_map_facts = --runs "$(REPORT_RUN)" --commit $(or $(SOURCE_DESCRIBE),$$(git describe --always --dirty)) \
-	--netlists dpd_branch=$(PIN_MAP_NETLIST_dpd_branch) dpd_top=$(PIN_MAP_NETLIST_dpd_top)
+	--netlists dpd_branch$(RUN_LEVEL_SUFFIX)=$(PIN_MAP_NETLIST_dpd_branch) dpd_top$(RUN_LEVEL_SUFFIX)=$(PIN_MAP_NETLIST_dpd_top)
 
 # PIN MAP OF EACH LEVEL
 # Signal pins by edge, supply pins, the outline, and the static drop when sign-off read this DEF.

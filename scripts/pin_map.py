@@ -359,7 +359,7 @@ def outline(layout, partition_def):
 def pins(args):
     begun = time.monotonic()
     facts = provenance(REPORT, args)
-    facts["runs"] = [run for run in facts["runs"] if run["level"] == args.level]
+    facts["runs"] = [run for run in facts["runs"] if run["level"].split("-")[0] == args.level]
     layout = read_def(args.layouts[0], masters=args.partition_master or ())
     if args.partition_master and not layout.partitions:
         fail(REPORT, f"no instance of {' '.join(args.partition_master)} in {args.layouts[0]}")

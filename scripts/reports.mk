@@ -8,7 +8,9 @@ REPORT_CORNERS ?= SS FF
 REPORT_RUN ?=
 DAC_SKEW_TARGET ?= 25
 
-report_netlists = dpd_branch=$(OWN_NETLIST_dpd_branch) dpd_top=$(OWN_NETLIST_dpd_top)
+# A derivative's runs are recorded under its configurations' sign-off names (dpd_branch-taps2).
+RUN_LEVEL_SUFFIX = $(subst _,-,$(CONFIG_SUFFIX))
+report_netlists = dpd_branch$(RUN_LEVEL_SUFFIX)=$(OWN_NETLIST_dpd_branch) dpd_top$(RUN_LEVEL_SUFFIX)=$(OWN_NETLIST_dpd_top)
 report_facts = --runs "$(REPORT_RUN)" --commit $(or $(SOURCE_DESCRIBE),$$(git describe --always --dirty)) --netlists $(report_netlists) \
 	--layouts $(OWN_DEF_dpd_branch) $(OWN_DEF_dpd_top) --seconds $$(( $$(date +%s) - $$(cat $(1)/start) ))
 
