@@ -86,6 +86,23 @@ copied by ``make lane-doc-taps2``):
 
 .. begin of the tables written by make lane-doc-taps2
 
+Written by ``make lane-report`` at commit 770966c, from the routed layouts of
+runs flow-098 (dpd_branch-taps2, commit 7bd3a17) and flow-099 (dpd_top-taps2,
+commit 7bd3a17), at SS and FF, in 176 s.
+
+====  ======  =========================  ==========================  =========  ==========  ======
+lane  corner  lag, ps (pin, edge)        lead, ps (pin, edge)        worst, ps  target, ps  result
+====  ======  =========================  ==========================  =========  ==========  ======
+0     SS      25.5 (dac0_data[2], rise)  26.3 (dac0_data[15], fall)  26.3       25          over
+0     FF      15.2 (dac0_data[2], fall)  13.9 (dac0_data[12], rise)  15.2       25          within
+1     SS      25.3 (dac1_data[2], rise)  26.4 (dac1_data[15], fall)  26.4       25          over
+1     FF      15.1 (dac1_data[2], fall)  13.9 (dac1_data[15], rise)  15.1       25          within
+2     SS      25.0 (dac2_data[2], rise)  26.7 (dac2_data[13], fall)  26.7       25          over
+2     FF      14.9 (dac2_data[2], fall)  14.2 (dac2_data[13], rise)  14.9       25          within
+3     SS      25.3 (dac3_data[2], rise)  26.4 (dac3_data[15], fall)  26.4       25          over
+3     FF      15.1 (dac3_data[2], fall)  13.9 (dac3_data[12], rise)  15.1       25          within
+====  ======  =========================  ==========================  =========  ==========  ======
+
 .. end of the tables written by make lane-doc-taps2
 
 Failures

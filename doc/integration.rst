@@ -715,21 +715,197 @@ taps2-handoff-check``) into the copy's ``build/handoff``.
   clocks one macro of the bank, where the three-tap bank clocks two.
 * Bumps. The top is fed from bumps every 43.2 um a net as at three taps, which
   on the smaller die are 36 VDD and 32 VSS bumps in four rows of each net. The
-  plan printed by ``make taps2-bumps-table`` is in the table below.
+  plan printed by ``make taps2-bumps-table`` for the release layout (flow-099)
+  is in the table after this list.
 * Clocks. The core_clk tree of the derivative's top is later than the
   three-tap block's (insertion 456 ps against 403.5 ps at SS) and its skew
   has 9.5 ps to spare against 100 ps. A top that adds registers on the
   derivative needs to check both.
 
+=====  ====  ============================================================
+net    rows  bump centres
+=====  ====  ============================================================
+VDD    4     x 5.48 to 351.08 um every 43.2 um; y 36.0, 79.2, 122.4,
+             165.6 um
+VSS    4     x 23.48 to 325.88 um every 43.2 um; y 14.4, 57.6, 100.8,
+             144.0 um
+=====  ====  ============================================================
+
 .. begin of the tables written by make pin-map-dpd_top-taps2
+
+Written by ``make pin-map-dpd_top`` at commit 770966c, from the routed layout
+of run flow-099 (dpd_top-taps2, commit 7bd3a17), in 1 s.
+
+========================  =============================================
+item                      value
+========================  =============================================
+die                       360.000 x 180.000 um, 64,800 um2, aspect 2.00
+partition                 203.000 x 41.000 um
+channels, north to south  2.200, 4.360, 4.360 um
+north and south margins   2.920 and 2.160 um
+east strip                11.848 um, partition edge to die edge
+========================  =============================================
+
+=============  ==================  ==================  ===========
+instance       lower left, um      upper right, um     orientation
+=============  ==================  ==================  ===========
+``u_branch0``  (145.152, 136.080)  (348.152, 177.080)  R0 (N)
+``u_branch1``  (145.152, 92.880)   (348.152, 133.880)  R0 (N)
+``u_branch2``  (145.152, 47.520)   (348.152, 88.520)   R0 (N)
+``u_branch3``  (145.152, 2.160)    (348.152, 43.160)   R0 (N)
+=============  ==================  ==================  ===========
+
+Signal pins by edge, each edge from its north or west end. The first and last
+coordinates are the centres of the first and last bit of the range as written.
+
+=====  ====================  =====  =====  ==================  ==================  ==============
+edge   pins                  count  layer  first, um           last, um            pitch, um
+=====  ====================  =====  =====  ==================  ==================  ==============
+north  ``hclk``              1      M5     (9.996, 179.958)
+north  ``hresetn``           1      M5     (10.908, 179.958)
+north  ``hsel``              1      M5     (11.868, 179.958)
+north  ``htrans[1:0]``       2      M5     (12.780, 179.958)   (13.692, 179.958)   0.912
+north  ``hwrite``            1      M5     (14.604, 179.958)
+north  ``hsize[2:0]``        3      M5     (15.516, 179.958)   (17.388, 179.958)   0.912 to 0.960
+north  ``hburst[2:0]``       3      M5     (18.300, 179.958)   (20.172, 179.958)   0.912 to 0.960
+north  ``hprot[3:0]``        4      M5     (21.084, 179.958)   (23.868, 179.958)   0.912 to 0.960
+north  ``hready``            1      M5     (24.780, 179.958)
+north  ``haddr[31:0]``       32     M5     (25.692, 179.958)   (54.300, 179.958)   0.912 to 0.960
+north  ``hwdata[31:0]``      32     M5     (55.212, 179.958)   (83.868, 179.958)   0.912 to 0.960
+north  ``hrdata[31:0]``      32     M5     (84.780, 179.958)   (113.388, 179.958)  0.912 to 0.960
+north  ``hreadyout``         1      M5     (114.300, 179.958)
+north  ``hresp``             1      M5     (115.212, 179.958)
+north  ``irq``               1      M5     (116.172, 179.958)
+north  ``scan_en``           1      M5     (117.084, 179.958)
+north  ``scan_mode``         1      M5     (117.996, 179.958)
+north  ``scan_in[10:0]``     11     M5     (118.908, 179.958)  (128.172, 179.958)  0.912 to 0.960
+north  ``scan_out[10:0]``    11     M5     (129.084, 179.958)  (138.300, 179.958)  0.912 to 0.960
+north  ``rst_n``             1      M5     (139.212, 179.958)
+north  ``core_clk``          1      M5     (140.172, 179.958)
+north  ``scan_in[12:11]``    2      M5     (355.020, 179.958)  (350.988, 179.958)  4.032
+north  ``scan_out[12:11]``   2      M5     (356.988, 179.958)  (353.004, 179.958)  3.984
+east   ``dac0_data[15:8]``   8      M4     (359.958, 161.100)  (359.958, 157.356)  0.528 to 0.576
+east   ``tx_fclk0``          1      M4     (359.958, 156.828)
+east   ``dac0_frame``        1      M4     (359.958, 156.300)
+east   ``dac0_data[7:0]``    8      M4     (359.958, 155.772)  (359.958, 152.076)  0.528
+east   ``fb_clk0``           1      M4     (359.958, 139.500)
+east   ``obs0_valid``        1      M4     (359.958, 138.828)
+east   ``obs0_data[15:0]``   16     M4     (359.958, 138.204)  (359.958, 128.700)  0.624 to 0.672
+east   ``dac1_data[15:8]``   8      M4     (359.958, 117.900)  (359.958, 114.156)  0.528 to 0.576
+east   ``tx_fclk1``          1      M4     (359.958, 113.628)
+east   ``dac1_frame``        1      M4     (359.958, 113.100)
+east   ``dac1_data[7:0]``    8      M4     (359.958, 112.572)  (359.958, 108.876)  0.528
+east   ``dac2_data[15:8]``   8      M4     (359.958, 72.540)   (359.958, 68.796)   0.528 to 0.576
+east   ``tx_fclk2``          1      M4     (359.958, 68.268)
+east   ``dac2_frame``        1      M4     (359.958, 67.740)
+east   ``dac2_data[7:0]``    8      M4     (359.958, 67.212)   (359.958, 63.516)   0.528
+east   ``fb_clk1``           1      M4     (359.958, 50.940)
+east   ``obs1_valid``        1      M4     (359.958, 50.268)
+east   ``obs1_data[15:0]``   16     M4     (359.958, 49.644)   (359.958, 40.140)   0.624 to 0.672
+east   ``dac3_data[15:8]``   8      M4     (359.958, 27.180)   (359.958, 23.436)   0.528 to 0.576
+east   ``tx_fclk3``          1      M4     (359.958, 22.908)
+east   ``dac3_frame``        1      M4     (359.958, 22.380)
+east   ``dac3_data[7:0]``    8      M4     (359.958, 21.852)   (359.958, 18.156)   0.528
+west   ``ant0_tvalid``       1      M4     (0.042, 159.996)
+west   ``ant0_tready``       1      M4     (0.042, 157.932)
+west   ``ant0_tdata[31:0]``  32     M4     (0.042, 155.868)    (0.042, 92.076)     2.016 to 2.064
+west   ``frame_sync``        1      M4     (0.042, 90.012)
+west   ``ant1_tvalid``       1      M4     (0.042, 87.948)
+west   ``ant1_tready``       1      M4     (0.042, 85.884)
+west   ``ant1_tdata[31:0]``  32     M4     (0.042, 83.820)     (0.042, 19.980)     2.016 to 2.064
+=====  ====================  =====  =====  ==================  ==================  ==============
+
+=======  ======  =====  ======  =========  =========  =========  ===========  =========  ====================
+pin      use     layer  straps  direction  width, um  first      last         pitch, um  length
+=======  ======  =====  ======  =========  =========  =========  ===========  =========  ====================
+``VDD``  power   M9     50      vertical   2          x = 5.480  x = 358.280  7.200      y = 1.071 to 179.280
+``VSS``  ground  M9     50      vertical   2          x = 1.880  x = 354.680  7.200      y = 0.880 to 178.749
+=======  ======  =====  ======  =========  =========  =========  ===========  =========  ====================
+
+Sign-off of this layout gives a static drop of 1.32% (9.2 mV) against the
+level's share of 2.5%, and its drop check passed.
 
 .. end of the tables written by make pin-map-dpd_top-taps2
 
 .. begin of the tables written by make pin-map-dpd_branch-taps2
 
+Written by ``make pin-map-dpd_branch`` at commit 770966c, from the routed
+layout of run flow-098 (dpd_branch-taps2, commit 7bd3a17), in 1 s.
+
+====  ===========================================
+item  value
+====  ===========================================
+die   203.000 x 41.000 um, 8,323 um2, aspect 4.95
+====  ===========================================
+
+Signal pins by edge, each edge from its north or west end. The first and last
+coordinates are the centres of the first and last bit of the range as written.
+
+=====  =====================  =====  =====  =================  =================  ==============
+edge   pins                   count  layer  first, um          last, um           pitch, um
+=====  =====================  =====  =====  =================  =================  ==============
+north  ``core_clk``           1      M5     (102.732, 40.958)
+east   ``dac_data[15:8]``     8      M4     (202.958, 25.020)  (202.958, 21.276)  0.528 to 0.576
+east   ``tx_fclk``            1      M4     (202.958, 20.748)
+east   ``dac_frame``          1      M4     (202.958, 20.220)
+east   ``dac_data[7:0]``      8      M4     (202.958, 19.692)  (202.958, 15.996)  0.528
+west   ``in_valid``           1      M4     (0.042, 38.940)
+west   ``in_frame``           1      M4     (0.042, 38.700)
+west   ``in_data[31:0]``      32     M4     (0.042, 38.508)    (0.042, 32.316)    0.192 to 0.240
+west   ``cfg_valid``          1      M4     (0.042, 32.124)
+west   ``cfg_op[1:0]``        2      M4     (0.042, 31.932)    (0.042, 31.692)    0.240
+west   ``cfg_data[47:0]``     48     M4     (0.042, 31.500)    (0.042, 22.092)    0.192 to 0.240
+west   ``cfg_addr[7:0]``      8      M4     (0.042, 21.900)    (0.042, 20.508)    0.192 to 0.240
+west   ``peaking``            1      M4     (0.042, 20.316)
+west   ``rst_n``              1      M4     (0.042, 20.124)
+west   ``scan_en``            1      M4     (0.042, 19.884)
+west   ``scan_in[1:0]``       2      M4     (0.042, 19.692)    (0.042, 19.500)    0.192
+west   ``tap_valid``          1      M4     (0.042, 19.308)
+west   ``tap_peaking[31:0]``  32     M4     (0.042, 19.116)    (0.042, 12.876)    0.192 to 0.240
+west   ``tap_input[31:0]``    32     M4     (0.042, 12.684)    (0.042, 6.492)     0.192 to 0.240
+west   ``tap_index[17:0]``    18     M4     (0.042, 6.300)     (0.042, 2.892)     0.192 to 0.240
+west   ``tap_frame``          1      M4     (0.042, 2.700)
+west   ``scan_out[1:0]``      2      M4     (0.042, 2.460)     (0.042, 2.268)     0.192
+west   ``out_enable``         1      M4     (0.042, 2.076)
+=====  =====================  =====  =====  =================  =================  ==============
+
+=======  ======  =====  ======  =========  =========  =========  ===========  =========  ===================
+pin      use     layer  straps  direction  width, um  first      last         pitch, um  length
+=======  ======  =====  ======  =========  =========  =========  ===========  =========  ===================
+``VDD``  power   M5     75      vertical   0.12       x = 1.572  x = 201.372  2.700      y = 0.000 to 41.000
+``VSS``  ground  M5     75      vertical   0.12       x = 1.380  x = 201.180  2.700      y = 0.000 to 41.000
+=======  ======  =====  ======  =========  =========  =========  ===========  =========  ===================
+
+Sign-off of this layout gives a static drop of 0.25% (1.8 mV) against the
+level's share of 0.5%, and its drop check passed.
+
 .. end of the tables written by make pin-map-dpd_branch-taps2
 
 .. begin of the tables written by make scan-chains-taps2
+
+Written by ``make scan-chains`` at commit 770966c, from the routed netlists of
+runs flow-098 (dpd_branch-taps2, commit 7bd3a17) and flow-099 (dpd_top-taps2,
+commit 7bd3a17), in 3 s.
+
+=====  ============  ==========  =====  ==================  ========================
+chain  clock         level       flops  falling-edge flops  scan_out against scan_in
+=====  ============  ==========  =====  ==================  ========================
+0      ``core_clk``  dpd_branch  1,786  18                  not inverting
+1      ``core_clk``  dpd_branch  1,785  0                   inverting
+2      ``core_clk``  dpd_branch  1,786  18                  not inverting
+3      ``core_clk``  dpd_branch  1,785  0                   inverting
+4      ``core_clk``  dpd_branch  1,786  18                  not inverting
+5      ``core_clk``  dpd_branch  1,785  0                   inverting
+6      ``core_clk``  dpd_branch  1,786  18                  not inverting
+7      ``core_clk``  dpd_branch  1,785  0                   inverting
+8      ``core_clk``  dpd_top     1,718  0                   not inverting
+9      ``core_clk``  dpd_top     1,717  0                   inverting
+10     ``hclk``      dpd_top     107    0                   inverting
+11     ``fb_clk0``   dpd_top     608    17                  not inverting
+12     ``fb_clk1``   dpd_top     608    17                  not inverting
+=====  ============  ==========  =====  ==================  ========================
+
+The chains hold 19,042 flops in all.
 
 .. end of the tables written by make scan-chains-taps2
 

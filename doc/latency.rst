@@ -90,6 +90,32 @@ copied by ``make latency-doc-taps2``):
 
 .. begin of the tables written by make latency-doc-taps2
 
+Written by ``make latency-report`` at commit 770966c, from the routed layouts
+of runs flow-098 (dpd_branch-taps2, commit 7bd3a17) and flow-099
+(dpd_top-taps2, commit 7bd3a17), at SS and FF, in 183 s.
+
+====  ===============  =================  ====================  ====================
+lane  cycles, netlist  cycles, testbench  latency at SS, ps     latency at FF, ps
+====  ===============  =================  ====================  ====================
+0     23               23                 22,423.6 to 22,497.7  22,272.2 to 22,316.2
+1     23               23                 22,425.1 to 22,498.9  22,271.0 to 22,314.5
+2     23               23                 22,417.1 to 22,489.8  22,264.9 to 22,307.5
+3     23               23                 22,434.1 to 22,508.6  22,281.3 to 22,326.3
+====  ===============  =================  ====================  ====================
+
+====  ======  =======================  ======================  ===========================
+lane  corner  west register clock, ps  I half at the pins, ps  from the register clock, ps
+====  ======  =======================  ======================  ===========================
+0     SS      382.9 to 443.7           423.6 to 497.7          21,979.9 to 22,114.8
+0     FF      217.5 to 252.7           272.2 to 316.2          22,019.5 to 22,098.6
+1     SS      382.9 to 443.7           425.1 to 498.9          21,981.4 to 22,116.0
+1     FF      217.5 to 252.7           271.0 to 314.5          22,018.2 to 22,096.9
+2     SS      385.7 to 449.9           417.1 to 489.8          21,967.2 to 22,104.1
+2     FF      216.8 to 252.0           264.9 to 307.5          22,012.8 to 22,090.7
+3     SS      385.7 to 449.9           434.1 to 508.6          21,984.2 to 22,122.9
+3     FF      216.8 to 252.0           281.3 to 326.3          22,029.2 to 22,109.5
+====  ======  =======================  ======================  ===========================
+
 .. end of the tables written by make latency-doc-taps2
 
 Failures

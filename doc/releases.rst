@@ -120,7 +120,38 @@ flow-098    dpd_branch-taps2  3eb6252737a415dba1ead7879ba09e048853cabe1d0f664e17
 flow-099    dpd_top-taps2     e3c985e4c8b78d1988467cf5fa2828911322e5fcf80279fa92bf50796bf31d45
 ==========  ================  ================================================================
 
-RESULTS_PLACEHOLDER
+The three-tap layouts are release 3.0's DEFs byte for byte, and their
+sign-off gives release 3.0's figures: both levels SIGNOFF OPEN on the DAC
+windows (and the top's levels check), 28 passed at each level; own checks 3
+of 3 and 7 of 9 (flat timing and the DAC skew at SS, at the DAC pins alone);
+spares pass; the hand-off check 29 of 29 on views whose manifest names commit
+7bd3a17, clean. The derivative's layouts are those of the working tree's
+flow-094 and flow-095 byte for byte:
+
+* Sign-off: both levels SIGNOFF OPEN on the DAC windows alone (and the top's
+  levels check), 26 passed at each level. The die pins miss by 8.76 and
+  10.16 ps at SS (release 3.0: 9.15 and 10.27) and meet at FF. The partition
+  misses its share by 14.36 and 13.14 ps at SS (release 3.0: 14.12 and
+  13.63): 0.24 ps worse on the setup side, which stays open after four lane
+  feed layouts (run record).
+* Goals: die 64,800 um2 (target 68,000, aspect 2.0); partition 32.02 mW and
+  block 158.31 mW at TT (targets 40.0 and 200.0, goals 33.5 and 160.0). IR
+  0.25% and 1.32%.
+* Coverage and mutants: partition 100% and 100%, 29 of 30 and 20 of 20; top
+  99.25% and 98.25%, 28 of 30 (the three-tap top 29) and 17 of 20.
+* Own checks: partition 3 of 3, top 7 of 9 (flat timing at SS and FF and the
+  DAC skew at SS, at the DAC pins alone). core_clk skew 90.5 ps and insertion
+  456.2 ps at SS; partition port skew 24.1 ps of 50; observation hold at
+  least 32.7 ps at SS; SLVT 12.5% of the block; channels 2.2, 4.4 and 4.4 um.
+* Spares pass (partition 6 groups, 34.9 um; top 40 groups, 24.8 um) and the
+  pins keep their edges and order (``make taps2-pins-LEVEL`` against release
+  3.0's DEFs).
+
+To rebuild release 4.0::
+
+    git checkout release-4.0
+    make signoff HANDOFF_RUN_dpd_branch=flow-096 HANDOFF_RUN_dpd_top=flow-097 \
+        TAPS2_RUN_dpd_branch=flow-098 TAPS2_RUN_dpd_top=flow-099
 
 Release 3.0
 -----------

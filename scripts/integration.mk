@@ -47,7 +47,7 @@ integration-doc:
 	@python3 scripts/pin_map.py doc --document doc/integration.rst \
 		--targets pin-map-dpd_top pin-map-dpd_branch scan-chains \
 		--fragments $(REPORT_BUILD)/pin_map_dpd_top.rst $(REPORT_BUILD)/pin_map_dpd_branch.rst \
-		$(REPORT_BUILD)/scan_chains.rst $(if $(CONFIG_SUFFIX),--marker-suffix $(subst _,-,$(CONFIG_SUFFIX)))
+		$(REPORT_BUILD)/scan_chains.rst $(if $(CONFIG_SUFFIX),--marker-suffix=$(subst _,-,$(CONFIG_SUFFIX)))
 
 .PHONY: integration-doc
 

@@ -20,18 +20,18 @@ the DAC windows are open in every release.
 
 ## Targets
 
-The three-tap figures come from `make signoff` from a clean clone at commit
-c806e8b (runs flow-091 and flow-092), the two-tap figures from the
-derivative's layouts flow-094 and flow-095 (run record of release 4.0); the
-release 4.0 `make signoff` rebuilt both (see the release notes). Sign-off
+The figures come from the layouts of `make signoff` from a clean clone at
+commit 7bd3a17 (release 4.0): runs flow-096 and flow-097, which are release
+3.0's flow-091 and flow-092 byte for byte, and the derivative's flow-098 and
+flow-099, which are the working tree's flow-094 and flow-095 byte for byte. Sign-off
 excerpts are in `runs/signoff/`. Figures marked "own" come from the project's
 own checks (Own sign-off checks) or from reports on the same layouts. The
 power and area rows give each configuration's own targets.
 
-| target | limit | release 3.0, three taps (flow-091, flow-092) | release 4.0, two taps (flow-094, flow-095) | status |
+| target | limit | three taps (flow-096, flow-097) | two taps (flow-098, flow-099) | status |
 |---|---|---|---|---|
 | power | at TT on the workload: three taps at most 72.0 mW a partition and 330.0 mW the block, two taps 40.0 and 200.0 mW | partition 56.33 mW, block 256.12 mW (sign-off, goals 58.0 and 258.0) | partition 32.02 mW, block 158.31 mW (sign-off, goals 33.5 and 160.0) | met |
-| core clock | 1.0 GHz at SS, 5% OCV, 30/10 ps uncertainty | every core_clk, hclk and fb_clk path meets in both modes at SS, TT and FF in sign-off at both levels, and in flat timing across the hierarchy (own), except at the DAC pins (next row) | as three taps in sign-off at both levels (flow-094, flow-095); flat timing misses at the DAC pins alone, at SS and by 0.2 ps at FF (own) | met |
+| core clock | 1.0 GHz at SS, 5% OCV, 30/10 ps uncertainty | every core_clk, hclk and fb_clk path meets in both modes at SS, TT and FF in sign-off at both levels, and in flat timing across the hierarchy (own), except at the DAC pins (next row) | as three taps in sign-off at both levels; flat timing misses at the DAC pins alone, at SS and by 0.2 ps at FF (own) | met |
 | DAC lane window | every bit within 25 ps of tx_fclkN at the pins, SS and FF | 26.3 to 26.8 ps at SS and 15.1 to 15.5 ps at FF, worst pin of each lane (own, flat). Sign-off deducts 10 ps of uncertainty and misses at the die pins by 9.15 ps (setup) and 10.27 ps (hold) at SS and by 2.7 and 1.7 ps at TT, and meets at FF. The partition misses its share by 14.1 and 13.6 ps at SS | 26.3 to 26.7 ps at SS and 14.9 to 15.2 ps at FF (own, flat). Sign-off misses at the die pins by 8.76 and 10.16 ps at SS and by 2.5 and 1.3 ps at TT, and meets at FF. The partition misses its share by 14.36 and 13.14 ps at SS, 0.24 ps worse than three taps on the setup side | open |
 | observation capture | 150 ps before and after each fb_clk edge, SS and FF | at least 23.5 ps to spare at SS (link 1 hold) and 76.9 ps at FF (own) | at least 32.7 ps to spare at SS and 84.1 ps at FF (own) | met |
 | core_clk skew | 100 ps | 88.4 ps at SS and 53.1 ps at FF, the spread of the late arrivals over every flop, with the DAC lane flops the earliest (specification, Power, DAC lane feed). From the earliest early to the latest late arrival with the derates it is 130.8 and 79.0 ps, which the target is not held to (specification, Budgets, Clock) (own) | 90.5 ps at SS and 55.0 ps at FF (own); the partition's port skew in sign-off 24.1 ps of 50 | met |
