@@ -125,11 +125,15 @@ sign-off gives release 3.0's figures: both levels SIGNOFF OPEN on the DAC
 windows (and the top's levels check), 28 passed at each level; own checks 3
 of 3 and 7 of 9 (flat timing and the DAC skew at SS, at the DAC pins alone);
 spares pass; the hand-off check 29 of 29 on views whose manifest names commit
-7bd3a17, clean. The derivative's layouts are those of the working tree's
+7bd3a17, clean, which mends release 3.0's manifest of a dirty tree. The derivative's layouts are those of the working tree's
 flow-094 and flow-095 byte for byte:
 
-* Sign-off: both levels SIGNOFF OPEN on the DAC windows alone (and the top's
-  levels check), 26 passed at each level. The die pins miss by 8.76 and
+* Sign-off: the partition SIGNOFF OPEN on the DAC window alone, 27 passed
+  (the lock check reads N/A in the copy). The top first ended FAIL on its
+  record check alone: its power record (30.25 mW) had been written while the
+  partition's run still said FAIL. With the record renewed from the same
+  DEFs, the top is SIGNOFF OPEN on the DAC windows and the levels check, 26
+  passed (run record of release 4.0). The die pins miss by 8.76 and
   10.16 ps at SS (release 3.0: 9.15 and 10.27) and meet at FF. The partition
   misses its share by 14.36 and 13.14 ps at SS (release 3.0: 14.12 and
   13.63): 0.24 ps worse on the setup side, which stays open after four lane
@@ -145,7 +149,11 @@ flow-094 and flow-095 byte for byte:
   least 32.7 ps at SS; SLVT 12.5% of the block; channels 2.2, 4.4 and 4.4 um.
 * Spares pass (partition 6 groups, 34.9 um; top 40 groups, 24.8 um) and the
   pins keep their edges and order (``make taps2-pins-LEVEL`` against release
-  3.0's DEFs).
+  3.0's DEFs: 204 and 323 signal pins, the partition without 24 ``cfg_data``
+  bits).
+* Hand-off: ``make taps2-handoff-check`` 29 of 29 on the derivative's views,
+  whose manifest names commit 13001a7, clean (written after the clone took
+  that commit, which changed only documents and the run table).
 
 To rebuild release 4.0::
 

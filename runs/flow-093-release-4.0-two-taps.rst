@@ -27,6 +27,12 @@ flow-095  dpd_top-taps2     working     the top on flow-094's partition; whole
 (trials)  both              working     the lane leaf fed two levels and not at all
                             tree        with the gate sized; sign-off slack and
                                         clocks
+flow-096  dpd_branch        7bd3a17     ``make signoff`` from a clean clone: the
+                                        three-tap partition
+flow-097  dpd_top           7bd3a17     the same: the three-tap top
+flow-098  dpd_branch-taps2  7bd3a17     the same: the derivative's partition, in the
+                                        clone's copy of the tree
+flow-099  dpd_top-taps2     7bd3a17     the same: the derivative's top
 ========  ================  ==========  ==============================================
 
 Strip height
@@ -156,3 +162,39 @@ chains (19,042 flops), reset and latency (23 cycles on every lane) pass on
 the RTL and the netlist. Spares: partition 6 groups (114 cells, largest
 register distance 34.9 um), top 40 groups (760 cells, 24.8 um), REVISION 3
 from its tie cells.
+
+Release runs
+------------
+
+``make signoff`` from a clean clone at commit 7bd3a17 (HANDOFF_RUN and
+TAPS2_RUN naming flow-096 to flow-099) rebuilt both configurations, on 15
+cores beside the clone's own CI run and reports for part of it.
+
+==========  ================  ================================================================
+run         level             sha256 of final.def
+==========  ================  ================================================================
+flow-096    dpd_branch        51aa2b7d88f82881189743b12b240f0c78c9f57209404f6bd41335c16491ceed
+flow-097    dpd_top           64d4b046b55a9d0a005f962381b817e45a53e006fb848b638ff041dc66dad70a
+flow-098    dpd_branch-taps2  3eb6252737a415dba1ead7879ba09e048853cabe1d0f664e175e97652a41be8b
+flow-099    dpd_top-taps2     e3c985e4c8b78d1988467cf5fa2828911322e5fcf80279fa92bf50796bf31d45
+==========  ================  ================================================================
+
+The three-tap DEFs are release 3.0's (flow-091, flow-092) and the derivative's
+the working tree's flow-094 and flow-095, byte for byte. Sign-off:
+
+======================  ===============================================================
+level                   verdict
+======================  ===============================================================
+``dpd_branch``          OPEN on the DAC window, 28 passed
+``dpd_top``             OPEN on the DAC windows and levels, 28 passed
+``dpd_branch-taps2``    OPEN on the DAC window, 27 passed (the lock check reads N/A in the copy)
+``dpd_top-taps2``       FAIL on the record check alone (below), then OPEN
+======================  ===============================================================
+
+The derivative top's record had been written (flow-095) while the
+partition's run still said FAIL, before its open rows were named for the
+derivative, so sign-off counted no partition power and recorded 30.25 mW,
+the top's own. In the release run the partition said OPEN and the top read
+158.31 mW, which the record check failed. We renewed the record with
+``--record`` from the clone's copy on the same DEFs, and that run is the
+derivative top's sign-off (``runs/signoff/dpd_top-taps2-flow-099.txt``).

@@ -85,7 +85,7 @@ dpd_top-taps2,hold_slack_ns,-0.01016
 dpd_top-taps2,max_delays_ns,19.8
 dpd_top-taps2,multicycles,-1
 dpd_top-taps2,period_ns,1
-dpd_top-taps2,power_mw,30.2465
+dpd_top-taps2,power_mw,158.309
 dpd_top-taps2,setup_slack_ns,-0.008759
 dpd_top-taps2,synth_cells,18657
 dpd_top-taps2,timed_endpoints,21712
