@@ -27,7 +27,7 @@ them out.
      - rebuild
    * - 4.0
      - ``release-4.0``
-     - see the tag
+     - 9764f98
      - ``make signoff``: release 3.0's three-tap block rebuilt byte for byte,
        and the two-tap derivative on a 360 x 180 um die
      - flow-096, flow-097 (three taps); flow-098, flow-099 (two taps)

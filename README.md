@@ -12,8 +12,8 @@ The block comes in two configurations from the same sources. The three-tap
 block (release 3.0, rebuilt unchanged by release 4.0) has 37 macros on 432 x
 216 um. The two-tap derivative (release 4.0) defines `DPD_TAPS=2`, has 21
 macros and stands on 360 x 180 um (specification, Two-tap derivative). Each
-release, with its figures and rebuild commands, is described in the release
-notes (Kinglet-DPD releases). Neither configuration is **signed off**, since
+release, with its figures, tag commit and rebuild commands, is described in
+the release notes (Kinglet-DPD releases); `release-4.0` is commit 9764f98. Neither configuration is **signed off**, since
 the DAC windows are open in every release.
 
 ![Routed top level: four branch partitions along the east edge, capture memory pairs beside the corridor, correlation memory in the south-west, spare cell groups in green (release 3.0, run flow-092)](doc/images/dpd_top_routed.png)
