@@ -84,8 +84,9 @@ design descriptions, its four-state bench runs, its function checks, its
 partition through global placement with the floorplan checks and the
 equivalence proof, and its constraint checks before routing. It ends with a
 count of passed and failed steps. Stages are redone when the content of their
-inputs changes. From a clean clone at commit 13001a7 it passed 21 of 21 steps
-in 18 minutes, beside release 4.0's `make signoff` on the same machine; the
+inputs changes. From a clean clone at commit b376443 it passed 21 of 21 steps
+in 13 minutes on a quiet machine (18 minutes at 13001a7, beside release 4.0's
+`make signoff`); the
 steps that do not fit in CI (layouts, sign-off of whole levels, own checks,
 spares and hand-off) are in `make signoff`.
 
