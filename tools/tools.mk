@@ -41,6 +41,13 @@ equiv-%: $(FLOW_BUILD)/%/place/place.odb
 		$(FLOW_BUILD)/$*/place/place.v $(FLOW_BUILD)/$*/synth/stages $(EQUIV_CLOCKS_$*) \
 		-- $(CELL_LIBS) $(call macro_libs,$*) -- $(RTL_FILES_$*)
 
+# LANE START
+# The DAC lanes' output flops take no reset value, because in reset each loads its partner. From
+# an unknown start they would stay unknown, so the four-state runs start them from a random
+# two-state value, as silicon does; the netlist runs name them by instance.
+SIM_LANE_START_RTL := --two-state=random:1 --two-state-module dpd_lane
+sim_lane_start_netlist = --two-state=random:1 $$(python3 tools/lane_scopes.py $(2) $(addprefix $(1).dut.,u_branch0 u_branch1 u_branch2 u_branch3))
+
 # FOUR-STATE BENCH
 # Every bench run of the top in the four-state simulator, so that an unknown which two-state
 # simulation hides stops the run.
@@ -54,7 +61,7 @@ bench-four-state:
 	@for define in $(RTL_DEFINES_dpd_top); do echo "+define+$$define"; done >> $(BENCH_BUILD)/files.f
 	@status=0; for run in $(BENCH_RUNS); do \
 		args=$$(echo $$run | tr '@' ' '); name=$$(echo $$run | sed 's/+test=//; s/@.*//'); \
-		if $(SIM_BIN) sim -f $(BENCH_BUILD)/files.f --top dpd_tb --seed 1 $$args > $(BENCH_BUILD)/$$name.log 2>&1 \
+		if $(SIM_BIN) sim -f $(BENCH_BUILD)/files.f --top dpd_tb --seed 1 $(SIM_LANE_START_RTL) $$args > $(BENCH_BUILD)/$$name.log 2>&1 \
 			&& tail -1 $(BENCH_BUILD)/$$name.log | grep -qx "BENCH PASS"; then \
 			echo "PASS four-state $$name"; \
 		else \
