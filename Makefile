@@ -88,14 +88,17 @@ taps2-%: taps2-tree
 print-taps:
 	@echo $(TAPS)
 
-# The derivative's design descriptions are the base ones with its defines.
+# The derivative's design descriptions are the base ones with its defines, and every description
+# runs the bench runs of tb/runs.txt.
 designs:
 	@for level in $(LEVELS); do python3 flow/design_variant.py designs/$$level.json taps2 designs/$${level}_taps2.json; done
 
 designs-check:
-	@for level in $(LEVELS); do python3 flow/design_variant.py designs/$$level.json taps2 designs/$${level}_taps2.json --check || exit 1; done
+	@for level in $(LEVELS); do python3 flow/design_variant.py designs/$$level.json taps2 designs/$${level}_taps2.json --check \
+		--runs tb/runs.txt || exit 1; done
 
-# The check must fail on a derivative's description that lost a file of the base one.
+# The check must fail on a derivative's description that lost a file of the base one, and on a
+# description whose bench runs are not those of tb/runs.txt.
 designs-bad:
 	@mkdir -p $(CHECK_BUILD)/cases
 	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["files"].pop(); json.dump(d, open(sys.argv[2], "w"), indent=2)' \
@@ -103,6 +106,14 @@ designs-bad:
 	@if python3 flow/design_variant.py designs/dpd_branch.json taps2 $(CHECK_BUILD)/cases/dpd_branch_taps2.json --check; then \
 		echo "designs: passed a description that lost a file"; exit 1; fi
 	@echo "designs: failed on a description that lost a file, as it must"
+	@sed 's/"+test=busy_irq +hclk_ns=4.0125"/"+test=busy_irq"/' designs/dpd_top.json > $(CHECK_BUILD)/cases/dpd_top_runs.json
+	@! cmp -s designs/dpd_top.json $(CHECK_BUILD)/cases/dpd_top_runs.json
+	@if python3 flow/design_variant.py $(CHECK_BUILD)/cases/dpd_top_runs.json taps2 designs/dpd_top_taps2.json --check \
+		--runs tb/runs.txt > $(CHECK_BUILD)/cases/dpd_top_runs.log 2>&1; then \
+		echo "designs: passed a description whose bench runs differ from tb/runs.txt"; exit 1; fi
+	@grep -q "not those of tb/runs.txt" $(CHECK_BUILD)/cases/dpd_top_runs.log || \
+		{ cat $(CHECK_BUILD)/cases/dpd_top_runs.log; echo "designs: no verdict on the bench runs"; exit 1; }
+	@echo "designs: failed on a description whose bench runs differ from tb/runs.txt, as it must"
 
 # The derivative's lane and latency tables, from its copy's last reports.
 lane-doc-taps2 latency-doc-taps2:

@@ -74,7 +74,7 @@
       "+test=core_reset",
       "+test=ahb_reset",
       "+test=fb_reset",
-      "+test=busy_irq",
+      "+test=busy_irq +hclk_ns=4.0125",
       "+test=gaps",
       "+test=clip",
       "+test=clear_done"

@@ -43,7 +43,9 @@ run                checks      what it covers
 ``fb_reset``       1,449,301   each receiver's soft reset alone, fb_clk
                                starting after rst_n (L2)
 ``busy_irq``       755,826     every busy collision, irq with two sources
-                               and one cleared (L4, L8, R1)
+                               and one cleared (L4, L8, R1); hclk at
+                               4.0125 ns, so the clearing writes end at
+                               phases that drift against core_clk
 ``gaps``           200,884     TVALID gaps, full-scale inputs and the clip,
                                frame marks, output enable (L1, L6, O5)
 =================  ==========  ============================================
@@ -51,6 +53,11 @@ run                checks      what it covers
 The workload run gives ``lane_samples_per_cycle`` 1.0,
 ``latency_cycles`` 23, ``latency_spread_cycles`` 0 and
 ``corr_cycles_per_sample`` 2.0.
+
+The runs and their plusargs are those of ``tb/runs.txt``, in the four-state
+runs and in the design descriptions from which sign-off runs the bench on RTL
+and netlists, under coverage and mutants (``make designs-check`` holds the
+descriptions to the list).
 
 Every run also passes in the project simulator's four-state mode
 (``make bench-four-state``), where an unknown that Verilator's two states hide
