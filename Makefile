@@ -16,12 +16,12 @@ include flow/eco.mk
 
 # CONTINUOUS INTEGRATION
 # Every step runs, and the summary line counts the ones that failed. The two levels' function
-# checks run side by side. The ECO's function step (eco-function-dpd_top) judges a patched copy
-# and returns to this list with the next ECO's patches; eco/series is empty. The two-tap
-# derivative's steps run in its copy of the tree.
+# checks run side by side. The metal-only ECO's steps (make eco, eco-bad) are outside this list:
+# they run at release 2.1's commit, and no layout since is an ECO. The two-tap derivative's steps
+# run in its copy of the tree.
 CHECK_STEPS ?= model-test bench-four-state function-levels \
 	place-dpd_branch check-floorplan-bad \
-	check-place-dpd_branch check-floorplan-dpd_branch equiv-dpd_branch early-dpd_branch early-dpd_top eco-bad \
+	check-place-dpd_branch check-floorplan-dpd_branch equiv-dpd_branch early-dpd_branch early-dpd_top \
 	designs-check designs-bad taps2-bench-four-state taps2-function-levels taps2-place-dpd_branch \
 	taps2-check-place-dpd_branch taps2-check-floorplan-dpd_branch taps2-equiv-dpd_branch taps2-early-dpd_branch \
 	taps2-early-dpd_top

@@ -494,8 +494,10 @@ because the kit's scan flops have no asynchronous reset.
    * - core, ``core_clk``
      - ``rst_n``
      - Held for at least 32 ``core_clk`` cycles with the clock running, so
-       that zero samples fill the pipeline. ``antN_tready`` is low and every
-       lane sends zero meanwhile.
+       that zero samples fill the pipeline. ``antN_tready`` is low from the
+       first edge and every lane sends zero once its last sample is out. The
+       lane flops have no reset value, so a four-state simulation of the
+       block must start them from a two-state value.
    * - partitions
      - ``rst_n``, from the top's core synchroniser
      - Synchronous in the partition.

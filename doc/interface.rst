@@ -82,7 +82,8 @@ The slave decodes ``haddr[17:0]`` and takes 32-bit transfers only. A transfer
 with ``hsize`` other than 2 ends with ERROR and has no effect. ``hburst`` and
 ``hprot`` are ignored, and SEQ is treated as NONSEQ. An IDLE or BUSY transfer
 gets an OKAY response with no wait state. Every NONSEQ or SEQ transfer waits
-with ``hreadyout`` low until the core domain has executed it. An ERROR
+with ``hreadyout`` low until the core domain has executed it, also one whose
+address phase falls in the first hclk cycles after ``hresetn`` rises. An ERROR
 response takes two cycles, with ``hreadyout`` low in the first.
 
 Addresses not in the map read as zero and ignore writes, with OKAY, and so

@@ -211,6 +211,15 @@ the XOR and the falling flop, each flop with one buffer for its other loads.
 The forwarded clock runs whenever the core is out of reset, and is low during
 reset.
 
+The lane's flops have no reset value. In reset each flop loads its partner, so
+every pin reads zero and the clock stops low, whatever the pair held, and the
+lane starts again from any equal pair. The rising flops take the reset on the
+rising edge after the unit's registers do, and the falling flops half a cycle
+later, so the sample launched on the last rising edge goes out whole, with its
+frame in both halves, and no ``tx_fclk`` phase is longer than half a cycle.
+The frame register of the Q half resets with the rising flops. A four-state
+simulation must start the lane's flops from a two-state value, as silicon does.
+
 Configuration and commit
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -282,7 +291,10 @@ is low or the core domain is in reset, and an I or Q value of -32768 is
 clipped to -32767, so squares never reach 2^31. ``frame_sync`` marks the
 samples of both antennas loaded on the same edge. One transport register then
 carries each antenna to its two partitions with equal delay. ``antN_tready``
-is low while the core domain is in reset and high otherwise.
+is low while the core domain is in reset and high otherwise. It is the
+synchronised core reset itself, so a sample loads exactly at the edges at which
+TVALID and TREADY are both high, and TREADY is low from the first edge of a
+reset.
 
 Observation receivers
 ~~~~~~~~~~~~~~~~~~~~~
@@ -296,11 +308,11 @@ pointers, written on every fb_clk cycle while the writer runs.
 The core-side reader reads one entry every core cycle. Both clocks are 1.0 GHz
 nominal but only frequency-locked to the ADC's tolerance, so the fill drifts.
 The reader computes the fill from the synchronised write pointer. While the
-fill stays within 3 to 13 it reads consecutive entries. Outside that range it
-re-centres: it moves its read pointer so that the fill becomes 8, adds the
+fill stays within 3 to 10 it reads consecutive entries. Outside that range it
+re-centres: it moves its read pointer so that the fill becomes 6, adds the
 signed jump (the new pointer minus the one it would have used, modulo 16) to
 a 4-bit jump count, counts the slip, and marks the sample of that cycle
-invalid. Each sample passes on with its fill, measured before the read (8 on a
+invalid. Each sample passes on with its fill, measured before the read (6 on a
 re-centring cycle, 0 while the reader is held), and with the jump count, which
 on a re-centring cycle already includes that jump.
 
@@ -308,6 +320,17 @@ The read pointer only ever advances by one between re-centrings, so the jump
 count, not the fill, tells the correlation engine how the pairing moves. A
 fill that alternates between two values as the clock phases drift past each
 other moves nothing.
+
+The band follows from the reader's lag. The fill counts the entries written up
+to three core cycles earlier (two synchroniser flops and the decode register),
+and the read register takes the entry one cycle after its index is chosen. By
+then the writer can have written five entries more than the fill counts, one
+of them for the phase at which the pointer was sampled. From a fill of 12 on,
+the last of them could overwrite the entry being read, so 11 is the highest
+safe fill. The band ends at 10, so that a synchroniser one cycle slower still
+leaves the entry whole. At the low end an entry is at least four cycles old
+when it is read, and the band keeps its low end of 3. From the centre of 6 the
+fill must drift at least four entries before the next re-centring.
 
 Capture unit
 ~~~~~~~~~~~~
@@ -436,10 +459,11 @@ tester controls every reset.
 
 A reset of one domain alone does this:
 
-* Core reset. ``antN_tready`` is low, the input registers load zero, and every
-  slot's valid, frame and commit bits clear. The output enables, active pages,
+* Core reset. From its first edge ``antN_tready`` is low, the input registers
+  load zero, and every slot's valid, frame and commit bits clear. The output enables, active pages,
   capture, correlation and all control registers return to their reset
-  values, every lane sends zero, and both FIFO readers are held. Tables, gain
+  values, every lane sends zero once its last sample is out, and both FIFO
+  readers are held. Tables, gain
   tables and shifts keep their contents, which are undefined after power-up.
   The reset must be held for at least 32 core cycles with the clock running,
   so that zero samples fill the pipeline before the first valid one. An AHB
@@ -447,7 +471,9 @@ A reset of one domain alone does this:
   ends with ERROR. Such an access takes effect at most once: an operation the
   core had already done before the reset stays done.
 * AHB reset. The hclk side abandons any access, drops its request, and
-  ``hreadyout`` returns high. The request registers themselves have no reset
+  ``hreadyout`` returns high. An address phase on the hclk edges between the
+  rise of ``hresetn`` and the release of its synchroniser is held with
+  ``hreadyout`` low, and executed once the hclk side is out of reset. The request registers themselves have no reset
   and stay stable, so a request that the core had already seen is carried out
   once, as issued, one that it had not seen is not carried out, and none is
   made up. After its own reset the core side accepts a request only

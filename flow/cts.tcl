@@ -41,8 +41,14 @@ if {$register_clock_gate ne ""} {
 }
 
 # CLOCK TREE
-# A level that builds some trees of its own names the nets left to this one.
+# A level that builds some trees of its own names the nets left to this one. The builder spends
+# skew on failing paths, and at the top the forwarded clock ports are timed as data from the
+# partitions' clock pins (sign-off finds no such path): it once put two levels on every top
+# register to ease them, which took the registers 70 ps past the partitions' and the scan inputs
+# 70 ps short. Those ports are left out of its view, as in the routed repair.
 set tree_nets [expr {[info exists main_clock_nets] ? [list -clk_nets $main_clock_nets] : {}}]
+set forwarded_ports [expr {$design eq "dpd_top" ? [get_ports -quiet {dac* tx_fclk*}] : {}}]
+if {[llength $forwarded_ports]} { set_false_path -to $forwarded_ports }
 clock_tree_synthesis {*}$tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_size $clock_cluster_size
 puts "cts: [hang_sram_clocks $sram_pins $clock_sram_buffer($design)] SRAMs hung on the register tree"

@@ -167,10 +167,11 @@ $(foreach level,$(LEVELS),$(eval $(call own_scan_rule,$(level))))
 own-reset:
 	@mkdir -p $(OWN_RUN)/dpd_top/rtl
 	@printf '%s\n' $(RTL_FILES_dpd_top) $(wildcard rtl/models/*.sv) $(addprefix +define+,$(RTL_DEFINES_dpd_top)) > $(OWN_RUN)/dpd_top/rtl/rtl.f
-	@status=0; $(RUN_CHECK) $(OWN_RUN)/dpd_top/reset_rtl.log $(OWN_SIM) -f $(OWN_RUN)/dpd_top/rtl/rtl.f \
+	@status=0; $(RUN_CHECK) $(OWN_RUN)/dpd_top/reset_rtl.log $(OWN_SIM) $(SIM_LANE_START_RTL) -f $(OWN_RUN)/dpd_top/rtl/rtl.f \
 		scripts/reset_tb.sv --top reset_tb +subject=rtl || status=1; \
 	$(call sim_files,dpd_top) && \
-	$(RUN_CHECK) $(OWN_RUN)/dpd_top/reset_netlist.log $(OWN_SIM) -f $(OWN_RUN)/dpd_top/sim/netlist.f \
+	$(RUN_CHECK) $(OWN_RUN)/dpd_top/reset_netlist.log $(OWN_SIM) \
+		$(call sim_lane_start_netlist,reset_tb,$(OWN_NETLIST_dpd_branch)) -f $(OWN_RUN)/dpd_top/sim/netlist.f \
 		scripts/reset_tb.sv --top reset_tb +subject=$(OWN_STAGE_dpd_top)-netlist || status=1; exit $$status
 
 # LATENCY ON THE NETLIST
@@ -179,10 +180,11 @@ own-reset:
 own-latency:
 	@mkdir -p $(OWN_RUN)/dpd_top/rtl
 	@printf '%s\n' $(RTL_FILES_dpd_top) $(wildcard rtl/models/*.sv) $(addprefix +define+,$(RTL_DEFINES_dpd_top)) > $(OWN_RUN)/dpd_top/rtl/rtl.f
-	@status=0; $(RUN_CHECK) $(OWN_RUN)/dpd_top/latency_rtl.log $(OWN_SIM) -f $(OWN_RUN)/dpd_top/rtl/rtl.f \
+	@status=0; $(RUN_CHECK) $(OWN_RUN)/dpd_top/latency_rtl.log $(OWN_SIM) $(SIM_LANE_START_RTL) -f $(OWN_RUN)/dpd_top/rtl/rtl.f \
 		scripts/latency_tb.sv --top latency_tb +subject=rtl || status=1; \
 	$(call sim_files,dpd_top) && \
-	$(RUN_CHECK) $(OWN_RUN)/dpd_top/latency.log $(OWN_SIM) -f $(OWN_RUN)/dpd_top/sim/netlist.f \
+	$(RUN_CHECK) $(OWN_RUN)/dpd_top/latency.log $(OWN_SIM) \
+		$(call sim_lane_start_netlist,latency_tb,$(OWN_NETLIST_dpd_branch)) -f $(OWN_RUN)/dpd_top/sim/netlist.f \
 		scripts/latency_tb.sv --top latency_tb +subject=$(OWN_STAGE_dpd_top)-netlist || status=1; exit $$status
 
 .PHONY: own-reset own-latency

@@ -557,6 +557,71 @@ module dpd_tb;
     drive_inputs();
   end
 
+  // TRANSFERS AT THE CORE EDGES
+  // TREADY and TVALID are read in the edge's own time step, before any flop of the edge updates,
+  // so each value is the one that the port register samples. The core domain is in reset from the
+  // first edge that sees rst_n low up to the second edge after rst_n rises, where its synchroniser
+  // releases. While the watch runs, the model loads a slot as valid exactly when its edge is a
+  // transfer, and an antenna in hold_until_transfer keeps its HELD sample until that transfer.
+  bit edge_watch;
+  int edges_since_rise;
+  int reset_edges;
+  bit hold_until_transfer[2];
+  int transfer_slot[2];
+
+  always @(posedge core_clk) begin
+    if (edge_watch) begin
+      bit in_reset;
+      if (rst_n !== 1'b1) begin
+        edges_since_rise = 0;
+        reset_edges++;
+      end else if (edges_since_rise < NEVER) begin
+        edges_since_rise++;
+      end
+      in_reset = edges_since_rise <= 2;
+      for (int ant = 0; ant < 2; ant++) begin
+        bit transferred;
+        checks++;
+        if (in_reset && edges_since_rise == 0 && ant_tready[ant] !== 1'b0)
+          fail($sformatf("ant%0d_tready is %b at core edge %0d with rst_n low, expected low from the first edge of the reset",
+                         ant, ant_tready[ant], reset_edges));
+        else if (in_reset && ant_tready[ant] !== 1'b0)
+          fail($sformatf("ant%0d_tready is %b at core edge %0d after rst_n rose, before the synchroniser releases the core",
+                         ant, ant_tready[ant], edges_since_rise));
+        else if (!in_reset && ant_tready[ant] !== 1'b1)
+          fail($sformatf("ant%0d_tready is %b at core edge %0d after rst_n rose, where the synchroniser has released the core",
+                         ant, ant_tready[ant], edges_since_rise));
+        transferred = ant_tvalid[ant] === 1'b1 && ant_tready[ant] === 1'b1;
+        model.load_slot(cycle + 1, ant, signed16(ant_tdata[ant][15:0]), signed16(ant_tdata[ant][31:16]), transferred,
+                        frame_sync === 1'b1);
+        if (hold_until_transfer[ant] && transferred) begin
+          hold_until_transfer[ant] = 0;
+          traffic[ant] = RANDOM;
+          transfer_slot[ant] = cycle + 1;
+        end
+      end
+      if (!in_reset) reset_edges = 0;
+    end
+  end
+
+  // FORWARDED CLOCK HIGH PHASES
+  bit clock_watch;
+  realtime clock_rise[4];
+
+  for (genvar lane = 0; lane < 4; lane++) begin : clock_phase
+    always @(tx_fclk[lane]) begin
+      if (tx_fclk[lane] === 1'b1) begin
+        clock_rise[lane] = $realtime;
+      end else if (clock_watch && clock_rise[lane] >= 0.0) begin
+        checks++;
+        if ($realtime - clock_rise[lane] > period_ns / 2.0 + 0.001)
+          fail($sformatf("tx_fclk%0d stayed high for %0.0f ps from %0.3f ns, longer than half a core cycle", lane,
+                         1000.0 * ($realtime - clock_rise[lane]), clock_rise[lane]));
+        clock_rise[lane] = -1.0;
+      end
+    end
+  end
+
   // VECTOR COMPARISON
   function automatic void check_vector_slot(int slot);
     int line;
@@ -931,8 +996,10 @@ module dpd_tb;
   endtask
 
   // Feedback pairing: a valid captured feedback sample is the pushed sample from delay - jump cycles before.
-  // Returns the delay at captured slot 0, or NEVER when none fits.
-  task automatic check_feedback(input int ant, input bit receiver_reset_seen, input string what);
+  // Returns the delay at captured slot 0, or NEVER when none fits. The delay is sought from slot
+  // search_from on, so that a caller can take it from slots it trusts and judge the others by it.
+  task automatic check_feedback(input int ant, input bit receiver_reset_seen, input string what,
+                                input int search_from = 0);
     int delay;
     int jump0;
     int unexplained;
@@ -941,7 +1008,7 @@ module dpd_tb;
     int last_fill;
     delay = NEVER;
     jump0 = captured[0][117:114];
-    for (int slot = 0; slot < 1024 && delay == NEVER; slot++) begin
+    for (int slot = search_from; slot < 1024 && delay == NEVER; slot++) begin
       if (!word_read[slot][2] || !word_read[slot][3] || !captured[slot][124]) continue;
       for (int candidate = 1; candidate < 1024; candidate++) begin
         bit all;
@@ -1065,9 +1132,10 @@ module dpd_tb;
   endfunction
 
   // RESETS
-  task automatic start_core_reset();
+  // rst_n falls the given fraction of a core cycle after an edge.
+  task automatic start_core_reset(input real phase = 0.25);
     @(posedge core_clk);
-    #(period_ns / 4.0);
+    #(period_ns * phase);
     rst_n = 1'b0;
     model.core_reset();
     lane_enable = 0;
@@ -1531,6 +1599,71 @@ module dpd_tb;
     check(nodes > 2, $sformatf("%s: only %0d nodes collected pairs", what, nodes));
   endtask
 
+  // With fb_clk faster than core_clk the fill climbs to the top of the reader's band and the reader
+  // slips back. The top is learnt from FBn_STATUS, so the capture starts there whatever the band.
+  task automatic capture_at_band_top(input int ant, input string what);
+    logic [31:0] status;
+    int slips_before;
+    int top;
+    int start;
+    int slip_slot;
+    int first;
+    int last;
+
+    // highest fill read before a slip
+    reg_read(FB0_STATUS + 4 * ant, status);
+    slips_before = status[15:0];
+    top = status[20:16];
+    start = cycle;
+    while (status[15:0] == slips_before && cycle - start < 8000) begin
+      if (status[20:16] > top) top = status[20:16];
+      reg_read(FB0_STATUS + 4 * ant, status);
+    end
+    check(status[15:0] != slips_before, $sformatf("%s: receiver %0d never slipped in 8000 cycles", what, ant));
+
+    // the fill back at the top after the re-centring
+    start = cycle;
+    while (status[20:16] < top && cycle - start < 8000) reg_read(FB0_STATUS + 4 * ant, status);
+    check(status[20:16] >= top, $sformatf("%s: the fill of receiver %0d never climbed back to %0d in 8000 cycles",
+                                          what, ant, top));
+    $display("dpd_tb: %s: highest fill %0d before a slip, capture started at fill %0d", what, top, status[20:16]);
+    start_capture(ant, 0);
+    finish_capture(what);
+
+    // The capture holds one slip, found by halving. The slots before it are at the top fill and
+    // the pairing is taken from the slots after it, where the reader has just centred the fill.
+    for (int slot = 0; slot < 1024; slot++) begin
+      captured[slot] = 'x;
+      for (int k = 0; k < 4; k++) word_read[slot][k] = 0;
+    end
+    read_capture_words(0, 0, 15);
+    read_capture_words(3, 0, 15);
+    read_capture_words(3, 1023, 1023);
+    slip_slot = NEVER;
+    if (captured[1023][117:114] != captured[0][117:114]) begin
+      int low;
+      low = 0;
+      slip_slot = 1023;
+      while (slip_slot - low > 1) begin
+        int middle;
+        middle = (low + slip_slot) / 2;
+        read_capture_words(3, middle, middle);
+        if (captured[middle][117:114] == captured[0][117:114]) low = middle;
+        else slip_slot = middle;
+      end
+    end
+    check(slip_slot != NEVER, $sformatf("%s: no slip in the capture", what));
+    if (slip_slot == NEVER) return;
+    first = (slip_slot > 64) ? slip_slot - 64 : 0;
+    last = (slip_slot < 1023 - 32) ? slip_slot + 32 : 1023;
+    read_capture_words(3, first, last);
+    read_capture_words(2, first, last);
+    check_capture(ant, capture_issue_cycle - 40, capture_done_cycle + 4, what);
+    check_feedback(ant, 0, what, slip_slot);
+    $display("dpd_tb: %s: slip at capture slot %0d, feedback of slots %0d to %0d checked", what, slip_slot, first,
+             last);
+  endtask
+
   task automatic test_fb_offset();
     int slips;
     int slips_before;
@@ -1616,6 +1749,12 @@ module dpd_tb;
     check(slips > 0, "receiver 1 never slipped with a 1500 ppm offset");
     reg_expect(STATUS, 32'hC, 32'hC, "STATUS slip bits");
     reg_write(STATUS, 32'hC);
+
+    // Receiver 1 at 2,000 ppm fast, the largest offset allowed. Its queue has drained at 1,500 ppm
+    // by now, and an empty queue sends invalid samples that the pairing cannot place, so it is refilled.
+    u_obs1.period_ns = period_ns / 1.002;
+    for (int k = 0; k < 64; k++) u_obs1.push({1'b1, 32'd0});
+    capture_at_band_top(1, "capture of antenna 1 from the top of the fill band");
   endtask
 
   // CORE RESET
@@ -1632,6 +1771,164 @@ module dpd_tb;
     expect_quiet = 0;
     expect_ready = -1;
     end_core_reset();
+  endtask
+
+  // RESET ENTRY AND RELEASE AT EVERY PHASE
+  // The sample launched at the edge that first sees rst_n low goes out whole or not at all.
+  function automatic void check_reset_edge_sample(int lane, int slot, int enables, int phase_ps,
+                                                  logic clock[2], logic [15:0] data[2], logic frame[2]);
+    int ant;
+    bit enabled;
+    bit marked;
+    int y_i;
+    int y_q;
+    bit whole;
+    bit nothing;
+    ant = lane / 2;
+    enabled = enables[lane];
+    marked = model.frame(ant, slot) && enabled;
+    y_i = 0;
+    y_q = 0;
+    if (model.valid(ant, slot) && enabled && !model.lane_output(lane, slot, y_i, y_q)) begin
+      fail($sformatf("lane %0d slot %0d: the bench does not know the configuration", lane, slot));
+      return;
+    end
+    whole = clock[0] === 1'b1 && clock[1] === 1'b0 && data[0] === 16'(y_i) && data[1] === 16'(y_q) &&
+            frame[0] === marked && frame[1] === marked;
+    nothing = clock[0] === 1'b0 && clock[1] === 1'b0 && data[0] === 16'd0 && data[1] === 16'd0 &&
+              frame[0] === 1'b0 && frame[1] === 1'b0;
+    checks++;
+    if (!whole && !nothing)
+      fail($sformatf("rst_n fell %0d ps after an edge: lane %0d split the sample of slot %0d launched at the reset edge, clock %b/%b I %0d Q %0d frame %b/%b, expected clock 1/0 I %0d Q %0d frame %0d/%0d or no sample",
+                     phase_ps, lane, slot, clock[0], clock[1], signed16(data[0]), signed16(data[1]), frame[0], frame[1],
+                     y_i, y_q, marked, marked));
+  endfunction
+
+  // After the release a lane switches on at one slot of the early LANE_EN write. Finds the latest
+  // slot that fits for each lane and compares every slot launched between the release and the
+  // write's end. Invalid slots send zero either way, so the lane must be on by the slot of the
+  // first transfer, or the window could not show a sample loaded twice.
+  task automatic check_release_window(input int first, input int last, input string what);
+    for (int lane = 0; lane < 4; lane++) begin
+      int switch_slot;
+      switch_slot = NEVER;
+      for (int candidate = last + 1; candidate >= first && switch_slot == NEVER; candidate--) begin
+        bit all;
+        all = 1;
+        for (int slot = first; slot <= last; slot++)
+          lane_enable_at[(slot + LATENCY - 1) & (RING - 1)][lane] = slot >= candidate;
+        for (int slot = first; slot <= last && all; slot++) all &= lane_matches(lane, slot, 0);
+        if (all) switch_slot = candidate;
+      end
+      check(switch_slot != NEVER,
+            $sformatf("%s: lane %0d fits the model of the transferred samples with no switch of its enable from slot %0d to %0d",
+                      what, lane, first, last + 1));
+      if (switch_slot != NEVER)
+        check(switch_slot <= transfer_slot[lane / 2],
+              $sformatf("%s: lane %0d switched on at slot %0d, after the first transfer at slot %0d", what, lane,
+                        switch_slot, transfer_slot[lane / 2]));
+      if (switch_slot == NEVER) begin
+        switch_slot = last + 1;
+        for (int slot = first; slot <= last && switch_slot > last; slot++)
+          if (record_i[lane][slot & (RING - 1)] !== 16'd0 || record_q[lane][slot & (RING - 1)] !== 16'd0)
+            switch_slot = slot;
+      end
+      for (int slot = first; slot <= last; slot++)
+        lane_enable_at[(slot + LATENCY - 1) & (RING - 1)][lane] = slot >= switch_slot;
+      for (int slot = first; slot <= last; slot++) check_lane_slot(lane, slot);
+    end
+  endtask
+
+  task automatic reset_phase_sweep(input int rounds);
+    logic [31:0] unused;
+    int outcome;
+    int attempts;
+    int enables;
+    int slot;
+    int release_cycle;
+    int enabled_cycle;
+    logic clock[4][2];
+    logic [15:0] data[4][2];
+    logic frame[4][2];
+    edge_watch = 1;
+    clock_watch = 1;
+    frame_every = 3;
+    for (int round = 0; round < rounds; round++) begin
+      int phase_ps;
+      string what;
+      phase_ps = 1 + (998 * round) / (rounds - 1);
+      wait_cycles(60);
+
+      // entry at the chosen phase, with every lane sending
+      enables = lane_enable;
+      check_on = 0;
+      expect_clock = 0;
+      expect_ready = -1;
+      start_core_reset(real'(phase_ps) / 1000.0);
+      frame_every = 0;
+      @(posedge core_clk);
+      #(period_ns / 4.0);
+      slot = cycle - (LATENCY - 1);
+      for (int lane = 0; lane < 4; lane++) begin
+        clock[lane][0] = tx_fclk[lane];
+        data[lane][0] = dac_data[lane];
+        frame[lane][0] = dac_frame[lane];
+      end
+      #(period_ns / 2.0);
+      for (int lane = 0; lane < 4; lane++) begin
+        clock[lane][1] = tx_fclk[lane];
+        data[lane][1] = dac_data[lane];
+        frame[lane][1] = dac_frame[lane];
+        check_reset_edge_sample(lane, slot, enables, phase_ps, clock[lane], data[lane], frame[lane]);
+      end
+
+      // sample A presented through the reset and held until its transfer
+      @(posedge core_clk);
+      expect_quiet = 1;
+      expect_ready = 0;
+      for (int ant = 0; ant < 2; ant++) begin
+        held_sample[ant][0] = random_sample();
+        held_sample[ant][1] = random_sample();
+        traffic[ant] = HELD;
+        hold_until_transfer[ant] = 1;
+        transfer_slot[ant] = NEVER;
+      end
+      wait_cycles(31);
+      expect_quiet = 0;
+      expect_ready = -1;
+      end_core_reset();
+      release_cycle = cycle;
+
+      // LANE_EN as early as the bus takes it
+      attempts = 0;
+      outcome = u_ahb.ERROR;
+      while (outcome != u_ahb.OKAY && attempts < 8) begin
+        bus(1, LANE_EN, 32'hF, unused, outcome);
+        attempts++;
+      end
+      check(outcome == u_ahb.OKAY, $sformatf("LANE_EN write after the core reset still refused after %0d attempts",
+                                             attempts));
+      lane_enable = 4'hF;
+      enabled_cycle = cycle;
+      check_from[0] = enabled_cycle + 2 - (LATENCY - 1);
+      check_from[1] = check_from[0];
+      check_launch_from = enabled_cycle + 2;
+      check_on = 1;
+      expect_clock = 1;
+      expect_ready = 1;
+      frame_every = 3;
+      wait_cycles(LATENCY + 4);
+      what = $sformatf("release with sample A held on both antennas (rst_n fell %0d ps after an edge)", phase_ps);
+      check(!hold_until_transfer[0] && !hold_until_transfer[1], $sformatf("%s: A never transferred", what));
+      $display("dpd_tb: core reset at %0d ps, released at cycle %0d, A transferred at slot %0d, LANE_EN written at cycle %0d",
+               phase_ps, release_cycle, transfer_slot[0], enabled_cycle);
+      check_release_window(release_cycle + 4 - (LATENCY - 1), enabled_cycle + 1 - (LATENCY - 1), what);
+    end
+    for (int lane = 0; lane < 4; lane++)
+      check(clock_rise[lane] < 0.0 || $realtime - clock_rise[lane] <= period_ns / 2.0 + 0.001,
+            $sformatf("tx_fclk%0d high since %0.3f ns", lane, clock_rise[lane]));
+    clock_watch = 0;
+    edge_watch = 0;
   endtask
 
   task automatic test_core_reset();
@@ -1774,10 +2071,18 @@ module dpd_tb;
       read_field(FB0_STATUS + 4 * receiver, 25, 4, jump);
       check(jump == 0, $sformatf("receiver %0d jump count %0d after a core reset", receiver, jump));
     end
+
+    // resets entered at phases across a core cycle, with full traffic and every lane on
+    quiet_lane_enable(4'hF);
+    check_lanes_from_now();
+    reset_phase_sweep(10);
   endtask
 
   // AHB RESET
-  task automatic hclk_reset_pulse(input int cycles);
+  realtime hresetn_rise_time;
+
+  // Returns on the given hclk edge after hresetn rises, or at the rise itself for zero.
+  task automatic hclk_reset_pulse(input int cycles, input int settle = 2);
     hresetn = 1'b0;
     @(posedge hclk);
     @(negedge hclk);
@@ -1785,7 +2090,8 @@ module dpd_tb;
     repeat (cycles) @(posedge hclk);
     #(hclk_period_ns / 8.0);
     hresetn = 1'b1;
-    repeat (2) @(posedge hclk);
+    hresetn_rise_time = $realtime;
+    repeat (settle) @(posedge hclk);
   endtask
 
   // hresetn asserts after the address phase and "delay" more hclk edges (-1: before the address is sampled).
@@ -1801,6 +2107,53 @@ module dpd_tb;
         hclk_reset_pulse(3);
       end
     join
+  endtask
+
+  // A transfer with its address phase on the given hclk edge after hresetn rises, optionally after
+  // an hresetn that abandoned a waiting LANE_EN write. LANE_EN reads 0x9 before, so that hrdata
+  // holds a value that a read of ID cannot return.
+  task automatic transfer_after_bus_reset(input int target_edge, input bit write, input bit abandon);
+    logic [31:0] data;
+    logic [31:0] unused;
+    int outcome;
+    int waits;
+    int seen_edge;
+    string what;
+    what = $sformatf("with its address phase on hclk edge %0d after hresetn rose", target_edge);
+    if (abandon) what = {what, ", after an abandoned access"};
+    if (write) what = {"LANE_EN write of 0x6 ", what};
+    else what = {"ID read ", what};
+    write_lane_enable(4'h9);
+    reg_expect(LANE_EN, 32'h9, 32'hFFFF_FFFF, "LANE_EN before the hclk reset");
+    if (abandon) begin
+      fork
+        bus(1, LANE_EN, 32'h9, unused, outcome);
+        begin
+          @(negedge hclk);
+          @(posedge hclk);
+          #(hclk_period_ns / 8.0);
+          hclk_reset_pulse(3, target_edge - 1);
+        end
+      join
+      check(outcome == u_ahb.ABANDONED, $sformatf("%s: the earlier access ended with outcome %0d, not abandoned",
+                                                  what, outcome));
+    end else begin
+      @(posedge hclk);
+      #(hclk_period_ns / 8.0);
+      hclk_reset_pulse(3, target_edge - 1);
+    end
+    bus(write, write ? LANE_EN : ID, 32'h6, data, outcome);
+    waits = u_ahb.last_waits;
+    seen_edge = int'($ceil((u_ahb.address_time - hresetn_rise_time) / hclk_period_ns));
+    check(seen_edge == target_edge, $sformatf("%s: the address phase fell on edge %0d", what, seen_edge));
+    check(outcome == u_ahb.OKAY, $sformatf("%s: outcome %0d", what, outcome));
+    check(waits > 0, $sformatf("%s: completed with no wait state, before the core could execute it", what));
+    if (write) begin
+      if (outcome == u_ahb.OKAY) lane_enable = 4'h6;
+      reg_expect(LANE_EN, 32'h6, 32'hFFFF_FFFF, what);
+    end else begin
+      check(data === ID_VALUE, $sformatf("%s returned 0x%08h, expected 0x%08h", what, data, ID_VALUE));
+    end
   endtask
 
   task automatic test_ahb_reset();
@@ -1877,6 +2230,16 @@ module dpd_tb;
     reg_expect(PAGE, {30'd0, 2'(page_model[1]), 1'(page_model[0])}, 32'hFFFF_FFFF, "PAGE after the last commit");
     wait_cycles(1500);
     $display("dpd_tb: %0d interrupted commits took effect", took_effect);
+
+    // The lanes carry only invalid slots while LANE_EN changes.
+    pause_traffic(3, LATENCY + 4);
+    for (int abandon = 0; abandon < 2; abandon++)
+      for (int write = 0; write < 2; write++)
+        for (int target_edge = 1; target_edge <= 5; target_edge++)
+          transfer_after_bus_reset(target_edge, write, abandon);
+    write_lane_enable(4'hF);
+    resume_traffic(3);
+    wait_cycles(200);
   endtask
 
   // RECEIVER RESET
@@ -2671,6 +3034,14 @@ module dpd_tb;
     pending = '{0, 0, 0, 0};
     launch = '{0, 0, 0, 0};
     fill_alternations = 0;
+    edge_watch = 0;
+    edges_since_rise = NEVER;
+    reset_edges = 0;
+    hold_until_transfer = '{0, 0};
+    transfer_slot = '{NEVER, NEVER};
+    clock_watch = 0;
+    clock_rise = '{-1.0, -1.0, -1.0, -1.0};
+    hresetn_rise_time = 0.0;
     tab_data_known = '{0, 0, 0};
     tab_data_written = '{0, 0, 0};
     loop_delay = 0;

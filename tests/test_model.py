@@ -551,7 +551,7 @@ def feedback_capture(jumps, delay, seed=5, fills=None):
             input_i=int(source[t][0]), input_q=int(source[t][1]),
             feedback_i=int(feedback[0]), feedback_q=int(feedback[1]),
             feedback_valid=int(index >= 0 and (t == 0 or jumps[t - 1] == jump)),
-            jump=jump, fill=fills[t] if fills else 8, coord_c=70, coord_p=200))
+            jump=jump, fill=fills[t] if fills else 6, coord_c=70, coord_p=200))
     return capture
 
 

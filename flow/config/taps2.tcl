@@ -16,3 +16,7 @@ set receiver_span 80.0
 # leaf fed one level up brings the lane flops back to release 2.0's arrival.
 set register_clock_gate ICGx4_ASAP7_75t_L
 set lane_leaf_lift {dpd_branch 1}
+
+# The 41 um strip leaves the rows beside the table macros near full at global route, so the
+# partition is spread a little further.
+set place_density(dpd_branch) 0.55

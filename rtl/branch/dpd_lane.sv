@@ -1,7 +1,8 @@
 // Output flops of one DAC lane, a rising and a falling flop for every pin with an XOR between them.
 module dpd_lane (
   input  logic        clock,
-  input  logic        reset_n,
+  input  logic        rise_reset_n,
+  input  logic        fall_reset_n,
   input  logic [15:0] rise_data,
   input  logic        rise_frame,
   input  logic [15:0] fall_data,
@@ -24,17 +25,21 @@ module dpd_lane (
   assign fall_load = {rise_state[17], {fall_frame, fall_data} ^ rise_state[16:0]};
 
   // FLOPS
+  // In reset each flop loads the other, so every pin reads zero, the forwarded clock stops low
+  // and the lane starts again from any equal pair. The falling flops take the reset half a cycle
+  // after the rising ones, so the sample launched on the last rising edge keeps its Q half.
+  // The flops hold no reset value: a four-state simulation starts them from a two-state value.
   always_ff @(posedge clock) begin
-    if (!reset_n) begin
-      rise_state <= '0;
+    if (!rise_reset_n) begin
+      rise_state <= fall_state;
     end else begin
       rise_state <= rise_load;
     end
   end
 
   always_ff @(negedge clock) begin
-    if (!reset_n) begin
-      fall_state <= '0;
+    if (!fall_reset_n) begin
+      fall_state <= rise_state;
     end else begin
       fall_state <= fall_load;
     end

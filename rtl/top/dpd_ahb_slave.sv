@@ -2,6 +2,7 @@
 module dpd_ahb_slave (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        bus_reset_n,
   input  logic        hsel,
   input  logic [17:0] haddr,
   input  logic [1:0]  htrans,
@@ -39,6 +40,11 @@ module dpd_ahb_slave (
   state_t      state;
   logic        transfer;
   logic        accepting;
+  logic        held;
+  logic        held_next;
+  logic        start;
+  logic        start_word;
+  logic        word;
   logic [17:0] address;
   logic        write;
   logic        acknowledge_seen;
@@ -77,23 +83,35 @@ module dpd_ahb_slave (
     if (accepting && transfer) begin
       address <= haddr;
       write <= hwrite;
+      word <= (hsize == 3'd2);
     end
   end
+
+  // HELD ADDRESS PHASE
+  // hresetn rises a few edges before its synchroniser releases reset_n. An address phase on those
+  // edges is held, with hreadyout low, and starts on the first edge out of reset. The raw reset
+  // only keeps a held phase: at the edge where hresetn rises nothing is held and the master
+  // drives IDLE, so that edge sees the same next state whichever way it samples hresetn.
+  assign held_next = transfer || (held && bus_reset_n);
+  assign start = transfer || held;
+  assign start_word = held ? word : (hsize == 3'd2);
 
   // TRANSFER STATE
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       state <= IDLE;
-      hreadyout <= 1'b1;
+      held <= held_next;
+      hreadyout <= !held_next;
       hresp <= 1'b0;
     end else begin
+      held <= 1'b0;
       case (state)
         IDLE, DONE, ERROR_SECOND: begin
-          if (transfer && (hsize != 3'd2 || core_in_reset)) begin
+          if (start && (!start_word || core_in_reset)) begin
             state <= ERROR_FIRST;
             hreadyout <= 1'b0;
             hresp <= 1'b1;
-          end else if (transfer) begin
+          end else if (start) begin
             state <= LAUNCH;
             hreadyout <= 1'b0;
             hresp <= 1'b0;

@@ -38,6 +38,10 @@ module dpd_input_stage (
     clipped1[31:16] = (ant1_tdata[31:16] == MOST_NEGATIVE) ? CLIP_VALUE : ant1_tdata[31:16];
   end
 
+  // TREADY is the synchronised core reset itself, so that a sample loads exactly at the edges at
+  // which TVALID and TREADY are both high, from the first edge of a reset to the last.
+  assign ant0_tready = reset_n;
+  assign ant1_tready = reset_n;
   assign load0 = ant0_tvalid & reset_n;
   assign load1 = ant1_tvalid & reset_n;
 
@@ -53,14 +57,10 @@ module dpd_input_stage (
       port_valid0 <= 1'b0;
       port_valid1 <= 1'b0;
       port_frame <= 1'b0;
-      ant0_tready <= 1'b0;
-      ant1_tready <= 1'b0;
     end else begin
       port_valid0 <= ant0_tvalid;
       port_valid1 <= ant1_tvalid;
       port_frame <= frame_sync;
-      ant0_tready <= 1'b1;
-      ant1_tready <= 1'b1;
     end
   end
 

@@ -15,9 +15,15 @@ module dpd_obs_reader (
   output logic [15:0]  slip_count
 );
 
+  // The fill counts the entries written up to three cycles before (two synchroniser flops and
+  // the decode register), and the read register takes the entry a cycle after its index is
+  // chosen, so up to 5 more entries than the fill counts can have been written by then. From a
+  // fill of 12 on, the last of them could overwrite the entry being read; the band ends at 10, so
+  // that a synchroniser one cycle slower still leaves the entry whole. The specification gives
+  // band and centre.
   localparam logic [4:0] FILL_LOW = 5'd3;
-  localparam logic [4:0] FILL_HIGH = 5'd13;
-  localparam logic [4:0] FILL_CENTRE = 5'd8;
+  localparam logic [4:0] FILL_HIGH = 5'd10;
+  localparam logic [4:0] FILL_CENTRE = 5'd6;
 
   logic [4:0] write_pointer;
   logic [4:0] read_pointer;
@@ -103,7 +109,7 @@ module dpd_obs_reader (
   end
 
   // READ REGISTER
-  // The entries are held by the writer for at least three cycles after the synchronised pointer shows them.
+  // An entry is taken here at least four cycles after the synchronised pointer counted it.
   always_ff @(posedge clock) begin
     sample_data <= entry_data[read_index*32 +: 32];
   end

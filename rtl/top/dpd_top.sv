@@ -361,6 +361,7 @@ module dpd_top
   dpd_ahb_slave u_ahb (
     .clock           (hclk),
     .reset_n         (ahb_reset_n),
+    .bus_reset_n     (hresetn),
     .hsel            (hsel),
     .haddr           (haddr[17:0]),
     .htrans          (htrans),
