@@ -212,8 +212,10 @@ clock            source                          at the pins
 ``tx_fclkN``     east pins, made in partition N  DDR, the rising edge carries I and the
                  from ``core_clk``               falling edge Q, low while the core is in
                                                  reset
-``fb_clkN``      east pins, observation ADCs,    asynchronous to ``core_clk``, only
-                 1.0 GHz nominal                 frequency-locked to the ADC's tolerance
+``fb_clkN``      east pins, observation ADCs,    asynchronous to ``core_clk``, and must
+                 1.0 GHz nominal                 stay within 2,000 ppm of it, so that a
+                                                 capture of 1,024 slots holds at most
+                                                 one re-centring
 ``hclk``         north pin, AHB fabric, 250 MHz  asynchronous to the others
 ===============  ==============================  ==========================================
 

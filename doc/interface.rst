@@ -143,31 +143,34 @@ offset    name             access  fields
                                    0x20000 + 32(16a + b) + 4k
 ========  ===============  ======  ==========================================
 
-Write-only registers read as zero. All registers but REVISION reset with the
-core domain, to zero. REVISION is a constant and ignores writes. Firmware reads
-it to tell which DAC range a block has: release 1.1 reads zero there and can
-drive code -32768, while releases 1.2 (1), 2.0 (2) and 2.1 (3) drive -32767 to
-32767. A REVISION of 3 or more also tells firmware that STATUS bit 5 and
-IRQ_EN bit 5 exist; releases 2.0 and earlier read both as zero and ignore
-writes to them.
+Write-only registers read as zero. All registers but REVISION, SHIFTn and GAINn
+reset with the core domain, to zero. REVISION is a constant and ignores writes.
+Firmware reads it to tell which DAC range a block has: release 1.1 reads zero
+there and can drive code -32768, while releases 1.2 (1), 2.0 (2) and 2.1 (3)
+drive -32767 to 32767. A REVISION of 3 or more also tells firmware that STATUS
+bit 5 and IRQ_EN bit 5 exist; releases 2.0 and earlier read both as zero and
+ignore writes to them.
 Each bit of REVISION comes from a tie cell of its own (specification,
 Floorplan, Spare cells), so that a change in the metal layers alone can set a
 later revision number. The
 slip and jump counts of a receiver survive its soft reset.
-CAP_CTRL takes effect at the next CAP_START, and CORR_CFG is taken when a pass
-starts, so writing either while busy changes nothing in progress. SRC_B = 3
-acts as feedback. A COMMIT with neither bit set does nothing. The hold of 16
-cycles after a commit applies to every configuration operation, of either
-antenna. From release 2.1 the end of a clear pass sets STATUS bit 5 (clear
-done), at the same core clock edge at which STATUS bit 11 (clearing) falls, so
-that a read never sees the clear ended without the bit; releases 2.0 and
-earlier set no status bit and firmware polls STATUS bit 11. A CORR_CLEAR that
-is refused as busy sets only bit 4 (and bit 5 if the pass in progress ends on
-that edge). Firmware that waits on bit 5 writes 0x20 to STATUS before the
-CORR_CLEAR, so that a bit left by an earlier clear is not taken for the new
-one; otherwise it waits on bit 11. A SHIFT or GAIN write goes to the shadow copies of both partitions of
-the antenna. A TAB_WRITE writes TAB_DATA0 to TAB_DATA(TAPS-1) as node (a, b) of
-the shadow page of the named branch. A COMMIT with both bits set commits both
+A LANE_EN write switches each lane on a whole sample, at the DAC pins before
+the write completes. CAP_CTRL takes effect at the next CAP_START, and CORR_CFG
+is taken when a pass starts, so writing either while busy changes nothing in
+progress. SRC_B = 3 acts as feedback. A COMMIT with neither bit set does
+nothing. The hold of 16 cycles after a commit applies to every configuration
+operation, of either antenna. Bits 0 and 1 of STATUS are set one core cycle
+after bits 9 and 10 fall, so firmware waits on bits 0 and 1. From release 2.1
+the end of a clear pass sets STATUS bit 5 (clear done), at the same core clock
+edge at which STATUS bit 11 (clearing) falls, so that a read never sees the
+clear ended without the bit; releases 2.0 and earlier set no status bit and
+firmware polls STATUS bit 11. A CORR_CLEAR that is refused as busy sets only
+bit 4 (and bit 5 if the pass in progress ends on that edge). Firmware that
+waits on bit 5 writes 0x20 to STATUS before the CORR_CLEAR, so that a bit left
+by an earlier clear is not taken for the new one; otherwise it waits on bit 11.
+A SHIFT or GAIN write goes to the shadow copies of both partitions of the
+antenna. A TAB_WRITE writes TAB_DATA0 to TAB_DATA(TAPS-1) as node (a, b) of the
+shadow page of the named branch. A COMMIT with both bits set commits both
 antennas on the same cycle.
 
 Ordering and collisions
@@ -211,11 +214,15 @@ Resets during an access
 case                                       outcome
 =========================================  ==================================
 access issued while the core is in reset   ERROR, no effect
-core reset asserts while an access waits   ERROR; the access took effect
-                                           once or not at all
-access issued within 4 hclk cycles after   ERROR, no effect, because the
-``rst_n`` rises                            hclk side learns of the release
-                                           through a synchroniser
+core reset asserts while an access waits   ERROR, unless the core had
+                                           already executed it; such an
+                                           access may end with OKAY. The
+                                           access took effect once or not
+                                           at all
+access issued within 4 hclk cycles after   ERROR with no effect, or executed
+``rst_n`` rises                            normally, because the hclk side
+                                           learns of the release through a
+                                           synchroniser
 first access after that                    executed normally
 hresetn asserts while an access waits      the access is abandoned; if the
                                            core had seen the request it is

@@ -59,6 +59,10 @@ clock (SDC name)    source                       period   relation
 ``hclk``            port, AHB fabric             4.0 ns   asynchronous
 ==================  ===========================  =======  ==================
 
+``hclk`` may stop while no access is in progress. ``fb_clkN`` must run while
+``rst_n`` is high. While it is stopped, receiver N passes on no valid sample
+and FBn_STATUS bit 24 is undefined.
+
 The modes are ``func`` and ``shift``. In ``shift`` every clock port is driven
 by the tester at 100 MHz. Timing is signed off at SS (0.63 V, 100 C) with 5%
 OCV and at FF for hold, with 30 ps setup and 10 ps hold uncertainty.
@@ -319,7 +323,8 @@ on a re-centring cycle already includes that jump.
 The read pointer only ever advances by one between re-centrings, so the jump
 count, not the fill, tells the correlation engine how the pairing moves. A
 fill that alternates between two values as the clock phases drift past each
-other moves nothing.
+other moves nothing. Each ``fb_clkN`` must stay within 2,000 ppm of
+``core_clk``, so that a capture of 1,024 slots holds at most one re-centring.
 
 The band follows from the reader's lag. The fill counts the entries written up
 to three core cycles earlier (two synchroniser flops and the decode register),
@@ -361,8 +366,9 @@ bits         contents
 127:126      zero
 ===========  ==================================================
 
-The feedback in a slot is the sample that its receiver passed on in the same
-cycle as the slot's export.
+A capture of antenna N stores the feedback of receiver N. The feedback in a
+slot is the sample that the receiver passed on in the same cycle as the slot's
+export.
 
 Correlation engine
 ~~~~~~~~~~~~~~~~~~
@@ -411,9 +417,10 @@ its own pending sum. Passes add to the words. A clear writes zero to all 256
 words in 256 cycles; from release 2.1 the pass ends at the edge that issues
 the write of the last word (address 255), which the memory stores on the next
 edge, before any host read can reach it. That edge lowers ``clearing`` and
-sets STATUS bit 5 together (Control unit). ``CORR_CYCLES`` holds the number of cycles between the
-first and the last capture read of the last pass, plus one, which is 2,048 for
-a full pass.
+sets STATUS bit 5 together (Control unit). ``CORR_CYCLES`` holds the number
+of cycles between the first and the last capture read of the last pass, plus
+one, which is 2,048 for every pass, whatever it skips. A clear leaves
+``CORR_CYCLES`` unchanged.
 
 Control unit
 ~~~~~~~~~~~~
@@ -463,20 +470,21 @@ A reset of one domain alone does this:
   load zero, and every slot's valid, frame and commit bits clear. The output enables, active pages,
   capture, correlation and all control registers return to their reset
   values, every lane sends zero once its last sample is out, and both FIFO
-  readers are held. Tables, gain
-  tables and shifts keep their contents, which are undefined after power-up.
+  readers are held. Tables, and both the active and the shadow gain tables and
+  shifts, keep their contents, which are undefined after power-up.
   The reset must be held for at least 32 core cycles with the clock running,
   so that zero samples fill the pipeline before the first valid one. An AHB
   access pending when the core reset asserts, or issued while it is asserted,
-  ends with ERROR. Such an access takes effect at most once: an operation the
+  ends with ERROR, unless the core had already executed it; such an access may
+  end with OKAY. A pending access takes effect at most once: an operation the
   core had already done before the reset stays done.
 * AHB reset. The hclk side abandons any access, drops its request, and
   ``hreadyout`` returns high. An address phase on the hclk edges between the
   rise of ``hresetn`` and the release of its synchroniser is held with
-  ``hreadyout`` low, and executed once the hclk side is out of reset. The request registers themselves have no reset
-  and stay stable, so a request that the core had already seen is carried out
-  once, as issued, one that it had not seen is not carried out, and none is
-  made up. After its own reset the core side accepts a request only
+  ``hreadyout`` low, and executed once the hclk side is out of reset. The
+  request registers themselves have no reset and stay stable, so a request
+  that the core had already seen is carried out once, as issued, one that it
+  had not seen is not carried out, and none is made up. After its own reset the core side accepts a request only
   once it has seen the request low. The core domain is not otherwise affected,
   and firmware reads ``PAGE`` to learn whether an interrupted commit took
   effect.
@@ -484,8 +492,9 @@ A reset of one domain alone does this:
   its FIFO are held, the writer stops, and its samples are marked invalid.
   After release the writer starts on the next fb_clk cycles and raises a
   "writer running" flag, which the reader synchronises. The reader then
-  centres the FIFO as after a slip, without counting a slip, and its samples
-  are valid again. A soft reset of one receiver leaves the other running.
+  centres the FIFO as after a slip, without counting a slip or setting STATUS
+  bit 2 or 3, and its samples are valid again. A soft reset of one receiver
+  leaves the other running.
 
 Latency
 -------
