@@ -229,3 +229,66 @@ proc lift_clock_input {inst levels} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     list [$driver getName] [expr {(abs($x - $dx) + abs($y - $dy)) / double($dbu)}]
 }
+
+# Depth of a clock's register tree: the most tree buffers from the port to a sink that is not
+# a hardened block.
+proc register_tree_depth {port} {
+    set deepest 0
+    set nets [list [list [[[ord::get_db_block] findBTerm $port] getNet] 0]]
+    while {[llength $nets]} {
+        set nets [lassign $nets entry]
+        lassign $entry net depth
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match clkbuf* [$inst getName]]} {
+                lappend nets [list [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+            } elseif {![[$inst getMaster] isBlock] && $depth > $deepest} {
+                set deepest $depth
+            }
+        }
+    }
+    return $deepest
+}
+
+# Tree buffers that drive a hardened block's clock pin.
+proc block_clock_leaves {port} {
+    set leaves {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set pin [$inst findITerm $port]
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+        foreach iterm [[$pin getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { lappend leaves [$iterm getInst] }
+        }
+    }
+    return $leaves
+}
+
+# Moves a buffer's input the given number of tree levels down, each time to the tree buffer
+# below its net that stands nearest to it. Returns the new driver and its distance in um.
+proc lower_clock_input {inst levels} {
+    set iterm [$inst findITerm A]
+    lassign [$inst getLocation] x y
+    for {set level 0} {$level < $levels} {incr level} {
+        set nearest ""
+        foreach pin [[$iterm getNet] getITerms] {
+            set child [$pin getInst]
+            if {[$pin isOutputSignal] || $child eq $inst || ![string match clkbuf* [$child getName]]} continue
+            set below [[$child findITerm Y] getNet]
+            set blocks 0
+            foreach sink [$below getITerms] { if {[[[$sink getInst] getMaster] isBlock]} { incr blocks } }
+            if {$blocks} continue
+            lassign [$child getLocation] cx cy
+            set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+            if {$nearest eq "" || $distance < $best} {
+                set nearest $child
+                set best $distance
+            }
+        }
+        if {$nearest eq ""} { error "[$inst getName]: no tree buffer below [[$iterm getNet] getName]" }
+        $iterm disconnect
+        $iterm connect [[$nearest findITerm Y] getNet]
+    }
+    list [$nearest getName] [expr {$best / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}

@@ -41,17 +41,28 @@ if {$register_clock_gate ne ""} {
 }
 
 # CLOCK TREE
-# A level that builds some trees of its own names the nets left to this one. The builder spends
-# skew on failing paths, and at the top the forwarded clock ports are timed as data from the
-# partitions' clock pins (sign-off finds no such path): it once put two levels on every top
-# register to ease them, which took the registers 70 ps past the partitions' and the scan inputs
-# 70 ps short. Those ports are left out of its view, as in the routed repair.
+# A level that builds some trees of its own names the nets left to this one.
 set tree_nets [expr {[info exists main_clock_nets] ? [list -clk_nets $main_clock_nets] : {}}]
-set forwarded_ports [expr {$design eq "dpd_top" ? [get_ports -quiet {dac* tx_fclk*}] : {}}]
-if {[llength $forwarded_ports]} { set_false_path -to $forwarded_ports }
 clock_tree_synthesis {*}$tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_size $clock_cluster_size
 puts "cts: [hang_sram_clocks $sram_pins $clock_sram_buffer($design)] SRAMs hung on the register tree"
+
+# PARTITION FEED
+# The builder feeds the partitions' clock pins a few levels below the root whatever the depth of
+# the register tree. Where that tree is deeper than the depth given, each partition's leaf
+# buffer is fed as many levels lower, so that the partitions keep their place against the
+# registers about them.
+if {[info exists partition_feed_depth($design)]} {
+    set depth [register_tree_depth core_clk]
+    set lower [expr {$depth - $partition_feed_depth($design)}]
+    puts "cts: register tree of core_clk $depth levels deep"
+    if {$lower > 0} {
+        foreach leaf [block_clock_leaves core_clk] {
+            lassign [lower_clock_input $leaf $lower] driver distance
+            puts [format "cts: partition leaf %s fed by %s, %d levels down, %.1f um away" [$leaf getName] $driver $lower $distance]
+        }
+    }
+}
 
 # DAC LANE FEED
 # The tree takes the lane leaf's input as one register sink, so the lane flops come a leaf

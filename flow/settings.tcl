@@ -124,6 +124,12 @@ set lane_leaf_buffer BUFx12f_ASAP7_75t_L
 # tx_fclk arcs of 38.3, 35.4, 34.0 and 33.3 ps; at 2 the lane flops come 52 ps earlier (167 ps
 # at SS) and sign-off's port skew reads 43.9 ps against its 50; at 3 it read 59.7 ps.
 set lane_leaf_lift {dpd_branch 2}
+# The top's register tree was 8 levels deep in releases 3.0 and 4.0, with the partitions'
+# clock pins three levels below the root. A placement that gave it 10 levels left the
+# partitions' pins where they were, which took the top's registers 70 ps past the partitions'
+# lane flops (core_clk skew 127 ps at SS) and put the scan inputs' half-cycle paths into the
+# partitions 8.6 ps short. Past 8 levels the partitions' feed moves down as many levels.
+set partition_feed_depth(dpd_top) 9
 # Cells of the DAC lane's pin paths: rising (H) and falling (L) flops, and one buffer a pin in
 # the partition and in the top's east strip. Of the buffers that sign-off's port rule allows,
 # BUFx5 gave the partition's lane the least spread (lane record, fourth layout).

@@ -63,6 +63,13 @@ modes = ["func"]
 reason = "chip reset pin, asserted at any time; released through the core, fb_clk0 and fb_clk1 reset synchronisers"
 
 [[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_ahb.held", "u_ahb.hreadyout"]
+modes = ["func"]
+reason = "hresetn keeps an address phase held in the hclk cycles before its synchroniser releases the slave (interface description, AHB-Lite slave); the two flops read it only ANDed with the held flag, which is low at the edge where hresetn rises, so that edge sees the same next state either way; at assertion the reset holds them for cycles"
+
+[[crossing]]
 scheme = "reset"
 from = ["hresetn"]
 modes = ["func"]
