@@ -25,6 +25,15 @@ them out.
      - how it was made
      - runs
      - rebuild
+   * - 4.1
+     - ``release-4.1``
+     - 3191523
+     - ``make signoff-config`` and ``make taps2-signoff-config``: both
+       configurations laid out again with the reset, FIFO band and AHB mends
+     - flow-100, flow-101 (three taps); flow-102, flow-103 (two taps)
+     - ``git checkout release-4.1 && make signoff
+       HANDOFF_RUN_dpd_branch=flow-100 HANDOFF_RUN_dpd_top=flow-101
+       TAPS2_RUN_dpd_branch=flow-102 TAPS2_RUN_dpd_top=flow-103``
    * - 4.0
      - ``release-4.0``
      - 9764f98
@@ -84,6 +93,36 @@ flow-071 and flow-072 (run record of release 1.2, flow-075). The sha256 of its
 rebuilt DEFs and of release 2.0's are in the run records, so later builds can
 be held to them. Those of release 3.0 (partition 51aa2b7d..., top
 64d4b046...) are in its run record.
+
+Release 4.1
+-----------
+
+Release 4.1 mends four faults of release 4.0 in both configurations (run
+record of release 4.1, flow-100): the DAC lanes at core reset entry, TREADY
+around a core reset, the observation FIFO's band (now 3 to 10 round 6) and
+the first AHB transfer after hresetn. The interrupt run takes its bus clock
+drift in every run of the bench. The derivative's partition is placed at a
+density of 0.55, and the top's partitions are fed one tree level lower where
+the register tree is deeper than 8 levels.
+
+==========  ================  ================================================================
+run         level             sha256 of final.def
+==========  ================  ================================================================
+flow-100    dpd_branch        543dbf78d4bf6ed4ded9811bc6ac14be7a2b29f9c13dfcc0347907acf4817692
+flow-101    dpd_top           b4b3971a47d1ee0d0545ef3d358942d8620d6c08b56ba3d3c996d93e2f8ebff1
+flow-102    dpd_branch-taps2  4f8181410b6fc4ec12096ece61082b6d04a80ce82838e331665865fb42990ca0
+flow-103    dpd_top-taps2     4702a57a3dcef5942148d6d6cedcf6bca78d155ccb8417872cb4aee885520316
+==========  ================  ================================================================
+
+Sign-off: both partitions OPEN on the DAC window (28 and 26 passed). The
+three-tap top ends FAIL on one scan input path (5.2 ps at SS) and the
+derivative's top FAIL on sign-off's port-buffer rule at ``ant1_tdata[24]``,
+beside their open DAC windows. The three-tap top's core_clk skew is 106.8 ps
+at SS, over its limit. Records were renewed with ``--record`` where the
+layouts moved the figures. The layouts were not rebuilt from an empty build
+folder. ``make signoff-config`` wrote the hand-off views, but ``make
+handoff-check`` and the lane, latency, pin-map and scan chain tables were not
+run on these layouts; those documents still give release 4.0's runs.
 
 Release 4.0
 -----------

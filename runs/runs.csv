@@ -98,3 +98,7 @@ flow-096,2026-12-23,dpd_branch,fill,-0.014,-0.228,-0.014,0,0,22561,3490,7bd3a17,
 flow-097,2026-12-23,dpd_top,fill,-0.009,-0.536,-0.010,0,0,24045,3834,7bd3a17,release 4.0's three-tap top: the same make signoff; DEF sha256 64d4b046 as release 3.0's flow-092; sign-off OPEN on the DAC windows and levels; 28 passed; hand-off check 29 of 29
 flow-098,2026-12-23,dpd_branch-taps2,fill,-0.014,-0.233,-0.013,0,0,17737,2875,7bd3a17,release 4.0's two-tap partition: the same make signoff, in the derivative's copy of the tree
 flow-099,2026-12-23,dpd_top-taps2,fill,-0.009,-0.513,-0.010,0,0,22777,3879,7bd3a17,release 4.0's two-tap top: the same make signoff, in the derivative's copy of the tree
+flow-100,2026-12-23,dpd_branch,fill,-0.014,-0.231,-0.013,0,0,22518,3483,3191523,release 4.1 three-tap partition (lane reset mend): make signoff-config from a clone with the working tree's stage results; sign-off OPEN on the DAC window alone (-14.147/-13.079 ps at SS; release 4.0 -14.115/-13.625); 28 passed; 56.17 mW; own 3 of 3; spares PASS
+flow-101,2026-12-23,dpd_top,fill,-0.008,-0.475,-0.008,0,0,23189,3726,3191523,release 4.1 three-tap top: register tree 10 levels, partitions fed one level lower; sign-off FAIL on slack (scan_in[6] into u_branch3 -5.2 ps, func SS) beside the open DAC windows (-7.81/-8.47 ps at SS); record renewed; 255.11 mW; own 6 of 9 (flat timing and DAC skew at the DAC pins, clock tree skew 106.8 ps); spares PASS
+flow-102,2026-12-23,dpd_branch-taps2,fill,-0.014,-0.231,-0.013,0,0,17575,2821,3191523,release 4.1 derivative partition: placement density 0.55; sign-off OPEN on the DAC window (-14.267/-13.19 ps at SS), record renewed; 32.01 mW; own 3 of 3; spares PASS
+flow-103,2026-12-23,dpd_top-taps2,fill,-0.010,-0.572,-0.011,0,0,23232,3712,3191523,release 4.1 derivative top: sign-off FAIL on electrical (port buffer at ant1_tdata[24]) beside the open DAC windows (-9.52/-10.84 ps at SS; release 4.0 -8.76/-10.16); record renewed; 158.41 mW; own 7 of 9 (DAC pins only); skew 78.1 ps; spares PASS

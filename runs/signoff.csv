@@ -20,38 +20,38 @@ dpd_branch-taps2,bench_corr_cycles_per_sample,2
 dpd_branch-taps2,bench_lane_samples_per_cycle,1
 dpd_branch-taps2,bench_latency_cycles,23
 dpd_branch-taps2,bench_latency_spread_cycles,0
-dpd_branch-taps2,cell_area_um2,2831.71
+dpd_branch-taps2,cell_area_um2,2820.87
 dpd_branch-taps2,core_area_um2,7753.89
 dpd_branch-taps2,die_area_um2,8323
 dpd_branch-taps2,excepted_endpoints,68
 dpd_branch-taps2,exceptions,6
-dpd_branch-taps2,hold_slack_ns,-0.013137
+dpd_branch-taps2,hold_slack_ns,-0.01319
 dpd_branch-taps2,multicycles,-1
 dpd_branch-taps2,period_ns,1
-dpd_branch-taps2,power_mw,32.0157
-dpd_branch-taps2,setup_slack_ns,-0.014356
-dpd_branch-taps2,synth_cells,15134
-dpd_branch-taps2,timed_endpoints,15072
-dpd_branch-taps2,wire_length_um,120690
+dpd_branch-taps2,power_mw,32.0095
+dpd_branch-taps2,setup_slack_ns,-0.014267
+dpd_branch-taps2,synth_cells,15153
+dpd_branch-taps2,timed_endpoints,15076
+dpd_branch-taps2,wire_length_um,125250
 dpd_top,bench_corr_cycles_per_sample,2
 dpd_top,bench_lane_samples_per_cycle,1
 dpd_top,bench_latency_cycles,23
 dpd_top,bench_latency_spread_cycles,0
-dpd_top,cell_area_um2,3834.29
+dpd_top,cell_area_um2,3725.93
 dpd_top,core_area_um2,91917
 dpd_top,die_area_um2,93312
 dpd_top,die_aspect,2
-dpd_top,excepted_endpoints,2224
+dpd_top,excepted_endpoints,2232
 dpd_top,exceptions,20
-dpd_top,hold_slack_ns,-0.010272
+dpd_top,hold_slack_ns,-0.008469
 dpd_top,max_delays_ns,19.8
 dpd_top,multicycles,-1
 dpd_top,period_ns,1
-dpd_top,power_mw,256.116
-dpd_top,setup_slack_ns,-0.009153
-dpd_top,synth_cells,18871
+dpd_top,power_mw,255.112
+dpd_top,setup_slack_ns,-0.007809
+dpd_top,synth_cells,18905
 dpd_top,timed_endpoints,22096
-dpd_top,wire_length_um,286466
+dpd_top,wire_length_um,280736
 dpd_top-eco,bench_corr_cycles_per_sample,2
 dpd_top-eco,bench_lane_samples_per_cycle,1
 dpd_top-eco,bench_latency_cycles,23
@@ -75,18 +75,18 @@ dpd_top-taps2,bench_corr_cycles_per_sample,2
 dpd_top-taps2,bench_lane_samples_per_cycle,1
 dpd_top-taps2,bench_latency_cycles,23
 dpd_top-taps2,bench_latency_spread_cycles,0
-dpd_top-taps2,cell_area_um2,3687.78
+dpd_top-taps2,cell_area_um2,3711.73
 dpd_top-taps2,core_area_um2,63567.5
 dpd_top-taps2,die_area_um2,64800
 dpd_top-taps2,die_aspect,2
-dpd_top-taps2,excepted_endpoints,2176
+dpd_top-taps2,excepted_endpoints,2184
 dpd_top-taps2,exceptions,20
-dpd_top-taps2,hold_slack_ns,-0.01016
+dpd_top-taps2,hold_slack_ns,-0.010835
 dpd_top-taps2,max_delays_ns,19.8
 dpd_top-taps2,multicycles,-1
 dpd_top-taps2,period_ns,1
-dpd_top-taps2,power_mw,158.309
-dpd_top-taps2,setup_slack_ns,-0.008759
-dpd_top-taps2,synth_cells,18657
+dpd_top-taps2,power_mw,158.412
+dpd_top-taps2,setup_slack_ns,-0.009521
+dpd_top-taps2,synth_cells,18707
 dpd_top-taps2,timed_endpoints,21712
-dpd_top-taps2,wire_length_um,264112
+dpd_top-taps2,wire_length_um,264613

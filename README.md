@@ -9,46 +9,50 @@ give firmware what it needs to solve the table update. The block is four
 hardened branch partitions (`dpd_branch`) inside a top (`dpd_top`).
 
 The block comes in two configurations from the same sources. The three-tap
-block (release 3.0, rebuilt unchanged by release 4.0) has 37 macros on 432 x
-216 um. The two-tap derivative (release 4.0) defines `DPD_TAPS=2`, has 21
-macros and stands on 360 x 180 um (specification, Two-tap derivative). Each
-release, with its figures, tag commit and rebuild commands, is described in
-the release notes (Kinglet-DPD releases); `release-4.0` is commit 9764f98. Neither configuration is **signed off**, since
-the DAC windows are open in every release.
+block has 37 macros on 432 x 216 um. The two-tap derivative defines
+`DPD_TAPS=2`, has 21 macros and stands on 360 x 180 um (specification,
+Two-tap derivative). Release 4.1 mends the DAC lanes and TREADY around a core
+reset, the observation FIFO's band and the first AHB transfer after hresetn,
+and lays out both configurations again. Each release, with its figures, tag
+commit and rebuild commands, is described in the release notes (Kinglet-DPD
+releases); `release-4.1` is commit 3191523. Neither configuration is **signed
+off**: the DAC windows are open in every release, and release 4.1 has misses
+of its own (Open items).
 
-![Routed top level: four branch partitions along the east edge, capture memory pairs beside the corridor, correlation memory in the south-west, spare cell groups in green (release 3.0, run flow-092)](doc/images/dpd_top_routed.png)
+![Routed top level: four branch partitions along the east edge, capture memory pairs beside the corridor, correlation memory in the south-west, spare cell groups in green (release 4.1, run flow-101)](doc/images/dpd_top_routed.png)
 
 ## Targets
 
-The figures come from the layouts of `make signoff` from a clean clone at
-commit 7bd3a17 (release 4.0): runs flow-096 and flow-097, which are release
-3.0's flow-091 and flow-092 byte for byte, and the derivative's flow-098 and
-flow-099, which are the working tree's flow-094 and flow-095 byte for byte. Sign-off
-excerpts are in `runs/signoff/`. Figures marked "own" come from the project's
-own checks (Own sign-off checks) or from reports on the same layouts. The
-power and area rows give each configuration's own targets.
+The figures come from the layouts of release 4.1, built by `make signoff-config`
+and `make taps2-signoff-config` from a clone at commit 3191523 (runs flow-100
+and flow-101, three taps; flow-102 and flow-103, two taps), with the stage
+results of the working tree's last layouts, which the content hashes let
+stand. Sign-off excerpts are in `runs/signoff/`. Figures marked "own" come
+from the project's own checks (Own sign-off checks) or from reports on the
+same layouts. The power and area rows give each configuration's own targets.
 
-| target | limit | three taps (flow-096, flow-097) | two taps (flow-098, flow-099) | status |
+| target | limit | three taps (flow-100, flow-101) | two taps (flow-102, flow-103) | status |
 |---|---|---|---|---|
-| power | at TT on the workload: three taps at most 72.0 mW a partition and 330.0 mW the block, two taps 40.0 and 200.0 mW | partition 56.33 mW, block 256.12 mW (sign-off, goals 58.0 and 258.0) | partition 32.02 mW, block 158.31 mW (sign-off, goals 33.5 and 160.0) | met |
-| core clock | 1.0 GHz at SS, 5% OCV, 30/10 ps uncertainty | every core_clk, hclk and fb_clk path meets in both modes at SS, TT and FF in sign-off at both levels, and in flat timing across the hierarchy (own), except at the DAC pins (next row) | as three taps in sign-off at both levels; flat timing misses at the DAC pins alone, at SS and by 0.2 ps at FF (own) | met |
-| DAC lane window | every bit within 25 ps of tx_fclkN at the pins, SS and FF | 26.3 to 26.8 ps at SS and 15.1 to 15.5 ps at FF, worst pin of each lane (own, flat). Sign-off deducts 10 ps of uncertainty and misses at the die pins by 9.15 ps (setup) and 10.27 ps (hold) at SS and by 2.7 and 1.7 ps at TT, and meets at FF. The partition misses its share by 14.1 and 13.6 ps at SS | 26.3 to 26.7 ps at SS and 14.9 to 15.2 ps at FF (own, flat). Sign-off misses at the die pins by 8.76 and 10.16 ps at SS and by 2.5 and 1.3 ps at TT, and meets at FF. The partition misses its share by 14.36 and 13.14 ps at SS, 0.24 ps worse than three taps on the setup side | open |
-| observation capture | 150 ps before and after each fb_clk edge, SS and FF | at least 23.5 ps to spare at SS (link 1 hold) and 76.9 ps at FF (own) | at least 32.7 ps to spare at SS and 84.1 ps at FF (own) | met |
-| core_clk skew | 100 ps | 88.4 ps at SS and 53.1 ps at FF, the spread of the late arrivals over every flop, with the DAC lane flops the earliest (specification, Power, DAC lane feed). From the earliest early to the latest late arrival with the derates it is 130.8 and 79.0 ps, which the target is not held to (specification, Budgets, Clock) (own) | 90.5 ps at SS and 55.0 ps at FF (own); the partition's port skew in sign-off 24.1 ps of 50 | met |
-| core_clk insertion | 600 ps | 403.5 ps at SS, 253.0 ps at FF (own) | 456.2 ps at SS, 288.1 ps at FF (own) | met |
-| SLVT share | 25% of cells | 17.4% partition, 10.1% top, 15.9% block (own) | 13.9% partition, 8.2% top, 12.5% block (own) | met |
-| partition utilization | 52% | 52.2%, spares included, cells 3555 um2 | 51.6%, spares included, cells 2875 um2 | met |
-| outline and pins | about twice as wide as tall, at most 97,000 um2 (the derivative at most 68,000 um2), aspect 1.9 to 2.1, pins as placed by chip integration | 432 x 216 um, 93,312 um2, aspect 2.0 (sign-off goals). Die area, pins and pin order of both levels equal release 1.1's (`make pins-LEVEL`) | 360 x 180 um, 64,800 um2 against the derivative's 68,000, aspect 2.0 (sign-off goals). Pins on the same edges in the same order as release 3.0's, without 24 `cfg_data` bits of the partition (`make taps2-pins-LEVEL`) | met |
-| top channels | 12 um | 4.0 um between partitions, east strip 11.7 um (own) | 4.4, 4.4 and 2.2 um between partitions, east strip 11.8 um (own) | met |
-| layers | partitions M5, top M7, M8 and M9 power | sign-off routing passes at both levels, no router marker | as three taps | met |
-| static IR drop | 3% a rail: 0.5% partition, 2.5% top | 0.22% partition, 1.51% top fed from supply bumps every 43.2 um a net (sign-off) | 0.25% partition, 1.32% top, fed from 36 VDD and 32 VSS bumps (sign-off) | met |
+| power | at TT on the workload: three taps at most 72.0 mW a partition and 330.0 mW the block, two taps 40.0 and 200.0 mW | partition 56.17 mW, block 255.11 mW (sign-off, goals 58.0 and 258.0) | partition 32.01 mW, block 158.41 mW (sign-off, goals 33.5 and 160.0); 0.10 mW more than release 4.0 | met |
+| core clock | 1.0 GHz at SS, 5% OCV, 30/10 ps uncertainty | sign-off misses one path at the top at SS: `scan_in[6]` into `u_branch3`'s falling-edge chain head by 5.2 ps (func mode; a miss). Every other path meets in both modes at SS, TT and FF at both levels. Flat timing across the hierarchy misses at the DAC pins alone, at SS and by 0.2 ps at FF (own) | every path meets in sign-off at both levels but the DAC pins; flat timing misses at the DAC pins alone, at SS and by 0.3 ps at FF (own) | open |
+| DAC lane window | every bit within 25 ps of tx_fclkN at the pins, SS and FF | 26.0 to 26.2 ps at SS and 15.1 to 15.2 ps at FF, worst pin of each lane (own, flat). Sign-off deducts 10 ps of uncertainty and misses at the die pins by 7.81 ps (setup) and 8.47 ps (hold) at SS and by 1.8 and 0.3 ps at TT, and meets at FF. The partition misses its share by 14.147 and 13.079 ps at SS (release 4.0 14.115 and 13.625: the setup side 0.03 ps worse) | 26.3 to 26.5 ps at SS and 15.0 to 15.3 ps at FF (own, flat). Sign-off misses at the die pins by 9.52 and 10.84 ps at SS (release 4.0 8.76 and 10.16: worse) and by 2.7 and 1.6 ps at TT, and meets at FF. The partition misses its share by 14.267 and 13.19 ps at SS (release 4.0 14.356 and 13.137: the hold side 0.05 ps worse) | open |
+| observation capture | 150 ps before and after each fb_clk edge, SS and FF | at least 27.6 ps to spare at SS (link 0 hold) and 77.4 ps at FF (own) | at least 29.5 ps to spare at SS (link 0 hold; release 4.0 32.7) and 81.6 ps at FF (own) | met |
+| core_clk skew | 100 ps | 106.8 ps at SS (a miss; release 4.0 88.4) and 66.3 ps at FF, the spread of the late arrivals over every flop. The top's register tree is 10 levels deep against 8 before, and the partitions are fed one level lower to match (run record of release 4.1) (own) | 78.1 ps at SS and 66.7 ps at FF (own) | open |
+| core_clk insertion | 600 ps | 483.1 ps at SS, 310.1 ps at FF (own; release 4.0 403.5 and 253.0) | 454.4 ps at SS, 309.5 ps at FF (own; release 4.0 456.2 and 288.1) | met |
+| SLVT share | 25% of cells | 16.0% partition, 8.1% top, 14.4% block (own) | 13.7% partition, 6.0% top, 11.8% block (own) | met |
+| partition utilization | 52% | 52.1%, spares included, cells 3547 um2 | 51.4%, spares included, cells 2864 um2 | met |
+| outline and pins | about twice as wide as tall, at most 97,000 um2 (the derivative at most 68,000 um2), aspect 1.9 to 2.1, pins as placed by chip integration | 432 x 216 um, 93,312 um2, aspect 2.0 (sign-off goals), die area and pins as in release 4.0 (not compared with `make pins-LEVEL` on these layouts) | 360 x 180 um, 64,800 um2, aspect 2.0 (sign-off goals), as in release 4.0 (not compared) | met |
+| top channels | 12 um | 4.0 um between partitions, east strip 11.7 um (own) | 2.2, 4.4 and 4.4 um between partitions, east strip 11.8 um (own) | met |
+| layers | partitions M5, top M7, M8 and M9 power | sign-off routing passes at both levels | as three taps | met |
+| static IR drop | 3% a rail: 0.5% partition, 2.5% top | 0.43% partition (release 4.0 0.22%), 1.31% top (sign-off) | 0.21% partition, 1.39% top (release 4.0 1.32%) (sign-off) | met |
+| electrical | sign-off's rules | pass at both levels | the top fails `port_buffers`: `ant1_tdata[24]` meets logic with no buffer (a miss) | open |
 | latency | at most 24 cycles, equal on all lanes | 23 on every lane (bench, and RTL and routed netlist, own) | 23 on every lane (bench, and RTL and routed netlist, own) | met |
 | throughput | 1 sample a cycle a branch | 1.0 (bench workload) | 1.0 (bench workload) | met |
 | correlation | one captured sample per two cycles | 2.0 cycles a sample | 2.0 cycles a sample | met |
 | page swap | same sample in both branches of an antenna | bench `commit` run | bench `commit` run | met |
-| coverage and mutants | the bench reaches the design | partition 100% lines and branches, mutants 28 of 30 and 20 of 20 (control). Top 99.25% lines, 98.25% branches, 29 of 30 and 17 of 20, with release 2.1's locked bench. The survivors are release 1.1's, each explained in Verification, Coverage and mutants (sign-off) | partition 100% lines and branches, 29 of 30 and 20 of 20. Top 99.25% lines, 98.25% branches, 28 of 30 (one fewer than three taps, a miss) and 17 of 20, each survivor explained in Verification | met |
-| spare cells | a group within reach of every register (plan: 40 um) | partition 12 groups, 228 cells, largest register distance 38.2 um. Top 42 groups, 798 cells (3.32% of its cells, above the usual 1 to 2% since its registers are sparse and move between the scratch and the real placement), none serving no register, largest register distance 28.8 um, one group (g41) added by the placement stage for an input register. REVISION 3 from its tie cells (`make spares-LEVEL`) | partition 6 groups, 114 cells, 34.9 um. Top 40 groups, 760 cells, 24.8 um, none serving no register. REVISION 3 from its tie cells | met |
-| cells | about 132,000 placed, plus macros | 4 x 22,561 + 24,045 = 114,289 routed (112,579 functional and 1,710 spare), 37 macros | 4 x 17,737 + 22,777 = 93,725 routed, 1,216 of them spare; 21 macros | reported |
+| coverage and mutants | the bench reaches the design | partition 100% lines and branches, mutants 28 of 30 and 20 of 20 (control). Top 99.25% lines, 98.26% branches, 29 of 30 and 17 of 20. The survivors are those of release 4.0, each explained in Verification, Coverage and mutants (sign-off) | partition 100% lines and branches, 29 of 30 and 20 of 20. Top 99.25% lines, 98.26% branches, 28 of 30 and 17 of 20, as in release 4.0 | met |
+| spare cells | a group within reach of every register (plan: 40 um) | partition 12 groups, 228 cells, largest register distance 38.3 um. Top 42 groups, 798 cells, largest register distance 21.1 um. REVISION 3 from its tie cells (`make spares-LEVEL`) | partition 6 groups, 114 cells, 37.5 um. Top 40 groups, 760 cells, 24.5 um. REVISION 3 from its tie cells | met |
+| cells | about 132,000 placed, plus macros | 4 x 22,518 + 23,189 = 113,261 routed, spares included (own), 37 macros | 4 x 17,575 + 23,232 = 93,532 routed, spares included (own); 21 macros | reported |
 
 ## Layout
 
@@ -78,15 +82,15 @@ function checks of both levels by the sign-off command (lock, design
 description, bench, coverage and mutants, the two levels side by side), the
 partition's flow through global placement with its floorplan checks (spare
 flops counted apart from the chains) and equivalence proof, the constraint
-checks before routing of both levels and the ECO's bad cases (`make
-eco-bad`), and then the same for the two-tap derivative: the check of its
-design descriptions, its four-state bench runs, its function checks, its
+checks before routing of both levels, and then the same for the two-tap
+derivative: the check of the design descriptions (the derivative's are the
+base ones with its defines, and every description runs the bench runs of
+`tb/runs.txt`), its four-state bench runs, its function checks, its
 partition through global placement with the floorplan checks and the
 equivalence proof, and its constraint checks before routing. It ends with a
 count of passed and failed steps. Stages are redone when the content of their
-inputs changes. From a clean clone at commit b376443 it passed 21 of 21 steps
-in 13 minutes on a quiet machine (18 minutes at 13001a7, beside release 4.0's
-`make signoff`); the
+inputs changes. From a clean clone at commit 3191523 it passed 20 of 20 steps
+in 18 minutes, beside release 4.1's sign-off runs; the
 steps that do not fit in CI (layouts, sign-off of whole levels, own checks,
 spares and hand-off) are in `make signoff`.
 
@@ -130,10 +134,11 @@ named with `HANDOFF_RUN_LEVEL` and, for the derivative, `TAPS2_RUN_LEVEL`.
 | `make bumps`, `make bumps-table` | writes the supply bumps from the routed DEF, prints the bump plan |
 
 `make spares-bad`, `masks-bad`, `pins-bad`, `handoff-check-bad` and
-`bumps-bad` show each check failing on damaged input. In release 3.0
-`eco/series` is empty and the recorded hashes and register lists of `make
-eco` are still release 2.1's, kept as the form for the next change. `make
-eco` was not run on release 3.0.
+`bumps-bad` show each check failing on damaged input. The metal-only ECO
+steps (`make eco`, `make eco-bad`, `flow/eco.tcl`, `eco/`) stay in the tree
+but outside CI and `make signoff`: they run at commit 717df52 (`release-2.1`),
+the last release made by an ECO, whose recorded hashes and register lists
+they hold. `eco/series` is empty.
 
 Other targets: `make synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL`,
 `picture-routed-LEVEL`, `final-views-dpd_branch`, `pin-map`, `vectors`,
@@ -147,8 +152,23 @@ and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 ## Open items
 
 The rows of `signoff/pending` give each miss with its figure and cause. Open
-in release 4.0:
+in release 4.1:
 
+- Release 4.1's own misses, against release 4.0's figures. The three-tap
+  top's register tree came out 10 levels deep on the new placement (8 in
+  releases 3.0 and 4.0); with the partitions fed one level lower its
+  core_clk skew is 106.8 ps at SS against 100 (88.4 before), its insertion
+  483.1 ps (403.5), and sign-off misses one scan input path by 5.2 ps, so
+  the top's sign-off ends FAIL. Why the builder adds two levels is not
+  traced (run record of release 4.1). The derivative's top misses sign-off's
+  port-buffer rule at `ant1_tdata[24]` (its sign-off ends FAIL) and its die
+  pins are 0.7 ps worse than release 4.0's on both sides. The three-tap
+  partition's window is 0.03 ps worse on the setup side, the derivative
+  partition's 0.05 ps on the hold side, the derivative's block power 0.10 mW
+  higher, the three-tap partition's IR drop 0.43% against 0.22%, and both
+  configurations' insertion at FF later. These layouts were not ECOed.
+- The DAC lane flops take no reset value. A four-state simulation of the
+  block must start them from a two-state value (integration notes, Resets).
 - DAC pin windows at both levels of both configurations. In the partition's
   worst path at SS, data and tx_fclk differ by about 16 ps before derating,
   from the XOR pin gate's arcs and the flops' rise and fall clock-to-output,
@@ -158,26 +178,13 @@ in release 4.0:
   pin rows, flow-038). No repair of a path mends the miss, so no timing ECO
   was made. The partitions' sign-off ends OPEN on that window, so the tops'
   levels checks are open too, and `signoff run --release` fails everywhere.
-- The derivative's partition window is 0.24 ps worse than release 3.0's on
-  the setup side (-14.36 against -14.12 ps at SS), while its die pins are
-  better on both sides. Four lane feed layouts were tried (run record of
-  release 4.0).
 - The three-tap partition's tree keeps 9 levels, so its lane leaf stays fed
-  two levels up and its margins stay thin: core_clk skew 88.4 ps at SS
-  against 100, port skew 43.9 ps against 50. The cause is traced (the gain
-  table's x1 activity gate) and the derivative takes the fix; the three-tap
-  block takes it at its next base release.
-- The derivative's top tree is later than the three-tap block's on a smaller
-  die (insertion 456 ps against 403.5 ps at SS) and its skew keeps 9.5 ps to
-  spare (90.5 ps). Not traced.
-- Release 3.0's top took 667 more hold buffers with spare group g41. The cause
-  is traced (the capture memories' clock gates hang on a far tree net in the
-  re-rolled tree; run record of release 4.0), but no fix held the top's skew.
+  two levels up. The cause is traced (the gain table's x1 activity gate) and
+  the derivative takes the fix; the three-tap block does not, to keep its
+  lane as laid out.
 - The derivative's top catches 28 of 30 mutants where the three-tap top
   catches 29. The survivors are of kinds the locked bench cannot see
   (Verification).
-- At TT the three-tap die pins' setup side misses by 0.6 ps more than in
-  release 2.1.
 - The macro power is the views' estimate (specification, Power).
 - The bench is at sign-off's limit of 12 runs, and it cannot see a clock gate
   whose enable is stuck at one (Verification, Release 3.0 clock gates).
