@@ -230,65 +230,104 @@ proc lift_clock_input {inst levels} {
     list [$driver getName] [expr {(abs($x - $dx) + abs($y - $dy)) / double($dbu)}]
 }
 
-# Depth of a clock's register tree: the most tree buffers from the port to a sink that is not
-# a hardened block.
-proc register_tree_depth {port} {
-    set deepest 0
-    set nets [list [list [[[ord::get_db_block] findBTerm $port] getNet] 0]]
-    while {[llength $nets]} {
-        set nets [lassign $nets entry]
-        lassign $entry net depth
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            if {[string match clkbuf* [$inst getName]]} {
-                lappend nets [list [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
-            } elseif {![[$inst getMaster] isBlock] && $depth > $deepest} {
-                set deepest $depth
-            }
-        }
-    }
-    return $deepest
-}
-
-# Tree buffers that drive a hardened block's clock pin.
-proc block_clock_leaves {port} {
-    set leaves {}
-    foreach inst [[ord::get_db_block] getInsts] {
+# The blocks' clock pins hang on a feed of their own from the clock port, built before the tree:
+# a leaf buffer at each block's west edge level with its pin, and above the leaves one buffer at the centre of each group of
+# up to fanout inputs (grouped by height), up to a single buffer on the port's net. Every pin
+# sees cells of one kind and wires of about the same length, and the tree builder, which counts
+# the time behind the design's own buffers, balances the registers against the feed and the
+# blocks' insertion delay. Returns the feed's buffers, the leaves first.
+proc build_partition_feed {port fanout leaf_master node_master} {
+    set block [ord::get_db_block]
+    set port_net [[$block findBTerm $port] getNet]
+    set pins {}
+    foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         set pin [$inst findITerm $port]
-        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
-        foreach iterm [[$pin getNet] getITerms] {
-            if {[$iterm isOutputSignal]} { lappend leaves [$iterm getInst] }
-        }
+        if {$pin eq "NULL" || [$pin getNet] ne $port_net} continue
+        $pin disconnect
+        lappend pins $pin
     }
-    return $leaves
+    if {![llength $pins]} { error "no block's clock pin on $port" }
+    set inputs [lsort -command {apply {{a b} {
+        expr {[lindex [iterm_centre $a] 1] - [lindex [iterm_centre $b] 1]}
+    }}} $pins]
+    set feed {}
+    set groups [lmap pin $inputs { list $pin }]
+    set names [lmap pin $inputs { [$pin getInst] getName }]
+    set depth 0
+    while {1} {
+        set inputs {}
+        set index 0
+        foreach group $groups {
+            set name [expr {$depth == 0 ? "clock_partition_leaf_[lindex $names $index]" : "clock_partition_feed_${depth}_$index"}]
+            set inst [feed_buffer $group [expr {$depth == 0 ? $leaf_master : $node_master}] $name]
+            if {$depth == 0} {
+                # The pin lies on the block's edge, over it; placed there the legaliser put a
+                # leaf east or west of the block, by room, and an east leaf came 68 ps late.
+                set edge [[[[lindex $group 0] getInst] getBBox] xMin]
+                lassign [$inst getLocation] x y
+                $inst setLocation [expr {min($x, $edge - [[$inst getMaster] getWidth])}] $y
+            }
+            lappend feed [$inst getName]
+            lappend inputs [$inst findITerm A]
+            incr index
+        }
+        if {[llength $inputs] == 1} break
+        set groups {}
+        for {set first 0} {$first < [llength $inputs]} {incr first $fanout} {
+            lappend groups [lrange $inputs $first [expr {$first + $fanout - 1}]]
+        }
+        incr depth
+    }
+    [lindex $inputs 0] connect $port_net
+    return $feed
 }
 
-# Moves a buffer's input the given number of tree levels down, each time to the tree buffer
-# below its net that stands nearest to it. Returns the new driver and its distance in um.
-proc lower_clock_input {inst levels} {
-    set iterm [$inst findITerm A]
-    lassign [$inst getLocation] x y
-    for {set level 0} {$level < $levels} {incr level} {
-        set nearest ""
-        foreach pin [[$iterm getNet] getITerms] {
-            set child [$pin getInst]
-            if {[$pin isOutputSignal] || $child eq $inst || ![string match clkbuf* [$child getName]]} continue
-            set below [[$child findITerm Y] getNet]
-            set blocks 0
-            foreach sink [$below getITerms] { if {[[[$sink getInst] getMaster] isBlock]} { incr blocks } }
-            if {$blocks} continue
-            lassign [$child getLocation] cx cy
-            set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-            if {$nearest eq "" || $distance < $best} {
-                set nearest $child
-                set best $distance
-            }
-        }
-        if {$nearest eq ""} { error "[$inst getName]: no tree buffer below [[$iterm getNet] getName]" }
-        $iterm disconnect
-        $iterm connect [[$nearest findITerm Y] getNet]
+# A buffer of the partitions' feed at the centre of the pins it drives, which it takes onto a
+# net of its own.
+proc feed_buffer {pins master_name name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set inst [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+        lassign [iterm_centre $pin] x y
+        incr sum_x $x
+        incr sum_y $y
+        $pin connect $net
     }
-    list [$nearest getName] [expr {$best / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set count [llength $pins]
+    $inst setLocation [expr {$sum_x / $count - [$master getWidth]}] [expr {$sum_y / $count - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    return $inst
 }
+
+# The buffer that a clock port drives moves beside the port's pin, inside the core. Returns
+# its name and how far it moved in um.
+proc move_root_to_port {port} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    set roots {}
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend roots [$iterm getInst] }
+    }
+    if {[llength $roots] != 1 || ![string match BUF* [[[lindex $roots 0] getMaster] getName]]} {
+        error "$port does not drive one root buffer"
+    }
+    set root [lindex $roots 0]
+    set pin [$bterm getBBox]
+    set core [$block getCoreArea]
+    set master [$root getMaster]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2 - [$master getHeight] / 2}]
+    set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+    set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
+    lassign [$root getLocation] old_x old_y
+    $root setLocation $x $y
+    list [$root getName] [expr {(abs($x - $old_x) + abs($y - $old_y)) / double([$block getDbUnitsPerMicron])}]
+}
+

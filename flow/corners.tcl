@@ -63,3 +63,46 @@ proc repair_shift_hold {} {
     unset_dont_use {SDF*}
     read_built_constraints func
 }
+
+# PORT BUFFERS
+# Setup repair may take out a port's buffer once hold padding stands between the port and it: in
+# the derivative's top of release 4.1 the padding buffer and the port buffer behind it both went
+# at global route, and ant1_tdata[24] met two gates. Every signal port that meets a gate other
+# than a buffer or a partition gets a buffer back at its pin, ahead of the hold repair. The ports
+# held by case analysis in both modes are left out, as buffer_ports leaves them. Returns the
+# ports mended.
+proc port_buffer_misses {} {
+    set block [ord::get_db_block]
+    set misses {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+        if {[$bterm getName] in $::scan_enables($::design)} continue
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {![string match BUF* [$master getName]] && ![$master isBlock]} {
+                lappend misses $bterm
+                break
+            }
+        }
+    }
+    return $misses
+}
+
+proc restore_port_buffers {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set mended {}
+    foreach bterm [port_buffer_misses] {
+        set name [$bterm getName]
+        if {[$bterm getIoType] ne "INPUT"} { error "output port $name is driven by a gate other than a buffer" }
+        set box [$bterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        insert_buffer -buffer_cell $::port_buffer_cell -net [[$bterm getNet] getName] -location [list $x $y] \
+            -buffer_name port_buffer -net_name port_net
+        lappend mended $name
+    }
+    puts "port buffers: [llength $mended] restored[expr {[llength $mended] ? ": [join $mended { }]" : ""}]"
+    return $mended
+}

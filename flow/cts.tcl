@@ -21,6 +21,19 @@ set_wire_rc -clock -layer M5
 set sram_pins [unhang_sram_clocks [dict keys $sram_clock_pins] [lsort -unique [concat {*}[dict values $sram_clock_pins]]]]
 puts "cts: [llength $sram_pins] SRAM clock pins taken off the tree"
 
+# PARTITION CLOCK FEED
+# The builder balances the registers against a partition's clock pin plus the insertion delay
+# of its timing model, and pads every branch to the slowest, so the top's latency follows where
+# it puts the partitions' pins. That follows its own choice of the upper tree: on release 4.1's
+# placement it put them 47 ps later than on release 4.0's, and the registers came two levels
+# deeper to match (10 levels, 485 ps at SS). A level that names partition_feed_fanout hangs its
+# partitions' clock pins on a feed of its own from the clock port before the tree is built
+# (build_partition_feed in clock.tcl), and the builder balances the registers against it.
+if {[info exists partition_feed_fanout($design)]} {
+    set feed [build_partition_feed core_clk $partition_feed_fanout($design) $partition_leaf_buffer $partition_node_buffer]
+    puts "cts: partitions' clock feed of [llength $feed] buffers from the port: [join $feed { }]"
+}
+
 # SCAN ENABLE TREE
 # Case analysis holds scan_en still in both modes, so repairs would leave its net unbuffered;
 # it gets its tree while the case is lifted. Extracted wires slowed one such tree by 4% over
@@ -47,21 +60,15 @@ clock_tree_synthesis {*}$tree_nets -buf_list $clock_buffers -root_buf $clock_roo
     -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_size $clock_cluster_size
 puts "cts: [hang_sram_clocks $sram_pins $clock_sram_buffer($design)] SRAMs hung on the register tree"
 
-# PARTITION FEED
-# The builder feeds the partitions' clock pins a few levels below the root whatever the depth of
-# the register tree. Where that tree is deeper than the depth given, each partition's leaf
-# buffer is fed as many levels lower, so that the partitions keep their place against the
-# registers about them.
-if {[info exists partition_feed_depth($design)]} {
-    set depth [register_tree_depth core_clk]
-    set lower [expr {$depth - $partition_feed_depth($design)}]
-    puts "cts: register tree of core_clk $depth levels deep"
-    if {$lower > 0} {
-        foreach leaf [block_clock_leaves core_clk] {
-            lassign [lower_clock_input $leaf $lower] driver distance
-            puts [format "cts: partition leaf %s fed by %s, %d levels down, %.1f um away" [$leaf getName] $driver $lower $distance]
-        }
-    }
+# ROOT AT THE PORT
+# The builder may stand the root buffer at the middle of its loads: on release 4.1's placement
+# 84 um from core_clk's pin, whose driving cell in the SDC (BUFx4) then took 34 ps at SS to
+# reach it, against 6 ps with the root at the pin (release 4.0). The root moves beside the pin,
+# which is common to every sink, so the tree's balance stays, at a level that names
+# root_at_port.
+if {[info exists root_at_port($design)]} {
+    lassign [move_root_to_port core_clk] root distance
+    puts [format "cts: root buffer %s moved %.1f um to the core_clk pin" $root $distance]
 }
 
 # DAC LANE FEED
@@ -86,6 +93,7 @@ report_stage cts_before_repair
 
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+restore_port_buffers
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 {*}$hold_repair_options
 repair_shift_hold
 detailed_placement

@@ -51,6 +51,7 @@ report_stage grt_before_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+restore_port_buffers
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 {*}$hold_repair_options
 repair_shift_hold
 

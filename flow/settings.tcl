@@ -124,12 +124,14 @@ set lane_leaf_buffer BUFx12f_ASAP7_75t_L
 # tx_fclk arcs of 38.3, 35.4, 34.0 and 33.3 ps; at 2 the lane flops come 52 ps earlier (167 ps
 # at SS) and sign-off's port skew reads 43.9 ps against its 50; at 3 it read 59.7 ps.
 set lane_leaf_lift {dpd_branch 2}
-# The top's register tree was 8 levels deep in releases 3.0 and 4.0, with the partitions'
-# clock pins three levels below the root. A placement that gave it 10 levels left the
-# partitions' pins where they were, which took the top's registers 70 ps past the partitions'
-# lane flops (core_clk skew 127 ps at SS) and put the scan inputs' half-cycle paths into the
-# partitions 8.6 ps short. Past 8 levels the partitions' feed moves down as many levels.
-set partition_feed_depth(dpd_top) 9
+# The top's partitions hang on a feed of their own from the clock port (see the clock tree
+# stage): a leaf buffer at each partition's west edge, level with its clock pin, and one buffer
+# over each group of this many.
+set partition_feed_fanout(dpd_top) 4
+set partition_node_buffer BUFx16f_ASAP7_75t_L
+set partition_leaf_buffer BUFx12f_ASAP7_75t_L
+# The top's core_clk root buffer stands at the clock pin (see the clock tree stage).
+set root_at_port(dpd_top) 1
 # Cells of the DAC lane's pin paths: rising (H) and falling (L) flops, and one buffer a pin in
 # the partition and in the top's east strip. Of the buffers that sign-off's port rule allows,
 # BUFx5 gave the partition's lane the least spread (lane record, fourth layout).
@@ -137,6 +139,8 @@ set lane_flops {H SDFHx4_ASAP7_75t_SL L SDFLx4_ASAP7_75t_SL}
 set lane_pin_buffer(dpd_branch) BUFx5_ASAP7_75t_SL
 set lane_pin_buffer(dpd_top) BUFx4f_ASAP7_75t_SL
 set lane_load_buffer BUFx2_ASAP7_75t_R
+# A port buffer that a repair took out comes back as the cell that placement gave most ports.
+set port_buffer_cell BUFx2_ASAP7_75t_R
 # In the partition, a BUFx12f at an SRAM's clock pins was the place of the worst supply drop,
 # 0.501% against the partition's 0.5%.
 set clock_sram_buffer(dpd_branch) BUFx6f_ASAP7_75t_L
