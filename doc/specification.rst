@@ -896,6 +896,22 @@ partition flops' arrival (pin arrival plus the partition's insertion, taken
 from its routed views), not to the partition pins, so the skew across the
 whole domain stays within 100 ps.
 
+The partitions' clock pins hang on a feed of their own, built before the
+top's tree: a BUFx12f leaf at each partition's west edge, level with its
+pin, and one BUFx16f at the centre of the four leaves. The tree builder
+counts the time behind the design's own buffers, so it pads the registers
+to the feed plus the partitions' insertion, and every partition sees the
+same cells and wires of about the same length. The tree's root buffer stands
+at the ``core_clk`` pin, since the driving cell of the budgets (BUFx4) is
+slow over a long wire. The top's tree buffers keep one M5 strap pitch (10.8
+um) from the ends of their rows, or stand in the middle of a shorter row: a
+row's rails are fed by the straps that cross them, and clock buffers at the
+row ends beside the capture memories and the partitions were the top's
+worst static drop. Left to itself, the builder chose where the partition
+pins came in the upper tree, and the register tree's depth followed that
+choice (8 levels in releases 3.0 and 4.0, 10 on release 4.1's placement,
+with 485 ps of insertion at SS).
+
 The 100 ps target is held to the spread of the late arrivals over every
 core_clk flop of the block, with the same 5% derate on both ends (69.4 ps at
 SS in release 1.1, 43.7 ps in release 2.0). That is the part of skew that the

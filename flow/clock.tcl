@@ -331,3 +331,45 @@ proc move_root_to_port {port} {
     list [$root getName] [expr {(abs($x - $old_x) + abs($y - $old_y)) / double([$block getDbUnitsPerMicron])}]
 }
 
+# Buffers of a clock's tree within the given distance (um) of a row's end move that far into the
+# row, or to its middle where the row is shorter than twice that. A row's rails are fed by the
+# straps that cross them, so a cell between a row's end and the first strap is fed from one side
+# alone. The partitions' feed node moves too; its leaves, which stand at the partitions' edge on
+# purpose, and cells under dont_touch stay. Returns the names of the cells moved.
+proc clear_row_ends {clock clearance} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set gap [expr {round($clearance * $dbu)}]
+    set rows {}
+    foreach row [$block getRows] { dict lappend rows [[$row getBBox] yMin] $row }
+    set moved {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match clkbuf_*_$clock $name] && ![string match clock_partition_feed_* $name]} continue
+        if {[$inst isDoNotTouch] || [$inst isFixed]} continue
+        set box [$inst getBBox]
+        if {![dict exists $rows [$box yMin]]} continue
+        foreach row [dict get $rows [$box yMin]] {
+            set span [$row getBBox]
+            if {[$box xMin] < [$span xMin] || [$box xMax] > [$span xMax]} continue
+            set site [[$row getSite] getWidth]
+            set x [$box xMin]
+            if {[$span xMax] - [$span xMin] < 2 * $gap + [$box dx]} {
+                set x [expr {([$span xMin] + [$span xMax] - [$box dx]) / 2}]
+            } elseif {[$box xMin] - [$span xMin] < $gap} {
+                set x [expr {[$span xMin] + $gap}]
+            } elseif {[$span xMax] - [$box xMax] < $gap} {
+                set x [expr {[$span xMax] - $gap - [$box dx]}]
+            }
+            if {$x != [$box xMin]} {
+                set x [expr {[$span xMin] + (($x - [$span xMin] + $site - 1) / $site) * $site}]
+                lassign [$inst getLocation] - y
+                $inst setLocation $x $y
+                lappend moved $name
+            }
+            break
+        }
+    }
+    return $moved
+}
+

@@ -85,6 +85,20 @@ if {$lane_lift > 0} {
 global_connect
 detailed_placement
 
+# ROW ENDS
+# At the top, three of the tree's upper buffers and the partitions' feed node stood together at
+# the rows' east ends beside the partitions, and a leaf buffer at a row's west end beside a
+# capture memory: the static drop there read 12.4 and 14.9 mV (2.1% of the supply), where the
+# rest of the top stayed within 10.5 mV. A level that names row_end_clearance keeps its tree
+# core_clk buffers that far from a row's end, or in the middle of a shorter row (the rows between
+# the capture memories and the partitions are 17 um long). The feedback clocks' trees stay as
+# built for the capture window: moved too, they took 9 ps of the derivative's capture hold.
+if {[info exists row_end_clearance($design)]} {
+    set moved [clear_row_ends core_clk $row_end_clearance($design)]
+    puts "cts: [llength $moved] tree buffers moved off row ends: [join $moved { }]"
+    detailed_placement
+}
+
 # REPAIR AFTER THE TREE
 # Port budgets count from the registers' mean clock arrival once the tree stands.
 read_built_constraints

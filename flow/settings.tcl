@@ -132,6 +132,8 @@ set partition_node_buffer BUFx16f_ASAP7_75t_L
 set partition_leaf_buffer BUFx12f_ASAP7_75t_L
 # The top's core_clk root buffer stands at the clock pin (see the clock tree stage).
 set root_at_port(dpd_top) 1
+# Distance in um of the top's tree buffers from a row's end: one pitch of the M5 straps.
+set row_end_clearance(dpd_top) 10.8
 # Cells of the DAC lane's pin paths: rising (H) and falling (L) flops, and one buffer a pin in
 # the partition and in the top's east strip. Of the buffers that sign-off's port rule allows,
 # BUFx5 gave the partition's lane the least spread (lane record, fourth layout).
