@@ -55,7 +55,8 @@ latency-report:
 	@$(call routed_layouts,latency_report)
 	@rm -f $(REPORT_BUILD)/latency.*; mkdir -p $(LATENCY_WORK); date +%s > $(LATENCY_WORK)/start
 	@$(call sim_files,dpd_top)
-	@timeout $(OWN_TIMEOUT) $(OWN_SIM) -f $(OWN_RUN)/dpd_top/sim/netlist.f scripts/latency_tb.sv --top latency_tb \
+	@timeout $(OWN_TIMEOUT) $(OWN_SIM) $(call sim_lane_start_netlist,latency_tb,$(OWN_NETLIST_dpd_branch)) \
+		-f $(OWN_RUN)/dpd_top/sim/netlist.f scripts/latency_tb.sv --top latency_tb \
 		+subject=$(OWN_STAGE_dpd_top)-netlist > $(LATENCY_WORK)/simulation.log 2>&1; \
 		python3 scripts/latency_report.py simulation $(LATENCY_WORK)/simulation.log
 	@$(OWN_MAKE) bench-four-state BENCH_RUNS=+test=workload BENCH_BUILD=$(LATENCY_WORK)/bench \
