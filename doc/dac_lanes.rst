@@ -53,21 +53,21 @@ Results
 
 .. begin of the tables written by make lane-doc
 
-Written by ``make lane-report`` at commit 13001a7, from the routed layouts of
-runs flow-096 (dpd_branch, commit 7bd3a17) and flow-097 (dpd_top, commit
-7bd3a17), at SS and FF, in 373 s.
+Written by ``make lane-report`` at commit 5a47eac, from the routed layouts of
+runs flow-104 (dpd_branch, commit 5a47eac) and flow-105 (dpd_top, commit
+5a47eac), at SS and FF, in 524 s.
 
 ====  ======  =========================  ==========================  =========  ==========  ======
 lane  corner  lag, ps (pin, edge)        lead, ps (pin, edge)        worst, ps  target, ps  result
 ====  ======  =========================  ==========================  =========  ==========  ======
-0     SS      25.1 (dac0_data[1], rise)  26.8 (dac0_data[13], fall)  26.8       25          over
-0     FF      15.2 (dac0_data[1], fall)  14.4 (dac0_data[13], rise)  15.2       25          within
-1     SS      25.6 (dac1_data[1], rise)  26.3 (dac1_data[13], fall)  26.3       25          over
-1     FF      15.5 (dac1_data[1], fall)  14.1 (dac1_data[13], rise)  15.5       25          within
-2     SS      25.2 (dac2_data[0], rise)  26.7 (dac2_data[13], fall)  26.7       25          over
-2     FF      15.2 (dac2_data[1], fall)  14.3 (dac2_data[13], rise)  15.2       25          within
-3     SS      25.1 (dac3_data[0], rise)  26.6 (dac3_data[15], fall)  26.6       25          over
-3     FF      15.1 (dac3_data[1], fall)  14.3 (dac3_data[15], rise)  15.1       25          within
+0     SS      25.1 (dac0_data[1], rise)  26.2 (dac0_data[13], fall)  26.2       25          over
+0     FF      15.1 (dac0_data[1], fall)  13.8 (dac0_data[13], rise)  15.1       25          within
+1     SS      25.2 (dac1_data[2], rise)  26.1 (dac1_data[13], fall)  26.1       25          over
+1     FF      15.1 (dac1_data[1], fall)  13.8 (dac1_data[13], rise)  15.1       25          within
+2     SS      25.0 (dac2_data[1], rise)  26.4 (dac2_data[13], fall)  26.4       25          over
+2     FF      15.1 (dac2_data[1], fall)  13.9 (dac2_data[13], rise)  15.1       25          within
+3     SS      25.1 (dac3_data[1], rise)  26.2 (dac3_data[13], fall)  26.2       25          over
+3     FF      15.1 (dac3_data[1], fall)  13.8 (dac3_data[13], rise)  15.1       25          within
 ====  ======  =========================  ==========================  =========  ==========  ======
 
 .. end of the tables written by make lane-doc
@@ -86,21 +86,21 @@ copied by ``make lane-doc-taps2``):
 
 .. begin of the tables written by make lane-doc-taps2
 
-Written by ``make lane-report`` at commit 770966c, from the routed layouts of
-runs flow-098 (dpd_branch-taps2, commit 7bd3a17) and flow-099 (dpd_top-taps2,
-commit 7bd3a17), at SS and FF, in 176 s.
+Written by ``make lane-report`` at commit 5a47eac, from the routed layouts of
+runs flow-106 (dpd_branch-taps2, commit 5a47eac) and flow-107 (dpd_top-taps2,
+commit 5a47eac), at SS and FF, in 459 s.
 
 ====  ======  =========================  ==========================  =========  ==========  ======
 lane  corner  lag, ps (pin, edge)        lead, ps (pin, edge)        worst, ps  target, ps  result
 ====  ======  =========================  ==========================  =========  ==========  ======
-0     SS      25.5 (dac0_data[2], rise)  26.3 (dac0_data[15], fall)  26.3       25          over
-0     FF      15.2 (dac0_data[2], fall)  13.9 (dac0_data[12], rise)  15.2       25          within
-1     SS      25.3 (dac1_data[2], rise)  26.4 (dac1_data[15], fall)  26.4       25          over
-1     FF      15.1 (dac1_data[2], fall)  13.9 (dac1_data[15], rise)  15.1       25          within
-2     SS      25.0 (dac2_data[2], rise)  26.7 (dac2_data[13], fall)  26.7       25          over
-2     FF      14.9 (dac2_data[2], fall)  14.2 (dac2_data[13], rise)  14.9       25          within
-3     SS      25.3 (dac3_data[2], rise)  26.4 (dac3_data[15], fall)  26.4       25          over
-3     FF      15.1 (dac3_data[2], fall)  13.9 (dac3_data[12], rise)  15.1       25          within
+0     SS      25.2 (dac0_data[4], rise)  26.4 (dac0_data[15], fall)  26.4       25          over
+0     FF      15.2 (dac0_data[2], fall)  13.9 (dac0_data[15], rise)  15.2       25          within
+1     SS      25.4 (dac1_data[2], rise)  26.2 (dac1_data[15], fall)  26.2       25          over
+1     FF      15.3 (dac1_data[2], fall)  13.8 (dac1_data[15], rise)  15.3       25          within
+2     SS      25.2 (dac2_data[4], rise)  26.3 (dac2_data[13], fall)  26.3       25          over
+2     FF      15.2 (dac2_data[2], fall)  13.8 (dac2_data[15], rise)  15.2       25          within
+3     SS      25.2 (dac3_data[2], rise)  26.4 (dac3_data[13], fall)  26.4       25          over
+3     FF      15.2 (dac3_data[2], fall)  13.9 (dac3_data[12], rise)  15.2       25          within
 ====  ======  =========================  ==========================  =========  ==========  ======
 
 .. end of the tables written by make lane-doc-taps2

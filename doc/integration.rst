@@ -40,8 +40,8 @@ antenna 1 on the west edge.
 
 .. begin of the tables written by make pin-map-dpd_top
 
-Written by ``make pin-map-dpd_top`` at commit 13001a7, from the routed layout
-of run flow-097 (dpd_top, commit 7bd3a17), in 4 s.
+Written by ``make pin-map-dpd_top`` at commit 5a47eac, from the routed layout
+of run flow-105 (dpd_top, commit 5a47eac), in 2 s.
 
 ========================  =============================================
 item                      value
@@ -129,7 +129,7 @@ pin      use     layer  straps  direction  width, um  first      last         pi
 ``VSS``  ground  M9     60      vertical   2          x = 1.880  x = 426.680  7.200      y = 0.880 to 214.929
 =======  ======  =====  ======  =========  =========  =========  ===========  =========  ====================
 
-Sign-off of this layout gives a static drop of 1.51% (10.6 mV) against the
+Sign-off of this layout gives a static drop of 1.41% (9.9 mV) against the
 level's share of 2.5%, and its drop check passed.
 
 .. end of the tables written by make pin-map-dpd_top
@@ -145,8 +145,8 @@ which the top's M6 straps cross.
 
 .. begin of the tables written by make pin-map-dpd_branch
 
-Written by ``make pin-map-dpd_branch`` at commit 13001a7, from the routed
-layout of run flow-096 (dpd_branch, commit 7bd3a17), in 4 s.
+Written by ``make pin-map-dpd_branch`` at commit 5a47eac, from the routed
+layout of run flow-104 (dpd_branch, commit 5a47eac), in 2 s.
 
 ====  ============================================
 item  value
@@ -192,7 +192,7 @@ pin      use     layer  straps  direction  width, um  first      last         pi
 ``VSS``  ground  M5     87      vertical   0.12       x = 1.380  x = 233.580  2.700      y = 0.000 to 50.000
 =======  ======  =====  ======  =========  =========  =========  ===========  =========  ===================
 
-Sign-off of this layout gives a static drop of 0.22% (1.5 mV) against the
+Sign-off of this layout gives a static drop of 0.43% (3.0 mV) against the
 level's share of 0.5%, and its drop check passed.
 
 .. end of the tables written by make pin-map-dpd_branch
@@ -225,25 +225,25 @@ The clock trees as achieved:
 clock               figure                                          limit           source
 ==================  ==============================================  ==============  ==============================
 ``core_clk``        insertion to every flop of the top and the      600 ps, 100 ps  own clock-tree check, runs
-                    partitions 359.5 ps at SS and 226.4 ps at FF,                   flow-087 and flow-088, as in
-                    skew 43.7 ps at SS and 35.3 ps at FF                            flow-083 and flow-084
-``tx_fclkN``        data and frame bits within 26.7 to 27.2 ps of   25 ps           lane report, runs flow-087 and
-                    their clock edge at SS and 15.1 to 15.3 ps at                   flow-088 (DAC lane skew at the
-                    FF, worst pin of each lane                                      pins, Results)
-``tx_fclkN``        falls 394.0 (early) to 480.6 ps (late) after                    latency report's log, runs
-                    the falling ``core_clk`` edge at the                            flow-087 and flow-088 (late
-                    ``core_clk`` pin at SS, 238.0 to 295.3 ps at                    per lane at SS: 461.9, 457.1,
-                    FF, derates included                                            480.6, 473.3 ps)
-``dacN_*`` pins     I half 372.6 to 462.5 ps after its                              latency report, runs flow-087
-                    ``core_clk`` edge at the pin at SS, 229.6 to                    and flow-088 (Latency from the
+                    partitions 395.4 ps at SS and 249.5 ps at FF,                   flow-104 and flow-105
+                    skew 83.2 ps at SS and 51.2 ps at FF
+``tx_fclkN``        data and frame bits within 26.1 to 26.4 ps of   25 ps           lane report, runs flow-104 and
+                    their clock edge at SS and 15.1 ps at FF,                       flow-105 (DAC lane skew at the
+                    worst pin of each lane                                          pins, Results)
+``tx_fclkN``        falls 390.9 (early) to 464.9 ps (late) after                    latency report's log, runs
+                    the falling ``core_clk`` edge at the                            flow-104 and flow-105 (late
+                    ``core_clk`` pin at SS, 250.9 to 299.0 ps at                    per lane at SS: 461.0, 453.1,
+                    FF, derates included                                            464.9, 460.6 ps)
+``dacN_*`` pins     I half 369.4 to 446.5 ps after its                              latency report, runs flow-104
+                    ``core_clk`` edge at the pin at SS, 238.9 to                    and flow-105 (Latency from the
                     287.8 ps at FF                                                  west ports to the DAC pins,
                                                                                     Results)
-``fb_clk0``         133.3 to 190.3 ps, skew 57.1 ps at SS, 69.0 to                  the flow's final clock report
-                    115.2 ps, skew 46.2 ps at FF                                    of run flow-084
-``fb_clk1``         133.1 to 203.1 ps, skew 70.0 ps at SS, 66.9 to                  the flow's final clock report
-                    120.9 ps, skew 54.0 ps at FF                                    of run flow-084
-``hclk``            131.3 to 155.2 ps, skew 23.9 ps at SS, 84.2 to                  the flow's final clock report
-                    99.2 ps, skew 15.0 ps at FF                                     of run flow-084
+``fb_clk0``         108.9 to 193.4 ps, skew 84.5 ps at SS, 60.4 to                  the flow's final clock report
+                    106.7 ps, skew 46.3 ps at FF                                    of run flow-105
+``fb_clk1``         104.1 to 177.7 ps, skew 73.6 ps at SS, 57.3 to                  the flow's final clock report
+                    96.2 ps, skew 38.9 ps at FF                                     of run flow-105
+``hclk``            119.9 to 144.9 ps, skew 25.0 ps at SS, 70.1 to                  the flow's final clock report
+                    86.8 ps, skew 16.7 ps at FF                                     of run flow-105
 ==================  ==============================================  ==============  ==============================
 
 The ``core_clk`` figures are flat, the partitions' netlists linked into the
@@ -438,29 +438,29 @@ after exactly its chain's length. Chain lengths from the released netlists:
 
 .. begin of the tables written by make scan-chains
 
-Written by ``make scan-chains`` at commit 13001a7, from the routed netlists of
-runs flow-096 (dpd_branch, commit 7bd3a17) and flow-097 (dpd_top, commit
-7bd3a17), in 10 s.
+Written by ``make scan-chains`` at commit 5a47eac, from the routed netlists of
+runs flow-104 (dpd_branch, commit 5a47eac) and flow-105 (dpd_top, commit
+5a47eac), in 6 s.
 
 =====  ============  ==========  =====  ==================  ========================
 chain  clock         level       flops  falling-edge flops  scan_out against scan_in
 =====  ============  ==========  =====  ==================  ========================
 0      ``core_clk``  dpd_branch  2,027  18                  inverting
-1      ``core_clk``  dpd_branch  2,026  0                   not inverting
+1      ``core_clk``  dpd_branch  2,027  0                   inverting
 2      ``core_clk``  dpd_branch  2,027  18                  inverting
-3      ``core_clk``  dpd_branch  2,026  0                   not inverting
+3      ``core_clk``  dpd_branch  2,027  0                   inverting
 4      ``core_clk``  dpd_branch  2,027  18                  inverting
-5      ``core_clk``  dpd_branch  2,026  0                   not inverting
+5      ``core_clk``  dpd_branch  2,027  0                   inverting
 6      ``core_clk``  dpd_branch  2,027  18                  inverting
-7      ``core_clk``  dpd_branch  2,026  0                   not inverting
-8      ``core_clk``  dpd_top     1,742  0                   not inverting
-9      ``core_clk``  dpd_top     1,741  0                   inverting
-10     ``hclk``      dpd_top     107    0                   inverting
+7      ``core_clk``  dpd_branch  2,027  0                   inverting
+8      ``core_clk``  dpd_top     1,741  0                   inverting
+9      ``core_clk``  dpd_top     1,740  0                   not inverting
+10     ``hclk``      dpd_top     109    0                   inverting
 11     ``fb_clk0``   dpd_top     608    17                  not inverting
 12     ``fb_clk1``   dpd_top     608    17                  not inverting
 =====  ============  ==========  =====  ==================  ========================
 
-The chains hold 21,018 flops in all.
+The chains hold 21,022 flops in all.
 
 .. end of the tables written by make scan-chains
 
@@ -721,10 +721,10 @@ taps2-handoff-check``) into the copy's ``build/handoff``.
   on the smaller die are 36 VDD and 32 VSS bumps in four rows of each net. The
   plan printed by ``make taps2-bumps-table`` for the release layout (flow-099)
   is in the table after this list.
-* Clocks. The core_clk tree of the derivative's top is later than the
-  three-tap block's (insertion 456 ps against 403.5 ps at SS) and its skew
-  has 9.5 ps to spare against 100 ps. A top that adds registers on the
-  derivative needs to check both.
+* Clocks. The core_clk tree of the derivative's top is earlier than the
+  three-tap block's (insertion 360.5 ps against 395.4 ps at SS, release 4.2)
+  and its skew has 27.2 ps to spare against 100 ps (16.8 ps at three taps).
+  A top that adds registers on the derivative needs to check both.
 
 =====  ====  ============================================================
 net    rows  bump centres
@@ -737,8 +737,8 @@ VSS    4     x 23.48 to 325.88 um every 43.2 um; y 14.4, 57.6, 100.8,
 
 .. begin of the tables written by make pin-map-dpd_top-taps2
 
-Written by ``make pin-map-dpd_top`` at commit 770966c, from the routed layout
-of run flow-099 (dpd_top-taps2, commit 7bd3a17), in 1 s.
+Written by ``make pin-map-dpd_top`` at commit 5a47eac, from the routed layout
+of run flow-107 (dpd_top-taps2, commit 5a47eac), in 1 s.
 
 ========================  =============================================
 item                      value
@@ -826,15 +826,15 @@ pin      use     layer  straps  direction  width, um  first      last         pi
 ``VSS``  ground  M9     50      vertical   2          x = 1.880  x = 354.680  7.200      y = 0.880 to 178.749
 =======  ======  =====  ======  =========  =========  =========  ===========  =========  ====================
 
-Sign-off of this layout gives a static drop of 1.32% (9.2 mV) against the
+Sign-off of this layout gives a static drop of 1.37% (9.6 mV) against the
 level's share of 2.5%, and its drop check passed.
 
 .. end of the tables written by make pin-map-dpd_top-taps2
 
 .. begin of the tables written by make pin-map-dpd_branch-taps2
 
-Written by ``make pin-map-dpd_branch`` at commit 770966c, from the routed
-layout of run flow-098 (dpd_branch-taps2, commit 7bd3a17), in 1 s.
+Written by ``make pin-map-dpd_branch`` at commit 5a47eac, from the routed
+layout of run flow-106 (dpd_branch-taps2, commit 5a47eac), in 1 s.
 
 ====  ===========================================
 item  value
@@ -880,36 +880,36 @@ pin      use     layer  straps  direction  width, um  first      last         pi
 ``VSS``  ground  M5     75      vertical   0.12       x = 1.380  x = 201.180  2.700      y = 0.000 to 41.000
 =======  ======  =====  ======  =========  =========  =========  ===========  =========  ===================
 
-Sign-off of this layout gives a static drop of 0.25% (1.8 mV) against the
+Sign-off of this layout gives a static drop of 0.21% (1.4 mV) against the
 level's share of 0.5%, and its drop check passed.
 
 .. end of the tables written by make pin-map-dpd_branch-taps2
 
 .. begin of the tables written by make scan-chains-taps2
 
-Written by ``make scan-chains`` at commit 770966c, from the routed netlists of
-runs flow-098 (dpd_branch-taps2, commit 7bd3a17) and flow-099 (dpd_top-taps2,
-commit 7bd3a17), in 3 s.
+Written by ``make scan-chains`` at commit 5a47eac, from the routed netlists of
+runs flow-106 (dpd_branch-taps2, commit 5a47eac) and flow-107 (dpd_top-taps2,
+commit 5a47eac), in 4 s.
 
 =====  ============  ==========  =====  ==================  ========================
 chain  clock         level       flops  falling-edge flops  scan_out against scan_in
 =====  ============  ==========  =====  ==================  ========================
 0      ``core_clk``  dpd_branch  1,786  18                  not inverting
-1      ``core_clk``  dpd_branch  1,785  0                   inverting
+1      ``core_clk``  dpd_branch  1,786  0                   not inverting
 2      ``core_clk``  dpd_branch  1,786  18                  not inverting
-3      ``core_clk``  dpd_branch  1,785  0                   inverting
+3      ``core_clk``  dpd_branch  1,786  0                   not inverting
 4      ``core_clk``  dpd_branch  1,786  18                  not inverting
-5      ``core_clk``  dpd_branch  1,785  0                   inverting
+5      ``core_clk``  dpd_branch  1,786  0                   not inverting
 6      ``core_clk``  dpd_branch  1,786  18                  not inverting
-7      ``core_clk``  dpd_branch  1,785  0                   inverting
-8      ``core_clk``  dpd_top     1,718  0                   not inverting
-9      ``core_clk``  dpd_top     1,717  0                   inverting
-10     ``hclk``      dpd_top     107    0                   inverting
+7      ``core_clk``  dpd_branch  1,786  0                   not inverting
+8      ``core_clk``  dpd_top     1,717  0                   inverting
+9      ``core_clk``  dpd_top     1,716  0                   not inverting
+10     ``hclk``      dpd_top     109    0                   inverting
 11     ``fb_clk0``   dpd_top     608    17                  not inverting
 12     ``fb_clk1``   dpd_top     608    17                  not inverting
 =====  ============  ==========  =====  ==================  ========================
 
-The chains hold 19,042 flops in all.
+The chains hold 19,046 flops in all.
 
 .. end of the tables written by make scan-chains-taps2
 
@@ -937,20 +937,19 @@ Open items
 
 * Neither block is signed off. Both levels of both blocks end SIGNOFF OPEN on
   the DAC pin windows alone, and at the top on the levels check, which follows
-  from the partition's open window (release 3.0, runs flow-091 and flow-092;
-  the derivative's runs are in the release notes).
+  from the partition's open window (release 4.2, runs flow-104 to flow-107).
 * DAC pin windows. At SS the data at the die pins miss the 15 ps left after
-  the uncertainty by up to 9.15 ps late and 10.27 ps early in release 3.0, and
-  by 8.76 and 10.16 ps in the derivative; the partitions miss their own share
-  by 14.1 and 13.6 ps (derivative 14.4 and 13.1 ps). The flop-to-pin paths of
+  the uncertainty by up to 7.63 ps late and 8.73 ps early in release 4.2, and
+  by 9.62 and 10.76 ps in the derivative; the partitions miss their own share
+  by 14.1 and 13.1 ps (derivative 14.3 and 13.2 ps). The flop-to-pin paths of
   data and clock are not shared below the lane's leaf buffer, so 5% OCV on
   about 100 ps of path and the pin gate's arcs take the whole budget. The
   window also misses at TT and meets at FF at the die pins. Each miss is
   listed with its figure and cause among the sign-off configuration's open
   items.
-* Clock skew. The three-tap block's core_clk skew is 88.4 ps at SS and the
-  derivative's 90.5 ps, against 100 ps, with the DAC lane flops the earliest
-  registers.
+* Clock skew. The three-tap block's core_clk skew is 83.2 ps at SS and the
+  derivative's 72.8 ps, against 100 ps (release 4.2), with the DAC lane flops
+  the earliest registers.
 * The bump plan above is this block's assumption, not the chip's. If the
   chip's bumps stand further apart or off the straps, the top's drop must be
   run again with them as sources (``make bumps`` writes them from the DEF).

@@ -52,30 +52,30 @@ Results
 
 .. begin of the tables written by make latency-doc
 
-Written by ``make latency-report`` at commit 13001a7, from the routed layouts
-of runs flow-096 (dpd_branch, commit 7bd3a17) and flow-097 (dpd_top, commit
-7bd3a17), at SS and FF, in 392 s.
+Written by ``make latency-report`` at commit 5a47eac, from the routed layouts
+of runs flow-104 (dpd_branch, commit 5a47eac) and flow-105 (dpd_top, commit
+5a47eac), at SS and FF, in 626 s.
 
 ====  ===============  =================  ====================  ====================
 lane  cycles, netlist  cycles, testbench  latency at SS, ps     latency at FF, ps
 ====  ===============  =================  ====================  ====================
-0     23               23                 22,375.2 to 22,443.9  22,237.5 to 22,278.2
-1     23               23                 22,371.6 to 22,439.7  22,233.6 to 22,273.7
-2     23               23                 22,379.5 to 22,448.4  22,241.4 to 22,282.5
-3     23               23                 22,380.9 to 22,450.6  22,243.0 to 22,284.5
+0     23               23                 22,375.3 to 22,442.9  22,245.0 to 22,285.8
+1     23               23                 22,369.4 to 22,435.8  22,238.9 to 22,278.8
+2     23               23                 22,378.6 to 22,446.5  22,246.7 to 22,287.8
+3     23               23                 22,375.2 to 22,442.8  22,244.7 to 22,285.6
 ====  ===============  =================  ====================  ====================
 
 ====  ======  =======================  ======================  ===========================
 lane  corner  west register clock, ps  I half at the pins, ps  from the register clock, ps
 ====  ======  =======================  ======================  ===========================
-0     SS      337.6 to 392.2           375.2 to 443.9          21,983.1 to 22,106.3
-0     FF      214.5 to 249.1           237.5 to 278.2          21,988.4 to 22,063.8
-1     SS      337.6 to 392.2           371.6 to 439.7          21,979.5 to 22,102.1
-1     FF      214.5 to 249.1           233.6 to 273.6          21,984.5 to 22,059.2
-2     SS      320.7 to 375.2           379.5 to 448.4          22,004.3 to 22,127.7
-2     FF      194.7 to 227.7           241.4 to 282.4          22,013.7 to 22,087.8
-3     SS      320.7 to 375.2           380.9 to 450.6          22,005.7 to 22,129.9
-3     FF      194.7 to 227.7           243.0 to 284.5          22,015.3 to 22,089.8
+0     SS      315.5 to 368.8           375.3 to 442.9          22,006.5 to 22,127.4
+0     FF      190.0 to 222.6           245.0 to 285.8          22,022.4 to 22,095.7
+1     SS      315.5 to 368.8           369.4 to 435.8          22,000.6 to 22,120.4
+1     FF      190.0 to 222.6           238.9 to 278.9          22,016.3 to 22,088.8
+2     SS      301.2 to 360.8           378.6 to 446.5          22,017.8 to 22,145.3
+2     FF      177.5 to 214.9           246.7 to 287.8          22,031.8 to 22,110.3
+3     SS      301.2 to 360.8           375.1 to 442.8          22,014.4 to 22,141.5
+3     FF      177.5 to 214.9           244.7 to 285.6          22,029.7 to 22,108.1
 ====  ======  =======================  ======================  ===========================
 
 .. end of the tables written by make latency-doc
@@ -90,30 +90,30 @@ copied by ``make latency-doc-taps2``):
 
 .. begin of the tables written by make latency-doc-taps2
 
-Written by ``make latency-report`` at commit 770966c, from the routed layouts
-of runs flow-098 (dpd_branch-taps2, commit 7bd3a17) and flow-099
-(dpd_top-taps2, commit 7bd3a17), at SS and FF, in 183 s.
+Written by ``make latency-report`` at commit 5a47eac, from the routed layouts
+of runs flow-106 (dpd_branch-taps2, commit 5a47eac) and flow-107
+(dpd_top-taps2, commit 5a47eac), at SS and FF, in 486 s.
 
 ====  ===============  =================  ====================  ====================
 lane  cycles, netlist  cycles, testbench  latency at SS, ps     latency at FF, ps
 ====  ===============  =================  ====================  ====================
-0     23               23                 22,423.6 to 22,497.7  22,272.2 to 22,316.2
-1     23               23                 22,425.1 to 22,498.9  22,271.0 to 22,314.5
-2     23               23                 22,417.1 to 22,489.8  22,264.9 to 22,307.5
-3     23               23                 22,434.1 to 22,508.6  22,281.3 to 22,326.3
+0     23               23                 22,348.1 to 22,414.2  22,221.0 to 22,259.5
+1     23               23                 22,346.1 to 22,411.8  22,218.7 to 22,256.7
+2     23               23                 22,349.4 to 22,415.0  22,221.3 to 22,259.5
+3     23               23                 22,350.1 to 22,416.5  22,222.9 to 22,261.7
 ====  ===============  =================  ====================  ====================
 
 ====  ======  =======================  ======================  ===========================
 lane  corner  west register clock, ps  I half at the pins, ps  from the register clock, ps
 ====  ======  =======================  ======================  ===========================
-0     SS      382.9 to 443.7           423.6 to 497.7          21,979.9 to 22,114.8
-0     FF      217.5 to 252.7           272.2 to 316.2          22,019.5 to 22,098.6
-1     SS      382.9 to 443.7           425.1 to 498.9          21,981.4 to 22,116.0
-1     FF      217.5 to 252.7           271.0 to 314.5          22,018.2 to 22,096.9
-2     SS      385.7 to 449.9           417.1 to 489.8          21,967.2 to 22,104.1
-2     FF      216.8 to 252.0           264.9 to 307.5          22,012.8 to 22,090.7
-3     SS      385.7 to 449.9           434.1 to 508.6          21,984.2 to 22,122.9
-3     FF      216.8 to 252.0           281.3 to 326.3          22,029.2 to 22,109.5
+0     SS      276.3 to 355.9           348.1 to 414.2          21,992.2 to 22,137.9
+0     FF      162.4 to 214.2           220.9 to 259.5          22,006.7 to 22,097.0
+1     SS      276.3 to 355.9           346.1 to 411.8          21,990.2 to 22,135.5
+1     FF      162.4 to 214.2           218.7 to 256.7          22,004.5 to 22,094.3
+2     SS      286.4 to 352.8           349.4 to 415.0          21,996.7 to 22,128.6
+2     FF      168.2 to 214.5           221.3 to 259.5          22,006.8 to 22,091.2
+3     SS      286.4 to 352.8           350.1 to 416.5          21,997.3 to 22,130.1
+3     FF      168.2 to 214.5           222.9 to 261.6          22,008.4 to 22,093.4
 ====  ======  =======================  ======================  ===========================
 
 .. end of the tables written by make latency-doc-taps2

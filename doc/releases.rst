@@ -25,6 +25,17 @@ them out.
      - how it was made
      - runs
      - rebuild
+   * - 4.2
+     - ``release-4.2``
+     - 5a47eac
+     - ``make signoff-config`` and ``make taps2-signoff-config`` from a
+       clean clone with an empty build folder: release 4.1's RTL and
+       partitions, the tops laid out again with the clock feed, root and
+       row-end changes and the port-buffer repair
+     - flow-104, flow-105 (three taps); flow-106, flow-107 (two taps)
+     - ``git checkout release-4.2 && make signoff
+       HANDOFF_RUN_dpd_branch=flow-104 HANDOFF_RUN_dpd_top=flow-105
+       TAPS2_RUN_dpd_branch=flow-106 TAPS2_RUN_dpd_top=flow-107``
    * - 4.1
      - ``release-4.1``
      - 3191523
@@ -93,6 +104,42 @@ flow-071 and flow-072 (run record of release 1.2, flow-075). The sha256 of its
 rebuilt DEFs and of release 2.0's are in the run records, so later builds can
 be held to them. Those of release 3.0 (partition 51aa2b7d..., top
 64d4b046...) are in its run record.
+
+Release 4.2
+-----------
+
+Release 4.2 lays out both tops again to take back what release 4.1 lost
+against release 4.0 (run record of release 4.2, flow-104). The partitions'
+clock pins hang on a feed of their own from the clock port, built before the
+top's tree, so that the tree builder balances the registers against it; the
+root buffer stands at the ``core_clk`` pin; the top's core_clk buffers keep
+10.8 um from a row's end; and a port buffer that setup repair takes out is
+put back. RTL, constraints and partitions are release 4.1's.
+
+==========  ================  ================================================================
+run         level             sha256 of final.def
+==========  ================  ================================================================
+flow-104    dpd_branch        543dbf78d4bf6ed4ded9811bc6ac14be7a2b29f9c13dfcc0347907acf4817692
+flow-105    dpd_top           884d91c0b2f23a7d829235056f9c400db45cde0a9bb6b52532ad5df75dbb4b64
+flow-106    dpd_branch-taps2  4f8181410b6fc4ec12096ece61082b6d04a80ce82838e331665865fb42990ca0
+flow-107    dpd_top-taps2     998cf7b9557b603181e925ddc4360c84545318e122ebff9036289befa41ec56a
+==========  ================  ================================================================
+
+Sign-off: every level of both configurations ends OPEN, on the DAC windows
+alone and at the tops on the levels check that follows them (partitions 28
+and 27 passed, tops 28 and 27); release 4.1's scan input miss and port-buffer
+failure are gone. ``make signoff-config`` and ``make taps2-signoff-config``
+ran side by side from a clean clone with an empty build folder, and rebuilt
+both partitions byte for byte. The record checks passed on release 4.1's
+records, which were not renewed. ``make handoff-check`` passed in both
+configurations, ``make pins-LEVEL`` against release 4.0 passed at all four
+levels, and the lane, latency, pin-map and scan chain tables are from these
+runs (the latency report with commit 5aade4d's start of the lane flops).
+
+Against release 4.0 the tops' core_clk skew, insertion, die-pin windows at
+three taps, SLVT share and power are better; the partitions keep release
+4.1's small misses, and the derivative's die pins, its top's drop and both
+tops' capture hold margins are worse (README, Open items).
 
 Release 4.1
 -----------

@@ -102,3 +102,7 @@ flow-100,2026-12-23,dpd_branch,fill,-0.014,-0.231,-0.013,0,0,22518,3483,3191523,
 flow-101,2026-12-23,dpd_top,fill,-0.008,-0.475,-0.008,0,0,23189,3726,3191523,release 4.1 three-tap top: register tree 10 levels, partitions fed one level lower; sign-off FAIL on slack (scan_in[6] into u_branch3 -5.2 ps, func SS) beside the open DAC windows (-7.81/-8.47 ps at SS); record renewed; 255.11 mW; own 6 of 9 (flat timing and DAC skew at the DAC pins, clock tree skew 106.8 ps); spares PASS
 flow-102,2026-12-23,dpd_branch-taps2,fill,-0.014,-0.231,-0.013,0,0,17575,2821,3191523,release 4.1 derivative partition: placement density 0.55; sign-off OPEN on the DAC window (-14.267/-13.19 ps at SS), record renewed; 32.01 mW; own 3 of 3; spares PASS
 flow-103,2026-12-23,dpd_top-taps2,fill,-0.010,-0.572,-0.011,0,0,23232,3712,3191523,release 4.1 derivative top: sign-off FAIL on electrical (port buffer at ant1_tdata[24]) beside the open DAC windows (-9.52/-10.84 ps at SS; release 4.0 -8.76/-10.16); record renewed; 158.41 mW; own 7 of 9 (DAC pins only); skew 78.1 ps; spares PASS
+flow-104,2026-12-24,dpd_branch,fill,-0.014,-0.231,-0.013,0,0,22518,3482,5a47eac,release 4.2 three-tap partition: make signoff-config from a clean clone with an empty build folder; the layout of release 4.1 (flow-100) byte for byte
+flow-105,2026-12-24,dpd_top,fill,-0.008,-0.470,-0.009,0,0,23768,3782,5a47eac,release 4.2 three-tap top: partitions on a clock feed of their own from the port; root at the core_clk pin; core_clk buffers off row ends
+flow-106,2026-12-24,dpd_branch-taps2,fill,-0.014,-0.231,-0.013,0,0,17575,2821,5a47eac,release 4.2 derivative partition: make taps2-signoff-config from the same clone; the layout of release 4.1 (flow-102) byte for byte
+flow-107,2026-12-24,dpd_top-taps2,fill,-0.010,-0.580,-0.011,0,0,22819,3675,5a47eac,release 4.2 derivative top: the three-tap top's clock tree changes; port buffer restored after setup repair where it is missing (none here)

@@ -11,48 +11,50 @@ hardened branch partitions (`dpd_branch`) inside a top (`dpd_top`).
 The block comes in two configurations from the same sources. The three-tap
 block has 37 macros on 432 x 216 um. The two-tap derivative defines
 `DPD_TAPS=2`, has 21 macros and stands on 360 x 180 um (specification,
-Two-tap derivative). Release 4.1 mends the DAC lanes and TREADY around a core
-reset, the observation FIFO's band and the first AHB transfer after hresetn,
-and lays out both configurations again. Each release, with its figures, tag
-commit and rebuild commands, is described in the release notes (Kinglet-DPD
-releases); `release-4.1` is commit 3191523. Neither configuration is **signed
-off**: the DAC windows are open in every release, and release 4.1 has misses
-of its own (Open items).
+Two-tap derivative). Release 4.1 mended the DAC lanes and TREADY around a
+core reset, the observation FIFO's band and the first AHB transfer after
+hresetn; release 4.2 keeps that RTL and its partitions, and lays out both tops
+again with a clock feed of their own for the partitions. Each release, with
+its figures, tag commit and rebuild commands, is described in the release
+notes (Kinglet-DPD releases); `release-4.2` is commit 5a47eac. Neither
+configuration is **signed off**: the DAC windows are open in every release,
+and some figures of release 4.2 are worse than release 4.0's (Open items).
 
-![Routed top level: four branch partitions along the east edge, capture memory pairs beside the corridor, correlation memory in the south-west, spare cell groups in green (release 4.1, run flow-101)](doc/images/dpd_top_routed.png)
+![Routed top level: four branch partitions along the east edge, capture memory pairs beside the corridor, correlation memory in the south-west, spare cell groups in green (release 4.2, run flow-105)](doc/images/dpd_top_routed.png)
 
 ## Targets
 
-The figures come from the layouts of release 4.1, built by `make signoff-config`
-and `make taps2-signoff-config` from a clone at commit 3191523 (runs flow-100
-and flow-101, three taps; flow-102 and flow-103, two taps), with the stage
-results of the working tree's last layouts, which the content hashes let
-stand. Sign-off excerpts are in `runs/signoff/`. Figures marked "own" come
-from the project's own checks (Own sign-off checks) or from reports on the
-same layouts. The power and area rows give each configuration's own targets.
+The figures come from the layouts of release 4.2, built by `make signoff-config`
+and `make taps2-signoff-config` from a clean clone at commit 5a47eac with an
+empty build folder (runs flow-104 and flow-105, three taps; flow-106 and
+flow-107, two taps). Both partitions are release 4.1's layouts byte for byte.
+Sign-off excerpts are in `runs/signoff/`. Figures marked "own" come from the
+project's own checks (Own sign-off checks) or from reports on the same
+layouts. Release 4.0's figure is given in brackets where release 4.2's is
+worse. The power and area rows give each configuration's own targets.
 
-| target | limit | three taps (flow-100, flow-101) | two taps (flow-102, flow-103) | status |
+| target | limit | three taps (flow-104, flow-105) | two taps (flow-106, flow-107) | status |
 |---|---|---|---|---|
-| power | at TT on the workload: three taps at most 72.0 mW a partition and 330.0 mW the block, two taps 40.0 and 200.0 mW | partition 56.17 mW, block 255.11 mW (sign-off, goals 58.0 and 258.0) | partition 32.01 mW, block 158.41 mW (sign-off, goals 33.5 and 160.0); 0.10 mW more than release 4.0 | met |
-| core clock | 1.0 GHz at SS, 5% OCV, 30/10 ps uncertainty | sign-off misses one path at the top at SS: `scan_in[6]` into `u_branch3`'s falling-edge chain head by 5.2 ps (func mode; a miss). Every other path meets in both modes at SS, TT and FF at both levels. Flat timing across the hierarchy misses at the DAC pins alone, at SS and by 0.2 ps at FF (own) | every path meets in sign-off at both levels but the DAC pins; flat timing misses at the DAC pins alone, at SS and by 0.3 ps at FF (own) | open |
-| DAC lane window | every bit within 25 ps of tx_fclkN at the pins, SS and FF | 26.0 to 26.2 ps at SS and 15.1 to 15.2 ps at FF, worst pin of each lane (own, flat). Sign-off deducts 10 ps of uncertainty and misses at the die pins by 7.81 ps (setup) and 8.47 ps (hold) at SS and by 1.8 and 0.3 ps at TT, and meets at FF. The partition misses its share by 14.147 and 13.079 ps at SS (release 4.0 14.115 and 13.625: the setup side 0.03 ps worse) | 26.3 to 26.5 ps at SS and 15.0 to 15.3 ps at FF (own, flat). Sign-off misses at the die pins by 9.52 and 10.84 ps at SS (release 4.0 8.76 and 10.16: worse) and by 2.7 and 1.6 ps at TT, and meets at FF. The partition misses its share by 14.267 and 13.19 ps at SS (release 4.0 14.356 and 13.137: the hold side 0.05 ps worse) | open |
-| observation capture | 150 ps before and after each fb_clk edge, SS and FF | at least 27.6 ps to spare at SS (link 0 hold) and 77.4 ps at FF (own) | at least 29.5 ps to spare at SS (link 0 hold; release 4.0 32.7) and 81.6 ps at FF (own) | met |
-| core_clk skew | 100 ps | 106.8 ps at SS (a miss; release 4.0 88.4) and 66.3 ps at FF, the spread of the late arrivals over every flop. The top's register tree is 10 levels deep against 8 before, and the partitions are fed one level lower to match (run record of release 4.1) (own) | 78.1 ps at SS and 66.7 ps at FF (own) | open |
-| core_clk insertion | 600 ps | 483.1 ps at SS, 310.1 ps at FF (own; release 4.0 403.5 and 253.0) | 454.4 ps at SS, 309.5 ps at FF (own; release 4.0 456.2 and 288.1) | met |
-| SLVT share | 25% of cells | 16.0% partition, 8.1% top, 14.4% block (own) | 13.7% partition, 6.0% top, 11.8% block (own) | met |
+| power | at TT on the workload: three taps at most 72.0 mW a partition and 330.0 mW the block, two taps 40.0 and 200.0 mW | partition 56.17 mW, block 255.33 mW (sign-off, goals 58.0 and 258.0) | partition 32.01 mW, block 158.23 mW (sign-off, goals 33.5 and 160.0) | met |
+| core clock | 1.0 GHz at SS, 5% OCV, 30/10 ps uncertainty | every path meets in sign-off in both modes at SS, TT and FF at both levels but the DAC pins (next row). Flat timing across the hierarchy misses at the DAC pins alone, by 10.2 ps (setup) and 11.4 ps (hold) at SS and by 0.1 ps (setup) at FF (own) | as three taps; flat timing misses at the DAC pins alone, by 10.4 and 11.4 ps at SS and by 0.3 ps (0.2) at FF (own) | met |
+| DAC lane window | every bit within 25 ps of tx_fclkN at the pins, SS and FF | 26.1 to 26.4 ps at SS and 15.1 ps at FF, worst pin of each lane (own, flat). Sign-off deducts 10 ps of uncertainty and misses at the die pins by 7.63 ps (setup) and 8.73 ps (hold) at SS and by 1.7 and 0.5 ps at TT, and meets at FF. The partition misses its share by 14.147 ps (14.115) and 13.079 ps at SS | 26.2 to 26.4 ps at SS and 15.2 to 15.3 ps at FF (14.9 to 15.2) (own, flat). Sign-off misses at the die pins by 9.62 ps (8.76) and 10.76 ps (10.16) at SS and by 2.7 and 1.5 ps at TT, and meets at FF. The partition misses its share by 14.267 and 13.19 ps (13.137) at SS | open |
+| observation capture | 150 ps before and after each fb_clk edge, SS and FF | at least 20.0 ps (23.5) to spare at SS (link 0 hold) and 75.2 ps (76.9) at FF (own) | at least 31.0 ps (32.7) to spare at SS (link 0 hold) and 83.4 ps (84.1) at FF (own) | met |
+| core_clk skew | 100 ps | 83.2 ps at SS and 51.2 ps at FF, the spread of the late arrivals over every flop (own) | 72.8 ps at SS and 41.4 ps at FF (own) | met |
+| core_clk insertion | 600 ps | 395.4 ps at SS, 249.5 ps at FF (own) | 360.5 ps at SS, 221.9 ps at FF (own) | met |
+| SLVT share | 25% of cells | 16.0% partition, 6.8% top, 14.1% block (own) | 13.7% partition, 4.8% top, 11.5% block (own) | met |
 | partition utilization | 52% | 52.1%, spares included, cells 3547 um2 | 51.4%, spares included, cells 2864 um2 | met |
-| outline and pins | about twice as wide as tall, at most 97,000 um2 (the derivative at most 68,000 um2), aspect 1.9 to 2.1, pins as placed by chip integration | 432 x 216 um, 93,312 um2, aspect 2.0 (sign-off goals), die area and pins as in release 4.0 (not compared with `make pins-LEVEL` on these layouts) | 360 x 180 um, 64,800 um2, aspect 2.0 (sign-off goals), as in release 4.0 (not compared) | met |
+| outline and pins | about twice as wide as tall, at most 97,000 um2 (the derivative at most 68,000 um2), aspect 1.9 to 2.1, pins as placed by chip integration | 432 x 216 um, 93,312 um2, aspect 2.0 (sign-off goals); die area, pins and pin order as release 4.0's at both levels (`make pins-LEVEL` against flow-096 and flow-097) | 360 x 180 um, 64,800 um2, aspect 2.0 (sign-off goals); die area, pins and pin order as release 4.0's (`make pins-LEVEL` against flow-098 and flow-099) | met |
 | top channels | 12 um | 4.0 um between partitions, east strip 11.7 um (own) | 2.2, 4.4 and 4.4 um between partitions, east strip 11.8 um (own) | met |
 | layers | partitions M5, top M7, M8 and M9 power | sign-off routing passes at both levels | as three taps | met |
-| static IR drop | 3% a rail: 0.5% partition, 2.5% top | 0.43% partition (release 4.0 0.22%), 1.31% top (sign-off) | 0.21% partition, 1.39% top (release 4.0 1.32%) (sign-off) | met |
-| electrical | sign-off's rules | pass at both levels | the top fails `port_buffers`: `ant1_tdata[24]` meets logic with no buffer (a miss) | open |
+| static IR drop | 3% a rail: 0.5% partition, 2.5% top | 0.43% partition (0.22%), 1.41% top (sign-off) | 0.21% partition, 1.37% top (1.32%) (sign-off) | met |
+| electrical | sign-off's rules | pass at both levels | pass at both levels | met |
 | latency | at most 24 cycles, equal on all lanes | 23 on every lane (bench, and RTL and routed netlist, own) | 23 on every lane (bench, and RTL and routed netlist, own) | met |
 | throughput | 1 sample a cycle a branch | 1.0 (bench workload) | 1.0 (bench workload) | met |
 | correlation | one captured sample per two cycles | 2.0 cycles a sample | 2.0 cycles a sample | met |
 | page swap | same sample in both branches of an antenna | bench `commit` run | bench `commit` run | met |
 | coverage and mutants | the bench reaches the design | partition 100% lines and branches, mutants 28 of 30 and 20 of 20 (control). Top 99.25% lines, 98.26% branches, 29 of 30 and 17 of 20. The survivors are those of release 4.0, each explained in Verification, Coverage and mutants (sign-off) | partition 100% lines and branches, 29 of 30 and 20 of 20. Top 99.25% lines, 98.26% branches, 28 of 30 and 17 of 20, as in release 4.0 | met |
-| spare cells | a group within reach of every register (plan: 40 um) | partition 12 groups, 228 cells, largest register distance 38.3 um. Top 42 groups, 798 cells, largest register distance 21.1 um. REVISION 3 from its tie cells (`make spares-LEVEL`) | partition 6 groups, 114 cells, 37.5 um. Top 40 groups, 760 cells, 24.5 um. REVISION 3 from its tie cells | met |
-| cells | about 132,000 placed, plus macros | 4 x 22,518 + 23,189 = 113,261 routed, spares included (own), 37 macros | 4 x 17,575 + 23,232 = 93,532 routed, spares included (own); 21 macros | reported |
+| spare cells | a group within reach of every register (plan: 40 um) | partition 12 groups, 228 cells, largest register distance 38.3 um (38.2). Top 42 groups, 798 cells, largest register distance 21.1 um. REVISION 3 from its tie cells (`make spares-LEVEL`) | partition 6 groups, 114 cells, 37.5 um (34.9). Top 40 groups, 760 cells, 24.5 um. REVISION 3 from its tie cells | met |
+| cells | about 132,000 placed, plus macros | 4 x 22,518 + 23,768 = 113,840 routed, spares included (own), 37 macros | 4 x 17,575 + 22,819 = 93,119 routed, spares included (own); 21 macros | reported |
 
 ## Layout
 
@@ -116,8 +118,9 @@ window, the SLVT share, utilization and channels, scan shift through every
 chain, a four-state reset simulation and the latency on the routed netlist.
 The spare cell reports (`spares-dpd_branch`, `spares-dpd_top`) come last.
 Make ends with an error while the DAC windows are open. From a clean clone at
-commit 7bd3a17 it took 105 minutes for both configurations on 15 cores,
-beside a CI run and reports for part of it. The layout runs are
+commit 5a47eac with an empty build folder, `make signoff-config` and `make
+taps2-signoff-config` run side by side on 15 cores took 66 and 57 minutes,
+beside trial layouts and reports. The layout runs are
 named with `HANDOFF_RUN_LEVEL` and, for the derivative, `TAPS2_RUN_LEVEL`.
 
 | target | what it does |
@@ -152,21 +155,30 @@ and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 ## Open items
 
 The rows of `signoff/pending` give each miss with its figure and cause. Open
-in release 4.1:
+in release 4.2:
 
-- Release 4.1's own misses, against release 4.0's figures. The three-tap
-  top's register tree came out 10 levels deep on the new placement (8 in
-  releases 3.0 and 4.0); with the partitions fed one level lower its
-  core_clk skew is 106.8 ps at SS against 100 (88.4 before), its insertion
-  483.1 ps (403.5), and sign-off misses one scan input path by 5.2 ps, so
-  the top's sign-off ends FAIL. Why the builder adds two levels is not
-  traced (run record of release 4.1). The derivative's top misses sign-off's
-  port-buffer rule at `ant1_tdata[24]` (its sign-off ends FAIL) and its die
-  pins are 0.7 ps worse than release 4.0's on both sides. The three-tap
-  partition's window is 0.03 ps worse on the setup side, the derivative
-  partition's 0.05 ps on the hold side, the derivative's block power 0.10 mW
-  higher, the three-tap partition's IR drop 0.43% against 0.22%, and both
-  configurations' insertion at FF later. These layouts were not ECOed.
+- Figures worse than release 4.0's (run record of release 4.2). Release 4.2
+  took back the three-tap top's skew, insertion and scan input path and the
+  derivative's port buffer, which release 4.1 had lost, and its tops'
+  skew, insertion, SLVT share and power are no worse than release 4.0's.
+  Still worse:
+  - The partitions, which are release 4.1's layouts: the three-tap window's
+    setup side by 0.03 ps, its static drop (0.43% against 0.22%, a clock
+    buffer at a row's end beside a table macro) and its largest spare
+    distance by 0.1 um; the derivative window's hold side by 0.05 ps and its
+    largest spare distance by 2.6 um. No partition was laid out again or
+    ECOed for these.
+  - The derivative's die-pin windows, by 0.86 and 0.60 ps at SS: its
+    partition's view takes 0.6 ps more between the data and tx_fclk arcs at
+    the top than release 4.0's, and no top layout changed that. Its lane
+    window at FF reads 15.3 ps against 15.2, and flat timing misses at its
+    DAC pins by 0.3 ps at FF against 0.2.
+  - The derivative top's static drop, 1.37% against 1.32%, at clock
+    buffers of the feedback and core_clk trees in the east strip.
+  - The observation capture's hold margin: 20.0 ps at SS against 23.5 ps at
+    three taps, 31.0 against 32.7 at two taps, and 1 to 2 ps less at FF.
+    Between the last trial layouts it moved by several ps either way
+    (27.1, 24.8 and 20.0 ps at three taps), and no layout was chosen for it.
 - The DAC lane flops take no reset value. A four-state simulation of the
   block must start them from a two-state value (integration notes, Resets).
 - DAC pin windows at both levels of both configurations. In the partition's
