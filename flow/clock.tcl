@@ -306,9 +306,51 @@ proc feed_buffer {pins master_name name} {
     return $inst
 }
 
+# The site in the rows nearest (x, y), in database units, where a cell of the master stands
+# clear of fixed and firm cells (Manhattan). Returns {x y orient}.
+proc nearest_clear_site {master x y} {
+    set block [ord::get_db_block]
+    set width [$master getWidth]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[$inst isFixed] || [$inst getPlacementStatus] eq "FIRM"} { lappend boxes [$inst getBBox] }
+    }
+    set rows [lmap row [$block getRows] { list [expr {abs([[$row getBBox] yMin] - $y)}] $row }]
+    set best ""
+    foreach entry [lsort -integer -index 0 $rows] {
+        lassign $entry dy row
+        if {$best ne "" && $dy >= [lindex $best 0]} break
+        set box [$row getBBox]
+        set site [[$row getSite] getWidth]
+        set taken {}
+        foreach cell $boxes {
+            if {[$cell yMax] > [$box yMin] && [$cell yMin] < [$box yMax]} { lappend taken [list [$cell xMin] [$cell xMax]] }
+        }
+        set start [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+        set candidates [list [expr {[$box xMin] + (($start - [$box xMin]) / $site) * $site}]]
+        foreach span $taken {
+            lappend candidates [expr {[$box xMin] + (([lindex $span 0] - $width - [$box xMin]) / $site) * $site}]
+            lappend candidates [expr {[$box xMin] + (([lindex $span 1] - [$box xMin] + $site - 1) / $site) * $site}]
+        }
+        foreach cx $candidates {
+            if {$cx < [$box xMin] || $cx + $width > [$box xMax]} continue
+            set clear 1
+            foreach span $taken {
+                if {[lindex $span 0] < $cx + $width && [lindex $span 1] > $cx} { set clear 0; break }
+            }
+            if {!$clear} continue
+            set cost [expr {$dy + abs($cx - $x)}]
+            if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $cx [$box yMin] [$row getOrient]] }
+        }
+    }
+    if {$best eq ""} { error "no clear site for [$master getName] near ($x, $y)" }
+    lrange $best 1 end
+}
+
 # The buffer that a clock port drives moves beside the port's pin, inside the core. Returns
-# its name and how far it moved in um.
-proc move_root_to_port {port} {
+# its name and how far it moved in um. With firm, it takes the nearest sites clear of fixed and
+# firm cells and stays there, so that the legaliser can't push it out of a crowded corner.
+proc move_root_to_port {port {firm 0}} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $port]
     set roots {}
@@ -327,7 +369,14 @@ proc move_root_to_port {port} {
     set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
     set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
     lassign [$root getLocation] old_x old_y
-    $root setLocation $x $y
+    if {$firm} {
+        lassign [nearest_clear_site $master $x $y] x y orient
+        $root setOrient $orient
+        $root setLocation $x $y
+        $root setPlacementStatus FIRM
+    } else {
+        $root setLocation $x $y
+    }
     list [$root getName] [expr {(abs($x - $old_x) + abs($y - $old_y)) / double([$block getDbUnitsPerMicron])}]
 }
 

@@ -92,7 +92,10 @@ detailed_placement
 # rest of the top stayed within 10.5 mV. A level that names row_end_clearance keeps its tree
 # core_clk buffers that far from a row's end, or in the middle of a shorter row (the rows between
 # the capture memories and the partitions are 17 um long). The feedback clocks' trees stay as
-# built for the capture window: moved too, they took 9 ps of the derivative's capture hold.
+# built for the capture window: moved too, they took 9 ps of the derivative's capture hold. In
+# the three-tap partition a leaf's upper buffer at a row's west end beside a table macro read
+# 3.04 mV (0.43%, release 4.2), where its rails reach the nearest strap from one side alone;
+# there the clearance is one strap pitch (2.7 um).
 if {[info exists row_end_clearance($design)]} {
     set moved [clear_row_ends core_clk $row_end_clearance($design)]
     puts "cts: [llength $moved] tree buffers moved off row ends: [join $moved { }]"

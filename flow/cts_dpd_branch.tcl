@@ -155,7 +155,7 @@ puts "cts: $isolated lane flops drive their other loads through a buffer"
 # flop and its load buffer. Both flops' outputs then face the gate, each load buffer lies one
 # flop away, and every gate drives the same wire. The cells are firm, so that the legaliser
 # moves the rest of the lane around them. Firm cells leave the lane's group, which the
-# legaliser would check as movable ones. The lane's leaf buffer then moves to the flops' middle.
+# legaliser would check as movable ones.
 set dbu [$block getDbUnitsPerMicron]
 set site_width [expr {round(0.054 * $dbu)}]
 set fixed_cells {}
@@ -222,8 +222,43 @@ foreach path $pin_paths {
         incr sum_y $flop_y
     }
 }
-$lane_leaf setLocation [expr {$sum_x / 36}] [expr {$sum_y / 36}]
 puts "cts: [llength $pin_paths] DAC pin paths placed in the rows of their pins"
+
+# LANE LEAF
+# Left movable at the flops' middle, the leaf went to the first free sites, 6 um north of the
+# lane's rows in both configurations (release 4.2), so the clock reached the flops at one end of
+# the lane 1.1 ps before those at the other (derivative, SS), and tx_fclk's flops, in the middle,
+# between them: the pins at the far end set the window's setup side and those at the near end
+# its hold side. The leaf stands firm in the row at the flops' middle height, as near their middle as
+# that row's lane cells leave room, so that both ends of the lane are equally far from it.
+set leaf_master [$lane_leaf getMaster]
+set leaf_row [east_row_at $block [expr {$sum_y / 36}]]
+set row_box [$leaf_row getBBox]
+set x [expr {$sum_x / 36 - [$leaf_master getWidth] / 2}]
+set x [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site_width) * $site_width}]
+set taken_boxes {}
+foreach inst [$block getInsts] {
+    if {$inst eq $lane_leaf || ([$inst getPlacementStatus] ne "FIRM" && ![$inst isFixed])} continue
+    set box [$inst getBBox]
+    if {[$box yMax] > [$row_box yMin] && [$box yMin] < [$row_box yMax]} { lappend taken_boxes $box }
+}
+set moved 1
+while {$moved} {
+    set moved 0
+    foreach box $taken_boxes {
+        if {[$box xMin] < $x + [$leaf_master getWidth] && [$box xMax] > $x} {
+            set x [expr {[$row_box xMin] + (([$box xMin] - [$leaf_master getWidth] - [$row_box xMin]) / $site_width) * $site_width}]
+            set moved 1
+        }
+    }
+}
+if {$x < [$row_box xMin]} { error "no room for the DAC lane leaf in the row at the lane's middle" }
+$lane_leaf setOrient [$leaf_row getOrient]
+$lane_leaf setLocation $x [$row_box yMin]
+$lane_leaf setPlacementStatus FIRM
+puts [format "cts: DAC lane leaf at (%.2f, %.2f), the flops' middle at (%.2f, %.2f)" \
+    [expr {$x / double($dbu)}] [expr {[$row_box yMin] / double($dbu)}] \
+    [expr {$sum_x / 36.0 / $dbu}] [expr {$sum_y / 36.0 / $dbu}]]
 
 # Repairs leave the pin paths alone.
 set_dont_touch [get_cells $dac_cells]

@@ -167,6 +167,19 @@ clock_tree_synthesis -clk_nets {fb_clk0 fb_clk1} -buf_list $feedback_clock_buffe
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $feedback_leaf_span
 set main_clock_nets {core_clk hclk}
 
+# FEEDBACK ROOTS AT THE PORTS
+# The builder stands each feedback root at the middle of its register leaves, 46 to 52 um south
+# of the fb_clk pin, while the capture leaves below hang on the root's net beside the pin: the
+# capture clock ran that wire out and back, and link 0's capture flops were clocked 132.5 ps
+# after the pin at SS, which left 20.0 ps of the capture window's hold (release 4.2). Each root
+# moves beside its pin, which is common to every sink of the clock, and stays firm on the
+# nearest sites that the capture flops and the DAC pin buffers leave free: left to the
+# legaliser, one root went 35 um along the crowded strip.
+foreach link {0 1} {
+    lassign [move_root_to_port fb_clk$link 1] root distance
+    puts [format "cts: root buffer %s moved %.1f um to the fb_clk%d pin" $root $distance $link]
+}
+
 # CAPTURE LEAVES
 # Each edge's 17 capture flops hang on one leaf of their own, which joins the receiver's region
 # and stands among them. The tree's buffers stand outside the region, so its leaves reach the

@@ -102,21 +102,45 @@ proc nets_near_violations {report} {
     return [lsort -unique $nets]
 }
 
-set block [ord::get_db_block]
-for {set round 1} {$round <= 3} {incr round} {
-    detailed_route -check_only -output_drc $stage_dir/route_drc.rpt
-    set nets [violation_nets $stage_dir/route_drc.rpt]
-    if {![llength $nets]} break
-    if {$round > 1} { set nets [lsort -unique [concat $nets [nets_near_violations $stage_dir/route_drc.rpt]]] }
-    puts "route: round $round routes [llength $nets] nets anew: [join $nets { }]"
-    global_route -start_incremental
-    foreach name $nets {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+proc reroute_violations {bottom_layer top_layer} {
+    set block [ord::get_db_block]
+    set stage_dir $::stage_dir
+    for {set round 1} {$round <= 3} {incr round} {
+        detailed_route -check_only -output_drc $stage_dir/route_drc.rpt
+        set nets [violation_nets $stage_dir/route_drc.rpt]
+        if {![llength $nets]} break
+        if {$round > 1} { set nets [lsort -unique [concat $nets [nets_near_violations $stage_dir/route_drc.rpt]]] }
+        puts "route: round $round routes [llength $nets] nets anew: [join $nets { }]"
+        global_route -start_incremental
+        foreach name $nets {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $stage_dir/route_drc.rpt -bottom_routing_layer $bottom_layer \
+            -top_routing_layer $top_layer -verbose 1
     }
-    global_route -end_incremental
-    detailed_route -output_drc $stage_dir/route_drc.rpt -bottom_routing_layer $bottom_layer \
-        -top_routing_layer $top_layer -verbose 1
+}
+reroute_violations $bottom_layer $top_layer
+
+# HOLD AFTER THE REROUTE
+# Nets routed anew for a rule can lose hold that the repair on extracted wires had won: in the
+# derivative partition with its lane leaf two levels up, the table macros' write address, routed
+# anew at their pins, kept 2.8 ps of hold at FF on the flow's extraction and missed by 1.2 ps in
+# sign-off's. Where the worst hold, the DAC ports left out as in the repair, lies under the
+# routed margin, one more round repairs it, and what that round leaves breaking a rule is routed
+# anew. Elsewhere nothing changes.
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+if {[llength $forwarded_ports]} { set_false_path -to $forwarded_ports }
+set worst_hold [worst_slack -min]
+puts [format "route: worst hold after the reroute %.1f ps (routed margin %g ps)" $worst_hold $routed_hold_margin]
+if {$worst_hold < $routed_hold_margin} {
+    source $::env(PLATFORM_SETRC)
+    repair_routed_timing -rounds 1 -setup_margin 0 -hold_margin $routed_hold_margin -hold_args $hold_repair_options \
+        -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+        -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+    read_built_constraints
+    reroute_violations $bottom_layer $top_layer
 }
 
 write_db $stage_dir/route.odb

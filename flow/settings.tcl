@@ -132,8 +132,9 @@ set partition_node_buffer BUFx16f_ASAP7_75t_L
 set partition_leaf_buffer BUFx12f_ASAP7_75t_L
 # The top's core_clk root buffer stands at the clock pin (see the clock tree stage).
 set root_at_port(dpd_top) 1
-# Distance in um of the top's tree buffers from a row's end: one pitch of the M5 straps.
+# Distance in um of the tree buffers from a row's end: one pitch of each level's M5 straps.
 set row_end_clearance(dpd_top) 10.8
+set row_end_clearance(dpd_branch) $branch_strap_pitch
 # Cells of the DAC lane's pin paths: rising (H) and falling (L) flops, and one buffer a pin in
 # the partition and in the top's east strip. Of the buffers that sign-off's port rule allows,
 # BUFx5 gave the partition's lane the least spread (lane record, fourth layout).
@@ -152,9 +153,9 @@ set sram_clock_gate ICGx4_ASAP7_75t_L
 # A register clock gate with more sinks than one leaf takes may get a larger cell before the tree.
 # Behind an x1 gate the tree builder puts a root buffer, and that branch then sets the depth of
 # the whole tree: release 3.0's 9 levels against release 2.0's 7 came from the gain table's
-# activity gate (517 flops) hanging two levels deeper on the new placement. Release 3.0 keeps
-# its tree; the derivative sizes the gate.
-set register_clock_gate {}
+# activity gate (517 flops) hanging two levels deeper on the new placement. Releases 3.0 to 4.2
+# kept the three-tap tree; both configurations size the gate.
+set register_clock_gate ICGx4_ASAP7_75t_L
 # In the partition each SRAM clock buffer stands centred on a supply strap pair: the first pair's
 # centre and the pitch, in database units. Its current, the largest of any cell there, ran 2.3 um
 # along the rails to the next pair and left its VSS pin 0.516% down, over the partition's 0.5%,

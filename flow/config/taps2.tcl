@@ -12,10 +12,11 @@ set top_strap_offset_m7 25.5
 # Each receiver's region spans its two partitions and their channel.
 set receiver_span 80.0
 
-# With the gain table's activity gate sized, the tree has release 2.0's depth, and the DAC lane
-# leaf fed one level up brings the lane flops back to release 2.0's arrival.
-set register_clock_gate ICGx4_ASAP7_75t_L
-set lane_leaf_lift {dpd_branch 1}
+# The DAC lane leaf is fed two levels up, as in the three-tap partition: fed one level up, the
+# partition's view took 0.7 ps more between its DAC and tx_fclk arcs than release 4.0's, and the
+# die-pin windows missed by 9.6 and 10.8 ps at SS (release 4.2); two levels up, by 8.7 and 9.3 ps
+# (trial, before the lane leaf stood at the flops' middle).
+set lane_leaf_lift {dpd_branch 2}
 
 # The 41 um strip leaves the rows beside the table macros near full at global route, so the
 # partition is spread a little further.
