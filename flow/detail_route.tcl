@@ -123,18 +123,22 @@ proc reroute_violations {bottom_layer top_layer} {
 }
 reroute_violations $bottom_layer $top_layer
 
-# HOLD AFTER THE REROUTE
+# HOLD AND LIMITS AFTER THE REROUTE
 # Nets routed anew for a rule can lose hold that the repair on extracted wires had won: in the
 # derivative partition with its lane leaf two levels up, the table macros' write address, routed
 # anew at their pins, kept 2.8 ps of hold at FF on the flow's extraction and missed by 1.2 ps in
-# sign-off's. Where the worst hold, the DAC ports left out as in the repair, lies under the
-# routed margin, one more round repairs it, and what that round leaves breaking a rule is routed
-# anew. Elsewhere nothing changes.
+# sign-off's. And the repair's rounds can end with a pin over its slew limit: in release 4.3's
+# first derivative partition one hold buffer's input read 327 ps against 320 in sign-off.
+# Where the worst hold, the DAC ports left out as in the repair, lies under the routed margin, or
+# a pin is over its slew or capacitance limit, one more round repairs it, and what that round
+# leaves breaking a rule is routed anew. Elsewhere nothing changes.
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 if {[llength $forwarded_ports]} { set_false_path -to $forwarded_ports }
 set worst_hold [worst_slack -min]
-puts [format "route: worst hold after the reroute %.1f ps (routed margin %g ps)" $worst_hold $routed_hold_margin]
-if {$worst_hold < $routed_hold_margin} {
+set over_limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "route: worst hold after the reroute %.1f ps (routed margin %g ps), %d pins over a limit" \
+    $worst_hold $routed_hold_margin $over_limits]
+if {$worst_hold < $routed_hold_margin || $over_limits > 0} {
     source $::env(PLATFORM_SETRC)
     repair_routed_timing -rounds 1 -setup_margin 0 -hold_margin $routed_hold_margin -hold_args $hold_repair_options \
         -extract_args [list -ext_model_file $::env(RCX_RULES)] \
