@@ -53,22 +53,22 @@ Results
 
 .. begin of the tables written by make lane-doc
 
-Written by ``make lane-report`` at commit 5a47eac, from the routed layouts of
-runs flow-104 (dpd_branch, commit 5a47eac) and flow-105 (dpd_top, commit
-5a47eac), at SS and FF, in 524 s.
+Written by ``make lane-report`` at commit 93e52ca with uncommitted changes,
+from the routed layouts of runs flow-108 (dpd_branch, commit 93e52ca) and
+flow-109 (dpd_top, commit 93e52ca), at SS and FF, in 280 s.
 
-====  ======  =========================  ==========================  =========  ==========  ======
-lane  corner  lag, ps (pin, edge)        lead, ps (pin, edge)        worst, ps  target, ps  result
-====  ======  =========================  ==========================  =========  ==========  ======
-0     SS      25.1 (dac0_data[1], rise)  26.2 (dac0_data[13], fall)  26.2       25          over
-0     FF      15.1 (dac0_data[1], fall)  13.8 (dac0_data[13], rise)  15.1       25          within
-1     SS      25.2 (dac1_data[2], rise)  26.1 (dac1_data[13], fall)  26.1       25          over
-1     FF      15.1 (dac1_data[1], fall)  13.8 (dac1_data[13], rise)  15.1       25          within
-2     SS      25.0 (dac2_data[1], rise)  26.4 (dac2_data[13], fall)  26.4       25          over
-2     FF      15.1 (dac2_data[1], fall)  13.9 (dac2_data[13], rise)  15.1       25          within
-3     SS      25.1 (dac3_data[1], rise)  26.2 (dac3_data[13], fall)  26.2       25          over
-3     FF      15.1 (dac3_data[1], fall)  13.8 (dac3_data[13], rise)  15.1       25          within
-====  ======  =========================  ==========================  =========  ==========  ======
+====  ======  ==========================  ==========================  =========  ==========  ======
+lane  corner  lag, ps (pin, edge)         lead, ps (pin, edge)        worst, ps  target, ps  result
+====  ======  ==========================  ==========================  =========  ==========  ======
+0     SS      24.1 (dac0_data[14], rise)  24.4 (dac0_data[11], fall)  24.4       25          within
+0     FF      14.5 (dac0_data[1], fall)   12.1 (dac0_frame, rise)     14.5       25          within
+1     SS      24.1 (dac1_data[1], rise)   24.6 (dac1_frame, fall)     24.6       25          within
+1     FF      14.5 (dac1_data[1], fall)   12.2 (dac1_frame, rise)     14.5       25          within
+2     SS      23.9 (dac2_data[1], fall)   24.7 (dac2_frame, fall)     24.7       25          within
+2     FF      14.4 (dac2_data[1], fall)   12.2 (dac2_frame, rise)     14.4       25          within
+3     SS      23.4 (dac3_data[1], fall)   25.1 (dac3_frame, fall)     25.1       25          over
+3     FF      14.1 (dac3_data[1], fall)   12.6 (dac3_frame, rise)     14.1       25          within
+====  ======  ==========================  ==========================  =========  ==========  ======
 
 .. end of the tables written by make lane-doc
 
@@ -86,21 +86,21 @@ copied by ``make lane-doc-taps2``):
 
 .. begin of the tables written by make lane-doc-taps2
 
-Written by ``make lane-report`` at commit 5a47eac, from the routed layouts of
-runs flow-106 (dpd_branch-taps2, commit 5a47eac) and flow-107 (dpd_top-taps2,
-commit 5a47eac), at SS and FF, in 459 s.
+Written by ``make lane-report`` at commit 82ad5e1 with uncommitted changes,
+from the routed layouts of runs flow-112 (dpd_branch-taps2, commit 82ad5e1)
+and flow-113 (dpd_top-taps2, commit 82ad5e1), at SS and FF, in 203 s.
 
 ====  ======  =========================  ==========================  =========  ==========  ======
 lane  corner  lag, ps (pin, edge)        lead, ps (pin, edge)        worst, ps  target, ps  result
 ====  ======  =========================  ==========================  =========  ==========  ======
-0     SS      25.2 (dac0_data[4], rise)  26.4 (dac0_data[15], fall)  26.4       25          over
-0     FF      15.2 (dac0_data[2], fall)  13.9 (dac0_data[15], rise)  15.2       25          within
-1     SS      25.4 (dac1_data[2], rise)  26.2 (dac1_data[15], fall)  26.2       25          over
-1     FF      15.3 (dac1_data[2], fall)  13.8 (dac1_data[15], rise)  15.3       25          within
-2     SS      25.2 (dac2_data[4], rise)  26.3 (dac2_data[13], fall)  26.3       25          over
-2     FF      15.2 (dac2_data[2], fall)  13.8 (dac2_data[15], rise)  15.2       25          within
-3     SS      25.2 (dac3_data[2], rise)  26.4 (dac3_data[13], fall)  26.4       25          over
-3     FF      15.2 (dac3_data[2], fall)  13.9 (dac3_data[12], rise)  15.2       25          within
+0     SS      24.9 (dac0_data[2], rise)  24.5 (dac0_data[12], fall)  24.9       25          within
+0     FF      14.8 (dac0_data[2], fall)  12.3 (dac0_data[9], rise)   14.8       25          within
+1     SS      24.2 (dac1_data[2], rise)  25.1 (dac1_data[12], fall)  25.1       25          over
+1     FF      14.4 (dac1_data[2], fall)  12.7 (dac1_data[9], rise)   14.4       25          within
+2     SS      24.4 (dac2_data[5], rise)  24.7 (dac2_data[12], fall)  24.7       25          within
+2     FF      14.5 (dac2_data[2], fall)  12.5 (dac2_data[8], rise)   14.5       25          within
+3     SS      24.4 (dac3_data[2], rise)  25.1 (dac3_data[12], fall)  25.1       25          over
+3     FF      14.5 (dac3_data[2], fall)  12.6 (dac3_data[8], rise)   14.5       25          within
 ====  ======  =========================  ==========================  =========  ==========  ======
 
 .. end of the tables written by make lane-doc-taps2

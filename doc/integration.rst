@@ -40,8 +40,9 @@ antenna 1 on the west edge.
 
 .. begin of the tables written by make pin-map-dpd_top
 
-Written by ``make pin-map-dpd_top`` at commit 5a47eac, from the routed layout
-of run flow-105 (dpd_top, commit 5a47eac), in 2 s.
+Written by ``make pin-map-dpd_top`` at commit 93e52ca with uncommitted
+changes, from the routed layout of run flow-109 (dpd_top, commit 93e52ca), in
+2 s.
 
 ========================  =============================================
 item                      value
@@ -129,7 +130,7 @@ pin      use     layer  straps  direction  width, um  first      last         pi
 ``VSS``  ground  M9     60      vertical   2          x = 1.880  x = 426.680  7.200      y = 0.880 to 214.929
 =======  ======  =====  ======  =========  =========  =========  ===========  =========  ====================
 
-Sign-off of this layout gives a static drop of 1.41% (9.9 mV) against the
+Sign-off of this layout gives a static drop of 1.33% (9.3 mV) against the
 level's share of 2.5%, and its drop check passed.
 
 .. end of the tables written by make pin-map-dpd_top
@@ -145,8 +146,9 @@ which the top's M6 straps cross.
 
 .. begin of the tables written by make pin-map-dpd_branch
 
-Written by ``make pin-map-dpd_branch`` at commit 5a47eac, from the routed
-layout of run flow-104 (dpd_branch, commit 5a47eac), in 2 s.
+Written by ``make pin-map-dpd_branch`` at commit 93e52ca with uncommitted
+changes, from the routed layout of run flow-108 (dpd_branch, commit 93e52ca),
+in 2 s.
 
 ====  ============================================
 item  value
@@ -192,7 +194,7 @@ pin      use     layer  straps  direction  width, um  first      last         pi
 ``VSS``  ground  M5     87      vertical   0.12       x = 1.380  x = 233.580  2.700      y = 0.000 to 50.000
 =======  ======  =====  ======  =========  =========  =========  ===========  =========  ===================
 
-Sign-off of this layout gives a static drop of 0.43% (3.0 mV) against the
+Sign-off of this layout gives a static drop of 0.17% (1.2 mV) against the
 level's share of 0.5%, and its drop check passed.
 
 .. end of the tables written by make pin-map-dpd_branch
@@ -438,9 +440,9 @@ after exactly its chain's length. Chain lengths from the released netlists:
 
 .. begin of the tables written by make scan-chains
 
-Written by ``make scan-chains`` at commit 5a47eac, from the routed netlists of
-runs flow-104 (dpd_branch, commit 5a47eac) and flow-105 (dpd_top, commit
-5a47eac), in 6 s.
+Written by ``make scan-chains`` at commit 93e52ca with uncommitted changes,
+from the routed netlists of runs flow-108 (dpd_branch, commit 93e52ca) and
+flow-109 (dpd_top, commit 93e52ca), in 7 s.
 
 =====  ============  ==========  =====  ==================  ========================
 chain  clock         level       flops  falling-edge flops  scan_out against scan_in
@@ -737,8 +739,9 @@ VSS    4     x 23.48 to 325.88 um every 43.2 um; y 14.4, 57.6, 100.8,
 
 .. begin of the tables written by make pin-map-dpd_top-taps2
 
-Written by ``make pin-map-dpd_top`` at commit 5a47eac, from the routed layout
-of run flow-107 (dpd_top-taps2, commit 5a47eac), in 1 s.
+Written by ``make pin-map-dpd_top`` at commit 82ad5e1 with uncommitted
+changes, from the routed layout of run flow-113 (dpd_top-taps2, commit
+82ad5e1), in 1 s.
 
 ========================  =============================================
 item                      value
@@ -826,15 +829,16 @@ pin      use     layer  straps  direction  width, um  first      last         pi
 ``VSS``  ground  M9     50      vertical   2          x = 1.880  x = 354.680  7.200      y = 0.880 to 178.749
 =======  ======  =====  ======  =========  =========  =========  ===========  =========  ====================
 
-Sign-off of this layout gives a static drop of 1.37% (9.6 mV) against the
+Sign-off of this layout gives a static drop of 1.17% (8.2 mV) against the
 level's share of 2.5%, and its drop check passed.
 
 .. end of the tables written by make pin-map-dpd_top-taps2
 
 .. begin of the tables written by make pin-map-dpd_branch-taps2
 
-Written by ``make pin-map-dpd_branch`` at commit 5a47eac, from the routed
-layout of run flow-106 (dpd_branch-taps2, commit 5a47eac), in 1 s.
+Written by ``make pin-map-dpd_branch`` at commit 82ad5e1 with uncommitted
+changes, from the routed layout of run flow-112 (dpd_branch-taps2, commit
+82ad5e1), in 1 s.
 
 ====  ===========================================
 item  value
@@ -880,16 +884,16 @@ pin      use     layer  straps  direction  width, um  first      last         pi
 ``VSS``  ground  M5     75      vertical   0.12       x = 1.380  x = 201.180  2.700      y = 0.000 to 41.000
 =======  ======  =====  ======  =========  =========  =========  ===========  =========  ===================
 
-Sign-off of this layout gives a static drop of 0.21% (1.4 mV) against the
+Sign-off of this layout gives a static drop of 0.24% (1.6 mV) against the
 level's share of 0.5%, and its drop check passed.
 
 .. end of the tables written by make pin-map-dpd_branch-taps2
 
 .. begin of the tables written by make scan-chains-taps2
 
-Written by ``make scan-chains`` at commit 5a47eac, from the routed netlists of
-runs flow-106 (dpd_branch-taps2, commit 5a47eac) and flow-107 (dpd_top-taps2,
-commit 5a47eac), in 4 s.
+Written by ``make scan-chains`` at commit 82ad5e1 with uncommitted changes,
+from the routed netlists of runs flow-112 (dpd_branch-taps2, commit 82ad5e1)
+and flow-113 (dpd_top-taps2, commit 82ad5e1), in 4 s.
 
 =====  ============  ==========  =====  ==================  ========================
 chain  clock         level       flops  falling-edge flops  scan_out against scan_in

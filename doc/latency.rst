@@ -52,30 +52,30 @@ Results
 
 .. begin of the tables written by make latency-doc
 
-Written by ``make latency-report`` at commit 5a47eac, from the routed layouts
-of runs flow-104 (dpd_branch, commit 5a47eac) and flow-105 (dpd_top, commit
-5a47eac), at SS and FF, in 626 s.
+Written by ``make latency-report`` at commit 93e52ca with uncommitted changes,
+from the routed layouts of runs flow-108 (dpd_branch, commit 93e52ca) and
+flow-109 (dpd_top, commit 93e52ca), at SS and FF, in 352 s.
 
 ====  ===============  =================  ====================  ====================
 lane  cycles, netlist  cycles, testbench  latency at SS, ps     latency at FF, ps
 ====  ===============  =================  ====================  ====================
-0     23               23                 22,375.3 to 22,442.9  22,245.0 to 22,285.8
-1     23               23                 22,369.4 to 22,435.8  22,238.9 to 22,278.8
-2     23               23                 22,378.6 to 22,446.5  22,246.7 to 22,287.8
-3     23               23                 22,375.2 to 22,442.8  22,244.7 to 22,285.6
+0     23               23                 22,346.9 to 22,411.6  22,218.8 to 22,256.2
+1     23               23                 22,343.7 to 22,407.6  22,215.2 to 22,252.1
+2     23               23                 22,345.7 to 22,409.7  22,216.9 to 22,253.9
+3     23               23                 22,347.4 to 22,412.0  22,219.2 to 22,256.6
 ====  ===============  =================  ====================  ====================
 
 ====  ======  =======================  ======================  ===========================
 lane  corner  west register clock, ps  I half at the pins, ps  from the register clock, ps
 ====  ======  =======================  ======================  ===========================
-0     SS      315.5 to 368.8           375.3 to 442.9          22,006.5 to 22,127.4
-0     FF      190.0 to 222.6           245.0 to 285.8          22,022.4 to 22,095.7
-1     SS      315.5 to 368.8           369.4 to 435.8          22,000.6 to 22,120.4
-1     FF      190.0 to 222.6           238.9 to 278.9          22,016.3 to 22,088.8
-2     SS      301.2 to 360.8           378.6 to 446.5          22,017.8 to 22,145.3
-2     FF      177.5 to 214.9           246.7 to 287.8          22,031.8 to 22,110.3
-3     SS      301.2 to 360.8           375.1 to 442.8          22,014.4 to 22,141.5
-3     FF      177.5 to 214.9           244.7 to 285.6          22,029.7 to 22,108.1
+0     SS      291.1 to 342.2           346.9 to 411.6          22,004.7 to 22,120.5
+0     FF      171.2 to 200.8           218.8 to 256.2          22,018.0 to 22,085.0
+1     SS      291.1 to 342.2           343.7 to 407.6          22,001.5 to 22,116.5
+1     FF      171.2 to 200.8           215.2 to 252.1          22,014.4 to 22,080.9
+2     SS      280.2 to 343.3           345.7 to 409.7          22,002.5 to 22,129.5
+2     FF      164.2 to 200.9           216.9 to 253.9          22,016.0 to 22,089.6
+3     SS      280.2 to 343.3           347.4 to 412.0          22,004.1 to 22,131.8
+3     FF      164.2 to 200.9           219.2 to 256.6          22,018.2 to 22,092.3
 ====  ======  =======================  ======================  ===========================
 
 .. end of the tables written by make latency-doc
@@ -90,30 +90,30 @@ copied by ``make latency-doc-taps2``):
 
 .. begin of the tables written by make latency-doc-taps2
 
-Written by ``make latency-report`` at commit 5a47eac, from the routed layouts
-of runs flow-106 (dpd_branch-taps2, commit 5a47eac) and flow-107
-(dpd_top-taps2, commit 5a47eac), at SS and FF, in 486 s.
+Written by ``make latency-report`` at commit 82ad5e1 with uncommitted changes,
+from the routed layouts of runs flow-112 (dpd_branch-taps2, commit 82ad5e1)
+and flow-113 (dpd_top-taps2, commit 82ad5e1), at SS and FF, in 262 s.
 
 ====  ===============  =================  ====================  ====================
 lane  cycles, netlist  cycles, testbench  latency at SS, ps     latency at FF, ps
 ====  ===============  =================  ====================  ====================
-0     23               23                 22,348.1 to 22,414.2  22,221.0 to 22,259.5
-1     23               23                 22,346.1 to 22,411.8  22,218.7 to 22,256.7
-2     23               23                 22,349.4 to 22,415.0  22,221.3 to 22,259.5
-3     23               23                 22,350.1 to 22,416.5  22,222.9 to 22,261.7
+0     23               23                 22,319.7 to 22,381.4  22,205.1 to 22,241.0
+1     23               23                 22,317.6 to 22,378.5  22,202.7 to 22,237.9
+2     23               23                 22,325.0 to 22,386.6  22,208.9 to 22,244.8
+3     23               23                 22,321.0 to 22,382.8  22,206.4 to 22,242.4
 ====  ===============  =================  ====================  ====================
 
 ====  ======  =======================  ======================  ===========================
 lane  corner  west register clock, ps  I half at the pins, ps  from the register clock, ps
 ====  ======  =======================  ======================  ===========================
-0     SS      276.3 to 355.9           348.1 to 414.2          21,992.2 to 22,137.9
-0     FF      162.4 to 214.2           220.9 to 259.5          22,006.7 to 22,097.0
-1     SS      276.3 to 355.9           346.1 to 411.8          21,990.2 to 22,135.5
-1     FF      162.4 to 214.2           218.7 to 256.7          22,004.5 to 22,094.3
-2     SS      286.4 to 352.8           349.4 to 415.0          21,996.7 to 22,128.6
-2     FF      168.2 to 214.5           221.3 to 259.5          22,006.8 to 22,091.2
-3     SS      286.4 to 352.8           350.1 to 416.5          21,997.3 to 22,130.1
-3     FF      168.2 to 214.5           222.9 to 261.6          22,008.4 to 22,093.4
+0     SS      274.2 to 323.5           319.7 to 381.4          21,996.2 to 22,107.2
+0     FF      160.8 to 187.8           205.1 to 241.0          22,017.4 to 22,080.3
+1     SS      274.2 to 323.5           317.6 to 378.5          21,994.0 to 22,104.3
+1     FF      160.8 to 187.8           202.7 to 237.9          22,014.9 to 22,077.1
+2     SS      268.5 to 330.2           325.0 to 386.6          21,994.8 to 22,118.1
+2     FF      156.4 to 190.9           208.9 to 244.8          22,018.0 to 22,088.4
+3     SS      268.5 to 330.2           321.0 to 382.8          21,990.9 to 22,114.4
+3     FF      156.4 to 190.9           206.4 to 242.4          22,015.5 to 22,086.0
 ====  ======  =======================  ======================  ===========================
 
 .. end of the tables written by make latency-doc-taps2

@@ -25,6 +25,17 @@ them out.
      - how it was made
      - runs
      - rebuild
+   * - 4.3
+     - ``release-4.3``
+     - 82ad5e1
+     - ``make signoff-config`` at 93e52ca and ``make taps2-signoff-config``
+       at 82ad5e1, each from a clean clone with an empty build folder:
+       release 4.1's RTL, both levels laid out again with the lane leaf,
+       feedback root, row-end, clock gate and routed repair changes
+     - flow-108, flow-109 (three taps); flow-112, flow-113 (two taps)
+     - ``git checkout release-4.3 && make signoff
+       HANDOFF_RUN_dpd_branch=flow-108 HANDOFF_RUN_dpd_top=flow-109
+       TAPS2_RUN_dpd_branch=flow-112 TAPS2_RUN_dpd_top=flow-113``
    * - 4.2
      - ``release-4.2``
      - 5a47eac
@@ -104,6 +115,42 @@ flow-071 and flow-072 (run record of release 1.2, flow-075). The sha256 of its
 rebuilt DEFs and of release 2.0's are in the run records, so later builds can
 be held to them. Those of release 3.0 (partition 51aa2b7d..., top
 64d4b046...) are in its run record.
+
+Release 4.3
+-----------
+
+Release 4.3 lays out both levels of both configurations again (run record of
+release 4.3, flow-108). In the partitions the DAC lane leaf stands firm at the
+lane flops' middle, the tree's core_clk buffers keep 2.7 um from a row's end,
+the gain table's activity gate takes ICGx4 in both configurations, the
+derivative's lane leaf is fed two levels up, and the detailed route runs one
+more repair round where its reroute leaves a hold under the margin or a pin
+over a limit. At the tops each feedback clock's root stands firm beside its
+pin. RTL and constraints are release 4.1's.
+
+==========  ================  ================================================================
+run         level             sha256 of final.def
+==========  ================  ================================================================
+flow-108    dpd_branch        2e5e0c9d2e161f6f3298abb9599f4329f5e151ae6937d431087ba3621966b789
+flow-109    dpd_top           2119b5c3c0948decd63bd3ed148d431c81a0b4b0ac730b17ac817b987c5cd524
+flow-112    dpd_branch-taps2  3e1a14cd83b7250fd9159f884611f0e0ce2a2b0c64bf02e32e1748dcb0165c69
+flow-113    dpd_top-taps2     3e0fa0dce43b70cfe85d6859cd06d0c6d3dcc5facb3751deb1125c873f5e21a3
+==========  ================  ================================================================
+
+Sign-off: every level ends OPEN, on the DAC windows alone and at the tops on
+the levels check that follows them (28, 28, 26 and 27 passed). The first
+derivative run (flow-110, flow-111, at 93e52ca) failed on one slew limit in
+the partition and on the records; commit 82ad5e1 mended the first, and the
+derivative partition's records were renewed from flow-112 (``--record``; the
+tree copy's refresh overwrote the file that run wrote, so its 17 figures were
+copied from the run's report into the records by hand, unchanged). ``make
+handoff-check`` passed 29 of 29 in each configuration, ``make pins-LEVEL``
+against release 4.0 passed at all four levels, and the lane, latency, pin-map and
+scan chain tables are from these runs.
+
+Against release 4.0 every DAC window figure, the capture hold, insertion and
+the drops are better; the three-tap skew, the partitions' power and largest
+spare distance and the derivative's SLVT share are worse (README, Open items).
 
 Release 4.2
 -----------

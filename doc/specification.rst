@@ -1263,11 +1263,13 @@ level up to bring them back to release 2.0's arrival. On release 3.0's
 placement, sized and fed one level up, the port skew in sign-off was 24.5 ps
 (43.9 ps in release 3.0) and the SS view's DAC spread 34.3/33.7 ps (33.6/34.0).
 
-The derivative sizes the gate (``register_clock_gate``) and feeds its lane
-leaf one level up (``lane_leaf_lift``). The three-tap block keeps release
-3.0's tree, since its layouts must stay release 3.0's, and rebuilding its top
-tree on the changed partition gave a top skew of 94.4 ps against 88.4 ps. The
-fix waits for the three-tap block's next base release.
+Both configurations size the gate (``register_clock_gate``) and feed the
+lane leaf two levels up (``lane_leaf_lift``), from release 4.3. The lane leaf
+stands firm in the row at the lane flops' middle height, so that both ends of
+the lane are equally far from it on its net. With the gate sized the
+three-tap top's core_clk skew reads 92.7 ps at SS (88.4 ps in release 4.0):
+the lane flops are the earliest registers and the top's receiver registers the
+latest (run record of release 4.3).
 
 Power grid, spares and pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -106,3 +106,9 @@ flow-104,2026-12-24,dpd_branch,fill,-0.014,-0.231,-0.013,0,0,22518,3482,5a47eac,
 flow-105,2026-12-24,dpd_top,fill,-0.008,-0.470,-0.009,0,0,23768,3782,5a47eac,release 4.2 three-tap top: partitions on a clock feed of their own from the port; root at the core_clk pin; core_clk buffers off row ends
 flow-106,2026-12-24,dpd_branch-taps2,fill,-0.014,-0.231,-0.013,0,0,17575,2821,5a47eac,release 4.2 derivative partition: make taps2-signoff-config from the same clone; the layout of release 4.1 (flow-102) byte for byte
 flow-107,2026-12-24,dpd_top-taps2,fill,-0.010,-0.580,-0.011,0,0,22819,3675,5a47eac,release 4.2 derivative top: the three-tap top's clock tree changes; port buffer restored after setup repair where it is missing (none here)
+flow-108,2026-12-24,dpd_branch,fill,-0.013,-0.215,-0.012,0,0,22396,3480,93e52ca,release 4.3 three-tap partition: make signoff-config from a clean clone with an empty build folder; lane leaf at the lane's middle; tree off row ends (2.7 um); activity gate ICGx4; sign-off OPEN on the DAC window alone (-12.955/-11.725 ps at SS); 28 passed; 56.35 mW; drop 0.17%; own 3 of 3; spares PASS (38.3 um)
+flow-109,2026-12-24,dpd_top,fill,-0.009,-0.536,-0.009,0,0,23422,3747,93e52ca,release 4.3 three-tap top: feedback roots firm at their pins; sign-off OPEN on the DAC windows (-8.51/-9.02 ps at SS) and levels; 28 passed; 255.94 mW; drop 1.33%; own 7 of 9 (flat timing and DAC skew at the DAC pins); skew 92.7 ps; capture hold 60.0 ps
+flow-110,2026-12-24,dpd_branch-taps2,fill,-0.014,-0.222,-0.012,0,0,17687,2833,93e52ca,release 4.3 derivative partition, first run: sign-off FAIL on electrical (hold5299/A slew 327 ps against 320 at SS) and record (wire length 129625 um against 125250 recorded); mended by commit 82ad5e1 and laid out again as flow-112
+flow-111,2026-12-24,dpd_top-taps2,fill,-0.008,-0.486,-0.009,0,0,23143,3731,93e52ca,release 4.3 derivative top on flow-110's partition: sign-off FAIL on levels (the partition's FAIL) beside the open DAC windows; 159.29 mW; superseded by flow-113
+flow-112,2026-12-24,dpd_branch-taps2,fill,-0.014,-0.222,-0.012,0,0,17690,2834,82ad5e1,release 4.3 derivative partition: make taps2-signoff-config from a clean clone with an empty build folder; lane leaf at the lane's middle and fed two levels up; one more repair round after the reroute took the slew miss away; sign-off FAIL on record alone (wire length) beside the open DAC window (-13.529/-11.643 ps at SS); 32.18 mW; own 3 of 3; spares PASS (38.4 um)
+flow-113,2026-12-24,dpd_top-taps2,fill,-0.008,-0.480,-0.009,0,0,22882,3692,82ad5e1,release 4.3 derivative top: sign-off FAIL on levels (the partition's record) beside the open DAC windows (-8.31/-8.92 ps at SS); 27 passed; 159.12 mW; drop 1.17%; own 7 of 9 (DAC pins); skew 81.6 ps; capture hold 58.6 ps

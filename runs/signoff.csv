@@ -20,19 +20,19 @@ dpd_branch-taps2,bench_corr_cycles_per_sample,2
 dpd_branch-taps2,bench_lane_samples_per_cycle,1
 dpd_branch-taps2,bench_latency_cycles,23
 dpd_branch-taps2,bench_latency_spread_cycles,0
-dpd_branch-taps2,cell_area_um2,2820.87
+dpd_branch-taps2,cell_area_um2,2833.61
 dpd_branch-taps2,core_area_um2,7753.89
 dpd_branch-taps2,die_area_um2,8323
 dpd_branch-taps2,excepted_endpoints,68
 dpd_branch-taps2,exceptions,6
-dpd_branch-taps2,hold_slack_ns,-0.01319
+dpd_branch-taps2,hold_slack_ns,-0.011643
 dpd_branch-taps2,multicycles,-1
 dpd_branch-taps2,period_ns,1
-dpd_branch-taps2,power_mw,32.0095
-dpd_branch-taps2,setup_slack_ns,-0.014267
+dpd_branch-taps2,power_mw,32.1841
+dpd_branch-taps2,setup_slack_ns,-0.013529
 dpd_branch-taps2,synth_cells,15153
 dpd_branch-taps2,timed_endpoints,15076
-dpd_branch-taps2,wire_length_um,125250
+dpd_branch-taps2,wire_length_um,129625
 dpd_top,bench_corr_cycles_per_sample,2
 dpd_top,bench_lane_samples_per_cycle,1
 dpd_top,bench_latency_cycles,23
