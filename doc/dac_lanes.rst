@@ -72,10 +72,11 @@ lane  corner  lag, ps (pin, edge)         lead, ps (pin, edge)        worst, ps 
 
 .. end of the tables written by make lane-doc
 
-Every lane misses the 25 ps target at SS, by 1.9 to 2.0 ps, and meets it at
-FF. At SS the worst pins are the lags at the rising edge and the leads at the
-falling edge. The cause
-is in the run record "DAC lane in pin rows, and the partition's clock pin":
+At SS lanes 0 to 2 are within the 25 ps target, with 0.3 to 0.6 ps to
+spare, and lane 3 is over by 0.1 ps; every lane meets it at FF. At SS the
+worst pin of each lane is a lead at the falling edge. The cause of a window
+this tight is in the run record "DAC lane in pin rows, and the partition's
+clock pin":
 the flop, gate and buffer paths of data and tx_fclk are not shared below the
 leaf buffer, so 5% OCV on each side costs about 10 ps on about 100 ps of
 path, and the XOR's rising output follows a falling input about 11 ps later

@@ -227,25 +227,25 @@ The clock trees as achieved:
 clock               figure                                          limit           source
 ==================  ==============================================  ==============  ==============================
 ``core_clk``        insertion to every flop of the top and the      600 ps, 100 ps  own clock-tree check, runs
-                    partitions 395.4 ps at SS and 249.5 ps at FF,                   flow-104 and flow-105
-                    skew 83.2 ps at SS and 51.2 ps at FF
-``tx_fclkN``        data and frame bits within 26.1 to 26.4 ps of   25 ps           lane report, runs flow-104 and
-                    their clock edge at SS and 15.1 ps at FF,                       flow-105 (DAC lane skew at the
-                    worst pin of each lane                                          pins, Results)
-``tx_fclkN``        falls 390.9 (early) to 464.9 ps (late) after                    latency report's log, runs
-                    the falling ``core_clk`` edge at the                            flow-104 and flow-105 (late
-                    ``core_clk`` pin at SS, 250.9 to 299.0 ps at                    per lane at SS: 461.0, 453.1,
-                    FF, derates included                                            464.9, 460.6 ps)
-``dacN_*`` pins     I half 369.4 to 446.5 ps after its                              latency report, runs flow-104
-                    ``core_clk`` edge at the pin at SS, 238.9 to                    and flow-105 (Latency from the
-                    287.8 ps at FF                                                  west ports to the DAC pins,
+                    partitions 377.7 ps at SS and 237.5 ps at FF,                   flow-108 and flow-109
+                    skew 92.7 ps at SS and 57.4 ps at FF
+``tx_fclkN``        data and frame bits within 24.4 to 25.1 ps of   25 ps           lane report, runs flow-108 and
+                    their clock edge at SS and 14.1 to 14.5 ps at                   flow-109 (DAC lane skew at the
+                    FF, worst pin of each lane                                      pins, Results)
+``tx_fclkN``        falls 359.2 (early) to 424.6 ps (late) after                    latency report's log, runs
+                    the falling ``core_clk`` edge at the                            flow-108 and flow-109 (late
+                    ``core_clk`` pin at SS, 223.1 to 263.6 ps at                    per lane at SS: 423.3, 419.1,
+                    FF, derates included                                            421.6, 424.6 ps)
+``dacN_*`` pins     I half 343.7 to 412.0 ps after its                              latency report, runs flow-108
+                    ``core_clk`` edge at the pin at SS, 215.2 to                    and flow-109 (Latency from the
+                    256.6 ps at FF                                                  west ports to the DAC pins,
                                                                                     Results)
-``fb_clk0``         108.9 to 193.4 ps, skew 84.5 ps at SS, 60.4 to                  the flow's final clock report
-                    106.7 ps, skew 46.3 ps at FF                                    of run flow-105
-``fb_clk1``         104.1 to 177.7 ps, skew 73.6 ps at SS, 57.3 to                  the flow's final clock report
-                    96.2 ps, skew 38.9 ps at FF                                     of run flow-105
-``hclk``            119.9 to 144.9 ps, skew 25.0 ps at SS, 70.1 to                  the flow's final clock report
-                    86.8 ps, skew 16.7 ps at FF                                     of run flow-105
+``fb_clk0``         77.6 to 156.8 ps, skew 79.2 ps at SS, 40.7 to                   the flow's final clock report
+                    92.6 ps, skew 51.9 ps at FF                                     of run flow-109
+``fb_clk1``         76.9 to 171.8 ps, skew 94.9 ps at SS, 40.5 to                   the flow's final clock report
+                    100.1 ps, skew 59.7 ps at FF                                    of run flow-109
+``hclk``            130.9 to 153.8 ps, skew 22.9 ps at SS, 76.2 to                  the flow's final clock report
+                    91.8 ps, skew 15.6 ps at FF                                     of run flow-109
 ==================  ==============================================  ==============  ==============================
 
 The ``core_clk`` figures are flat, the partitions' netlists linked into the
@@ -341,17 +341,16 @@ ports are registered on both sides, and the top's registers leave them 400 ps
 of each cycle in func mode (inputs 20 to 400 ps, outputs 0 to 400 ps, scan
 inputs 0 to 50 ps) and 0 to 3,000 ps in shift mode.
 
-Sign-off's slack check on the release 2.0 layout (run flow-084, with the
-partition of run flow-083 through its timing views) meets every budget above
-except these (release 1.1 and 1.2: -11.6 and -12.9 ps at SS, -4.6 and -3.1
-ps at TT, -1.0 ps setup at FF):
+Sign-off's slack check on the release 4.3 layout (run flow-109, with the
+partition of run flow-108 through its timing views) meets every budget above
+except these:
 
 ==========  ======  =============================  =============================
 mode        corner  setup                          hold
 ==========  ======  =============================  =============================
-func        SS      -9.2 ps at ``dac0_data[0]``,   -10.9 ps at ``dac2_data[15]``,
+func        SS      -8.51 ps, ``dac1_data[10]``,   -9.02 ps, ``dac3_data[11]``,
                     68 of 118 ends                 68 of 118 ends
-func        TT      -2.1 ps, 57 ends               -2.0 ps, 57 ends
+func        TT      -2.05 ps, 68 ends              -0.16 ps, 3 ends
 func        FF      met                            met
 ==========  ======  =============================  =============================
 
@@ -411,8 +410,8 @@ closer, with pads at least this wide, for the top's figure below to hold.
 ==========  ====================================  ============  ===========
 level       static drop                           share         run
 ==========  ====================================  ============  ===========
-partition   0.28% (2.0 mV)                        0.5%          flow-083
-top         1.57% (11.0 mV), fed from the bumps   2.5%          flow-084
+partition   0.17% (1.2 mV)                        0.5%          flow-108
+top         1.33% (9.3 mV), fed from the bumps    2.5%          flow-109
 ==========  ====================================  ============  ===========
 
 The figures are from the whole sign-off runs of the release.
@@ -715,17 +714,18 @@ taps2-handoff-check``) into the copy's ``build/handoff``.
   The tables below give the places.
 * Partition pins. ``cfg_data`` has 48 bits (72 at three taps); every other
   pin is the three-tap partition's, in the same order on the same edges.
-* Power. At TT on the workload the partition draws 32.0 mW and the block
-  158.3 mW (56.3 and 256.1 mW at three taps), with the macro figures from
+* Power. At TT on the workload the partition draws 32.18 mW and the block
+  159.12 mW (56.35 and 255.94 mW at three taps), with the macro figures from
   the views as estimates. The peak falls in proportion: a table write burst
   clocks one macro of the bank, where the three-tap bank clocks two.
 * Bumps. The top is fed from bumps every 43.2 um a net as at three taps, which
   on the smaller die are 36 VDD and 32 VSS bumps in four rows of each net. The
-  plan printed by ``make taps2-bumps-table`` for the release layout (flow-099)
+  plan printed by ``make taps2-bumps-table`` for the release layout (flow-113)
   is in the table after this list.
 * Clocks. The core_clk tree of the derivative's top is earlier than the
-  three-tap block's (insertion 360.5 ps against 395.4 ps at SS, release 4.2)
-  and its skew has 27.2 ps to spare against 100 ps (16.8 ps at three taps).
+  three-tap block's (insertion 337.1 ps against 377.7 ps at SS, release 4.3,
+  runs flow-113 and flow-109) and its skew has 18.4 ps to spare against
+  100 ps (7.3 ps at three taps).
   A top that adds registers on the derivative needs to check both.
 
 =====  ====  ============================================================
@@ -941,18 +941,18 @@ Open items
 
 * Neither block is signed off. Both levels of both blocks end SIGNOFF OPEN on
   the DAC pin windows alone, and at the top on the levels check, which follows
-  from the partition's open window (release 4.2, runs flow-104 to flow-107).
+  from the partition's open window (release 4.3, runs flow-108 and flow-109,
+  derivative flow-112 and flow-113).
 * DAC pin windows. At SS the data at the die pins miss the 15 ps left after
-  the uncertainty by up to 7.63 ps late and 8.73 ps early in release 4.2, and
-  by 9.62 and 10.76 ps in the derivative; the partitions miss their own share
-  by 14.1 and 13.1 ps (derivative 14.3 and 13.2 ps). The flop-to-pin paths of
-  data and clock are not shared below the lane's leaf buffer, so 5% OCV on
-  about 100 ps of path and the pin gate's arcs take the whole budget. The
-  window also misses at TT and meets at FF at the die pins. Each miss is
-  listed with its figure and cause among the sign-off configuration's open
-  items.
-* Clock skew. The three-tap block's core_clk skew is 83.2 ps at SS and the
-  derivative's 72.8 ps, against 100 ps (release 4.2), with the DAC lane flops
+  the uncertainty by up to 8.51 ps late and 9.02 ps early, and by 8.31 and
+  8.92 ps in the derivative; the partitions miss their own share by 12.96 and
+  11.73 ps (derivative 13.53 and 11.64 ps). The flop-to-pin paths of data and
+  clock are not shared below the lane's leaf buffer, so 5% OCV on about 100 ps
+  of path and the pin gate's arcs take the whole budget. The window also
+  misses at TT and meets at FF at the die pins. Each miss is listed with its
+  figure and cause among the sign-off configuration's open items.
+* Clock skew. The three-tap block's core_clk skew is 92.7 ps at SS and the
+  derivative's 81.6 ps, against 100 ps (release 4.3), with the DAC lane flops
   the earliest registers.
 * The bump plan above is this block's assumption, not the chip's. If the
   chip's bumps stand further apart or off the straps, the top's drop must be

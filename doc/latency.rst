@@ -82,8 +82,9 @@ lane  corner  west register clock, ps  I half at the pins, ps  from the register
 
 The netlist and the testbench agree on 23 cycles for every lane, as the
 specification requires. At either corner the lanes reach their pins within
-about 10 ps of each other. The spread inside a lane, about 80 ps at SS and 45
-ps at FF, is the OCV on the clock tree and the difference between pins.
+about 10 ps of each other. The spread inside a lane, about 65 ps at SS and 37
+ps at FF (61 and 36 ps in the derivative), is the OCV on the clock tree and
+the difference between pins.
 
 The two-tap derivative's lanes, on its own layouts (``make taps2-latency-report``,
 copied by ``make latency-doc-taps2``):

@@ -35,11 +35,11 @@ sign-off checks) or from reports on the same layouts. Release 4.0's figure is
 given in brackets where release 4.3's is worse. The power and area rows give
 each configuration's own targets.
 
-| target | limit | three taps (flow-104, flow-105) | two taps (flow-106, flow-107) | status |
+| target | limit | three taps (flow-108, flow-109) | two taps (flow-112, flow-113) | status |
 |---|---|---|---|---|
 | power | at TT on the workload: three taps at most 72.0 mW a partition and 330.0 mW the block, two taps 40.0 and 200.0 mW | partition 56.35 mW (56.33), block 255.94 mW (sign-off, goals 58.0 and 258.0) | partition 32.18 mW (32.02), block 159.12 mW (158.31) (sign-off, goals 33.5 and 160.0) | met |
 | core clock | 1.0 GHz at SS, 5% OCV, 30/10 ps uncertainty | every path meets in sign-off in both modes at SS, TT and FF at both levels but the DAC pins (next row). Flat timing across the hierarchy misses at the DAC pins alone, by 9.1 ps (setup) and 10.1 ps (hold) at SS, and meets at FF (own) | as three taps; flat timing misses at the DAC pins alone, by 9.9 and 10.1 ps at SS, and meets at FF (own) | met |
-| DAC lane window | every bit within 25 ps of tx_fclkN at the pins, SS and FF | 24.4 to 25.1 ps at SS (lanes 0 to 2 within 25 ps, lane 3 over by 0.1 ps) and 14.0 to 14.5 ps at FF, worst pin of each lane (own, flat). Sign-off deducts 10 ps of uncertainty and misses at the die pins by 8.51 ps (setup) and 9.02 ps (hold) at SS and by 2.05 and 0.16 ps at TT, and meets at FF. The partition misses its share by 12.955 and 11.725 ps at SS | 24.7 to 25.1 ps at SS (lanes 0 and 2 within 25 ps, lanes 1 and 3 over by 0.1 ps) and 14.4 to 14.8 ps at FF (own, flat). Sign-off misses at the die pins by 8.31 and 8.92 ps at SS and by 1.93 and 0.26 ps at TT, and meets at FF. The partition misses its share by 13.529 and 11.643 ps at SS | open |
+| DAC lane window | every bit within 25 ps of tx_fclkN at the pins, SS and FF | 24.4 to 25.1 ps at SS (lanes 0 to 2 within 25 ps, lane 3 over by 0.1 ps) and 14.1 to 14.5 ps at FF, worst pin of each lane (own, flat). Sign-off deducts 10 ps of uncertainty and misses at the die pins by 8.51 ps (setup) and 9.02 ps (hold) at SS and by 2.05 and 0.16 ps at TT, and meets at FF. The partition misses its share by 12.955 and 11.725 ps at SS | 24.7 to 25.1 ps at SS (lanes 0 and 2 within 25 ps, lanes 1 and 3 over by 0.1 ps) and 14.4 to 14.8 ps at FF (own, flat). Sign-off misses at the die pins by 8.31 and 8.92 ps at SS and by 1.93 and 0.26 ps at TT, and meets at FF. The partition misses its share by 13.529 and 11.643 ps at SS | open |
 | observation capture | 150 ps before and after each fb_clk edge, SS and FF | at least 60.0 ps to spare at SS (link 0 hold) and 103.1 ps at FF (own) | at least 58.6 ps to spare at SS (link 1 hold) and 101.6 ps at FF (own) | met |
 | core_clk skew | 100 ps | 92.7 ps (88.4) at SS and 57.4 ps (53.1) at FF, the spread of the late arrivals over every flop, with the DAC lane flops the earliest (own) | 81.6 ps at SS and 50.6 ps at FF (own) | met |
 | core_clk insertion | 600 ps | 377.7 ps at SS, 237.5 ps at FF (own) | 337.1 ps at SS, 216.3 ps at FF (own) | met |
@@ -93,8 +93,8 @@ base ones with its defines, and every description runs the bench runs of
 partition through global placement with the floorplan checks and the
 equivalence proof, and its constraint checks before routing. It ends with a
 count of passed and failed steps. Stages are redone when the content of their
-inputs changes. From a clean clone at commit 2495faf it passed 20 of 20 steps
-in 15 minutes; the
+inputs changes. From a clean clone at commit 223b5d1 it passed 20 of 20 steps
+in 16 minutes; the
 steps that do not fit in CI (layouts, sign-off of whole levels, own checks,
 spares and hand-off) are in `make signoff`.
 
