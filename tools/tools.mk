@@ -50,26 +50,40 @@ sim_lane_start_netlist = --two-state=random:1 $$(python3 tools/lane_scopes.py $(
 
 # FOUR-STATE BENCH
 # Every bench run of the top in the four-state simulator, so that an unknown which two-state
-# simulation hides stops the run.
+# simulation hides stops the run. The project's monitors are bound to the design beside the bench;
+# a run passes when the bench ends in BENCH PASS and each monitor's closing line follows it with
+# cycles checked and no violation.
 BENCH_BUILD ?= build/bench4
 BENCH_RUNS := $(shell cat tb/runs.txt 2>/dev/null | tr ' ' '@')
+BENCH_MONITORS := tests/monitors/ahb_response_monitor.sv
+BENCH_MONITOR_PASS := ^AHB response monitor: [1-9][0-9]* cycles checked, [0-9]+ ERROR responses, 0 violations$$
 
-bench-four-state:
+$(BENCH_BUILD)/files.f: FORCE
 	@mkdir -p $(BENCH_BUILD)
 	@for file in $(RTL_FILES_dpd_top) rtl/models/*.sv \
-		$(shell cat tb/files.txt); do echo "$(CURDIR)/$$file"; done > $(BENCH_BUILD)/files.f
-	@for define in $(RTL_DEFINES_dpd_top); do echo "+define+$$define"; done >> $(BENCH_BUILD)/files.f
+		$(shell cat tb/files.txt) $(BENCH_MONITORS); do echo "$(CURDIR)/$$file"; done > $@.new
+	@for define in $(RTL_DEFINES_dpd_top); do echo "+define+$$define"; done >> $@.new
+	@mv $@.new $@
+
+bench-four-state: $(BENCH_BUILD)/files.f
 	@status=0; for run in $(BENCH_RUNS); do \
 		args=$$(echo $$run | tr '@' ' '); name=$$(echo $$run | sed 's/+test=//; s/@.*//'); \
 		if $(SIM_BIN) sim -f $(BENCH_BUILD)/files.f --top dpd_tb --seed 1 $(SIM_LANE_START_RTL) $$args > $(BENCH_BUILD)/$$name.log 2>&1 \
-			&& tail -1 $(BENCH_BUILD)/$$name.log | grep -qx "BENCH PASS"; then \
+			&& tail -2 $(BENCH_BUILD)/$$name.log | head -1 | grep -qx "BENCH PASS" \
+			&& tail -1 $(BENCH_BUILD)/$$name.log | grep -qE "$(BENCH_MONITOR_PASS)"; then \
 			echo "PASS four-state $$name"; \
 		else \
-			echo "FAIL four-state $$name: $$(tail -1 $(BENCH_BUILD)/$$name.log)"; status=1; \
+			echo "FAIL four-state $$name: $$(tail -2 $(BENCH_BUILD)/$$name.log | tr '\n' ' ')"; status=1; \
 		fi; \
 	done; exit $$status
 
-.PHONY: bench-four-state
+# The monitor must fail on a slave that breaks each of its rules: one RTL fault a case, in a copy
+# of the RTL, on one bench run (tools/monitor_bad.sh).
+bench-monitor-bad: $(BENCH_BUILD)/files.f
+	@tools/monitor_bad.sh "$(SIM_BIN) sim --seed 1 $(SIM_LANE_START_RTL) --top dpd_tb" $(BENCH_BUILD)/files.f \
+		$(CURDIR) $(BENCH_BUILD)/monitor-bad tests/cases/ahb_response_*.patch
+
+.PHONY: bench-four-state bench-monitor-bad
 
 # NETLIST SIMULATION
 # Kit cell models with their timing checks off, for the own checks of the netlists.
