@@ -19,7 +19,7 @@ include flow/eco.mk
 # checks run side by side. The metal-only ECO's steps (make eco, eco-bad) are outside this list:
 # they run at release 2.1's commit, and no layout since is an ECO. The two-tap derivative's steps
 # run in its copy of the tree.
-CHECK_STEPS ?= model-test bench-four-state function-levels \
+CHECK_STEPS ?= model-test bench-four-state bench-monitor-bad function-levels \
 	place-dpd_branch check-floorplan-bad \
 	check-place-dpd_branch check-floorplan-dpd_branch equiv-dpd_branch early-dpd_branch early-dpd_top \
 	designs-check designs-bad taps2-bench-four-state taps2-function-levels taps2-place-dpd_branch \
