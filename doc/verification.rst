@@ -61,7 +61,8 @@ descriptions to the list).
 
 Every run also passes in the project simulator's four-state mode
 (``make bench-four-state``), where an unknown that Verilator's two states hide
-stops the run. That target failed on the bus bridge's unreset request flop
+stops the run, with the AHB response monitor bound to the top (AHB response
+monitor, below). That target failed on the bus bridge's unreset request flop
 before it was given its reset.
 
 Coverage and mutants
@@ -260,6 +261,77 @@ branch 2 clocked on the inverted clock (19), the reset of the interpolation
 stage's slot flags (105, 106) and the command registers loaded in every cycle
 (108). The locked bench cannot be changed, so the derivative's top stays one
 mutant short of the three-tap figure, which is listed as open.
+
+AHB response monitor
+--------------------
+
+The bench's master reads ``hresp`` only in the cycles where one of its own
+transfers waits or completes. A response in any other cycle, such as an idle
+cycle after an ERROR response, is checked by the project's AHB response
+monitor (``tests/monitors/ahb_response_monitor.sv``), which every four-state
+run binds to the ports of ``dpd_top`` beside the locked bench, in both
+configurations. In every hclk cycle out of reset it checks the AHB-Lite
+response rules:
+
+* ``hreadyout`` and ``hresp`` are known;
+* ``hresp`` is ERROR with ``hreadyout`` high only in the second cycle of an
+  ERROR response, right after its first cycle (``hreadyout`` low, ``hresp``
+  ERROR);
+* that first cycle is always followed by the second.
+
+A four-state run passes only when the bench ends in ``BENCH PASS`` and the
+monitor's closing line follows it, with cycles checked and no violation.
+``make bench-four-state`` at commit be6e55f gave these closing lines (cycles
+checked, ERROR responses completed, violations):
+
+================  =======  ======  ==========
+run               cycles   ERROR   violations
+================  =======  ======  ==========
+``workload``       42,939       0           0
+``vectors``        29,559       0           0
+``commit``         27,602       0           0
+``capture_corr``   43,278       0           0
+``fb_offset``      28,919       0           0
+``core_reset``      5,332      14           0
+``ahb_reset``       4,255       0           0
+``fb_reset``       26,150       0           0
+``busy_irq``       13,878      47           0
+``gaps``            4,042       0           0
+``clip``              741       0           0
+``clear_done``      7,054      12           0
+================  =======  ======  ==========
+
+The derivative's four-state runs pass with the monitor too (``make
+taps2-bench-four-state``, same commit).
+
+``make bench-monitor-bad`` (a step of ``make check``) runs the ``core_reset``
+run on three copies of the RTL, each with one fault of the AHB slave from
+``tests/cases/ahb_response_*.patch``, and passes only when the monitor
+reports the violation that the case names. At commit be6e55f:
+
+==========  ===========================================  ==========  ===========
+case        fault                                        violations  bench
+==========  ===========================================  ==========  ===========
+``idle``    ``hresp`` not cleared when the slave goes    14          BENCH PASS
+            back to IDLE, so it stays ERROR in the idle
+            cycles after an ERROR response
+``reset``   ``hresp`` without its reset value, unknown   3           BENCH PASS
+            between ``hresetn`` and the first cycle out
+            of reset
+``second``  the second cycle of an ERROR response gives  14          BENCH FAIL
+            OKAY
+==========  ===========================================  ==========  ===========
+
+The bench alone passes with the first two faults. Run without the monitor
+(``BENCH_MONITORS`` empty), every four-state run and every case fails, for the
+missing closing line.
+
+The monitor checks no other AHB-Lite rule: an OKAY response with no wait to
+an IDLE or BUSY transfer, and ``hreadyout`` high with OKAY during ``hresetn``,
+are checked by the bench alone, on the IDLE and BUSY transfers that it issues
+and in its ``hresetn`` pulses. Sign-off's
+bench, coverage and mutant checks run the locked bench in Verilator without
+the monitor, so the mutant scores above do not count what it catches.
 
 Timing exceptions within one clock
 ----------------------------------

@@ -66,7 +66,7 @@ each configuration's own targets.
 | `rtl/` | SystemVerilog of both levels (`common`, `branch`, `top`) and the SRAM models |
 | `tb/` | top-level testbench and its runs |
 | `model/` | bit-exact Python reference model and vector generator |
-| `tests/` | model tests, generated vectors and other test inputs (`tests/cases/`) |
+| `tests/` | model tests, the AHB response monitor (`tests/monitors/`), generated vectors and other test inputs (`tests/cases/`) |
 | `constraints/` | SDC of both levels, both modes |
 | `flow/` | floorplan, power grid, placement, routing, ECO, view and hand-off scripts, by stage |
 | `eco/` | patch list of a metal-only ECO (`eco/series`, empty in release 3.0, earlier patches at their release tags) |
@@ -81,7 +81,10 @@ The test command, which CI runs, is:
 
     make check
 
-It runs the model tests, every bench run in the four-state simulator, the
+It runs the model tests, every bench run in the four-state simulator with
+the project's AHB response monitor bound to the top's ports, the monitor's
+fault cases (`make bench-monitor-bad`: it must report each of three faults of
+the AHB slave in `tests/cases/`), the
 function checks of both levels by the sign-off command (lock, design
 description, bench, coverage and mutants, the two levels side by side), the
 partition's flow through global placement with its floorplan checks (spare
@@ -195,6 +198,10 @@ in release 4.3:
 - The macro power is the views' estimate (specification, Power).
 - The bench is at sign-off's limit of 12 runs, and it cannot see a clock gate
   whose enable is stuck at one (Verification, Release 3.0 clock gates).
+- The AHB response monitor runs in the four-state bench runs only. Sign-off's
+  bench, coverage and mutant checks run the locked bench without it, so its
+  mutant scores do not count what the monitor catches (Verification, AHB
+  response monitor).
 - A metal-only change may again take M6 and M7 for long new nets. Keeping it
   below M6 needs a splice of scratch-routed wires into the routed database,
   which we have not written (integration notes, Release 3.0).
