@@ -96,8 +96,8 @@ base ones with its defines, and every description runs the bench runs of
 partition through global placement with the floorplan checks and the
 equivalence proof, and its constraint checks before routing. It ends with a
 count of passed and failed steps. Stages are redone when the content of their
-inputs changes. From a clean clone at commit 223b5d1 it passed 20 of 20 steps
-in 16 minutes; the
+inputs changes. From a clean clone at commit be6e55f it passed 21 of 21 steps
+in 13 minutes; the
 steps that do not fit in CI (layouts, sign-off of whole levels, own checks,
 spares and hand-off) are in `make signoff`.
 
